@@ -1,0 +1,581 @@
+==========================================
+Epidote-RTA adapter: interface specification
+==========================================
+
+.. contents::
+   :depth: 2
+
+1. Overview
+===========
+
+The adapter terminates the flit-mode link layer of two hops. Flits from the
+host arrive on the west link, are checked, held in the host-to-optical buffer
+and sent again on the east link with the adapter's own sequence number,
+transmission count, acknowledgement, credit limit and CRC. Flits from the
+optical engine take the mirror path. The payload passes unchanged.
+
+This document defines what is seen at the ports and registers, cycle by cycle
+where the testbench compares traces. All link, register and counter behaviour
+is synchronous to ``clk_core`` unless a section says otherwise.
+
+2. Ports
+========
+
+2.1 Clocks and resets
+---------------------
+
+The clock and reset ports are listed below.
+
+============== ====== ==================================================
+Port           Dir    Description
+============== ====== ==================================================
+``clk_core``   in     1.0625 GHz, link and buffer logic
+``clk_cfg``    in     531.25 MHz, ``clk_core`` divided by two above the
+                      block; every ``clk_cfg`` rising edge is also a
+                      ``clk_core`` rising edge
+``clk_sb``     in     200 MHz, asynchronous to the other two
+``rst_core_n`` in     active low, synchronous to ``clk_core``
+``rst_cfg_n``  in     active low, synchronous to ``clk_cfg``
+``rst_sb_n``   in     active low, synchronous to ``clk_sb``
+============== ====== ==================================================
+
+2.2 Link ports
+--------------
+
+Each side has one receive and one transmit beat interface. The host side uses
+the prefixes ``host_rx_`` and ``host_tx_`` (west edge), the optical side
+``opt_rx_`` and ``opt_tx_`` (east edge). There is no back-pressure on either
+direction.
+
+=================== ====== ===== ==========================================
+Port                Dir    Width Description
+=================== ====== ===== ==========================================
+``*_rx_valid``      in     1     a beat is present
+``*_rx_start``      in     1     the beat is beat 0 of a flit
+``*_rx_data``       in     256   beat
+``*_tx_valid``      out    1     a beat is present
+``*_tx_start``      out    1     the beat is beat 0 of a flit
+``*_tx_data``       out    256   beat; all zeros while ``*_tx_valid`` is low
+=================== ====== ===== ==========================================
+
+A received flit is eight valid beats, the first with ``start`` high. Valid may
+drop between beats of a flit. The transmitter always sends the eight beats of
+a flit in consecutive cycles. Every link port is registered inside the block,
+with no logic between the pin and its register.
+
+2.3 Sideband ports
+------------------
+
+Each side has a 32-bit message port in each direction on ``clk_sb``, with
+valid and ready handshakes (a transfer happens at a rising edge of ``clk_sb``
+where both are high).
+
+====================== ==== ===== ==================================
+Port                   Dir  Width Description
+====================== ==== ===== ==================================
+``sb_host_in_valid``   in   1     message from the host link manager
+``sb_host_in_ready``   out  1
+``sb_host_in_data``    in   32
+``sb_host_out_valid``  out  1     message to the host link manager
+``sb_host_out_ready``  in   1
+``sb_host_out_data``   out  32
+``sb_opt_*``           .    .     the same for the optical side
+====================== ==== ===== ==================================
+
+2.4 AXI4-Lite port
+------------------
+
+The register port is an AXI4-Lite slave on ``clk_cfg`` with 12-bit addresses
+and 32-bit data. Protection signals are not implemented. The ports are
+``axil_awvalid``, ``axil_awready``, ``axil_awaddr[11:0]``, ``axil_wvalid``,
+``axil_wready``, ``axil_wdata[31:0]``, ``axil_wstrb[3:0]``, ``axil_bvalid``,
+``axil_bready``, ``axil_bresp[1:0]``, ``axil_arvalid``, ``axil_arready``,
+``axil_araddr[11:0]``, ``axil_rvalid``, ``axil_rready``, ``axil_rdata[31:0]``
+and ``axil_rresp[1:0]``.
+
+2.5 Scan ports
+--------------
+
+``scan_en``, ``scan_in[11:0]`` and ``scan_out[11:0]`` are declared in the RTL.
+The chains are stitched in the layout. In the RTL ``scan_out`` is tied low and
+``scan_in`` is unused. In functional operation ``scan_en`` must be low.
+
+3. Flit format
+==============
+
+A flit is 2048 bits sent as beats 0 to 7. Beat 0 carries the header and beat 7
+the trailer. All other bits are payload, which the adapter forwards unchanged.
+Reserved bits are sent as zero and ignored on receipt.
+
+The header fields are listed below.
+
+============ ========= ==================================================
+Bits         Field     Meaning
+============ ========= ==================================================
+beat0[1:0]   type      ``01`` payload flit, ``10`` credit-only flit;
+                       other codes are treated as a failed flit
+beat0[7:2]   reserved
+beat0[15:8]  seq       sequence number (payload flits; zero otherwise)
+beat0[23:16] tcount    transmission count (payload flits; zero otherwise)
+beat0[31:24] reserved
+============ ========= ==================================================
+
+The trailer fields are listed below.
+
+============== ========= ================================================
+Bits           Field     Meaning
+============== ========= ================================================
+beat7[199:192] ack       last sequence number received in order
+beat7[200]     nak       the receiver asks for a replay after ``ack``
+beat7[207:201] reserved
+beat7[215:208] limit     credit limit of the sender's receive buffer
+beat7[223:216] reserved
+beat7[255:224] crc       CRC-32 of the flit
+============== ========= ================================================
+
+Payload bits are beat0[255:32], beats 1 to 6, and beat7[191:0]. A credit-only
+flit has all payload bits zero.
+
+The CRC uses the polynomial 0x04C11DB7 without reflection or final inversion.
+The register starts at 0xFFFFFFFF and takes the 2016 bits that precede the CRC
+field one at a time, most significant first within each beat: beat 0 bit 255
+down to bit 0, then beats 1 to 6 likewise, then beat 7 bit 223 down to bit 0.
+For each bit the register shifts left by one, and the polynomial is added when
+the bit that left, exclusive-or the data bit, is one. The final value is the
+``crc`` field.
+
+4. Protocol
+===========
+
+4.1 Credits
+-----------
+
+Credits count receive-buffer slots. Each direction has a 16-slot buffer. A
+receiver keeps a cumulative freed count (8 bits, modulo 256, zero after
+reset) and advertises ``limit = 16 + freed`` in every trailer it sends. A
+sender keeps a cumulative spent count and may start a sequenced transmission
+while ``limit - spent`` (modulo 256) is at least one. Every sequenced
+transmission spends one credit, new or replayed. Credit-only flits spend
+nothing and are never buffered.
+
+The receiver frees credits as follows:
+
+* one for every sequenced transmission with a good CRC that it discards, at
+  once;
+* one for every gap in the transmission count revealed by a good sequenced
+  transmission, at once (``tcount - expected``, after which ``expected`` is
+  ``tcount + 1``);
+* one for every flit that it keeps, when that flit's last beat is read out of
+  the buffer toward the other side's transmitter.
+
+A flit that fails its CRC frees nothing. Outstanding credits never exceed 16,
+so a gap is always below 256.
+
+4.2 Sequence numbers and acknowledgement
+----------------------------------------
+
+A transmitter numbers new payload flits from 0 upward (modulo 256). Every
+payload transmission, new or replayed, also carries the transmitter's
+transmission count, which starts at 0 and increases by one for each payload
+transmission. Credit-only flits carry zero in both fields and do not advance
+either count.
+
+The receiver holds the expected sequence number ``E`` (0 after reset). Its
+trailers carry ``ack = E - 1`` (so 255 after reset). Ack is cumulative. A
+received ack ``A`` is applied by the transmitter only if it lies between the
+transmitter's current acknowledged number and its last sent sequence number;
+otherwise it is ignored. A new payload flit is granted only while fewer than
+32 flits are unacknowledged, so a replay entry is never overwritten.
+
+4.3 Receiver rules
+------------------
+
+The receiver judges each flit when its last beat has been checked. The outcome
+for each case is listed below. ``awaiting`` means a nak has been raised and the
+receiver waits for the replay.
+
+============================== ============================================
+Received flit                  Outcome
+============================== ============================================
+CRC fails, or framing error,   counted as an error; if not ``awaiting``,
+or type code not 01 or 10      ``awaiting`` and ``nak_pending`` are set;
+                               nothing is freed; header and trailer ignored
+good credit-only flit          trailer applied (ack, nak, limit)
+good payload, ``seq = E``      trailer applied; transmission-count gap
+                               freed; flit kept; ``E`` advances;
+                               ``awaiting`` clears
+good payload, ``seq - E`` in   trailer applied; gap freed; flit discarded
+1 to 127                       and its credit freed; if not ``awaiting``,
+                               ``awaiting`` and ``nak_pending`` are set
+good payload, ``seq - E`` in   trailer applied; gap freed; flit discarded
+128 to 255 (a duplicate)       and its credit freed; the receiver's status
+                               is sent again (Section 4.5)
+============================== ============================================
+
+A nak is raised once for each error event and is carried by exactly one
+trailer: ``nak_pending`` clears when a trailer carries ``nak = 1``. If that
+flit is lost, the far transmitter's replay timeout recovers the hop.
+
+A framing error is a flit cut short by a beat with ``start`` high before its
+eighth beat. The cut flit fails. A beat with ``start`` low while no flit is
+open is dropped without effect.
+
+A kept flit that finds all 16 slots occupied can only come from a far end that
+exceeds its credits. It is discarded and its credit freed.
+
+4.4 Transmitter rules
+---------------------
+
+The transmitter chooses one flit at a time, in this order:
+
+1. a replayed flit, while a replay is active;
+2. a new payload flit from the buffer, while no replay is active, at least one
+   far-side credit remains and fewer than 32 flits are unacknowledged;
+3. a credit-only flit, while the status is dirty (Section 4.5).
+
+A replayed flit also needs one far-side credit. While a replay waits for a
+credit, new flits are not sent, but a credit-only flit may be.
+
+A replay starts on any of these events:
+
+* a good received flit carries ``nak = 1``; the replay restarts from
+  ``ack + 1`` even if one is active;
+* the replay timer expires;
+* the hop's retrain ends.
+
+The replay sends again, in order, every unacknowledged flit from its start
+point to the newest. Flits acknowledged while the replay runs are skipped. The
+replay ends when no unacknowledged flit remains to be sent again.
+
+The replay timer counts ``clk_core`` cycles while flits are unacknowledged, the
+hop is up and no replay is active. It restarts from zero when the acknowledged
+number advances, when a replay starts and while nothing is unacknowledged.
+When it reaches ``(CTRL.TIMEOUT + 1) x 16`` cycles a replay starts from the
+oldest unacknowledged flit.
+
+While the hop is held (Section 4.6) the transmitter starts no flit of any kind.
+A flit already started is completed.
+
+4.5 Status and credit-only flits
+--------------------------------
+
+The status of a side is the ack and nak that its receiver wants sent and the
+credit limit of the buffer that the far end sends into. Every trailer carries
+the status as it stands in the cycle in which beat 7 passes the beat mux
+(Section 5.3), so an ack or a credit that is ready by then leaves in the flit
+in progress.
+
+The status is dirty when any of these holds: the ack differs from the last one
+sent, the limit differs from the last one sent, ``nak_pending`` is set, or a
+refresh has been requested since the last trailer. A refresh is requested when
+a received flit carries ``nak = 1``, when a duplicate is discarded, when the
+hop's retrain ends, and when the transmitter has started no flit for 256
+consecutive cycles while the hop is up. In a cycle in which a trailer is
+filled, the status counts as sent and is not dirty.
+
+4.6 Retrain and link initialization
+-----------------------------------
+
+Each hop has one of three states in the coordinator: init, up and retrain.
+
+After ``rst_core_n`` both hops are in init. The adapter sends ``LINK_INIT_REQ``
+on each side's sideband output. The link manager on that side resets both ends
+of the hop, drains the channel, and answers ``LINK_INIT_DONE``, after which the
+hop is up. While a hop is in init its receiver drops every beat and its
+transmitter is held.
+
+A hop's link manager reports a retrain with ``HOP_STATE`` (argument bit 0 set
+at retrain start, clear at retrain end). While hop X retrains:
+
+* the transmitter toward X is held;
+* the credit limit carried in the other side's trailers is frozen at its value
+  when the retrain started, so the other hop's sender stops once the buffer
+  that drains toward X is full;
+* ``PEER_STATE`` with bit 0 set is sent on the other side's sideband output.
+
+When the retrain ends, the hold and the freeze are released, the transmitter
+toward X starts a replay of every unacknowledged flit and requests a refresh,
+and ``PEER_STATE`` with bit 0 clear is sent on the other side. Sequence
+numbers and transmission counts survive the retrain, so the first good
+transmission afterwards frees the credits of transmissions lost in it.
+
+The receiver of a hop keeps working during its retrain. The far end's first
+flit after a retrain may therefore arrive before or after the sideband report
+of the retrain's end; both orders give the same flits in the same order.
+
+``HOP_STATE`` that repeats the current state, or that arrives in init, is
+ignored. ``LINK_INIT_DONE`` outside init is ignored.
+
+4.7 Sideband messages
+---------------------
+
+A sideband message has the opcode in bits 31:24 and the argument in bits
+23:0. Unused argument bits are zero. Unknown opcodes are ignored.
+
+========== ================== ======== ====================================
+Opcode     Name               Dir      Argument
+========== ================== ======== ====================================
+``0x01``   ``HOP_STATE``      in       bit 0: the hop is retraining
+``0x02``   ``LINK_INIT_DONE`` in       none
+``0x81``   ``PEER_STATE``     out      bit 0: the other hop is retraining
+``0x82``   ``LINK_INIT_REQ``  out      none
+========== ================== ======== ====================================
+
+Retrain reports are state messages. After a sideband reset the adapter sends
+``PEER_STATE`` with the other hop's current state on each side, and
+``LINK_INIT_REQ`` again on a side whose hop is still in init. The link manager
+must send ``HOP_STATE`` again after a sideband reset.
+
+Each direction of each side crosses through a four-entry FIFO. The write
+pointer is Gray coded and reaches the read side through two flip-flops of the
+read clock. A message written at a rising edge of the write clock can be read
+in the cycle after the second rising edge of the read clock that follows it.
+The core side reads an inbound message in the first cycle in which it is
+visible, and the message takes effect at the end of that cycle. An outbound
+message is written at the end of the cycle in which the coordinator decides to
+send it. If ``LINK_INIT_REQ`` and ``PEER_STATE`` wait on one side at once,
+``LINK_INIT_REQ`` is sent first. A ``PEER_STATE`` that waits for room carries
+the state current when it is written.
+
+``sb_*_in_ready`` is high while the inbound FIFO has room and both of its sides
+are out of reset. ``sb_*_out_valid`` is high while the outbound FIFO holds a
+message and both of its sides are out of reset.
+
+5. Timing at the link ports
+===========================
+
+Cycle numbers below count ``clk_core`` cycles. A beat "at the port in cycle n"
+is on the pins during cycle n.
+
+5.1 Receive path
+----------------
+
+The receive path is a fixed pipeline. For a flit whose last beat is at the
+receive port in cycle ``c0``:
+
+=========== =============================================================
+Cycle       Event
+=========== =============================================================
+c1          beat 7 in the input register
+c2          verdict: far ack, nak and limit seen by the same side's
+            transmitter; receiver state (``E``, ``awaiting``, ack,
+            ``nak_pending``) updated; events counted
+c4          beat 7 and the verdict at the buffer; the flit is written and
+            committed at the end of c4; immediate frees counted at the end
+            of c4
+c5          a kept flit can hold the other side's grant
+c7          immediate frees seen by the transmitter that carries this
+            buffer's limit
+=========== =============================================================
+
+Beat k of any flit is written to the buffer at the end of the cycle four after
+it was at the port.
+
+5.2 Grant and transmit path
+---------------------------
+
+A transmitter decides in cycle ``a`` from the state that cycle shows, and its
+grant register holds the chosen flit in cycle ``g = a + 1``.
+
+* A new payload or credit-only flit has beat k at the mux in cycle ``g + k``
+  and at the transmit port in cycle ``g + 2 + k``.
+* A replayed flit has beat k at the mux in cycle ``g + 1 + k`` and at the port
+  in cycle ``g + 3 + k``, because its beats are read from the replay buffer
+  after the grant.
+* The next grant holds no earlier than ``g + 8``, or ``g + 9`` after a replayed
+  flit.
+
+Credits in cycle ``a`` are the latest far limit seen (a far limit seen in cycle
+``a`` counts) minus every sequenced grant that holds in cycle ``a`` or before.
+A buffered flit counts as available in cycle ``a`` if it was committed before
+``a`` or its verdict is at the buffer in ``a``. A replay start raised in cycle
+``x`` (a nak seen, the timer expiring, or a retrain end) can be decided in
+cycle ``x + 1`` at the earliest. A hold or release raised by the coordinator
+at the end of cycle ``m`` applies from decision cycle ``m + 1``.
+
+5.3 Header and trailer fill
+---------------------------
+
+The header is filled as beat 0 passes the mux: type, sequence number, and the
+transmission count, which is the number of sequenced grants before this one.
+The trailer is filled as beat 7 passes the mux, from the status in that cycle
+(Section 4.5). A limit freed in cycle ``r`` of a buffer read (Section 5.4) is
+in the status from cycle ``r + 3``.
+
+5.4 Fixed latencies
+-------------------
+
+With the returning transmitter idle, a credit freed by reading a flit's last
+beat out of the buffer leaves in a credit-only flit whose first beat is at the
+port six cycles after the read:
+
+=========== =============================================================
+Cycle       Event
+=========== =============================================================
+r           read of beat 7 issued (read-address register holds it)
+r + 1       freed count registered
+r + 2       first stage along the strip
+r + 3       second stage; the status is dirty
+r + 4       credit-only grant
+r + 5       first beat in the output stage
+r + 6       first beat at the port
+=========== =============================================================
+
+The transmit credit loop, from a far limit seen to a grant that uses it, is
+one cycle. A flit's last beat at a receive port in cycle ``c0``, with the other
+side's transmitter idle and holding credits, has its first beat at the other
+side's transmit port in cycle ``c0 + 7``, and its credit, once that flit's last
+beat has been read, in a credit-only flit leaving the receiving side by cycle
+``c0 + 16``.
+
+6. Resets
+=========
+
+Each reset pin is registered and passed through two more stages, so a domain's
+logic is in reset from the third rising edge of its clock after the pin is
+sampled low until the third rising edge after it is sampled high.
+
+What each reset does alone is listed below.
+
+============== ===========================================================
+Reset          Effect
+============== ===========================================================
+``rst_core_n`` clears all link state: buffered and unacknowledged flits are
+               lost, sequence numbers, transmission counts, credits and
+               counters return to zero, and both hops go to init. Link
+               transmit ports send nothing and receive ports drop every
+               beat. Both sideband FIFOs of each side are reset, so their
+               ports are not ready and messages in them are lost. The
+               AXI4-Lite port accepts no transfer while the core domain is in
+               reset. ``CTRL`` keeps its value. After the reset the adapter
+               requests link initialization on both sides (Section 4.6), and
+               each far end restarts from zero.
+``rst_cfg_n``  resets the AXI4-Lite interface and ``CTRL``. The port accepts
+               no transfer while the configuration domain is in reset. The
+               link keeps running, using the reset value of ``CTRL``.
+               Counters and status are not affected.
+``rst_sb_n``   resets both sideband FIFOs of each side. Messages in them are
+               lost and the sideband ports are not ready. The link keeps
+               running. Afterwards the adapter sends its state messages
+               again (Section 4.7).
+============== ===========================================================
+
+No port accepts a transfer while the logic behind it is in reset. A sideband
+FIFO is reset as one unit: the reset of each side reaches the other through a
+two-stage synchronizer, and the FIFO's ports stay inactive until both sides
+are out of reset. A FIFO therefore stays inactive for two to three cycles of
+the other side's clock after the later reset ends.
+
+7. Registers
+============
+
+7.1 Access
+----------
+
+Registers are 32 bits wide at word addresses (``addr[1:0]`` is ignored). All
+responses are OKAY (``00``). Reads of unmapped addresses return zero, and
+writes to them have no effect.
+
+``axil_awready`` and ``axil_wready`` are high while the respective channel
+holds no accepted request, no write response is pending and both the
+configuration and core domains are out of reset. When both an address and data
+are held, the write is performed at the end of the following ``clk_cfg`` cycle
+and ``axil_bvalid`` rises in the cycle after that. ``axil_arready`` is high
+while no read request is held, no read response is pending and both domains
+are out of reset. The read value is sampled at the end of the cycle after the
+address was accepted, and ``axil_rvalid`` rises in the next cycle.
+
+A write strobe bit enables its byte lane.
+
+7.2 Register map
+----------------
+
+The registers are listed below.
+
+========== ================ ====== ============ ===========================
+Address    Name             Access Reset        Description
+========== ================ ====== ============ ===========================
+``0x000``  ``ID``           RO     0x52544131   block identifier
+``0x004``  ``CTRL``         RW     0x0000001F   control
+``0x008``  ``STATUS``       RO     see below    hop states and occupancy
+``0x00C``  ``COUNT_CLEAR``  WO     0            clears counters
+``0x040``  ``COUNTER0``     RO     0            event counters, 16 words
+to 0x07C   to 15
+========== ================ ====== ============ ===========================
+
+The ``CTRL`` fields are listed below.
+
+======= =========== ===========================================================
+Bits    Field       Description
+======= =========== ===========================================================
+7:0     TIMEOUT     replay timeout, ``(TIMEOUT + 1) x 16`` ``clk_core`` cycles
+                    (16 to 4096)
+8       RESERVE     replay credit reserve on the optical side; in this
+                    revision reads 0 and ignores writes
+31:9    reserved    reads 0
+======= =========== ===========================================================
+
+The ``STATUS`` fields are listed below.
+
+======= ============== ======================================================
+Bits    Field          Description
+======= ============== ======================================================
+1:0     HOST_HOP       host hop state: 0 init, 1 up, 2 retrain
+3:2     OPT_HOP        optical hop state
+8:4     H2O_FLITS      flits held in the host-to-optical buffer (0 to 16)
+13:9    O2H_FLITS      flits held in the optical-to-host buffer
+19:14   HOST_UNACKED   unacknowledged flits of the host-side transmitter
+25:20   OPT_UNACKED    unacknowledged flits of the optical-side transmitter
+31:26   reserved
+======= ============== ======================================================
+
+Writing a one to bit i of ``COUNT_CLEAR`` clears ``COUNTER<i>``. The counters
+are 32 bits and wrap. Counters 0 to 7 belong to the host side and 8 to 15 to
+the optical side, in this order within each side:
+
+===== =================== =================================================
+Index Event               Counted when
+===== =================== =================================================
+0, 8  flits kept          a good payload flit is kept (verdict cycle)
+1, 9  errors              a flit fails (CRC, framing or type)
+2, 10 discards            a good payload flit is discarded
+3, 11 naks received       a good received flit carries ``nak = 1``
+4, 12 naks sent           a trailer leaves with ``nak = 1``
+5, 13 replays             a replay starts, for any reason
+6, 14 timeouts            the replay timer expires
+7, 15 flits sent          a new payload flit is granted
+===== =================== =================================================
+
+7.3 Collisions
+--------------
+
+Where requests meet on one register or resource, the outcome is as follows.
+
+================================ =========================================
+Case                             Outcome
+================================ =========================================
+read and write of one register   the read returns the value before the
+at the same edge                 write
+counter event and clear          the clear holds the counter at zero for
+                                 both ``clk_core`` cycles of the clearing
+                                 ``clk_cfg`` cycle; events in them are lost
+write address and data in        accepted together; the write is
+the same cycle                   performed one cycle later
+nak and ack in one trailer       the ack is applied first, then the
+                                 replay starts from ``ack + 1``
+credit return and a grant in     both apply: the grant spends one credit
+one cycle                        and the new limit counts in the same
+                                 decision
+nak received during a replay     the replay restarts from the nak's
+                                 ``ack + 1`` after the flit in progress
+retrain reports on both sides    both hops retrain independently; both
+at once                          transmitters are held, both limits frozen,
+                                 both ``PEER_STATE`` messages sent
+retrain end and a nak together   one replay, from the later start point
+                                 rule: the nak's ``ack + 1``
+status change during beat 7      the trailer carries the status of the
+of the flit in progress          fill cycle; a later change makes the
+                                 status dirty again
+buffer write and read of one     cannot occur: a slot is read only after
+word in one cycle                its flit was committed
+================================ =========================================
