@@ -1,0 +1,589 @@
+=========================
+Epidote-RTA adapter: plan
+=========================
+
+1. Design
+=========
+
+The adapter sits on the optical extension chiplet between the host die's
+flit-mode die-to-die link, on its west edge, and the optical engine's link, on
+its east edge. The chiplet carries four adapters stacked north to south, one
+per link, each with a spine channel along its north edge. This block is one
+adapter, built flat in ASAP7 as the level ``rta``.
+
+Both hops use the same flit-mode adapter protocol, in which a 256-byte flit is
+sent as eight 256-bit beats. The adapter terminates the link layer of each hop.
+It checks each flit, keeps it in a receive buffer and sends it on with a new
+sequence number, transmission count, acknowledgement, credit limit and CRC. The
+payload passes unchanged. Forwarding is store-and-forward. A flit is offered to
+the far transmitter only after its CRC has passed.
+
+The block carries one beat per ``clk_core`` cycle in each direction, which is
+one flit every 8 cycles. At 1.0625 GHz this gives 256 bit x 1.0625 GHz =
+272 Gb/s each way. A flit holds 1952 payload bits beside its 32-bit header and
+64-bit trailer, and the payload rate is therefore 272 x 1952 / 2048 =
+259.25 Gb/s each way.
+
+2. Units and data flow
+======================
+
+The units are listed below with their instances in ``rta`` and their planned
+size in synthesized cells before scan and repair, at four staging entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 44 18 10
+
+   * - Instances
+     - Module
+     - Function
+     - Macros
+     - Cells
+   * - ``u_rx_host`` (west), ``u_rx_opt`` (east)
+     - ``rta_rx``
+     - input registers, framing, CRC-32 check, sequence and transmission-count
+       tracking, frees at the verdict, ack and nak to send, received ack, nak
+       and limit
+     - none
+     - 4,500 each
+   * - ``u_xfer_h2o``, ``u_xfer_o2h``
+     - ``rta_xfer``
+     - two register stages carrying beat, beat index and verdict along the
+       strip
+     - none
+     - 700 each
+   * - ``u_rxbuf_h2o`` (east band), ``u_rxbuf_o2h`` (west band)
+     - ``rta_rxbuf``
+     - 16-flit buffer, slot pointers, freed count and credit limit
+     - 4 x fakeregfile_128x64 each
+     - 600 each
+   * - ``u_limit_h2o``, ``u_limit_o2h``
+     - ``rta_limit_pipe``
+     - two stages carrying a buffer's credit limit to the transmitter that
+       advertises it
+     - none
+     - 50 each
+   * - ``u_tx_host`` (west), ``u_tx_opt`` (east)
+     - ``rta_tx``
+     - far-side credit counter, arbiter over replayed, buffered and
+       credit-only flits, staging entries, beat mux, header and trailer fill,
+       CRC-32 generation, replay control and timer
+     - 2 x fakeram_256x128 each
+     - 9,000 each
+   * - ``u_control``
+     - ``rta_control``
+     - link-state coordinator (400 cells), sideband FIFOs and message codec
+       (700 per side), AXI4-Lite registers and the 16 event counters (3,500)
+     - none
+     - 5,300
+   * - ``u_reset_core``, ``u_reset_cfg``, ``u_reset_sb``
+     - ``rta_reset``
+     - pin register and two distribution stages
+     - none
+     - 3 each
+
+The sum is about 35,000 cells. Inverters for the QN-only flip-flops, scan, clock
+gates, and hold and repair buffers are expected to bring this to 45,000 to
+50,000 placed cells. Each staging entry costs about 600 cells per transmitter.
+The trial synthesis counts the cells, and ``STAGING_ENTRIES`` (2 to 6, default
+4) is then set to come nearest 50,000 placed cells. Throughput holds over that
+whole range (Section 5.4).
+
+Host to optical, a flit passes the west pins, ``u_rx_host``, ``u_xfer_h2o``
+(west to east), ``u_rxbuf_h2o`` in the east band, ``u_tx_opt`` and the east
+pins. Optical to host mirrors this through ``u_rx_opt``, ``u_xfer_o2h``,
+``u_rxbuf_o2h`` and ``u_tx_host``. Each buffer sits in the band of the
+transmitter that reads it, because a buffer read must reach the staging entries
+in two cycles. The write side is pipelined along the strip instead.
+
+Acks, naks and limits received by ``u_rx_host`` go to ``u_tx_host`` on the same
+side. Credits freed by ``u_rxbuf_h2o`` at the east end go back to the host
+through ``u_limit_h2o`` and ``u_tx_host`` at the west end, so credit returns
+run the length of the strip against the beats.
+
+SRAMs, clock gates and synchronizers sit behind wrappers
+(``rta_regfile_128x64``, ``rta_sram_256x128``, ``rta_clock_gate``,
+``rta_sync``). The kit's fakeregfile model has the wrong ports. The project
+therefore carries behavioural models of both macros.
+
+3. Protocol decisions
+=====================
+
+The rules seen at the ports are in the Interface specification, Sections 3 and
+4. The decisions behind them are listed below with the case that each one
+settles.
+
+1. The header is in beat 0 and the trailer in beat 7. The trailer carries ack,
+   nak and credit limit and is filled as beat 7 passes the beat mux, so a
+   credit that is ready by then leaves in the flit in progress. A busy
+   transmitter therefore returns a credit no later than an idle one
+   (Section 5.5).
+2. Each sequenced transmission, new or replayed, spends one far-side credit
+   and carries an 8-bit transmission count. A flit that fails its CRC frees
+   nothing, because its type cannot be trusted. The gap in the count that the
+   next good sequenced transmission reveals frees the lost and failed ones.
+   Outstanding credits cannot exceed 16, which keeps a gap below 256.
+3. Each trailer carries the limit, 16 plus the cumulative freed count modulo
+   256. A lost trailer therefore loses no credit. A received header or trailer takes
+   effect only after its flit's CRC has passed.
+4. Retry is go-back-N with a cumulative ack. A nak names the last good sequence
+   number. A new flit is granted only while fewer than 32 flits are
+   unacknowledged, which is the depth of the replay buffer. A replay timer
+   recovers a lost ack or nak. Its length is (``CTRL.TIMEOUT`` + 1) x 16
+   cycles, from 16 to 4096, and 512 after reset.
+5. A transmitter that has started no flit for 256 cycles sends a credit-only
+   flit, and so does one whose receiver has seen a nak, a duplicate or the end
+   of a retrain. A lost credit-only flit therefore cannot stall a hop.
+6. During a retrain of one hop the coordinator holds the transmitter toward it,
+   freezes the limit advertised to the other hop's sender and reports the
+   retrain on the other side's sideband. When the retrain ends the transmitter
+   replays all unacknowledged flits. Sequence numbers and transmission counts
+   survive the retrain, so no separate credit resynchronization is needed and
+   no flit is lost or duplicated.
+7. A reset of ``clk_core`` alone loses the flits held. The adapter then asks
+   both link managers for a link initialization, and both ends of each hop
+   restart from zero before any flit is sent.
+8. Bit 8 of ``CTRL`` is kept for the replay credit reserve. In the base
+   revision it reads 0 and ignores writes. In the ECO revision, with the bit
+   set, ``u_tx_opt`` grants a new flit only when at least two far-side credits
+   remain, and a pending replay may spend the last one. This leaves 15 credits
+   for new flits, so with the far end's full 112-cycle share the optical-side
+   rate falls to 16/15 x 8 = 8.53 cycles per flit while the bit is set. The
+   reserve does not return a credit that a far receiver does not free.
+
+The protocol is model-checked in Murphi before its RTL is written, at the
+smallest sizes at which requests collide. One model covers the messages of a
+hop, with loss and corruption, and treats a message that a state does not
+expect as an error. The other follows the transmitter pipeline cycle by cycle.
+Both are planned to run with ``make model`` outside CI. They have not been
+written yet. What they find, and what a model leaves out if it has to be cut
+down, will go into the Interface specification.
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks
+----------
+
+The clocks are listed below with their uncertainties.
+
+============  ==========  ==========  ===========  ===========  =====================  ========================================
+Clock         Frequency   Period      Setup        Hold         Relation               Logic
+                                      uncertainty  uncertainty
+============  ==========  ==========  ===========  ===========  =====================  ========================================
+``clk_core``  1.0625 GHz  941.18 ps   30 ps        8 ps         reference              receivers, buffers, transmitters,
+                                                                                       coordinator, counters, core side of the
+                                                                                       sideband FIFOs
+``clk_cfg``   531.25 MHz  1882.35 ps  50 ps        8 ps         ``clk_core`` divided   AXI4-Lite slave and ``CTRL``
+                                                                by two above the
+                                                                block, edges aligned
+``clk_sb``    200 MHz     5000 ps     150 ps       8 ps         asynchronous           sideband side of the FIFOs
+============  ==========  ==========  ===========  ===========  =====================  ========================================
+
+Setup is met at SS (0.63 V, 100 C) and hold at SS and at FF (0.77 V, 0 C),
+with 5% on-chip variation on cells and nets.
+
+Paths between ``clk_core`` and ``clk_cfg`` are timed as synchronous paths. The
+event counters run on ``clk_core``, because a one-cycle event would be missed
+by a ``clk_cfg`` counter, and they are read from ``clk_cfg`` over these paths.
+
+Sideband messages cross through four-entry FIFOs with Gray-coded pointers and
+two-stage synchronizers (``rta_sync``). Each pointer crossing is bounded by a
+maximum delay of one ``clk_core`` period with its hold check removed, because
+the synchronizer, not the clock relation, sets what is captured.
+
+Clock gates are ICGx1 cells behind ``rta_clock_gate``. They gate the transfer
+stages, the staging entries and the replay read path, and their SE pin is on
+``scan_en``.
+
+4.2 Resets
+----------
+
+``rst_core_n``, ``rst_cfg_n`` and ``rst_sb_n`` are active low and synchronous
+to their clocks. Each is registered at its pin and passed through two more
+stages (``u_reset_core``, ``u_reset_cfg``, ``u_reset_sb``). A domain is in
+reset from the third rising edge after the pin is sampled low. A domain in
+reset accepts no transfer on any port whose logic lies behind it, whether that
+logic is in the domain itself or is fed by it. A sideband FIFO is reset as one
+unit, with each side's reset reaching the other side through ``rta_sync``.
+What each reset does alone is given in the Interface specification, Section 6.
+
+4.3 Modes
+---------
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and all
+three clocks run at 100 MHz. Port budgets in both modes are given in the
+Integration notes, Section 7.
+
+5. Pipeline and cycle budgets
+=============================
+
+5.1 The credit loop
+-------------------
+
+A receive buffer holds 16 flits. A sender at full rate grants a flit every 8
+cycles, so the credit that one grant spends must be usable again by the grant
+16 flits later, 16 x 8 = 128 cycles on. A credit loop runs from a grant that
+spends a credit to the first grant that can use it again, and it must stay
+within these 128 cycles.
+
+The adapter owns the part of the loop from a flit's last beat at its receive
+port to the first beat of the flit that returns its credit at the transmit
+port on the same side, with that transmitter idle. This share is at most 16
+cycles. The sending die owns the other 112 cycles, which include its own
+serialization, the channel both ways and its check of the returning flit. The
+testbench's far ends are adapters of the same protocol and pipeline, with a
+channel delay that makes their share 112 cycles.
+
+5.2 Transmit credit loop
+------------------------
+
+The far-side credit counter, its update from the limit registered by the
+receiver on the same side, the arbiter and the registered grant close in one
+cycle inside the band. The loop is about 15 gate levels deep. A second cycle
+would spend credits that the 128-cycle loop does not have.
+
+The grant register is replicated. One copy closes the loop, others drive the
+select groups of the beat mux, and others are the buffer's read-address and
+read-enable registers. The mux therefore does not see a combinational grant, and
+the read of beat S is issued in the cycle in which the grant register holds.
+
+5.3 Grant to port and staging entries
+-------------------------------------
+
+A new or credit-only flit has its first beat at the transmit port two cycles
+after its grant, and a replayed flit three, because its beats are read from the
+replay buffer after the grant (Interface specification, Section 5.2). After a
+replayed flit the next grant can hold no earlier than 9 cycles on, and a replay
+therefore runs at 9 cycles per flit.
+
+Each staging entry is a 256-bit register ahead of the beat mux. The entries
+prefetch beats 0 to S-1 of the next buffered flit, before its verdict if need
+be, and the reads of beats S to 7 follow the grant one per cycle. A read whose
+address register holds in cycle n lands in a staging entry at the end of cycle
+n+1, so two entries are the fewest that sustain one beat per cycle.
+
+5.4 The adapter's share, cycle by cycle
+---------------------------------------
+
+The steps of the adapter's share for a host-to-optical flit are listed below,
+at S = 2, the slowest setting accepted. Cycles c10 to c16 are the 6-cycle
+credit return of the Interface specification, Section 5.4, with r = c10.
+
+======== =============================================================== ====================
+Cycle    Event                                                           Unit
+======== =============================================================== ====================
+c0       beat 7 at the west receive port
+c1       beat 7 in the input register                                    ``u_rx_host``
+c2       CRC verdict, frees and receiver state                           ``u_rx_host``
+c3       first stage along the strip                                     ``u_xfer_h2o``
+c4       second stage, flit written and committed at the end of c4       ``u_xfer_h2o``
+c5       grant register holds the flit, read of beat 2 issued            ``u_tx_opt``
+c7       first beat at the east transmit port                            ``u_tx_opt``
+c10      read of beat 7 issued, which frees the slot (r)                 ``u_rxbuf_h2o``
+c11      freed count registered (r+1)                                    ``u_rxbuf_h2o``
+c12      first limit stage (r+2)                                         ``u_limit_h2o``
+c13      second limit stage, status dirty (r+3)                          ``u_limit_h2o``
+c14      credit-only grant (r+4)                                         ``u_tx_host``
+c15      first beat in the output stage (r+5)                            ``u_tx_host``
+c16      first beat at the west transmit port (r+6)                      ``u_tx_host``
+======== =============================================================== ====================
+
+The read of beat 7 is issued in cycle c5 + 7 - S, which makes the share
+18 - S cycles. The share and the loop's margin are listed below for the accepted
+staging settings, with the far end at its full 112 cycles.
+
+=====  ===============  ================  =====  ==========  ======
+S      Read of beat 7   Credit at port    Share  Loop        Margin
+=====  ===============  ================  =====  ==========  ======
+2      c10              c16               16     128 cycles  0
+4      c8               c14               14     126 cycles  2
+6      c6               c12               12     124 cycles  4
+=====  ===============  ================  =====  ==========  ======
+
+Throughput therefore holds at one flit every 8 cycles for all settings from 2
+to 6.
+
+5.5 Credit return with a busy transmitter
+-----------------------------------------
+
+When the returning transmitter is busy, the credit rides in the trailer of the
+flit in progress. The limit enters the status in cycle r+3. In the idle case
+the credit-only flit's beat 7 passes the mux in r+11. A busy transmitter passes
+a beat 7 through the mux at least once in 8 cycles, or once in 9 during a replay,
+so the first trailer filled at or after r+3 passes the mux by r+11 at the
+latest. The loop is therefore no longer in the busy case than in the idle case,
+whatever the phase between the two directions. During a replay this holds with
+no cycle to spare.
+
+5.6 Port registers
+------------------
+
+Each link port is registered in its band, with no logic between the pin and
+the register.
+
+6. Memories
+===========
+
+The memories are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 34 28
+
+   * - Memory
+     - Macros
+     - Organization
+     - Access
+   * - Receive buffer, one per direction
+     - 4 x fakeregfile_128x64, 8.36 x 33.6 um
+     - word = slot x 8 + beat, each macro holds 64 bits of each beat, write
+       mask tied to ones
+     - one write and one read per cycle, both ports on ``clk_core``
+   * - Replay buffer, one per transmitter
+     - 2 x fakeram_256x128, 16.72 x 84.0 um
+     - word = (sequence mod 32) x 8 + beat, each macro holds 128 bits of each
+       beat
+     - single port, one write for each beat of a new flit sent, reads only
+       during a replay
+
+A buffer word is not read in the cycle in which it is written, because a slot
+is read only after its flit was committed. The replay buffer's writes and reads
+cannot meet, because a replay starts after the flit in progress and no new flit
+is sent while it runs.
+
+The macros' Liberty views are single views used at all corners. They give
+218 ps from clock to output and 50 ps of setup and of hold. All figures on macro
+paths are therefore estimates. Sign-off derates such instances by 10%. A read
+that lands in a staging entry then has 941.18 - 1.1 x 218 - 30 = 671 ps for
+the wire from the macro and the register's setup (estimate).
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline is a 4:1 die with its long axis east-west, at a starting
+utilization of 47%, counting standard cells and macros over the core area of
+the netlist at RTL freeze. The twelve macros cover
+
+  8 x 8.36 x 33.6 + 4 x 16.72 x 84.0 = 2,247.2 + 5,617.9 = 7,865.1 um2,
+
+so the core area is
+
+  A_core = (A_cells + 7,865.1) / 0.47.
+
+The replay macros can only stand upright (R0 or MY), because their pins are M4
+shapes on one vertical edge and M4 runs east-west. They sit flush with the
+south core edge, which has no pins, and the core must be at least 86 um tall to
+hold the 84 um macro with 2 um above it.
+
+With 1 um core margins on a 4:1 die, the core height H follows from
+H x (4H + 6) = A_core. Where H is at least 86 um, that outline is used. Where
+it is shorter, the core keeps 86 um and is A_core / 86 wide, the die is
+88 x 352 um, and the remaining width becomes pin-escape margin on the west and
+east edges. The die stays 4:1 and the utilization over the core stays 47% in
+both cases. The two cases meet at A_core = 86 x 350 = 30,100 um2, which is
+A_cells = 6,282 um2. Core heights are rounded up to whole 0.27 um rows
+(86 um becomes 319 rows, 86.13 um).
+
+The standard-cell area at RTL freeze is estimated at 4,800 to 7,000 um2 for
+about 35,000 synthesized cells. The outline over that range is listed below.
+
+============  ==========  ===========  ================  ===============  =================
+A_cells um2   A_core um2  4:1 height   Core W x H um     Die W x H um     West, east margin
+============  ==========  ===========  ================  ===============  =================
+4,800         26,947      81.3 um      313.3 x 86.0      352.0 x 88.0     19.3 um
+5,600         28,649      83.9 um      333.1 x 86.0      352.0 x 88.0     9.4 um
+6,282         30,100      86.0 um      350.0 x 86.0      352.0 x 88.0     1.0 um
+7,000         31,628      88.2 um      358.7 x 88.2      360.7 x 90.2     1.0 um
+============  ==========  ===========  ================  ===============  =================
+
+Most of the estimated range falls under 6,282 um2, where the 86 um case
+applies. The trial synthesis measures A_cells and settles the case, and the
+figure at RTL freeze fixes the outline, which then joins the specification's
+limits. The trial synthesis has not been run yet, and no measured figure stands
+here.
+
+7.2 Macro placement
+-------------------
+
+Each macro's pins face logic and not the back of another macro. The order from
+west to east is listed below.
+
+====  ==================================================================  ===========
+Step  Contents                                                            Orientation
+====  ==================================================================  ===========
+1     ``u_tx_host`` outer replay macro, pins east                         MY
+2     west band: ``u_rx_host``, ``u_tx_host``, ``u_rxbuf_o2h`` regfiles
+3     ``u_tx_host`` inner replay macro, pins west                         R0
+4     middle: ``u_xfer_*``, ``u_limit_*``, ``u_control`` under the north
+      pins
+5     ``u_tx_opt`` inner replay macro, pins east                          MY
+6     east band: ``u_rx_opt``, ``u_tx_opt``, ``u_rxbuf_h2o`` regfiles
+7     ``u_tx_opt`` outer replay macro, pins west                          R0
+====  ==================================================================  ===========
+
+The bands also hold the macros' hold buffers. Inside a band the four regfiles
+form either a row along the south edge or a 2 x 2 block, and the first
+placement's congestion map decides which. The pin groups of each edge are given
+in the Integration notes, Section 2.
+
+7.3 Routing over the replay macros
+----------------------------------
+
+The macros block M1 to M4, and M5 and M7 run north-south, so all nets that
+cross a replay macro column east-west use M6. At a 64 nm pitch M6 has
+84 / 0.064 = 1,312 tracks over the macro, and 984 after the router's 25%
+adjustment. The crossings are listed below.
+
+=================  ==========================================================  =====  ===========
+Macro column       Nets crossing                                               Nets   M6 use
+=================  ==========================================================  =====  ===========
+outer (each end)   link pins to the band's port registers                      ~520   53% of 984
+inner (each end)   both 256-bit buses with index and verdict, limits, control  ~560   57% of 984
+=================  ==========================================================  =====  ===========
+
+This leaves about 420 tracks over each column. M6 carries no power straps over
+the macro columns. Had both replay macros of a band faced the same way, the far
+macro's 820 or so nets would have crossed the near one, 84% of the usable
+tracks.
+
+8. Power grid and IR drop
+=========================
+
+M1 and M2 followpin rails, M5 straps (which also meet the macros' M4 pins), M6
+straps outside the macro columns and M7 straps feed a mesh on M8 and M9. M8 and
+M9 carry only power, and signals use M1 to M7. The chiplet feeds the block from
+micro-bumps. Each rail's bumps stand on a 50 um grid, the VSS grid offset by
+25 um from the VDD grid, and each bump feeds the M9 straps under its 16 um pad.
+
+The power estimate is listed below.
+
+========================  =====  ========  ========
+Source                    Count  Each      Total
+========================  =====  ========  ========
+fakeregfile_128x64        8      2.0 mW    16.0 mW
+fakeram_256x128           4      3.5 mW    14.0 mW
+standard cells                             ~30 mW
+total                                      ~60 mW
+========================  =====  ========  ========
+
+At 0.70 V this is about 86 mA on each rail, and over a 352 x 88 um die it is
+about 1.9 W/mm2. The static drop limit is 3% of the supply on each net, 21 mV
+at 0.70 V. With each rail's bumps 100 um apart the drop was estimated at 3.1
+to 3.6% (Design review, B3). The spreading drop in a uniformly loaded mesh grows
+roughly with the square of the feed pitch, so the 50 um grid is expected to
+leave a wide margin (estimate). The drop is checked with these figures on the
+trial floorplan to size the mesh before routing, and again at sign-off.
+The 3% is the block's share from its M9 pads to the cells. The chiplet's own
+drop up to the pads adds to it (Integration notes, Section 6).
+
+9. Clock tree
+=============
+
+The clock pins sit at the middle of the north edge. The ``clk_core`` and
+``clk_cfg`` trees are balanced together, because paths between them are timed
+as synchronous. The macros' clock pins hang on the register tree.
+
+The port registers sit at both ends of the strip, up to about 350 um apart. On ASAP7
+they must be clocked within the larger of 5% of the period and 30 ps of the
+mean arrival, which is 0.05 x 941.18 = 47 ps on ``clk_core``. The tree
+therefore runs as a trunk along the strip with taps into each band. The same
+rule gives 94 ps on ``clk_cfg`` and 250 ps on ``clk_sb``.
+
+10. Scan
+========
+
+Scan is full scan with SDFH flip-flops, which have only a QN output. The
+chains therefore invert. ``scan_en``, ``scan_in[11:0]`` and ``scan_out[11:0]`` are
+declared in the RTL, and the chains are stitched by location after a first
+global placement. Chains follow clock domains and are balanced within each. No
+chain ends on a synchronizer's first stage. The chains are listed below.
+
+==========  ==============  ===================  ========================
+Chains      Clock           Flip-flops           Length per chain
+==========  ==============  ===================  ========================
+0 to 9      ``clk_core``    ~7,300 at S = 6      ~730
+10          ``clk_cfg``     under 400            under 400
+11          ``clk_sb``      under 400            under 400
+==========  ==============  ===================  ========================
+
+Flip-flop counts are estimates. Each staging entry adds 512 flip-flops over the
+two transmitters, about 51 per ``clk_core`` chain. At 100 MHz a chain of 750
+shifts in 7.5 us.
+
+The flow's constraints leave ``scan_en`` free, so that shift paths through
+gated registers get hold repair. The sign-off modes hold it by case analysis,
+0 in ``func`` and 1 in ``shift``.
+
+11. Threshold voltages
+======================
+
+LVT is the primary threshold voltage, with RVT. SLVT is used only where timing
+repair needs it and stays at or below 25% of cells for the chiplet's leakage
+budget. A project script counts it at each stage.
+
+12. ECO readiness
+=================
+
+The ECO adds the ``CTRL.RESERVE`` flip-flop on ``clk_cfg`` and a condition in
+the grant of ``u_tx_opt``. It must fit within 80 added cells and 300 moved
+ones, with the clock tree and macros frozen. The new flip-flop joins an
+existing ``clk_cfg`` leaf and the ``clk_cfg`` scan chain.
+
+The base revision keeps at least 60 ps of setup slack at SS on the credit loop
+after routing, for the two gate levels or so that the condition adds, and
+leaves whitespace beside the arbiter of ``u_tx_opt`` and the registers in
+``u_control``. The ECO is a patch in ``eco/`` applied to a copy of the RTL, a
+script on the routed base database and an equivalence proof against the
+patched RTL. It is signed off as ``rta_eco`` with the base revision's limits.
+
+13. Names fixed for sign-off
+============================
+
+The level is ``rta`` and the ECO revision is ``rta_eco``. The modes are
+``func`` and ``shift``, the clocks ``clk_core``, ``clk_cfg`` and ``clk_sb``,
+and the port prefixes ``host_rx_``, ``host_tx_``, ``opt_rx_``, ``opt_tx_``,
+``axil_``, ``sb_``, ``scan_`` and ``rst_``. The figures that the testbench
+prints are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 10 40
+
+   * - Printed line
+     - Run
+     - Limit
+     - Meaning
+   * - ``FIGURE cycles_per_flit``
+     - ``test=workload``
+     - 8.0
+     - the larger of the two directions
+   * - ``FIGURE credit_return_cycles``
+     - ``test=latency``
+     - 6
+     - first beat at the port after the read of beat 7, with the returning
+       transmitter idle
+
+14. Changes against the architecture plan
+=========================================
+
+The project departs from the architecture plan in the points below.
+
+1. The receiver, not the buffer, tracks the expected transmission count. It
+   computes the frees at the verdict and passes them to the buffer with the
+   verdict. A good out-of-sequence flit is discarded and freed whether or not a
+   replay is awaited, and so is a kept flit that finds the buffer full.
+2. A replayed flit leaves one cycle later after its grant than a new one,
+   because its beats are read from the replay buffer after the grant
+   (Interface specification, Section 5.2). The next grant after it holds 9
+   cycles on.
+3. An idle transmitter sends a credit-only flit after 256 cycles without a
+   flit, and one is also requested on a received nak, so a lost credit-only
+   flit cannot stall a hop.
+4. ``CTRL`` holds ``TIMEOUT`` in bits 7 to 0 and the reserve bit at bit 8.
+5. The coordinator, the sideband FIFOs and the registers are one instance,
+   ``u_control``, and the credit-limit stages along the strip are the
+   instances ``u_limit_h2o`` and ``u_limit_o2h``.
