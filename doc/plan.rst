@@ -124,16 +124,17 @@ settles.
    next good sequenced transmission reveals frees the lost and failed ones.
    Outstanding credits cannot exceed 16, which keeps a gap below 256.
 3. Each trailer carries the limit, 16 plus the cumulative freed count modulo
-   256. A lost trailer therefore loses no credit. A received header or trailer takes
-   effect only after its flit's CRC has passed.
+   256. A lost trailer therefore loses no credit. A received header or
+   trailer takes effect only after its flit's CRC has passed.
 4. Retry is go-back-N with a cumulative ack. A nak names the last good sequence
    number. A new flit is granted only while fewer than 32 flits are
    unacknowledged, which is the depth of the replay buffer. A replay timer
    recovers a lost ack or nak. Its length is (``CTRL.TIMEOUT`` + 1) x 16
    cycles, from 16 to 4096, and 512 after reset.
-5. A transmitter that has started no flit for 256 cycles sends a credit-only
-   flit, and so does one whose receiver has seen a nak, a duplicate or the end
-   of a retrain. A lost credit-only flit therefore cannot stall a hop.
+5. A transmitter that has started no flit for 256 cycles requests a status
+   refresh, which it sends as a credit-only flit. A received nak, a discarded
+   duplicate and the end of a retrain request one too. A lost credit-only flit
+   therefore cannot stall a hop.
 6. During a retrain of one hop the coordinator holds the transmitter toward it,
    freezes the limit advertised to the other hop's sender and reports the
    retrain on the other side's sideband. When the retrain ends the transmitter
@@ -245,8 +246,9 @@ would spend credits that the 128-cycle loop does not have.
 
 The grant register is replicated. One copy closes the loop, others drive the
 select groups of the beat mux, and others are the buffer's read-address and
-read-enable registers. The mux therefore does not see a combinational grant, and
-the read of beat S is issued in the cycle in which the grant register holds.
+read-enable registers. The mux therefore does not see a combinational grant,
+and the read of beat S is issued in the cycle in which the grant register
+holds.
 
 5.3 Grant to port and staging entries
 -------------------------------------
@@ -290,8 +292,8 @@ c16      first beat at the west transmit port (r+6)                      ``u_tx_
 ======== =============================================================== ====================
 
 The read of beat 7 is issued in cycle c5 + 7 - S, which makes the share
-18 - S cycles. The share and the loop's margin are listed below for the accepted
-staging settings, with the far end at its full 112 cycles.
+18 - S cycles. The share and the loop's margin are listed below for the
+accepted staging settings, with the far end at its full 112 cycles.
 
 =====  ===============  ================  =====  ==========  ======
 S      Read of beat 7   Credit at port    Share  Loop        Margin
@@ -309,10 +311,10 @@ to 6.
 
 When the returning transmitter is busy, the credit rides in the trailer of the
 flit in progress. The limit enters the status in cycle r+3. In the idle case
-the credit-only flit's beat 7 passes the mux in r+11. A busy transmitter passes
-a beat 7 through the mux at least once in 8 cycles, or once in 9 during a replay,
-so the first trailer filled at or after r+3 passes the mux by r+11 at the
-latest. The loop is therefore no longer in the busy case than in the idle case,
+the credit-only flit's beat 7 passes the mux in r+11. A busy transmitter
+passes a beat 7 through the mux at least once in 8 cycles, or once in 9 during
+a replay, so the first trailer filled at or after r+3 passes the mux by r+11
+at the latest. The loop is therefore no longer in the busy case than in the idle case,
 whatever the phase between the two directions. During a replay this holds with
 no cycle to spare.
 
@@ -487,9 +489,9 @@ The clock pins sit at the middle of the north edge. The ``clk_core`` and
 ``clk_cfg`` trees are balanced together, because paths between them are timed
 as synchronous. The macros' clock pins hang on the register tree.
 
-The port registers sit at both ends of the strip, up to about 350 um apart. On ASAP7
-they must be clocked within the larger of 5% of the period and 30 ps of the
-mean arrival, which is 0.05 x 941.18 = 47 ps on ``clk_core``. The tree
+The port registers sit at both ends of the strip, up to about 350 um apart.
+On ASAP7 they must be clocked within the larger of 5% of the period and 30 ps
+of the mean arrival, which is 0.05 x 941.18 = 47 ps on ``clk_core``. The tree
 therefore runs as a trunk along the strip with taps into each band. The same
 rule gives 94 ps on ``clk_cfg`` and 250 ps on ``clk_sb``.
 
@@ -497,9 +499,9 @@ rule gives 94 ps on ``clk_cfg`` and 250 ps on ``clk_sb``.
 ========
 
 Scan is full scan with SDFH flip-flops, which have only a QN output. The
-chains therefore invert. ``scan_en``, ``scan_in[11:0]`` and ``scan_out[11:0]`` are
-declared in the RTL, and the chains are stitched by location after a first
-global placement. Chains follow clock domains and are balanced within each. No
+chains therefore invert. ``scan_en``, ``scan_in[11:0]`` and
+``scan_out[11:0]`` are declared in the RTL, and the chains are stitched by
+location after a first global placement. Chains follow clock domains and are balanced within each. No
 chain ends on a synchronizer's first stage. The chains are listed below.
 
 ==========  ==============  ===================  ========================
