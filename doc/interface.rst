@@ -1,6 +1,6 @@
-==========================================
+============================================
 Epidote-RTA adapter: interface specification
-==========================================
+============================================
 
 .. contents::
    :depth: 2
