@@ -1,0 +1,102 @@
+// ============================================================================
+// rta_sb_fifo.sv : four-entry Gray-pointer clock-crossing FIFO
+// ============================================================================
+
+module rta_sb_fifo #(
+  parameter int WIDTH = 32
+) (
+  // ---------------------------------------------------------------- write side
+  input  logic             wr_clk,
+  input  logic             wr_reset,
+  input  logic             wr_valid,
+  output logic             wr_ready,
+  input  logic [WIDTH-1:0] wr_data,
+
+  // ---------------------------------------------------------------- read side
+  input  logic             rd_clk,
+  input  logic             rd_reset,
+  output logic             rd_valid,
+  input  logic             rd_ready,
+  output logic [WIDTH-1:0] rd_data
+);
+
+  logic [WIDTH-1:0] storage [4];
+  logic [2:0]       wr_binary;
+  logic [2:0]       wr_gray;
+  logic [2:0]       wr_binary_next;
+  logic [2:0]       rd_gray_at_wr;
+  logic             full;
+  logic             write;
+  logic [2:0]       rd_binary;
+  logic [2:0]       rd_gray;
+  logic [2:0]       rd_binary_next;
+  logic [2:0]       wr_gray_at_rd;
+  logic             empty;
+  logic             read;
+
+  // ==========================================================================
+  // Write side
+  // ==========================================================================
+
+  // full when the pointers differ in the two top Gray bits only
+  assign full           = (wr_gray == {~rd_gray_at_wr[2:1], rd_gray_at_wr[0]});
+  assign wr_ready       = ~wr_reset & ~full;
+  assign write          = wr_valid & wr_ready;
+  assign wr_binary_next = wr_binary + 3'd1;
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_reset) begin
+      wr_binary <= '0;
+      wr_gray   <= '0;
+    end else if (write) begin
+      wr_binary <= wr_binary_next;
+      wr_gray   <= wr_binary_next ^ (wr_binary_next >> 1);
+    end
+  end
+
+  // storage has no reset; an entry is read only after its write is visible
+  always_ff @(posedge wr_clk) begin
+    if (write) begin
+      storage[wr_binary[1:0]] <= wr_data;
+    end
+  end
+
+  rta_sync #(
+    .WIDTH (3)
+  ) u_sync_rd_pointer (
+    .clk (wr_clk),
+    .d   (rd_gray),
+    .q   (rd_gray_at_wr)
+  );
+
+  // ==========================================================================
+  // Read side
+  // ==========================================================================
+
+  assign empty          = (rd_gray == wr_gray_at_rd);
+  assign rd_valid       = ~rd_reset & ~empty;
+  assign read           = rd_valid & rd_ready;
+  assign rd_binary_next = rd_binary + 3'd1;
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_reset) begin
+      rd_binary <= '0;
+      rd_gray   <= '0;
+    end else if (read) begin
+      rd_binary <= rd_binary_next;
+      rd_gray   <= rd_binary_next ^ (rd_binary_next >> 1);
+    end
+  end
+
+  // zero while no message is offered
+  assign rd_data = rd_valid ? storage[rd_binary[1:0]] : '0;
+
+  rta_sync #(
+    .WIDTH (3)
+  ) u_sync_wr_pointer (
+    .clk (rd_clk),
+    .d   (wr_gray),
+    .q   (wr_gray_at_rd)
+  );
+
+endmodule
