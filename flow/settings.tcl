@@ -1,0 +1,136 @@
+# ==============================================================================
+# settings.tcl : flow settings by stage
+# ==============================================================================
+
+# ==============================================================================
+# Design, folders and kit
+# ==============================================================================
+
+set design        rta
+set build_dir     build/flow
+
+if {[info exists ::env(FLOW_HOME)]} {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+} else {
+  set platform_dir /opt/orfs/flow/platforms/asap7
+}
+set lib_dir       $platform_dir/lib/NLDM
+set lef_dir       $platform_dir/lef
+
+set tech_lef      $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs     [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+                        $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
+                        $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs    [list $lef_dir/fakeram_256x128.lef \
+                        $lef_dir/fakeregfile_128x64.lef]
+
+# The macros have one typical view, which serves every corner.
+set macro_libs    [list $lib_dir/fakeram_256x128.lib \
+                        $lib_dir/fakeregfile_128x64.lib]
+
+# Liberty files of one corner for the given threshold flavours.
+proc cell_libs {corner flavours} {
+  global lib_dir
+  set files {}
+  foreach vt $flavours {
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                  $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                  $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+                  $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+                  $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+set synth_corner   SS
+set synth_flavours {LVT RVT}
+
+# DFFHQx4 has no scan twin, and scan flops and latches come only from the scan
+# swap. The small xp cells are barred as in the kit's own flow, for routing.
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* SDF* DHL* DLL*}
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+set site              asap7sc7p5t
+set row_height        0.270
+set site_width        0.054
+
+set target_util       0.47
+set aspect            4.0
+
+# about 1 um all round, on the row and M4 grids
+set core_margin       1.08
+
+# The replay macros are 84 um tall and stand upright on the south core edge.
+set min_core_height   86.0
+
+set replay_master     fakeram_256x128
+set regfile_master    fakeregfile_128x64
+
+# regfiles of each band as a 2 x 2 block or as a row along the south edge
+set regfile_arrangement block
+set regfile_channel   12.0
+set macro_halo        2.0
+
+# pin layers: link edges on M6 above the macros, north edge on M5 and M7
+set link_pin_layer    M6
+set north_pin_layers  {M5 M7}
+
+set tap_cell          TAPCELL_ASAP7_75t_R
+set tap_distance      25
+
+# ==============================================================================
+# Power grid
+# ==============================================================================
+
+set rail_width        0.018
+set m5_width          0.120
+set m5_pitch          5.400
+set m6_width          0.288
+set m6_pitch          5.400
+set m7_width          0.544
+set m7_pitch          10.800
+set m8_width          1.600
+set m8_pitch          21.600
+set m9_width          1.600
+set m9_pitch          21.600
+
+# M6 over each replay macro, far sparser than the core's, only to feed it
+set column_m6_pitch   16.200
+
+# Via cut pitches that keep V6 and V8 arrays within the deck's spacing.
+set m6_m7_cut_pitch   {0.078 0.078}
+set m8_m9_cut_pitch   {0.114 0.114}
+
+# The kit gives M8 and M9 no resistance; these are the extraction rules' values.
+set m8_resistance     8.4e-3
+set m9_resistance     8.9e-3
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+set scan_flop_map     {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set core_chains       10
+set cfg_chain         10
+set sb_chain          11
+set scan_buffer       BUFx4_ASAP7_75t_R
+set scan_fanout       24
+
+# ==============================================================================
+# Placement and repair
+# ==============================================================================
+
+set layout_flavours   {LVT RVT SLVT}
+set layout_dont_use   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* ICG*}
+set place_density     0.62
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+set setup_margin      0.0
+set slvt_limit        0.25
