@@ -25,12 +25,16 @@ module rta_sb_fifo #(
   logic [2:0]       wr_gray;
   logic [2:0]       wr_binary_next;
   logic [2:0]       rd_gray_at_wr;
+  logic [2:0]       rd_gray_synced;
+  logic [1:0]       wr_settle;
   logic             full;
   logic             write;
   logic [2:0]       rd_binary;
   logic [2:0]       rd_gray;
   logic [2:0]       rd_binary_next;
   logic [2:0]       wr_gray_at_rd;
+  logic [2:0]       wr_gray_synced;
+  logic [1:0]       rd_settle;
   logic             empty;
   logic             read;
 
@@ -39,6 +43,7 @@ module rta_sb_fifo #(
   // ==========================================================================
 
   // full when the pointers differ in the two top Gray bits only
+  assign rd_gray_at_wr  = wr_settle[1] ? rd_gray_synced : 3'd0;
   assign full           = (wr_gray == {~rd_gray_at_wr[2:1], rd_gray_at_wr[0]});
   assign wr_ready       = ~wr_reset & ~full;
   assign write          = wr_valid & wr_ready;
@@ -66,13 +71,24 @@ module rta_sb_fifo #(
   ) u_sync_rd_pointer (
     .clk (wr_clk),
     .d   (rd_gray),
-    .q   (rd_gray_at_wr)
+    .q   (rd_gray_synced)
   );
+
+  // The synchronizer has no reset, so its output reads zero for two cycles
+  // after a reset of this side, as if both of its stages had been reset.
+  always_ff @(posedge wr_clk) begin
+    if (wr_reset) begin
+      wr_settle <= 2'b00;
+    end else begin
+      wr_settle <= {wr_settle[0], 1'b1};
+    end
+  end
 
   // ==========================================================================
   // Read side
   // ==========================================================================
 
+  assign wr_gray_at_rd  = rd_settle[1] ? wr_gray_synced : 3'd0;
   assign empty          = (rd_gray == wr_gray_at_rd);
   assign rd_valid       = ~rd_reset & ~empty;
   assign read           = rd_valid & rd_ready;
@@ -88,15 +104,22 @@ module rta_sb_fifo #(
     end
   end
 
-  // zero while no message is offered
-  assign rd_data = rd_valid ? storage[rd_binary[1:0]] : '0;
+  assign rd_data = storage[rd_binary[1:0]];
 
   rta_sync #(
     .WIDTH (3)
   ) u_sync_wr_pointer (
     .clk (rd_clk),
     .d   (wr_gray),
-    .q   (wr_gray_at_rd)
+    .q   (wr_gray_synced)
   );
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_reset) begin
+      rd_settle <= 2'b00;
+    end else begin
+      rd_settle <= {rd_settle[0], 1'b1};
+    end
+  end
 
 endmodule
