@@ -53,9 +53,9 @@ module rta_coord
   logic        retrain_start[SIDES];
   logic        retrain_end  [SIDES];
   logic        peer_change  [SIDES];
+  logic        peer_wanted  [SIDES];
   logic        init_pending [SIDES];
   logic        peer_pending [SIDES];
-  logic        resume       [SIDES];
   tx_control_t control      [SIDES];
 
   // ==========================================================================
@@ -110,19 +110,19 @@ module rta_coord
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        state[side]  <= HOP_INIT;
-        resume[side] <= 1'b0;
+        state[side] <= HOP_INIT;
       end else begin
-        state[side]  <= state_next[side];
-        resume[side] <= retrain_end[side];
+        state[side] <= state_next[side];
       end
     end
 
-    // hold while not up, freeze the other side's limit during a retrain here
+    // Hold and freeze follow the state register. The retrain end is raised
+    // in the cycle the report is read, like a received nak, so the replay is
+    // decided in the first cycle after the hold is released.
     assign control[side].hold         = (state[side] != HOP_UP);
     assign control[side].freeze_limit = (state[1 - side] == HOP_RETRAIN);
-    assign control[side].replay_all   = resume[side];
-    assign control[side].refresh      = resume[side];
+    assign control[side].replay_all   = retrain_end[side];
+    assign control[side].refresh      = retrain_end[side];
 
   end
 
@@ -130,26 +130,29 @@ module rta_coord
   // Outbound messages
   // ==========================================================================
 
-  // Both messages are pending while the side's FIFO is in reset and go out
-  // once it is up, LINK_INIT_REQ first. PEER_STATE carries the other hop's
-  // state as it stands at the end of the cycle in which it is written.
+  // LINK_INIT_REQ is pending from the core reset, and again after a
+  // sideband reset while the hop is in init. PEER_STATE is pending after a
+  // sideband reset and after every retrain start or end of the other hop.
+  // LINK_INIT_REQ goes first, and PEER_STATE carries the other hop's state
+  // as it stands at the end of the cycle in which it is written.
   for (genvar side = 0; side < SIDES; side++) begin : g_message
 
     assign peer_change[side] = retrain_start[1 - side] | retrain_end[1 - side];
-    assign send_init[side]   = out_room[side] & init_pending[side] & (state[side] == HOP_INIT);
-    assign send_peer[side]   = out_room[side] & ~send_init[side] & (peer_pending[side] | peer_change[side]);
+    assign peer_wanted[side] = peer_pending[side] | peer_change[side];
+    assign send_init[side]   = out_room[side] & init_pending[side];
+    assign send_peer[side]   = out_room[side] & ~init_pending[side] & peer_wanted[side];
     assign peer_arg[side]    = (state_next[1 - side] == HOP_RETRAIN);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         init_pending[side] <= 1'b1;
-        peer_pending[side] <= 1'b1;
+        peer_pending[side] <= 1'b0;
       end else if (!sb_active[side]) begin
-        init_pending[side] <= 1'b1;
+        init_pending[side] <= init_pending[side] | (state_next[side] == HOP_INIT);
         peer_pending[side] <= 1'b1;
       end else begin
-        init_pending[side] <= init_pending[side] & ~send_init[side] & (state[side] == HOP_INIT);
-        peer_pending[side] <= (peer_pending[side] | peer_change[side]) & ~send_peer[side];
+        init_pending[side] <= init_pending[side] & ~send_init[side];
+        peer_pending[side] <= peer_wanted[side] & ~send_peer[side];
       end
     end
 
