@@ -314,54 +314,123 @@ module rta
   // Link-state coordinator, sideband and registers
   // ==========================================================================
 
-  // Ports of these three are completed by the control units.
-  rta_control u_control (
-    .clk_core          (clk_core),
-    .clk_cfg           (clk_cfg),
-    .clk_sb            (clk_sb),
-    .rst_core          (rst_core),
-    .rst_cfg           (rst_cfg),
-    .rst_sb            (rst_sb),
-    .sb_host_in_valid  (sb_host_in_valid),
-    .sb_host_in_ready  (sb_host_in_ready),
-    .sb_host_in_data   (sb_host_in_data),
-    .sb_host_out_valid (sb_host_out_valid),
-    .sb_host_out_ready (sb_host_out_ready),
-    .sb_host_out_data  (sb_host_out_data),
-    .sb_opt_in_valid   (sb_opt_in_valid),
-    .sb_opt_in_ready   (sb_opt_in_ready),
-    .sb_opt_in_data    (sb_opt_in_data),
-    .sb_opt_out_valid  (sb_opt_out_valid),
-    .sb_opt_out_ready  (sb_opt_out_ready),
-    .sb_opt_out_data   (sb_opt_out_data),
-    .axil_awvalid      (axil_awvalid),
-    .axil_awready      (axil_awready),
-    .axil_awaddr       (axil_awaddr),
-    .axil_wvalid       (axil_wvalid),
-    .axil_wready       (axil_wready),
-    .axil_wdata        (axil_wdata),
-    .axil_wstrb        (axil_wstrb),
-    .axil_bvalid       (axil_bvalid),
-    .axil_bready       (axil_bready),
-    .axil_bresp        (axil_bresp),
-    .axil_arvalid      (axil_arvalid),
-    .axil_arready      (axil_arready),
-    .axil_araddr       (axil_araddr),
-    .axil_rvalid       (axil_rvalid),
-    .axil_rready       (axil_rready),
-    .axil_rdata        (axil_rdata),
-    .axil_rresp        (axil_rresp),
-    .host_hop          (host_hop),
-    .opt_hop           (opt_hop),
-    .tx_host_control   (tx_host_control),
-    .tx_opt_control    (tx_opt_control),
-    .ctrl_timeout      (ctrl_timeout),
-    .host_events       (host_events),
-    .opt_events        (opt_events),
-    .h2o_count         (h2o_status.count),
-    .o2h_count         (o2h_status.count),
-    .tx_host_unacked   (tx_host_unacked),
-    .tx_opt_unacked    (tx_opt_unacked)
+  logic host_sb_active;
+  logic host_hop_report;
+  logic host_hop_retrain;
+  logic host_init_done;
+  logic host_out_room;
+  logic host_send_init_req;
+  logic host_send_peer_state;
+  logic host_peer_retrain;
+
+  logic opt_sb_active;
+  logic opt_hop_report;
+  logic opt_hop_retrain;
+  logic opt_init_done;
+  logic opt_out_room;
+  logic opt_send_init_req;
+  logic opt_send_peer_state;
+  logic opt_peer_retrain;
+
+  rta_coord u_coord (
+    .clk                  (clk_core),
+    .rst                  (rst_core),
+    .host_sb_active       (host_sb_active),
+    .host_hop_report      (host_hop_report),
+    .host_hop_retrain     (host_hop_retrain),
+    .host_init_done       (host_init_done),
+    .host_out_room        (host_out_room),
+    .host_send_init_req   (host_send_init_req),
+    .host_send_peer_state (host_send_peer_state),
+    .host_peer_retrain    (host_peer_retrain),
+    .opt_sb_active        (opt_sb_active),
+    .opt_hop_report       (opt_hop_report),
+    .opt_hop_retrain      (opt_hop_retrain),
+    .opt_init_done        (opt_init_done),
+    .opt_out_room         (opt_out_room),
+    .opt_send_init_req    (opt_send_init_req),
+    .opt_send_peer_state  (opt_send_peer_state),
+    .opt_peer_retrain     (opt_peer_retrain),
+    .host_hop             (host_hop),
+    .opt_hop              (opt_hop),
+    .tx_host_control      (tx_host_control),
+    .tx_opt_control       (tx_opt_control)
+  );
+
+  rta_sb u_sb_host (
+    .clk_core        (clk_core),
+    .clk_sb          (clk_sb),
+    .rst_core        (rst_core),
+    .rst_sb          (rst_sb),
+    .sb_in_valid     (sb_host_in_valid),
+    .sb_in_ready     (sb_host_in_ready),
+    .sb_in_data      (sb_host_in_data),
+    .sb_out_valid    (sb_host_out_valid),
+    .sb_out_ready    (sb_host_out_ready),
+    .sb_out_data     (sb_host_out_data),
+    .active          (host_sb_active),
+    .hop_report      (host_hop_report),
+    .hop_retrain     (host_hop_retrain),
+    .init_done       (host_init_done),
+    .out_room        (host_out_room),
+    .send_init_req   (host_send_init_req),
+    .send_peer_state (host_send_peer_state),
+    .peer_retrain    (host_peer_retrain)
+  );
+
+  rta_sb u_sb_opt (
+    .clk_core        (clk_core),
+    .clk_sb          (clk_sb),
+    .rst_core        (rst_core),
+    .rst_sb          (rst_sb),
+    .sb_in_valid     (sb_opt_in_valid),
+    .sb_in_ready     (sb_opt_in_ready),
+    .sb_in_data      (sb_opt_in_data),
+    .sb_out_valid    (sb_opt_out_valid),
+    .sb_out_ready    (sb_opt_out_ready),
+    .sb_out_data     (sb_opt_out_data),
+    .active          (opt_sb_active),
+    .hop_report      (opt_hop_report),
+    .hop_retrain     (opt_hop_retrain),
+    .init_done       (opt_init_done),
+    .out_room        (opt_out_room),
+    .send_init_req   (opt_send_init_req),
+    .send_peer_state (opt_send_peer_state),
+    .peer_retrain    (opt_peer_retrain)
+  );
+
+  rta_regs u_regs (
+    .clk_core        (clk_core),
+    .clk_cfg         (clk_cfg),
+    .rst_core_n      (rst_core_n),
+    .rst_core        (rst_core),
+    .rst_cfg         (rst_cfg),
+    .axil_awvalid    (axil_awvalid),
+    .axil_awready    (axil_awready),
+    .axil_awaddr     (axil_awaddr),
+    .axil_wvalid     (axil_wvalid),
+    .axil_wready     (axil_wready),
+    .axil_wdata      (axil_wdata),
+    .axil_wstrb      (axil_wstrb),
+    .axil_bvalid     (axil_bvalid),
+    .axil_bready     (axil_bready),
+    .axil_bresp      (axil_bresp),
+    .axil_arvalid    (axil_arvalid),
+    .axil_arready    (axil_arready),
+    .axil_araddr     (axil_araddr),
+    .axil_rvalid     (axil_rvalid),
+    .axil_rready     (axil_rready),
+    .axil_rdata      (axil_rdata),
+    .axil_rresp      (axil_rresp),
+    .host_hop        (host_hop),
+    .opt_hop         (opt_hop),
+    .h2o_count       (h2o_status.count),
+    .o2h_count       (o2h_status.count),
+    .tx_host_unacked (tx_host_unacked),
+    .tx_opt_unacked  (tx_opt_unacked),
+    .host_events     (host_events),
+    .opt_events      (opt_events),
+    .ctrl_timeout    (ctrl_timeout)
   );
 
 endmodule
