@@ -181,12 +181,15 @@ set band_middle(opt)  [expr {($east_inner_x + $replay_width + $core_ux - $replay
 foreach side {host opt} {
   lassign $regfiles($side) bank0 bank1 bank2 bank3
   if {$regfile_arrangement eq "block"} {
-    # two columns back to back, west pins facing west and east pins east
+    # Two columns back to back, west pins facing west and east pins east,
+    # centred in the band's height, so that the buses to and from them spread
+    # over the whole M6 span of the inner replay macro.
     set x [snap_x $band_middle($side)]
-    set upper [snap_y [expr {$south + $regfile_height}]]
-    place_fixed $bank0 [expr {$x - $regfile_width}] $south R0
+    set lower [snap_y [expr {$core_ly + ($core_height - 2 * $regfile_height) / 2}]]
+    set upper [snap_y [expr {$lower + $regfile_height}]]
+    place_fixed $bank0 [expr {$x - $regfile_width}] $lower R0
     place_fixed $bank1 [expr {$x - $regfile_width}] $upper R0
-    place_fixed $bank2 $x                           $south MY
+    place_fixed $bank2 $x                           $lower MY
     place_fixed $bank3 $x                           $upper MY
   } else {
     # a row on the south edge: two back-to-back pairs with a channel of logic between

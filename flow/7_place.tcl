@@ -33,7 +33,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage 7_place
 
-global_route -allow_congestion -congestion_report_file $build_dir/7_place.congestion.rpt
+global_route -verbose -allow_congestion -congestion_report_file $build_dir/7_place.congestion.rpt
 report_macro_column_routes $build_dir/7_place.columns.rpt
 
 write_db      $build_dir/7_place.odb

@@ -73,7 +73,7 @@ set min_core_height   86.0
 set replay_master     fakeram_256x128
 set regfile_master    fakeregfile_128x64
 
-# regfiles of each band as a 2 x 2 block or as a row along the south edge
+# regfiles of each band as a centred 2 x 2 block or as a row along the south edge
 set regfile_arrangement block
 set regfile_channel   12.0
 set macro_halo        2.0
