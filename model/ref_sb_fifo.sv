@@ -53,7 +53,7 @@ module ref_sb_fifo (
 
   // ---------------------------------------------------------------- read side
   assign read_valid = !read_reset && write_gray_sync2 != to_gray(read_pointer);
-  assign read_data  = entry[read_pointer[1:0]];
+  assign read_data  = read_valid ? entry[read_pointer[1:0]] : 32'h0;
 
   always @(posedge read_clock) begin
     if (read_reset) begin

@@ -443,6 +443,8 @@ module rta_ref #(
 
     if (arriving.valid)
       expected_tcount[buffer] = arriving.tcount + 8'd1;
+    if (commit_now[buffer] && occupancy[buffer] >= 16)
+      $error("rta_ref: buffer %0d committed beyond 16 flits", buffer);
     if (commit_now[buffer]) begin
       slot_flit[buffer][(slot_head[buffer] + slot_waiting[buffer]) % 16] = arriving.flit;
       slot_waiting[buffer]++;
@@ -543,6 +545,8 @@ module rta_ref #(
     // grant
     case (grant_now[side])
       GRANT_NEW: begin
+        if (slot_waiting[other] == 0 || release_cycle[other] > cycle)
+          $error("rta_ref: buffer %0d granted with no flit or with a read still pending", other);
         seq  = next_seq[side];
         flit = slot_flit[other][slot_head[other]];
         slot_head[other]     = (slot_head[other] + 1) % 16;
