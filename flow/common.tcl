@@ -71,7 +71,7 @@ proc master_area {inst} {
 
 # Worst setup and hold paths, slack totals and the flavour mix, for the run records.
 proc report_stage {stage} {
-  global build_dir
+  global build_dir slvt_limit
   set prefix $build_dir/$stage
 
   report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
@@ -90,6 +90,8 @@ proc report_stage {stage} {
     dict incr counts [dict get {SL SLVT L LVT R RVT} $flavour]
   }
 
+  set slvt_share [expr {double([dict get $counts SLVT]) / max(1, [dict get $counts cells])}]
+
   set file [open $prefix.summary w]
   puts $file [format "stage      %s" $stage]
   puts $file [format "wns_ps     %.1f" [sta::worst_slack -max]]
@@ -97,7 +99,7 @@ proc report_stage {stage} {
   puts $file [format "hold_ps    %.1f" [sta::worst_slack -min]]
   puts $file [format "cells      %d" [dict get $counts cells]]
   puts $file [format "area_um2   %.1f" [dict get $counts area]]
-  puts $file [format "slvt_share %.3f" [expr {double([dict get $counts SLVT]) / max(1, [dict get $counts cells])}]]
+  puts $file [format "slvt_share %.3f" $slvt_share]
   puts $file [format "lvt_cells  %d" [dict get $counts LVT]]
   puts $file [format "rvt_cells  %d" [dict get $counts RVT]]
   close $file
@@ -105,6 +107,12 @@ proc report_stage {stage} {
   set file [open $prefix.summary]
   puts [read $file]
   close $file
+
+  # SLVT is kept for repair and bounded by the chiplet's leakage budget.
+  if {$slvt_share > $slvt_limit} {
+    error [format "SLVT is %.1f%% of the cells, over the limit of %.0f%%" \
+      [expr {100 * $slvt_share}] [expr {100 * $slvt_limit}]]
+  }
 }
 
 # Nets that cross each replay macro column east-west, which only M6 can carry,

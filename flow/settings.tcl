@@ -108,18 +108,12 @@ set column_m6_pitch   16.200
 set m6_m7_cut_pitch   {0.078 0.078}
 set m8_m9_cut_pitch   {0.114 0.114}
 
-# The kit gives M8 and M9 no resistance; these are the extraction rules' values.
-set m8_resistance     8.4e-3
-set m9_resistance     8.9e-3
-
 # ==============================================================================
 # Scan
 # ==============================================================================
 
 set scan_flop_map     {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set core_chains       10
-set cfg_chain         10
-set sb_chain          11
 set scan_buffer       BUFx4_ASAP7_75t_R
 set scan_fanout       24
 
