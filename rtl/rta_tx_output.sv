@@ -220,8 +220,8 @@ module rta_tx_output
   // spare, and leaves only the state's share to the output stage.
   logic [31:0] beat_full;
   logic [31:0] beat_last;
-  logic [31:0] out_full;
-  logic [31:0] out_last_term;
+  logic [31:0] out_share_full;
+  logic [31:0] out_share_last;
   logic [31:0] crc_running;
   logic [31:0] crc_state;
   logic [31:0] state_full;
@@ -240,17 +240,17 @@ module rta_tx_output
   );
 
   always_ff @(posedge clk) begin
-    out_full      <= beat_full;
-    out_last_term <= beat_last;
+    out_share_full <= beat_full;
+    out_share_last <= beat_last;
   end
 
   always_ff @(posedge clk) begin
     if (out_valid) begin
-      crc_running <= state_full ^ out_full;
+      crc_running <= state_full ^ out_share_full;
     end
   end
 
-  assign crc_final = state_last ^ out_last_term;
+  assign crc_final = state_last ^ out_share_last;
 
   // ==========================================================================
   // Port registers

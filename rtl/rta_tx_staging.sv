@@ -64,16 +64,16 @@ module rta_tx_staging
   // whose beat passes the mux in either of the next two cycles.
   logic [3:0] held;
   logic [3:0] passing;
-  logic       room_if_idle;
-  logic       room_if_granted;
+  logic       room;
   logic       issue;
 
-  assign passing         = {3'd0, mux_new_now} + {3'd0, mux_new_next} + {3'd0, mux_new_after};
-  assign room_if_idle    = held < 4'(S) + passing;
-  assign room_if_granted = held < 4'(S) + {3'd0, mux_new_now} + 4'd2;
+  assign passing = {3'd0, mux_new_now} + {3'd0, mux_new_next} + {3'd0, mux_new_after};
+  assign room    = held < 4'(S) + passing;
 
-  // the read enable is a copy of the grant
-  assign issue = readable & ~flush & (grant_new ? room_if_granted : room_if_idle);
+  // No more than S beats are read ahead of a grant, and the granted flit
+  // frees two entries in the next two cycles, so a grant always makes room.
+  // The read enable is thereby a copy of the grant.
+  assign issue = readable & ~flush & (grant_new | room);
 
   always_ff @(posedge clk) begin
     if (rst) begin
