@@ -219,6 +219,9 @@ module rta_ref #(
   logic [7:0]        timeout;
   logic [15:0]       count_clear;
 
+  // The register block and the core process read each other's registers at
+  // shared edges. clk_cfg must therefore rise in the same time step as clk_core,
+  // ahead of that step's nonblocking updates, or the reads see the new values.
   assign status_view = {6'h00, unacked_view[1], unacked_view[0], occupancy_view[1], occupancy_view[0],
                         hop_state[1], hop_state[0]};
 
