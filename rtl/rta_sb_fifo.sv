@@ -104,7 +104,9 @@ module rta_sb_fifo #(
     end
   end
 
-  assign rd_data = storage[rd_binary[1:0]];
+  // Storage is not reset, so the data is forced low while nothing is valid
+  // to keep the port independent of the start state.
+  assign rd_data = rd_valid ? storage[rd_binary[1:0]] : '0;
 
   rta_sync #(
     .WIDTH (3)
