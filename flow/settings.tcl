@@ -97,12 +97,32 @@ set m6_pitch          5.400
 set m7_width          0.544
 set m7_pitch          10.800
 set m8_width          1.600
-set m8_pitch          21.600
+set m8_pitch          10.800
 set m9_width          1.600
-set m9_pitch          21.600
+set m9_pitch          10.800
 
 # M6 over each replay macro, far sparser than the core's, only to feed it
 set column_m6_pitch   16.200
+
+# ==============================================================================
+# Static drop estimate
+# ==============================================================================
+
+# Micro-bumps with 16 um pads on a 50 um grid per net, VSS offset by 25 um
+# from VDD. The origin stands in for the chiplet's bump map until it is given.
+set bump_pitch        50.0
+set bump_pad          16.0
+set vdd_bump_origin   {12.0 10.0}
+set vss_bump_origin   {37.0 35.0}
+set supply_voltage    0.70
+
+# the plan's estimate: cells share 30 mW by area, macros draw their own
+set cell_power_mw     30.0
+set macro_power_mw    {fakeram_256x128 3.5 fakeregfile_128x64 2.0}
+
+# The kit gives M8 and M9 no resistance; these are the extraction rules' values.
+set m8_resistance     8.4e-3
+set m9_resistance     8.9e-3
 
 # Via cut pitches that keep V6 and V8 arrays within the deck's spacing.
 set m6_m7_cut_pitch   {0.078 0.078}
