@@ -44,9 +44,11 @@ module rta_tx_output
   output logic [BEAT_BITS-1:0] tx_data
 );
 
-  localparam int S          = STAGING_ENTRIES;
-  localparam int GROUPS     = 8;
-  localparam int GROUP_BITS = BEAT_BITS / GROUPS;
+  localparam int S             = STAGING_ENTRIES;
+  localparam int GROUPS        = 16;
+  localparam int GROUP_BITS    = BEAT_BITS / GROUPS;
+  localparam int HEADER_LAST   = HDR_BITS / GROUP_BITS - 1;
+  localparam int TRAILER_FIRST = TRL_ACK_LSB / GROUP_BITS;
 
   // ==========================================================================
   // Replay buffer access
@@ -107,19 +109,22 @@ module rta_tx_output
   logic [2:0] mux_beat;
   logic       mux_first;
   logic       mux_last;
+  logic       replay_first;
+  logic       next_first;
+  logic       next_last;
+
+  assign replay_first = replay_reading & (replay_beat == 3'd0);
+  assign next_first   = grant_new | grant_credit | replay_first;
+  assign next_last    = mux_valid & (mux_beat == 3'd6);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       mux_valid <= 1'b0;
       mux_new   <= 1'b0;
       mux_beat  <= 3'd0;
-    end else if (grant_new | grant_credit) begin
+    end else if (next_first) begin
       mux_valid <= 1'b1;
       mux_new   <= grant_new;
-      mux_beat  <= 3'd0;
-    end else if (replay_reading & (replay_beat == 3'd0)) begin
-      mux_valid <= 1'b1;
-      mux_new   <= 1'b0;
       mux_beat  <= 3'd0;
     end else if (mux_valid & ~mux_last) begin
       mux_beat  <= mux_beat + 3'd1;
@@ -129,10 +134,18 @@ module rta_tx_output
     end
   end
 
-  assign mux_first     = mux_valid & (mux_beat == 3'd0);
-  assign mux_last      = mux_valid & (mux_beat == 3'd7);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mux_first <= 1'b0;
+      mux_last  <= 1'b0;
+    end else begin
+      mux_first <= next_first;
+      mux_last  <= next_last;
+    end
+  end
+
   assign mux_new_now   = mux_new;
-  assign mux_new_next  = mux_new & (mux_beat != 3'd7);
+  assign mux_new_next  = mux_new & ~mux_last;
   assign mux_new_after = mux_new & (mux_beat < 3'd6);
   assign fill          = mux_last;
 
@@ -141,14 +154,37 @@ module rta_tx_output
   // ==========================================================================
 
   // Each group of bits has its own copy of the select registers, loaded
-  // from the arbiter's decision like the grant register.
+  // from the arbiter's decision like the grant register. The groups under
+  // the header of beat 0 and the trailer of beat 7 select nothing there, so
+  // those fields join the mux as one more input.
   logic [GROUPS-1:0][S-1:0] select_entry;
   logic [GROUPS-1:0]        select_replay;
   logic [BEAT_BITS-1:0]     beat;
+  logic [BEAT_BITS-1:0]     fields;
+  logic [31:0]              header;
+  logic [63:0]              trailer;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic         cleared;
+    logic [S-1:0] rotated;
+
+    // a cleared group takes the rotation from the first payload group
+    if (g <= HEADER_LAST) begin : g_header
+      assign cleared = next_first;
+      assign rotated = {select_entry[HEADER_LAST+1][S-2:0], select_entry[HEADER_LAST+1][S-1]};
+    end else if (g >= TRAILER_FIRST) begin : g_trailer
+      assign cleared = next_last;
+      assign rotated = {select_entry[HEADER_LAST+1][S-2:0], select_entry[HEADER_LAST+1][S-1]};
+    end else begin : g_payload
+      assign cleared = 1'b0;
+      assign rotated = {select_entry[g][S-2:0], select_entry[g][S-1]};
+    end
+
     always_ff @(posedge clk) begin
       if (rst) begin
+        select_entry[g]  <= '0;
+        select_replay[g] <= 1'b0;
+      end else if (cleared) begin
         select_entry[g]  <= '0;
         select_replay[g] <= 1'b0;
       end else begin
@@ -156,7 +192,7 @@ module rta_tx_output
         if (grant_new) begin
           select_entry[g] <= first_entry;
         end else if (mux_new_next) begin
-          select_entry[g] <= {select_entry[g][S-2:0], select_entry[g][S-1]};
+          select_entry[g] <= rotated;
         end else begin
           select_entry[g] <= '0;
         end
@@ -174,10 +210,19 @@ module rta_tx_output
     end
   end
 
+  // the CRC field is inserted at the port register
+  assign header  = {8'd0, header_tcount, header_seq, 6'd0, header_type};
+  assign trailer = {32'd0, 8'd0, trailer_limit, 7'd0, trailer_nak, trailer_ack};
+
+  assign fields[HDR_BITS-1:0]            = header & {HDR_BITS{mux_first}};
+  assign fields[TRL_ACK_LSB-1:HDR_BITS]  = '0;
+  assign fields[BEAT_BITS-1:TRL_ACK_LSB] = trailer & {(BEAT_BITS - TRL_ACK_LSB){mux_last}};
+
+  // the replay buffer keeps zeros under the header and trailer
   assign replay_wr_data = beat;
 
   // ==========================================================================
-  // Output stage, header and trailer
+  // Output stage
   // ==========================================================================
 
   logic                 out_valid;
@@ -185,16 +230,8 @@ module rta_tx_output
   logic                 out_last;
   logic [BEAT_BITS-1:0] out_data;
   logic [BEAT_BITS-1:0] filled;
-  logic [31:0]          header;
-  logic [63:0]          trailer;
 
-  // the CRC field is inserted at the port register
-  assign header  = {8'd0, header_tcount, header_seq, 6'd0, header_type};
-  assign trailer = {32'd0, 8'd0, trailer_limit, 7'd0, trailer_nak, trailer_ack};
-
-  assign filled[HDR_BITS-1:0]            = mux_first ? header : beat[HDR_BITS-1:0];
-  assign filled[TRL_ACK_LSB-1:HDR_BITS]  = beat[TRL_ACK_LSB-1:HDR_BITS];
-  assign filled[BEAT_BITS-1:TRL_ACK_LSB] = mux_last ? trailer : beat[BEAT_BITS-1:TRL_ACK_LSB];
+  assign filled = beat | fields;
 
   always_ff @(posedge clk) begin
     if (rst) begin
