@@ -7,7 +7,7 @@ source flow/common.tcl
 read_kit
 read_verilog $build_dir/1_synth.v
 link_design $design
-read_sdc constraints/func.sdc
+read_constraints
 
 set block [ord::get_db_block]
 
@@ -202,11 +202,26 @@ foreach side {host opt} {
   }
 }
 
-foreach inst [concat $replay_lo(host) $replay_hi(host) $replay_lo(opt) $replay_hi(opt) \
-                     $regfiles(host) $regfiles(opt)] {
+# Every macro stands upright inside the core, on the M4 grid, apart from the others.
+set macros [concat $replay_lo(host) $replay_hi(host) $replay_lo(opt) $replay_hi(opt) \
+                   $regfiles(host) $regfiles(opt)]
+set core [$block getCoreArea]
+foreach inst $macros {
   set box [$inst getBBox]
   puts [format "macro %-40s %-4s at %8.3f %7.3f" [$inst getName] [$inst getOrient] \
     [microns [$box xMin]] [microns [$box yMin]]]
+  if {[$inst getOrient] ni {R0 MY} || [$box yMin] % [dbu 0.048] ||
+      [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "[$inst getName] is turned, off the M4 grid or outside the core"
+  }
+  foreach other $macros {
+    set near [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] &&
+        [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+      error "[$inst getName] overlaps [$other getName]"
+    }
+  }
 }
 
 # ==============================================================================

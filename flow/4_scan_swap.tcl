@@ -20,8 +20,8 @@ if {$scan_enable eq "NULL"} {
 # ==============================================================================
 
 # The scan twin has two more pins (SE, SI), so each flop is rebuilt under its
-# own name with CLK, D and QN on the same nets, and SE on scan_en. SI stays
-# open until the chains are stitched.
+# own name with CLK, D and QN on the same nets, and SE on scan_en. SI takes the
+# flop's own QN until the chains are stitched, so that no data pin is untimed.
 set swapped [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -43,6 +43,11 @@ foreach inst [$block getInsts] {
     [$flop findITerm $pin] connect $net
   }
   [$flop findITerm SE] connect $scan_enable
+  if {[dict get $nets QN] eq "NULL"} {
+    dict set nets QN [odb::dbNet_create $block "${name}_qn"]
+    [$flop findITerm QN] connect [dict get $nets QN]
+  }
+  [$flop findITerm SI] connect [dict get $nets QN]
   dict incr swapped [$twin getName]
 }
 

@@ -120,15 +120,6 @@ proc port_net {name} {
   return $net
 }
 
-proc output_net {flop} {
-  set pin [$flop findITerm QN]
-  set net [$pin getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan_out"]
-    $pin connect $net
-  }
-  return $net
-}
 
 set buffer_master [$db findMaster $scan_buffer]
 
@@ -138,8 +129,10 @@ dict for {index entry} $chains {
   # head on scan_in, then each flop's SI on the QN of the one before
   set previous [port_net "scan_in\[$index\]"]
   foreach flop $chain {
-    [$flop findITerm SI] connect $previous
-    set previous [output_net $flop]
+    set scan_in [$flop findITerm SI]
+    $scan_in disconnect
+    $scan_in connect $previous
+    set previous [[$flop findITerm QN] getNet]
   }
 
   # The RTL ties scan_out low; that driver gives way to a buffer from the tail.

@@ -26,6 +26,11 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# every cell added since the grid, repair buffers and scan cells too, is on it
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # ==============================================================================
 # Reports
 # ==============================================================================

@@ -20,12 +20,22 @@ proc read_kit {} {
   set_dont_use $layout_dont_use
 }
 
+# The constraints must read without a warning, because a name that matches
+# nothing leaves its ports or paths unconstrained.
+proc read_constraints {} {
+  with_output_to_variable messages { read_sdc constraints/func.sdc }
+  puts -nonewline $messages
+  if {[regexp {WARNING|ERROR} $messages]} {
+    error "constraints/func.sdc does not read cleanly"
+  }
+}
+
 # Reads a stage's database with its kit, constraints and wire values.
 proc open_stage {database} {
   global platform_dir signal_layers clock_layers
   read_kit
   read_db $database
-  read_sdc constraints/func.sdc
+  read_constraints
   source $platform_dir/setRC.tcl
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
@@ -79,6 +89,13 @@ proc report_stage {stage} {
   report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
     -digits 1 > $prefix.hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.drv.rpt
+
+  # unconstrained endpoints, missing port delays, unclocked registers, loops
+  with_output_to_variable gaps { check_setup -verbose }
+  if {$gaps ne ""} {
+    puts $gaps
+    error "$stage: the constraints leave gaps"
+  }
 
   set counts [dict create cells 0 area 0.0 SLVT 0 LVT 0 RVT 0]
   foreach inst [[ord::get_db_block] getInsts] {
