@@ -7,3 +7,4 @@ place_row_south,placement,31.4,0.0,5.5,0,,5370.5,32152,02_regfile_arrangement.rs
 place_block_centred,placement,35.6,0.0,5.5,0,,5332.8,31504,02_regfile_arrangement.rst
 grid_m8m9_21p6,placement,33.7,0.0,8.2,0,,5355.9,31585,03_power_grid.rst
 grid_m8m9_10p8,placement,28.4,0.0,5.3,0,,5361.6,31747,03_power_grid.rst
+place_with_checks,placement,30.8,0.0,6.5,0,,5369.8,31803,02_regfile_arrangement.rst
