@@ -14,11 +14,10 @@ RTL of commit 85a0fc5, with the functional constraints.
 ===================
 
 The first run at four staging entries missed ``clk_sb`` by 1,440 ps on every
-bit of ``sb_host_out_data`` and ``sb_opt_out_data``::
-
-  Endpoint sb_host_out_data[7], slack -1451.0027
-  Startpoint u_sb_host.u_fifo_out.storage[2][7]$_DFFE_PP_/CLK, rising edge of clk_core
-  -1308.8201   required
+bit of ``sb_host_out_data`` and ``sb_opt_out_data``. The worst path started
+at ``u_sb_host.u_fifo_out.storage[2][7]`` on ``clk_core`` and had a required
+time of -1,309 ps at the port (the synthesis report lines are kept in
+``tools/excerpts/01_sideband_outputs.txt``).
 
 The outbound FIFO drives its ``clk_core`` storage through the read mux straight
 to the port. The crossing bound of one core period then also counted the
@@ -31,7 +30,7 @@ That is an RTL change and was not made.
 3. Figures
 ==========
 
-The runs are listed below. Slack is gatesyn's own timing with ideal clocks and
+The runs are listed below. Slack is the synthesis timing with ideal clocks and
 wires by fan-out, before any repair. Cell area is the standard cells' (LEF and
 Liberty agree), without the macros.
 
@@ -46,8 +45,8 @@ six entries        6         29,766      8,264        4,923.1   -27.5
 The RTL changed between the first run and the second, so their difference is
 not the exception's alone. Both later runs are on the same RTL.
 
-gatesyn's layout estimate met the clock in both later runs (FLOW-040: 1 ps to
-spare at four entries, 11 ps at six). The latest path at four entries runs
+The synthesis estimate of the layout met the clock in both later runs, with
+1 ps to spare at four entries and 11 ps at six. The latest path at four entries runs
 from ``u_rx_host.crc_running`` to ``u_rx_host.expected_seq``; at six entries
 from the beat-mux select in ``u_tx_host.u_output`` to its CRC share.
 

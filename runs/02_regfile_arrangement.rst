@@ -16,11 +16,10 @@ constraints' derates and uncertainty. Clocks are still ideal.
 ========
 
 With the block flush against the south edge, the global route fitted only
-after four extra rounds, and the tightest area lay over the inner west replay
-macro near the south edge::
-
-  [INFO GRT-9011] Tightest area (202.9, 8.0) (205.2, 10.3) um: 121% of what
-  detailed routing can fill; 6.7% of the die is above 100%.
+after four extra rounds. Its tightest area lay over the inner east replay
+macro near the south edge, at 121% of what detailed routing can fill, and
+6.7% of the die was above 100% (the router's lines are kept in
+``tools/excerpts/02_global_route.txt``).
 
 Nets that cross a replay macro east-west can only use M6. Counting the nets
 with M6 guides over each inner macro in 10.8 um strips (168 tracks each) gave
@@ -76,6 +75,6 @@ cells.
 ==============
 
 Clocks are ideal, so hold and the macros' clock arrival are not judged yet.
-Detailed routing was not run, so there is no DRC count. The global route is
-laypnr's; no picture of its congestion map was made, and the strip counts
+Detailed routing was not run, so there is no DRC count. The global route is the
+layout tool's own; no picture of its congestion map was made, and the strip counts
 above come from its guides.

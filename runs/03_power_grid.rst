@@ -10,7 +10,7 @@ in the cells, spread here by cell area, 3.5 mW for each replay macro and
 2.0 mW for each regfile, 60 mW in all at 0.70 V. Each net is fed from 16 um
 bumps on a 50 um grid, VSS offset by 25 um in both directions. The grid origin
 (VDD at 12, 10 um) stands in for the chiplet's bump map, which has not been
-given. ``flow/ir_estimate.tcl`` runs laypnr's static analysis on the placed
+given. ``flow/ir_estimate.tcl`` runs the layout tool's static analysis on the placed
 design, with the extraction rules' resistance for M8 and M9.
 
 2. Feeding the replay macros
@@ -56,8 +56,8 @@ drop at a regfile of ``u_rxbuf_h2o``.
 4. Not checked
 ==============
 
-The figures rest on estimated power, an assumed bump origin and laypnr's
-layer resistances; sign-off reads its own. The netlist revision changed
+The figures rest on estimated power, an assumed bump origin and the layout
+tool's layer resistances; sign-off reads its own. The netlist revision changed
 between the two rows (28,236 and 28,215 cells), which moves the placement
 a little. The grid has not been through detailed routing or DRC, and the
 cut pitches for V6 and V8 follow the closing notes without a DRC run yet.
