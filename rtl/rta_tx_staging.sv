@@ -36,8 +36,8 @@ module rta_tx_staging
   // Next beat to read
   // ==========================================================================
 
-  // The tx reads every beat of every flit in order, so the slot it reads is
-  // the buffer's head, or head + 1 in the cycle after the read of beat 7.
+  // Every beat of every flit is read in order, so the slot read here is the
+  // buffer's head, or head + 1 in the cycle after the read of beat 7.
   logic [3:0] next_slot;
   logic [2:0] next_beat;
   logic       at_write_slot;
@@ -153,13 +153,15 @@ module rta_tx_staging
   end
 
   always_ff @(posedge clk) begin
+    for (int i = 0; i < S; i++) begin
+      read_entry[i] <= fill_index == 3'(i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      read_entry <= '0;
       land_entry <= '0;
     end else begin
-      for (int i = 0; i < S; i++) begin
-        read_entry[i] <= fill_index == 3'(i);
-      end
       land_entry <= rd_en ? read_entry : '0;
     end
   end
