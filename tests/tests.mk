@@ -1,0 +1,64 @@
+# ==============================================================================
+# tests.mk : layout checks on the flow's outputs
+# ==============================================================================
+
+CHECK_DIR     := build/checks
+LAYOUT_DEF    ?= build/flow/7_place.def
+SYNTH_NETLIST ?= build/flow/1_synth.v
+CHECK_THREADS := 4
+
+run_openroad = openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit $(1)
+
+.PHONY: check-layout check-layout-fault
+
+# ------------------------------------------------------------------------------
+# Floorplan, pin, macro, scan and threshold targets of the placed design
+# ------------------------------------------------------------------------------
+
+# The flow's outputs are not prerequisites, so that the check never starts a
+# flow stage. A missing file makes the check fail.
+check-layout:
+	@mkdir -p $(CHECK_DIR)
+	@LAYOUT_DEF=$(LAYOUT_DEF) SYNTH_NETLIST=$(SYNTH_NETLIST) \
+	  $(call run_openroad,tests/check_layout.tcl) > $(CHECK_DIR)/check_layout.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(PASS|FAIL|INFO|      )' $(CHECK_DIR)/check_layout.log; \
+	  grep -q '^check_layout: ' $(CHECK_DIR)/check_layout.log || tail -n 20 $(CHECK_DIR)/check_layout.log; \
+	  grep '^check_layout: ' $(CHECK_DIR)/check_layout.log; \
+	  exit $$status
+
+# ------------------------------------------------------------------------------
+# Planted faults, each of which the check must reject on its own target
+# ------------------------------------------------------------------------------
+
+LAYOUT_FAULTS := pin_south replay_flip chain_cut cell_in_halo
+
+fault_target.pin_south    := pin sides
+fault_target.replay_flip  := replay macros south upright
+fault_target.chain_cut    := scan chains in to out
+fault_target.cell_in_halo := macro keep-outs clear
+
+# A crash also exits 1, so the expected FAIL line is required as well.
+define layout_fault
+.PHONY: check-layout-fault.$(1)
+check-layout-fault: check-layout-fault.$(1)
+check-layout-fault.$(1):
+	@mkdir -p $(CHECK_DIR)/faults
+	@FAULT=$(1) FAULT_SOURCE=$(LAYOUT_DEF) FAULT_DEF=$(CHECK_DIR)/faults/$(1).def \
+	  $(call run_openroad,tests/faults/plant_fault.tcl) > $(CHECK_DIR)/faults/$(1).plant.log 2>&1 \
+	  || { tail -n 20 $(CHECK_DIR)/faults/$(1).plant.log; exit 1; }
+	@grep '^planted: ' $(CHECK_DIR)/faults/$(1).plant.log
+	@LAYOUT_DEF=$(CHECK_DIR)/faults/$(1).def SYNTH_NETLIST=$(SYNTH_NETLIST) \
+	  $(call run_openroad,tests/check_layout.tcl) > $(CHECK_DIR)/faults/$(1).log 2>&1; \
+	  status=$$$$?; \
+	  grep '^FAIL' $(CHECK_DIR)/faults/$(1).log; \
+	  if [ $$$$status -eq 1 ] && grep -q '^FAIL  $(fault_target.$(1)) ' $(CHECK_DIR)/faults/$(1).log; then \
+	    echo "fault $(1): rejected"; \
+	  else \
+	    echo "fault $(1): not rejected on '$(fault_target.$(1))' (exit $$$$status)"; \
+	    tail -n 20 $(CHECK_DIR)/faults/$(1).log; \
+	    exit 1; \
+	  fi
+endef
+
+$(foreach fault,$(LAYOUT_FAULTS),$(eval $(call layout_fault,$(fault))))
