@@ -262,7 +262,7 @@ A flit already started is completed.
 The status of a side is the ack and nak that its receiver wants sent and the
 credit limit of the buffer that the far end sends into. Every trailer carries
 the status as it stands in the cycle in which beat 7 passes the beat mux
-(Section 5.3), so an ack or a credit that is ready by then leaves in the flit
+(Section 5.4), so an ack or a credit that is ready by then leaves in the flit
 in progress.
 
 The status is dirty when any of these holds: the ack differs from the last one
@@ -339,7 +339,15 @@ the state current when it is written.
 
 ``sb_*_in_ready`` is high while the inbound FIFO has room and both of its sides
 are out of reset. ``sb_*_out_valid`` is high while the outbound FIFO holds a
-message and both of its sides are out of reset.
+message and both of its sides are out of reset. ``sb_*_out_data`` is zero while
+``sb_*_out_valid`` is low. The read pointer reaches the write side in the same
+way as the write pointer reaches the read side, and each side's view of the
+other side's pointer reads zero while its own side is in reset.
+
+``LINK_INIT_REQ`` is sent after ``rst_core_n``, and ``PEER_STATE`` only after a
+sideband reset. When both resets end together, as at power-on,
+``LINK_INIT_REQ`` is followed by ``PEER_STATE``. A ``PEER_STATE`` carries the
+other hop's state as it stands after the cycle in which it is written.
 
 5. Timing at the link ports
 ===========================
@@ -389,7 +397,7 @@ grant register holds the chosen flit in cycle ``g = a + 1``.
   staging entries (``STAGING_ENTRIES``, 4 unless stated). Beats 0 to S-1 were
   read ahead into the staging entries, so the staging entries never delay a
   grant. The read of beat 7, in cycle ``g + 7 - S``, frees the flit's slot
-  (Section 5.4).
+  (Section 5.5).
 
 Credits in cycle ``a`` are the latest far limit seen (a far limit seen in cycle
 ``a`` counts) minus every sequenced grant that holds in cycle ``a`` or before.
@@ -399,16 +407,62 @@ A buffered flit counts as available in cycle ``a`` if it was committed before
 cycle ``x + 1`` at the earliest. A hold or release raised by the coordinator
 at the end of cycle ``m`` applies from decision cycle ``m + 1``.
 
-5.3 Header and trailer fill
+5.3 Cycle of each effect
+------------------------
+
+The table below gives, for a flit whose verdict is in cycle ``c2`` and for the
+other events, the first cycle in which each effect is seen. A value seen in a
+decision cycle can change that cycle's grant.
+
+================================== =========================================
+Event                              Effect and first cycle seen
+================================== =========================================
+beat at the receive port, cycle p  dropped if its hop is in init in cycle p
+good flit's far limit              counts in the credits of decision ``c2``
+good flit's far ack                applied at the end of ``c2``: window,
+                                   timer and ``UNACKED`` see it from ``c3``
+good flit's far nak                replay start raised in ``c2``, decided
+                                   from ``c3``
+receiver state (``E``, ack,        in the status from ``c2``, so a changed
+``awaiting``, ``nak_pending``)     ack or a new nak makes it dirty in ``c2``
+refresh request (duplicate, nak    recorded at the end of its cycle, dirty
+received, retrain end, idle)       from the next cycle
+idle refresh                       raised in the 256th consecutive cycle in
+                                   which the hop is up and no grant holds
+replay timer                       expires in the cycle in which it holds
+                                   ``(TIMEOUT + 1) x 16`` or more; it neither
+                                   counts nor restarts while the hop is held
+nak naming an ack out of range     replay from the oldest unacknowledged
+                                   flit
+coordinator reads a sideband       new hop state at the end of cycle m, so
+message in cycle m                 hold, release and freeze apply from
+                                   ``m + 1``; a retrain end raises its replay
+                                   start and refresh in cycle m
+limit freeze from cycle ``m + 1``  the trailer carries the limit of cycle m
+                                   until the freeze ends
+event counters                     kept, errors, discards and naks received
+                                   in ``c2``; naks sent in the trailer-fill
+                                   cycle; replays in the cycle the start is
+                                   raised; timeouts in the expiry cycle;
+                                   flits sent in the cycle the grant holds
+================================== =========================================
+
+After reset the last status sent counts as ack 255 and limit 16, so a hop
+that comes up sends nothing until traffic or the idle refresh makes the status
+dirty. A request raised in a trailer-fill cycle is not cleared by that fill.
+At least one credit means ``limit - spent``, modulo 256, is not zero. A kept
+flit that finds the buffer full (Section 4.3) is counted as kept.
+
+5.4 Header and trailer fill
 ---------------------------
 
 The header is filled as beat 0 passes the mux: type, sequence number, and the
 transmission count, which is the number of sequenced grants before this one.
 The trailer is filled as beat 7 passes the mux, from the status in that cycle
-(Section 4.5). A limit freed in cycle ``r`` of a buffer read (Section 5.4) is
+(Section 4.5). A limit freed in cycle ``r`` of a buffer read (Section 5.5) is
 in the status from cycle ``r + 3``.
 
-5.4 Fixed latencies
+5.5 Fixed latencies
 -------------------
 
 With the returning transmitter idle, a credit freed by reading a flit's last
@@ -466,7 +520,10 @@ Reset          Effect
                again (Section 4.7).
 ============== ===========================================================
 
-No port accepts a transfer while the logic behind it is in reset. A sideband
+No port accepts a transfer while the logic behind it is in reset.
+``rst_core_n`` must stay low for at least four ``clk_sb`` periods, so that the
+sideband side of every FIFO sees it, and ``rst_sb_n`` and ``rst_cfg_n`` for at
+least one cycle of their own clocks. A sideband
 FIFO is reset as one unit: the reset of each side reaches the other through a
 two-stage synchronizer, and the FIFO's ports stay inactive until both sides
 are out of reset. A FIFO therefore stays inactive for two to three cycles of
@@ -491,7 +548,14 @@ while no read request is held, no read response is pending and both domains
 are out of reset. The read value is sampled at the end of the cycle after the
 address was accepted, and ``axil_rvalid`` rises in the next cycle.
 
-A write strobe bit enables its byte lane.
+A write strobe bit enables its byte lane. ``CTRL.TIMEOUT`` lies in lane 0 and
+``COUNT_CLEAR`` uses lanes 0 and 1.
+
+The AXI4-Lite outputs change only at ``clk_cfg`` rising edges. The core domain
+counts as in reset for a ``clk_cfg`` cycle if it was in reset in the last
+``clk_core`` cycle before the edge that starts it. A write or a response
+already accepted completes during a reset of the core domain.
+``axil_rdata`` holds the last value read, and is zero after ``rst_cfg_n``.
 
 7.2 Register map
 ----------------
