@@ -23,7 +23,7 @@ BENCH_PARTS  := tb/rta_tb_pkg.sv \
                 tb/rta_tb_env.sv
 
 # One run for each entry, as the sign-off check runs them.
-BENCH_RUNS   := workload latency
+BENCH_RUNS   := workload latency crc lost retrain reset_core reset_cfg reset_sb registers sideband
 
 BENCH_FLAGS  := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4
 

@@ -405,6 +405,10 @@ module rta_tb_env
   flit_record_t rx_records [2][$];
   bit           recording;
   logic [7:0]   tx_limit [2];
+  logic [7:0]   tx_seq   [2];
+  int           tx_jumps [2];
+  longint       h2o_arrival;
+  int           h2o_wait;
   longint       payload_start [2];
   bit           measuring;
   logic [7:0]   phase_mask;
@@ -418,7 +422,15 @@ module rta_tb_env
       if (trace && model_done[side]) print_record($sformatf("%s_tx*", side ? "opt" : "host"), model_record[side]);
       if (tx_done[side] && recording) tx_records[side].push_back(tx_record[side]);
       if (tx_done[side]) tx_limit[side] = tx_record[side].limit;
+      if (tx_done[side] && tx_record[side].kind == TYPE_PAYLOAD) begin
+        if (tx_record[side].seq != tx_seq[side] + 8'd1) tx_jumps[side]++;
+        tx_seq[side] = tx_record[side].seq;
+      end
       if (rx_done[side] && recording) rx_records[side].push_back(rx_record[side]);
+      if (rx_done[side] && side == HOST && rx_record[side].kind == TYPE_PAYLOAD)
+        h2o_arrival = rx_record[side].finish;
+      if (tx_done[side] && side == OPT && tx_record[side].kind == TYPE_PAYLOAD)
+        h2o_wait = int'(tx_record[side].start - 7 - h2o_arrival) & 7;
       if (tx_done[side] && tx_record[side].kind == TYPE_PAYLOAD) begin
         payload_start[side] = tx_record[side].start;
         if (side == HOST && measuring) phase_mask[(payload_start[HOST] - payload_start[OPT]) & 7] = 1;
@@ -697,8 +709,8 @@ module rta_tb_env
   // ==========================================================================
   // Test: sustained workload with the phase swept
   // ==========================================================================
-  localparam int SETTLE_CYCLES  = 256;
-  localparam int MEASURE_CYCLES = 200;
+  localparam int SETTLE_CYCLES  = 200;
+  localparam int MEASURE_CYCLES = 160;
 
   task automatic measure(output real h2o, output real o2h, output int phase, output bit steady);
     logic [31:0] kept_h2o;
@@ -721,11 +733,11 @@ module rta_tb_env
   endtask
 
   // Under full traffic both ways the adapter's transmitters never idle, so
-  // the phase between the directions keeps whatever value it took. Holding
-  // the host far end's transmitter for one cycle makes each host flit one
-  // cycle later at the adapter. Once the flits wait no longer in the
-  // adapter's buffer, its transmitter toward the optical side idles for
-  // that cycle, and the phase moves by one.
+  // the phase between the directions keeps whatever value it took. A far
+  // end's transmitter held for a few cycles moves its stream, and the
+  // adapter's transmitter that forwards it may then idle and take a new
+  // phase. Steps with random lengths on random sides go on until every
+  // phase has been measured.
   task automatic test_workload();
     real        worst;
     logic [7:0] covered;
@@ -733,11 +745,13 @@ module rta_tb_env
     covered = 0;
     send_unlimited();
     core_cycles(SETTLE_CYCLES);
-    for (int step = 0; step < 48 && covered != 8'hFF; step++) begin
+    for (int step = 0; step < 64 && covered != 8'hFF; step++) begin
       real h2o;
       real o2h;
       int  phase;
       bit  steady;
+      int  side;
+      int  length;
       measure(h2o, o2h, phase, steady);
       if (trace) note($sformatf("step %0d: phase %0d, phases seen %b", step, phase, phase_mask));
       if (steady) begin
@@ -748,10 +762,11 @@ module rta_tb_env
         if (h2o > worst) worst = h2o;
         if (o2h > worst) worst = o2h;
       end
-      far_control[step < 24 ? HOST : OPT].hold = 1;
-      core_edge();
-      far_control[HOST].hold = 0;
-      far_control[OPT].hold  = 0;
+      side   = $urandom_range(1);
+      length = $urandom_range(8, 1);
+      far_control[side].hold = 1;
+      core_cycles(length);
+      far_control[side].hold = 0;
       core_cycles(SETTLE_CYCLES);
     end
     if (covered != 8'hFF) fail($sformatf("phase sweep reached only phases %b", covered));
@@ -867,6 +882,618 @@ module rta_tb_env
   endtask
 
   // ==========================================================================
+  // Test: damaged flits at zero credits, both directions
+  // ==========================================================================
+  task automatic wait_damaged_to_dut(int side, logic [31:0] count);
+    for (int i = 0; i < 3000 && to_dut_status[side].damaged < count; i++) @(posedge clk_core);
+    if (to_dut_status[side].damaged < count) fail("the channel toward the adapter damaged no flit");
+  endtask
+
+  task automatic wait_damaged_from_dut(int side, logic [31:0] count);
+    for (int i = 0; i < 3000 && from_dut_status[side].damaged < count; i++) @(posedge clk_core);
+    if (from_dut_status[side].damaged < count) fail("the channel from the adapter damaged no flit");
+  endtask
+
+  // The far end on this side spends its last credit on a flit that fails,
+  // then sends a damaged credit-only flit, one of a bad type and a cut one,
+  // all while the adapter's buffer from this side is full.
+  task automatic errors_into_adapter(int side);
+    int          other;
+    logic [31:0] damaged;
+    other = 1 - side;
+    far_control[other].drain_on = 0;
+    send_more(side, 31);
+    for (int i = 0; i < 4000 && far_status[side].credits != 1; i++) @(posedge clk_core);
+    core_cycles(200);
+    if (far_status[side].credits != 1 || far_status[other].held != 16)
+      fail($sformatf("%s far end has %0d credits, 1 expected", side_name(side), far_status[side].credits));
+
+    damaged = to_dut_status[side].damaged;
+    to_dut_control[side].corrupt_payload++;
+    to_dut_control[side].gaps++;
+    send_more(side, 1);
+    wait_damaged_to_dut(side, damaged + 1);
+    core_cycles(300);
+    if (far_status[side].credits != 0) fail("the failed flit gave a credit back");
+
+    far_control[side].bad_types++;
+    send_more(other, 3);
+    for (int i = 0; i < 3000 && far_status[side].bad_types != far_control[side].bad_types; i++)
+      @(posedge clk_core);
+    core_cycles(20);
+    to_dut_control[side].corrupt_credit++;
+    to_dut_control[side].cuts++;
+    to_dut_control[side].strays++;
+    send_more(other, 3);
+    wait_damaged_to_dut(side, damaged + 3);
+    core_cycles(300);
+    if (far_status[side].credits != 0) fail("a failed credit-only flit gave a credit back");
+
+    release_all(other);
+    wait_quiet();
+  endtask
+
+  // The adapter spends its last credit toward the far end on this side on a
+  // flit that fails there, and one of its credit-only flits fails too.
+  task automatic errors_from_adapter(int side);
+    int          other;
+    logic [31:0] damaged;
+    other = 1 - side;
+    far_control[side].drain_on = 0;
+    send_more(other, 15);
+    for (int i = 0; i < 4000 && far_status[side].held != 15; i++) @(posedge clk_core);
+    core_cycles(200);
+
+    damaged = from_dut_status[side].damaged;
+    from_dut_control[side].corrupt_payload++;
+    send_more(other, 2);
+    wait_damaged_from_dut(side, damaged + 1);
+    core_cycles(300);
+
+    from_dut_control[side].corrupt_credit++;
+    from_dut_control[side].cuts++;
+    send_more(side, 3);
+    wait_damaged_from_dut(side, damaged + 3);
+    core_cycles(300);
+
+    release_all(side);
+    wait_quiet();
+  endtask
+
+  task automatic test_crc();
+    logic [31:0] source [2];
+    clear_counters();
+    for (int side = 0; side < 2; side++) source[side] = far_status[side].source_index;
+
+    errors_into_adapter(HOST);
+    errors_into_adapter(OPT);
+    errors_from_adapter(HOST);
+    errors_from_adapter(OPT);
+
+    // damaged flits of both kinds in all four channels under full traffic
+    send_unlimited();
+    for (int round = 0; round < 3; round++) begin
+      core_cycles(400);
+      for (int side = 0; side < 2; side++) begin
+        to_dut_control[side].corrupt_payload++;
+        to_dut_control[side].corrupt_credit++;
+        from_dut_control[side].corrupt_payload++;
+        from_dut_control[side].corrupt_credit++;
+      end
+    end
+    core_cycles(800);
+    stop_sources();
+    wait_quiet();
+    check_delivery();
+
+    // every failed flit is counted once, on the side that received it
+    for (int side = 0; side < 2; side++) begin
+      expect_counter(8 * side + 1, to_dut_status[side].damaged + far_status[side].bad_types, "errors");
+      expect_counter(8 * side, far_status[side].source_index - source[side], "flits kept");
+      expect_counter(8 * side + 7, far_status[1 - side].source_index - source[1 - side], "flits sent");
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: lost nak and lost acks with the longest replay timeout
+  // ==========================================================================
+  localparam int LONGEST_TIMEOUT = 256 * 16;
+
+  task automatic test_lost();
+    logic [31:0] value;
+    int          replays [2];
+    set_timeout(8'd255);
+    clear_counters();
+
+    // Both far ends nak a damaged flit and the nak is lost, so each of the
+    // adapter's transmitters sends new flits until 32 are unacknowledged and
+    // then waits for its replay timeout.
+    send_unlimited();
+    core_cycles(200);
+    for (int side = 0; side < 2; side++) begin
+      from_dut_control[side].corrupt_payload++;
+      to_dut_control[side].drop_nak++;
+    end
+    core_cycles(LONGEST_TIMEOUT + 1500);
+    for (int side = 0; side < 2; side++) begin
+      read_counter(8 * side + 6, value);
+      if (value == 0) fail($sformatf("no replay timeout toward the %s side after a lost nak", side_name(side)));
+      if (far_status[side].furthest_ahead != 31)
+        fail($sformatf("the adapter sent %0d flits past a lost nak toward the %s side, 31 expected",
+                       far_status[side].furthest_ahead, side_name(side)));
+    end
+
+    // The adapter naks a damaged flit from each far end and the nak is lost,
+    // so the far ends time out.
+    for (int side = 0; side < 2; side++) begin
+      replays[side] = far_status[side].timeouts;
+      to_dut_control[side].corrupt_payload++;
+      from_dut_control[side].drop_nak++;
+    end
+    core_cycles(LONGEST_TIMEOUT + 1500);
+    for (int side = 0; side < 2; side++)
+      if (far_status[side].timeouts == replays[side])
+        fail($sformatf("%s far end did not time out after its nak was lost", side_name(side)));
+    stop_sources();
+    wait_quiet();
+    check_delivery();
+
+    // Acks lost: the far end behind the adapter loses every flit toward the
+    // adapter, and the adapter loses every flit toward the sending far end,
+    // until both senders have replayed on their timeouts.
+    for (int side = 0; side < 2; side++) begin
+      int other;
+      int jumps;
+      other = 1 - side;
+      replays[side] = far_status[side].timeouts;
+      jumps = tx_jumps[other];
+      to_dut_control[other].drop_all   = 1;
+      from_dut_control[side].drop_all  = 1;
+      send_more(side, 8);
+      for (int i = 0; i < 3 * LONGEST_TIMEOUT
+                      && (tx_jumps[other] == jumps || far_status[side].timeouts == replays[side]); i++) begin
+        @(posedge clk_core);
+        if (tx_jumps[other] != jumps) to_dut_control[other].drop_all = 0;
+        if (far_status[side].timeouts != replays[side]) from_dut_control[side].drop_all = 0;
+      end
+      to_dut_control[other].drop_all  = 0;
+      from_dut_control[side].drop_all = 0;
+      if (tx_jumps[other] == jumps) fail("the adapter did not replay after its acks were lost");
+      if (far_status[side].timeouts == replays[side]) fail("far end did not replay after its acks were lost");
+      wait_quiet();
+      check_delivery();
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: retrains
+  // ==========================================================================
+  localparam int RETRAIN_CYCLES = 300;
+
+  task automatic wait_peer(int side, bit state);
+    for (int i = 0; i < 3000 && manager_status[side].peer_state != state; i++) @(posedge clk_core);
+    if (manager_status[side].peer_state != state)
+      fail($sformatf("no PEER_STATE %0d on the %s side", state, side_name(side)));
+  endtask
+
+  // Retrain the hops in mask. With flit_first the far end's first flit
+  // after the retrain reaches the adapter before the report of its end,
+  // otherwise well after it.
+  task automatic retrain(logic [1:0] mask, bit flit_first);
+    longint held_from;
+    longint up_at;
+    int     taken [2];
+    for (int hop = 0; hop < 2; hop++) if (mask[hop]) begin
+      to_dut_control[hop].down   = 1;
+      from_dut_control[hop].down = 1;
+      far_control[hop].hold      = 1;
+      manager_control[hop].retraining = 1;
+    end
+    for (int hop = 0; hop < 2; hop++) if (mask[hop]) wait_peer(1 - hop, 1);
+    check_hops(mask[HOST] ? 2'd2 : 2'd1, mask[OPT] ? 2'd2 : 2'd1);
+    held_from = cycle + 16;
+    core_cycles(RETRAIN_CYCLES);
+
+    // no flit starts toward a retraining hop once its hold is in place
+    for (int hop = 0; hop < 2; hop++)
+      if (mask[hop] && tx_last[hop] > held_from)
+        fail($sformatf("the adapter sent toward the retraining %s hop", side_name(hop)));
+
+    up_at = cycle;
+    for (int hop = 0; hop < 2; hop++) if (mask[hop]) begin
+      to_dut_control[hop].down   = 0;
+      from_dut_control[hop].down = 0;
+      taken[hop] = manager_status[hop].messages_sent;
+    end
+    if (flit_first) begin
+      for (int hop = 0; hop < 2; hop++) if (mask[hop]) begin
+        far_control[hop].hold = 0;
+        far_control[hop].retrain_ends++;
+      end
+      core_cycles(150);
+      for (int hop = 0; hop < 2; hop++)
+        if (mask[hop] && rx_last[hop] <= up_at) fail("no far-end flit ahead of the retrain report");
+      for (int hop = 0; hop < 2; hop++) if (mask[hop]) manager_control[hop].retraining = 0;
+    end else begin
+      for (int hop = 0; hop < 2; hop++) if (mask[hop]) manager_control[hop].retraining = 0;
+      for (int hop = 0; hop < 2; hop++) if (mask[hop])
+        for (int i = 0; i < 1000 && manager_status[hop].messages_sent == taken[hop]; i++) @(posedge clk_core);
+      core_cycles(150);
+      for (int hop = 0; hop < 2; hop++) if (mask[hop]) begin
+        if (rx_last[hop] > up_at) fail("a far-end flit came ahead of the retrain report");
+        far_control[hop].hold = 0;
+        far_control[hop].retrain_ends++;
+      end
+    end
+    for (int hop = 0; hop < 2; hop++) if (mask[hop]) wait_peer(1 - hop, 0);
+  endtask
+
+  // Retrain a hop while the adapter's transmitter toward it replays.
+  task automatic retrain_in_replay(int hop, bit flit_first);
+    int jumps;
+    jumps = tx_jumps[hop];
+    from_dut_control[hop].corrupt_payload++;
+    for (int i = 0; i < 2000 && tx_jumps[hop] == jumps; i++) @(posedge clk_core);
+    if (tx_jumps[hop] == jumps) fail("the adapter did not replay after a damaged flit");
+    retrain(hop == HOST ? 2'b01 : 2'b10, flit_first);
+  endtask
+
+  task automatic test_retrain();
+    send_unlimited();
+    core_cycles(300);
+    retrain(2'b01, 1);
+    core_cycles(300);
+    retrain(2'b01, 0);
+    core_cycles(300);
+    retrain(2'b10, 1);
+    core_cycles(300);
+    retrain(2'b10, 0);
+    core_cycles(300);
+    retrain(2'b11, 1);
+    core_cycles(300);
+    retrain(2'b11, 0);
+    core_cycles(300);
+    retrain_in_replay(HOST, 0);
+    core_cycles(300);
+    retrain_in_replay(OPT, 1);
+    core_cycles(500);
+    stop_sources();
+    wait_quiet();
+    check_delivery();
+    check_hops(2'd1, 2'd1);
+  endtask
+
+  // ==========================================================================
+  // Test: each reset alone in mid-traffic
+  // ==========================================================================
+  // A core reset loses what the adapter holds, so each sink accepts one gap
+  // in its flit numbers until the link is up again.
+  task automatic core_reset(bit write_access);
+    int          requests [2];
+    logic [31:0] value;
+    for (int side = 0; side < 2; side++) begin
+      requests[side] = manager_status[side].init_requests;
+      far_control[side].allow_gap = 1;
+      manager_control[side].fillers += 3;
+    end
+    core_edge();
+    monitor_on = 0;
+    rst_core_n = 0;
+    core_cycles(12);
+
+    // Register, sideband and link accesses in the first cycle after the pin
+    // rises. The link managers' messages wait on their ports through the reset.
+    cfg_edge();
+    rst_core_n = 1;
+    force_beat[HOST] = 1;
+    force_beat[OPT]  = 1;
+    fork
+      begin
+        if (write_access) axil.write(REG_CTRL, 32'h0000_0033, 4'hF, 0, 1);
+        else axil.read(REG_CTRL, value, 1);
+      end
+      begin
+        core_edge();
+        force_beat[HOST] = 0;
+        force_beat[OPT]  = 0;
+      end
+    join
+
+    for (int i = 0; i < 20000 && (manager_status[HOST].init_requests == requests[HOST]
+                                  || manager_status[OPT].init_requests == requests[OPT]); i++)
+      @(posedge clk_core);
+    for (int side = 0; side < 2; side++)
+      if (manager_status[side].init_requests == requests[side])
+        fail($sformatf("no LINK_INIT_REQ on the %s side after the core reset", side_name(side)));
+    wait_link_up();
+    monitor_on = 1;
+    if (!write_access && value != 32'h0000_0055)
+      fail($sformatf("CTRL reads %h after the core reset, 00000055 expected", value));
+    for (int side = 0; side < 2; side++) far_control[side].allow_gap = 0;
+  endtask
+
+  task automatic test_reset_core();
+    set_timeout(8'h55);
+    send_unlimited();
+    core_cycles(600);
+    core_reset(0);
+    core_cycles(1000);
+
+    // again during a retrain of the optical hop, which the link manager
+    // reports again once the hop is initialized
+    to_dut_control[OPT].down   = 1;
+    from_dut_control[OPT].down = 1;
+    far_control[OPT].hold      = 1;
+    manager_control[OPT].retraining = 1;
+    wait_peer(HOST, 1);
+    core_cycles(100);
+    core_reset(1);
+    wait_peer(HOST, 1);
+    check_hops(2'd1, 2'd2);
+    core_cycles(200);
+    to_dut_control[OPT].down   = 0;
+    from_dut_control[OPT].down = 0;
+    far_control[OPT].hold      = 0;
+    far_control[OPT].retrain_ends++;
+    core_cycles(100);
+    manager_control[OPT].retraining = 0;
+    wait_peer(HOST, 0);
+    core_cycles(1000);
+    stop_sources();
+    wait_quiet();
+    check_delivery();
+  endtask
+
+  task automatic cfg_reset(bit write_access, logic [31:0] expected);
+    logic [31:0] value;
+    cfg_edge();
+    rst_cfg_n = 0;
+    repeat (5) cfg_edge();
+    rst_cfg_n = 1;
+    if (write_access) axil.write(REG_CTRL, expected, 4'hF, 0, 1);
+    else axil.read(REG_CTRL, value, 1);
+    if (write_access) axil.read(REG_CTRL, value);
+    if (value != expected) fail($sformatf("CTRL reads %h after the register reset, %h expected", value, expected));
+  endtask
+
+  task automatic test_reset_cfg();
+    logic [31:0] kept_before;
+    logic [31:0] kept_after;
+    set_timeout(8'h40);
+    send_unlimited();
+    core_cycles(500);
+    read_counter(0, kept_before);
+    cfg_reset(0, CTRL_RESET);
+    far_control[HOST].timeout = 8'd31;
+    far_control[OPT].timeout  = 8'd31;
+    core_cycles(300);
+    cfg_reset(1, 32'h0000_0022);
+    read_counter(0, kept_after);
+    if (kept_after < kept_before) fail("a register reset changed the counters");
+    core_cycles(500);
+    stop_sources();
+    wait_quiet();
+    check_delivery();
+  endtask
+
+  task automatic sb_reset();
+    sb_edge();
+    rst_sb_n = 0;
+    repeat (4) sb_edge();
+    rst_sb_n = 1;
+  endtask
+
+  task automatic test_reset_sb();
+    int messages [2];
+    send_unlimited();
+    core_cycles(300);
+
+    // during sideband traffic and a retrain of the optical hop
+    to_dut_control[OPT].down   = 1;
+    from_dut_control[OPT].down = 1;
+    far_control[OPT].hold      = 1;
+    manager_control[OPT].retraining = 1;
+    wait_peer(HOST, 1);
+    for (int side = 0; side < 2; side++) begin
+      manager_control[side].fillers += 6;
+      messages[side] = manager_status[side].peer_messages;
+    end
+    core_cycles(20);
+    sb_reset();
+
+    // the adapter sends each side's state message again
+    for (int i = 0; i < 3000 && (manager_status[HOST].peer_messages == messages[HOST]
+                                 || manager_status[OPT].peer_messages == messages[OPT]); i++)
+      @(posedge clk_core);
+    for (int side = 0; side < 2; side++)
+      if (manager_status[side].peer_messages == messages[side])
+        fail($sformatf("no PEER_STATE on the %s side after the sideband reset", side_name(side)));
+    if (manager_status[HOST].peer_state != 1 || manager_status[OPT].peer_state != 0)
+      fail("PEER_STATE after the sideband reset does not match the hop states");
+    check_hops(2'd1, 2'd2);
+
+    to_dut_control[OPT].down   = 0;
+    from_dut_control[OPT].down = 0;
+    manager_control[OPT].retraining = 0;
+    core_cycles(150);
+    far_control[OPT].hold = 0;
+    far_control[OPT].retrain_ends++;
+    wait_peer(HOST, 0);
+    core_cycles(300);
+
+    // with the sideband idle
+    sb_reset();
+    core_cycles(600);
+    check_hops(2'd1, 2'd1);
+    stop_sources();
+    wait_quiet();
+    check_delivery();
+  endtask
+
+  // ==========================================================================
+  // Test: registers and access collisions
+  // ==========================================================================
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] source [2];
+    logic [31:0] sent   [2];
+    logic [11:0] unmapped [6] = '{12'h010, 12'h014, 12'h03C, 12'h080, 12'h400, 12'hFFC};
+
+    // every register after reset
+    axil.read_expect(REG_ID, ID_VALUE, "ID");
+    axil.read_expect(REG_CTRL, CTRL_RESET, "CTRL");
+    axil.read_expect(REG_STATUS, 32'h0000_0005, "STATUS");
+    axil.read(REG_COUNT_CLEAR, value);
+    for (int index = 0; index < 16; index++)
+      axil.read_expect(REG_COUNTER0 + 12'(4 * index), 0, "counter");
+    foreach (unmapped[i]) axil.read_expect(unmapped[i], 0, "unmapped");
+    axil.read_expect(12'h003, ID_VALUE, "ID at a byte address");
+    axil.read_expect(12'h006, CTRL_RESET, "CTRL at a byte address");
+
+    // CTRL fields, strobes and the order of address and data
+    axil.write(REG_CTRL, 32'hFFFF_FFFF);
+    axil.read_expect(REG_CTRL, 32'h0000_00FF, "CTRL after all ones");
+    axil.write(REG_CTRL, 32'h1234_5678, 4'b0001);
+    axil.read_expect(REG_CTRL, 32'h0000_0078, "CTRL after a byte-0 write");
+    axil.write(REG_CTRL, 32'h0000_0100, 4'b0010);
+    axil.write(REG_CTRL, 32'h0000_0011, 4'b0000);
+    axil.read_expect(REG_CTRL, 32'h0000_0078, "CTRL after writes without its field");
+    axil.write(REG_CTRL, 32'h0000_0021, 4'hF, 3);
+    axil.read_expect(REG_CTRL, 32'h0000_0021, "CTRL, address first");
+    axil.write(REG_CTRL, 32'h0000_0022, 4'hF, -3);
+    axil.read_expect(REG_CTRL, 32'h0000_0022, "CTRL, data first");
+    axil.write(12'h005, 32'h0000_0023, 4'hF, 1);
+    axil.read_expect(REG_CTRL, 32'h0000_0023, "CTRL at a byte address");
+
+    // read-only and unmapped words ignore writes
+    axil.write(REG_ID, 32'h0);
+    axil.write(REG_STATUS, 32'hFFFF_FFFF);
+    axil.write(REG_COUNTER0 + 12'h00C, 32'h1234_5678);
+    foreach (unmapped[i]) axil.write(unmapped[i], 32'hA5A5_A5A5);
+    axil.read_expect(REG_ID, ID_VALUE, "ID after a write");
+    axil.read_expect(REG_STATUS, 32'h0000_0005, "STATUS after a write");
+    axil.read_expect(REG_COUNTER0 + 12'h00C, 0, "COUNTER3 after a write");
+    foreach (unmapped[i]) axil.read_expect(unmapped[i], 0, "unmapped after a write");
+
+    // read and write of one register at one edge: the read sees the old value
+    axil.write_and_read(REG_CTRL, 32'h0000_0044, value);
+    if (value != 32'h0000_0023) fail($sformatf("read at the edge of a write returned %h", value));
+    axil.read_expect(REG_CTRL, 32'h0000_0044, "CTRL after the collision");
+    axil.write_and_read(REG_STATUS, 32'h0, value);
+    axil.write_and_read(REG_COUNT_CLEAR, 32'h0000_FFFF, value);
+
+    // responses held back by the master
+    axil.bready_delay = 3;
+    axil.rready_delay = 2;
+    axil.write(REG_CTRL, 32'h0000_001F);
+    axil.read_expect(REG_CTRL, CTRL_RESET, "CTRL with slow responses");
+    axil.read_expect(REG_ID, ID_VALUE, "ID with slow responses");
+    axil.bready_delay = 0;
+    axil.rready_delay = 0;
+
+    // counters against the far ends' own counts after traffic with errors
+    clear_counters();
+    for (int side = 0; side < 2; side++) source[side] = far_status[side].source_index;
+    send_more(HOST, 60);
+    send_more(OPT, 60);
+    core_cycles(200);
+    for (int side = 0; side < 2; side++) to_dut_control[side].corrupt_payload++;
+    core_cycles(1200);
+    wait_quiet();
+    check_delivery();
+    for (int side = 0; side < 2; side++) begin
+      logic [31:0] kept;
+      logic [31:0] transmissions;
+      kept          = far_status[side].source_index - source[side];
+      transmissions = kept + far_status[side].sent_replayed;
+      sent[side]    = far_status[1 - side].source_index - source[1 - side];
+      expect_counter(8 * side,     kept, "flits kept");
+      expect_counter(8 * side + 1, to_dut_status[side].damaged, "errors");
+      expect_counter(8 * side + 2, transmissions - kept - to_dut_status[side].damaged, "discards");
+      expect_counter(8 * side + 3, far_status[side].naks_sent, "naks received");
+      expect_counter(8 * side + 4, far_status[side].naks_received, "naks sent");
+      expect_counter(8 * side + 7, sent[side], "flits sent");
+    end
+
+    // counter events against clears at changing offsets
+    send_unlimited();
+    core_cycles(100);
+    for (int step = 0; step < 12; step++) begin
+      axil.write(REG_COUNT_CLEAR, 32'h0000_8181);
+      repeat (step % 5) cfg_edge();
+      read_counter(step % 2 ? 15 : 0, value);
+    end
+    stop_sources();
+    wait_quiet();
+    clear_counters();
+    for (int index = 0; index < 16; index++) expect_counter(index, 0, "counter after a clear");
+    axil.write(REG_COUNT_CLEAR, 32'h0000_0002);
+    axil.read(REG_STATUS, value);
+  endtask
+
+  // ==========================================================================
+  // Test: sideband traffic
+  // ==========================================================================
+  task automatic test_sideband();
+    int messages [2];
+    send_unlimited();
+    core_cycles(200);
+
+    // Bursts into both inbound FIFOs at once. The core side reads faster
+    // than the sideband writes, so an inbound FIFO fills only while the core
+    // is in reset, which the core reset run covers.
+    for (int side = 0; side < 2; side++) begin
+      messages[side] = manager_status[side].messages_sent;
+      manager_control[side].fillers += 12;
+    end
+    core_cycles(400);
+    for (int side = 0; side < 2; side++)
+      if (manager_status[side].messages_sent != messages[side] + 12)
+        fail($sformatf("%s link manager's messages were not all taken", side_name(side)));
+
+    // Both outbound FIFOs held full while each hop retrains three times.
+    // The reports that wait for room carry the state when they are written.
+    for (int side = 0; side < 2; side++) begin
+      messages[side] = manager_status[side].peer_messages;
+      manager_control[side].out_stall = 1;
+    end
+    for (int round = 0; round < 6; round++) begin
+      int hop;
+      hop = round % 2;
+      to_dut_control[hop].down   = 1;
+      from_dut_control[hop].down = 1;
+      far_control[hop].hold      = 1;
+      manager_control[hop].retraining = 1;
+      core_cycles(150);
+      to_dut_control[hop].down   = 0;
+      from_dut_control[hop].down = 0;
+      far_control[hop].hold      = 0;
+      far_control[hop].retrain_ends++;
+      core_cycles(100);
+      manager_control[hop].retraining = 0;
+      core_cycles(150);
+    end
+    for (int side = 0; side < 2; side++) manager_control[side].out_stall = 0;
+    core_cycles(300);
+    for (int side = 0; side < 2; side++) begin
+      if (manager_status[side].peer_messages < messages[side] + 4)
+        fail($sformatf("only %0d PEER_STATE messages on the %s side",
+                       manager_status[side].peer_messages - messages[side], side_name(side)));
+      if (manager_status[side].peer_state != 0)
+        fail($sformatf("last PEER_STATE on the %s side shows a retrain", side_name(side)));
+    end
+
+    // both sides' retrain reports at once, with fillers and stalls around them
+    for (int side = 0; side < 2; side++) manager_control[side].fillers += 5;
+    retrain(2'b11, 1);
+    core_cycles(300);
+    stop_sources();
+    wait_quiet();
+    check_delivery();
+    check_hops(2'd1, 2'd1);
+  endtask
+
+  // ==========================================================================
   // Test selection
   // ==========================================================================
   string test = "workload";
@@ -881,10 +1508,19 @@ module rta_tb_env
     void'($value$plusargs("watchdog=%d", watchdog));
     trace = $test$plusargs("trace");
     seed = mix(seed_value);
+    void'($urandom(seed_value));
     start();
     case (test)
-      "workload": test_workload();
-      "latency":  test_latency();
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "crc":        test_crc();
+      "lost":       test_lost();
+      "retrain":    test_retrain();
+      "reset_core": test_reset_core();
+      "reset_cfg":  test_reset_cfg();
+      "reset_sb":   test_reset_sb();
+      "registers":  test_registers();
+      "sideband":   test_sideband();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -44,6 +44,7 @@ module rta_tb_far_end
   int          released;
   int          retrain_ends;
   int          bad_types;
+  logic [7:0]  furthest_ahead;
   bit          hold;
 
   // ---------------------------------------------------------------- transmit state
@@ -134,6 +135,8 @@ module rta_tb_far_end
     status.replays        = replays;
     status.timeouts       = timeouts;
     status.lost_to_reset  = lost_to_reset;
+    status.bad_types      = bad_types;
+    status.furthest_ahead = furthest_ahead;
     status.held           = held;
     status.credits        = far_limit - spent;
     status.unacked        = next_seq - acked - 8'd1;
@@ -260,6 +263,7 @@ module rta_tb_far_end
         fail($sformatf("%s far end: sequence %0d is %0d ahead of %0d, past the 32-flit window",
                        NAME, get_seq(flit), distance, expected_seq));
       discards++;
+      if (distance > furthest_ahead) furthest_ahead = distance;
       schedule_free(cycle + 5, 0);
       if (!awaiting) begin
         awaiting    = 1;

@@ -60,6 +60,8 @@ package rta_tb_pkg;
     logic [31:0] replays;
     logic [31:0] timeouts;
     logic [31:0] lost_to_reset;
+    logic [31:0] bad_types;
+    logic [7:0]  furthest_ahead;
     logic [31:0] held;
     logic [7:0]  credits;
     logic [7:0]  unacked;
