@@ -80,7 +80,10 @@ module rta_tx_replay
   // Replay timer
   // ==========================================================================
 
-  logic [11:0] timer;
+  // The timer expires in the cycle in which it shows (TIMEOUT + 1) x 16 or
+  // more, so a lowered timeout takes effect at once. The compare needs no
+  // adder, because the low four bits of the limit are zero.
+  logic [12:0] timer;
   logic        nak_start;
   logic        timer_counts;
   logic        timer_restart;
@@ -88,21 +91,18 @@ module rta_tx_replay
   logic        replay_start;
 
   assign nak_start     = far_valid & far_nak;
-  assign timer_counts  = (unacked != 6'd0) & ~hold & ~replay_active;
-  assign timer_restart = ack_advance | nak_start | replay_all | (unacked == 6'd0);
-
-  // The last counted cycle is the expiry, so the timer never shows the full
-  // timeout and the compare needs no adder.
-  assign timer_expired = timer_counts & ~timer_restart & (timer == {timeout, 4'hF});
+  assign timer_expired = timer[12:4] > {1'b0, timeout};
   assign replay_start  = nak_start | replay_all | timer_expired;
+  assign timer_counts  = ~hold & ~replay_active;
+  assign timer_restart = ack_advance | replay_start | (unacked == 6'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      timer <= 12'd0;
-    end else if (timer_restart | timer_expired) begin
-      timer <= 12'd0;
+      timer <= 13'd0;
+    end else if (timer_restart) begin
+      timer <= 13'd0;
     end else if (timer_counts) begin
-      timer <= timer + 12'd1;
+      timer <= timer + 13'd1;
     end
   end
 
