@@ -13,5 +13,7 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(STAGING_ENTRIES) > $(2)/sy
 # Layout: $(1) stage script, $(2) log, $(3) threads
 # ------------------------------------------------------------------------------
 
-run_layout = laypnr -threads $(3) -no_init -no_splash -exit -log $(2) $(1) > /dev/null \
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
+run_layout = LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(3) -no_init -no_splash -exit -log $(2) $(1) > /dev/null \
              || { tail -n 30 $(2); exit 1; }
