@@ -27,6 +27,15 @@ inputs_7_place      := $(FLOW_DIR)/6_scan_stitch.odb   flow/7_place.tcl        $
 inputs_picture      := $(FLOW_DIR)/7_place.def         flow/picture.tcl        flow/settings.tcl
 inputs_ir_estimate  := $(FLOW_DIR)/7_place.odb         flow/ir_estimate.tcl    $(LAYOUT_COMMON)
 
+CORNER_COMMON  := $(LAYOUT_COMMON) flow/corners.tcl $(LAYOUT_HOOKS)
+
+inputs_8_cts           := $(FLOW_DIR)/7_place.odb         flow/8_cts.tcl           $(CORNER_COMMON)
+inputs_9_global_route  := $(FLOW_DIR)/8_cts.odb           flow/9_global_route.tcl  $(CORNER_COMMON)
+inputs_10_detail_route := $(FLOW_DIR)/9_global_route.odb  flow/10_detail_route.tcl $(CORNER_COMMON)
+inputs_11_finish       := $(FLOW_DIR)/10_detail_route.odb flow/11_finish.tcl       $(CORNER_COMMON)
+inputs_gds             := $(FLOW_DIR)/11_finish.def       flow/flow.mk
+inputs_picture_routed  := $(FLOW_DIR)/11_finish.def       flow/picture_routed.tcl  flow/settings.tcl
+
 # A stage's stamp holds the hash of its inputs' content and is rewritten only
 # when that hash changes, so new dates alone redo nothing.
 $(FLOW_DIR)/%.inputs: FORCE
@@ -38,14 +47,16 @@ FORCE:
 
 .PRECIOUS: $(FLOW_DIR)/%.inputs $(FLOW_DIR)/%.odb
 
-$(foreach stage,2_floorplan 3_pdn 4_scan_swap 5_global_place 6_scan_stitch 7_place picture ir_estimate, \
+$(foreach stage,2_floorplan 3_pdn 4_scan_swap 5_global_place 6_scan_stitch 7_place picture ir_estimate \
+                8_cts 9_global_route 10_detail_route 11_finish gds picture_routed, \
   $(eval $(FLOW_DIR)/$(stage).inputs: $(filter $(FLOW_DIR)/%,$(inputs_$(stage)))))
 
 # ==============================================================================
 # Stages
 # ==============================================================================
 
-.PHONY: synth floorplan pdn scan_swap global_place scan_stitch place ir_estimate
+.PHONY: synth floorplan pdn scan_swap global_place scan_stitch place ir_estimate \
+        cts global_route detail_route finish gds
 
 synth:        $(FLOW_DIR)/1_synth.v
 floorplan:    $(FLOW_DIR)/2_floorplan.odb
@@ -55,6 +66,11 @@ global_place: $(FLOW_DIR)/5_global_place.odb
 scan_stitch:  $(FLOW_DIR)/6_scan_stitch.odb
 place:        $(FLOW_DIR)/7_place.odb $(FLOW_DIR)/place.png
 ir_estimate:  $(FLOW_DIR)/ir_estimate.rpt
+cts:          $(FLOW_DIR)/8_cts.odb
+global_route: $(FLOW_DIR)/9_global_route.odb
+detail_route: $(FLOW_DIR)/10_detail_route.odb
+finish:       $(FLOW_DIR)/11_finish.odb $(FLOW_DIR)/routed.png
+gds:          $(FLOW_DIR)/rta.gds
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.inputs
 	@mkdir -p $(SYNTH_DIR)
@@ -71,3 +87,36 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/picture.inputs
 
 $(FLOW_DIR)/ir_estimate.rpt: $(FLOW_DIR)/ir_estimate.inputs
 	$(call run_layout,flow/ir_estimate.tcl,$(FLOW_DIR)/ir_estimate.log,$(LAYOUT_THREADS))
+
+$(FLOW_DIR)/11_finish.def $(FLOW_DIR)/11_finish.v: $(FLOW_DIR)/11_finish.odb
+
+$(FLOW_DIR)/routed.png: $(FLOW_DIR)/picture_routed.inputs
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/picture_routed.tcl > $(FLOW_DIR)/picture_routed.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/picture_routed.log; exit 1; }
+	convert $@ -colors 64 PNG8:$@
+
+# ==============================================================================
+# GDS
+# ==============================================================================
+
+# The merge runs the kit's KLayout technology with its LEF paths counted from
+# the DEF's own folder, because KLayout reads them from there and a DEF
+# streamed with unresolved LEFs loses its vias with only a warning. Both
+# paths are resolved through the build link first. The SRAM macros have no
+# layout in the kit and stay empty cells.
+FLOW_HOME      ?= /opt/orfs/flow
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+KIT_GDS        := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_DIR)/rta.gds: $(FLOW_DIR)/gds.inputs
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(realpath $(FLOW_DIR))
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=rta \
+	  -rd in_def=$(realpath $(FLOW_DIR))/11_finish.def -rd in_files="$(KIT_GDS)" -rd seal_file= \
+	  -rd out_file=$(realpath $(FLOW_DIR))/rta.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -n 20 $(FLOW_DIR)/gds.log; exit 1; }
+	@if grep -i 'warn' $(FLOW_DIR)/gds.log | grep -iv 'GDS_ALLOW_EMPTY\|DEF UNITS does not match reader DBU'; then \
+	  echo "the GDS merge warned, see $(FLOW_DIR)/gds.log"; exit 1; fi

@@ -148,3 +148,45 @@ set signal_layers     M2-M7
 set clock_layers      M4-M7
 set setup_margin      0.0
 set slvt_limit        0.25
+
+# ==============================================================================
+# Clock tree and repair at both corners
+# ==============================================================================
+
+set corners           {SS FF}
+set clock_rc_layer    M5
+
+# A trunk that halves three times along the strip's middle row, from the
+# centre down to eight taps; each level's cell in turn.
+set trunk_root_cell   BUFx16f_ASAP7_75t_L
+set trunk_levels      3
+set trunk_cells       {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+                       BUFx16f_ASAP7_75t_L}
+
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                       BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew    30
+set macro_clock_cell  BUFx12f_ASAP7_75t_L
+
+set cts_setup_margin  10.0
+set hold_margin       10.0
+
+# Port registers within 5% of the period (at least 30 ps) of the mean arrival
+set port_skew_limits  {clk_core 47 clk_cfg 94 clk_sb 250}
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+# A quarter of each layer's tracks is kept back for detailed routing. M6 over
+# the replay macro columns has no pins to reach, so it keeps back less.
+set route_adjustment  {M2-M5 0.25 M6 0.15 M7 0.25}
+set grt_setup_margin  5.0
+
+# ==============================================================================
+# Finish
+# ==============================================================================
+
+# every flavour, so that each row gap gets the implant of the cells beside it
+set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                       FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

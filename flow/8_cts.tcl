@@ -1,0 +1,278 @@
+# ==============================================================================
+# 8_cts.tcl : clock trunk and trees, repair at both corners
+# ==============================================================================
+
+source flow/corners.tcl
+
+open_corner_stage $build_dir/7_place.odb
+
+set block [ord::get_db_block]
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc new_buffer {master name input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net  [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc output_net {inst} {
+  [$inst findITerm Y] getNet
+}
+
+# ==============================================================================
+# Macro clock pins off the tree
+# ==============================================================================
+
+# The tree builder would give the macros a tree of their own, clocked well
+# before the registers. The regfiles' clock pins, and the clock gates of the
+# replay macros, come off the clock until the register tree stands.
+proc beside_pin {pin gap} {
+  global macro_halo
+  set macro [[$pin getInst] getBBox]
+  set box [$pin getBBox]
+  set x [microns [$box xMin]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$x - [microns [$macro xMin]] < [microns [$macro xMax]] - $x} {
+    set x [expr {[microns [$macro xMin]] - $macro_halo - $gap}]
+  } else {
+    set x [expr {[microns [$macro xMax]] + $macro_halo + $gap}]
+  }
+  list $x $y
+}
+
+set clock_root [[$block findBTerm clk_core] getNet]
+set regfile_clocks [dict create]
+set replay_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {$net eq $clock_root} {
+      dict lappend regfile_clocks $inst $pin
+      $pin disconnect
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set gate [$driver getInst]
+      if {[$driver isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
+        set gate_clock [$gate findITerm CLK]
+        if {[$gate_clock getNet] eq $clock_root} {
+          lappend replay_gates [list $gate $pin]
+          $gate_clock disconnect
+          $gate setLocation {*}[lmap value [beside_pin $pin 3.0] { dbu $value }]
+        }
+      }
+    }
+  }
+}
+puts "regfiles off the tree: [dict size $regfile_clocks], replay clock gates: [llength $replay_gates]"
+
+# ==============================================================================
+# Trunk along the strip
+# ==============================================================================
+
+# The root buffer stands under the clock pin and feeds the trunk at the
+# strip's centre. The trunk halves at every level along the strip's middle
+# row, so that each of its taps, evenly spaced, is reached by the same cells
+# and lengths of wire. Every clk_core sink joins the tap nearest to it in x,
+# and the tree builder makes the trees below the taps.
+set core     [$block getCoreArea]
+set core_lx  [microns [$core xMin]]
+set core_ux  [microns [$core xMax]]
+set middle_y [expr {([microns [$core yMin]] + [microns [$core yMax]]) / 2}]
+set pin_box  [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_x    [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+
+set trunk_root [new_buffer $trunk_root_cell clk_core_trunk_root $clock_root \
+  $pin_x [expr {[microns [$core yMax]] - 2.0}]]
+set trunk [list $trunk_root]
+
+proc branch {input west east level name} {
+  global trunk trunk_cells trunk_levels middle_y
+  set x [expr {($west + $east) / 2}]
+  set inst [new_buffer [lindex $trunk_cells $level] $name $input $x $middle_y]
+  lappend trunk $inst
+  if {$level == $trunk_levels} {
+    return [list $inst]
+  }
+  set net [output_net $inst]
+  concat [branch $net $west $x [expr {$level + 1}] ${name}_0] \
+         [branch $net $x $east [expr {$level + 1}] ${name}_1]
+}
+
+set taps [branch [output_net $trunk_root] $core_lx $core_ux 0 clk_core_trunk]
+set tap_pitch [expr {($core_ux - $core_lx) / [llength $taps]}]
+
+foreach pin [$clock_root getITerms] {
+  set inst [$pin getInst]
+  if {$inst eq $trunk_root} continue
+  set x [lindex [centre_of $inst] 0]
+  set index [expr {min([llength $taps] - 1, max(0, int(($x - $core_lx) / $tap_pitch)))}]
+  $pin disconnect
+  $pin connect [output_net [lindex $taps $index]]
+}
+
+foreach tap $taps {
+  puts [format "tap %-18s at %6.1f %5.1f  %5d sinks" [$tap getName] {*}[centre_of $tap] \
+    [expr {[llength [[output_net $tap] getITerms]] - 1}]]
+}
+
+# The trunk's cells stay as built. The tree builder may still add cells on its
+# nets, where a branch needs delay to meet the others.
+detailed_placement
+set_dont_touch [lmap inst $trunk { $inst getName }]
+
+# ==============================================================================
+# Trees below the taps, the clock gates and the other clocks
+# ==============================================================================
+
+# The tree builder balances clk_cfg's tree against clk_core's, because the
+# paths between them would otherwise need hold cells.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# ==============================================================================
+# Macro clock pins onto the register tree
+# ==============================================================================
+
+# A leaf net drives register clock pins and is reached from clk_core through
+# buffers alone, so that no clock gate stands between it and the pin hung on it.
+proc ungated_leaf {net root} {
+  while {1} {
+    if {$net eq $root} { return 1 }
+    set driver "NULL"
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver $pin }
+    }
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set flops 0
+  set driver "NULL"
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    } elseif {[string match SDFH* [[[$pin getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$flops && $driver ne "NULL" && [ungated_leaf $net $clock_root]} {
+    lappend leaves [list $net {*}[centre_of $driver]]
+  }
+}
+puts "ungated leaf nets: [llength $leaves]"
+
+# The net that feeds a tree buffer's input
+proc net_above {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [[[$pin getInst] findITerm A] getNet]
+    }
+  }
+  error "[$net getName] has no driver"
+}
+
+proc nearest_leaf {x y} {
+  global leaves
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# The macro clock pins load 25 fF each, so each regfile gets a buffer of its own
+# beside its pins, fed from the net above the nearest leaf. It stands in for a
+# leaf buffer, and the regfile is clocked with the registers around it.
+dict for {macro pins} $regfile_clocks {
+  lassign [beside_pin [lindex $pins 0] 1.0] x y
+  set feed [net_above [nearest_leaf $x $y]]
+  set buffer [new_buffer $macro_clock_cell [$macro getName]_clock $feed $x $y]
+  set buffer_net [output_net $buffer]
+  foreach pin $pins {
+    $pin connect $buffer_net
+  }
+  puts [format "%-32s on %s" [$macro getName] [$feed getName]]
+}
+
+# A replay macro's clock gate is fed two levels above the nearest leaf, and a
+# buffer beside the macro drives its pin, so that the gate and the buffer take
+# the place of the two lowest levels of the tree.
+foreach entry $replay_gates {
+  lassign $entry gate pin
+  lassign [centre_of $gate] x y
+  set feed [net_above [net_above [nearest_leaf $x $y]]]
+  [$gate findITerm CLK] connect $feed
+  lassign [beside_pin $pin 1.0] x y
+  set gated [$pin getNet]
+  $pin disconnect
+  set buffer [new_buffer $macro_clock_cell [[$pin getInst] getName]_clock $gated $x $y]
+  $pin connect [output_net $buffer]
+  puts [format "%-32s on %s" [$gate getName] [$feed getName]]
+}
+
+detailed_placement
+
+# even out the tree with the macros on it
+repair_clock_tree -max_skew $clock_max_skew
+
+# ==============================================================================
+# Constraints on the built tree
+# ==============================================================================
+
+# The port budgets now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_constraints
+
+estimate_parasitics -placement
+report_port_register_skew $build_dir/8_cts.ports_before_repair.rpt $port_skew_limits
+
+# ==============================================================================
+# Repair at both corners
+# ==============================================================================
+
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# ==============================================================================
+# Reports
+# ==============================================================================
+
+estimate_parasitics -placement
+report_clock_latency > $build_dir/8_cts.latency.rpt
+report_port_register_skew $build_dir/8_cts.ports.rpt $port_skew_limits
+report_corner_stage 8_cts
+
+write_db $build_dir/8_cts.odb
