@@ -30,12 +30,12 @@ module rta_tb_axil_master
   timeprecision 1ps;
 
   // ---------------------------------------------------------------- knobs
-  int bready_delay;
-  int rready_delay;
+  int bready_delay = 0;
+  int rready_delay = 0;
 
   // ---------------------------------------------------------------- statistics
-  int writes;
-  int reads;
+  int writes = 0;
+  int reads = 0;
 
   localparam int  PATIENCE = 20000;
   localparam real SKEW_NS  = 0.1;

@@ -17,30 +17,30 @@ module rta_tb_channel
   input  logic         in_start,
   input  logic [255:0] in_data,
 
-  output logic         out_valid,
-  output logic         out_start,
-  output logic [255:0] out_data,
-  output logic         out_injected,
-  output logic         out_cut
+  output logic         out_valid    = 0,
+  output logic         out_start    = 0,
+  output logic [255:0] out_data     = '0,
+  output logic         out_injected = 0,
+  output logic         out_cut      = 0
 );
 
   localparam int CORRUPT_BEAT = 3;
   localparam int CORRUPT_BIT  = 77;
 
   // ---------------------------------------------------------------- statistics
-  int  flits;
-  int  dropped;
-  int  damaged;
+  int  flits = 0;
+  int  dropped = 0;
+  int  damaged = 0;
 
   // ---------------------------------------------------------------- requests done
-  int  drop_payload;
-  int  drop_credit;
-  int  drop_nak;
-  int  corrupt_payload;
-  int  corrupt_credit;
-  int  cuts;
-  int  gaps;
-  int  strays;
+  int  drop_payload = 0;
+  int  drop_credit = 0;
+  int  drop_nak = 0;
+  int  corrupt_payload = 0;
+  int  corrupt_credit = 0;
+  int  cuts = 0;
+  int  gaps = 0;
+  int  strays = 0;
 
   typedef struct {
     longint exit;
@@ -51,21 +51,21 @@ module rta_tb_channel
   } entry_t;
 
   entry_t queue [$];
-  longint cycle;
-  longint last_exit;
+  longint cycle = 0;
+  longint last_exit = 0;
 
-  bit     in_open;
-  int     in_beat;
-  int     in_flit;
-  bit     in_drop;
-  bit     in_damage;
-  bit     in_cut;
-  bit     in_gap;
+  bit     in_open = 0;
+  int     in_beat = 0;
+  int     in_flit = 0;
+  bit     in_drop = 0;
+  bit     in_damage = 0;
+  bit     in_cut = 0;
+  bit     in_gap = 0;
 
-  bit     out_open;
-  int     out_flit;
-  int     out_beat;
-  bit     cut_pending;
+  bit     out_open = 0;
+  int     out_flit = 0;
+  int     out_beat = 0;
+  bit     cut_pending = 0;
 
   always_comb begin
     status.flits   = flits;

@@ -156,9 +156,9 @@ module rta_tb_env
     end
   end
 
-  longint cycle;
-  longint cfg_cycle;
-  longint sb_cycle;
+  longint cycle = 0;
+  longint cfg_cycle = 0;
+  longint sb_cycle = 0;
 
   always @(posedge clk_core) cycle++;
   always @(posedge clk_cfg)  cfg_cycle++;
@@ -167,7 +167,7 @@ module rta_tb_env
   // ==========================================================================
   // Far ends, channels and link managers
   // ==========================================================================
-  logic [31:0]      seed;
+  logic [31:0]      seed = '0;
   far_control_t     far_control     [2];
   far_status_t      far_status      [2];
   channel_control_t to_dut_control  [2];
@@ -195,7 +195,7 @@ module rta_tb_env
   logic [255:0]     channel_data  [2];
 
   // one beat driven straight onto a receive port, for reset tests
-  logic             force_beat [2];
+  logic             force_beat [2] = '{default: '0};
 
   assign host_rx_valid = channel_valid[HOST] | force_beat[HOST];
   assign host_rx_start = channel_start[HOST] | force_beat[HOST];
@@ -357,7 +357,7 @@ module rta_tb_env
   // ==========================================================================
   // Port monitors
   // ==========================================================================
-  logic         monitor_on;
+  logic         monitor_on = '0;
   logic         tx_done    [2];
   flit_record_t tx_record  [2];
   longint       tx_last    [2];
@@ -403,17 +403,17 @@ module rta_tb_env
   // flit records and the phase between the two directions
   flit_record_t tx_records [2][$];
   flit_record_t rx_records [2][$];
-  bit           recording;
-  logic [7:0]   tx_limit [2];
-  logic [7:0]   tx_seq   [2];
-  int           tx_jumps [2];
-  longint       h2o_arrival;
-  int           h2o_wait;
-  longint       payload_start [2];
-  bit           measuring;
-  logic [7:0]   phase_mask;
+  bit           recording = 0;
+  logic [7:0]   tx_limit [2] = '{default: '0};
+  logic [7:0]   tx_seq   [2] = '{default: '0};
+  int           tx_jumps [2] = '{default: '0};
+  longint       h2o_arrival = 0;
+  int           h2o_wait = 0;
+  longint       payload_start [2] = '{default: '0};
+  bit           measuring = 0;
+  logic [7:0]   phase_mask = '0;
 
-  bit trace;
+  bit trace = 0;
 
   always @(posedge clk_core) begin
     for (int side = 0; side < 2; side++) begin
@@ -441,12 +441,12 @@ module rta_tb_env
   // ==========================================================================
   // Comparison with the reference model
   // ==========================================================================
-  bit compare_core;
-  bit compare_cfg;
-  bit compare_sb;
+  bit compare_core = 0;
+  bit compare_cfg = 0;
+  bit compare_sb = 0;
   int mismatch_limit = 1;
-  int mismatches;
-  bit mismatch_seen;
+  int mismatches = 0;
+  bit mismatch_seen = 0;
 
   function automatic void compare(string name, logic [255:0] dut_value, logic [255:0] model_value,
                                   string clock, longint at);
@@ -466,8 +466,7 @@ module rta_tb_env
     end
   endfunction
 
-  // Data outputs of the sideband and register ports are compared while
-  // their valid is high, and every other output in every cycle.
+  // Every output in every cycle of its own clock, once reset has acted.
   always @(posedge clk_core) begin
     if (compare_core) begin
       compare("host_tx_valid", dut_host_tx_valid, model_host_tx_valid, "clk_core", cycle);
@@ -486,14 +485,11 @@ module rta_tb_env
       compare("axil_awready", dut_axil_awready, model_axil_awready, "clk_cfg", cfg_cycle);
       compare("axil_wready",  dut_axil_wready,  model_axil_wready,  "clk_cfg", cfg_cycle);
       compare("axil_bvalid",  dut_axil_bvalid,  model_axil_bvalid,  "clk_cfg", cfg_cycle);
+      compare("axil_bresp",   dut_axil_bresp,   model_axil_bresp,   "clk_cfg", cfg_cycle);
       compare("axil_arready", dut_axil_arready, model_axil_arready, "clk_cfg", cfg_cycle);
       compare("axil_rvalid",  dut_axil_rvalid,  model_axil_rvalid,  "clk_cfg", cfg_cycle);
-      if (dut_axil_bvalid)
-        compare("axil_bresp", dut_axil_bresp, model_axil_bresp, "clk_cfg", cfg_cycle);
-      if (dut_axil_rvalid) begin
-        compare("axil_rdata", dut_axil_rdata, model_axil_rdata, "clk_cfg", cfg_cycle);
-        compare("axil_rresp", dut_axil_rresp, model_axil_rresp, "clk_cfg", cfg_cycle);
-      end
+      compare("axil_rdata",   dut_axil_rdata,   model_axil_rdata,   "clk_cfg", cfg_cycle);
+      compare("axil_rresp",   dut_axil_rresp,   model_axil_rresp,   "clk_cfg", cfg_cycle);
       mismatch_verdict();
     end
   end
@@ -502,12 +498,10 @@ module rta_tb_env
     if (compare_sb) begin
       compare("sb_host_in_ready",  dut_sb_host_in_ready,  model_sb_host_in_ready,  "clk_sb", sb_cycle);
       compare("sb_host_out_valid", dut_sb_host_out_valid, model_sb_host_out_valid, "clk_sb", sb_cycle);
+      compare("sb_host_out_data",  dut_sb_host_out_data,  model_sb_host_out_data,  "clk_sb", sb_cycle);
       compare("sb_opt_in_ready",   dut_sb_opt_in_ready,   model_sb_opt_in_ready,   "clk_sb", sb_cycle);
       compare("sb_opt_out_valid",  dut_sb_opt_out_valid,  model_sb_opt_out_valid,  "clk_sb", sb_cycle);
-      if (dut_sb_host_out_valid)
-        compare("sb_host_out_data", dut_sb_host_out_data, model_sb_host_out_data, "clk_sb", sb_cycle);
-      if (dut_sb_opt_out_valid)
-        compare("sb_opt_out_data", dut_sb_opt_out_data, model_sb_opt_out_data, "clk_sb", sb_cycle);
+      compare("sb_opt_out_data",   dut_sb_opt_out_data,   model_sb_opt_out_data,   "clk_sb", sb_cycle);
       mismatch_verdict();
     end
   end
@@ -745,7 +739,7 @@ module rta_tb_env
     covered = 0;
     send_unlimited();
     core_cycles(SETTLE_CYCLES);
-    for (int step = 0; step < 64 && covered != 8'hFF; step++) begin
+    for (int step = 0; step < 96 && covered != 8'hFF; step++) begin
       real h2o;
       real o2h;
       int  phase;
@@ -753,7 +747,19 @@ module rta_tb_env
       int  side;
       int  length;
       measure(h2o, o2h, phase, steady);
-      if (trace) note($sformatf("step %0d: phase %0d, phases seen %b", step, phase, phase_mask));
+
+      // A hold can leave a gap circling a credit loop for a while, so a
+      // rate over 8 is measured again before it counts.
+      for (int again = 0; again < 3 && steady && (h2o > 8.0 || o2h > 8.0); again++) begin
+        int first_phase;
+        first_phase = phase;
+        core_cycles(SETTLE_CYCLES);
+        measure(h2o, o2h, phase, steady);
+        steady = steady && phase == first_phase;
+      end
+      if (trace)
+        note($sformatf("step %0d: phase %0d, phases seen %b, %.3f and %.3f cycles per flit",
+                       step, phase, phase_mask, h2o, o2h));
       if (steady) begin
         if (!covered[phase])
           note($sformatf("phase %0d: %.3f cycles per flit host to optical, %.3f optical to host",
@@ -1166,6 +1172,10 @@ module rta_tb_env
   // ==========================================================================
   // Test: each reset alone in mid-traffic
   // ==========================================================================
+  // A core reset lasts five clk_sb periods, over the four that the sideband
+  // side of each FIFO needs to see it.
+  localparam int CORE_RESET_CYCLES = 27;
+
   // A core reset loses what the adapter holds, so each sink accepts one gap
   // in its flit numbers until the link is up again.
   task automatic core_reset(bit write_access);
@@ -1179,7 +1189,7 @@ module rta_tb_env
     core_edge();
     monitor_on = 0;
     rst_core_n = 0;
-    core_cycles(12);
+    core_cycles(CORE_RESET_CYCLES);
 
     // Register, sideband and link accesses in the first cycle after the pin
     // rises. The link managers' messages wait on their ports through the reset.

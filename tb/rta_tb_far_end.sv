@@ -16,9 +16,9 @@ module rta_tb_far_end
   input  far_control_t control,
   output far_status_t  status,
 
-  output logic         tx_valid,
-  output logic         tx_start,
-  output logic [255:0] tx_data,
+  output logic         tx_valid = 0,
+  output logic         tx_start = 0,
+  output logic [255:0] tx_data  = '0,
 
   input  logic         rx_valid,
   input  logic         rx_start,
@@ -28,64 +28,64 @@ module rta_tb_far_end
 );
 
   // ---------------------------------------------------------------- statistics
-  int          kept;
-  longint      kept_cycle;
-  int          sent_replayed;
-  int          sent_credit;
-  int          failed_flits;
-  int          injected_flits;
-  int          discards;
-  int          duplicates;
-  int          naks_received;
-  int          naks_sent;
-  int          replays;
-  int          timeouts;
-  int          lost_to_reset;
-  int          released;
-  int          retrain_ends;
-  int          bad_types;
-  logic [7:0]  furthest_ahead;
-  bit          hold;
+  int          kept = 0;
+  longint      kept_cycle = 0;
+  int          sent_replayed = 0;
+  int          sent_credit = 0;
+  int          failed_flits = 0;
+  int          injected_flits = 0;
+  int          discards = 0;
+  int          duplicates = 0;
+  int          naks_received = 0;
+  int          naks_sent = 0;
+  int          replays = 0;
+  int          timeouts = 0;
+  int          lost_to_reset = 0;
+  int          released = 0;
+  int          retrain_ends = 0;
+  int          bad_types = 0;
+  logic [7:0]  furthest_ahead = '0;
+  bit          hold = 0;
 
   // ---------------------------------------------------------------- transmit state
-  longint      cycle;
-  logic [7:0]  next_seq;
-  logic [7:0]  acked;
-  logic [7:0]  tcount;
-  logic [7:0]  spent;
-  logic [7:0]  far_limit;
-  bit          replay_active;
-  logic [7:0]  replay_ptr;
-  int          timer;
-  int          idle_cycles;
-  flit_t       replay_store [256];
-  logic [31:0] source_index;
+  longint      cycle = 0;
+  logic [7:0]  next_seq = '0;
+  logic [7:0]  acked = '0;
+  logic [7:0]  tcount = '0;
+  logic [7:0]  spent = '0;
+  logic [7:0]  far_limit = '0;
+  bit          replay_active = 0;
+  logic [7:0]  replay_ptr = '0;
+  int          timer = 0;
+  int          idle_cycles = 0;
+  flit_t       replay_store [256] = '{default: '0};
+  logic [31:0] source_index = '0;
 
-  bit          mux_busy;
-  int          mux_beat;
-  flit_t       mux_flit;
+  bit          mux_busy = 0;
+  int          mux_beat = 0;
+  flit_t       mux_flit = '0;
 
-  bit          stage_valid [2];
-  bit          stage_start [2];
-  beat_t       stage_data  [2];
+  bit          stage_valid [2] = '{default: '0};
+  bit          stage_start [2] = '{default: '0};
+  beat_t       stage_data  [2] = '{default: '0};
 
   // ---------------------------------------------------------------- receive state
-  bit          rx_open;
-  int          rx_count;
-  bit          rx_marked;
-  flit_t       rx_flit;
-  logic [7:0]  expected_seq;
-  logic [7:0]  expected_tcount;
-  bit          awaiting;
-  bit          nak_pending;
-  bit          refresh;
-  logic [7:0]  freed;
-  logic [7:0]  last_ack_sent;
-  logic [7:0]  last_limit_sent;
-  int          occupied;
-  int          held;
-  logic [31:0] sink_index;
-  bit          gap_armed;
+  bit          rx_open = 0;
+  int          rx_count = 0;
+  bit          rx_marked = 0;
+  flit_t       rx_flit = '0;
+  logic [7:0]  expected_seq = '0;
+  logic [7:0]  expected_tcount = '0;
+  bit          awaiting = 0;
+  bit          nak_pending = 0;
+  bit          refresh = 0;
+  logic [7:0]  freed = '0;
+  logic [7:0]  last_ack_sent = '0;
+  logic [7:0]  last_limit_sent = '0;
+  int          occupied = 0;
+  int          held = 0;
+  logic [31:0] sink_index = '0;
+  bit          gap_armed = 0;
 
   typedef struct {
     longint     due;

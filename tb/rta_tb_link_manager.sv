@@ -12,13 +12,13 @@ module rta_tb_link_manager
   input  manager_control_t control,
   output manager_status_t  status,
 
-  output logic        in_valid,
-  output logic [31:0] in_data,
+  output logic        in_valid  = 0,
+  output logic [31:0] in_data   = '0,
   input  logic        in_ready,
 
   input  logic        out_valid,
   input  logic [31:0] out_data,
-  output logic        out_ready,
+  output logic        out_ready = 0,
 
   output logic        far_reset = 1,
   output logic        flush     = 1,
@@ -26,17 +26,17 @@ module rta_tb_link_manager
 );
 
   // ---------------------------------------------------------------- statistics
-  int          init_requests;
-  int          peer_messages;
-  bit          peer_state;
-  int          messages_sent;
-  int          stalled_cycles;
+  int          init_requests = 0;
+  int          peer_messages = 0;
+  bit          peer_state = 0;
+  int          messages_sent = 0;
+  int          stalled_cycles = 0;
 
   logic [31:0] queue [$];
-  int          init_step;
-  int          release_step;
-  bit          retraining;
-  int          fillers;
+  int          init_step = 0;
+  int          release_step = 0;
+  bit          retraining = 0;
+  int          fillers = 0;
 
   always_comb begin
     status.init_requests  = init_requests;
@@ -126,6 +126,8 @@ module rta_tb_link_manager
 
       // outbound port
       if (control.enable && out_valid && out_ready) take(out_data);
+      if (control.enable && !out_valid && out_data != 0)
+        fail($sformatf("%s link manager: sideband data %h while valid is low", NAME, out_data));
       out_ready <= control.enable && !control.out_stall;
 
       // Link initialization: reset the far end and drain the channel for

@@ -14,15 +14,15 @@ module rta_tb_port_monitor
   input  logic         start,
   input  logic [255:0] data,
 
-  output logic         done,
-  output flit_record_t record,
-  output longint       last_valid
+  output logic         done       = 0,
+  output flit_record_t record     = '0,
+  output longint       last_valid = 0
 );
 
-  longint       cycle;
-  bit           open;
-  int           beat;
-  flit_record_t current;
+  longint       cycle = 0;
+  bit           open = 0;
+  int           beat = 0;
+  flit_record_t current = '0;
 
   // Every sample is of the cycle before the edge.
   always @(posedge clk) begin
