@@ -1,0 +1,102 @@
+# ============================================================================
+# model.mk : protocol model checks
+# ============================================================================
+
+MODEL_SRC   := model/murphi
+MODEL_BUILD := build/model
+MODEL_CC    := cc -O2 -mcx16
+MODEL_LIMIT := 300
+
+# ---------------------------------------------------------------- runs
+# Each run is one model file with some of its boolean constants set true
+# (_SET) or false (_CLEAR).
+MODEL_RUNS := messages_loss_host messages_loss_opt messages_retrain_host \
+              messages_retrain_opt messages_reset \
+              pipeline_datapath pipeline_credit
+
+messages_loss_host_MODEL    := messages
+messages_loss_host_SET      := LOSS_HOST
+messages_loss_opt_MODEL     := messages
+messages_loss_opt_SET       := LOSS_OPT
+messages_retrain_host_MODEL := messages
+messages_retrain_host_SET   := RETRAIN_HOST
+messages_retrain_opt_MODEL  := messages
+messages_retrain_opt_SET    := RETRAIN_OPT
+messages_reset_MODEL        := messages
+messages_reset_SET          := WITH_RESET
+pipeline_datapath_MODEL     := tx_pipeline
+pipeline_datapath_SET       := PROGRESS
+pipeline_credit_MODEL       := tx_pipeline
+pipeline_credit_SET         := CREDIT_RETURN
+
+# Runs that must end on a known counterexample: the interface
+# specification as written, and the two faults of the plan that its
+# review found.
+MODEL_FAULT_RUNS := written_loss_host written_retrain_opt written_replay_credit \
+                    plan_header_status plan_late_read
+
+written_loss_host_MODEL       := messages
+written_loss_host_SET         := LOSS_HOST
+written_loss_host_CLEAR       := CREDIT_FLIT_COUNT
+written_loss_host_EXPECT      := liveness property .* violated
+written_retrain_opt_MODEL     := messages
+written_retrain_opt_SET       := RETRAIN_OPT
+written_retrain_opt_CLEAR     := CREDIT_FLIT_COUNT
+written_retrain_opt_EXPECT    := liveness property .* violated
+written_replay_credit_MODEL   := tx_pipeline
+written_replay_credit_SET     := CREDIT_RETURN
+written_replay_credit_CLEAR   := REPLAY_SLACK
+written_replay_credit_EXPECT  := credit not sent in time
+plan_header_status_MODEL      := tx_pipeline
+plan_header_status_SET        := CREDIT_RETURN
+plan_header_status_CLEAR      := STATUS_IN_TRAILER
+plan_header_status_EXPECT     := credit not sent in time
+plan_late_read_MODEL          := tx_pipeline
+plan_late_read_CLEAR          := READ_WITH_GRANT
+plan_late_read_EXPECT         := beat missing from the staging entries
+
+# ---------------------------------------------------------------- rules
+.PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.run
+
+.PHONY: model model-faults
+model: $(addprefix $(MODEL_BUILD)/,$(addsuffix .pass,$(MODEL_RUNS)))
+
+model-faults: $(addprefix $(MODEL_BUILD)/,$(addsuffix .found,$(MODEL_FAULT_RUNS)))
+
+$(MODEL_BUILD)/%.m: $(MODEL_SRC)/messages.m $(MODEL_SRC)/tx_pipeline.m $(lastword $(MAKEFILE_LIST))
+	mkdir -p $(MODEL_BUILD)
+	test -n "$($*_MODEL)"
+	sed -e '' $(foreach name,$($*_SET),-e 's/^\(  $(name) *:\) false;/\1 true;/') \
+	  $(foreach name,$($*_CLEAR),-e 's/^\(  $(name) *:\) true;/\1 false;/') \
+	  $(MODEL_SRC)/$($*_MODEL).m > $@
+	$(foreach name,$($*_SET),grep -q '^  $(name) *: true;' $@ &&) true
+	$(foreach name,$($*_CLEAR),grep -q '^  $(name) *: false;' $@ &&) true
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	rumur --threads 4 --output $@ $<
+
+$(MODEL_BUILD)/%.run: $(MODEL_BUILD)/%.c
+	$(MODEL_CC) -o $@ $< -lpthread
+
+# The checker exits non-zero on an error, and the time limit stops a run
+# that does not finish, so either fails the target.
+$(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.run
+	rm -f $@
+	/usr/bin/time -f '%e s %M KB' -o $(MODEL_BUILD)/$*.time \
+	  timeout $(MODEL_LIMIT) $< > $(MODEL_BUILD)/$*.log 2>&1 \
+	  || { grep -v 'states explored in\|liveness constraints' $(MODEL_BUILD)/$*.log | tail -40; \
+	       echo "model $*: failed"; exit 1; }
+	grep -q 'No error found' $(MODEL_BUILD)/$*.log
+	echo "model $*: $$(grep -ho '[0-9]* states, [0-9]* rules fired' $(MODEL_BUILD)/$*.log), $$(cat $(MODEL_BUILD)/$*.time)"
+	touch $@
+
+# A fault run passes only when the checker reports the expected error
+# within the time limit.
+$(MODEL_BUILD)/%.found: $(MODEL_BUILD)/%.run
+	rm -f $@
+	-/usr/bin/time -f '%e s %M KB' -o $(MODEL_BUILD)/$*.time \
+	  timeout $(MODEL_LIMIT) $< > $(MODEL_BUILD)/$*.log 2>&1
+	grep -q '$($*_EXPECT)' $(MODEL_BUILD)/$*.log \
+	  || { echo "model $*: expected error not found"; exit 1; }
+	echo "model $*: $$(grep -ho '$($*_EXPECT).*' $(MODEL_BUILD)/$*.log | head -1), $$(cat $(MODEL_BUILD)/$*.time)"
+	touch $@
