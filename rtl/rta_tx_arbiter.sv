@@ -38,6 +38,7 @@ module rta_tx_arbiter
   logic [7:0] far_limit;
   logic [7:0] limit_now;
   logic [7:0] spent;
+  logic [7:0] spent_next;
   logic       credit_ok;
 
   assign limit_now = far_valid ? far_limit_in : far_limit;
@@ -92,11 +93,15 @@ module rta_tx_arbiter
 
   assign granted_any = granted_new | granted_replay | granted_credit;
 
+  // spent_next runs one ahead of spent, so a grant only selects it and no
+  // carry follows the grant
   always_ff @(posedge clk) begin
     if (rst) begin
-      spent <= 8'd0;
+      spent      <= 8'd0;
+      spent_next <= 8'd1;
     end else if (grant_new | grant_replay) begin
-      spent <= spent + 8'd1;
+      spent      <= spent_next;
+      spent_next <= spent_next + 8'd1;
     end
   end
 

@@ -60,9 +60,12 @@ module rta_tx_output
   logic       replay_write;
   logic [2:0] replay_beat;
   logic       replay_access_next;
+  logic       replay_continues;
   logic       replay_reading;
 
-  assign replay_access_next = grant_new | grant_replay | (replay_access & (replay_beat != 3'd7));
+  // a grant only comes once the previous flit's accesses are over
+  assign replay_continues   = replay_access & (replay_beat != 3'd7);
+  assign replay_access_next = grant_new | grant_replay | replay_continues;
   assign replay_reading     = replay_access & ~replay_write;
 
   always_ff @(posedge clk) begin
@@ -93,7 +96,7 @@ module rta_tx_output
       replay_lo_addr  <= {replay_index, 3'd0};
       replay_hi_write <= 1'b0;
       replay_hi_addr  <= {replay_index, 3'd0};
-    end else if (replay_access_next) begin
+    end else if (replay_continues) begin
       replay_beat     <= replay_beat + 3'd1;
       replay_lo_addr  <= {replay_lo_addr[7:3], replay_lo_addr[2:0] + 3'd1};
       replay_hi_addr  <= {replay_hi_addr[7:3], replay_hi_addr[2:0] + 3'd1};

@@ -66,11 +66,16 @@ module rta_tx_replay
     end
   end
 
+  // seq_after runs one ahead of new_seq, so no carry follows the grant
+  logic [7:0] seq_after;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      new_seq <= 8'd0;
+      new_seq   <= 8'd0;
+      seq_after <= 8'd1;
     end else if (grant_new) begin
-      new_seq <= new_seq + 8'd1;
+      new_seq   <= seq_after;
+      seq_after <= seq_after + 8'd1;
     end
   end
 

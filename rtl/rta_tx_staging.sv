@@ -75,25 +75,43 @@ module rta_tx_staging
   // The read enable is thereby a copy of the grant.
   assign issue = readable & ~flush & (grant_new | room);
 
+  // The successors are formed from registers alone, so the grant only
+  // selects among them.
+  logic [3:0] held_kept;
+  logic [3:0] held_read;
+  logic [3:0] slot_after;
+  logic [2:0] beat_read;
+
+  assign held_kept = held - {3'd0, mux_new_now};
+  assign held_read = held_kept + 4'd1;
+  assign beat_read = next_beat + 3'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       held <= 4'd0;
     end else if (flush) begin
-      held <= held - {3'd0, mux_new_now} - {1'b0, next_beat};
+      held <= held_kept - {1'b0, next_beat};
+    end else if (issue) begin
+      held <= held_read;
     end else begin
-      held <= held + {3'd0, issue} - {3'd0, mux_new_now};
+      held <= held_kept;
     end
   end
 
+  // slot_after runs one slot ahead, so no carry follows the grant
   always_ff @(posedge clk) begin
     if (rst) begin
-      next_slot <= 4'd0;
-      next_beat <= 3'd0;
+      next_slot  <= 4'd0;
+      slot_after <= 4'd1;
+      next_beat  <= 3'd0;
     end else if (flush) begin
-      next_beat <= 3'd0;
+      next_beat  <= 3'd0;
     end else if (issue) begin
-      next_slot <= next_slot + {3'd0, next_beat == 3'd7};
-      next_beat <= next_beat + 3'd1;
+      next_beat  <= beat_read;
+      if (next_beat == 3'd7) begin
+        next_slot  <= slot_after;
+        slot_after <= slot_after + 4'd1;
+      end
     end
   end
 
