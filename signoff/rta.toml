@@ -5,13 +5,18 @@
 include = "signoff/rta.limits.toml"
 design  = "design.json"
 
+# clk_cfg is clk_core divided by two above the block, its rising edges on
+# clk_core's, so paths between the two are timed as synchronous paths.
+related_clocks = [["clk_cfg", "clk_core"]]
+
 # ------------------------------------------------------------------------------
 # Files from the flow
 # ------------------------------------------------------------------------------
 
 [files]
 synth = "build/flow/1_synth.v"
-def   = "build/flow/7_place.def"
+def   = "build/flow/11_finish.def"
+gds   = "build/flow/rta.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -48,8 +53,137 @@ stage  = "layout"
 reason = "the chains are stitched after the first global placement"
 
 # ------------------------------------------------------------------------------
+# Crossings between clk_sb and clk_core
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sb_host.u_fifo_in.rd_gray", "u_sb_host.u_fifo_in.wr_gray",
+          "u_sb_host.u_fifo_out.rd_gray", "u_sb_host.u_fifo_out.wr_gray",
+          "u_sb_opt.u_fifo_in.rd_gray", "u_sb_opt.u_fifo_in.wr_gray",
+          "u_sb_opt.u_fifo_out.rd_gray", "u_sb_opt.u_fifo_out.wr_gray"]
+reason = "Gray-coded sideband FIFO pointers, each bit through a two-stage rta_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_core.rst", "u_reset_sb.rst"]
+modes  = ["func"]
+reason = "each side's reset reaches the other side of a sideband FIFO through rta_sync, so the FIFO is reset as one unit"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sb_host.u_fifo_in.storage", "u_sb_opt.u_fifo_in.storage"]
+reason = "FIFO words written on clk_sb and read on clk_core only below the write pointer synchronised into clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sb_host.u_fifo_out.storage", "u_sb_opt.u_fifo_out.storage"]
+to     = ["sb_host_out_data", "sb_opt_out_data"]
+reason = "FIFO words written on clk_core and driven to the sideband data port on clk_sb only below the write pointer synchronised into clk_sb"
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 
 [power]
 workload = "test=workload"
+
+# Micro-bumps on a 50 um grid for each net, VSS offset by 25 um, each feeding
+# the M9 straps under its 16 um pad (flow/11_finish.tcl lists the points)
+sources.VDD = [
+  ["M9", 62.966, 4.000],
+  ["M9", 62.966, 10.000],
+  ["M9", 62.966, 16.000],
+  ["M9", 62.966, 54.000],
+  ["M9", 62.966, 60.000],
+  ["M9", 62.966, 66.000],
+  ["M9", 116.966, 4.000],
+  ["M9", 116.966, 10.000],
+  ["M9", 116.966, 16.000],
+  ["M9", 106.166, 4.000],
+  ["M9", 106.166, 10.000],
+  ["M9", 106.166, 16.000],
+  ["M9", 116.966, 54.000],
+  ["M9", 116.966, 60.000],
+  ["M9", 116.966, 66.000],
+  ["M9", 106.166, 54.000],
+  ["M9", 106.166, 60.000],
+  ["M9", 106.166, 66.000],
+  ["M9", 160.166, 4.000],
+  ["M9", 160.166, 10.000],
+  ["M9", 160.166, 16.000],
+  ["M9", 160.166, 54.000],
+  ["M9", 160.166, 60.000],
+  ["M9", 160.166, 66.000],
+  ["M9", 214.166, 4.000],
+  ["M9", 214.166, 10.000],
+  ["M9", 214.166, 16.000],
+  ["M9", 214.166, 54.000],
+  ["M9", 214.166, 60.000],
+  ["M9", 214.166, 66.000],
+  ["M9", 268.166, 4.000],
+  ["M9", 268.166, 10.000],
+  ["M9", 268.166, 16.000],
+  ["M9", 257.366, 4.000],
+  ["M9", 257.366, 10.000],
+  ["M9", 257.366, 16.000],
+  ["M9", 268.166, 54.000],
+  ["M9", 268.166, 60.000],
+  ["M9", 268.166, 66.000],
+  ["M9", 257.366, 54.000],
+  ["M9", 257.366, 60.000],
+  ["M9", 257.366, 66.000],
+  ["M9", 311.366, 4.000],
+  ["M9", 311.366, 10.000],
+  ["M9", 311.366, 16.000],
+  ["M9", 311.366, 54.000],
+  ["M9", 311.366, 60.000],
+  ["M9", 311.366, 66.000],
+]
+sources.VSS = [
+  ["M9", 35.966, 29.000],
+  ["M9", 35.966, 35.000],
+  ["M9", 35.966, 41.000],
+  ["M9", 35.966, 79.000],
+  ["M9", 35.966, 85.000],
+  ["M9", 89.966, 29.000],
+  ["M9", 89.966, 35.000],
+  ["M9", 89.966, 41.000],
+  ["M9", 79.166, 29.000],
+  ["M9", 79.166, 35.000],
+  ["M9", 79.166, 41.000],
+  ["M9", 89.966, 79.000],
+  ["M9", 89.966, 85.000],
+  ["M9", 79.166, 79.000],
+  ["M9", 79.166, 85.000],
+  ["M9", 143.966, 29.000],
+  ["M9", 143.966, 35.000],
+  ["M9", 143.966, 41.000],
+  ["M9", 133.166, 29.000],
+  ["M9", 133.166, 35.000],
+  ["M9", 133.166, 41.000],
+  ["M9", 143.966, 79.000],
+  ["M9", 143.966, 85.000],
+  ["M9", 133.166, 79.000],
+  ["M9", 133.166, 85.000],
+  ["M9", 187.166, 29.000],
+  ["M9", 187.166, 35.000],
+  ["M9", 187.166, 41.000],
+  ["M9", 187.166, 79.000],
+  ["M9", 187.166, 85.000],
+  ["M9", 241.166, 29.000],
+  ["M9", 241.166, 35.000],
+  ["M9", 241.166, 41.000],
+  ["M9", 230.366, 29.000],
+  ["M9", 230.366, 35.000],
+  ["M9", 230.366, 41.000],
+  ["M9", 241.166, 79.000],
+  ["M9", 241.166, 85.000],
+  ["M9", 230.366, 79.000],
+  ["M9", 230.366, 85.000],
+  ["M9", 284.366, 29.000],
+  ["M9", 284.366, 35.000],
+  ["M9", 284.366, 41.000],
+  ["M9", 284.366, 79.000],
+  ["M9", 284.366, 85.000],
+]
