@@ -366,8 +366,9 @@ Cycle       Event
 =========== =============================================================
 c1          beat 7 in the input register
 c2          verdict: far ack, nak and limit seen by the same side's
-            transmitter; receiver state (``E``, ``awaiting``, ack,
-            ``nak_pending``) updated; events counted
+            transmitter; ``E`` and ``awaiting`` updated at the end of the
+            cycle; events counted
+c3          the receiver's new ack and ``nak_pending`` in the status
 c4          beat 7 and the verdict at the buffer; the flit is written and
             committed at the end of c4; immediate frees counted at the end
             of c4
@@ -423,8 +424,8 @@ good flit's far ack                applied at the end of ``c2``: window,
                                    timer and ``UNACKED`` see it from ``c3``
 good flit's far nak                replay start raised in ``c2``, decided
                                    from ``c3``
-receiver state (``E``, ack,        in the status from ``c2``, so a changed
-``awaiting``, ``nak_pending``)     ack or a new nak makes it dirty in ``c2``
+receiver state (ack,               in the status from ``c3``, so a changed
+``nak_pending``)                   ack or a new nak makes it dirty in ``c3``
 refresh request (duplicate, nak    recorded at the end of its cycle, dirty
 received, retrain end, idle)       from the next cycle
 idle refresh                       raised in the 256th consecutive cycle in

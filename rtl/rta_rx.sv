@@ -248,12 +248,27 @@ module rta_rx
     end
   end
 
+  // The transmitter sees the new ack and nak one cycle after the verdict,
+  // as the far end's ack, so both reach the status in the same cycle.
+  logic [7:0] ack_shown;
+  logic       nak_raised;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_shown  <= 8'hFF;
+      nak_raised <= 1'b0;
+    end else begin
+      ack_shown  <= ack_number;
+      nak_raised <= raise_nak;
+    end
+  end
+
   // A nak raised in the cycle in which a trailer takes the previous one
   // wins, because that trailer carried the status from before the new error.
   always_ff @(posedge clk) begin
     if (rst) begin
       nak_pending <= 1'b0;
-    end else if (raise_nak) begin
+    end else if (nak_raised) begin
       nak_pending <= 1'b1;
     end else if (nak_sent) begin
       nak_pending <= 1'b0;
@@ -268,7 +283,7 @@ module rta_rx
     end
   end
 
-  assign ack_state.ack         = ack_number;
+  assign ack_state.ack         = ack_shown;
   assign ack_state.nak_pending = nak_pending;
   assign ack_state.refresh     = refresh;
 
