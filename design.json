@@ -27,14 +27,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.94118, "target_ns": 0.94118},
-    {"port": "clk_cfg",  "period_ns": 1.88236, "target_ns": 1.88236},
-    {"port": "clk_sb",   "period_ns": 5.0,     "target_ns": 5.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 1.88236,
+      "target_ns": 1.88236
+    },
+    {
+      "port": "clk_sb",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": true},
-    {"port": "rst_sb_n",  "active": "low", "sync": true}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "rst_sb_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "rta_tb",
@@ -56,13 +80,38 @@
     ],
     "inc": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=crc",
+      "+test=lost",
+      "+test=retrain",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_sb",
+      "+test=registers",
+      "+test=sideband"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rta_ref.sv",
-  "macros": ["fakeregfile_128x64", "fakeram_256x128"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_flit", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_flit",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
