@@ -22,8 +22,10 @@ BENCH_PARTS  := tb/rta_tb_pkg.sv \
                 tb/rta_tb_port_monitor.sv \
                 tb/rta_tb_env.sv
 
-# One run for each entry, as the sign-off check runs them.
-BENCH_RUNS   := workload latency crc lost retrain reset_core reset_cfg reset_sb registers sideband
+# One run for each entry, as the sign-off check runs them. An entry
+# test:seed runs the test with that seed.
+BENCH_RUNS   := workload latency crc lost retrain reset_core reset_cfg reset_sb registers sideband \
+                mixed:1 mixed:2
 
 BENCH_FLAGS  := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4
 
@@ -67,7 +69,9 @@ BENCH_CHECK = \
 bench: $(BENCH_DIR)/rta_tb/rta_tb
 	@failed=0; binary=$<; \
 	for run in $(BENCH_RUNS); do \
-	  name=$$run; args=+test=$$run; $(BENCH_CHECK); \
+	  name=$$(echo $$run | tr : _); args=+test=$${run%%:*}; \
+	  case $$run in *:*) args="$$args +seed=$${run#*:}";; esac; \
+	  $(BENCH_CHECK); \
 	done; \
 	test $$failed = 0
 

@@ -362,6 +362,7 @@ module rta_tb_env
   flit_record_t tx_record  [2];
   longint       tx_last    [2];
   logic         rx_done    [2];
+  int           rx_flits   [2] = '{default: 0};   // whole flits, not a cut one that a stray beat completes
   flit_record_t rx_record  [2];
   longint       rx_last    [2];
 
@@ -427,6 +428,7 @@ module rta_tb_env
         tx_seq[side] = tx_record[side].seq;
       end
       if (rx_done[side] && recording) rx_records[side].push_back(rx_record[side]);
+      if (rx_done[side] && rx_record[side].finish - rx_record[side].start <= 8) rx_flits[side]++;
       if (rx_done[side] && side == HOST && rx_record[side].kind == TYPE_PAYLOAD)
         h2o_arrival = rx_record[side].finish;
       if (tx_done[side] && side == OPT && tx_record[side].kind == TYPE_PAYLOAD)
@@ -596,7 +598,11 @@ module rta_tb_env
       @(posedge clk_core);
       calm = quiet() ? calm + 1 : 0;
     end
-    if (calm < 64) fail("the link did not go quiet");
+    if (calm < 64)
+      fail($sformatf("the link did not go quiet: unacked %0d and %0d, replaying %0d%0d, held %0d and %0d, last beats out %0d and %0d",
+                     far_status[HOST].unacked, far_status[OPT].unacked, far_status[HOST].replay_active,
+                     far_status[OPT].replay_active, far_status[HOST].held, far_status[OPT].held,
+                     tx_last[HOST], tx_last[OPT]));
   endtask
 
   // Every flit that a far end made has reached the other far end, and the
@@ -966,6 +972,29 @@ module rta_tb_env
     wait_quiet();
   endtask
 
+  // The far end sends one flit past its credits into the full buffer. The
+  // adapter discards it and frees its credit, so the flit is lost, which the
+  // sink sees when the next flit arrives.
+  task automatic overrun_into_adapter(int side);
+    int other;
+    other = 1 - side;
+    far_control[other].drain_on = 0;
+    send_more(side, 32);
+    for (int i = 0; i < 4000 && far_status[side].credits != 0; i++) @(posedge clk_core);
+    core_cycles(200);
+    if (far_status[side].credits != 0 || far_status[other].held != 16)
+      fail("the adapter's buffer did not fill");
+    far_control[side].overruns++;
+    if (trace) note($sformatf("overrun from the %s far end at %0d", side_name(side), cycle));
+    far_control[other].lost_allowed++;
+    send_more(side, 2);
+    core_cycles(300);
+    release_all(other);
+    wait_quiet();
+    if (far_status[other].lost_skipped != far_control[other].lost_allowed)
+      fail("the flit sent past the credits was not lost");
+  endtask
+
   task automatic test_crc();
     logic [31:0] source [2];
     clear_counters();
@@ -975,6 +1004,8 @@ module rta_tb_env
     errors_into_adapter(OPT);
     errors_from_adapter(HOST);
     errors_from_adapter(OPT);
+    overrun_into_adapter(HOST);
+    overrun_into_adapter(OPT);
 
     // damaged flits of both kinds in all four channels under full traffic
     send_unlimited();
@@ -992,11 +1023,12 @@ module rta_tb_env
     wait_quiet();
     check_delivery();
 
-    // every failed flit is counted once, on the side that received it
+    // every failed flit is counted once, on the side that received it, and
+    // a flit past the credits counts as kept
     for (int side = 0; side < 2; side++) begin
       expect_counter(8 * side + 1, to_dut_status[side].damaged + far_status[side].bad_types, "errors");
       expect_counter(8 * side, far_status[side].source_index - source[side], "flits kept");
-      expect_counter(8 * side + 7, far_status[1 - side].source_index - source[1 - side], "flits sent");
+      expect_counter(8 * side + 7, far_status[1 - side].source_index - source[1 - side] - 1, "flits sent");
     end
   endtask
 
@@ -1087,8 +1119,8 @@ module rta_tb_env
   // otherwise well after it.
   task automatic retrain(logic [1:0] mask, bit flit_first);
     longint held_from;
-    longint up_at;
-    int     taken [2];
+    int     taken   [2];
+    int     arrived [2];
     for (int hop = 0; hop < 2; hop++) if (mask[hop]) begin
       to_dut_control[hop].down   = 1;
       from_dut_control[hop].down = 1;
@@ -1105,11 +1137,11 @@ module rta_tb_env
       if (mask[hop] && tx_last[hop] > held_from)
         fail($sformatf("the adapter sent toward the retraining %s hop", side_name(hop)));
 
-    up_at = cycle;
     for (int hop = 0; hop < 2; hop++) if (mask[hop]) begin
       to_dut_control[hop].down   = 0;
       from_dut_control[hop].down = 0;
-      taken[hop] = manager_status[hop].messages_sent;
+      taken[hop]   = manager_status[hop].messages_sent;
+      arrived[hop] = rx_flits[hop];
     end
     if (flit_first) begin
       for (int hop = 0; hop < 2; hop++) if (mask[hop]) begin
@@ -1118,7 +1150,7 @@ module rta_tb_env
       end
       core_cycles(150);
       for (int hop = 0; hop < 2; hop++)
-        if (mask[hop] && rx_last[hop] <= up_at) fail("no far-end flit ahead of the retrain report");
+        if (mask[hop] && rx_flits[hop] == arrived[hop]) fail("no far-end flit ahead of the retrain report");
       for (int hop = 0; hop < 2; hop++) if (mask[hop]) manager_control[hop].retraining = 0;
     end else begin
       for (int hop = 0; hop < 2; hop++) if (mask[hop]) manager_control[hop].retraining = 0;
@@ -1126,7 +1158,7 @@ module rta_tb_env
         for (int i = 0; i < 1000 && manager_status[hop].messages_sent == taken[hop]; i++) @(posedge clk_core);
       core_cycles(150);
       for (int hop = 0; hop < 2; hop++) if (mask[hop]) begin
-        if (rx_last[hop] > up_at) fail("a far-end flit came ahead of the retrain report");
+        if (rx_flits[hop] != arrived[hop]) fail($sformatf("a far-end flit came ahead of the retrain report on the %s hop at %0d", side_name(hop), cycle));
         far_control[hop].hold = 0;
         far_control[hop].retrain_ends++;
       end
@@ -1176,6 +1208,10 @@ module rta_tb_env
   // side of each FIFO needs to see it.
   localparam int CORE_RESET_CYCLES = 27;
 
+  // Beats forced onto both receive ports from the first cycle after the pin
+  // rises, on into the cycles in which the hops are in init.
+  localparam int INIT_BEATS = 12;
+
   // A core reset loses what the adapter holds, so each sink accepts one gap
   // in its flit numbers until the link is up again.
   task automatic core_reset(bit write_access);
@@ -1203,6 +1239,7 @@ module rta_tb_env
         else axil.read(REG_CTRL, value, 1);
       end
       begin
+        core_cycles(INIT_BEATS);
         core_edge();
         force_beat[HOST] = 0;
         force_beat[OPT]  = 0;
@@ -1504,6 +1541,82 @@ module rta_tb_env
   endtask
 
   // ==========================================================================
+  // Test: random mix of the events above under full traffic
+  // ==========================================================================
+  task automatic random_event();
+    int          side;
+    int          kind;
+    logic [31:0] value;
+    side = $urandom_range(1);
+    kind = $urandom_range(13);
+    case (kind)
+      0:  to_dut_control[side].corrupt_payload++;
+      1:  to_dut_control[side].corrupt_credit++;
+      2:  from_dut_control[side].corrupt_payload++;
+      3:  from_dut_control[side].corrupt_credit++;
+      4:  begin
+            to_dut_control[side].drop_payload++;
+            from_dut_control[1 - side].drop_credit++;
+          end
+      5:  begin
+            to_dut_control[side].cuts++;
+            to_dut_control[1 - side].gaps++;
+          end
+      6:  begin
+            to_dut_control[side].strays++;
+            far_control[1 - side].bad_types++;
+          end
+      7:  begin
+            from_dut_control[side].corrupt_payload++;
+            to_dut_control[side].drop_nak++;
+          end
+      8:  begin
+            far_control[side].drain_on = 0;
+            core_cycles($urandom_range(400, 100));
+            release_all(side);
+          end
+      9:  retrain(side == HOST ? 2'b01 : 2'b10, $urandom_range(1));
+      10: retrain(2'b11, $urandom_range(1));
+      11: begin
+            cfg_edge();
+            axil.write(REG_COUNT_CLEAR, $urandom & 32'h0000_FFFF);
+            axil.read(REG_STATUS, value);
+            read_counter($urandom_range(15), value);
+          end
+      12: begin
+            manager_control[side].fillers += $urandom_range(6, 1);
+            manager_control[side].out_stall = 1;
+            core_cycles($urandom_range(60, 10));
+            manager_control[side].out_stall = 0;
+          end
+      // A loss window stays short of 16 flits. Credits spent on lost flits
+      // come back only through the next good flit, and with all 16 lost
+      // the far end has no credit left to send one.
+      default: begin
+            to_dut_control[side].drop_all = 1;
+            core_cycles($urandom_range(80, 10));
+            to_dut_control[side].drop_all = 0;
+          end
+    endcase
+  endtask
+
+  task automatic test_mixed();
+    logic [7:0] timeout;
+    timeout = $urandom_range(1) ? 8'd8 : 8'd31;
+    set_timeout(timeout);
+    send_unlimited();
+    for (int event_count = 0; event_count < 60; event_count++) begin
+      core_cycles($urandom_range(500, 100));
+      random_event();
+    end
+    core_cycles(2000);
+    stop_sources();
+    wait_quiet();
+    check_delivery();
+    check_hops(2'd1, 2'd1);
+  endtask
+
+  // ==========================================================================
   // Test selection
   // ==========================================================================
   string test = "workload";
@@ -1531,6 +1644,7 @@ module rta_tb_env
       "reset_sb":   test_reset_sb();
       "registers":  test_registers();
       "sideband":   test_sideband();
+      "mixed":      test_mixed();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

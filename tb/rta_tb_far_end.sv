@@ -44,6 +44,8 @@ module rta_tb_far_end
   int          released = 0;
   int          retrain_ends = 0;
   int          bad_types = 0;
+  int          overruns = 0;
+  int          lost_taken = 0;
   logic [7:0]  furthest_ahead = '0;
   bit          hold = 0;
 
@@ -104,8 +106,12 @@ module rta_tb_far_end
     return next_seq - acked - 8'd1;
   endfunction
 
+  // A flit sent past the credits leaves spent ahead of the limit until the
+  // adapter frees it, which counts as no credit.
   function automatic logic [7:0] credits();
-    return far_limit - spent;
+    logic [7:0] left;
+    left = far_limit - spent;
+    return left[7] ? 8'd0 : left;
   endfunction
 
   function automatic bit dirty();
@@ -135,10 +141,11 @@ module rta_tb_far_end
     status.replays        = replays;
     status.timeouts       = timeouts;
     status.lost_to_reset  = lost_to_reset;
+    status.lost_skipped   = lost_taken;
     status.bad_types      = bad_types;
     status.furthest_ahead = furthest_ahead;
     status.held           = held;
-    status.credits        = far_limit - spent;
+    status.credits        = credits();
     status.unacked        = next_seq - acked - 8'd1;
     status.replay_active  = replay_active;
     status.busy           = mux_busy || stage_valid[0] || stage_valid[1] || tx_valid || rx_open
@@ -216,6 +223,8 @@ module rta_tb_far_end
     if (gap_armed && index >= sink_index) begin
       lost_to_reset += index - sink_index;
       gap_armed = 0;
+    end else if (index > sink_index && index - sink_index <= control.lost_allowed - lost_taken) begin
+      lost_taken += index - sink_index;
     end else if (index != sink_index) begin
       fail($sformatf("%s far end: received flit %0d where flit %0d was due", NAME, index, sink_index));
     end
@@ -322,7 +331,9 @@ module rta_tb_far_end
       replay_ptr++;
       if (replay_ptr == next_seq) replay_active = 0;
       sent_replayed++;
-    end else if (!replay_active && source_ready && credits() != 0 && window < 32) begin
+    end else if (!replay_active && source_ready && window < 32
+                 && (credits() != 0 || overruns < control.overruns)) begin
+      if (credits() == 0) overruns++;
       replay_store[next_seq] = make_payload(seed, SIDE, source_index);
       source_index++;
       mux_flit = set_header(replay_store[next_seq], TYPE_PAYLOAD, next_seq, tcount);

@@ -41,6 +41,8 @@ package rta_tb_pkg;
     logic        hold;
     logic [15:0] retrain_ends;
     logic [15:0] bad_types;
+    logic [15:0] overruns;
+    logic [15:0] lost_allowed;
     logic        allow_gap;
   } far_control_t;
 
@@ -60,6 +62,7 @@ package rta_tb_pkg;
     logic [31:0] replays;
     logic [31:0] timeouts;
     logic [31:0] lost_to_reset;
+    logic [31:0] lost_skipped;
     logic [31:0] bad_types;
     logic [7:0]  furthest_ahead;
     logic [31:0] held;
