@@ -35,7 +35,7 @@ module rta_tb_axil_master
 
   // ---------------------------------------------------------------- statistics
   int writes = 0;
-  int reads = 0;
+  int reads  = 0;
 
   localparam int  PATIENCE = 20000;
   localparam real SKEW_NS  = 0.1;

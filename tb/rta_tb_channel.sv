@@ -28,19 +28,19 @@ module rta_tb_channel
   localparam int CORRUPT_BIT  = 77;
 
   // ---------------------------------------------------------------- statistics
-  int  flits = 0;
+  int  flits   = 0;
   int  dropped = 0;
   int  damaged = 0;
 
   // ---------------------------------------------------------------- requests done
-  int  drop_payload = 0;
-  int  drop_credit = 0;
-  int  drop_nak = 0;
+  int  drop_payload    = 0;
+  int  drop_credit     = 0;
+  int  drop_nak        = 0;
   int  corrupt_payload = 0;
-  int  corrupt_credit = 0;
-  int  cuts = 0;
-  int  gaps = 0;
-  int  strays = 0;
+  int  corrupt_credit  = 0;
+  int  cuts            = 0;
+  int  gaps            = 0;
+  int  strays          = 0;
 
   typedef struct {
     longint exit;
@@ -51,20 +51,20 @@ module rta_tb_channel
   } entry_t;
 
   entry_t queue [$];
-  longint cycle = 0;
+  longint cycle     = 0;
   longint last_exit = 0;
 
-  bit     in_open = 0;
-  int     in_beat = 0;
-  int     in_flit = 0;
-  bit     in_drop = 0;
+  bit     in_open   = 0;
+  int     in_beat   = 0;
+  int     in_flit   = 0;
+  bit     in_drop   = 0;
   bit     in_damage = 0;
-  bit     in_cut = 0;
-  bit     in_gap = 0;
+  bit     in_cut    = 0;
+  bit     in_gap    = 0;
 
-  bit     out_open = 0;
-  int     out_flit = 0;
-  int     out_beat = 0;
+  bit     out_open    = 0;
+  int     out_flit    = 0;
+  int     out_beat    = 0;
   bit     cut_pending = 0;
 
   always_comb begin

@@ -156,9 +156,9 @@ module rta_tb_env
     end
   end
 
-  longint cycle = 0;
+  longint cycle     = 0;
   longint cfg_cycle = 0;
-  longint sb_cycle = 0;
+  longint sb_cycle  = 0;
 
   always @(posedge clk_core) cycle++;
   always @(posedge clk_cfg)  cfg_cycle++;
@@ -404,15 +404,13 @@ module rta_tb_env
   // flit records and the phase between the two directions
   flit_record_t tx_records [2][$];
   flit_record_t rx_records [2][$];
-  bit           recording = 0;
-  logic [7:0]   tx_limit [2] = '{default: '0};
-  logic [7:0]   tx_seq   [2] = '{default: '0};
-  int           tx_jumps [2] = '{default: '0};
-  longint       h2o_arrival = 0;
-  int           h2o_wait = 0;
+  bit           recording         = 0;
+  logic [7:0]   tx_limit [2]      = '{default: '0};
+  logic [7:0]   tx_seq   [2]      = '{default: '0};
+  int           tx_jumps [2]      = '{default: '0};
   longint       payload_start [2] = '{default: '0};
-  bit           measuring = 0;
-  logic [7:0]   phase_mask = '0;
+  bit           measuring         = 0;
+  logic [7:0]   phase_mask        = '0;
 
   bit trace = 0;
 
@@ -425,30 +423,24 @@ module rta_tb_env
       if (tx_done[side]) tx_limit[side] = tx_record[side].limit;
       if (tx_done[side] && tx_record[side].kind == TYPE_PAYLOAD) begin
         if (tx_record[side].seq != tx_seq[side] + 8'd1) tx_jumps[side]++;
-        tx_seq[side] = tx_record[side].seq;
-      end
-      if (rx_done[side] && recording) rx_records[side].push_back(rx_record[side]);
-      if (rx_done[side] && rx_record[side].finish - rx_record[side].start <= 8) rx_flits[side]++;
-      if (rx_done[side] && side == HOST && rx_record[side].kind == TYPE_PAYLOAD)
-        h2o_arrival = rx_record[side].finish;
-      if (tx_done[side] && side == OPT && tx_record[side].kind == TYPE_PAYLOAD)
-        h2o_wait = int'(tx_record[side].start - 7 - h2o_arrival) & 7;
-      if (tx_done[side] && tx_record[side].kind == TYPE_PAYLOAD) begin
+        tx_seq[side]        = tx_record[side].seq;
         payload_start[side] = tx_record[side].start;
         if (side == HOST && measuring) phase_mask[(payload_start[HOST] - payload_start[OPT]) & 7] = 1;
       end
+      if (rx_done[side] && recording) rx_records[side].push_back(rx_record[side]);
+      if (rx_done[side] && rx_record[side].finish - rx_record[side].start <= 8) rx_flits[side]++;
     end
   end
 
   // ==========================================================================
   // Comparison with the reference model
   // ==========================================================================
-  bit compare_core = 0;
-  bit compare_cfg = 0;
-  bit compare_sb = 0;
+  bit compare_core   = 0;
+  bit compare_cfg    = 0;
+  bit compare_sb     = 0;
   int mismatch_limit = 1;
-  int mismatches = 0;
-  bit mismatch_seen = 0;
+  int mismatches     = 0;
+  bit mismatch_seen  = 0;
 
   function automatic void compare(string name, logic [255:0] dut_value, logic [255:0] model_value,
                                   string clock, longint at);
@@ -537,11 +529,6 @@ module rta_tb_env
 
   function automatic string side_name(int side);
     return side == HOST ? "host" : "optical";
-  endfunction
-
-  function automatic void sources(bit host_on, bit opt_on);
-    far_control[HOST].source_on = host_on;
-    far_control[OPT].source_on  = opt_on;
   endfunction
 
   // Let a far end send count more flits, then stop.
@@ -699,9 +686,21 @@ module rta_tb_env
   task automatic finish_run();
     core_cycles(20);
     if (mismatches != 0) fail($sformatf("adapter and model differ in %0d cycles", mismatches));
-    note($sformatf("run ends at core cycle %0d: host sent %0d, optical sent %0d, %0d register accesses",
-                   cycle, far_status[HOST].source_index, far_status[OPT].source_index,
-                   axil.reads + axil.writes));
+    note($sformatf("run ends at core cycle %0d, %0d register accesses", cycle, axil.reads + axil.writes));
+    for (int side = 0; side < 2; side++) begin
+      note($sformatf("%-7s far end: %0d flits sent, %0d received, %0d replayed, %0d credit-only, %0d naks",
+                     side_name(side), far_status[side].source_index, far_status[side].kept,
+                     far_status[side].sent_replayed, far_status[side].sent_credit, far_status[side].naks_sent));
+      note($sformatf("%-7s far end: %0d failed (%0d damaged on the way), %0d discarded, %0d duplicates, %0d replays, %0d timeouts, %0d lost to resets",
+                     side_name(side), far_status[side].failed_flits, far_status[side].injected_flits,
+                     far_status[side].discards, far_status[side].duplicates, far_status[side].replays,
+                     far_status[side].timeouts, far_status[side].lost_to_reset + far_status[side].lost_skipped));
+      note($sformatf("%-7s channels: %0d and %0d flits, %0d and %0d dropped, %0d and %0d damaged; sideband: %0d messages in, %0d PEER_STATE out",
+                     side_name(side), to_dut_status[side].flits, from_dut_status[side].flits,
+                     to_dut_status[side].dropped, from_dut_status[side].dropped,
+                     to_dut_status[side].damaged, from_dut_status[side].damaged,
+                     manager_status[side].messages_sent, manager_status[side].peer_messages));
+    end
     if (!failed) $display("BENCH PASS");
     $finish;
   endtask
@@ -1619,7 +1618,7 @@ module rta_tb_env
   // ==========================================================================
   // Test selection
   // ==========================================================================
-  string test = "workload";
+  string test     = "workload";
   int    watchdog = 400000;
 
   initial begin

@@ -28,40 +28,40 @@ module rta_tb_far_end
 );
 
   // ---------------------------------------------------------------- statistics
-  int          kept = 0;
-  longint      kept_cycle = 0;
-  int          sent_replayed = 0;
-  int          sent_credit = 0;
-  int          failed_flits = 0;
+  int          kept           = 0;
+  longint      kept_cycle     = 0;
+  int          sent_replayed  = 0;
+  int          sent_credit    = 0;
+  int          failed_flits   = 0;
   int          injected_flits = 0;
-  int          discards = 0;
-  int          duplicates = 0;
-  int          naks_received = 0;
-  int          naks_sent = 0;
-  int          replays = 0;
-  int          timeouts = 0;
-  int          lost_to_reset = 0;
-  int          released = 0;
-  int          retrain_ends = 0;
-  int          bad_types = 0;
-  int          overruns = 0;
-  int          lost_taken = 0;
+  int          discards       = 0;
+  int          duplicates     = 0;
+  int          naks_received  = 0;
+  int          naks_sent      = 0;
+  int          replays        = 0;
+  int          timeouts       = 0;
+  int          lost_to_reset  = 0;
+  int          released       = 0;
+  int          retrain_ends   = 0;
+  int          bad_types      = 0;
+  int          overruns       = 0;
+  int          lost_taken     = 0;
   logic [7:0]  furthest_ahead = '0;
-  bit          hold = 0;
+  bit          hold           = 0;
 
   // ---------------------------------------------------------------- transmit state
-  longint      cycle = 0;
-  logic [7:0]  next_seq = '0;
-  logic [7:0]  acked = '0;
-  logic [7:0]  tcount = '0;
-  logic [7:0]  spent = '0;
-  logic [7:0]  far_limit = '0;
-  bit          replay_active = 0;
-  logic [7:0]  replay_ptr = '0;
-  int          timer = 0;
-  int          idle_cycles = 0;
+  longint      cycle              = 0;
+  logic [7:0]  next_seq           = '0;
+  logic [7:0]  acked              = '0;
+  logic [7:0]  tcount             = '0;
+  logic [7:0]  spent              = '0;
+  logic [7:0]  far_limit          = '0;
+  bit          replay_active      = 0;
+  logic [7:0]  replay_ptr         = '0;
+  int          timer              = 0;
+  int          idle_cycles        = 0;
   flit_t       replay_store [256] = '{default: '0};
-  logic [31:0] source_index = '0;
+  logic [31:0] source_index       = '0;
 
   bit          mux_busy = 0;
   int          mux_beat = 0;
@@ -72,28 +72,26 @@ module rta_tb_far_end
   beat_t       stage_data  [2] = '{default: '0};
 
   // ---------------------------------------------------------------- receive state
-  bit          rx_open = 0;
-  int          rx_count = 0;
-  bit          rx_marked = 0;
-  flit_t       rx_flit = '0;
-  logic [7:0]  expected_seq = '0;
+  bit          rx_open         = 0;
+  int          rx_count        = 0;
+  bit          rx_marked       = 0;
+  flit_t       rx_flit         = '0;
+  logic [7:0]  expected_seq    = '0;
   logic [7:0]  expected_tcount = '0;
-  bit          awaiting = 0;
-  bit          nak_pending = 0;
-  bit          refresh = 0;
-  logic [7:0]  freed = '0;
-  logic [7:0]  last_ack_sent = '0;
+  bit          awaiting        = 0;
+  bit          nak_pending     = 0;
+  bit          refresh         = 0;
+  logic [7:0]  freed           = '0;
+  logic [7:0]  last_ack_sent   = '0;
   logic [7:0]  last_limit_sent = '0;
-  int          occupied = 0;
-  int          held = 0;
-  logic [31:0] sink_index = '0;
-  bit          gap_armed = 0;
+  int          occupied        = 0;
+  int          held            = 0;
+  logic [31:0] sink_index      = '0;
+  bit          gap_armed       = 0;
 
   typedef struct {
     longint     due;
     bit         good;
-    bit         marked;
-    bit         framing;
     flit_t      flit;
   } verdict_t;
 
@@ -305,11 +303,9 @@ module rta_tb_far_end
           && (payload_bits(rx_flit) != 0 || get_seq(rx_flit) != 0 || get_tcount(rx_flit) != 0))
         fail($sformatf("%s far end: credit-only flit carries payload or sequence bits", NAME));
     end
-    verdict.due     = cycle + 1;
-    verdict.good    = good;
-    verdict.marked  = rx_marked;
-    verdict.framing = framing;
-    verdict.flit    = rx_flit;
+    verdict.due  = cycle + 1;
+    verdict.good = good;
+    verdict.flit = rx_flit;
     verdicts.push_back(verdict);
   endfunction
 

@@ -12,39 +12,36 @@ module rta_tb_link_manager
   input  manager_control_t control,
   output manager_status_t  status,
 
-  output logic        in_valid  = 0,
-  output logic [31:0] in_data   = '0,
-  input  logic        in_ready,
+  output logic             in_valid  = 0,
+  output logic [31:0]      in_data   = '0,
+  input  logic             in_ready,
 
-  input  logic        out_valid,
-  input  logic [31:0] out_data,
-  output logic        out_ready = 0,
+  input  logic             out_valid,
+  input  logic [31:0]      out_data,
+  output logic             out_ready = 0,
 
-  output logic        far_reset = 1,
-  output logic        flush     = 1,
-  output logic        init_hold = 1
+  output logic             far_reset = 1,
+  output logic             flush     = 1,
+  output logic             init_hold = 1
 );
 
   // ---------------------------------------------------------------- statistics
   int          init_requests = 0;
   int          peer_messages = 0;
-  bit          peer_state = 0;
+  bit          peer_state    = 0;
   int          messages_sent = 0;
-  int          stalled_cycles = 0;
 
   logic [31:0] queue [$];
-  int          init_step = 0;
+  int          init_step    = 0;
   int          release_step = 0;
-  bit          retraining = 0;
-  int          fillers = 0;
+  bit          retraining   = 0;
+  int          fillers      = 0;
 
   always_comb begin
-    status.init_requests  = init_requests;
-    status.peer_messages  = peer_messages;
-    status.peer_state     = peer_state;
-    status.messages_sent  = messages_sent;
-    status.stalled_cycles = stalled_cycles;
-    status.initializing   = init_hold;
+    status.init_requests = init_requests;
+    status.peer_messages = peer_messages;
+    status.peer_state    = peer_state;
+    status.messages_sent = messages_sent;
   end
 
   function automatic void send(logic [31:0] message);
@@ -110,7 +107,6 @@ module rta_tb_link_manager
         end
         void'(queue.pop_front());
       end
-      if (in_valid && !in_ready) stalled_cycles++;
 
       // state reports and fillers asked for by the test
       if (control.retraining != retraining) begin

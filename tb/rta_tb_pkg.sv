@@ -104,8 +104,6 @@ package rta_tb_pkg;
     logic [31:0] peer_messages;
     logic        peer_state;
     logic [31:0] messages_sent;
-    logic [31:0] stalled_cycles;
-    logic        initializing;
   } manager_status_t;
 
   // ---------------------------------------------------------------- flit seen at a port

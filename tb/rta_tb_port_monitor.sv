@@ -19,9 +19,9 @@ module rta_tb_port_monitor
   output longint       last_valid = 0
 );
 
-  longint       cycle = 0;
-  bit           open = 0;
-  int           beat = 0;
+  longint       cycle   = 0;
+  bit           open    = 0;
+  int           beat    = 0;
   flit_record_t current = '0;
 
   // Every sample is of the cycle before the edge.
