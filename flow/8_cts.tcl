@@ -30,6 +30,37 @@ proc output_net {inst} {
 }
 
 # ==============================================================================
+# Port buffers
+# ==============================================================================
+
+# Every port that switches is met by a buffer or an inverter alone: an input
+# that also feeds logic, and an output that logic drives, get a buffer of
+# their own at the pin.
+proc buffer_like {inst} {
+  regexp {^(BUF|INV)} [[$inst getMaster] getName]
+}
+
+set port_buffers {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set bare 0
+  foreach pin [$net getITerms] {
+    if {[$port getIoType] eq "INPUT" && ![buffer_like [$pin getInst]]} { set bare 1 }
+    if {[$port getIoType] eq "OUTPUT" && [$pin isOutputSignal] && ![buffer_like [$pin getInst]]} { set bare 1 }
+  }
+  if {!$bare} continue
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [microns [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]]
+  set y [microns [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [dbu $row_height])}]]
+  set name port_buffer_[regsub -all {[^A-Za-z0-9_]} [$port getName] _]
+  lappend port_buffers [insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell \
+    -buffer_name $name -net_name ${name}_net -location [list $x $y]]
+}
+puts "port buffers: [llength $port_buffers]"
+
+# ==============================================================================
 # Macro clock pins off the tree
 # ==============================================================================
 
@@ -128,10 +159,11 @@ foreach tap $taps {
     [expr {[llength [[output_net $tap] getITerms]] - 1}]]
 }
 
-# The trunk's cells stay as built. The tree builder may still add cells on its
-# nets, where a branch needs delay to meet the others.
+# The trunk's cells and the port buffers stay as built. The tree builder may
+# still add cells on the trunk's nets, where a branch needs delay to meet the
+# others.
 detailed_placement
-set_dont_touch [lmap inst $trunk { $inst getName }]
+set_dont_touch [lmap inst [concat $trunk $port_buffers] { $inst getName }]
 
 # ==============================================================================
 # Trees below the taps, the clock gates and the other clocks
@@ -240,6 +272,33 @@ detailed_placement
 
 # even out the tree with the macros on it
 repair_clock_tree -max_skew $clock_max_skew
+
+# ==============================================================================
+# clk_cfg balanced with clk_core
+# ==============================================================================
+
+# clk_cfg's tree is far smaller than clk_core's, so buffers at its root bring
+# its registers' mean arrival up to clk_core's at the slow corner, to within
+# half a buffer's delay.
+estimate_parasitics -placement
+set pin_box [[lindex [[$block findBTerm clk_cfg] getBPins] 0] getBBox]
+set pin_x   [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set pin_y   [expr {[microns [$core yMax]] - 1.0}]
+set cfg_delays {}
+while {1} {
+  set gap [expr {[mean_clock_latency clk_core SS] - [mean_clock_latency clk_cfg SS]}]
+  puts [format "clk_cfg mean arrival %.1f ps before clk_core's" $gap]
+  if {$gap < $cfg_delay_step / 2 || [llength $cfg_delays] >= 8} break
+  set name clk_cfg_delay_[llength $cfg_delays]
+  set root [[[$block findBTerm clk_cfg] getNet] getName]
+  lappend cfg_delays [insert_buffer -net $root -buffer_cell $cfg_delay_cell \
+    -buffer_name $name -net_name ${name}_out -location [list $pin_x $pin_y]]
+  estimate_parasitics -placement
+}
+detailed_placement
+if {[llength $cfg_delays]} {
+  set_dont_touch [lmap inst $cfg_delays { $inst getName }]
+}
 
 # ==============================================================================
 # Constraints on the built tree

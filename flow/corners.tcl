@@ -112,6 +112,23 @@ proc clock_pin_latency {pin clock corner} {
   return ""
 }
 
+# Mean latency of a clock's registers at one corner, macros left out
+proc mean_clock_latency {clock corner} {
+  set block [ord::get_db_block]
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set inst [$block findInst [get_property [get_property $pin instance] full_name]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set time [clock_pin_latency $pin $clock $corner]
+    if {$time ne ""} {
+      set total [expr {$total + $time}]
+      incr count
+    }
+  }
+  expr {$total / max(1, $count)}
+}
+
 # Registers that a port reaches through logic alone, forward from inputs and
 # backward from outputs.
 proc port_registers {} {

@@ -167,6 +167,11 @@ set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                        BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew    30
 set macro_clock_cell  BUFx12f_ASAP7_75t_L
+set port_buffer_cell  BUFx4_ASAP7_75t_L
+
+# one step of clk_cfg's delay to clk_core's mean arrival, and its delay at SS
+set cfg_delay_cell    BUFx4_ASAP7_75t_L
+set cfg_delay_step    24.0
 
 set cts_setup_margin  10.0
 set hold_margin       10.0
