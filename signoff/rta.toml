@@ -91,99 +91,99 @@ workload = "test=workload"
 # Micro-bumps on a 50 um grid for each net, VSS offset by 25 um, each feeding
 # the M9 straps under its 16 um pad (flow/11_finish.tcl lists the points)
 sources.VDD = [
-  ["M9", 62.966, 4.000],
-  ["M9", 62.966, 10.000],
-  ["M9", 62.966, 16.000],
-  ["M9", 62.966, 54.000],
-  ["M9", 62.966, 60.000],
-  ["M9", 62.966, 66.000],
-  ["M9", 116.966, 4.000],
-  ["M9", 116.966, 10.000],
-  ["M9", 116.966, 16.000],
-  ["M9", 106.166, 4.000],
-  ["M9", 106.166, 10.000],
-  ["M9", 106.166, 16.000],
-  ["M9", 116.966, 54.000],
-  ["M9", 116.966, 60.000],
-  ["M9", 116.966, 66.000],
-  ["M9", 106.166, 54.000],
-  ["M9", 106.166, 60.000],
-  ["M9", 106.166, 66.000],
-  ["M9", 160.166, 4.000],
-  ["M9", 160.166, 10.000],
-  ["M9", 160.166, 16.000],
-  ["M9", 160.166, 54.000],
-  ["M9", 160.166, 60.000],
-  ["M9", 160.166, 66.000],
-  ["M9", 214.166, 4.000],
-  ["M9", 214.166, 10.000],
-  ["M9", 214.166, 16.000],
-  ["M9", 214.166, 54.000],
-  ["M9", 214.166, 60.000],
-  ["M9", 214.166, 66.000],
-  ["M9", 268.166, 4.000],
-  ["M9", 268.166, 10.000],
-  ["M9", 268.166, 16.000],
-  ["M9", 257.366, 4.000],
-  ["M9", 257.366, 10.000],
-  ["M9", 257.366, 16.000],
-  ["M9", 268.166, 54.000],
-  ["M9", 268.166, 60.000],
-  ["M9", 268.166, 66.000],
-  ["M9", 257.366, 54.000],
-  ["M9", 257.366, 60.000],
-  ["M9", 257.366, 66.000],
-  ["M9", 311.366, 4.000],
-  ["M9", 311.366, 10.000],
-  ["M9", 311.366, 16.000],
-  ["M9", 311.366, 54.000],
-  ["M9", 311.366, 60.000],
-  ["M9", 311.366, 66.000],
+  ["M9", 62.696, 4.000],
+  ["M9", 62.696, 10.000],
+  ["M9", 62.696, 16.000],
+  ["M9", 62.696, 54.000],
+  ["M9", 62.696, 60.000],
+  ["M9", 62.696, 66.000],
+  ["M9", 116.696, 4.000],
+  ["M9", 116.696, 10.000],
+  ["M9", 116.696, 16.000],
+  ["M9", 105.896, 4.000],
+  ["M9", 105.896, 10.000],
+  ["M9", 105.896, 16.000],
+  ["M9", 116.696, 54.000],
+  ["M9", 116.696, 60.000],
+  ["M9", 116.696, 66.000],
+  ["M9", 105.896, 54.000],
+  ["M9", 105.896, 60.000],
+  ["M9", 105.896, 66.000],
+  ["M9", 159.896, 4.000],
+  ["M9", 159.896, 10.000],
+  ["M9", 159.896, 16.000],
+  ["M9", 159.896, 54.000],
+  ["M9", 159.896, 60.000],
+  ["M9", 159.896, 66.000],
+  ["M9", 213.896, 4.000],
+  ["M9", 213.896, 10.000],
+  ["M9", 213.896, 16.000],
+  ["M9", 213.896, 54.000],
+  ["M9", 213.896, 60.000],
+  ["M9", 213.896, 66.000],
+  ["M9", 267.896, 4.000],
+  ["M9", 267.896, 10.000],
+  ["M9", 267.896, 16.000],
+  ["M9", 257.096, 4.000],
+  ["M9", 257.096, 10.000],
+  ["M9", 257.096, 16.000],
+  ["M9", 267.896, 54.000],
+  ["M9", 267.896, 60.000],
+  ["M9", 267.896, 66.000],
+  ["M9", 257.096, 54.000],
+  ["M9", 257.096, 60.000],
+  ["M9", 257.096, 66.000],
+  ["M9", 311.096, 4.000],
+  ["M9", 311.096, 10.000],
+  ["M9", 311.096, 16.000],
+  ["M9", 311.096, 54.000],
+  ["M9", 311.096, 60.000],
+  ["M9", 311.096, 66.000],
 ]
 sources.VSS = [
-  ["M9", 35.966, 29.000],
-  ["M9", 35.966, 35.000],
-  ["M9", 35.966, 41.000],
-  ["M9", 35.966, 79.000],
-  ["M9", 35.966, 85.000],
-  ["M9", 89.966, 29.000],
-  ["M9", 89.966, 35.000],
-  ["M9", 89.966, 41.000],
-  ["M9", 79.166, 29.000],
-  ["M9", 79.166, 35.000],
-  ["M9", 79.166, 41.000],
-  ["M9", 89.966, 79.000],
-  ["M9", 89.966, 85.000],
-  ["M9", 79.166, 79.000],
-  ["M9", 79.166, 85.000],
-  ["M9", 143.966, 29.000],
-  ["M9", 143.966, 35.000],
-  ["M9", 143.966, 41.000],
-  ["M9", 133.166, 29.000],
-  ["M9", 133.166, 35.000],
-  ["M9", 133.166, 41.000],
-  ["M9", 143.966, 79.000],
-  ["M9", 143.966, 85.000],
-  ["M9", 133.166, 79.000],
-  ["M9", 133.166, 85.000],
-  ["M9", 187.166, 29.000],
-  ["M9", 187.166, 35.000],
-  ["M9", 187.166, 41.000],
-  ["M9", 187.166, 79.000],
-  ["M9", 187.166, 85.000],
-  ["M9", 241.166, 29.000],
-  ["M9", 241.166, 35.000],
-  ["M9", 241.166, 41.000],
-  ["M9", 230.366, 29.000],
-  ["M9", 230.366, 35.000],
-  ["M9", 230.366, 41.000],
-  ["M9", 241.166, 79.000],
-  ["M9", 241.166, 85.000],
-  ["M9", 230.366, 79.000],
-  ["M9", 230.366, 85.000],
-  ["M9", 284.366, 29.000],
-  ["M9", 284.366, 35.000],
-  ["M9", 284.366, 41.000],
-  ["M9", 284.366, 79.000],
-  ["M9", 284.366, 85.000],
+  ["M9", 35.696, 29.000],
+  ["M9", 35.696, 35.000],
+  ["M9", 35.696, 41.000],
+  ["M9", 35.696, 79.000],
+  ["M9", 35.696, 85.000],
+  ["M9", 89.696, 29.000],
+  ["M9", 89.696, 35.000],
+  ["M9", 89.696, 41.000],
+  ["M9", 89.696, 79.000],
+  ["M9", 89.696, 85.000],
+  ["M9", 143.696, 29.000],
+  ["M9", 143.696, 35.000],
+  ["M9", 143.696, 41.000],
+  ["M9", 132.896, 29.000],
+  ["M9", 132.896, 35.000],
+  ["M9", 132.896, 41.000],
+  ["M9", 143.696, 79.000],
+  ["M9", 143.696, 85.000],
+  ["M9", 132.896, 79.000],
+  ["M9", 132.896, 85.000],
+  ["M9", 186.896, 29.000],
+  ["M9", 186.896, 35.000],
+  ["M9", 186.896, 41.000],
+  ["M9", 186.896, 79.000],
+  ["M9", 186.896, 85.000],
+  ["M9", 240.896, 29.000],
+  ["M9", 240.896, 35.000],
+  ["M9", 240.896, 41.000],
+  ["M9", 230.096, 29.000],
+  ["M9", 230.096, 35.000],
+  ["M9", 230.096, 41.000],
+  ["M9", 240.896, 79.000],
+  ["M9", 240.896, 85.000],
+  ["M9", 230.096, 79.000],
+  ["M9", 230.096, 85.000],
+  ["M9", 294.896, 29.000],
+  ["M9", 294.896, 35.000],
+  ["M9", 294.896, 41.000],
+  ["M9", 284.096, 29.000],
+  ["M9", 284.096, 35.000],
+  ["M9", 284.096, 41.000],
+  ["M9", 294.896, 79.000],
+  ["M9", 294.896, 85.000],
+  ["M9", 284.096, 79.000],
+  ["M9", 284.096, 85.000],
 ]
