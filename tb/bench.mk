@@ -56,7 +56,7 @@ BENCH_CHECK = \
 	end=$$(date +%s.%N); \
 	last=$$(grep -v '^- ' $$log | tail -n 1); \
 	if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	  printf '%-12s pass %6.2f s  %s\n' $$name $$(echo "$$end - $$start" | bc) \
+	  printf '%-12s pass %6.2f s  %s\n' $$name $$(awk "BEGIN { print $$end - $$start }") \
 	    "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	else \
 	  printf '%-12s FAIL, see %s\n' $$name $$log; \
