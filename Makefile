@@ -1,0 +1,39 @@
+# ==============================================================================
+# Makefile : simulation, layout, checks and sign-off of the adapter
+# ==============================================================================
+
+.DEFAULT_GOAL := all
+
+include flow/flow.mk
+include tools/equiv.mk
+include tests/tests.mk
+include model/model.mk
+include tb/bench.mk
+
+SIGNOFF_CONFIG := signoff/rta.toml
+SIGNOFF_CORES  := 8
+
+.PHONY: all ci signoff signoff-quick signoff-early
+
+# ------------------------------------------------------------------------------
+# Everything from the committed files: layout to GDS, then the sign-off run
+# ------------------------------------------------------------------------------
+
+all: finish
+
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
+
+# ------------------------------------------------------------------------------
+# Checks run on every change
+# ------------------------------------------------------------------------------
+
+# Specification lock, design description, every testbench run and mutants.
+signoff-quick:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/quick
+
+# Constraints and taps of the placed design in every mode and corner.
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/7_place.def -j 4 --out build/signoff/early
+
+ci: signoff-quick place check-layout check-layout-fault equiv signoff-early
