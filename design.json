@@ -79,7 +79,7 @@
       "tb/rta_tb.sv"
     ],
     "inc": [],
-    "seconds": 40,
+    "seconds": 3,
     "plusargs": [
       "+test=workload",
       "+test=latency",
@@ -90,8 +90,11 @@
       "+test=reset_cfg",
       "+test=reset_sb",
       "+test=registers",
-      "+test=sideband"
-    ]
+      "+test=sideband",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/rta_ref.sv",
