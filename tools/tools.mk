@@ -17,3 +17,12 @@ LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 run_layout = LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(3) -no_init -no_splash -exit -log $(2) $(1) > /dev/null \
              || { tail -n 30 $(2); exit 1; }
+
+# ------------------------------------------------------------------------------
+# Simulation: the simulator takes Verilator's options and builds a program
+# ------------------------------------------------------------------------------
+
+SIMULATOR_BUILD := poppy verilate
+
+# Four-state simulation: $(1) top module, $(2) source list file, $(3) plusargs
+simulate_four_state = poppy sim --top $(1) -f $(2) $(3)
