@@ -10,7 +10,8 @@ by working concrete cases through it and recomputing its budgets. Each finding
 below was shown with its failing case, and the plan was fixed as stated. The
 findings are grouped as ordinary operation (O), limits, errors and mode changes
 (E), and budgets (B). A cover is planned until its test or run exists and
-passes, and none has run yet.
+passes. Finding E7 was found later, by the testbench, and changed the
+architecture after this review.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,7 @@ passes, and none has run yet.
        the mux (Plan, Section 5.5).
      - ``test=workload``, both directions sustained, phase swept over eight
        values, and the transmitter pipeline model (``make model``)
-     - planned
+     - bench passes, model pending
    * - O2
      - At two staging entries a grant in c5 sends beats 0 and 1 in c5 and c6,
        but a read of beat 2 issued from the grant register lands in c8, giving
@@ -40,15 +41,15 @@ passes, and none has run yet.
      - The buffer's read-address and read-enable registers are copies of the
        grant inside the one-cycle loop (Plan, Section 5.2).
      - ``make bench-staging``, the workload at ``STAGING_ENTRIES`` 2 and 6
-     - planned
+     - passes
    * - O3
      - A one-cycle ``clk_core`` event is missed by a counter clocked on
        ``clk_cfg``.
      - minor
      - Counters run on ``clk_core`` and are read from ``clk_cfg`` as
        synchronous paths.
-     - ``test=axil``
-     - planned
+     - ``test=registers``
+     - passes
    * - E1
      - With the host at zero credits and the buffer full, freeing a failed
        credit-only flit overflows the buffer, and not freeing failed payload
@@ -57,9 +58,9 @@ passes, and none has run yet.
      - An 8-bit transmission count in each sequenced header. A failed flit
        frees nothing, and the gap that the next good transmission reveals
        frees it.
-     - ``test=crc_errors`` on payload and credit-only flits at zero credits,
-       and the message model with loss and corruption (``make model``)
-     - planned
+     - ``test=crc`` on payload and credit-only flits at zero credits, and
+       the message model with loss and corruption (``make model``)
+     - bench passes, model pending
    * - E2
      - With a sideband FIFO's pointers at 5, ``rst_sb_n`` alone clears the
        write pointer, the core side counts 3 old entries and reads a stale
@@ -68,9 +69,9 @@ passes, and none has run yet.
      - Each FIFO is reset as one unit through synchronized cross-resets, ready
        stays low until both sides are out of reset, and retrain reports are
        state messages sent again after a sideband reset.
-     - ``test=resets`` (``rst_sb_n`` alone and ``rst_core_n`` alone during
+     - ``test=reset_sb`` and ``test=reset_core`` (each reset alone during
        sideband traffic and during a retrain) and ``test=sideband``
-     - planned
+     - passes
    * - E3
      - After ``rst_core_n`` alone, with the host having spent 200 credits and
        sent up to sequence 136, the adapter advertises a limit of 16 and
@@ -79,9 +80,9 @@ passes, and none has run yet.
      - A link initialization of both hops over the sideband after the reset,
        with both ends restarting from zero. The Interface specification,
        Section 6, states what is lost.
-     - ``test=resets`` (``rst_core_n`` alone in mid-traffic, with an access in
-       the first cycle after the reset)
-     - planned
+     - ``test=reset_core`` (``rst_core_n`` alone in mid-traffic, with an
+       access in the first cycle after the reset)
+     - passes
    * - E4
      - The far end's first flit after a retrain and the sideband report of its
        end arrive in either order, so a one-off resynchronization header could
@@ -92,7 +93,7 @@ passes, and none has run yet.
        starts a replay.
      - ``test=retrain`` on each hop and on both, with the first flit before
        and after the sideband report, and the message model (``make model``)
-     - planned
+     - bench passes, model pending
    * - E5
      - A far receiver that frees nothing for a failed flit loses a credit per
        error, so after 15 errors the reserve blocks all new flits, and with no
@@ -111,9 +112,27 @@ passes, and none has run yet.
        entry.
      - minor
      - A new flit is granted only while fewer than 32 are unacknowledged.
-     - ``test=lost_ack_nak`` with the longest replay timeout (``TIMEOUT`` 255,
-       4096 cycles)
-     - planned
+     - ``test=lost`` with the longest replay timeout (``TIMEOUT`` 255, 4096
+       cycles)
+     - passes
+   * - E7
+     - When every outstanding credit of a hop is lost in the channel (16
+       transmissions corrupted, or lost in a retrain), the credits come back
+       only through the gap that the next good sequenced transmission
+       reveals, and the sender has no credit left to send one, so the hop
+       stalls for good. Found by the testbench's random runs.
+     - serious
+     - Credit-only flits carry the sender's transmission count, and a good
+       one frees the gap up to it at once. The idle refresh and the retrain
+       end send one without a credit, and the replay timer resends the lost
+       flits (Interface specification, Section 4.1). This changes the
+       architecture plan's protocol decisions. The Murphi message model must
+       be rerun with it.
+     - ``test=lost`` (an outage longer than the credit window in each
+       direction of each hop), ``test=retrain`` (a hop that loses every flit
+       in flight before its retrain), the loss windows of ``test=mixed``, and
+       the message model (``make model``)
+     - bench passes, model rerun planned
    * - B1
      - About 35,000 cells on 4,800 to 5,600 um2 give a 47% core of 26,900 to
        28,600 um2, whose 4:1 height of 82 to 85 um is under the 86 um that the
@@ -167,12 +186,13 @@ passes, and none has run yet.
 The link, AXI4-Lite and sideband port budgets, the one-cycle credit loop (about
 15 gate levels), the macro read paths, the 6-cycle credit return, the pin
 counts per edge and the size of the ECO were worked through and found
-consistent. The 6-cycle credit return is measured by ``test=latency``, which is
-planned.
+consistent. The 6-cycle credit return is measured by ``test=latency``, which
+passes.
 
 3. Not yet reviewed
 ===================
 
 The changes listed in the Plan, Section 14, were made after this review. They
-alter the transmitter's timing for replayed flits and the place where frees
-are computed, and they have not yet had the same review.
+alter the transmitter's timing for replayed flits, the place where frees are
+computed and the meaning of a credit-only flit's header (E7), and they have
+not yet had the same review.

@@ -116,7 +116,7 @@ beat0[1:0]   type      ``01`` payload flit, ``10`` credit-only flit;
                        other codes are treated as a failed flit
 beat0[7:2]   reserved
 beat0[15:8]  seq       sequence number (payload flits; zero otherwise)
-beat0[23:16] tcount    transmission count (payload flits; zero otherwise)
+beat0[23:16] tcount    transmission count (every flit, Section 4.2)
 beat0[31:24] reserved
 ============ ========= ==================================================
 
@@ -158,27 +158,38 @@ while ``limit - spent`` (modulo 256) is at least one. Every sequenced
 transmission spends one credit, new or replayed. Credit-only flits spend
 nothing and are never buffered.
 
-The receiver frees credits as follows:
+The receiver also keeps the expected transmission count ``T`` (8 bits, zero
+after reset). It frees credits as follows:
 
 * one for every sequenced transmission with a good CRC that it discards, at
   once;
-* one for every gap in the transmission count revealed by a good sequenced
-  transmission, at once (``tcount - expected``, after which ``expected`` is
-  ``tcount + 1``);
+* ``tcount - T`` for every good flit, at once, which is the number of
+  sequenced transmissions that the sender counted before this flit and the
+  receiver never got. After a sequenced transmission ``T`` becomes
+  ``tcount + 1``, and after a credit-only flit ``tcount``;
 * one for every flit that it keeps, when that flit's last beat is read out of
   the buffer toward the other side's transmitter.
 
-A flit that fails its CRC frees nothing. Outstanding credits never exceed 16,
-so a gap is always below 256.
+A channel delivers flits in the order in which they were sent. A sequenced
+transmission counted before a good flit and not received ahead of it was
+therefore lost or failed, and its credit can be freed. A flit that fails its
+CRC frees nothing. Outstanding credits never exceed 16, so a gap is at most
+16.
+
+A credit-only flit needs no credit. When every outstanding credit of a hop is
+lost (16 transmissions failed or lost in a retrain), the sender cannot start
+a sequenced transmission, and its credits come back through the next good
+credit-only flit. The idle refresh and the end of a retrain send one
+(Section 4.5), and the replay then resends the lost flits.
 
 4.2 Sequence numbers and acknowledgement
 ----------------------------------------
 
 A transmitter numbers new payload flits from 0 upward (modulo 256). Every
-payload transmission, new or replayed, also carries the transmitter's
-transmission count, which starts at 0 and increases by one for each payload
-transmission. Credit-only flits carry zero in both fields and do not advance
-either count.
+flit also carries the transmitter's transmission count, the number of payload
+transmissions, new or replayed, that it started before this flit (modulo 256,
+zero after reset). A credit-only flit carries sequence number zero and
+advances neither count.
 
 The receiver holds the expected sequence number ``E`` (0 after reset). Its
 trailers carry ``ack = E - 1`` (so 255 after reset). Ack is cumulative. A
@@ -200,7 +211,9 @@ Received flit                  Outcome
 CRC fails, or framing error,   counted as an error; if not ``awaiting``,
 or type code not 01 or 10      ``awaiting`` and ``nak_pending`` are set;
                                nothing is freed; header and trailer ignored
-good credit-only flit          trailer applied (ack, nak, limit)
+good credit-only flit          trailer applied (ack, nak, limit);
+                               transmission-count gap freed; ``T`` set to
+                               ``tcount``
 good payload, ``seq = E``      trailer applied; transmission-count gap
                                freed; flit kept; ``E`` advances;
                                ``awaiting`` clears
@@ -296,8 +309,9 @@ at retrain start, clear at retrain end). While hop X retrains:
 When the retrain ends, the hold and the freeze are released, the transmitter
 toward X starts a replay of every unacknowledged flit and requests a refresh,
 and ``PEER_STATE`` with bit 0 clear is sent on the other side. Sequence
-numbers and transmission counts survive the retrain, so the first good
-transmission afterwards frees the credits of transmissions lost in it.
+numbers and transmission counts survive the retrain, so the first good flit
+afterwards, a credit-only flit included, frees the credits of transmissions
+lost in it.
 
 The receiver of a hop keeps working during its retrain. The far end's first
 flit after a retrain may therefore arrive before or after the sideband report
@@ -458,7 +472,8 @@ flit that finds the buffer full (Section 4.3) is counted as kept.
 ---------------------------
 
 The header is filled as beat 0 passes the mux: type, sequence number, and the
-transmission count, which is the number of sequenced grants before this one.
+transmission count, which is the number of sequenced grants before this one
+for a credit-only flit as for a payload flit.
 The trailer is filled as beat 7 passes the mux, from the status in that cycle
 (Section 4.5). A limit freed in cycle ``r`` of a buffer read (Section 5.5) is
 in the status from cycle ``r + 3``.

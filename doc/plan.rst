@@ -118,11 +118,14 @@ settles.
    credit that is ready by then leaves in the flit in progress. A busy
    transmitter therefore returns a credit no later than an idle one
    (Section 5.5).
-2. Each sequenced transmission, new or replayed, spends one far-side credit
-   and carries an 8-bit transmission count. A flit that fails its CRC frees
-   nothing, because its type cannot be trusted. The gap in the count that the
-   next good sequenced transmission reveals frees the lost and failed ones.
-   Outstanding credits cannot exceed 16, which keeps a gap below 256.
+2. Each sequenced transmission, new or replayed, spends one far-side credit.
+   Every flit carries an 8-bit transmission count, the number of sequenced
+   transmissions before it, credit-only flits included. A flit that fails its
+   CRC frees nothing, because its type cannot be trusted. A channel keeps
+   order, so the gap in the count that the next good flit of either kind
+   reveals frees the lost and failed ones. A credit-only flit spends no
+   credit, which lets a hop recover when every one of its 16 credits was
+   lost. Outstanding credits cannot exceed 16, which keeps a gap below 256.
 3. Each trailer carries the limit, 16 plus the cumulative freed count modulo
    256. A lost trailer therefore loses no credit. A received header or
    trailer takes effect only after its flit's CRC has passed.
@@ -134,7 +137,8 @@ settles.
 5. A transmitter that has started no flit for 256 cycles requests a status
    refresh, which it sends as a credit-only flit. A received nak, a discarded
    duplicate and the end of a retrain request one too. A lost credit-only flit
-   therefore cannot stall a hop.
+   therefore cannot stall a hop, and neither can the loss of every
+   outstanding credit.
 6. During a retrain of one hop the coordinator holds the transmitter toward it,
    freezes the limit advertised to the other hop's sender and reports the
    retrain on the other side's sideband. When the retrain ends the transmitter
@@ -156,9 +160,10 @@ The protocol is model-checked in Murphi before its RTL is written, at the
 smallest sizes at which requests collide. One model covers the messages of a
 hop, with loss and corruption, and treats a message that a state does not
 expect as an error. The other follows the transmitter pipeline cycle by cycle.
-Both are planned to run with ``make model`` outside CI. They have not been
-written yet. What they find, and what a model leaves out if it has to be cut
-down, will go into the Interface specification.
+Both are in ``model/murphi`` and run with ``make model`` outside CI. What
+they find, and what a model leaves out if it has to be cut down, goes into the
+Interface specification. The message model is to be rerun with the
+transmission count of credit-only flits (Section 14, item 6).
 
 4. Clocks, resets and modes
 ===========================
@@ -589,3 +594,10 @@ The project departs from the architecture plan in the points below.
 5. The coordinator, the sideband FIFOs and the registers are one instance,
    ``u_control``, and the credit-limit stages along the strip are the
    instances ``u_limit_h2o`` and ``u_limit_o2h``.
+6. Credit-only flits carry the sender's transmission count, and a receiver
+   frees the gap that a good credit-only flit reveals at once, setting its
+   expected count to the flit's count. In the architecture plan only a
+   sequenced transmission revealed a gap, so a hop that lost all 16
+   outstanding credits in the channel or in a retrain had no credit left to
+   send one and stalled for good. The testbench's random runs found the
+   stall (Design review, E7).

@@ -104,6 +104,7 @@ module rta_ref #(
 
   typedef struct packed {
     logic       valid;
+    logic       sequenced;
     logic       keep;
     logic [7:0] tcount;
     flit_t      flit;
@@ -432,12 +433,14 @@ module rta_ref #(
     commit_now[buffer]  = 1'b0;
     frees_now[buffer]   = release_now[buffer] ? 8'd1 : 8'd0;
 
+    // A credit-only flit counts every transmission before it, so its whole
+    // gap was lost in the channel.
     if (arriving.valid) begin
       frees_now[buffer] += arriving.tcount - expected_tcount[buffer];
-      if (!arriving.keep || occupancy[buffer] == 16)
-        frees_now[buffer] += 8'd1;
-      else
+      if (arriving.keep && occupancy[buffer] < 16)
         commit_now[buffer] = 1'b1;
+      else if (arriving.sequenced)
+        frees_now[buffer] += 8'd1;
     end
   endtask
 
@@ -445,7 +448,7 @@ module rta_ref #(
     transfer_t arriving = transfer[buffer][1];
 
     if (arriving.valid)
-      expected_tcount[buffer] = arriving.tcount + 8'd1;
+      expected_tcount[buffer] = arriving.tcount + (arriving.sequenced ? 8'd1 : 8'd0);
     if (commit_now[buffer] && occupancy[buffer] >= 16)
       $error("rta_ref: buffer %0d committed beyond 16 flits", buffer);
     if (commit_now[buffer]) begin
@@ -574,7 +577,7 @@ module rta_ref #(
         transmissions[side]++;
       end
       GRANT_CREDIT: begin
-        mux_flit[side]      = with_header('0, TYPE_CREDIT, 8'd0, 8'd0);
+        mux_flit[side]      = with_header('0, TYPE_CREDIT, 8'd0, transmissions[side]);
         mux_first[side]     = cycle + 1;
         decision_from[side] = cycle + 8;
       end
@@ -627,11 +630,12 @@ module rta_ref #(
       nak_pending[side] = 1'b0;
 
     // strip toward the buffer
-    transfer[side][1]        = transfer[side][0];
-    transfer[side][0].valid  = outcome[side] inside {OUTCOME_KEPT, OUTCOME_AHEAD, OUTCOME_DUPLICATE};
-    transfer[side][0].keep   = outcome[side] == OUTCOME_KEPT;
-    transfer[side][0].tcount = flit[23:16];
-    transfer[side][0].flit   = flit;
+    transfer[side][1]           = transfer[side][0];
+    transfer[side][0].valid     = outcome[side] inside {OUTCOME_CREDIT, OUTCOME_KEPT, OUTCOME_AHEAD, OUTCOME_DUPLICATE};
+    transfer[side][0].sequenced = outcome[side] != OUTCOME_CREDIT;
+    transfer[side][0].keep      = outcome[side] == OUTCOME_KEPT;
+    transfer[side][0].tcount    = flit[23:16];
+    transfer[side][0].flit      = flit;
 
     // framing on the input register
     verdict_valid[side] = 1'b0;

@@ -208,9 +208,11 @@ module rta_rx
   assign flit_discarded = payload_good & ~seq_in_order;
   assign raise_nak      = ~awaiting & (flit_failed | (payload_good & seq_ahead));
 
-  // a discarded flit frees its own slot on top of the gap
+  // A credit-only flit carries the count of sequenced transmissions before
+  // it, and a channel keeps order, so its gap is all lost. A discarded flit
+  // frees its own slot on top of the gap.
   assign tcount_gap     = header_tcount - expected_tcount;
-  assign free_count     = tcount_gap + {7'd0, ~seq_in_order};
+  assign free_count     = tcount_gap + {7'd0, type_payload & ~seq_in_order};
 
   // ==========================================================================
   // Receiver state
@@ -233,8 +235,8 @@ module rta_rx
   always_ff @(posedge clk) begin
     if (rst) begin
       expected_tcount <= 8'd0;
-    end else if (payload_good) begin
-      expected_tcount <= header_tcount + 8'd1;
+    end else if (flit_good) begin
+      expected_tcount <= header_tcount + {7'd0, type_payload};
     end
   end
 
@@ -349,7 +351,7 @@ module rta_rx
       out_beat_index    <= beat_index;
       out_verdict_valid <= last_beat | cut_flit;
       out_keep          <= flit_kept;
-      out_free_now      <= payload_good ? free_count : 8'd0;
+      out_free_now      <= flit_good ? free_count : 8'd0;
     end
   end
 

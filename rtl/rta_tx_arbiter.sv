@@ -127,7 +127,8 @@ module rta_tx_arbiter
   // Header
   // ==========================================================================
 
-  // tcount is the number of sequenced grants before this one
+  // tcount is the number of sequenced grants before this one, for a
+  // credit-only flit too
   always_ff @(posedge clk) begin
     if (grant_new | grant_replay) begin
       header_type   <= FLIT_PAYLOAD;
@@ -136,7 +137,7 @@ module rta_tx_arbiter
     end else if (grant_credit) begin
       header_type   <= FLIT_CREDIT;
       header_seq    <= 8'd0;
-      header_tcount <= 8'd0;
+      header_tcount <= spent;
     end
   end
 

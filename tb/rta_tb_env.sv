@@ -1100,6 +1100,59 @@ module rta_tb_env
       wait_quiet();
       check_delivery();
     end
+
+    // Outages longer than the credit window, in both directions of each hop
+    set_timeout(8'd31);
+    send_unlimited();
+    for (int side = 0; side < 2; side++) begin
+      outage(side, 0);
+      core_cycles(300);
+      outage(side, 1);
+      core_cycles(300);
+    end
+    stop_sources();
+    wait_quiet();
+    check_delivery();
+  endtask
+
+  // ==========================================================================
+  // Outage that takes every credit of a hop
+  // ==========================================================================
+  localparam int OUTAGE_CYCLES = 1200;
+
+  // Every flit that the sender starts toward side is lost until its 16
+  // credits are spent, so no sequenced flit is left to show the gap. The
+  // outage outlasts the replay timeout and the idle refresh, and the first
+  // credit-only flit that gets through afterwards frees the lost credits.
+  function automatic void lose_all(int side, bit toward_adapter, bit on);
+    if (toward_adapter) to_dut_control[side].drop_all = on;
+    else from_dut_control[side].drop_all = on;
+  endfunction
+
+  // The sender must have stopped for want of credits: the adapter has sent
+  // no payload flit toward side for a while, or the far end has no credit.
+  task automatic check_stalled(int side, bit toward_adapter);
+    if (toward_adapter) begin
+      if (far_status[side].credits != 0 || far_status[side].unacked == 0)
+        fail($sformatf("%s far end kept %0d credits through the outage", side_name(side),
+                       far_status[side].credits));
+    end else if (payload_start[side] > cycle - 400) begin
+      fail($sformatf("the adapter still sent payload toward the %s side in the outage", side_name(side)));
+    end
+  endtask
+
+  task automatic outage(int side, bit toward_adapter);
+    logic [31:0] dropped;
+    dropped = toward_adapter ? to_dut_status[side].dropped : from_dut_status[side].dropped;
+    core_edge();
+    lose_all(side, toward_adapter, 1);
+    core_cycles(OUTAGE_CYCLES);
+    check_stalled(side, toward_adapter);
+    lose_all(side, toward_adapter, 0);
+    if ((toward_adapter ? to_dut_status[side].dropped : from_dut_status[side].dropped) < dropped + 16)
+      fail("fewer than 16 flits lost in the outage");
+    if (trace) note($sformatf("outage toward the %s %s ends at %0d", side_name(side),
+                              toward_adapter ? "far end's receiver" : "side", cycle));
   endtask
 
   // ==========================================================================
@@ -1175,6 +1228,19 @@ module rta_tb_env
     retrain(hop == HOST ? 2'b01 : 2'b10, flit_first);
   endtask
 
+  // The hop fails some time before its manager reports the retrain, and
+  // every flit sent on it in that time is lost, all 16 credits of the
+  // sender. The retrain's replay has no credit until the refresh that the
+  // retrain end requests reaches the receiver.
+  task automatic retrain_after_loss(int hop, bit toward_adapter, bit flit_first);
+    core_edge();
+    lose_all(hop, toward_adapter, 1);
+    core_cycles(800);
+    check_stalled(hop, toward_adapter);
+    lose_all(hop, toward_adapter, 0);
+    retrain(hop == HOST ? 2'b01 : 2'b10, flit_first);
+  endtask
+
   task automatic test_retrain();
     send_unlimited();
     core_cycles(300);
@@ -1193,7 +1259,14 @@ module rta_tb_env
     retrain_in_replay(HOST, 0);
     core_cycles(300);
     retrain_in_replay(OPT, 1);
-    core_cycles(500);
+    core_cycles(300);
+    for (int hop = 0; hop < 2; hop++) begin
+      retrain_after_loss(hop, 0, hop == HOST);
+      core_cycles(300);
+      retrain_after_loss(hop, 1, hop != HOST);
+      core_cycles(300);
+    end
+    core_cycles(200);
     stop_sources();
     wait_quiet();
     check_delivery();
@@ -1588,13 +1661,13 @@ module rta_tb_env
             core_cycles($urandom_range(60, 10));
             manager_control[side].out_stall = 0;
           end
-      // A loss window stays short of 16 flits. Credits spent on lost flits
-      // come back only through the next good flit, and with all 16 lost
-      // the far end has no credit left to send one.
+      // A loss window may outlast every credit of its sender.
       default: begin
-            to_dut_control[side].drop_all = 1;
-            core_cycles($urandom_range(80, 10));
-            to_dut_control[side].drop_all = 0;
+            bit toward_adapter;
+            toward_adapter = $urandom_range(1);
+            lose_all(side, toward_adapter, 1);
+            core_cycles($urandom_range(900, 10));
+            lose_all(side, toward_adapter, 0);
           end
     endcase
   endtask

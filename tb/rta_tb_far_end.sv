@@ -248,10 +248,18 @@ module rta_tb_far_end
     end
 
     apply_trailer(flit);
-    if (get_type(flit) == TYPE_CREDIT) return;
 
+    // A credit-only flit carries the count of transmissions before it, and
+    // every one of them not yet seen was lost on the way.
     gap = get_tcount(flit) - expected_tcount;
+    if (gap > 16)
+      fail($sformatf("%s far end: transmission count %0d is %0d past the %0d expected",
+                     NAME, get_tcount(flit), gap, expected_tcount));
     for (int i = 0; i < gap; i++) schedule_free(cycle + 5, 0);
+    if (get_type(flit) == TYPE_CREDIT) begin
+      expected_tcount = get_tcount(flit);
+      return;
+    end
     expected_tcount = get_tcount(flit) + 8'd1;
 
     distance = get_seq(flit) - expected_seq;
@@ -299,9 +307,8 @@ module rta_tb_far_end
     if (good) begin
       if (!reserved_clear(rx_flit))
         fail($sformatf("%s far end: reserved bits set in a flit from the adapter", NAME));
-      if (get_type(rx_flit) == TYPE_CREDIT
-          && (payload_bits(rx_flit) != 0 || get_seq(rx_flit) != 0 || get_tcount(rx_flit) != 0))
-        fail($sformatf("%s far end: credit-only flit carries payload or sequence bits", NAME));
+      if (get_type(rx_flit) == TYPE_CREDIT && (payload_bits(rx_flit) != 0 || get_seq(rx_flit) != 0))
+        fail($sformatf("%s far end: credit-only flit carries payload or a sequence number", NAME));
     end
     verdict.due  = cycle + 1;
     verdict.good = good;
@@ -337,7 +344,7 @@ module rta_tb_far_end
       tcount++;
       spent++;
     end else if (dirty()) begin
-      mux_flit = set_header('0, bad_types < control.bad_types ? 2'b11 : TYPE_CREDIT, 8'd0, 8'd0);
+      mux_flit = set_header('0, bad_types < control.bad_types ? 2'b11 : TYPE_CREDIT, 8'd0, tcount);
       if (bad_types < control.bad_types) bad_types++;
       sent_credit++;
     end else begin
