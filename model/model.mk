@@ -9,10 +9,12 @@ MODEL_LIMIT := 300
 
 # ---------------------------------------------------------------- runs
 # Each run is one model file with some of its boolean constants set true
-# (_SET) or false (_CLEAR).
+# (_SET) or false (_CLEAR), and some sizes changed (_SIZES, NAME=VALUE).
 MODEL_RUNS := messages_loss_host messages_loss_opt messages_retrain_host \
-              messages_retrain_opt messages_reset \
-              pipeline_datapath pipeline_credit
+              messages_retrain_opt messages_retrain_both \
+              messages_reset_host messages_reset_opt \
+              pipeline_datapath pipeline_datapath_4 pipeline_datapath_6 \
+              pipeline_credit pipeline_credit_4
 
 messages_loss_host_MODEL    := messages
 messages_loss_host_SET      := LOSS_HOST
@@ -22,12 +24,26 @@ messages_retrain_host_MODEL := messages
 messages_retrain_host_SET   := RETRAIN_HOST
 messages_retrain_opt_MODEL  := messages
 messages_retrain_opt_SET    := RETRAIN_OPT
-messages_reset_MODEL        := messages
-messages_reset_SET          := WITH_RESET
+messages_retrain_both_MODEL := messages
+messages_retrain_both_SET   := RETRAIN_HOST RETRAIN_OPT
+messages_retrain_both_SIZES := CHANNEL_DEPTH=1
+messages_reset_host_MODEL   := messages
+messages_reset_host_SET     := WITH_RESET RETRAIN_HOST
+messages_reset_opt_MODEL    := messages
+messages_reset_opt_SET      := WITH_RESET RETRAIN_OPT
 pipeline_datapath_MODEL     := tx_pipeline
 pipeline_datapath_SET       := PROGRESS
+pipeline_datapath_4_MODEL   := tx_pipeline
+pipeline_datapath_4_SET     := PROGRESS
+pipeline_datapath_4_SIZES   := STAGING=4
+pipeline_datapath_6_MODEL   := tx_pipeline
+pipeline_datapath_6_SET     := PROGRESS
+pipeline_datapath_6_SIZES   := STAGING=6
 pipeline_credit_MODEL       := tx_pipeline
 pipeline_credit_SET         := CREDIT_RETURN
+pipeline_credit_4_MODEL     := tx_pipeline
+pipeline_credit_4_SET       := CREDIT_RETURN
+pipeline_credit_4_SIZES     := STAGING=4
 
 # Runs that must end on a known counterexample: the interface
 # specification as written, and the two faults of the plan that its
@@ -68,9 +84,11 @@ $(MODEL_BUILD)/%.m: $(MODEL_SRC)/messages.m $(MODEL_SRC)/tx_pipeline.m $(lastwor
 	test -n "$($*_MODEL)"
 	sed -e '' $(foreach name,$($*_SET),-e 's/^\(  $(name) *:\) false;/\1 true;/') \
 	  $(foreach name,$($*_CLEAR),-e 's/^\(  $(name) *:\) true;/\1 false;/') \
+	  $(foreach size,$($*_SIZES),-e 's/^\(  $(word 1,$(subst =, ,$(size))) *:\) [0-9]*;/\1 $(word 2,$(subst =, ,$(size)));/') \
 	  $(MODEL_SRC)/$($*_MODEL).m > $@
 	$(foreach name,$($*_SET),grep -q '^  $(name) *: true;' $@ &&) true
 	$(foreach name,$($*_CLEAR),grep -q '^  $(name) *: false;' $@ &&) true
+	$(foreach size,$($*_SIZES),grep -q '^  $(word 1,$(subst =, ,$(size))) *: $(word 2,$(subst =, ,$(size)));' $@ &&) true
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	rumur --threads 4 --output $@ $<
@@ -87,16 +105,16 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.run
 	  || { grep -v 'states explored in\|liveness constraints' $(MODEL_BUILD)/$*.log | tail -40; \
 	       echo "model $*: failed"; exit 1; }
 	grep -q 'No error found' $(MODEL_BUILD)/$*.log
-	echo "model $*: $$(grep -ho '[0-9]* states, [0-9]* rules fired' $(MODEL_BUILD)/$*.log), $$(cat $(MODEL_BUILD)/$*.time)"
+	echo "model $*: $$(grep -ho '[0-9]* states, [0-9]* rules fired' $(MODEL_BUILD)/$*.log), $$(tail -1 $(MODEL_BUILD)/$*.time)"
 	touch $@
 
 # A fault run passes only when the checker reports the expected error
 # within the time limit.
 $(MODEL_BUILD)/%.found: $(MODEL_BUILD)/%.run
 	rm -f $@
-	-/usr/bin/time -f '%e s %M KB' -o $(MODEL_BUILD)/$*.time \
-	  timeout $(MODEL_LIMIT) $< > $(MODEL_BUILD)/$*.log 2>&1
+	/usr/bin/time -f '%e s %M KB' -o $(MODEL_BUILD)/$*.time \
+	  timeout $(MODEL_LIMIT) $< > $(MODEL_BUILD)/$*.log 2>&1 || true
 	grep -q '$($*_EXPECT)' $(MODEL_BUILD)/$*.log \
 	  || { echo "model $*: expected error not found"; exit 1; }
-	echo "model $*: $$(grep -ho '$($*_EXPECT).*' $(MODEL_BUILD)/$*.log | head -1), $$(cat $(MODEL_BUILD)/$*.time)"
+	echo "model $*: $$(grep -ho '$($*_EXPECT)' $(MODEL_BUILD)/$*.log | head -1), $$(tail -1 $(MODEL_BUILD)/$*.time)"
 	touch $@

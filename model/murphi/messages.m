@@ -172,10 +172,21 @@ begin
 end;
 
 -- ---------------------------------------------------------------- channels
+function lossy(c : channel_i) : boolean;
+begin
+  return hop_of(c) = 0 & LOSS_HOST | hop_of(c) = 1 & LOSS_OPT;
+end;
+
+-- A full channel loses the flit where the hop may lose flits, and holds
+-- the sender back elsewhere.
+function room(c : channel_i) : boolean;
+begin
+  return channel[c].count < depth_of(c) | lossy(c) | !phy_up[hop_of(c)];
+end;
+
 procedure channel_send(c : channel_i; f : flit_t);
 begin
-  -- A flit sent into a retraining PHY or a full channel is lost, as the
-  -- channel may lose any flit.
+  -- A flit sent into a retraining PHY is lost.
   if phy_up[hop_of(c)] & channel[c].count < depth_of(c) then
     channel[c].slot[channel[c].count] := f;
     channel[c].count := channel[c].count + 1;
@@ -184,7 +195,7 @@ end;
 
 procedure channel_pop(c : channel_i);
 begin
-  for i : 0..CHANNEL_DEPTH-2 do
+  for i : 0..CHANNEL_DEPTH-1 do
     if i + 1 < channel[c].count then
       channel[c].slot[i] := channel[c].slot[i + 1];
     end;
@@ -458,7 +469,7 @@ end;
 -- ============================================================================
 
 rule "host sends a new flit"
-  phy_up[0] & !host_tx.replay & credits(host_tx) >= 1 & host_tx.unacked < WINDOW
+  room(0) & phy_up[0] & !host_tx.replay & credits(host_tx) >= 1 & host_tx.unacked < WINDOW
 ==>
 var
   f : flit_t;
@@ -474,7 +485,7 @@ begin
 end;
 
 rule "host replays a flit"
-  phy_up[0] & host_tx.replay & credits(host_tx) >= 1
+  room(0) & phy_up[0] & host_tx.replay & credits(host_tx) >= 1
 ==>
 var
   f : flit_t;
@@ -494,7 +505,7 @@ end;
 -- than a round trip, so it is modelled only with both channels of the
 -- hop empty.
 rule "host sends a credit-only flit"
-  phy_up[0] & !(host_tx.replay & credits(host_tx) >= 1)
+  room(0) & phy_up[0] & !(host_tx.replay & credits(host_tx) >= 1)
   & (host_tx.dirty | hop_quiet(0))
 ==>
 var
@@ -596,7 +607,7 @@ ruleset good : boolean do
 end;
 
 rule "adapter sends a credit-only flit to the host"
-  hop[0] = UP & (tx_host | rx_host.nak_pending | hop_quiet(0))
+  room(1) & hop[0] = UP & (tx_host | rx_host.nak_pending | hop_quiet(0))
 ==>
 var
   f : flit_t;
@@ -623,7 +634,7 @@ begin
 end;
 
 rule "adapter sends a new flit to the optical end"
-  tx_opt_new_ready()
+  room(2) & tx_opt_new_ready()
 ==>
 var
   f         : flit_t;
@@ -651,7 +662,7 @@ begin
 end;
 
 rule "adapter replays a flit to the optical end"
-  hop[1] = UP & tx_opt.replay & credits(tx_opt) >= 1
+  room(2) & hop[1] = UP & tx_opt.replay & credits(tx_opt) >= 1
 ==>
 var
   f : flit_t;
@@ -668,7 +679,7 @@ begin
 end;
 
 rule "adapter sends a credit-only flit to the optical end"
-  hop[1] = UP & !(tx_opt.replay & credits(tx_opt) >= 1) & !tx_opt_new_ready()
+  room(2) & hop[1] = UP & !(tx_opt.replay & credits(tx_opt) >= 1) & !tx_opt_new_ready()
   & (tx_opt.dirty | hop_quiet(1))
 ==>
 var
@@ -848,7 +859,7 @@ begin
 end;
 
 rule "optical end sends a credit-only flit"
-  phy_up[1] & (opt_dirty | opt_rx.nak_pending | hop_quiet(1))
+  room(3) & phy_up[1] & (opt_dirty | opt_rx.nak_pending | hop_quiet(1))
 ==>
 var
   f : flit_t;
@@ -870,7 +881,7 @@ end;
 
 ruleset c : channel_i do
   rule "flit lost"
-    (hop_of(c) = 0 & LOSS_HOST | hop_of(c) = 1 & LOSS_OPT) & channel[c].count > 0
+    lossy(c) & channel[c].count > 0
   ==>
   begin
     delivering := false;

@@ -233,7 +233,6 @@ rule "cycle"
 var
   beat       : beat_t;
   entry      : 0..WINDOW-1;
-  decide     : boolean;
   grant      : kind_t;
   ends       : boolean;
   next_kind  : kind_t;
@@ -373,11 +372,10 @@ begin
   end;
 
   -- ---------------------------------------------------------------- arbiter
-  ends   := flit_kind = IDLE | phase = last_phase(flit_kind);
-  decide := ends;
-  dirty  := pending | freed_stage[3];
-  grant  := IDLE;
-  if decide then
+  ends  := flit_kind = IDLE | phase = last_phase(flit_kind);
+  dirty := pending | freed_stage[3];
+  grant := IDLE;
+  if ends then
     if replay & credits >= 1 then
       grant := REPLAY;
     elsif !replay & credits >= 1 & unacked < WINDOW & slot_state[head] = KEPT then

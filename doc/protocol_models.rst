@@ -1,0 +1,355 @@
+====================================
+Epidote-RTA adapter: protocol models
+====================================
+
+1. Models
+=========
+
+The link protocol of the Interface specification, Sections 3 to 5, is checked
+with two Murphi models under Rumur before the protocol RTL is written. The
+message model holds both hops and every message that crosses them. The
+pipeline model steps one transmitter cycle by cycle. Both run at the smallest
+sizes at which requests still collide, and each run sets a few constants of
+its model file.
+
+``make model`` runs every configuration of Section 2 and fails on any error, or
+on a run that is still going after 300 s. ``make model-faults`` runs the
+configurations of Section 3.3, each of which must end on its known error. The
+targets are in ``model/model.mk``. Rumur generates each checker with four
+threads, the C is compiled with ``cc -O2 -mcx16``, and the logs stay in
+``build/model``. Neither target runs in CI.
+
+1.1 Message model
+-----------------
+
+The message model (``model/murphi/messages.m``) holds the host far end, the
+adapter and the optical far end. Payload flows from host to optical. The
+optical-to-host direction is the mirror image of it and carries only
+credit-only flits in the model, which return acks, naks and credit limits.
+
+Its parts are listed below.
+
+==================== ==========================================================
+Part                 State
+==================== ==========================================================
+Host far end         oldest unacknowledged sequence number, unacknowledged
+                     count, replay flag and pointer, spent count (equal to the
+                     transmission count), last far limit, status dirty
+``u_rx_host`` and    expected sequence number, expected transmission count,
+``u_rxbuf_h2o``      freed count, ``awaiting``, ``nak_pending``, buffered flits,
+                     frozen limit
+``u_tx_opt``         the same sender state as the host far end
+``u_tx_host``        status dirty
+``u_coord``          state of each hop (init, up, retrain), link-init request
+                     per side, two-entry inbound sideband FIFO per side
+Optical far end      receiver state as for ``u_rx_host``, flits held, status
+                     dirty
+Channels             four in-order channels, two flits deep toward the far
+                     ends and one flit deep back
+Link managers        PHY up or retraining, for each hop
+==================== ==========================================================
+
+Senders follow Section 4.4 (replay before new before credit-only, the window,
+one credit for each sequenced transmission), receivers the table of Section
+4.3, status and refresh Section 4.5, and retrain and initialization Section
+4.6.
+
+The faults are these:
+
+* Any flit can be lost, at the head of its channel or when sent into a full
+  channel. Any flit toward a far end can fail its CRC at the receiver.
+* A retrain drops both channels of the hop and every flit sent until the PHY
+  is back. The far end holds and replays at once on its own link manager's
+  word, while the adapter learns of both events from ``HOP_STATE`` through its
+  sideband FIFO. The far end's first flit after the retrain can therefore
+  reach the adapter before or after the report of the retrain's end.
+* A core reset can come in any state. Both hops go to init and the adapter
+  asks for a link initialization. The link manager resets its far end, drains
+  both channels and answers ``LINK_INIT_DONE``, and the far end can send
+  before the adapter has read the answer.
+
+The sizes are listed below.
+
+================= ====== ======= ===============================================
+Constant          Model  Design  Reason
+================= ====== ======= ===============================================
+``SLOTS``         2      16      two flits in a buffer can be held while a third
+                                 is in flight
+``WINDOW``        2      32      a replay and a new flit can both be pending
+``SEQ_SPAN``      4      256     twice the window, see below
+``COUNT_SPAN``    4      256     above ``SLOTS`` + 1, see below
+``CHANNEL_DEPTH`` 2      none    1 in the run with both hops retraining
+``STATUS_DEPTH``  1      none    limits and acks are cumulative
+================= ====== ======= ===============================================
+
+A receiver takes ``seq - E`` from 1 to half the span as ahead and the rest as
+a duplicate. A good flit is at most ``WINDOW`` - 1 ahead of ``E``, because its
+sender holds at most ``WINDOW`` unacknowledged flits and ``E`` is past the last
+acknowledged one. It is at most ``WINDOW`` behind, because the channel keeps
+order and ``E`` moves only past flits sent before it. A span of twice the
+window is therefore enough, and the design's 256 against 32 meets it. Credit
+and transmission counts are compared modulo their span, and a span above
+``SLOTS`` + 1 keeps one credit too many apart from none.
+
+1.2 Message model checks
+------------------------
+
+A message that a state does not expect stops the run. These are an ack
+outside the unacknowledged range, a limit that moves backward, more credits
+than slots, a sequence number outside the window, a transmission-count gap
+above the buffer size, a kept flit with the buffer full, a payload flit on the
+credit direction, ``LINK_INIT_DONE`` outside init and a repeated retrain
+report. The interface specification ignores the first and the last two, and
+the model shows that they never occur while both ends follow the protocol.
+
+The invariants are these, for each hop between consistent ends:
+
+* The spent count minus the freed count is at most ``SLOTS``, and the
+  expected transmission count minus the freed count equals the flits held.
+  Credits are therefore never negative and never more than the buffer.
+* The flit that the receiver expects is inside its sender's unacknowledged
+  range, so a nakked flit is still in the replay buffer.
+
+Delivery is checked with data tags. Each payload flit carries the number of
+flits due before it at the optical end. The optical end must keep tag 0, after
+which every tag drops by one and a copy at 0 becomes a duplicate. A tag above
+0 at delivery is a lost or reordered flit, and a duplicate delivered is a flit
+delivered twice. Flits in flight at a core reset are marked stale and are not
+checked.
+
+Deadlock is checked with a Rumur liveness property. From every reachable state
+there must be a path to a state in which a flit has just been delivered at the
+optical end, or in which both hops are up, every flit is delivered and
+acknowledged, and both senders hold all their credits. No fairness is assumed.
+A credit leak that does not stop traffic passes this check, but with two slots
+a leak that can happen once can happen twice, and then traffic stops.
+
+Every rule ends by shifting each hop's sequence numbers so that the sender's
+oldest unacknowledged flit is 0, and its counts so that the receiver's freed
+count is 0. The protocol compares only differences within a hop, so this is
+exact and folds 16 rotations of each hop into one state.
+
+1.3 Pipeline model
+------------------
+
+The pipeline model (``model/murphi/tx_pipeline.m``) is one transmitter with the
+receive buffer it reads, one rule for each ``clk_core`` cycle. In each cycle
+the environment chooses a far limit that raises the credits by one, a beat
+written into the buffer by the far end, keep or fail with beat 7, an ack of the
+oldest flit, a replay start (nak or timeout), and a read of a flit's last beat
+by the other side's transmitter, at most once in 8 cycles, whose credit this
+transmitter returns.
+
+Its elements are listed below.
+
+================= ==============================================================
+Element           Model
+================= ==============================================================
+Credit counter    a far limit seen in cycle ``a`` counts in the decision of
+                  ``a``, and a sequenced grant is subtracted from the cycle in
+                  which it holds
+Arbiter           decides in the cycle in which the flit in progress has its
+                  last beat at the mux, or in any cycle when idle, with replay
+                  before new before credit-only
+Grant and mux     new and credit-only beat ``k`` at the mux in ``g + k``,
+                  replayed beat ``k`` in ``g + 1 + k``
+Buffer read       the address of beat S is loaded with the grant and beat ``k``
+                  is read in ``g + k - S``. The data lands in a staging entry
+                  at the end of the next cycle, and the read of beat 7 frees
+                  the slot
+Staging entries   S entries in order. Head beats are read ahead as soon as they
+                  are written, before the verdict if need be, when an entry
+                  will be free as the read lands
+Replay buffer     written as each new beat passes the mux, at entry
+                  ``seq mod WINDOW``, read in ``g + k`` with the data at the
+                  mux in ``g + 1 + k``
+Trailer           filled as beat 7 passes the mux, from the status of that
+                  cycle
+Credit return     freed count in ``r + 1``, limit stages in ``r + 2`` and
+                  ``r + 3``, status dirty from ``r + 3``
+================= ==============================================================
+
+The sizes are ``SLOTS`` = 2, ``WINDOW`` = 2, two far credits, eight beats, and
+S = 2, 4 and 6. The two output stages after the mux are a fixed delay of two
+cycles and are left out.
+
+The checks are these:
+
+* The beat at the mux is the right beat of the right occupant of the right
+  slot, and a replayed beat is the right beat of the right sequence number.
+* No staging entry is written while it holds a beat, and the entries hold
+  only beats of the flit in progress or of the head flit.
+* No buffer word is read and written in one cycle.
+* Slots are freed in order and once, and every free slot has its credit at
+  the far end.
+* A flit is granted only with its head beats already read.
+* A credit freed by a read in cycle ``r`` passes the mux in beat 7 of a flit
+  by ``r + 11``, the cycle in which beat 7 of the idle case's credit-only flit
+  (granted in ``r + 4``) passes it, or by ``r + 12`` in a replayed flit
+  (Section 3.2).
+* In the data path runs a liveness property holds: from every state a grant,
+  or an idle transmitter with an empty buffer, can be reached.
+
+2. Results
+==========
+
+Every run of ``make model`` passes. The runs are listed below, with wall-clock
+times on four threads while the machine carried other work. The whole target
+takes about 13 minutes.
+
+======================== ======================================= ========== ============ ======
+Run                      Faults or settings                      States     Rules fired  Time
+======================== ======================================= ========== ============ ======
+messages_loss_host       loss and CRC failure on the host hop    1,345,142  8,939,853    42 s
+messages_loss_opt        loss and CRC failure on the optical hop 1,213,607  7,925,281    41 s
+messages_retrain_host    retrains of the host hop                600,954    3,269,667    16 s
+messages_retrain_opt     retrains of the optical hop             1,131,501  5,986,082    35 s
+messages_retrain_both    retrains of both hops, channels 1 deep  7,020,110  40,027,236   200 s
+messages_reset_host      core resets and host hop retrains       1,580,770  10,490,401   40 s
+messages_reset_opt       core resets and optical hop retrains    2,382,322  15,954,458   70 s
+pipeline_datapath        S = 2, liveness                         218,964    2,008,596    19 s
+pipeline_datapath_4      S = 4, liveness                         274,556    2,507,252    25 s
+pipeline_datapath_6      S = 6, liveness                         336,484    3,087,106    34 s
+pipeline_credit          S = 2, credit return                    2,877,060  31,972,760   63 s
+pipeline_credit_4        S = 4, credit return                    3,640,532  40,279,856   81 s
+======================== ======================================= ========== ============ ======
+
+The message runs include the change of Section 3.1 and the pipeline runs that
+of Section 3.2. The specification as written fails both, as Section 3.3 shows.
+
+3. Counterexamples and changes
+==============================
+
+3.1 Credits stranded by lost transmissions
+------------------------------------------
+
+A sender can spend its last credit on transmissions that never arrive. The
+receiver frees those credits only when a good sequenced transmission shows the
+gap, but every sequenced transmission needs a credit, so the replay waits for
+a credit forever. Credit-only flits keep flowing, so no state is stuck, and
+the liveness property fails.
+
+With loss on the host hop the run ends as follows:
+
+1. The host spends both credits on flits 0 and 1, and both are lost.
+2. The host's replay timer expires. The replay needs a credit and the host
+   has none.
+3. The adapter's trailers and refreshes carry limit ``2 + 0``, because it has
+   freed nothing, and the host's credit-only flits carry no count.
+
+With retrains of the optical hop, and no loss, ``u_tx_opt`` sends flit 0, its
+replay timer expires and it replays flit 0, which spends the second credit.
+The optical hop then retrains before the adapter has read the report, and both
+transmissions are lost with the channel. After the retrain the far end
+advertises limit ``2 + 0`` and the replay waits for a credit. At full size the
+same would follow from a burst of 16 new flits that the adapter sends after
+the hop goes down and before ``HOP_STATE`` reaches it.
+
+The smallest change is that a credit-only flit carries the transmitter's
+transmission count without advancing it, and that a good credit-only flit
+frees the gap ``tcount - expected`` and sets ``expected`` to ``tcount``. This
+touches the Interface specification in Section 3 (``tcount`` of a credit-only
+flit), Section 4.1 (the gap rule), Section 4.2 (credit-only flits carry zero
+in ``seq`` only) and the row for a good credit-only flit in Section 4.3. The
+first credit-only flit after the loss then frees the lost credits. That flit
+is sent at once when a nak or a retrain end has made the status dirty, and
+otherwise by the idle refresh within 256 cycles. The plan's Section 3, item 2,
+needs the same words. With the change all message runs pass, and the
+constant ``CREDIT_FLIT_COUNT`` selects it.
+
+3.2 A credit carried by a replayed flit
+---------------------------------------
+
+The plan, Section 5.5, states that a credit with the returning transmitter
+busy leaves no later than beat 7 of the idle case's credit-only flit, in cycle
+``r + 11``. The pipeline model finds a case one cycle later. The transmitter
+is idle in ``r + 3``, when the credit enters the status, and a replay is
+pending, either started in ``r + 2`` or waiting for a credit that arrives in
+``r + 3``. The replay wins the arbitration and is granted in ``r + 4``, and its
+beat 7 passes the mux in ``r + 12``.
+
+The case needs a replay, so it cannot occur in the sustained workload and the
+throughput target is not touched. The smallest change is to the claim, not the
+design: a credit leaves by ``r + 11``, or by ``r + 12`` when the flit that
+carries it is replayed. The Interface specification, Section 5.4, should state
+both bounds for a busy transmitter, because the testbench measures against
+them, and the plan's Section 5.5 should drop "whatever the phase" for replays.
+With the change the credit runs pass, and the constant ``REPLAY_SLACK``
+selects it.
+
+3.3 Faults of the plan before its review
+----------------------------------------
+
+Two findings of the design review are reproduced as a check that the model
+fails on a bad design. With the status in the header at beat 0 (finding O1)
+the credit bound fails, and with the read of beat S issued from the grant
+register (finding O2) beat 2 is missing at the mux at S = 2.
+
+The runs of ``make model-faults`` are listed below. Each passes only when its
+error is found.
+
+======================== ======================================= ======================================== ======
+Run                      Setting                                 Error found                              Time
+======================== ======================================= ======================================== ======
+written_loss_host        as written, loss on the host hop        liveness property violated               25 s
+written_retrain_opt      as written, retrains of the optical hop liveness property violated               21 s
+written_replay_credit    as written, credit return               credit not sent in time                  2 s
+plan_header_status       status in the header                    credit not sent in time                  1 s
+plan_late_read           read issued from the grant register     beat missing from the staging entries    1 s
+======================== ======================================= ======================================== ======
+
+Each counterexample needs a directed test in the testbench: two lost flits
+with the sender at its last credits on each hop, a retrain that starts while
+the adapter is sending with its last credits, and a remote read three cycles
+before a replay is granted on an idle transmitter.
+
+4. Decisions
+============
+
+The models had to settle points that the specification leaves open. Each is
+listed with the choice made, and the ones marked as a gap should be written
+into the Interface specification.
+
+1. A failed credit-only flit toward a far end is modelled as a lost one,
+   because the only extra effect, a nak for a direction without payload,
+   replays nothing.
+2. The far end discards its unacknowledged flits at a link initialization, so
+   a core reset loses them too. Gap: Section 6 states what the adapter loses
+   but not what the far end must do with its own unacknowledged flits.
+3. A beat read ahead into the staging entries from a flit that then fails its
+   CRC is dropped, and the slot's next occupant is read again. Gap: the
+   specification allows the read ahead before the verdict but does not say
+   what happens on a failed verdict.
+4. The idle refresh is modelled only with both channels of the hop empty,
+   because 256 cycles without a flit outlast a round trip.
+5. The replay timer can expire in any state in which it counts, which covers
+   every value of ``CTRL.TIMEOUT``.
+6. A new retrain starts only after the adapter has read the report of the
+   last one, that is, retrains are further apart than the sideband latency.
+7. A full channel loses the flit on a hop that may lose flits and holds the
+   sender back on the other hop.
+8. In the pipeline model a far limit raises the credits by at most one in a
+   cycle, acks arrive in order for flits whose last beat has passed the mux,
+   and a replay always starts from the oldest unacknowledged flit.
+
+5. What the models leave out
+============================
+
+The message model leaves out payload from the optical to the host side, which
+is the mirror image of the direction modelled, and the ECO credit reserve. It
+checks one kind of fault at a time and never loss on both hops in one run,
+because that run did not finish in 300 s. Retrains of both hops at once run
+with channels one flit deep for the same reason. Sideband resets
+(``rst_sb_n``), ``PEER_STATE`` messages and the repeat of ``HOP_STATE`` after a
+sideband reset are not modelled. The model has no time, so it says nothing
+about latencies or the replay timeout.
+
+The pipeline model has one transmitter and no hold, so a retrain's effect on
+the pipeline is not checked. It leaves out the header and CRC contents, the
+two output stages, and status changes other than credits (a new ack or a nak
+makes the status dirty in the same way). It does not check the receive side's
+cycle timing, only that the buffer writes follow the beats in order with any
+gaps.
+
+Both models check the protocol at two slots and a window of two. Cases that
+need more flits in flight than that are not covered.
