@@ -30,6 +30,30 @@ proc output_net {inst} {
 }
 
 # ==============================================================================
+# Scan outputs in functional operation
+# ==============================================================================
+
+# The RTL ties scan_out low and the chains reach it only in the layout, so an
+# AND with scan_en ahead of each scan_out buffer holds the port low while
+# scan_en is low, as the RTL and the testbench's model have it.
+set scan_enable [[[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst] findITerm Y]
+set scan_enable [$scan_enable getNet]
+for {set index 0} {$index < 12} {incr index} {
+  set buffer [$block findInst scan_out_buffer_$index]
+  set tail [[$buffer findITerm A] getNet]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_gate_cell] scan_out_gate_$index]
+  set gated [odb::dbNet_create $block scan_out_gated_$index]
+  [$gate findITerm A] connect $tail
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $gated
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $gated
+  $gate setLocation {*}[$buffer getLocation]
+  $gate setPlacementStatus PLACED
+}
+quiet_scan_enable_arcs
+
+# ==============================================================================
 # Port buffers
 # ==============================================================================
 
@@ -307,6 +331,7 @@ if {[llength $cfg_delays]} {
 # The port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_constraints
+quiet_scan_enable_arcs
 
 estimate_parasitics -placement
 report_port_register_skew $build_dir/8_cts.ports_before_repair.rpt $port_skew_limits
@@ -317,7 +342,7 @@ report_port_register_skew $build_dir/8_cts.ports_before_repair.rpt $port_skew_li
 
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement -verbose
 

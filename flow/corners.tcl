@@ -49,6 +49,18 @@ proc open_corner_stage {database {tree_built 0}} {
 
   set ::clock_tree_built $tree_built
   read_constraints
+  quiet_scan_enable_arcs
+}
+
+# scan_en is held in both modes, functional and shift, and changes only
+# between them. The flow leaves it free for the hold repair of shift paths,
+# so its arcs through the scan_out gates are taken out of the flow's timing;
+# sign-off holds scan_en by case analysis and sees no such path.
+proc quiet_scan_enable_arcs {} {
+  set gates [get_cells -quiet scan_out_gate_*]
+  if {[llength $gates]} {
+    set_disable_timing -from B -to Y $gates
+  }
 }
 
 # ==============================================================================

@@ -168,13 +168,14 @@ set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 set clock_max_skew    30
 set macro_clock_cell  BUFx12f_ASAP7_75t_L
 set port_buffer_cell  BUFx4_ASAP7_75t_L
+set scan_gate_cell    AND2x2_ASAP7_75t_L
 
 # one step of clk_cfg's delay to clk_core's mean arrival, and its delay at SS
 set cfg_delay_cell    BUFx4_ASAP7_75t_L
 set cfg_delay_step    24.0
 
 set cts_setup_margin  10.0
-set hold_margin       10.0
+set cts_hold_margin   10.0
 
 # Port registers within 5% of the period (at least 30 ps) of the mean arrival
 set port_skew_limits  {clk_core 47 clk_cfg 94 clk_sb 250}
@@ -187,6 +188,10 @@ set port_skew_limits  {clk_core 47 clk_cfg 94 clk_sb 250}
 # the replay macro columns has no pins to reach, so it keeps back less.
 set route_adjustment  {M2-M5 0.25 M6 0.15 M7 0.25}
 set grt_setup_margin  5.0
+
+# Detailed routing took up to 13 ps of hold at FF from the link input
+# registers, whose ports have no minimum input delay.
+set grt_hold_margin   20.0
 
 # ==============================================================================
 # Finish
