@@ -409,7 +409,7 @@ grant register holds the chosen flit in cycle ``g = a + 1``.
   flit.
 * For a buffered flit granted in cycle ``g``, the buffer read of beat k, for k
   from S to 7, is issued in cycle ``g + k - S``, where S is the number of
-  staging entries (``STAGING_ENTRIES``, 4 unless stated). Beats 0 to S-1 were
+  staging entries (``STAGING_ENTRIES``, 6 unless stated). Beats 0 to S-1 were
   read ahead into the staging entries, so the staging entries never delay a
   grant. The read of beat 7, in cycle ``g + 7 - S``, frees the flit's slot
   (Section 5.5).

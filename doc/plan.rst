@@ -85,9 +85,11 @@ size in synthesized cells before scan and repair, at four staging entries.
 The sum is about 35,000 cells. Inverters for the QN-only flip-flops, scan, clock
 gates, and hold and repair buffers are expected to bring this to 45,000 to
 50,000 placed cells. Each staging entry costs about 600 cells per transmitter.
-The trial synthesis counts the cells, and ``STAGING_ENTRIES`` (2 to 6, default
-4) is then set to come nearest 50,000 placed cells. Throughput holds over that
-whole range (Section 5.4).
+The trial synthesis counts the cells, and ``STAGING_ENTRIES`` (2 to 6) is then
+set to come nearest 50,000 placed cells. Throughput holds over that whole
+range (Section 5.4). The trial synthesis found about 356 cells per entry and
+transmitter, and no setting from 2 to 6 reaches 50,000 placed cells. Six
+entries come nearest, at about 33,000, so ``STAGING_ENTRIES`` is 6.
 
 Host to optical, a flit passes the west pins, ``u_rx_host``, ``u_xfer_h2o``
 (west to east), ``u_rxbuf_h2o`` in the east band, ``u_tx_opt`` and the east

@@ -2,7 +2,7 @@
 // rta_ref.sv : cycle-exact reference model of the adapter
 // ============================================================================
 module rta_ref #(
-  parameter int STAGING_ENTRIES = 4
+  parameter int STAGING_ENTRIES = 6
 ) (
   // ---------------------------------------------------------------- clocks and resets
   input  logic         clk_core,

@@ -5,7 +5,7 @@
 module rta
   import rta_pkg::*;
 #(
-  parameter int STAGING_ENTRIES = 4
+  parameter int STAGING_ENTRIES = 6
 ) (
   // ---------------------------------------------------------------- clocks and resets
   input  logic         clk_core,

@@ -4,6 +4,10 @@
 
 module rta_tb;
 
+  // The design's own setting, which the bench may not pass to it. The model
+  // takes the same value, so a difference shows as a mismatch at the ports.
+  localparam int STAGING_ENTRIES = 6;
+
   // ---------------------------------------------------------------- inputs of both
   logic           clk_core;
   logic           clk_cfg;
@@ -134,7 +138,7 @@ module rta_tb;
     .scan_out          (dut_scan_out)
   );
 
-  rta_ref model (
+  rta_ref #(.STAGING_ENTRIES(STAGING_ENTRIES)) model (
     .clk_core          (clk_core),
     .clk_cfg           (clk_cfg),
     .clk_sb            (clk_sb),
@@ -187,7 +191,7 @@ module rta_tb;
     .scan_out          (model_scan_out)
   );
 
-  rta_tb_env env (
+  rta_tb_env #(.STAGING_ENTRIES(STAGING_ENTRIES)) env (
     .clk_core                (clk_core),
     .clk_cfg                 (clk_cfg),
     .clk_sb                  (clk_sb),

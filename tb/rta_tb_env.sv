@@ -5,7 +5,7 @@
 module rta_tb_env
   import rta_tb_pkg::*;
 #(
-  parameter int STAGING_ENTRIES = 4
+  parameter int STAGING_ENTRIES = 6
 ) (
   // ---------------------------------------------------------------- clocks and resets
   output logic         clk_core,
