@@ -91,99 +91,110 @@ workload = "test=workload"
 # Micro-bumps on a 50 um grid for each net, VSS offset by 25 um, each feeding
 # the M9 straps under its 16 um pad (flow/11_finish.tcl lists the points)
 sources.VDD = [
-  ["M9", 62.696, 4.000],
-  ["M9", 62.696, 10.000],
-  ["M9", 62.696, 16.000],
-  ["M9", 62.696, 54.000],
-  ["M9", 62.696, 60.000],
-  ["M9", 62.696, 66.000],
-  ["M9", 116.696, 4.000],
-  ["M9", 116.696, 10.000],
-  ["M9", 116.696, 16.000],
-  ["M9", 105.896, 4.000],
-  ["M9", 105.896, 10.000],
-  ["M9", 105.896, 16.000],
-  ["M9", 116.696, 54.000],
-  ["M9", 116.696, 60.000],
-  ["M9", 116.696, 66.000],
-  ["M9", 105.896, 54.000],
-  ["M9", 105.896, 60.000],
-  ["M9", 105.896, 66.000],
-  ["M9", 159.896, 4.000],
-  ["M9", 159.896, 10.000],
-  ["M9", 159.896, 16.000],
-  ["M9", 159.896, 54.000],
-  ["M9", 159.896, 60.000],
-  ["M9", 159.896, 66.000],
-  ["M9", 213.896, 4.000],
-  ["M9", 213.896, 10.000],
-  ["M9", 213.896, 16.000],
-  ["M9", 213.896, 54.000],
-  ["M9", 213.896, 60.000],
-  ["M9", 213.896, 66.000],
-  ["M9", 267.896, 4.000],
-  ["M9", 267.896, 10.000],
-  ["M9", 267.896, 16.000],
-  ["M9", 257.096, 4.000],
-  ["M9", 257.096, 10.000],
-  ["M9", 257.096, 16.000],
-  ["M9", 267.896, 54.000],
-  ["M9", 267.896, 60.000],
-  ["M9", 267.896, 66.000],
-  ["M9", 257.096, 54.000],
-  ["M9", 257.096, 60.000],
-  ["M9", 257.096, 66.000],
-  ["M9", 311.096, 4.000],
-  ["M9", 311.096, 10.000],
-  ["M9", 311.096, 16.000],
-  ["M9", 311.096, 54.000],
-  ["M9", 311.096, 60.000],
-  ["M9", 311.096, 66.000],
+  ["M9", 69.068, 4.000],
+  ["M9", 69.068, 10.000],
+  ["M9", 69.068, 16.000],
+  ["M9", 58.268, 4.000],
+  ["M9", 58.268, 10.000],
+  ["M9", 58.268, 16.000],
+  ["M9", 69.068, 54.000],
+  ["M9", 69.068, 60.000],
+  ["M9", 69.068, 66.000],
+  ["M9", 58.268, 54.000],
+  ["M9", 58.268, 60.000],
+  ["M9", 58.268, 66.000],
+  ["M9", 112.268, 4.000],
+  ["M9", 112.268, 10.000],
+  ["M9", 112.268, 16.000],
+  ["M9", 112.268, 54.000],
+  ["M9", 112.268, 60.000],
+  ["M9", 112.268, 66.000],
+  ["M9", 166.268, 4.000],
+  ["M9", 166.268, 10.000],
+  ["M9", 166.268, 16.000],
+  ["M9", 155.468, 4.000],
+  ["M9", 155.468, 10.000],
+  ["M9", 155.468, 16.000],
+  ["M9", 166.268, 54.000],
+  ["M9", 166.268, 60.000],
+  ["M9", 166.268, 66.000],
+  ["M9", 155.468, 54.000],
+  ["M9", 155.468, 60.000],
+  ["M9", 155.468, 66.000],
+  ["M9", 209.468, 4.000],
+  ["M9", 209.468, 10.000],
+  ["M9", 209.468, 16.000],
+  ["M9", 209.468, 54.000],
+  ["M9", 209.468, 60.000],
+  ["M9", 209.468, 66.000],
+  ["M9", 263.468, 4.000],
+  ["M9", 263.468, 10.000],
+  ["M9", 263.468, 16.000],
+  ["M9", 263.468, 54.000],
+  ["M9", 263.468, 60.000],
+  ["M9", 263.468, 66.000],
+  ["M9", 317.468, 4.000],
+  ["M9", 317.468, 10.000],
+  ["M9", 317.468, 16.000],
+  ["M9", 306.668, 4.000],
+  ["M9", 306.668, 10.000],
+  ["M9", 306.668, 16.000],
+  ["M9", 317.468, 54.000],
+  ["M9", 317.468, 60.000],
+  ["M9", 317.468, 66.000],
+  ["M9", 306.668, 54.000],
+  ["M9", 306.668, 60.000],
+  ["M9", 306.668, 66.000],
 ]
 sources.VSS = [
-  ["M9", 35.696, 29.000],
-  ["M9", 35.696, 35.000],
-  ["M9", 35.696, 41.000],
-  ["M9", 35.696, 79.000],
-  ["M9", 35.696, 85.000],
-  ["M9", 89.696, 29.000],
-  ["M9", 89.696, 35.000],
-  ["M9", 89.696, 41.000],
-  ["M9", 89.696, 79.000],
-  ["M9", 89.696, 85.000],
-  ["M9", 143.696, 29.000],
-  ["M9", 143.696, 35.000],
-  ["M9", 143.696, 41.000],
-  ["M9", 132.896, 29.000],
-  ["M9", 132.896, 35.000],
-  ["M9", 132.896, 41.000],
-  ["M9", 143.696, 79.000],
-  ["M9", 143.696, 85.000],
-  ["M9", 132.896, 79.000],
-  ["M9", 132.896, 85.000],
-  ["M9", 186.896, 29.000],
-  ["M9", 186.896, 35.000],
-  ["M9", 186.896, 41.000],
-  ["M9", 186.896, 79.000],
-  ["M9", 186.896, 85.000],
-  ["M9", 240.896, 29.000],
-  ["M9", 240.896, 35.000],
-  ["M9", 240.896, 41.000],
-  ["M9", 230.096, 29.000],
-  ["M9", 230.096, 35.000],
-  ["M9", 230.096, 41.000],
-  ["M9", 240.896, 79.000],
-  ["M9", 240.896, 85.000],
-  ["M9", 230.096, 79.000],
-  ["M9", 230.096, 85.000],
-  ["M9", 294.896, 29.000],
-  ["M9", 294.896, 35.000],
-  ["M9", 294.896, 41.000],
-  ["M9", 284.096, 29.000],
-  ["M9", 284.096, 35.000],
-  ["M9", 284.096, 41.000],
-  ["M9", 294.896, 79.000],
-  ["M9", 294.896, 85.000],
-  ["M9", 284.096, 79.000],
-  ["M9", 284.096, 85.000],
+  ["M9", 42.068, 29.000],
+  ["M9", 42.068, 35.000],
+  ["M9", 42.068, 41.000],
+  ["M9", 31.268, 29.000],
+  ["M9", 31.268, 35.000],
+  ["M9", 31.268, 41.000],
+  ["M9", 42.068, 79.000],
+  ["M9", 42.068, 85.000],
+  ["M9", 31.268, 79.000],
+  ["M9", 31.268, 85.000],
+  ["M9", 85.268, 29.000],
+  ["M9", 85.268, 35.000],
+  ["M9", 85.268, 41.000],
+  ["M9", 85.268, 79.000],
+  ["M9", 85.268, 85.000],
+  ["M9", 139.268, 29.000],
+  ["M9", 139.268, 35.000],
+  ["M9", 139.268, 41.000],
+  ["M9", 139.268, 79.000],
+  ["M9", 139.268, 85.000],
+  ["M9", 193.268, 29.000],
+  ["M9", 193.268, 35.000],
+  ["M9", 193.268, 41.000],
+  ["M9", 182.468, 29.000],
+  ["M9", 182.468, 35.000],
+  ["M9", 182.468, 41.000],
+  ["M9", 193.268, 79.000],
+  ["M9", 193.268, 85.000],
+  ["M9", 182.468, 79.000],
+  ["M9", 182.468, 85.000],
+  ["M9", 236.468, 29.000],
+  ["M9", 236.468, 35.000],
+  ["M9", 236.468, 41.000],
+  ["M9", 236.468, 79.000],
+  ["M9", 236.468, 85.000],
+  ["M9", 290.468, 29.000],
+  ["M9", 290.468, 35.000],
+  ["M9", 290.468, 41.000],
+  ["M9", 279.668, 29.000],
+  ["M9", 279.668, 35.000],
+  ["M9", 279.668, 41.000],
+  ["M9", 290.468, 79.000],
+  ["M9", 290.468, 85.000],
+  ["M9", 279.668, 79.000],
+  ["M9", 279.668, 85.000],
+  ["M9", 333.668, 29.000],
+  ["M9", 333.668, 35.000],
+  ["M9", 333.668, 41.000],
+  ["M9", 333.668, 79.000],
+  ["M9", 333.668, 85.000],
 ]
