@@ -99,8 +99,9 @@ outside the unacknowledged range, a limit that moves backward, more credits
 than slots, a sequence number outside the window, a transmission-count gap
 above the buffer size, a kept flit with the buffer full, a payload flit on the
 credit direction, ``LINK_INIT_DONE`` outside init and a repeated retrain
-report. The interface specification ignores the first and the last two, and
-the model shows that they never occur while both ends follow the protocol.
+report. The Interface specification gives an outcome for the first and the
+last two (Sections 4.6 and 5.3), and the model shows that they never occur
+while both ends follow the protocol.
 
 The invariants are these, for each hop between consistent ends:
 
@@ -214,8 +215,10 @@ pipeline_credit          S = 2, credit return                    2,877,060  31,9
 pipeline_credit_4        S = 4, credit return                    3,640,532  40,279,856   81 s
 ======================== ======================================= ========== ============ ======
 
-The message runs include the change of Section 3.1 and the pipeline runs that
-of Section 3.2. The specification as written fails both, as Section 3.3 shows.
+The message runs follow the current Interface specification, in which a
+credit-only flit carries the transmission count (Section 3.1). The pipeline
+runs allow the extra cycle of Section 3.2. Without either, the runs fail, as
+Section 3.3 shows.
 
 3. Counterexamples and changes
 ==============================
@@ -223,11 +226,13 @@ of Section 3.2. The specification as written fails both, as Section 3.3 shows.
 3.1 Credits stranded by lost transmissions
 ------------------------------------------
 
-A sender can spend its last credit on transmissions that never arrive. The
-receiver frees those credits only when a good sequenced transmission shows the
-gap, but every sequenced transmission needs a credit, so the replay waits for
-a credit forever. Credit-only flits keep flowing, so no state is stuck, and
-the liveness property fails.
+The first version of the message model followed the earlier rule, in which a
+credit-only flit carried zero in ``tcount`` and only a good sequenced
+transmission freed a gap. A sender can then spend its last credit on
+transmissions that never arrive. The receiver frees those credits only when a
+good sequenced transmission shows the gap, but every sequenced transmission
+needs a credit, so the replay waits for a credit forever. Credit-only flits
+keep flowing, so no state is stuck, and the liveness property fails.
 
 With loss on the host hop the run ends as follows:
 
@@ -247,15 +252,13 @@ the hop goes down and before ``HOP_STATE`` reaches it.
 
 The smallest change is that a credit-only flit carries the transmitter's
 transmission count without advancing it, and that a good credit-only flit
-frees the gap ``tcount - expected`` and sets ``expected`` to ``tcount``. This
-touches the Interface specification in Section 3 (``tcount`` of a credit-only
-flit), Section 4.1 (the gap rule), Section 4.2 (credit-only flits carry zero
-in ``seq`` only) and the row for a good credit-only flit in Section 4.3. The
-first credit-only flit after the loss then frees the lost credits. That flit
-is sent at once when a nak or a retrain end has made the status dirty, and
-otherwise by the idle refresh within 256 cycles. The plan's Section 3, item 2,
-needs the same words. With the change all message runs pass, and the
-constant ``CREDIT_FLIT_COUNT`` selects it.
+frees the gap ``tcount - T`` and sets ``T`` to ``tcount``. The Interface
+specification now has this rule (Sections 3, 4.1, 4.2, 4.3 and 4.6), and the
+model checks it by default. The first credit-only flit after the loss frees
+the lost credits. That flit is sent at once when a nak or a retrain end has
+made the status dirty, and otherwise by the idle refresh within 256 cycles.
+With the rule all message runs pass. Setting ``CREDIT_FLIT_COUNT`` false
+restores the earlier rule.
 
 3.2 A credit carried by a replayed flit
 ---------------------------------------
@@ -271,19 +274,19 @@ beat 7 passes the mux in ``r + 12``.
 The case needs a replay, so it cannot occur in the sustained workload and the
 throughput target is not touched. The smallest change is to the claim, not the
 design: a credit leaves by ``r + 11``, or by ``r + 12`` when the flit that
-carries it is replayed. The Interface specification, Section 5.4, should state
+carries it is replayed. The Interface specification, Section 5.5, should state
 both bounds for a busy transmitter, because the testbench measures against
-them, and the plan's Section 5.5 should drop "whatever the phase" for replays.
-With the change the credit runs pass, and the constant ``REPLAY_SLACK``
-selects it.
+them, and the plan's Section 5.5 should give the extra cycle for a replayed
+flit in place of "with no cycle to spare". With the change the credit runs
+pass. Setting ``REPLAY_SLACK`` false checks the plan's bound as it stands.
 
 3.3 Faults of the plan before its review
 ----------------------------------------
 
-Two findings of the design review are reproduced as a check that the model
-fails on a bad design. With the status in the header at beat 0 (finding O1)
-the credit bound fails, and with the read of beat S issued from the grant
-register (finding O2) beat 2 is missing at the mux at S = 2.
+Two findings of the design review are also reproduced, as a check that the
+pipeline model fails on a bad design. With the status in the header at beat 0
+(finding O1) the credit bound fails, and with the read of beat S issued from
+the grant register (finding O2) beat 2 is missing at the mux at S = 2.
 
 The runs of ``make model-faults`` are listed below. Each passes only when its
 error is found.
@@ -291,17 +294,18 @@ error is found.
 ======================== ======================================= ======================================== ======
 Run                      Setting                                 Error found                              Time
 ======================== ======================================= ======================================== ======
-written_loss_host        as written, loss on the host hop        liveness property violated               25 s
-written_retrain_opt      as written, retrains of the optical hop liveness property violated               21 s
-written_replay_credit    as written, credit return               credit not sent in time                  2 s
+zero_count_loss_host     zero count, loss on the host hop        liveness property violated               25 s
+zero_count_retrain_opt   zero count, retrains of optical hop     liveness property violated               21 s
+plan_replay_credit       plan's bound, credit return             credit not sent in time                  2 s
 plan_header_status       status in the header                    credit not sent in time                  1 s
 plan_late_read           read issued from the grant register     beat missing from the staging entries    1 s
 ======================== ======================================= ======================================== ======
 
 Each counterexample needs a directed test in the testbench: two lost flits
 with the sender at its last credits on each hop, a retrain that starts while
-the adapter is sending with its last credits, and a remote read three cycles
-before a replay is granted on an idle transmitter.
+the adapter is sending with its last credits, and a read of beat 7 in cycle
+``r`` while the returning transmitter is idle with a replay that is granted in
+``r + 4``.
 
 4. Decisions
 ============
@@ -310,9 +314,9 @@ The models had to settle points that the specification leaves open. Each is
 listed with the choice made, and the ones marked as a gap should be written
 into the Interface specification.
 
-1. A failed credit-only flit toward a far end is modelled as a lost one,
-   because the only extra effect, a nak for a direction without payload,
-   replays nothing.
+1. A failed credit-only flit toward a far end is modelled as a lost one.
+   Its only other effect is a nak in a direction without payload, which
+   replays nothing and requests a refresh that the idle refresh also gives.
 2. The far end discards its unacknowledged flits at a link initialization, so
    a core reset loses them too. Gap: Section 6 states what the adapter loses
    but not what the far end must do with its own unacknowledged flits.
@@ -336,10 +340,10 @@ into the Interface specification.
 ============================
 
 The message model leaves out payload from the optical to the host side, which
-is the mirror image of the direction modelled, and the ECO credit reserve. It
-checks one kind of fault at a time and never loss on both hops in one run,
-because that run did not finish in 300 s. Retrains of both hops at once run
-with channels one flit deep for the same reason. Sideband resets
+is the mirror image of the direction modelled, and the ECO credit reserve.
+Loss is checked on one hop at a time and never together with retrains or
+resets, because a run with loss on both hops did not finish in 300 s. Retrains
+of both hops at once run with channels one flit deep for the same reason. Sideband resets
 (``rst_sb_n``), ``PEER_STATE`` messages and the repeat of ``HOP_STATE`` after a
 sideband reset are not modelled. The model has no time, so it says nothing
 about latencies or the replay timeout.

@@ -45,31 +45,31 @@ pipeline_credit_4_MODEL     := tx_pipeline
 pipeline_credit_4_SET       := CREDIT_RETURN
 pipeline_credit_4_SIZES     := STAGING=4
 
-# Runs that must end on a known counterexample: the interface
-# specification as written, and the two faults of the plan that its
-# review found.
-MODEL_FAULT_RUNS := written_loss_host written_retrain_opt written_replay_credit \
+# Runs that must end on a known counterexample: credit-only flits that
+# carry no transmission count, the plan's credit bound for a replayed
+# flit, and the two faults of the plan that its review found.
+MODEL_FAULT_RUNS := zero_count_loss_host zero_count_retrain_opt plan_replay_credit \
                     plan_header_status plan_late_read
 
-written_loss_host_MODEL       := messages
-written_loss_host_SET         := LOSS_HOST
-written_loss_host_CLEAR       := CREDIT_FLIT_COUNT
-written_loss_host_EXPECT      := liveness property .* violated
-written_retrain_opt_MODEL     := messages
-written_retrain_opt_SET       := RETRAIN_OPT
-written_retrain_opt_CLEAR     := CREDIT_FLIT_COUNT
-written_retrain_opt_EXPECT    := liveness property .* violated
-written_replay_credit_MODEL   := tx_pipeline
-written_replay_credit_SET     := CREDIT_RETURN
-written_replay_credit_CLEAR   := REPLAY_SLACK
-written_replay_credit_EXPECT  := credit not sent in time
-plan_header_status_MODEL      := tx_pipeline
-plan_header_status_SET        := CREDIT_RETURN
-plan_header_status_CLEAR      := STATUS_IN_TRAILER
-plan_header_status_EXPECT     := credit not sent in time
-plan_late_read_MODEL          := tx_pipeline
-plan_late_read_CLEAR          := READ_WITH_GRANT
-plan_late_read_EXPECT         := beat missing from the staging entries
+zero_count_loss_host_MODEL     := messages
+zero_count_loss_host_SET       := LOSS_HOST
+zero_count_loss_host_CLEAR     := CREDIT_FLIT_COUNT
+zero_count_loss_host_EXPECT    := liveness property .* violated
+zero_count_retrain_opt_MODEL   := messages
+zero_count_retrain_opt_SET     := RETRAIN_OPT
+zero_count_retrain_opt_CLEAR   := CREDIT_FLIT_COUNT
+zero_count_retrain_opt_EXPECT  := liveness property .* violated
+plan_replay_credit_MODEL       := tx_pipeline
+plan_replay_credit_SET         := CREDIT_RETURN
+plan_replay_credit_CLEAR       := REPLAY_SLACK
+plan_replay_credit_EXPECT      := credit not sent in time
+plan_header_status_MODEL       := tx_pipeline
+plan_header_status_SET         := CREDIT_RETURN
+plan_header_status_CLEAR       := STATUS_IN_TRAILER
+plan_header_status_EXPECT      := credit not sent in time
+plan_late_read_MODEL           := tx_pipeline
+plan_late_read_CLEAR           := READ_WITH_GRANT
+plan_late_read_EXPECT          := beat missing from the staging entries
 
 # ---------------------------------------------------------------- rules
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.run

@@ -15,8 +15,8 @@ const
   STALE         : 8;     -- data tag of a flit sent before a core reset
 
   -- A credit-only flit carries the sender's transmission count, and a
-  -- good one frees the gap up to it. False checks the interface
-  -- specification as written.
+  -- good one frees the gap up to it. False checks the earlier rule, in
+  -- which a credit-only flit carried zero and freed nothing.
   CREDIT_FLIT_COUNT : true;
 
   -- faults, set per run

@@ -24,8 +24,8 @@ const
   CREDIT_BOUND : 11;
 
   -- One more cycle is allowed when the credit rides in a replayed flit,
-  -- whose beats run one cycle behind its grant. False checks the
-  -- specification as written.
+  -- whose beats run one cycle behind its grant. False checks the bound
+  -- as the plan states it.
   REPLAY_SLACK : true;
 
   -- checks, set per run
