@@ -1292,6 +1292,7 @@ module rta_tb_env
     for (int side = 0; side < 2; side++) begin
       requests[side] = manager_status[side].init_requests;
       far_control[side].allow_gap = 1;
+      manager_control[side].hold_done = 1;
       manager_control[side].fillers += 3;
     end
     core_edge();
@@ -1328,14 +1329,32 @@ module rta_tb_env
     monitor_on = 1;
     if (!write_access && value != 32'h0000_0055)
       fail($sformatf("CTRL reads %h after the core reset, 00000055 expected", value));
-    for (int side = 0; side < 2; side++) far_control[side].allow_gap = 0;
+    for (int side = 0; side < 2; side++) begin
+      far_control[side].allow_gap     = 0;
+      manager_control[side].hold_done = 0;
+    end
   endtask
 
+  // Every event counter but the timeouts is made non-zero, and must read
+  // zero after the core reset, while the link carries clean traffic.
   task automatic test_reset_core();
+    logic [31:0] value;
     set_timeout(8'h55);
     send_unlimited();
-    core_cycles(600);
+    core_cycles(300);
+    for (int side = 0; side < 2; side++) begin
+      to_dut_control[side].corrupt_payload++;
+      from_dut_control[side].corrupt_payload++;
+    end
+    core_cycles(300);
+    for (int index = 0; index < 16; index++) begin
+      read_counter(index, value);
+      if (value == 0 && index % 8 != 6)
+        fail($sformatf("COUNTER%0d is zero before the core reset", index));
+    end
     core_reset(0);
+    for (int index = 0; index < 16; index++)
+      if (index % 8 != 0 && index % 8 != 7) expect_counter(index, 0, "error event after the core reset");
     core_cycles(1000);
 
     // again during a retrain of the optical hop, which the link manager
@@ -1516,13 +1535,18 @@ module rta_tb_env
     send_more(HOST, 60);
     send_more(OPT, 60);
     core_cycles(200);
-    for (int side = 0; side < 2; side++) to_dut_control[side].corrupt_payload++;
+    for (int side = 0; side < 2; side++) begin
+      to_dut_control[side].corrupt_payload++;
+      from_dut_control[side].corrupt_payload++;
+    end
     core_cycles(1200);
     wait_quiet();
     check_delivery();
     for (int side = 0; side < 2; side++) begin
       logic [31:0] kept;
       logic [31:0] transmissions;
+      if (far_status[side].naks_sent == 0)
+        fail($sformatf("%s far end sent no nak for the damaged flit", side_name(side)));
       kept          = far_status[side].source_index - source[side];
       transmissions = kept + far_status[side].sent_replayed;
       sent[side]    = far_status[1 - side].source_index - source[1 - side];

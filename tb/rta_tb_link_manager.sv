@@ -53,12 +53,14 @@ module rta_tb_link_manager
   endfunction
 
   // Messages that the adapter must ignore: an unknown opcode, the current
-  // hop state again, and LINK_INIT_DONE outside init.
+  // hop state again, and LINK_INIT_DONE outside init. A LINK_INIT_DONE that
+  // waits through a core reset would end the adapter's init before the far
+  // end and channel are reset, so hold_done sends an unknown opcode instead.
   function automatic logic [31:0] filler(int index);
     case (index % 3)
       0:       return {8'h47, 24'h00A5C3};
       1:       return hop_state(retraining);
-      default: return {OP_INIT_DONE, 24'h0};
+      default: return control.hold_done ? {8'h47, 24'h005A3C} : {OP_INIT_DONE, 24'h0};
     endcase
   endfunction
 

@@ -96,6 +96,7 @@ package rta_tb_pkg;
     logic        enable;
     logic        out_stall;
     logic        retraining;
+    logic        hold_done;
     logic [15:0] fillers;
   } manager_control_t;
 
