@@ -26,3 +26,9 @@ SIMULATOR_BUILD := poppy verilate
 
 # Four-state simulation: $(1) top module, $(2) source list file, $(3) plusargs
 simulate_four_state = poppy sim --top $(1) -f $(2) $(3)
+
+# Four-state runs of the scan shift and reset checks on four threads:
+# $(1) top module, $(2) source list file. A netlist runs at zero delay with
+# the kit's cell models.
+simulate_check_rtl     = poppy sim --threads 4 --build-threads 4 --top $(1) -f $(2)
+simulate_check_netlist = poppy sim --threads 4 --build-threads 4 -nospecify --top $(1) -f $(2)
