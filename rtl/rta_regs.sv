@@ -80,8 +80,19 @@ module rta_regs
     core_reset_ahead <= core_pin_low;
   end
 
+  // The copy is checked from the second clk_cfg edge after the first
+  // configuration reset, because from power-up neither reset tree holds a
+  // value of its pin before then. The two flops feed only the check and
+  // start at zero by their declaration, so no power-up state opens it early.
+  // Synthesis drops them with the assertion.
+  logic [1:0] reset_seen = 2'b00;
+
   always_ff @(posedge clk_cfg) begin
-    if (!rst_cfg) begin
+    reset_seen <= {reset_seen[0], reset_seen[0] | rst_cfg};
+  end
+
+  always_ff @(posedge clk_cfg) begin
+    if (reset_seen[1] && !rst_cfg) begin
       assert (core_reset_ahead == rst_core);
     end
   end
