@@ -234,7 +234,13 @@ eighth beat. The cut flit fails. A beat with ``start`` low while no flit is
 open is dropped without effect.
 
 A kept flit that finds all 16 slots occupied can only come from a far end that
-exceeds its credits. It is discarded and its credit freed.
+exceeds its credits. It is discarded and its credit freed. Such a far end
+violates the protocol, and its flits can also be damaged in the buffer. A
+beat that reaches the buffer while all 16 slots are occupied is not written.
+If a slot has been freed by the time the flit's verdict reaches the buffer,
+the flit is kept, and each beat that was not written holds the beat of the
+flit that last occupied the slot. The flit is sent on with a new CRC, so the
+far receiver accepts it with those beats changed.
 
 4.4 Transmitter rules
 ---------------------
@@ -409,10 +415,11 @@ grant register holds the chosen flit in cycle ``g = a + 1``.
   flit.
 * For a buffered flit granted in cycle ``g``, the buffer read of beat k, for k
   from S to 7, is issued in cycle ``g + k - S``, where S is the number of
-  staging entries (``STAGING_ENTRIES``, 6 unless stated). Beats 0 to S-1 were
-  read ahead into the staging entries, so the staging entries never delay a
-  grant. The read of beat 7, in cycle ``g + 7 - S``, frees the flit's slot
-  (Section 5.5).
+  staging entries (``STAGING_ENTRIES``, 2 to 6, and 6 unless stated). Beats
+  0 to S-1 were read ahead into the staging entries, so the staging entries
+  never delay a grant. The read of beat 7, in cycle ``g + 7 - S``, frees the
+  flit's slot (Section 5.5). A setting outside 2 to 6 fails an assertion at
+  the start of simulation.
 
 Credits in cycle ``a`` are the latest far limit seen (a far limit seen in cycle
 ``a`` counts) minus every sequenced grant that holds in cycle ``a`` or before.
@@ -662,6 +669,10 @@ retrain end and a nak together   one replay, from the later start point
 status change during beat 7      the trailer carries the status of the
 of the flit in progress          fill cycle; a later change makes the
                                  status dirty again
-buffer write and read of one     cannot occur: a slot is read only after
-word in one cycle                its flit was committed
+buffer write and read of one     only after a cut flit: a read ahead of
+word in one cycle                the open slot can read a word in the
+                                 cycle in which beat 0 of the next flit
+                                 is written to it; the word read is
+                                 discarded with the rest of the read
+                                 ahead, and the beat written is kept
 ================================ =========================================

@@ -32,6 +32,11 @@ module rta_tx_staging
 
   localparam int S = STAGING_ENTRIES;
 
+  // accepted range of the setting
+  always_comb begin
+    assert (S >= 2 && S <= 6);
+  end
+
   // ==========================================================================
   // Next beat to read
   // ==========================================================================
