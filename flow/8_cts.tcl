@@ -35,12 +35,26 @@ proc output_net {inst} {
 
 # The RTL ties scan_out low and the chains reach it only in the layout, so an
 # AND with scan_en ahead of each scan_out buffer holds the port low while
-# scan_en is low, as the RTL and the testbench's model have it.
-set scan_enable [[[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst] findITerm Y]
-set scan_enable [$scan_enable getNet]
+# scan_en is low, as the RTL and the testbench's model have it. The scan_en
+# tree holds inverter pairs from repair, so the AND takes the net on the SE
+# pin of the chain's last flop, which has scan_en's own polarity.
 for {set index 0} {$index < 12} {incr index} {
   set buffer [$block findInst scan_out_buffer_$index]
   set tail [[$buffer findITerm A] getNet]
+  set net $tail
+  set last "NULL"
+  while {$net ne "NULL"} {
+    set last "NULL"
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set last [$pin getInst] }
+    }
+    if {$last eq "NULL" || ![regexp {^(BUF|INV)} [[$last getMaster] getName]]} break
+    set net [[$last findITerm A] getNet]
+  }
+  if {$last eq "NULL" || ![string match SDFH* [[$last getMaster] getName]]} {
+    error "scan_out\[$index\] is not driven by a scan flop"
+  }
+  set scan_enable [[$last findITerm SE] getNet]
   set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_gate_cell] scan_out_gate_$index]
   set gated [odb::dbNet_create $block scan_out_gated_$index]
   [$gate findITerm A] connect $tail
