@@ -32,7 +32,7 @@ architecture after this review.
        the mux (Plan, Section 5.5).
      - ``test=workload``, both directions sustained, phase swept over eight
        values, and the transmitter pipeline model (``make model``)
-     - bench passes, model pending
+     - bench passes, model recorded as passing (Protocol models, Section 2)
    * - O2
      - At two staging entries a grant in c5 sends beats 0 and 1 in c5 and c6,
        but a read of beat 2 issued from the grant register lands in c8, giving
@@ -60,7 +60,7 @@ architecture after this review.
        frees it.
      - ``test=crc`` on payload and credit-only flits at zero credits, and
        the message model with loss and corruption (``make model``)
-     - bench passes, model pending
+     - bench passes, model recorded as passing (Protocol models, Section 2)
    * - E2
      - With a sideband FIFO's pointers at 5, ``rst_sb_n`` alone clears the
        write pointer, the core side counts 3 old entries and reads a stale
@@ -93,7 +93,7 @@ architecture after this review.
        starts a replay.
      - ``test=retrain`` on each hop and on both, with the first flit before
        and after the sideband report, and the message model (``make model``)
-     - bench passes, model pending
+     - bench passes, model recorded as passing (Protocol models, Section 2)
    * - E5
      - A far receiver that frees nothing for a failed flit loses a credit per
        error, so after 15 errors the reserve blocks all new flits, and with no
@@ -126,13 +126,14 @@ architecture after this review.
        one frees the gap up to it at once. The idle refresh and the retrain
        end send one without a credit, and the replay timer resends the lost
        flits (Interface specification, Section 4.1). This changes the
-       architecture plan's protocol decisions. The Murphi message model must
-       be rerun with it.
+       architecture plan's protocol decisions, and the Murphi message model
+       had to be rerun with it (Protocol models, Section 3.1).
      - ``test=lost`` (an outage longer than the credit window in each
        direction of each hop), ``test=retrain`` (a hop that loses every flit
        in flight before its retrain), the loss windows of ``test=mixed``, and
        the message model (``make model``)
-     - bench passes, model rerun planned
+     - bench passes, message model recorded as passing (Protocol models,
+       Section 2)
    * - B1
      - About 35,000 cells on 4,800 to 5,600 um2 give a 47% core of 26,900 to
        28,600 um2, whose 4:1 height of 82 to 85 um is under the 86 um that the

@@ -318,12 +318,16 @@ to 6.
 
 When the returning transmitter is busy, the credit rides in the trailer of the
 flit in progress. The limit enters the status in cycle r+3. In the idle case
-the credit-only flit's beat 7 passes the mux in r+11. A busy transmitter
-passes a beat 7 through the mux at least once in 8 cycles, or once in 9 during
-a replay, so the first trailer filled at or after r+3 passes the mux by r+11
-at the latest. The loop is therefore no longer in the busy case than in the idle case,
-whatever the phase between the two directions. During a replay this holds with
-no cycle to spare.
+the credit-only flit's beat 7 passes the mux in r+11. A transmitter sending
+new flits passes a beat 7 through the mux at least once in 8 cycles, so the
+first trailer filled at or after r+3 passes the mux by r+11 at the latest. The
+loop is therefore no longer in the busy case than in the idle case, whatever
+the phase between the two directions.
+
+A replay can take one cycle more. The pipeline model found the case (Protocol
+models, Section 3.2): the transmitter is idle in r+3 with a replay pending,
+the replay is granted in r+4, and its beat 7 passes the mux in r+12. The case
+needs a replay, so the sustained workload never meets it.
 
 5.6 Port registers
 ------------------
