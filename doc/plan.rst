@@ -164,8 +164,9 @@ hop, with loss and corruption, and treats a message that a state does not
 expect as an error. The other follows the transmitter pipeline cycle by cycle.
 Both are in ``model/murphi`` and run with ``make model`` outside CI. What
 they find, and what a model leaves out if it has to be cut down, goes into the
-Interface specification. The message model is to be rerun with the
-transmission count of credit-only flits (Section 14, item 6).
+Interface specification, and the Protocol models document records the runs.
+The message model checks the transmission count of credit-only flits
+(Section 14, item 6).
 
 4. Clocks, resets and modes
 ===========================
