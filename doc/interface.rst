@@ -511,6 +511,13 @@ side's transmit port in cycle ``c0 + 7``, and its credit, once that flit's last
 beat has been read, in a credit-only flit leaving the receiving side by cycle
 ``c0 + 16``.
 
+When the returning transmitter is busy, the credit rides in the trailer of the
+flit that it grants next, whose beat 7 passes the mux by cycle ``r + 11``, as
+beat 7 of the idle case's credit-only flit does. If that flit is a replayed
+flit, whose beats leave one cycle later after the grant (Section 5.2), beat 7
+passes the mux by ``r + 12``. Replays do not occur in sustained error-free
+traffic, so the throughput figure is not affected.
+
 6. Resets
 =========
 
