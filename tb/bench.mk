@@ -5,6 +5,10 @@
 # Included from the project's root. The simulator runs single-threaded and
 # builds with four jobs.
 
+ifndef SIMULATOR_BUILD
+include $(dir $(lastword $(MAKEFILE_LIST)))../tools/tools.mk
+endif
+
 BENCH_DIR    ?= build/bench/make
 BENCH_PERIOD ?= 0.94118
 
@@ -35,11 +39,11 @@ BENCH_FLAGS  := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1n
 
 $(BENCH_DIR)/rta_tb/rta_tb: $(BENCH_RTL) $(BENCH_MODEL) $(BENCH_PARTS) tb/rta_tb.sv
 	mkdir -p $(@D)
-	verilator $(BENCH_FLAGS) --top-module rta_tb --Mdir $(BENCH_DIR)/rta_tb -o rta_tb $^
+	$(SIMULATOR_BUILD) $(BENCH_FLAGS) --top-module rta_tb --Mdir $(BENCH_DIR)/rta_tb -o rta_tb $^
 
 $(BENCH_DIR)/staging_%/staging_tb: $(BENCH_RTL) $(BENCH_MODEL) $(BENCH_PARTS) tests/staging_tb.sv
 	mkdir -p $(@D)
-	verilator $(BENCH_FLAGS) --top-module staging_tb -GSTAGING_ENTRIES=$* \
+	$(SIMULATOR_BUILD) $(BENCH_FLAGS) --top-module staging_tb -GSTAGING_ENTRIES=$* \
 	  --Mdir $(BENCH_DIR)/staging_$* -o staging_tb $^
 
 # ------------------------------------------------------------------------------
