@@ -9,6 +9,7 @@ include tools/equiv.mk
 include tests/tests.mk
 include model/model.mk
 include tb/bench.mk
+include tests/checks.mk
 
 SIGNOFF_CONFIG := signoff/rta.toml
 SIGNOFF_CORES  := 8
@@ -19,18 +20,22 @@ SIGNOFF_CORES  := 8
 # Everything from the committed files: layout to GDS, then the sign-off run
 # ------------------------------------------------------------------------------
 
-all: finish
+all: finish gds
 
-signoff: finish
+# The project's own checks run first, so that a failing sign-off run still
+# leaves their results.
+signoff: finish gds
+	$(MAKE) scan-shift scan-shift-fault four-state four-state-fault check-layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
 
 # ------------------------------------------------------------------------------
 # Checks run on every change
 # ------------------------------------------------------------------------------
 
-# Specification lock, design description, every testbench run and mutants.
+# Specification lock, design description, every testbench run, coverage and
+# mutants.
 signoff-quick:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/quick
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/quick
 
 # Constraints and taps of the placed design in every mode and corner.
 signoff-early: place
