@@ -8,3 +8,11 @@ place_block_centred,placement,35.6,0.0,5.5,0,,5332.8,31504,02_regfile_arrangemen
 grid_m8m9_21p6,placement,33.7,0.0,8.2,0,,5355.9,31585,03_power_grid.rst
 grid_m8m9_10p8,placement,28.4,0.0,5.3,0,,5361.6,31747,03_power_grid.rst
 place_with_checks,placement,30.8,0.0,6.5,0,,5369.8,31803,02_regfile_arrangement.rst
+signoff_s4_first,sign-off,57.7,0.0,4.5,0,0,5836.9,36574,04_clock_tree_routing.rst
+signoff_s4_port_buffers,sign-off,35.8,0.0,3.1,0,0,5924.0,37610,04_clock_tree_routing.rst
+signoff_s6_scan_gates,sign-off,46.6,0.0,8.5,0,0,6631.8,41693,04_clock_tree_routing.rst
+place_s6,placement,29.4,0.0,6.5,0,,5847.8,33685,04_clock_tree_routing.rst
+cts_trunk_s6,clock tree,-5.3,-20.5,9.1,,,6257.2,37823,04_clock_tree_routing.rst
+global_route_s6,global route,-10.3,-49.7,19.8,0,,6594.0,41476,04_clock_tree_routing.rst
+detail_route_s6,detailed route,13.6,0.0,6.5,0,0,6594.0,41476,04_clock_tree_routing.rst
+signoff_s6,sign-off,33.6,0.0,4.3,0,0,6594.0,41476,04_clock_tree_routing.rst
