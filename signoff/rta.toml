@@ -198,3 +198,48 @@ sources.VSS = [
   ["M9", 333.668, 79.000],
   ["M9", 333.668, 85.000],
 ]
+
+# ------------------------------------------------------------------------------
+# Constant outputs and unread inputs that the interface specification implies
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axil_bresp", "axil_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the interface specification states"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]",
+]
+reason = "registers are word addressed, so the byte address bits are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]",
+  "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]",
+  "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]",
+  "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]",
+  "axil_wstrb[2]", "axil_wstrb[3]",
+]
+reason = "no register of this revision has a bit in byte lanes 2 and 3"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "sb_host_in_data[1]", "sb_host_in_data[2]", "sb_host_in_data[3]", "sb_host_in_data[4]",
+  "sb_host_in_data[5]", "sb_host_in_data[6]", "sb_host_in_data[7]", "sb_host_in_data[8]",
+  "sb_host_in_data[9]", "sb_host_in_data[10]", "sb_host_in_data[11]", "sb_host_in_data[12]",
+  "sb_host_in_data[13]", "sb_host_in_data[14]", "sb_host_in_data[15]", "sb_host_in_data[16]",
+  "sb_host_in_data[17]", "sb_host_in_data[18]", "sb_host_in_data[19]", "sb_host_in_data[20]",
+  "sb_host_in_data[21]", "sb_host_in_data[22]", "sb_host_in_data[23]", "sb_opt_in_data[1]",
+  "sb_opt_in_data[2]", "sb_opt_in_data[3]", "sb_opt_in_data[4]", "sb_opt_in_data[5]",
+  "sb_opt_in_data[6]", "sb_opt_in_data[7]", "sb_opt_in_data[8]", "sb_opt_in_data[9]",
+  "sb_opt_in_data[10]", "sb_opt_in_data[11]", "sb_opt_in_data[12]", "sb_opt_in_data[13]",
+  "sb_opt_in_data[14]", "sb_opt_in_data[15]", "sb_opt_in_data[16]", "sb_opt_in_data[17]",
+  "sb_opt_in_data[18]", "sb_opt_in_data[19]", "sb_opt_in_data[20]", "sb_opt_in_data[21]",
+  "sb_opt_in_data[22]", "sb_opt_in_data[23]",
+]
+reason = "a sideband message carries information only in its opcode and argument bit 0"
