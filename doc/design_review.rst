@@ -143,8 +143,8 @@ architecture after this review.
        pin-escape margin, and utilization over the core stays 47% (Plan,
        Section 7.1).
      - floorplan check in CI (utilization, core height, macros inside the
-       core)
-     - planned
+       core), ``make check-layout``
+     - passes (46.99% at the floorplan, core 86.13 um tall)
    * - B2
      - With both replay macros of a band at R0, the far macro's 820 or so nets
        cross the near macro on M6 against about 980 usable tracks.
@@ -153,8 +153,8 @@ architecture after this review.
        in the band, 520 to 560 nets cross each column, and M6 has no straps
        over the columns (Plan, Section 7.3).
      - global-route congestion of the trial placement, with M6 use over the
-       macro columns recorded in ``runs/``
-     - planned
+       macro columns recorded in ``runs/`` (runs 02 and 04)
+     - no overflow; 516 to 592 of 1,312 M6 tracks used over the columns
    * - B3
      - About 58 mW (1.8 to 2.1 W/mm2) fed from bumps 100 um apart per rail
        gives an estimated static drop of 3.1 to 3.6%, over the 3% limit.
@@ -162,7 +162,8 @@ architecture after this review.
      - Each rail's bumps on a 50 um grid with ``VSS`` offset 25 um, M6 straps
        outside the macro columns and an M8 and M9 mesh (Plan, Section 8).
      - static IR drop on the trial floorplan and at sign-off
-     - planned
+     - fails at sign-off (3.74% on ``VDD``, 4.03% on ``VSS``, run 04), listed
+       in ``signoff/pending``
    * - B4
      - With ``scan_en`` held at 1, the flow sees no clock through the clock
        gates and leaves the shift paths of about 3,600 registers without hold
@@ -171,15 +172,15 @@ architecture after this review.
      - The flow's constraints leave ``scan_en`` free, and the sign-off modes
        set it by case analysis.
      - hold in ``shift`` mode at sign-off
-     - planned
+     - passes (8.3 ps at FF, run 04)
    * - B5
      - About 7,300 ``clk_core`` flip-flops at six staging entries need six
        chains of about 1,200 when only eight scan ports exist.
      - minor
      - Twelve scan ports, ten of their chains on ``clk_core`` (Plan,
        Section 10).
-     - scan shift simulation through every chain
-     - planned
+     - scan shift simulation through every chain, ``make scan-shift``
+     - passes (12 chains of 821, 822, 87 and 135 flip-flops)
 
 2. Checked without a fault
 ==========================
