@@ -507,6 +507,19 @@ of the mean arrival, which is 0.05 x 941.18 = 47 ps on ``clk_core``. The tree
 therefore runs as a trunk along the strip with taps into each band. The same
 rule gives 94 ps on ``clk_cfg`` and 250 ps on ``clk_sb``.
 
+As built, a root buffer under the clock pin drives a trunk on the strip's
+middle row, which halves three times down to eight taps about 40 um apart.
+The trees below the taps are built from the clock root with a skew limit of
+30 ps. The regfiles' clock pins and the replay macros' clock gates are taken
+off the clock before the tree and hung on the register tree after it, each
+behind a BUFx12f, because a macro clock pin loads 25 fF. A few BUFx4 cells at
+the root of ``clk_cfg`` bring its mean arrival to that of ``clk_core``, since
+the tree builder did not balance the two reliably. Run 04 gives the figures
+(port registers 12.6 ps from the mean, skew 23.7 ps).
+
+Every port that meets logic gets a buffer in the layout, as sign-off's
+electrical check asks.
+
 10. Scan
 ========
 
@@ -519,12 +532,15 @@ chain ends on a synchronizer's first stage. The chains are listed below.
 ==========  ==============  ===================  ========================
 Chains      Clock           Flip-flops           Length per chain
 ==========  ==============  ===================  ========================
-0 to 9      ``clk_core``    ~7,300 at S = 6      ~730
-10          ``clk_cfg``     under 400            under 400
-11          ``clk_sb``      under 400            under 400
+0 to 9      ``clk_core``    8,218 at S = 6       821 or 822
+10          ``clk_cfg``     87                   87
+11          ``clk_sb``      135                  135
 ==========  ==============  ===================  ========================
 
-Flip-flop counts are estimates. Each staging entry adds 512 flip-flops over the
+The counts are those of the layout of the frozen RTL, traced by the scan
+shift check (``make scan-shift``). Each ``scan_out`` passes through an AND
+gate with its chain's scan enable, added in the layout, so that the port is
+low in functional mode as in the RTL. Each staging entry adds 512 flip-flops over the
 two transmitters, about 51 per ``clk_core`` chain. At 100 MHz a chain of 750
 shifts in 7.5 us.
 
