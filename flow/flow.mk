@@ -120,3 +120,40 @@ $(FLOW_DIR)/rta.gds: $(FLOW_DIR)/gds.inputs
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -n 20 $(FLOW_DIR)/gds.log; exit 1; }
 	@if grep -i 'warn' $(FLOW_DIR)/gds.log | grep -iv 'GDS_ALLOW_EMPTY\|DEF UNITS does not match reader DBU'; then \
 	  echo "the GDS merge warned, see $(FLOW_DIR)/gds.log"; exit 1; fi
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+VIEWS_DIR      := $(FLOW_DIR)/views
+VIEW_CORNERS   := SS TT FF
+
+inputs_12_views        := $(FLOW_DIR)/11_finish.odb $(FLOW_DIR)/11_finish.v flow/12_views.tcl \
+                          constraints/func_case.sdc $(CORNER_COMMON)
+inputs_12_views_timing := $(VIEWS_DIR)/rta.spef flow/12_views_timing.tcl constraints/func_case.sdc \
+                          $(CORNER_COMMON)
+inputs_pin_order       := $(FLOW_DIR)/11_finish.def flow/pin_order.tcl flow/settings.tcl
+
+$(foreach stage,12_views 12_views_timing pin_order, \
+  $(eval $(FLOW_DIR)/$(stage).inputs: $(filter $(FLOW_DIR)/%,$(inputs_$(stage)))))
+
+.PHONY: views
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rta_$(corner).lib) \
+       $(VIEWS_DIR)/rta.lef $(VIEWS_DIR)/rta.v $(VIEWS_DIR)/rta.spef $(VIEWS_DIR)/rta.sdc \
+       $(VIEWS_DIR)/pin_order.csv $(FLOW_DIR)/rta.gds
+
+$(VIEWS_DIR)/rta.spef: $(FLOW_DIR)/12_views.inputs
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_layout,flow/12_views.tcl,$(VIEWS_DIR)/12_views.log,$(LAYOUT_THREADS))
+
+$(VIEWS_DIR)/rta.lef $(VIEWS_DIR)/rta.v $(VIEWS_DIR)/rta.sdc: $(VIEWS_DIR)/rta.spef
+
+# Each corner's timing view is made in a session of its own.
+$(VIEWS_DIR)/rta_%.lib: $(FLOW_DIR)/12_views_timing.inputs
+	VIEW_CORNER=$* $(call run_layout,flow/12_views_timing.tcl,$(VIEWS_DIR)/12_views_$*.log,$(LAYOUT_THREADS))
+
+$(VIEWS_DIR)/pin_order.csv: $(FLOW_DIR)/pin_order.inputs
+	@mkdir -p $(VIEWS_DIR)
+	openroad -threads 1 -no_init -no_splash -exit flow/pin_order.tcl > $(VIEWS_DIR)/pin_order.log 2>&1 \
+	  || { tail -n 20 $(VIEWS_DIR)/pin_order.log; exit 1; }
