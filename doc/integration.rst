@@ -204,44 +204,68 @@ must drive them from ``clk_cfg`` or its phase.
 8. Hand-off views
 =================
 
-Both revisions are delivered as the views listed below, built by the
-project's Makefile from the routed databases.
+The views of the routed block are built by ``make views`` from the final
+database of the layout flow. They are written to ``build/flow/views/``, and
+the merged layout stays at ``build/flow/rta.gds``. The views are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 66
+   :widths: 16 22 62
 
    * - View
-     - Format
+     - File
      - Contents
    * - layout
-     - GDS
-     - the merged layout of the routed block
+     - ``rta.gds``
+     - the merged layout of the routed block, with the SRAM macros as empty
+       cells because the kit has no layout for them
    * - abstract
-     - LEF
-     - outline, signal pins on M5 to M7, obstructions on M1 to M7, supply pins
-       on M9
+     - ``rta.lef``
+     - outline of 353.16 x 88.29 um, signal pins on M5 to M7, supply pins
+       ``VDD`` and ``VSS`` on M9, and M1 to M9 obstructed over the whole block
    * - timing
-     - Liberty
-     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), made from the routed database
+     - ``rta_SS.lib``, ``rta_TT.lib``, ``rta_FF.lib``
+     - functional mode with ``scan_en`` at 0, at SS (0.63 V, 100 C), TT
+       (0.70 V, 25 C) and FF (0.77 V, 0 C)
    * - netlist
-     - Verilog
-     - the routed netlist with its scan chains stitched
+     - ``rta.v``
+     - the routed netlist with its scan chains stitched, fillers left out
    * - parasitics
-     - SPEF
-     - extracted from the routed database
+     - ``rta.spef``
+     - extracted from the routed database with the kit's extraction rules
    * - constraints
-     - SDC
-     - one file each for ``func`` and ``shift``
-   * - RTL
-     - SystemVerilog
-     - the base revision and the ECO revision with its patch applied
-   * - reports
-     - text
-     - setup and hold in each mode and corner, and static IR drop
+     - ``rta.sdc``
+     - functional mode, as written by the timer behind the clock tree
    * - pin order
-     - text
-     - the order of the pins along the west and east edges, for the PHY owners
+     - ``pin_order.csv``
+     - the link pins of the west and east edges from south to north, with
+       layer, centre and direction
 
-None of these views has been built yet, and the block is not signed off. Until
-it is, the figures in these notes are the plan's.
+Each timing view is made in a session with only its own corner loaded,
+because with several corners the model takes the slow clock-to-output at
+every corner. The views are made from the functional constraints without
+their driving cells, since the model would otherwise add the clock port's
+driver to every arc. The chiplet applies its own drivers. The timer leaves out
+of the model the path exceptions that name an end point, among them the bound
+on ``sb_host_out_data`` and ``sb_opt_out_data`` (Section 7), which the chiplet
+must restate at its level.
+
+The kit's extraction rules hold one process model, so the one SPEF file serves
+all three corners. Its 1,413 unannotated drivers are unconnected full-adder
+carry outputs, which have no wire.
+
+The constraints are written by the timer, not copied from the project's
+``func.sdc``. That file picks each clock's reference register for the port
+budgets (Section 7) when it is read, with a procedure of the sign-off tools
+that the chiplet's tools do not have. The written file names those registers
+and reads in any SDC timer against ``rta.v``.
+
+The pin order of the current routed run is kept in the repository as
+``doc/pin_order.csv``, whose first line names its generator and the DEF it
+was read from. Each edge holds 516 pins on M6. The valid and start pins of
+receive and then transmit come first from the south, followed by the receive
+and transmit data bits interleaved from bit 0 to bit 255.
+
+The views above are those of the base revision. The ECO revision's views, the
+shift-mode constraints, and the timing and IR reports are not yet built by
+``make views``, and the block is not signed off.
