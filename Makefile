@@ -20,7 +20,7 @@ SIGNOFF_CORES  := 8
 # Everything from the committed files: layout to GDS, then the sign-off run
 # ------------------------------------------------------------------------------
 
-all: finish gds
+all: finish gds views
 
 # The project's own checks run first, so that a failing sign-off run still
 # leaves their results.

@@ -48,9 +48,11 @@ M6 tracks (128 nm) the 516 pins of an edge take about 66 um. The north pins sit
 over the middle of the strip, above the coordinator and registers, with the
 clock pins at the centre of the edge.
 
-The order of the pins along the west and east edges is written from the placed
-design and delivered to the PHY owners with the hand-off views (Section 8). It
-is not fixed yet.
+The order of the pins along the west and east edges is written from the routed
+design and delivered to the PHY owners with the hand-off views (Section 8).
+From the south, each edge starts with the receive valid and start pins and the
+transmit valid and start pins, then the receive and transmit data bits
+interleaved from bit 0 to bit 255. The table is ``doc/pin_order.csv``.
 
 3. Clocks
 =========
