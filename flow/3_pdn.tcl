@@ -59,9 +59,20 @@ add_pdn_connect -grid replay_column -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 # Regfiles
 # ==============================================================================
 
+# A 2 x 2 regfile block draws about 45 mA, so each regfile gets its own M5, M6
+# and M7 straps at twice the core's density or more. The core's straps on
+# these layers stop at the halo, and the block reaches the mesh through its
+# own M7 straps and the core's M8.
 define_pdn_grid -name regfile -macro -cells $regfile_master -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+
+add_pdn_stripe -grid regfile -layer M5 -width $regfile_m5_width -pitch $regfile_m5_pitch -offset 0.600
+add_pdn_stripe -grid regfile -layer M6 -width $m6_width -pitch $regfile_m6_pitch -offset 0.513
+add_pdn_stripe -grid regfile -layer M7 -width $m7_width -pitch $regfile_m7_pitch -offset 1.000
 add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
+add_pdn_connect -grid regfile -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid regfile -layers {M7 M8}
 
 pdngen
 

@@ -96,13 +96,22 @@ set m6_width          0.288
 set m6_pitch          5.400
 set m7_width          0.544
 set m7_pitch          10.800
-set m8_width          1.600
-set m8_pitch          10.800
+
+# M8 carries only power, so its straps are as wide as the layer allows. The
+# LEF wants 1 um beside long straps of 1 um and wider, hence the 6 um pitch.
+set m8_width          2.000
+set m8_pitch          6.000
 set m9_width          1.600
 set m9_pitch          10.800
 
 # M6 over each replay macro, far sparser than the core's, only to feed it
 set column_m6_pitch   16.200
+
+# over each regfile, which draws nearly 8 mW from its M4 pins
+set regfile_m5_width  0.216
+set regfile_m5_pitch  2.160
+set regfile_m6_pitch  2.700
+set regfile_m7_pitch  5.400
 
 # ==============================================================================
 # Static drop estimate
