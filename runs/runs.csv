@@ -16,3 +16,6 @@ cts_trunk_s6,clock tree,-5.3,-20.5,9.1,,,6257.2,37823,04_clock_tree_routing.rst
 global_route_s6,global route,-10.3,-49.7,19.8,0,,6594.0,41476,04_clock_tree_routing.rst
 detail_route_s6,detailed route,13.6,0.0,6.5,0,0,6594.0,41476,04_clock_tree_routing.rst
 signoff_s6,sign-off,33.6,0.0,4.3,0,0,6594.0,41476,04_clock_tree_routing.rst
+detail_route_m8_5p4,detailed route,18.3,0.0,5.0,0,31,6621.5,41807,05_power_grid_drop.rst
+detail_route_regfile_grid,detailed route,22.8,0.0,11.1,0,3,6619.0,41518,05_power_grid_drop.rst
+signoff_regfile_grid,sign-off,54.2,0.0,10.2,0,4,6619.0,41518,05_power_grid_drop.rst
