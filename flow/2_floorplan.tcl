@@ -263,8 +263,12 @@ foreach port [$block getBTerms] {
     lappend north_pins [$port getName]
   }
 }
+# North pins keep four tracks apart. At the default two, two M7 pins 128 nm
+# apart left their M6 landings in each other's end-of-line keep-out, which
+# the router could not clear.
 set_io_pin_constraint -pin_names $north_pins -region top:$north_lx-$north_ux
 place_pins -hor_layers $link_pin_layer -ver_layers $north_pin_layers \
+  -min_distance 4 -min_distance_in_tracks \
   -exclude left:* -exclude right:* -exclude bottom:*
 
 # ==============================================================================
