@@ -162,8 +162,9 @@ architecture after this review.
      - Each rail's bumps on a 50 um grid with ``VSS`` offset 25 um, M6 straps
        outside the macro columns and an M8 and M9 mesh (Plan, Section 8).
      - static IR drop on the trial floorplan and at sign-off
-     - fails at sign-off (3.74% on ``VDD``, 4.03% on ``VSS``, run 04), listed
-       in ``signoff/pending``
+     - passes at sign-off (2.05% on ``VDD``, 1.91% on ``VSS``, run 07),
+       after run 04 failed at 3.74% and 4.03% and run 05 gave each regfile
+       its own straps
    * - B4
      - With ``scan_en`` held at 1, the flow sees no clock through the clock
        gates and leaves the shift paths of about 3,600 registers without hold
@@ -172,7 +173,7 @@ architecture after this review.
      - The flow's constraints leave ``scan_en`` free, and the sign-off modes
        set it by case analysis.
      - hold in ``shift`` mode at sign-off
-     - passes (8.3 ps at FF, run 04)
+     - passes (0.7 ps at FF, run 07)
    * - B5
      - About 7,300 ``clk_core`` flip-flops at six staging entries need six
        chains of about 1,200 when only eight scan ports exist.

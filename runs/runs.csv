@@ -19,3 +19,4 @@ signoff_s6,sign-off,33.6,0.0,4.3,0,0,6594.0,41476,04_clock_tree_routing.rst
 detail_route_m8_5p4,detailed route,18.3,0.0,5.0,0,31,6621.5,41807,05_power_grid_drop.rst
 detail_route_regfile_grid,detailed route,22.8,0.0,11.1,0,3,6619.0,41518,05_power_grid_drop.rst
 signoff_regfile_grid,sign-off,54.2,0.0,10.2,0,4,6619.0,41518,05_power_grid_drop.rst
+signoff_final,sign-off,46.9,0.0,0.7,0,0,6552.2,41268,07_signoff_pass.rst
