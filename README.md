@@ -20,30 +20,35 @@ table (`doc/design_review.rst`) and the protocol model checks
 
 ## Targets and results
 
-The figures below come from the full sign-off run recorded in
-`runs/signoff.csv` at commit 5c079e1, on the layout of the frozen RTL
-(commit e91f6e6, six staging entries), unless a row names another run.
-Figures on paths through the SRAMs, and power and drop, rest on the macros'
-typical-only timing and power views and are estimates.
+The figures below come from the whole sign-off run that gave SIGNOFF PASS
+(run 07, `runs/07_signoff_pass.rst`, figures in `runs/signoff.csv`), on the
+layout built from commit 7c9254b with the RTL frozen at commit e91f6e6 and
+six staging entries, unless a row names another run. Figures on paths
+through the SRAMs, and power and drop, rest on the macros' typical-only
+views and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, with uncertainty | >= 0 ps | +33.6 ps (func), +289.9 ps (shift) | sign-off 5c079e1 |
-| Hold at SS, TT and FF | >= 0 ps | +4.3 ps worst (FF) | sign-off 5c079e1 |
-| Port registers from the mean clock arrival | <= 47 ps | 12.6 ps | sign-off 5c079e1 |
-| Throughput, two-way sustained, eight phases | <= 8.0 cycles per flit | 8.0 | testbench `test=workload` |
-| Credit return, idle transmitter | <= 6 cycles | 6 | testbench `test=latency` |
-| Transmit credit loop | 1 cycle | 1 cycle, 138 ps spare at SS in the flow | run 04 |
-| SLVT share | <= 25% of cells | 7.2% | run 04 |
-| Static IR drop, VDD and VSS | <= 3% | 3.74% and 4.03% (open) | sign-off 5c079e1 |
-| Signal layers | M1 to M7 | M2 to M7 used, M8 and M9 power only | sign-off 5c079e1 |
-| DRC and LVS (ASAP7: no error beyond a stock block's) | 0 | 0 and pass | sign-off 5c079e1 |
-| Outline | 4:1, 47% over the core | 353.160 x 88.290 um die, 47.0% at floorplan | run 04 |
-| Placed cells | about 50,000 | 41,476 (29,703 synthesized) | run 04 |
-| Line and branch coverage | >= 90% | 100% and 100% | sign-off `integ` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off `integ` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, with uncertainty | >= 0 ps | +46.9 ps (func), +312.3 ps (shift) | 07 |
+| Hold at SS, TT and FF | >= 0 ps | +0.7 ps worst (FF) | 07 |
+| Port registers from the mean clock arrival | <= 47 ps | 10.4 ps (clk_core) | 07 |
+| Throughput, two-way sustained, eight phases | <= 8.0 cycles per flit | 8.0 | 07, `test=workload` |
+| Credit return, idle transmitter | <= 6 cycles | 6 | 07, `test=latency` |
+| Transmit credit loop | 1 cycle | 1 cycle, at least 138 ps spare at SS in the flow | 04 |
+| SLVT share | <= 25% of cells | 9.5% at placement | 07 (layout check) |
+| Static IR drop, VDD and VSS | <= 3% | 2.05% and 1.91% | 07 |
+| Signal layers | M1 to M7 | M2 to M7, M8 and M9 power only | 07 |
+| DRC and LVS (ASAP7: no error beyond a stock block's) | 0 | 0 and pass | 07 |
+| Outline | 4:1, 47% over the core | 353.160 x 88.290 um die, 47.0% at floorplan | 07 (layout check) |
+| Placed cells | about 50,000 | 41,268 (29,703 synthesized) | 07 |
+| Line and branch coverage | >= 90% | 100% and 100% | 07 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 07 |
 
 ## Status
+
+The base revision is signed off: the whole sign-off command gives SIGNOFF
+PASS (run 07), and the project's own checks pass on the same layout (scan
+shift through every chain, four-state run, floorplan and scan targets).
 
 Closed at this commit:
 
@@ -53,9 +58,9 @@ Closed at this commit:
 - The testbench, written from the specification, with twelve runs that
   compare every port with the cycle-exact reference model (`model/`).
 - Murphi models of the messages and of the transmitter pipeline (`make model`).
-- Synthesis, floorplan, power grid, scan, placement, clock tree, routing and
-  GDS, reproducible with `make`.
-- Every sign-off check but the static IR drop.
+- Synthesis, floorplan, power grid, scan, placement, clock tree, routing, GDS
+  and the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC,
+  and the link pin order in `doc/pin_order.csv`), reproducible with `make`.
 
 RTL freeze: the RTL was frozen at commit e91f6e6. From then on an RTL change
 needs a reason from a report, a review or a failing test. The outline that
@@ -67,17 +72,20 @@ The core is therefore 316.224 x 86.130 um, the die 353.160 x 88.290 um, with
 
 Open:
 
-- Static IR drop is over the 3% limit on both nets (`signoff/pending`).
-  The SRAMs draw 89.5 of 123 mW in sign-off's power, because sign-off adds
-  the specification's per-macro figures (2.0 and 3.5 mW) to the power in the
-  macros' own views, where the requirements give the per-macro figures as the
-  macros' whole power. The standard cells alone drop 2.44% and 2.49%.
-- The placed cell count is below the planned 50,000 (see above); no logic
-  was added to reach a size.
+- The functional ECO (replay credit reserve) and its revision's sign-off,
+  views and testbench runs have not been started.
+- The placed cell count, 41,268, is below the planned 50,000; no logic was
+  added to reach a size.
 - The design review's E7 change (credit-only flits carry the transmission
   count) has not had a review of its own.
-- Not yet started: the hand-off views (LEF, Liberty, SPEF, SDC), the pin order
-  of both link edges for the PHY owners, and the functional ECO.
+- Three mutants survive. Each was judged unable to change a port (run 07
+  lists the reasons), so no test can catch them; this rests on reasoning,
+  not on a proof.
+- Hold at FF keeps only 0.7 ps of margin.
+- Static drop and power count each macro's Liberty power plus the
+  specification's per-macro figure, which sign-off adds on top; the
+  requirements give that figure as the macro's whole power, so the drop is
+  pessimistic for the macros.
 
 The block is flat, so no timing across a hierarchy is needed.
 
