@@ -93,7 +93,7 @@ The block is flat, so no timing across a hierarchy is needed.
 
     make bench          # twelve testbench runs against the reference model
     make model          # protocol model checks (outside CI)
-    make finish gds     # synthesis to routed database and GDS
+    make                # synthesis to routed database, GDS and hand-off views
     make signoff        # the project's own checks, then the full sign-off
     make ci             # what CI runs (see below)
 
