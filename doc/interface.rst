@@ -117,7 +117,8 @@ beat0[1:0]   type      ``01`` payload flit, ``10`` credit-only flit;
 beat0[7:2]   reserved
 beat0[15:8]  seq       sequence number (payload flits; zero otherwise)
 beat0[23:16] tcount    transmission count (every flit, Section 4.2)
-beat0[31:24] reserved
+beat0[31:24] limit     credit limit of the sender's receive buffer, as it
+                       stands when beat 0 is filled (Section 5.4)
 ============ ========= ==================================================
 
 The trailer fields are listed below.
@@ -152,7 +153,9 @@ the bit that left, exclusive-or the data bit, is one. The final value is the
 
 Credits count receive-buffer slots. Each direction has a 16-slot buffer. A
 receiver keeps a cumulative freed count (8 bits, modulo 256, zero after
-reset) and advertises ``limit = 16 + freed`` in every trailer it sends. A
+reset) and advertises ``limit = 16 + freed`` in the header and the trailer of
+every flit it sends. The trailer's copy is filled seven beats later, so it is
+never older than the header's, and a receiver applies the trailer's copy. A
 sender keeps a cumulative spent count and may start a sequenced transmission
 while ``limit - spent`` (modulo 256) is at least one. Every sequenced
 transmission spends one credit, new or replayed. Credit-only flits spend
@@ -236,7 +239,10 @@ open is dropped without effect.
 A kept flit that finds all 16 slots occupied can only come from a far end that
 exceeds its credits. It is discarded and its credit freed. Such a far end
 violates the protocol, and its flits can also be damaged in the buffer. A
-beat that reaches the buffer while all 16 slots are occupied is not written.
+beat that reaches the buffer while all 16 slots are occupied is not written,
+whatever type its flit's header shows, because the header is not trusted
+before the CRC has passed. A damaged flit therefore never overwrites a held
+flit.
 If a slot has been freed by the time the flit's verdict reaches the buffer,
 the flit is kept, and each beat that was not written holds the beat of the
 flit that last occupied the slot. The flit is sent on with a new CRC, so the
@@ -303,6 +309,14 @@ of the hop, drains the channel, and answers ``LINK_INIT_DONE``, after which the
 hop is up. While a hop is in init its receiver drops every beat and its
 transmitter is held.
 
+Draining means that the link manager answers only once no beat sent by the
+far end before its reset can still reach the adapter's receive port, which
+is at least the channel's delay after the far end stopped sending. A flit from
+before the initialization that arrived later would carry an old transmission
+count, and the gap that it shows would free credits that were never spent.
+The adapter cannot tell such a flit from a new one, so the rule binds the link
+manager.
+
 A hop's link manager reports a retrain with ``HOP_STATE`` (argument bit 0 set
 at retrain start, clear at retrain end). While hop X retrains:
 
@@ -357,12 +371,13 @@ send it. If ``LINK_INIT_REQ`` and ``PEER_STATE`` wait on one side at once,
 ``LINK_INIT_REQ`` is sent first. A ``PEER_STATE`` that waits for room carries
 the state current when it is written.
 
-``sb_*_in_ready`` is high while the inbound FIFO has room and both of its sides
-are out of reset. ``sb_*_out_valid`` is high while the outbound FIFO holds a
-message and both of its sides are out of reset. ``sb_*_out_data`` is zero while
-``sb_*_out_valid`` is low. The read pointer reaches the write side in the same
-way as the write pointer reaches the read side, and each side's view of the
-other side's pointer reads zero while its own side is in reset.
+``sb_*_in_ready`` is high while the sideband side of the inbound FIFO is out of
+reset (Section 6) and sees room. ``sb_*_out_valid`` is high while the sideband
+side of the outbound FIFO is out of reset and sees a message. ``sb_*_out_data``
+is zero while ``sb_*_out_valid`` is low. The read pointer reaches the write
+side in the same way as the write pointer reaches the read side, and each
+side's view of the other side's pointer reads zero while its own side is in
+reset and for two cycles after.
 
 ``LINK_INIT_REQ`` is sent after ``rst_core_n``, and ``PEER_STATE`` only after a
 sideband reset. When both resets end together, as at power-on,
@@ -478,9 +493,10 @@ flit that finds the buffer full (Section 4.3) is counted as kept.
 5.4 Header and trailer fill
 ---------------------------
 
-The header is filled as beat 0 passes the mux: type, sequence number, and the
+The header is filled as beat 0 passes the mux: type, sequence number, the
 transmission count, which is the number of sequenced grants before this one
-for a credit-only flit as for a payload flit.
+for a credit-only flit as for a payload flit, and the limit from the status in
+that cycle.
 The trailer is filled as beat 7 passes the mux, from the status in that cycle
 (Section 4.5). A limit freed in cycle ``r`` of a buffer read (Section 5.5) is
 in the status from cycle ``r + 3``.
@@ -489,8 +505,9 @@ in the status from cycle ``r + 3``.
 -------------------
 
 With the returning transmitter idle, a credit freed by reading a flit's last
-beat out of the buffer leaves in a credit-only flit whose first beat is at the
-port six cycles after the read:
+beat out of the buffer leaves in the header of a credit-only flit, whose beat 0
+is at the port six cycles after the read. The latency is counted to the first
+beat at the port whose limit field, header or trailer, includes the credit:
 
 =========== =============================================================
 Cycle       Event
@@ -508,8 +525,8 @@ The transmit credit loop, from a far limit seen to a grant that uses it, is
 one cycle. A flit's last beat at a receive port in cycle ``c0``, with the other
 side's transmitter idle and holding credits, has its first beat at the other
 side's transmit port in cycle ``c0 + 7``, and its credit, once that flit's last
-beat has been read, in a credit-only flit leaving the receiving side by cycle
-``c0 + 16``.
+beat has been read, in the header of a credit-only flit leaving the receiving
+side by cycle ``c0 + 16``.
 
 When the returning transmitter is busy, the credit rides in the trailer of the
 flit that it grants next, whose beat 7 passes the mux by cycle ``r + 11``, as
@@ -550,14 +567,21 @@ Reset          Effect
                again (Section 4.7).
 ============== ===========================================================
 
-No port accepts a transfer while the logic behind it is in reset.
-``rst_core_n`` must stay low for at least four ``clk_sb`` periods, so that the
-sideband side of every FIFO sees it, and ``rst_sb_n`` and ``rst_cfg_n`` for at
-least one cycle of their own clocks. A sideband
-FIFO is reset as one unit: the reset of each side reaches the other through a
-two-stage synchronizer, and the FIFO's ports stay inactive until both sides
-are out of reset. A FIFO therefore stays inactive for two to three cycles of
-the other side's clock after the later reset ends.
+No port accepts a transfer while the logic behind it is in reset. Each
+reset pin must stay low for at least one cycle of its own clock.
+
+A sideband FIFO is reset as one unit, whatever the length of the reset. The
+core side raises a reset request that reaches the sideband side through a
+two-stage synchronizer, and holds it until the sideband side's answer comes
+back through another. The sideband side is in reset while ``rst_sb_n`` is
+applied or the request is seen, and its answer follows that state one
+``clk_sb`` cycle later. The core side is in reset while the core domain is,
+while its request is raised, and while the answer is seen. After a core reset
+the sideband side therefore leaves reset first, when the request drops, and
+the core side leaves about two ``clk_core`` cycles after the answer drops.
+After a sideband reset alone the core side is in reset while the answer is
+seen, which every ``clk_sb`` cycle of reset makes at least five ``clk_core``
+cycles long.
 
 7. Registers
 ============
