@@ -33,27 +33,46 @@ module rta_sb
   // FIFO resets
   // ==========================================================================
 
-  // Both FIFOs of the side are reset as one unit. Only the local resets
-  // cross, because passing on a combined reset would hold it in a loop.
-  logic sb_reset_at_core;
-  logic core_reset_at_sb;
-  logic core_side_reset;
+  // Both FIFOs of the side are reset as one unit. A core reset can end
+  // between two clk_sb edges, so the core side raises a request and holds
+  // it until the sideband side answers from reset. The core side stays in
+  // reset until that answer drops again, by which time the sideband side
+  // has left reset with its pointers cleared. A sideband reset lasts a
+  // clk_sb period at least, so clk_core always samples the answer it raises.
+  logic core_request;
+  logic request_at_sb;
   logic sb_side_reset;
+  logic sb_answer;
+  logic answer_at_core;
+  logic core_side_reset;
 
-  rta_sync u_sync_sb_reset (
-    .clk (clk_core),
-    .d   (rst_sb),
-    .q   (sb_reset_at_core)
-  );
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      core_request <= 1'b1;
+    end else if (answer_at_core) begin
+      core_request <= 1'b0;
+    end
+  end
 
-  rta_sync u_sync_core_reset (
+  rta_sync u_sync_core_request (
     .clk (clk_sb),
-    .d   (rst_core),
-    .q   (core_reset_at_sb)
+    .d   (core_request),
+    .q   (request_at_sb)
   );
 
-  assign core_side_reset = rst_core | sb_reset_at_core;
-  assign sb_side_reset   = rst_sb | core_reset_at_sb;
+  assign sb_side_reset = rst_sb | request_at_sb;
+
+  always_ff @(posedge clk_sb) begin
+    sb_answer <= sb_side_reset;
+  end
+
+  rta_sync u_sync_sb_answer (
+    .clk (clk_core),
+    .d   (sb_answer),
+    .q   (answer_at_core)
+  );
+
+  assign core_side_reset = rst_core | core_request | answer_at_core;
   assign active          = ~core_side_reset;
 
   // ==========================================================================

@@ -78,7 +78,7 @@ module rta_tx
   logic       dirty;
   logic [7:0] trailer_ack;
   logic       trailer_nak;
-  logic [7:0] trailer_limit;
+  logic [7:0] status_limit;
 
   rta_tx_status u_status (
     .clk           (clk),
@@ -94,7 +94,7 @@ module rta_tx
     .dirty         (dirty),
     .trailer_ack   (trailer_ack),
     .trailer_nak   (trailer_nak),
-    .trailer_limit (trailer_limit),
+    .status_limit  (status_limit),
     .nak_sent      (nak_sent)
   );
 
@@ -210,7 +210,7 @@ module rta_tx
     .header_tcount    (header_tcount),
     .trailer_ack      (trailer_ack),
     .trailer_nak      (trailer_nak),
-    .trailer_limit    (trailer_limit),
+    .status_limit     (status_limit),
     .fill             (fill),
     .tx_valid         (tx_valid),
     .tx_start         (tx_start),

@@ -36,7 +36,7 @@ module rta_tx_output
   input  logic [7:0]           header_tcount,
   input  logic [7:0]           trailer_ack,
   input  logic                 trailer_nak,
-  input  logic [7:0]           trailer_limit,
+  input  logic [7:0]           status_limit,
   output logic                 fill,
 
   output logic                 tx_valid,
@@ -213,9 +213,11 @@ module rta_tx_output
     end
   end
 
-  // the CRC field is inserted at the port register
-  assign header  = {8'd0, header_tcount, header_seq, 6'd0, header_type};
-  assign trailer = {32'd0, 8'd0, trailer_limit, 7'd0, trailer_nak, trailer_ack};
+  // The header repeats the limit of its own cycle, so a credit freed while
+  // the transmitter is idle leaves in beat 0 of the credit-only flit. The
+  // CRC field is inserted at the port register.
+  assign header  = {status_limit, header_tcount, header_seq, 6'd0, header_type};
+  assign trailer = {32'd0, 8'd0, status_limit, 7'd0, trailer_nak, trailer_ack};
 
   assign fields[HDR_BITS-1:0]            = header & {HDR_BITS{mux_first}};
   assign fields[TRL_ACK_LSB-1:HDR_BITS]  = '0;

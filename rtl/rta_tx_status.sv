@@ -21,7 +21,7 @@ module rta_tx_status
   output logic        dirty,
   output logic [7:0]  trailer_ack,
   output logic        trailer_nak,
-  output logic [7:0]  trailer_limit,
+  output logic [7:0]  status_limit,
   output logic        nak_sent
 );
 
@@ -41,7 +41,7 @@ module rta_tx_status
     end
   end
 
-  assign trailer_limit = freeze_limit ? held_limit : adv_limit;
+  assign status_limit = freeze_limit ? held_limit : adv_limit;
   assign trailer_ack   = ack_state.ack;
   assign trailer_nak   = ack_state.nak_pending;
 
@@ -94,12 +94,12 @@ module rta_tx_status
       sent_limit <= 8'(BUF_SLOTS);
     end else if (fill) begin
       sent_ack   <= trailer_ack;
-      sent_limit <= trailer_limit;
+      sent_limit <= status_limit;
     end
   end
 
   assign dirty = ~fill & ((trailer_ack != sent_ack)
-                        | (trailer_limit != sent_limit)
+                        | (status_limit != sent_limit)
                         | trailer_nak
                         | refresh_wanted);
 
