@@ -141,7 +141,11 @@ module rta_ref #(
   logic       core_reset;
   logic       cfg_reset;
   logic       sb_reset;
-  logic [1:0] core_reset_at_sb = 2'b11;
+  logic       core_request     = 1'b1;
+  logic [1:0] request_at_sb    = 2'b11;
+  logic       sb_answer        = 1'b1;
+  logic [1:0] answer_at_core   = 2'b11;
+  logic       sb_pin_answer    = 1'b1;
   logic [1:0] sb_reset_at_core = 2'b11;
   logic       core_fifo_reset;
   logic       sb_fifo_reset;
@@ -150,13 +154,24 @@ module rta_ref #(
   ref_reset_sync u_cfg_reset  (.clock(clk_cfg),  .reset_pin_n(rst_cfg_n),  .in_reset(cfg_reset));
   ref_reset_sync u_sb_reset   (.clock(clk_sb),   .reset_pin_n(rst_sb_n),   .in_reset(sb_reset));
 
-  // Each sideband FIFO half is held in reset by its own domain and by the
-  // other domain's reset through two flip-flops.
-  always @(posedge clk_sb)   core_reset_at_sb <= {core_reset_at_sb[0], core_reset};
-  always @(posedge clk_core) sb_reset_at_core <= {sb_reset_at_core[0], sb_reset};
+  // FIFO reset request and answer
+  always @(posedge clk_core) begin
+    if (core_reset)
+      core_request <= 1'b1;
+    else if (answer_at_core[1])
+      core_request <= 1'b0;
+    answer_at_core   <= {answer_at_core[0], sb_answer};
+    sb_reset_at_core <= {sb_reset_at_core[0], sb_pin_answer};
+  end
 
-  assign core_fifo_reset = core_reset || sb_reset_at_core[1];
-  assign sb_fifo_reset   = sb_reset || core_reset_at_sb[1];
+  always @(posedge clk_sb) begin
+    request_at_sb <= {request_at_sb[0], core_request};
+    sb_answer     <= sb_reset || request_at_sb[1];
+    sb_pin_answer <= sb_reset;
+  end
+
+  assign sb_fifo_reset   = sb_reset || request_at_sb[1];
+  assign core_fifo_reset = core_reset || core_request || answer_at_core[1];
 
   // ==========================================================================
   // Sideband
@@ -480,10 +495,12 @@ module rta_ref #(
     status_nak[side]   = nak_pending[side];
     status_limit[side] = frozen[side] ? frozen_limit[side] : live_limit[side];
 
-    // beat mux and trailer fill
+    // beat mux, header limit and trailer fill
     mux_valid[side] = beat >= 0 && beat <= 7;
     mux_start[side] = beat == 0;
     fill[side]      = beat == 7;
+    if (mux_start[side])
+      mux_flit[side][31:24] = status_limit[side];
     if (fill[side])
       mux_flit[side] = with_trailer(mux_flit[side], status_ack[side], status_nak[side], status_limit[side]);
     mux_beat[side] = mux_valid[side] ? mux_flit[side][256 * beat[2:0] +: 256] : 256'h0;

@@ -383,10 +383,10 @@ module rta_tb_env
     .data(opt_rx_data), .done(rx_done[OPT]), .record(rx_record[OPT]), .last_valid(rx_last[OPT]));
 
   function automatic void print_record(string port, flit_record_t record);
-    note($sformatf("%-8s %6d-%6d %s seq %3d tcount %3d ack %3d nak %0d limit %3d", port,
+    note($sformatf("%-8s %6d-%6d %s seq %3d tcount %3d limits %3d %3d ack %3d nak %0d", port,
                    record.start, record.finish,
                    record.kind == TYPE_PAYLOAD ? "payload" : record.kind == TYPE_CREDIT ? "credit " : "other  ",
-                   record.seq, record.tcount, record.ack, record.nak, record.limit));
+                   record.seq, record.tcount, record.header_limit, record.limit, record.ack, record.nak));
   endfunction
 
   // the model's transmit ports, for tracing only
@@ -832,9 +832,9 @@ module rta_tb_env
       longint     read_cycle;
       longint     return_cycle;
       longint     busy_until;
-      logic [7:0] limit;
+      logic [7:0] target;
       bit         found;
-      limit = tx_limit[side];
+      target = tx_limit[side] + 8'd1;
       tx_records[side].delete();
       tx_records[other].delete();
       far_control[other].released = far_control[other].released + 1;
@@ -848,17 +848,22 @@ module rta_tb_env
         end
       if (!found) fail("no flit left the adapter after a credit was returned to it");
 
+      // The freed slot raises the limit by one. Its credit is back with the
+      // first header or trailer at the port that carries the raised limit.
       found      = 0;
       busy_until = 0;
       foreach (tx_records[side][i]) begin
-        if (!found && tx_records[side][i].start > read_cycle && tx_records[side][i].limit != limit) begin
-          return_cycle = tx_records[side][i].start;
+        flit_record_t record;
+        record = tx_records[side][i];
+        if (!found && record.start > read_cycle && 8'(record.header_limit - target) < 8'd128) begin
+          return_cycle = record.start;
           found = 1;
         end
-        if (!found) begin
-          busy_until = tx_records[side][i].finish;
-          limit      = tx_records[side][i].limit;
+        if (!found && record.finish > read_cycle && 8'(record.limit - target) < 8'd128) begin
+          return_cycle = record.finish;
+          found = 1;
         end
+        if (!found) busy_until = record.finish;
       end
       if (!found) fail("the freed credit did not come back");
 

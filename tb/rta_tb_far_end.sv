@@ -309,6 +309,9 @@ module rta_tb_far_end
         fail($sformatf("%s far end: reserved bits set in a flit from the adapter", NAME));
       if (get_type(rx_flit) == TYPE_CREDIT && (payload_bits(rx_flit) != 0 || get_seq(rx_flit) != 0))
         fail($sformatf("%s far end: credit-only flit carries payload or a sequence number", NAME));
+      if (8'(get_limit(rx_flit) - get_header_limit(rx_flit)) >= 8'd128)
+        fail($sformatf("%s far end: header limit %0d is ahead of the trailer's %0d, cycle %0d", NAME,
+                       get_header_limit(rx_flit), get_limit(rx_flit), cycle));
     end
     verdict.due  = cycle + 1;
     verdict.good = good;
@@ -358,6 +361,7 @@ module rta_tb_far_end
   // ---------------------------------------------------------------- beat at the mux
   function automatic beat_t mux_output(output bit start);
     beat_t beat;
+    if (mux_beat == 0) mux_flit[31:24] = 8'd16 + freed;
     if (mux_beat == 7) begin
       mux_flit = set_trailer(mux_flit, expected_seq - 8'd1, nak_pending, 8'd16 + freed);
       mux_flit = seal(mux_flit);

@@ -114,6 +114,7 @@ package rta_tb_pkg;
     logic [1:0]  kind;
     logic [7:0]  seq;
     logic [7:0]  tcount;
+    logic [7:0]  header_limit;
     logic [7:0]  ack;
     logic        nak;
     logic [7:0]  limit;
@@ -155,6 +156,10 @@ package rta_tb_pkg;
     return flit[23:16];
   endfunction
 
+  function automatic logic [7:0] get_header_limit(flit_t flit);
+    return flit[31:24];
+  endfunction
+
   function automatic logic [7:0] get_ack(flit_t flit);
     return flit[7*256 + 192 +: 8];
   endfunction
@@ -189,7 +194,7 @@ package rta_tb_pkg;
   endfunction
 
   function automatic bit reserved_clear(flit_t flit);
-    return flit[7:2] == 0 && flit[31:24] == 0 && flit[7*256 + 201 +: 7] == 0 && flit[7*256 + 216 +: 8] == 0;
+    return flit[7:2] == 0 && flit[7*256 + 201 +: 7] == 0 && flit[7*256 + 216 +: 8] == 0;
   endfunction
 
   // ---------------------------------------------------------------- CRC-32

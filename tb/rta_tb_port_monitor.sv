@@ -45,13 +45,14 @@ module rta_tb_port_monitor
       end
 
       if (valid && start) begin
-        open          = 1;
-        beat          = 0;
-        current       = '0;
-        current.start = cycle - 1;
-        current.kind  = data[1:0];
-        current.seq   = data[15:8];
-        current.tcount = data[23:16];
+        open                 = 1;
+        beat                 = 0;
+        current              = '0;
+        current.start        = cycle - 1;
+        current.kind         = data[1:0];
+        current.seq          = data[15:8];
+        current.tcount       = data[23:16];
+        current.header_limit = data[31:24];
       end
       if (valid && open) begin
         if (beat == 7) begin
