@@ -62,6 +62,7 @@ module rta_tb_far_end
   int          idle_cycles        = 0;
   flit_t       replay_store [256] = '{default: '0};
   logic [31:0] source_index       = '0;
+  int          unfreed_overruns   = 0;
 
   bit          mux_busy = 0;
   int          mux_beat = 0;
@@ -183,6 +184,7 @@ module rta_tb_far_end
     last_limit_sent = 8'd16;
     occupied        = 0;
     held            = 0;
+    unfreed_overruns = 0;
     verdicts.delete();
     free_due.delete();
     free_slot.delete();
@@ -193,6 +195,7 @@ module rta_tb_far_end
   function automatic void apply_trailer(flit_t flit);
     logic [7:0] ack;
     logic [7:0] window;
+    logic [7:0] margin;
     ack    = get_ack(flit);
     window = unacked();
     if (ack != acked && (ack - acked) <= window) begin
@@ -204,10 +207,16 @@ module rta_tb_far_end
       refresh = 1;
       start_replay(acked + 8'd1);
     end
+
+    // A flit sent past the credits on purpose leaves spent ahead of the
+    // limit until the adapter frees it. Any other value over 16 means that
+    // the adapter freed credits that were never spent.
     far_limit = get_limit(flit);
-    if (credits() > 16)
-      fail($sformatf("%s far end: limit %0d against %0d spent gives more than 16 credits",
-                     NAME, far_limit, spent));
+    margin    = far_limit - spent;
+    if (margin <= 16) unfreed_overruns = 0;
+    else if (9'(margin) + 9'(unfreed_overruns) < 9'd256)
+      fail($sformatf("%s far end: limit %0d against %0d spent gives %0d credits, more than 16, cycle %0d",
+                     NAME, far_limit, spent, margin, cycle));
   endfunction
 
   // ---------------------------------------------------------------- sink
@@ -339,7 +348,10 @@ module rta_tb_far_end
       sent_replayed++;
     end else if (!replay_active && source_ready && window < 32
                  && (credits() != 0 || overruns < control.overruns)) begin
-      if (credits() == 0) overruns++;
+      if (credits() == 0) begin
+        overruns++;
+        unfreed_overruns++;
+      end
       replay_store[next_seq] = make_payload(seed, SIDE, source_index);
       source_index++;
       mux_flit = set_header(replay_store[next_seq], TYPE_PAYLOAD, next_seq, tcount);
