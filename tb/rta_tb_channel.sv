@@ -9,7 +9,6 @@ module rta_tb_channel
   parameter int    DELAY = 46
 ) (
   input  logic             clk,
-  input  logic             flush,
   input  channel_control_t control,
   output channel_status_t  status,
 
@@ -106,10 +105,10 @@ module rta_tb_channel
   always @(posedge clk) begin
     cycle++;
 
-    if (flush || control.down) clear();
+    if (control.down) clear();
 
     // input side, the beat of the previous cycle
-    if (in_valid && !flush && !control.down) begin
+    if (in_valid && !control.down) begin
       if (in_start) begin
         logic [1:0] kind;
         kind      = in_data[1:0];
@@ -162,7 +161,7 @@ module rta_tb_channel
         in_beat++;
         if (in_beat == 8) in_open = 0;
       end
-    end else if (!in_valid && !in_open && strays < control.strays && !flush && !control.down) begin
+    end else if (!in_valid && !in_open && strays < control.strays && !control.down) begin
       strays++;
       push(0, {8{32'hA5A5_5A5A}}, 0, 0);
     end

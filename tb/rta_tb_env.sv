@@ -138,6 +138,8 @@ module rta_tb_env
   // The sideband clock is asynchronous. A rising edge that would land
   // within 20 ps of a clk_core rising edge is moved 40 ps later, so the
   // simulation never has to order edges of the two clocks in one time step.
+  localparam real SB_PERIOD_NS = 5.0;
+
   initial begin
     real base_ns;
     real edge_ns;
@@ -152,7 +154,7 @@ module rta_tb_env
       end
       #(edge_ns - $realtime);
       clk_sb  = ~clk_sb;
-      base_ns += 2.5;
+      base_ns += SB_PERIOD_NS / 2.0;
     end
   end
 
@@ -178,7 +180,6 @@ module rta_tb_env
   manager_status_t  manager_status  [2];
 
   logic             far_reset [2];
-  logic             flush     [2];
   logic             init_hold [2];
 
   logic             far_tx_valid [2];
@@ -240,7 +241,6 @@ module rta_tb_env
 
   rta_tb_channel #(.NAME("host to adapter"), .DELAY(TO_ADAPTER)) host_to_dut (
     .clk         (clk_core),
-    .flush       (flush[HOST]),
     .control     (to_dut_control[HOST]),
     .status      (to_dut_status[HOST]),
     .in_valid    (far_tx_valid[HOST]),
@@ -255,7 +255,6 @@ module rta_tb_env
 
   rta_tb_channel #(.NAME("adapter to host"), .DELAY(FROM_ADAPTER)) dut_to_host (
     .clk         (clk_core),
-    .flush       (flush[HOST]),
     .control     (from_dut_control[HOST]),
     .status      (from_dut_status[HOST]),
     .in_valid    (dut_host_tx_valid),
@@ -270,7 +269,6 @@ module rta_tb_env
 
   rta_tb_channel #(.NAME("optical to adapter"), .DELAY(TO_ADAPTER)) opt_to_dut (
     .clk         (clk_core),
-    .flush       (flush[OPT]),
     .control     (to_dut_control[OPT]),
     .status      (to_dut_status[OPT]),
     .in_valid    (far_tx_valid[OPT]),
@@ -285,7 +283,6 @@ module rta_tb_env
 
   rta_tb_channel #(.NAME("adapter to optical"), .DELAY(FROM_ADAPTER)) dut_to_opt (
     .clk         (clk_core),
-    .flush       (flush[OPT]),
     .control     (from_dut_control[OPT]),
     .status      (from_dut_status[OPT]),
     .in_valid    (dut_opt_tx_valid),
@@ -310,7 +307,6 @@ module rta_tb_env
     .out_data (dut_sb_host_out_data),
     .out_ready(sb_host_out_ready),
     .far_reset(far_reset[HOST]),
-    .flush    (flush[HOST]),
     .init_hold(init_hold[HOST])
   );
 
@@ -326,7 +322,6 @@ module rta_tb_env
     .out_data (dut_sb_opt_out_data),
     .out_ready(sb_opt_out_ready),
     .far_reset(far_reset[OPT]),
-    .flush    (flush[OPT]),
     .init_hold(init_hold[OPT])
   );
 
@@ -653,6 +648,11 @@ module rta_tb_env
   // Start of every run
   // ==========================================================================
   task automatic start();
+    int drain;
+
+    // A link manager answers once the far end's last beat before its reset
+    // can have crossed the channel and both port registers.
+    drain = int'($ceil((TO_ADAPTER + 3) * period_ns / SB_PERIOD_NS));
     for (int side = 0; side < 2; side++) begin
       far_control[side]      = '0;
       far_control[side].drain_on = 1;
@@ -660,6 +660,7 @@ module rta_tb_env
       to_dut_control[side]   = '0;
       from_dut_control[side] = '0;
       manager_control[side]  = '0;
+      manager_control[side].drain_cycles = 16'(drain);
       force_beat[side]       = 0;
     end
     rst_core_n = 0;

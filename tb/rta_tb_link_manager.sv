@@ -21,7 +21,6 @@ module rta_tb_link_manager
   output logic             out_ready = 0,
 
   output logic             far_reset = 1,
-  output logic             flush     = 1,
   output logic             init_hold = 1
 );
 
@@ -128,18 +127,19 @@ module rta_tb_link_manager
         fail($sformatf("%s link manager: sideband data %h while valid is low", NAME, out_data));
       out_ready <= control.enable && !control.out_stall;
 
-      // Link initialization: reset the far end and drain the channel for
-      // four cycles, answer, and let the far end send two cycles after the
-      // answer has been taken.
+      // Link initialization: hold the far end in reset until every beat that
+      // it sent before can have reached the adapter, answer, and let the far
+      // end send two cycles after the answer has been taken. The far end's
+      // receiver is reset for as long, so the adapter's own old beats die
+      // there too.
       if (init_step != 0) begin
         far_reset <= 1;
-        flush     <= 1;
         init_hold <= 1;
-        init_step++;
-        if (init_step > 4) begin
+        if (init_step <= control.drain_cycles || control.hold_answer) begin
+          init_step++;
+        end else begin
           init_step = 0;
           far_reset <= 0;
-          flush     <= 0;
           send({OP_INIT_DONE, 24'h0});
         end
       end

@@ -97,6 +97,8 @@ package rta_tb_pkg;
     logic        out_stall;
     logic        retraining;
     logic        hold_done;
+    logic        hold_answer;
+    logic [15:0] drain_cycles;
     logic [15:0] fillers;
   } manager_control_t;
 
