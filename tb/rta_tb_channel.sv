@@ -37,6 +37,7 @@ module rta_tb_channel
   int  drop_nak        = 0;
   int  corrupt_payload = 0;
   int  corrupt_credit  = 0;
+  int  retype_credit   = 0;
   int  cuts            = 0;
   int  gaps            = 0;
   int  strays          = 0;
@@ -58,6 +59,7 @@ module rta_tb_channel
   int     in_flit   = 0;
   bit     in_drop   = 0;
   bit     in_damage = 0;
+  bit     in_retype = 0;
   bit     in_cut    = 0;
   bit     in_gap    = 0;
 
@@ -118,6 +120,7 @@ module rta_tb_channel
         flits++;
         in_drop   = 0;
         in_damage = 0;
+        in_retype = 0;
         in_cut    = 0;
         in_gap    = 0;
         if (control.drop_all) begin
@@ -134,6 +137,9 @@ module rta_tb_channel
         end else if (kind == TYPE_CREDIT && corrupt_credit < control.corrupt_credit) begin
           corrupt_credit++;
           in_damage = 1;
+        end else if (kind == TYPE_CREDIT && retype_credit < control.retype_credit) begin
+          retype_credit++;
+          in_retype = 1;
         end else if (cuts < control.cuts) begin
           cuts++;
           in_cut = 1;
@@ -143,13 +149,14 @@ module rta_tb_channel
           in_gap = 1;
         end
         if (in_drop) dropped++;
-        if (in_damage || in_cut) damaged++;
+        if (in_damage || in_retype || in_cut) damaged++;
       end
 
       if (in_open) begin
         beat_t data;
         data = in_data;
         if (in_damage && in_beat == CORRUPT_BEAT) data[CORRUPT_BIT] = ~data[CORRUPT_BIT];
+        if (in_retype && in_beat == 0) data[1:0] = TYPE_PAYLOAD;
         if (in_beat == 7 && drop_nak < control.drop_nak && data[192 + 8] && !in_drop) begin
           drop_nak++;
           dropped++;
@@ -157,7 +164,7 @@ module rta_tb_channel
           in_drop = 1;
         end
         if (!in_drop && !(in_cut && in_beat >= 5))
-          push(in_start, data, in_damage || in_cut, in_gap && in_beat == 3);
+          push(in_start, data, in_damage || in_retype || in_cut, in_gap && in_beat == 3);
         in_beat++;
         if (in_beat == 8) in_open = 0;
       end

@@ -977,18 +977,32 @@ module rta_tb_env
     wait_quiet();
   endtask
 
-  // The far end sends one flit past its credits into the full buffer. The
-  // adapter discards it and frees its credit, so the flit is lost, which the
-  // sink sees when the next flit arrives.
+  // With the buffer from this side full, the channel turns the type of a
+  // credit-only flit into payload, so the flit fails its CRC and must leave
+  // every held flit as it was. The far end then sends one flit past its
+  // credits, which the adapter discards and frees, so that flit is lost and
+  // the sink sees the gap when the next flit arrives.
   task automatic overrun_into_adapter(int side);
-    int other;
+    int          other;
+    logic [31:0] damaged;
+    logic [31:0] value;
     other = 1 - side;
     far_control[other].drain_on = 0;
     send_more(side, 32);
     for (int i = 0; i < 4000 && far_status[side].credits != 0; i++) @(posedge clk_core);
     core_cycles(200);
-    if (far_status[side].credits != 0 || far_status[other].held != 16)
-      fail("the adapter's buffer did not fill");
+    cfg_edge();
+    axil.read(REG_STATUS, value);
+    if (far_status[side].credits != 0 || far_status[other].held != 16 || (side == HOST ? value[8:4] : value[13:9]) != 16)
+      fail($sformatf("the adapter's buffer did not fill, STATUS %h", value));
+
+    damaged = to_dut_status[side].damaged;
+    to_dut_control[side].retype_credit++;
+    send_more(other, 3);
+    wait_damaged_to_dut(side, damaged + 1);
+    core_cycles(300);
+    if (far_status[side].credits != 0) fail("the credit-only flit turned into payload gave a credit back");
+
     far_control[side].overruns++;
     if (trace) note($sformatf("overrun from the %s far end at %0d", side_name(side), cycle));
     far_control[other].lost_allowed++;

@@ -80,6 +80,7 @@ package rta_tb_pkg;
     logic [15:0] drop_nak;
     logic [15:0] corrupt_payload;
     logic [15:0] corrupt_credit;
+    logic [15:0] retype_credit;
     logic [15:0] cuts;
     logic [15:0] gaps;
     logic [15:0] strays;
