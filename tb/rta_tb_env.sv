@@ -403,6 +403,8 @@ module rta_tb_env
   logic [7:0]   tx_limit [2]      = '{default: '0};
   logic [7:0]   tx_seq   [2]      = '{default: '0};
   int           tx_jumps [2]      = '{default: '0};
+  int           tx_payloads [2]   = '{default: '0};
+  int           tx_credits [2]    = '{default: '0};
   longint       payload_start [2] = '{default: '0};
   bit           measuring         = 0;
   logic [7:0]   phase_mask        = '0;
@@ -416,8 +418,10 @@ module rta_tb_env
       if (trace && model_done[side]) print_record($sformatf("%s_tx*", side ? "opt" : "host"), model_record[side]);
       if (tx_done[side] && recording) tx_records[side].push_back(tx_record[side]);
       if (tx_done[side]) tx_limit[side] = tx_record[side].limit;
+      if (tx_done[side] && tx_record[side].kind == TYPE_CREDIT) tx_credits[side]++;
       if (tx_done[side] && tx_record[side].kind == TYPE_PAYLOAD) begin
         if (tx_record[side].seq != tx_seq[side] + 8'd1) tx_jumps[side]++;
+        tx_payloads[side]++;
         tx_seq[side]        = tx_record[side].seq;
         payload_start[side] = tx_record[side].start;
         if (side == HOST && measuring) phase_mask[(payload_start[HOST] - payload_start[OPT]) & 7] = 1;
@@ -1261,6 +1265,47 @@ module rta_tb_env
     retrain(hop == HOST ? 2'b01 : 2'b10, flit_first);
   endtask
 
+  // The hop is idle and the transmitter toward it holds all 16 credits.
+  // Every flit toward the hop is lost until those credits are spent, and the
+  // buffer that feeds the transmitter fills behind them, so the other far end
+  // has no credit either. After the retrain the lost flits and the buffered
+  // ones must reach the far end once each and in order.
+  task automatic retrain_after_idle_loss(int hop, bit flit_first);
+    int          other;
+    int          sent;
+    logic [31:0] sink;
+    logic [31:0] duplicates;
+    logic [31:0] value;
+    other = 1 - hop;
+    stop_sources();
+    wait_quiet();
+    sent       = tx_payloads[hop];
+    sink       = far_status[hop].sink_index;
+    duplicates = far_status[hop].duplicates;
+
+    core_edge();
+    lose_all(hop, 0, 1);
+    send_more(other, 32);
+    for (int i = 0; i < 4000 && far_status[other].credits != 0; i++) @(posedge clk_core);
+    core_cycles(300);
+    cfg_edge();
+    axil.read(REG_STATUS, value);
+    if (tx_payloads[hop] - sent != 16)
+      fail($sformatf("%0d flits left toward the %s hop in the loss, 16 expected", tx_payloads[hop] - sent,
+                     side_name(hop)));
+    if (far_status[other].credits != 0 || (other == HOST ? value[8:4] : value[13:9]) != 16)
+      fail($sformatf("the %s far end kept %0d credits, STATUS %h", side_name(other), far_status[other].credits, value));
+    lose_all(hop, 0, 0);
+
+    retrain(hop == HOST ? 2'b01 : 2'b10, flit_first);
+    for (int i = 0; i < 4000 && far_status[hop].sink_index != sink + 32; i++) @(posedge clk_core);
+    if (far_status[hop].sink_index != sink + 32)
+      fail($sformatf("the %s far end received %0d of the 32 flits after the retrain", side_name(hop),
+                     far_status[hop].sink_index - sink));
+    if (far_status[hop].duplicates != duplicates)
+      fail($sformatf("a flit reached the %s far end twice after the retrain", side_name(hop)));
+  endtask
+
   task automatic test_retrain();
     send_unlimited();
     core_cycles(300);
@@ -1286,7 +1331,10 @@ module rta_tb_env
       retrain_after_loss(hop, 1, hop != HOST);
       core_cycles(300);
     end
-    core_cycles(200);
+    retrain_after_idle_loss(OPT, 0);
+    retrain_after_idle_loss(HOST, 1);
+    send_unlimited();
+    core_cycles(500);
     stop_sources();
     wait_quiet();
     check_delivery();
