@@ -1137,6 +1137,80 @@ module rta_tb_env
     stop_sources();
     wait_quiet();
     check_delivery();
+
+    // credit returns lost with the receiver idle, then a retrain
+    lost_credit_returns(HOST);
+    lost_credit_returns(OPT);
+    send_unlimited();
+    core_cycles(500);
+    stop_sources();
+    wait_quiet();
+    check_delivery();
+  endtask
+
+  // The far end on this side spends its 16 credits and the adapter keeps
+  // and forwards every flit. Every credit-only flit that the adapter sends
+  // back in the next LOSS_WINDOW cycles is lost, the first one and the idle
+  // refreshes, so the far end waits with no credit and nothing acked. The
+  // hop then retrains, and the refresh that the retrain end requests must
+  // bring back the credits and the acks within CREDIT_BACK_CYCLES of the
+  // report, which counts three cycles until the core side reads it, eleven
+  // to beat 7 of the credit-only flit at the port, the channel, and two for
+  // the far end's input and verdict.
+  localparam int LOSS_WINDOW        = 700;
+  localparam int CREDIT_BACK_CYCLES = 3 + 11 + FROM_ADAPTER + 2;
+
+  task automatic lost_credit_returns(int side);
+    int          other;
+    int          credit_flits;
+    logic [31:0] kept;
+    logic [31:0] dropped;
+    int          taken;
+    longint      report;
+    other = 1 - side;
+    credit_flits = tx_credits[side];
+    kept         = far_status[other].kept;
+    dropped      = from_dut_status[side].dropped;
+
+    core_edge();
+    lose_all(side, 0, 1);
+    send_more(side, 24);
+    for (int i = 0; i < 4000 && far_status[other].kept != kept + 16; i++) @(posedge clk_core);
+    core_cycles(LOSS_WINDOW);
+    if (far_status[other].kept != kept + 16 || far_status[side].credits != 0 || far_status[side].unacked != 16)
+      fail($sformatf("%s far end: %0d credits and %0d unacknowledged after the lost returns, 0 and 16 expected",
+                     side_name(side), far_status[side].credits, far_status[side].unacked));
+    if (tx_credits[side] - credit_flits < 3 || from_dut_status[side].dropped - dropped != tx_credits[side] - credit_flits)
+      fail($sformatf("%0d credit-only flits toward the %s side, %0d of them lost, 3 or more expected and all lost",
+                     tx_credits[side] - credit_flits, side_name(side), from_dut_status[side].dropped - dropped));
+
+    // retrain of the failing hop
+    to_dut_control[side].down   = 1;
+    from_dut_control[side].down = 1;
+    lose_all(side, 0, 0);
+    far_control[side].hold      = 1;
+    manager_control[side].retraining = 1;
+    wait_peer(other, 1);
+    core_cycles(100);
+    to_dut_control[side].down   = 0;
+    from_dut_control[side].down = 0;
+    taken = manager_status[side].messages_sent;
+    manager_control[side].retraining = 0;
+    for (int i = 0; i < 1000 && manager_status[side].messages_sent == taken; i++) @(posedge clk_core);
+    report = cycle;
+    for (int i = 0; i < 1000 && (far_status[side].credits != 16 || far_status[side].unacked != 0); i++)
+      @(posedge clk_core);
+    note($sformatf("credits and acks back at the %s far end %0d cycles after the retrain end was reported",
+                   side_name(side), cycle - report));
+    if (far_status[side].credits != 16 || far_status[side].unacked != 0 || cycle - report > CREDIT_BACK_CYCLES)
+      fail($sformatf("%s far end: %0d credits and %0d unacknowledged %0d cycles after the retrain end, 16 and 0 within %0d expected",
+                     side_name(side), far_status[side].credits, far_status[side].unacked, cycle - report,
+                     CREDIT_BACK_CYCLES));
+    far_control[side].hold = 0;
+    far_control[side].retrain_ends++;
+    wait_peer(other, 0);
+    wait_quiet();
+    check_delivery();
   endtask
 
   // ==========================================================================
