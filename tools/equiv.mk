@@ -10,9 +10,9 @@ EQUIV_RTL_DIR      ?= rtl
 EQUIV_THREADS      := 4
 EQUIV_BUDGET_S     := 600
 
-# Eight ticks cover each reset's pin register and two stages, and the
-# two-stage crossing of the sideband FIFO resets.
-EQUIV_RESET_CYCLES := 8
+# Twelve ticks cover each reset's pin register and two stages, and the
+# sideband FIFO reset's request and answer, each through two stages.
+EQUIV_RESET_CYCLES := 12
 
 EQUIV_RTL     := $(EQUIV_RTL_DIR)/rta_pkg.sv \
                  $(filter-out $(EQUIV_RTL_DIR)/rta_pkg.sv,$(sort $(wildcard $(EQUIV_RTL_DIR)/*.sv)))
@@ -38,7 +38,7 @@ EQUIV_LIB_LIST  = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUI
 equiv-inputs:
 	@rm -rf $(EQUIV_DIR)/in
 	@mkdir -p $(EQUIV_DIR)/in
-	@grep ' rtl/' $(EQUIV_SYNTH_STAMP) | sed 's| rtl/| $(EQUIV_RTL_DIR)/|' > $(EQUIV_DIR)/rtl.sha256
+	@grep ' $(EQUIV_RTL_DIR)/' $(EQUIV_SYNTH_STAMP) > $(EQUIV_DIR)/rtl.sha256
 	@ls $(EQUIV_RTL) | sort > $(EQUIV_DIR)/rtl.files
 	@awk '{print $$2}' $(EQUIV_DIR)/rtl.sha256 | sort | cmp -s - $(EQUIV_DIR)/rtl.files \
 	  && sha256sum --check --quiet $(EQUIV_DIR)/rtl.sha256 \

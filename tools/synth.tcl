@@ -2,8 +2,8 @@
 # synth.tcl : gatesyn synthesis of rta at the slow corner
 # ==============================================================================
 
-# gatesyn tools/synth.tcl NETLIST REPORT_DIR THREADS [STAGING_ENTRIES]
-lassign $argv netlist report_dir threads staging
+# gatesyn tools/synth.tcl NETLIST REPORT_DIR THREADS RTL_DIR [STAGING_ENTRIES]
+lassign $argv netlist report_dir threads rtl_dir staging
 source flow/settings.tcl
 
 # ==============================================================================
@@ -29,7 +29,8 @@ set_thread_count $threads
 
 # The package first; the macros' behavioural models stay out, so the
 # macros remain instances of their Liberty cells.
-set sources [concat rtl/rta_pkg.sv [lsort [lsearch -all -inline -not [glob rtl/*.sv] rtl/rta_pkg.sv]]]
+set package $rtl_dir/rta_pkg.sv
+set sources [concat $package [lsort [lsearch -all -inline -not [glob $rtl_dir/*.sv] $package]]]
 if {$staging ne ""} {
   read_rtl -top $design -parameter STAGING_ENTRIES=$staging {*}$sources
 } else {

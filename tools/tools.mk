@@ -3,10 +3,11 @@
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
-# Synthesis: $(1) netlist, $(2) report folder, $(3) threads
+# Synthesis: $(1) netlist, $(2) report folder, $(3) threads, $(4) RTL folder
+# when it is not rtl/
 # ------------------------------------------------------------------------------
 
-synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(STAGING_ENTRIES) > $(2)/synth.log 2>&1 \
+synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(or $(4),rtl) $(STAGING_ENTRIES) > $(2)/synth.log 2>&1 \
              || { tail -n 30 $(2)/synth.log; exit 1; }
 
 # ------------------------------------------------------------------------------
