@@ -140,6 +140,8 @@ module rta_tb_env
   // simulation never has to order edges of the two clocks in one time step.
   localparam real SB_PERIOD_NS = 5.0;
 
+  real sb_rises [$];
+
   initial begin
     real base_ns;
     real edge_ns;
@@ -154,6 +156,10 @@ module rta_tb_env
       end
       #(edge_ns - $realtime);
       clk_sb  = ~clk_sb;
+      if (clk_sb) begin
+        sb_rises.push_back($realtime);
+        if (sb_rises.size() > 8) void'(sb_rises.pop_front());
+      end
       base_ns += SB_PERIOD_NS / 2.0;
     end
   end
@@ -1418,23 +1424,64 @@ module rta_tb_env
   // ==========================================================================
   // Test: each reset alone in mid-traffic
   // ==========================================================================
-  // A core reset lasts five clk_sb periods, over the four that the sideband
-  // side of each FIFO needs to see it.
-  localparam int CORE_RESET_CYCLES = 27;
+  // A long core reset lasts five clk_sb periods. The short ones last three
+  // clk_core cycles, and start one more clk_core cycle after a clk_sb rising
+  // edge each time, so that some of them fall between two clk_sb edges.
+  localparam int CORE_RESET_CYCLES  = 27;
+  localparam int SHORT_RESET_CYCLES = 3;
+  localparam int SHORT_RESET_PHASES = 6;
 
   // Beats forced onto both receive ports from the first cycle after the pin
   // rises, on into the cycles in which the hops are in init.
   localparam int INIT_BEATS = 12;
 
+  int stray_peer_states = 0;
+
+  // After a core reset the adapter sends LINK_INIT_REQ once on each side and
+  // nothing else, and both hops stay in init until the link managers answer,
+  // which they hold back here. in_flight tells whether a far end's flits were
+  // still in the channel when its link manager reset it, so that they reach
+  // the adapter in init and the link managers' drain is seen to matter.
+  task automatic link_init_after_reset(int requests [2], int peers [2], output bit in_flight);
+    bit seen [2];
+    seen      = '{0, 0};
+    in_flight = 0;
+    for (int i = 0; i < 20000 && !(seen[HOST] && seen[OPT]); i++) begin
+      @(posedge clk_core);
+      for (int side = 0; side < 2; side++)
+        if (!seen[side] && manager_status[side].init_requests != requests[side]) begin
+          seen[side] = 1;
+          if (!to_dut_status[side].empty) in_flight = 1;
+        end
+    end
+    for (int side = 0; side < 2; side++)
+      if (!seen[side]) fail($sformatf("no LINK_INIT_REQ on the %s side after the core reset", side_name(side)));
+
+    core_cycles(100);
+    check_hops(2'd0, 2'd0);
+    for (int side = 0; side < 2; side++) begin
+      if (manager_status[side].init_requests != requests[side] + 1)
+        fail($sformatf("%0d LINK_INIT_REQ on the %s side after the core reset, 1 expected",
+                       manager_status[side].init_requests - requests[side], side_name(side)));
+      stray_peer_states += manager_status[side].peer_messages - peers[side];
+      manager_control[side].hold_answer = 0;
+    end
+    wait_link_up();
+    monitor_on = 1;
+  endtask
+
   // A core reset loses what the adapter holds, so each sink accepts one gap
   // in its flit numbers until the link is up again.
-  task automatic core_reset(bit write_access);
+  task automatic core_reset(bit write_access, output bit in_flight);
     int          requests [2];
+    int          peers    [2];
     logic [31:0] value;
     for (int side = 0; side < 2; side++) begin
       requests[side] = manager_status[side].init_requests;
+      peers[side]    = manager_status[side].peer_messages;
       far_control[side].allow_gap = 1;
-      manager_control[side].hold_done = 1;
+      manager_control[side].hold_done   = 1;
+      manager_control[side].hold_answer = 1;
       manager_control[side].fillers += 3;
     end
     core_edge();
@@ -1461,14 +1508,7 @@ module rta_tb_env
       end
     join
 
-    for (int i = 0; i < 20000 && (manager_status[HOST].init_requests == requests[HOST]
-                                  || manager_status[OPT].init_requests == requests[OPT]); i++)
-      @(posedge clk_core);
-    for (int side = 0; side < 2; side++)
-      if (manager_status[side].init_requests == requests[side])
-        fail($sformatf("no LINK_INIT_REQ on the %s side after the core reset", side_name(side)));
-    wait_link_up();
-    monitor_on = 1;
+    link_init_after_reset(requests, peers, in_flight);
     if (!write_access && value != 32'h0000_0055)
       fail($sformatf("CTRL reads %h after the core reset, 00000055 expected", value));
     for (int side = 0; side < 2; side++) begin
@@ -1477,10 +1517,55 @@ module rta_tb_env
     end
   endtask
 
+  // The phase counts clk_core cycles from a clk_sb rising edge to the cycle
+  // in which the pin falls. The core domain is in reset from the third
+  // rising edge after that, for as many cycles as the pin was low.
+  task automatic short_core_reset(int phase, ref int between);
+    int          requests [2];
+    int          peers    [2];
+    logic [31:0] kept     [2];
+    real         reset_from;
+    int          rises;
+    bit          in_flight;
+    for (int side = 0; side < 2; side++) begin
+      requests[side] = manager_status[side].init_requests;
+      peers[side]    = manager_status[side].peer_messages;
+      far_control[side].allow_gap = 1;
+      manager_control[side].hold_answer = 1;
+    end
+    sb_edge();
+    repeat (phase) core_edge();
+    monitor_on = 0;
+    rst_core_n = 0;
+    reset_from = $realtime - SKEW_NS + 3 * period_ns;
+    repeat (SHORT_RESET_CYCLES) core_edge();
+    rst_core_n = 1;
+    core_cycles(SHORT_RESET_CYCLES + 3);
+
+    rises = 0;
+    foreach (sb_rises[i])
+      if (sb_rises[i] > reset_from && sb_rises[i] < reset_from + SHORT_RESET_CYCLES * period_ns) rises++;
+    if (rises == 0) between++;
+    if (trace) note($sformatf("short core reset at phase %0d: %0d clk_sb rising edges inside", phase, rises));
+
+    link_init_after_reset(requests, peers, in_flight);
+    if (!in_flight) fail($sformatf("no flit in flight toward the adapter at the short core reset at phase %0d", phase));
+    for (int side = 0; side < 2; side++) begin
+      far_control[side].allow_gap = 0;
+      kept[side] = far_status[side].kept;
+    end
+    core_cycles(600);
+    for (int side = 0; side < 2; side++)
+      if (far_status[side].kept == kept[side])
+        fail($sformatf("no flit reached the %s far end after the short core reset at phase %0d", side_name(side), phase));
+  endtask
+
   // Every event counter but the timeouts is made non-zero, and must read
   // zero after the core reset, while the link carries clean traffic.
   task automatic test_reset_core();
     logic [31:0] value;
+    int          between;
+    bit          in_flight;
     set_timeout(8'h55);
     send_unlimited();
     core_cycles(300);
@@ -1494,7 +1579,8 @@ module rta_tb_env
       if (value == 0 && index % 8 != 6)
         fail($sformatf("COUNTER%0d is zero before the core reset", index));
     end
-    core_reset(0);
+    core_reset(0, in_flight);
+    if (!in_flight) fail("no flit in flight toward the adapter at the core reset");
     for (int index = 0; index < 16; index++)
       if (index % 8 != 0 && index % 8 != 7) expect_counter(index, 0, "error event after the core reset");
     core_cycles(1000);
@@ -1507,7 +1593,7 @@ module rta_tb_env
     manager_control[OPT].retraining = 1;
     wait_peer(HOST, 1);
     core_cycles(100);
-    core_reset(1);
+    core_reset(1, in_flight);
     wait_peer(HOST, 1);
     check_hops(2'd1, 2'd2);
     core_cycles(200);
@@ -1519,9 +1605,22 @@ module rta_tb_env
     manager_control[OPT].retraining = 0;
     wait_peer(HOST, 0);
     core_cycles(1000);
+
+    // short core resets against every phase of clk_sb
+    between = 0;
+    for (int phase = 0; phase < SHORT_RESET_PHASES; phase++) begin
+      short_core_reset(phase, between);
+      core_cycles(200);
+    end
+    note($sformatf("%0d of %0d short core resets fell between two clk_sb rising edges", between, SHORT_RESET_PHASES));
+    if (between == 0) fail("no short core reset fell between two clk_sb rising edges");
+
     stop_sources();
     wait_quiet();
     check_delivery();
+    if (stray_peer_states != 0)
+      fail($sformatf("%0d PEER_STATE messages after core resets alone, where only a sideband reset sends one",
+                     stray_peer_states));
   endtask
 
   task automatic cfg_reset(bit write_access, logic [31:0] expected);
