@@ -1438,11 +1438,12 @@ module rta_tb_env
   int stray_peer_states = 0;
 
   // After a core reset the adapter sends LINK_INIT_REQ once on each side and
-  // nothing else, and both hops stay in init until the link managers answer,
-  // which they hold back here. in_flight tells whether a far end's flits were
-  // still in the channel when its link manager reset it, so that they reach
-  // the adapter in init and the link managers' drain is seen to matter.
-  task automatic link_init_after_reset(int requests [2], int peers [2], output bit in_flight);
+  // nothing else. With held set the link managers hold back their answer,
+  // and both hops must stay in init until it is let go. in_flight tells
+  // whether a far end's flits were still in the channel when its link
+  // manager reset it, so that they reach the adapter in init and only the
+  // link managers' drain keeps them out of the new link.
+  task automatic link_init_after_reset(int requests [2], int peers [2], bit held, output bit in_flight);
     bit seen [2];
     seen      = '{0, 0};
     in_flight = 0;
@@ -1456,18 +1457,24 @@ module rta_tb_env
     end
     for (int side = 0; side < 2; side++)
       if (!seen[side]) fail($sformatf("no LINK_INIT_REQ on the %s side after the core reset", side_name(side)));
+    monitor_on = 1;
 
-    core_cycles(100);
-    check_hops(2'd0, 2'd0);
+    // A message written after LINK_INIT_REQ arrives within a few clk_sb
+    // cycles, well ahead of the earliest answer after the drain.
+    core_cycles(30);
+    for (int side = 0; side < 2; side++)
+      stray_peer_states += manager_status[side].peer_messages - peers[side];
+    if (held) begin
+      core_cycles(70);
+      check_hops(2'd0, 2'd0);
+    end
     for (int side = 0; side < 2; side++) begin
       if (manager_status[side].init_requests != requests[side] + 1)
         fail($sformatf("%0d LINK_INIT_REQ on the %s side after the core reset, 1 expected",
                        manager_status[side].init_requests - requests[side], side_name(side)));
-      stray_peer_states += manager_status[side].peer_messages - peers[side];
       manager_control[side].hold_answer = 0;
     end
     wait_link_up();
-    monitor_on = 1;
   endtask
 
   // A core reset loses what the adapter holds, so each sink accepts one gap
@@ -1480,9 +1487,8 @@ module rta_tb_env
       requests[side] = manager_status[side].init_requests;
       peers[side]    = manager_status[side].peer_messages;
       far_control[side].allow_gap = 1;
-      manager_control[side].hold_done   = 1;
-      manager_control[side].hold_answer = 1;
-      manager_control[side].fillers += 3;
+      manager_control[side].hold_done = 1;
+      manager_control[side].fillers  += 3;
     end
     core_edge();
     monitor_on = 0;
@@ -1508,7 +1514,7 @@ module rta_tb_env
       end
     join
 
-    link_init_after_reset(requests, peers, in_flight);
+    link_init_after_reset(requests, peers, 0, in_flight);
     if (!write_access && value != 32'h0000_0055)
       fail($sformatf("CTRL reads %h after the core reset, 00000055 expected", value));
     for (int side = 0; side < 2; side++) begin
@@ -1548,7 +1554,7 @@ module rta_tb_env
     if (rises == 0) between++;
     if (trace) note($sformatf("short core reset at phase %0d: %0d clk_sb rising edges inside", phase, rises));
 
-    link_init_after_reset(requests, peers, in_flight);
+    link_init_after_reset(requests, peers, 1, in_flight);
     if (!in_flight) fail($sformatf("no flit in flight toward the adapter at the short core reset at phase %0d", phase));
     for (int side = 0; side < 2; side++) begin
       far_control[side].allow_gap = 0;
@@ -1581,9 +1587,9 @@ module rta_tb_env
     end
     core_reset(0, in_flight);
     if (!in_flight) fail("no flit in flight toward the adapter at the core reset");
+    core_cycles(1000);
     for (int index = 0; index < 16; index++)
       if (index % 8 != 0 && index % 8 != 7) expect_counter(index, 0, "error event after the core reset");
-    core_cycles(1000);
 
     // again during a retrain of the optical hop, which the link manager
     // reports again once the hop is initialized
