@@ -39,10 +39,17 @@ module rta_sb
   // reset until that answer drops again, by which time the sideband side
   // has left reset with its pointers cleared. A sideband reset lasts a
   // clk_sb period at least, so clk_core always samples the answer it raises.
+  //
+  // A side clears its pointers only while the other side is known to be
+  // held, so a cleared pointer never reaches a side that is still reading
+  // or writing. The core side clears on the answer. The sideband side
+  // clears one clk_sb cycle after it answers, by which time clk_core has
+  // seen the answer.
   logic core_request;
   logic request_at_sb;
   logic sb_side_reset;
   logic sb_answer;
+  logic sb_hold;
   logic answer_at_core;
   logic core_side_reset;
 
@@ -72,6 +79,7 @@ module rta_sb
     .q   (answer_at_core)
   );
 
+  assign sb_hold         = sb_side_reset | sb_answer;
   assign core_side_reset = rst_core | core_request | answer_at_core;
   assign active          = ~core_side_reset;
 
@@ -86,12 +94,14 @@ module rta_sb
     .WIDTH (SB_BITS)
   ) u_fifo_in (
     .wr_clk   (clk_sb),
-    .wr_reset (sb_side_reset),
+    .wr_hold  (sb_hold),
+    .wr_clear (sb_answer),
     .wr_valid (sb_in_valid),
     .wr_ready (sb_in_ready),
     .wr_data  (sb_in_data),
     .rd_clk   (clk_core),
-    .rd_reset (core_side_reset),
+    .rd_hold  (core_side_reset),
+    .rd_clear (answer_at_core),
     .rd_valid (in_valid),
     .rd_ready (1'b1),
     .rd_data  (in_data)
@@ -119,12 +129,14 @@ module rta_sb
     .WIDTH (SB_BITS)
   ) u_fifo_out (
     .wr_clk   (clk_core),
-    .wr_reset (core_side_reset),
+    .wr_hold  (core_side_reset),
+    .wr_clear (answer_at_core),
     .wr_valid (out_write),
     .wr_ready (out_room),
     .wr_data  (out_message),
     .rd_clk   (clk_sb),
-    .rd_reset (sb_side_reset),
+    .rd_hold  (sb_hold),
+    .rd_clear (sb_answer),
     .rd_valid (sb_out_valid),
     .rd_ready (sb_out_ready),
     .rd_data  (sb_out_data)

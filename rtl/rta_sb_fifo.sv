@@ -7,14 +7,16 @@ module rta_sb_fifo #(
 ) (
   // ---------------------------------------------------------------- write side
   input  logic             wr_clk,
-  input  logic             wr_reset,
+  input  logic             wr_hold,
+  input  logic             wr_clear,
   input  logic             wr_valid,
   output logic             wr_ready,
   input  logic [WIDTH-1:0] wr_data,
 
   // ---------------------------------------------------------------- read side
   input  logic             rd_clk,
-  input  logic             rd_reset,
+  input  logic             rd_hold,
+  input  logic             rd_clear,
   output logic             rd_valid,
   input  logic             rd_ready,
   output logic [WIDTH-1:0] rd_data
@@ -45,12 +47,12 @@ module rta_sb_fifo #(
   // full when the pointers differ in the two top Gray bits only
   assign rd_gray_at_wr  = wr_settle[1] ? rd_gray_synced : 3'd0;
   assign full           = (wr_gray == {~rd_gray_at_wr[2:1], rd_gray_at_wr[0]});
-  assign wr_ready       = ~wr_reset & ~full;
+  assign wr_ready       = ~wr_hold & ~full;
   assign write          = wr_valid & wr_ready;
   assign wr_binary_next = wr_binary + 3'd1;
 
   always_ff @(posedge wr_clk) begin
-    if (wr_reset) begin
+    if (wr_clear) begin
       wr_binary <= '0;
       wr_gray   <= '0;
     end else if (write) begin
@@ -75,9 +77,9 @@ module rta_sb_fifo #(
   );
 
   // The synchronizer has no reset, so its output reads zero for two cycles
-  // after a reset of this side, as if both of its stages had been reset.
+  // after this side is released, as if both of its stages had been reset.
   always_ff @(posedge wr_clk) begin
-    if (wr_reset) begin
+    if (wr_hold) begin
       wr_settle <= 2'b00;
     end else begin
       wr_settle <= {wr_settle[0], 1'b1};
@@ -90,12 +92,12 @@ module rta_sb_fifo #(
 
   assign wr_gray_at_rd  = rd_settle[1] ? wr_gray_synced : 3'd0;
   assign empty          = (rd_gray == wr_gray_at_rd);
-  assign rd_valid       = ~rd_reset & ~empty;
+  assign rd_valid       = ~rd_hold & ~empty;
   assign read           = rd_valid & rd_ready;
   assign rd_binary_next = rd_binary + 3'd1;
 
   always_ff @(posedge rd_clk) begin
-    if (rd_reset) begin
+    if (rd_clear) begin
       rd_binary <= '0;
       rd_gray   <= '0;
     end else if (read) begin
@@ -117,7 +119,7 @@ module rta_sb_fifo #(
   );
 
   always_ff @(posedge rd_clk) begin
-    if (rd_reset) begin
+    if (rd_hold) begin
       rd_settle <= 2'b00;
     end else begin
       rd_settle <= {rd_settle[0], 1'b1};
