@@ -117,8 +117,8 @@ beat0[1:0]   type      ``01`` payload flit, ``10`` credit-only flit;
 beat0[7:2]   reserved
 beat0[15:8]  seq       sequence number (payload flits; zero otherwise)
 beat0[23:16] tcount    transmission count (every flit, Section 4.2)
-beat0[31:24] limit     credit limit of the sender's receive buffer, as it
-                       stands when beat 0 is filled (Section 5.4)
+beat0[31:24] limit     credit limit of the sender's receive buffer, from the
+                       status when beat 0 is filled (Sections 4.5 and 5.4)
 ============ ========= ==================================================
 
 The trailer fields are listed below.
@@ -154,8 +154,10 @@ the bit that left, exclusive-or the data bit, is one. The final value is the
 Credits count receive-buffer slots. Each direction has a 16-slot buffer. A
 receiver keeps a cumulative freed count (8 bits, modulo 256, zero after
 reset) and advertises ``limit = 16 + freed`` in the header and the trailer of
-every flit it sends. The trailer's copy is filled seven beats later, so it is
-never older than the header's, and a receiver applies the trailer's copy. A
+every flit it sends. Both copies come from the status, whose limit is frozen
+during the other hop's retrain (Section 4.6). The trailer's copy is filled
+seven beats later, so it is never older than the header's, and a receiver
+applies the trailer's copy. A
 sender keeps a cumulative spent count and may start a sequenced transmission
 while ``limit - spent`` (modulo 256) is at least one. Every sequenced
 transmission spends one credit, new or replayed. Credit-only flits spend
@@ -379,10 +381,39 @@ side in the same way as the write pointer reaches the read side, and each
 side's view of the other side's pointer reads zero while its own side is in
 reset and for two cycles after.
 
-``LINK_INIT_REQ`` is sent after ``rst_core_n``, and ``PEER_STATE`` only after a
-sideband reset. When both resets end together, as at power-on,
-``LINK_INIT_REQ`` is followed by ``PEER_STATE``. A ``PEER_STATE`` carries the
-other hop's state as it stands after the cycle in which it is written.
+``LINK_INIT_REQ`` is sent after ``rst_core_n``. ``PEER_STATE`` is sent after
+every reset of the sideband FIFOs, which a core reset includes, so after a
+core reset ``LINK_INIT_REQ`` is followed by ``PEER_STATE``. A message decided
+while the core side of its FIFO is in reset waits until that side is out of
+reset and the FIFO has room. A ``PEER_STATE`` carries the other hop's state as
+it stands after the cycle in which it is written.
+
+4.8 Replay credit reserve (ECO revision)
+----------------------------------------
+
+The adapter is built in two revisions that differ only in ``CTRL.RESERVE``.
+In the base revision the bit reads 0 and has no effect. In the ECO revision
+it is a read-write bit, reset by ``rst_cfg_n`` to 0. While it is 0 the two
+revisions behave alike at every port.
+
+While ``RESERVE`` is 1, the optical-side transmitter grants a new payload
+flit only when at least two far-side credits remain, that is when ``limit -
+spent`` modulo 256 is neither 0 nor 1 in the decision cycle. A replayed flit
+still needs one credit, so a pending replay may spend the last one. When the
+reserve alone holds back a new flit, a credit-only flit is chosen if the
+status is dirty, as when no credit remains. The host-side transmitter is not
+affected.
+
+The reserve keeps a replay from waiting for a credit that new flits have
+spent. It does not return a credit that the far receiver never frees. It
+leaves 15 credits for new flits, so with the far end taking its whole
+112-cycle share of the 128-cycle loop, the optical-side rate falls to 15
+flits a loop, 8.53 cycles per flit, while the bit is set. A far receiver that
+frees no credit for a failed flit loses one credit for each such flit, and
+after 15 of them the reserve holds back every new flit. The bit is read by the
+transmitter through the synchronous ``clk_cfg`` to ``clk_core`` path, so a
+write takes effect from the first ``clk_core`` decision after the
+``clk_cfg`` edge that performs it.
 
 5. Timing at the link ports
 ===========================
@@ -506,7 +537,10 @@ in the status from cycle ``r + 3``.
 
 With the returning transmitter idle, a credit freed by reading a flit's last
 beat out of the buffer leaves in the header of a credit-only flit, whose beat 0
-is at the port six cycles after the read. The latency is counted to the first
+is at the port six cycles after the read. Idle means that no flit is at the
+mux and no replay is pending from the read to the grant. A flit that is
+already on its way, such as the credit-only flit that carries the ack of the
+flit just forwarded, carries the credit in its trailer instead (below). The latency is counted to the first
 beat at the port whose limit field, header or trailer, includes the credit:
 
 =========== =============================================================
@@ -551,8 +585,11 @@ Reset          Effect
                lost, sequence numbers, transmission counts, credits and
                counters return to zero, and both hops go to init. Link
                transmit ports send nothing and receive ports drop every
-               beat. Both sideband FIFOs of each side are reset, so their
-               ports are not ready and messages in them are lost. The
+               beat. Both sideband FIFOs of each side are reset, so messages
+               in them are lost. Their sideband ports follow the sideband
+               side's reset, which begins two to three ``clk_sb`` edges after
+               the core domain's, and a message accepted in that gap is lost
+               too. The
                AXI4-Lite port accepts no transfer while the core domain is in
                reset. ``CTRL`` keeps its value. After the reset the adapter
                requests link initialization on both sides (Section 4.6), and
@@ -575,7 +612,11 @@ core side raises a reset request that reaches the sideband side through a
 two-stage synchronizer, and holds it until the sideband side's answer comes
 back through another. The sideband side is in reset while ``rst_sb_n`` is
 applied or the request is seen, and its answer follows that state one
-``clk_sb`` cycle later. The core side is in reset while the core domain is,
+``clk_sb`` cycle later. A side clears its FIFO pointers only while the other
+side is known to be in reset: the core side while it sees the answer, and the
+sideband side one ``clk_sb`` cycle after it raises the answer, which
+``clk_core`` has seen by then. A cleared pointer therefore never reaches a
+side that is still reading or writing. The core side is in reset while the core domain is,
 while its request is raised, and while the answer is seen. After a core reset
 the sideband side therefore leaves reset first, when the request drops, and
 the core side leaves about two ``clk_core`` cycles after the answer drops.
@@ -602,8 +643,8 @@ while no read request is held, no read response is pending and both domains
 are out of reset. The read value is sampled at the end of the cycle after the
 address was accepted, and ``axil_rvalid`` rises in the next cycle.
 
-A write strobe bit enables its byte lane. ``CTRL.TIMEOUT`` lies in lane 0 and
-``COUNT_CLEAR`` uses lanes 0 and 1.
+A write strobe bit enables its byte lane. ``CTRL.TIMEOUT`` lies in lane 0,
+``CTRL.RESERVE`` in lane 1, and ``COUNT_CLEAR`` uses lanes 0 and 1.
 
 The AXI4-Lite outputs change only at ``clk_cfg`` rising edges. The core domain
 counts as in reset for a ``clk_cfg`` cycle if it was in reset in the last
@@ -634,8 +675,9 @@ Bits    Field       Description
 ======= =========== ===========================================================
 7:0     TIMEOUT     replay timeout, ``(TIMEOUT + 1) x 16`` ``clk_core`` cycles
                     (16 to 4096)
-8       RESERVE     replay credit reserve on the optical side; in this
-                    revision reads 0 and ignores writes
+8       RESERVE     replay credit reserve on the optical side (Section
+                    4.8); reads 0 and ignores writes in the base revision,
+                    resets to 0 in the ECO revision
 31:9    reserved    reads 0
 ======= =========== ===========================================================
 
