@@ -4,7 +4,7 @@
 module ref_coord (
   input  logic            clock,
   input  logic            core_reset,
-  input  logic            sb_reset_seen,
+  input  logic            fifo_held,
 
   input  logic [1:0]      inbound_valid,
   input  logic [1:0][31:0] inbound_data,
@@ -86,7 +86,7 @@ module ref_coord (
     end else begin
       hop_state <= next_state;
       for (int side = 0; side < 2; side++) begin
-        if (sb_reset_seen) begin
+        if (fifo_held) begin
           peer_pending[side] <= 1'b1;
           init_pending[side] <= init_pending[side] || next_state[side] == HOP_INIT;
         end else begin

@@ -141,14 +141,13 @@ module rta_ref #(
   logic       core_reset;
   logic       cfg_reset;
   logic       sb_reset;
-  logic       core_request     = 1'b1;
-  logic [1:0] request_at_sb    = 2'b11;
-  logic       sb_answer        = 1'b1;
-  logic [1:0] answer_at_core   = 2'b11;
-  logic       sb_pin_answer    = 1'b1;
-  logic [1:0] sb_reset_at_core = 2'b11;
-  logic       core_fifo_reset;
-  logic       sb_fifo_reset;
+  logic       core_request   = 1'b1;
+  logic [1:0] request_at_sb  = 2'b11;
+  logic       sb_answer      = 1'b1;
+  logic [1:0] answer_at_core = 2'b11;
+  logic       sb_side_reset;
+  logic       sb_fifo_hold;
+  logic       core_fifo_hold;
 
   ref_reset_sync u_core_reset (.clock(clk_core), .reset_pin_n(rst_core_n), .in_reset(core_reset));
   ref_reset_sync u_cfg_reset  (.clock(clk_cfg),  .reset_pin_n(rst_cfg_n),  .in_reset(cfg_reset));
@@ -160,18 +159,21 @@ module rta_ref #(
       core_request <= 1'b1;
     else if (answer_at_core[1])
       core_request <= 1'b0;
-    answer_at_core   <= {answer_at_core[0], sb_answer};
-    sb_reset_at_core <= {sb_reset_at_core[0], sb_pin_answer};
+    answer_at_core <= {answer_at_core[0], sb_answer};
   end
 
   always @(posedge clk_sb) begin
     request_at_sb <= {request_at_sb[0], core_request};
-    sb_answer     <= sb_reset || request_at_sb[1];
-    sb_pin_answer <= sb_reset;
+    sb_answer     <= sb_side_reset;
   end
 
-  assign sb_fifo_reset   = sb_reset || request_at_sb[1];
-  assign core_fifo_reset = core_reset || core_request || answer_at_core[1];
+  // Each side clears its pointers while it knows the other side to be held:
+  // the core side while it sees the answer, the sideband side while its
+  // answer is up. The sideband side is held for that last answer cycle too,
+  // so that no transfer meets the clear.
+  assign sb_side_reset  = sb_reset || request_at_sb[1];
+  assign sb_fifo_hold   = sb_side_reset || sb_answer;
+  assign core_fifo_hold = core_reset || core_request || answer_at_core[1];
 
   // ==========================================================================
   // Sideband
@@ -185,37 +187,37 @@ module rta_ref #(
   logic [1:0]       retrain_end;
 
   ref_sb_fifo u_host_in (
-    .write_clock (clk_sb),           .write_reset (sb_fifo_reset),
+    .write_clock (clk_sb),           .write_hold  (sb_fifo_hold),      .write_clear (sb_answer),
     .write_valid (sb_host_in_valid), .write_ready (sb_host_in_ready), .write_data (sb_host_in_data),
-    .read_clock  (clk_core),         .read_reset  (core_fifo_reset),
+    .read_clock  (clk_core),         .read_hold   (core_fifo_hold),    .read_clear  (answer_at_core[1]),
     .read_valid  (inbound_valid[0]), .read_ready  (1'b1),             .read_data  (inbound_data[0])
   );
 
   ref_sb_fifo u_opt_in (
-    .write_clock (clk_sb),           .write_reset (sb_fifo_reset),
+    .write_clock (clk_sb),           .write_hold  (sb_fifo_hold),      .write_clear (sb_answer),
     .write_valid (sb_opt_in_valid),  .write_ready (sb_opt_in_ready),  .write_data (sb_opt_in_data),
-    .read_clock  (clk_core),         .read_reset  (core_fifo_reset),
+    .read_clock  (clk_core),         .read_hold   (core_fifo_hold),    .read_clear  (answer_at_core[1]),
     .read_valid  (inbound_valid[1]), .read_ready  (1'b1),             .read_data  (inbound_data[1])
   );
 
   ref_sb_fifo u_host_out (
-    .write_clock (clk_core),          .write_reset (core_fifo_reset),
+    .write_clock (clk_core),          .write_hold  (core_fifo_hold),    .write_clear (answer_at_core[1]),
     .write_valid (outbound_valid[0]), .write_ready (outbound_ready[0]), .write_data (outbound_data[0]),
-    .read_clock  (clk_sb),            .read_reset  (sb_fifo_reset),
+    .read_clock  (clk_sb),            .read_hold   (sb_fifo_hold),      .read_clear  (sb_answer),
     .read_valid  (sb_host_out_valid), .read_ready  (sb_host_out_ready), .read_data  (sb_host_out_data)
   );
 
   ref_sb_fifo u_opt_out (
-    .write_clock (clk_core),          .write_reset (core_fifo_reset),
+    .write_clock (clk_core),          .write_hold  (core_fifo_hold),    .write_clear (answer_at_core[1]),
     .write_valid (outbound_valid[1]), .write_ready (outbound_ready[1]), .write_data (outbound_data[1]),
-    .read_clock  (clk_sb),            .read_reset  (sb_fifo_reset),
+    .read_clock  (clk_sb),            .read_hold   (sb_fifo_hold),      .read_clear  (sb_answer),
     .read_valid  (sb_opt_out_valid),  .read_ready  (sb_opt_out_ready),  .read_data  (sb_opt_out_data)
   );
 
   ref_coord u_coord (
     .clock          (clk_core),
     .core_reset     (core_reset),
-    .sb_reset_seen  (sb_reset_at_core[1]),
+    .fifo_held      (core_fifo_hold),
     .inbound_valid  (inbound_valid),
     .inbound_data   (inbound_data),
     .outbound_ready (outbound_ready),
