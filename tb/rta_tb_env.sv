@@ -842,6 +842,7 @@ module rta_tb_env
     for (int step = 0; step < 8; step++) begin
       longint     read_cycle;
       longint     return_cycle;
+      longint     return_start;
       longint     busy_until;
       logic [7:0] target;
       bit         found;
@@ -868,18 +869,22 @@ module rta_tb_env
         record = tx_records[side][i];
         if (!found && record.start > read_cycle && 8'(record.header_limit - target) < 8'd128) begin
           return_cycle = record.start;
+          return_start = record.start;
           found = 1;
         end
         if (!found && record.finish > read_cycle && 8'(record.limit - target) < 8'd128) begin
           return_cycle = record.finish;
+          return_start = record.start;
           found = 1;
         end
         if (!found) busy_until = record.finish;
       end
       if (!found) fail("the freed credit did not come back");
 
-      // Only returns with the transmitter idle from the read on count.
-      if (busy_until < read_cycle) begin
+      // Only returns with the transmitter idle count: no flit at the mux
+      // from the read to the returning flit's grant, two cycles ahead of
+      // the port.
+      if (busy_until - 2 < read_cycle && return_start - 2 >= read_cycle) begin
         int latency;
         latency = int'(return_cycle - read_cycle);
         note($sformatf("credit of the %s buffer back %0d cycles after the read", side_name(side), latency));
@@ -1435,11 +1440,10 @@ module rta_tb_env
   // rises, on into the cycles in which the hops are in init.
   localparam int INIT_BEATS = 12;
 
-  int stray_peer_states = 0;
-
-  // After a core reset the adapter sends LINK_INIT_REQ once on each side and
-  // nothing else. With held set the link managers hold back their answer,
-  // and both hops must stay in init until it is let go. in_flight tells
+  // After a core reset the adapter sends LINK_INIT_REQ and then PEER_STATE
+  // once on each side, because the core reset also resets the sideband
+  // FIFOs. With held set the link managers hold back their answer, and both
+  // hops must stay in init until it is let go. in_flight tells
   // whether a far end's flits were still in the channel when its link
   // manager reset it, so that they reach the adapter in init and only the
   // link managers' drain keeps them out of the new link.
@@ -1459,11 +1463,9 @@ module rta_tb_env
       if (!seen[side]) fail($sformatf("no LINK_INIT_REQ on the %s side after the core reset", side_name(side)));
     monitor_on = 1;
 
-    // A message written after LINK_INIT_REQ arrives within a few clk_sb
-    // cycles, well ahead of the earliest answer after the drain.
+    // PEER_STATE follows within a few clk_sb cycles, well ahead of the
+    // earliest answer after the drain, and reports the other hop in init.
     core_cycles(30);
-    for (int side = 0; side < 2; side++)
-      stray_peer_states += manager_status[side].peer_messages - peers[side];
     if (held) begin
       core_cycles(70);
       check_hops(2'd0, 2'd0);
@@ -1472,6 +1474,10 @@ module rta_tb_env
       if (manager_status[side].init_requests != requests[side] + 1)
         fail($sformatf("%0d LINK_INIT_REQ on the %s side after the core reset, 1 expected",
                        manager_status[side].init_requests - requests[side], side_name(side)));
+      if (manager_status[side].peer_messages != peers[side] + 1 || manager_status[side].peer_state != 0)
+        fail($sformatf("%0d PEER_STATE on the %s side after the core reset, last %0d, 1 showing no retrain expected",
+                       manager_status[side].peer_messages - peers[side], side_name(side),
+                       manager_status[side].peer_state));
       manager_control[side].hold_answer = 0;
     end
     wait_link_up();
@@ -1624,9 +1630,6 @@ module rta_tb_env
     stop_sources();
     wait_quiet();
     check_delivery();
-    if (stray_peer_states != 0)
-      fail($sformatf("%0d PEER_STATE messages after core resets alone, where only a sideband reset sends one",
-                     stray_peer_states));
   endtask
 
   task automatic cfg_reset(bit write_access, logic [31:0] expected);
