@@ -1572,8 +1572,9 @@ module rta_tb_env
         fail($sformatf("no flit reached the %s far end after the short core reset at phase %0d", side_name(side), phase));
   endtask
 
-  // Every event counter but the timeouts is made non-zero, and must read
-  // zero after the core reset, while the link carries clean traffic.
+  // Before the first long core reset every event counter but the timeouts is
+  // made non-zero, and each must read zero after it while the link carries
+  // clean traffic.
   task automatic test_reset_core();
     logic [31:0] value;
     int          between;
@@ -1581,6 +1582,17 @@ module rta_tb_env
     set_timeout(8'h55);
     send_unlimited();
     core_cycles(300);
+
+    // short core resets against every phase of clk_sb
+    between = 0;
+    for (int phase = 0; phase < SHORT_RESET_PHASES; phase++) begin
+      short_core_reset(phase, between);
+      core_cycles(200);
+    end
+    note($sformatf("%0d of %0d short core resets fell between two clk_sb rising edges", between, SHORT_RESET_PHASES));
+    if (between == 0) fail("no short core reset fell between two clk_sb rising edges");
+
+    // long core resets with every error counter non-zero
     for (int side = 0; side < 2; side++) begin
       to_dut_control[side].corrupt_payload++;
       from_dut_control[side].corrupt_payload++;
@@ -1617,16 +1629,6 @@ module rta_tb_env
     manager_control[OPT].retraining = 0;
     wait_peer(HOST, 0);
     core_cycles(1000);
-
-    // short core resets against every phase of clk_sb
-    between = 0;
-    for (int phase = 0; phase < SHORT_RESET_PHASES; phase++) begin
-      short_core_reset(phase, between);
-      core_cycles(200);
-    end
-    note($sformatf("%0d of %0d short core resets fell between two clk_sb rising edges", between, SHORT_RESET_PHASES));
-    if (between == 0) fail("no short core reset fell between two clk_sb rising edges");
-
     stop_sources();
     wait_quiet();
     check_delivery();

@@ -20,17 +20,22 @@ module rta_tb_port_monitor
 );
 
   longint       cycle   = 0;
+  bit           armed   = 0;
   bit           open    = 0;
   int           beat    = 0;
   flit_record_t current = '0;
 
-  // Every sample is of the cycle before the edge.
+  // Every sample is of the cycle before the edge. Once enabled, the monitor
+  // starts at the first cycle without a beat, so that a flit already under
+  // way is not taken for a framing error.
   always @(posedge clk) begin
     cycle++;
     done <= 0;
     if (valid) last_valid <= cycle - 1;
+    if (!enable) armed = 0;
+    else if (!valid) armed = 1;
 
-    if (!enable) begin
+    if (!armed) begin
       open = 0;
     end else begin
       if (CHECK) begin
