@@ -1431,7 +1431,8 @@ module rta_tb_env
   // ==========================================================================
   // A long core reset lasts five clk_sb periods. The short ones last three
   // clk_core cycles, and start one more clk_core cycle after a clk_sb rising
-  // edge each time, so that some of them fall between two clk_sb edges.
+  // edge each time, so that some of them fall between two clk_sb edges. Two
+  // more last one cycle, the shortest that the pin may be low.
   localparam int CORE_RESET_CYCLES  = 27;
   localparam int SHORT_RESET_CYCLES = 3;
   localparam int SHORT_RESET_PHASES = 6;
@@ -1532,7 +1533,7 @@ module rta_tb_env
   // The phase counts clk_core cycles from a clk_sb rising edge to the cycle
   // in which the pin falls. The core domain is in reset from the third
   // rising edge after that, for as many cycles as the pin was low.
-  task automatic short_core_reset(int phase, ref int between);
+  task automatic short_core_reset(int phase, int length, ref int between);
     int          requests [2];
     int          peers    [2];
     logic [31:0] kept     [2];
@@ -1550,18 +1551,19 @@ module rta_tb_env
     monitor_on = 0;
     rst_core_n = 0;
     reset_from = $realtime - SKEW_NS + 3 * period_ns;
-    repeat (SHORT_RESET_CYCLES) core_edge();
+    repeat (length) core_edge();
     rst_core_n = 1;
-    core_cycles(SHORT_RESET_CYCLES + 3);
+    core_cycles(length + 3);
 
     rises = 0;
     foreach (sb_rises[i])
-      if (sb_rises[i] > reset_from && sb_rises[i] < reset_from + SHORT_RESET_CYCLES * period_ns) rises++;
+      if (sb_rises[i] > reset_from && sb_rises[i] < reset_from + length * period_ns) rises++;
     if (rises == 0) between++;
-    if (trace) note($sformatf("short core reset at phase %0d: %0d clk_sb rising edges inside", phase, rises));
+    if (trace) note($sformatf("core reset of %0d cycles at phase %0d: %0d clk_sb rising edges inside", length, phase, rises));
 
     link_init_after_reset(requests, peers, 1, in_flight);
-    if (!in_flight) fail($sformatf("no flit in flight toward the adapter at the short core reset at phase %0d", phase));
+    if (!in_flight)
+      fail($sformatf("no flit in flight toward the adapter at the core reset of %0d cycles at phase %0d", length, phase));
     for (int side = 0; side < 2; side++) begin
       far_control[side].allow_gap = 0;
       kept[side] = far_status[side].kept;
@@ -1569,7 +1571,8 @@ module rta_tb_env
     core_cycles(600);
     for (int side = 0; side < 2; side++)
       if (far_status[side].kept == kept[side])
-        fail($sformatf("no flit reached the %s far end after the short core reset at phase %0d", side_name(side), phase));
+        fail($sformatf("no flit reached the %s far end after the core reset of %0d cycles at phase %0d",
+                       side_name(side), length, phase));
   endtask
 
   // Before the first long core reset every event counter but the timeouts is
@@ -1586,11 +1589,15 @@ module rta_tb_env
     // short core resets against every phase of clk_sb
     between = 0;
     for (int phase = 0; phase < SHORT_RESET_PHASES; phase++) begin
-      short_core_reset(phase, between);
+      short_core_reset(phase, SHORT_RESET_CYCLES, between);
       core_cycles(200);
     end
     note($sformatf("%0d of %0d short core resets fell between two clk_sb rising edges", between, SHORT_RESET_PHASES));
     if (between == 0) fail("no short core reset fell between two clk_sb rising edges");
+    short_core_reset(0, 1, between);
+    core_cycles(200);
+    short_core_reset(3, 1, between);
+    core_cycles(200);
 
     // long core resets with every error counter non-zero
     for (int side = 0; side < 2; side++) begin
