@@ -203,6 +203,17 @@ set grt_setup_margin  5.0
 set grt_hold_margin   20.0
 
 # ==============================================================================
+# Detailed route
+# ==============================================================================
+
+# The receive buffers' write data lost up to 24 ps of hold at FF in detailed
+# routing, because their macro clock lands later once the wires are
+# extracted. A margin of 35 ps at global route fixed none of them and buffered
+# 9,470 other endpoints, so the few that miss are repaired on the extracted
+# wires instead. Sign-off read such a path 3.7 ps worse than the flow.
+set drt_hold_margin   8.0
+
+# ==============================================================================
 # Finish
 # ==============================================================================
 
