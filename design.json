@@ -79,7 +79,7 @@
       "tb/rta_tb.sv"
     ],
     "inc": [],
-    "seconds": 3,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=latency",
