@@ -1444,10 +1444,10 @@ module rta_tb_env
   // After a core reset the adapter sends LINK_INIT_REQ and then PEER_STATE
   // once on each side, because the core reset also resets the sideband
   // FIFOs. With held set the link managers hold back their answer, and both
-  // hops must stay in init until it is let go. in_flight tells
-  // whether a far end's flits were still in the channel when its link
-  // manager reset it, so that they reach the adapter in init and only the
-  // link managers' drain keeps them out of the new link.
+  // hops must stay in init until it is let go. in_flight tells whether a far
+  // end's flits were still in the channel when its link manager reset it,
+  // so that they reach the adapter in init and only the drain keeps them out
+  // of the new link.
   task automatic link_init_after_reset(int requests [2], int peers [2], bit held, output bit in_flight);
     bit seen [2];
     seen      = '{0, 0};
