@@ -10,9 +10,11 @@ include tests/tests.mk
 include model/model.mk
 include tb/bench.mk
 include tests/checks.mk
+include eco/eco.mk
 
-SIGNOFF_CONFIG := signoff/rta.toml
-SIGNOFF_CORES  := 8
+SIGNOFF_CONFIG     := signoff/rta.toml
+ECO_SIGNOFF_CONFIG := signoff/rta_eco.toml
+SIGNOFF_CORES      := 8
 
 .PHONY: all ci signoff signoff-quick signoff-early
 
@@ -20,13 +22,15 @@ SIGNOFF_CORES  := 8
 # Everything from the committed files: layout to GDS, then the sign-off run
 # ------------------------------------------------------------------------------
 
-all: finish gds views
+all: finish gds views eco
 
 # The project's own checks run first, so that a failing sign-off run still
-# leaves their results.
-signoff: finish gds
+# leaves their results. The ECO revision follows the base.
+signoff: finish gds eco
 	$(MAKE) scan-shift scan-shift-fault four-state four-state-fault check-layout
+	$(MAKE) eco-checks eco-equiv
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/eco
 
 # ------------------------------------------------------------------------------
 # Checks run on every change

@@ -4,11 +4,17 @@
 
 source flow/corners.tcl
 
+# The ECO revision names its own routed database and views folder.
+set source_db $build_dir/11_finish.odb
 set views_dir $build_dir/views
+if {[info exists ::env(VIEW_DB)]} {
+  set source_db $::env(VIEW_DB)
+  set views_dir $::env(VIEW_DIR)
+}
 file mkdir $views_dir
 
 read_kit_corners
-read_db $build_dir/11_finish.odb
+read_db $source_db
 
 # ==============================================================================
 # Abstract
@@ -44,5 +50,5 @@ write_sdc -digits 3 $views_dir/$design.sdc
 # Netlist
 # ==============================================================================
 
-file copy -force $build_dir/11_finish.v $views_dir/$design.v
+file copy -force [file rootname $source_db].v $views_dir/$design.v
 file mtime $views_dir/$design.v [clock seconds]

@@ -4,7 +4,13 @@
 
 source flow/corners.tcl
 
+# The ECO revision names its own routed database and views folder.
+set source_db $build_dir/11_finish.odb
 set views_dir $build_dir/views
+if {[info exists ::env(VIEW_DB)]} {
+  set source_db $::env(VIEW_DB)
+  set views_dir $::env(VIEW_DIR)
+}
 
 # One corner a session: with several loaded, the model takes the slow
 # corner's clock-to-output at every corner and hides hold misses above.
@@ -12,7 +18,7 @@ set corner  $::env(VIEW_CORNER)
 set corners [list $corner]
 
 read_kit_corners
-read_db $build_dir/11_finish.odb
+read_db $source_db
 read_spef $views_dir/$design.spef
 
 # ==============================================================================

@@ -111,15 +111,20 @@ KIT_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 KIT_GDS        := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# $(1) folder of the DEF, which gets rta.gds, $(2) the DEF's file name
+define merge_gds
+python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --output $(1)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(realpath $(1))
+GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=rta \
+  -rd in_def=$(realpath $(1))/$(2) -rd in_files="$(KIT_GDS)" -rd seal_file= \
+  -rd out_file=$(realpath $(1))/rta.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+  -r $(FLOW_HOME)/util/def2stream.py > $(1)/gds.log 2>&1 || { tail -n 20 $(1)/gds.log; exit 1; }
+@if grep -i 'warn' $(1)/gds.log | grep -iv 'GDS_ALLOW_EMPTY\|DEF UNITS does not match reader DBU'; then \
+  echo "the GDS merge warned, see $(1)/gds.log"; exit 1; fi
+endef
+
 $(FLOW_DIR)/rta.gds: $(FLOW_DIR)/gds.inputs
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(realpath $(FLOW_DIR))
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=rta \
-	  -rd in_def=$(realpath $(FLOW_DIR))/11_finish.def -rd in_files="$(KIT_GDS)" -rd seal_file= \
-	  -rd out_file=$(realpath $(FLOW_DIR))/rta.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -n 20 $(FLOW_DIR)/gds.log; exit 1; }
-	@if grep -i 'warn' $(FLOW_DIR)/gds.log | grep -iv 'GDS_ALLOW_EMPTY\|DEF UNITS does not match reader DBU'; then \
-	  echo "the GDS merge warned, see $(FLOW_DIR)/gds.log"; exit 1; fi
+	$(call merge_gds,$(FLOW_DIR),11_finish.def)
 
 # ==============================================================================
 # Hand-off views

@@ -1,0 +1,127 @@
+# ==============================================================================
+# eco.mk : replay credit reserve revision from the routed base
+# ==============================================================================
+
+# Included from the project's root after flow/flow.mk and tools/equiv.mk.
+
+ECO_DIR     := build/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_FLOW    := $(ECO_DIR)/flow
+ECO_VIEWS   := $(ECO_FLOW)/views
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+# ==============================================================================
+# Patched sources
+# ==============================================================================
+
+# The base's RTL, testbench, model and design description are copied and the
+# patches applied in name order, so the base files stay as they were frozen.
+# The copy's design.json then names the copied files.
+ECO_BASE_SOURCES := $(RTL_FILES) $(sort $(wildcard rtl/macros/*.sv tb/*.sv tb/cells/*.sv model/*.sv)) \
+                    design.json
+
+inputs_eco_source := $(ECO_BASE_SOURCES) $(ECO_PATCHES) eco/eco.mk
+
+$(ECO_DIR)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(inputs_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PRECIOUS: $(ECO_DIR)/%.inputs $(ECO_FLOW)/%.inputs
+
+$(ECO_SRC)/design.json: $(ECO_DIR)/eco_source.inputs
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_BASE_SOURCES) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	sed -i -E 's#"(rtl|tb|model)/#"$(ECO_SRC)/\1/#' $@
+
+ECO_RTL_FILES = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
+
+.PHONY: eco eco-source eco-synth eco-layout eco-gds eco-views eco-equiv
+
+eco-source: $(ECO_SRC)/design.json
+
+# ==============================================================================
+# Synthesis of the patched RTL
+# ==============================================================================
+
+# This netlist is what the routed ECO database is proved against. The layout
+# does not use it: the patch is made on the base database by flow/eco_reserve.tcl.
+$(ECO_DIR)/synth.inputs: $(ECO_SRC)/design.json FORCE
+	@sha256sum $(ECO_RTL_FILES) constraints/func.sdc flow/settings.tcl tools/synth.tcl tools/tools.mk > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/synth.inputs
+	@mkdir -p $(ECO_DIR)/synth
+	$(call synthesize,$@,$(ECO_DIR)/synth,$(SYNTH_THREADS),$(ECO_SRC)/rtl)
+
+eco-synth: $(ECO_DIR)/1_synth.v
+
+# ==============================================================================
+# Layout
+# ==============================================================================
+
+inputs_eco := $(FLOW_DIR)/11_finish.odb flow/eco_reserve.tcl $(CORNER_COMMON)
+
+$(ECO_FLOW)/eco.inputs: $(FLOW_DIR)/11_finish.odb FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(inputs_eco) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco.inputs
+	$(call run_layout,flow/eco_reserve.tcl,$(ECO_FLOW)/eco.log,$(LAYOUT_THREADS))
+
+$(ECO_FLOW)/eco.def $(ECO_FLOW)/eco.v: $(ECO_FLOW)/eco.odb
+
+$(ECO_FLOW)/rta.gds: $(ECO_FLOW)/eco.def flow/flow.mk
+	$(call merge_gds,$(ECO_FLOW),eco.def)
+
+eco-layout: $(ECO_FLOW)/eco.odb
+eco-gds: $(ECO_FLOW)/rta.gds
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+$(ECO_VIEWS)/rta.spef: $(ECO_FLOW)/eco.odb flow/12_views.tcl constraints/func_case.sdc
+	@mkdir -p $(ECO_VIEWS)
+	VIEW_DB=$(ECO_FLOW)/eco.odb VIEW_DIR=$(ECO_VIEWS) \
+	  $(call run_layout,flow/12_views.tcl,$(ECO_VIEWS)/12_views.log,$(LAYOUT_THREADS))
+
+$(ECO_VIEWS)/rta.lef $(ECO_VIEWS)/rta.v $(ECO_VIEWS)/rta.sdc: $(ECO_VIEWS)/rta.spef
+
+$(ECO_VIEWS)/rta_%.lib: $(ECO_VIEWS)/rta.spef flow/12_views_timing.tcl
+	VIEW_DB=$(ECO_FLOW)/eco.odb VIEW_DIR=$(ECO_VIEWS) VIEW_CORNER=$* \
+	  $(call run_layout,flow/12_views_timing.tcl,$(ECO_VIEWS)/12_views_$*.log,$(LAYOUT_THREADS))
+
+eco-views: $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/rta_$(corner).lib) \
+           $(ECO_VIEWS)/rta.lef $(ECO_VIEWS)/rta.v $(ECO_VIEWS)/rta.sdc $(ECO_FLOW)/rta.gds
+
+# ==============================================================================
+# Equivalence of the routed ECO netlist with the patched RTL
+# ==============================================================================
+
+eco-equiv: $(ECO_FLOW)/eco.v $(ECO_DIR)/1_synth.v
+	$(MAKE) equiv EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_NETLIST=$(ECO_FLOW)/eco.v \
+	  EQUIV_RTL_DIR=$(ECO_SRC)/rtl EQUIV_SYNTH_STAMP=$(ECO_DIR)/synth.inputs \
+	  EQUIV_HINTS=$(ECO_DIR)/synth/stages
+
+eco: eco-gds eco-views
+
+# ==============================================================================
+# Own checks on the ECO netlist
+# ==============================================================================
+
+ECO_CHECK_RTL = $(ECO_SRC)/rtl/rta_pkg.sv $(filter-out $(ECO_SRC)/rtl/rta_pkg.sv,$(ECO_RTL_FILES)) \
+                $(MACRO_MODELS) tb/cells/icg_model.sv
+
+.PHONY: eco-checks
+
+eco-checks: $(ECO_FLOW)/eco.v
+	$(MAKE) scan-shift FINAL_NETLIST=$(ECO_FLOW)/eco.v STITCH_REPORT=$(ECO_FLOW)/eco_chains.log \
+	  SCAN_DIR=$(ECO_DIR)/scan_shift
+	$(MAKE) four-state FINAL_NETLIST=$(ECO_FLOW)/eco.v FOUR_STATE_DIR=$(ECO_DIR)/four_state \
+	  CHECK_RTL="$(ECO_CHECK_RTL)"
