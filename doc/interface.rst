@@ -612,17 +612,20 @@ core side raises a reset request that reaches the sideband side through a
 two-stage synchronizer, and holds it until the sideband side's answer comes
 back through another. The sideband side is in reset while ``rst_sb_n`` is
 applied or the request is seen, and its answer follows that state one
-``clk_sb`` cycle later. A side clears its FIFO pointers only while the other
-side is known to be in reset: the core side while it sees the answer, and the
-sideband side one ``clk_sb`` cycle after it raises the answer, which
-``clk_core`` has seen by then. A cleared pointer therefore never reaches a
-side that is still reading or writing. The core side is in reset while the core domain is,
-while its request is raised, and while the answer is seen. After a core reset
-the sideband side therefore leaves reset first, when the request drops, and
-the core side leaves about two ``clk_core`` cycles after the answer drops.
-After a sideband reset alone the core side is in reset while the answer is
-seen, which every ``clk_sb`` cycle of reset makes at least five ``clk_core``
-cycles long.
+``clk_sb`` cycle later. The sideband side's ports stay held while either its
+reset or its answer is high, so they are released one ``clk_sb`` cycle after
+its reset ends. The core side is in reset while the core domain is, while its
+request is raised, and while the answer is seen.
+
+A side clears its FIFO pointers only while the other side is known to be in
+reset: the core side while it sees the answer, and the sideband side one
+``clk_sb`` cycle after it raises the answer, which ``clk_core`` has seen by
+then. A cleared pointer therefore never reaches a side that is still reading
+or writing. After a core reset the sideband side leaves reset first, when the
+request drops, and the core side leaves about two ``clk_core`` cycles after
+the answer drops. After a sideband reset alone the core side is in reset while
+the answer is seen, which every ``clk_sb`` cycle of reset makes at least five
+``clk_core`` cycles long.
 
 7. Registers
 ============

@@ -70,12 +70,23 @@ size in synthesized cells before scan and repair, at four staging entries.
        CRC-32 generation, replay control and timer
      - 2 x fakeram_256x128 each
      - 9,000 each
-   * - ``u_control``
-     - ``rta_control``
-     - link-state coordinator (400 cells), sideband FIFOs and message codec
-       (700 per side), AXI4-Lite registers and the 16 event counters (3,500)
+   * - ``u_coord``
+     - ``rta_coord``
+     - hop states, credit freeze and hold, retrain reports, link
+       initialization requests
      - none
-     - 5,300
+     - 400
+   * - ``u_sb_host``, ``u_sb_opt``
+     - ``rta_sb``
+     - sideband FIFOs both ways, their reset request and answer, message
+       decode and encode
+     - none
+     - 700 each
+   * - ``u_regs``
+     - ``rta_regs``
+     - AXI4-Lite registers and the 16 event counters
+     - none
+     - 3,500
    * - ``u_reset_core``, ``u_reset_cfg``, ``u_reset_sb``
      - ``rta_reset``
      - pin register and two distribution stages
@@ -119,7 +130,9 @@ settles.
    nak and credit limit and is filled as beat 7 passes the beat mux, so a
    credit that is ready by then leaves in the flit in progress. A busy
    transmitter therefore returns a credit no later than an idle one
-   (Section 5.5).
+   (Section 5.5). The header carries the credit limit too, filled as beat 0
+   passes the mux, so an idle transmitter's credit leaves in beat 0 of the
+   credit-only flit that it starts, six cycles after the read.
 2. Each sequenced transmission, new or replayed, spends one far-side credit.
    Every flit carries an 8-bit transmission count, the number of sequenced
    transmissions before it, credit-only flits included. A flit that fails its
@@ -128,8 +141,9 @@ settles.
    reveals frees the lost and failed ones. A credit-only flit spends no
    credit, which lets a hop recover when every one of its 16 credits was
    lost. Outstanding credits cannot exceed 16, which keeps a gap below 256.
-3. Each trailer carries the limit, 16 plus the cumulative freed count modulo
-   256. A lost trailer therefore loses no credit. A received header or
+3. Each header and trailer carries the limit, 16 plus the cumulative freed
+   count modulo 256. A lost trailer therefore loses no credit. The receiver
+   applies the trailer's copy, which is never older than the header's. A received header or
    trailer takes effect only after its flit's CRC has passed.
 4. Retry is go-back-N with a cumulative ack. A nak names the last good sequence
    number. A new flit is granted only while fewer than 32 flits are
@@ -214,7 +228,10 @@ stages (``u_reset_core``, ``u_reset_cfg``, ``u_reset_sb``). A domain is in
 reset from the third rising edge after the pin is sampled low. A domain in
 reset accepts no transfer on any port whose logic lies behind it, whether that
 logic is in the domain itself or is fed by it. A sideband FIFO is reset as one
-unit, with each side's reset reaching the other side through ``rta_sync``.
+unit. The core side holds a reset request through ``rta_sync`` until the
+sideband side's answer comes back through another, so even a one-cycle core
+reset reaches the sideband side, and each side clears its pointers only while
+the other side is known to be held.
 What each reset does alone is given in the Interface specification, Section 6.
 
 4.3 Modes
@@ -308,11 +325,14 @@ S      Read of beat 7   Credit at port    Share  Loop        Margin
 =====  ===============  ================  =====  ==========  ======
 2      c10              c16               16     128 cycles  0
 4      c8               c14               14     126 cycles  2
-6      c6               c12               12     124 cycles  4
+6      c6               c13               13     125 cycles  3
 =====  ===============  ================  =====  ==========  ======
 
-Throughput therefore holds at one flit every 8 cycles for all settings from 2
-to 6.
+At S = 6 the read of beat 7 falls in c6, after the flit's own ack has made the
+status dirty and started a credit-only flit in c4. The credit then rides that
+flit's trailer, whose beat 7 reaches the port in c13, one cycle later than an
+idle header would. Throughput therefore holds at one flit every 8 cycles for
+all settings from 2 to 6.
 
 5.5 Credit return with a busy transmitter
 -----------------------------------------
@@ -432,8 +452,8 @@ Step  Contents                                                            Orient
 1     ``u_tx_host`` outer replay macro, pins east                         MY
 2     west band: ``u_rx_host``, ``u_tx_host``, ``u_rxbuf_o2h`` regfiles
 3     ``u_tx_host`` inner replay macro, pins west                         R0
-4     middle: ``u_xfer_*``, ``u_limit_*``, ``u_control`` under the north
-      pins
+4     middle: ``u_xfer_*``, ``u_limit_*``, ``u_coord``, ``u_sb_*`` and
+      ``u_regs`` under the north pins
 5     ``u_tx_opt`` inner replay macro, pins east                          MY
 6     east band: ``u_rx_opt``, ``u_tx_opt``, ``u_rxbuf_h2o`` regfiles
 7     ``u_tx_opt`` outer replay macro, pins west                          R0
@@ -565,10 +585,22 @@ existing ``clk_cfg`` leaf and the ``clk_cfg`` scan chain.
 
 The base revision keeps at least 60 ps of setup slack at SS on the credit loop
 after routing, for the two gate levels or so that the condition adds, and
-leaves whitespace beside the arbiter of ``u_tx_opt`` and the registers in
-``u_control``. The ECO is a patch in ``eco/`` applied to a copy of the RTL, a
-script on the routed base database and an equivalence proof against the
-patched RTL. It is signed off as ``rta_eco`` with the base revision's limits.
+leaves whitespace beside the arbiter of ``u_tx_opt`` and ``u_regs``. The
+routed base has 219 ps on the loop from ``u_rx_opt.far_valid``.
+
+The ECO is a patch in ``eco/`` applied to a copy of the RTL, a script on the
+routed base database (``flow/eco_reserve.tcl``) and an equivalence proof
+against the patched RTL. The script finds the patch points by query and stops
+if the base differs from what it expects. It compares each candidate far
+limit with ``spent_next`` straight from the registers, selects the result with
+``far_valid``, and ANDs the reserve check into the replay-window signal where
+that signal enters the new-flit grant and the credit-only choice, which the
+window reaches nowhere else in the arbiter. The RESERVE flip-flop joins the scan chain
+right after a ``CTRL.TIMEOUT`` flip-flop, on the clock leaf of the flip-flop
+that follows it there. Only the new cells are legalised, and only their nets and the nets
+whose pins changed are routed again. The revision is signed off as
+``rta_eco`` with the base revision's limits, a ``[frozen]`` table against the
+routed base and goals on the added and moved cells.
 
 13. Names fixed for sign-off
 ============================
@@ -615,9 +647,8 @@ The project departs from the architecture plan in the points below.
    flit, and one is also requested on a received nak, so a lost credit-only
    flit cannot stall a hop.
 4. ``CTRL`` holds ``TIMEOUT`` in bits 7 to 0 and the reserve bit at bit 8.
-5. The coordinator, the sideband FIFOs and the registers are one instance,
-   ``u_control``, and the credit-limit stages along the strip are the
-   instances ``u_limit_h2o`` and ``u_limit_o2h``.
+5. The credit-limit stages along the strip are the instances
+   ``u_limit_h2o`` and ``u_limit_o2h``.
 6. Credit-only flits carry the sender's transmission count, and a receiver
    frees the gap that a good credit-only flit reveals at once, setting its
    expected count to the flit's count. In the architecture plan only a
@@ -625,6 +656,15 @@ The project departs from the architecture plan in the points below.
    outstanding credits in the channel or in a retrain had no credit left to
    send one and stalled for good. The testbench's random runs found the
    stall (Design review, E7).
+7. The header carries the credit limit as well as the trailer. With the limit
+   in the trailer alone, an idle credit return reached the port in beat 7,
+   13 cycles after the read, against the 6 that the requirements allow
+   (Design review, R4).
+8. A sideband FIFO's core side holds a reset request until the sideband side
+   answers, and each side clears its pointers only while the other side is
+   held. With the two resets crossing through plain synchronizers, a core
+   reset shorter than a ``clk_sb`` period cleared one side only (Design
+   review, R6).
 
 15. Verification
 ================
