@@ -183,19 +183,218 @@ architecture after this review.
      - scan shift simulation through every chain, ``make scan-shift``
      - passes (12 chains of 821, 822, 87 and 135 flip-flops)
 
-2. Checked without a fault
+2. Second review of the plan
+============================
+
+A second review read the plan against the requirements and worked the cases
+below through it, without running anything. Each case held for the plan as
+written. Each is now covered by a directed test on the design as it stands,
+and the table gives the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 24 26 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+     - Status
+   * - R1
+     - An idle optical hop spends all 16 credits on flits lost before a
+       retrain starts. The far receiver frees nothing, and every replay needs
+       a credit, so the hop waits for good.
+     - serious
+     - Already handled by the change of E7: credit-only flits carry the
+       transmission count and free the gap, and the retrain end and the idle
+       refresh send one without a credit.
+     - ``test=retrain``: an idle hop with 16 credits loses exactly 16
+       transmissions, then retrains, on each hop; all 32 flits arrive once
+       and in order
+     - passes
+   * - R2
+     - With the receive buffer full, a credit-only flit whose type is damaged
+       to payload is written over the oldest held flit before its CRC fails,
+       and the damaged flit is forwarded with a new CRC.
+     - serious
+     - Already handled: no beat is written while all 16 slots are held,
+       whatever the unchecked header shows (Interface specification,
+       Section 4.3).
+     - ``test=crc``: with 16 flits held (read from ``STATUS``), a credit-only
+       flit's type is rewritten to payload, on each side
+     - passes
+   * - R3
+     - Every credit-only flit that returns the host's 16 credits is lost
+       while the host hop fails. Neither end has anything left to send after
+       the retrain, so both wait for good.
+     - serious
+     - Already handled: the retrain end and the idle refresh each send the
+       current ack and limit in a credit-only flit (Interface specification,
+       Section 4.5).
+     - ``test=lost``: every credit return toward a far end with no credits
+       is lost for 700 cycles, idle refreshes included, then the hop
+       retrains; credits and acks must be back within 62 cycles of the
+       retrain end
+     - passes (61 cycles on each side)
+   * - R4
+     - The credit limit rode only in the trailer, so an idle credit return
+       left in beat 7, 13 cycles after the read, while the measurement
+       stopped at beat 0 and printed 6.
+     - serious
+     - The header carries the limit too, filled as beat 0 passes the mux,
+       and the measurement counts to the first beat whose limit field holds
+       the credit (Interface specification, Sections 3 and 5.5).
+     - ``test=latency``, eight idle returns on each side; the run printed 13
+       cycles on the revision before the change
+     - passes (6 cycles)
+   * - R5
+     - After a core reset, a flit sent before the far end's restart arrives
+       after ``LINK_INIT_DONE`` and frees credits for a transmission-count gap
+       that was never spent, so the host can overrun the buffer.
+     - serious
+     - The link manager answers only once the channel holds no flit from
+       before the far end's reset (Interface specification, Section 4.6). The
+       adapter cannot tell such a flit from a new one, so the rule binds the
+       link manager, and the testbench checks every applied limit against
+       the sender's spent count.
+     - ``test=reset_core`` with a 45-cycle channel and flits in flight, and
+       the far ends' standing check that no applied limit exceeds 16
+       credits
+     - passes; a link manager planted to answer before the drain made the
+       check fire
+   * - R6
+     - A core reset shorter than a ``clk_sb`` period cleared the core side of
+       a sideband FIFO only, so ``LINK_INIT_REQ`` could be lost or old
+       messages sent again. The specification had asked for a reset of four
+       ``clk_sb`` periods at least.
+     - serious
+     - The core side holds a reset request until the sideband side answers
+       from reset, so a reset of any length resets both sides (Interface
+       specification, Section 6). The minimum width is dropped.
+     - ``test=reset_core``: six three-cycle resets at successive phases of
+       ``clk_sb`` and two one-cycle resets, each followed by exactly one
+       ``LINK_INIT_REQ`` and one ``PEER_STATE`` per side; the FIFO of the
+       revision before the change failed it
+     - passes
+
+3. Review of the later changes
+==============================
+
+The changes of E7, R4 and R6 were reviewed in the same way, from the
+requirements, the plan and the Interface specification alone, without
+running anything. The table gives each case that was shown and what became of
+it. Cases L3, L4 and L9 are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 24 26 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+     - Status
+   * - L1
+     - A ``LINK_INIT_REQ`` decided while the core side of its FIFO is still
+       in reset could be written into a side that drops it, leaving both
+       hops in init.
+     - serious
+     - None needed in the design: the FIFO shows no room while its core side
+       is in reset, and the request stays pending. The specification now says
+       so (Section 4.7).
+     - ``test=reset_core``, one-cycle and three-cycle resets, exactly one
+       request per side
+     - passes
+   * - L2
+     - A pointer cleared by a reset and the reset indication cross through
+       separate synchronizers. If the pointer arrives a cycle first, the
+       other side reads an old message.
+     - serious
+     - Each side clears its pointers only while the other side is known to
+       be held (Interface specification, Section 6).
+     - none: the race needs a synchronizer that resolves a cycle late, which
+       the simulation does not model
+     - fixed by construction, not shown by a test
+   * - L3
+     - ``LINK_INIT_DONE`` is not tied to a request. A sideband or core reset
+       during an initialization can let an answer to an older request bring
+       the hop up before the link manager restarts the far end for the newer
+       one, and the far end's restart then loses flits and frees credits
+       never spent.
+     - serious
+     - Proposed: a request number in ``LINK_INIT_REQ`` that
+       ``LINK_INIT_DONE`` echoes, kept in the sideband domain so that a core
+       reset does not restart it.
+     - none
+     - open
+   * - L4
+     - A second core reset that comes while the answer to the first is still
+       seen does not reach the sideband side again, so a message accepted
+       between the two resets is delivered rather than lost.
+     - minor
+     - Proposed: count the answer only after it has been seen low since the
+       request rose. A plain version of this deadlocks at power-on, when both
+       resets end together, and was not built.
+     - none
+     - open
+   * - L5
+     - The sideband ports stay ready for two to three ``clk_sb`` edges into a
+       core reset, and a message accepted then is lost.
+     - minor
+     - The specification now states the gap (Section 6).
+     - ``test=reset_core`` compares the ports with the reference model
+     - passes
+   * - L6
+     - After a core reset during the other hop's retrain, the link manager
+       kept the last ``PEER_STATE`` it had, which still said retraining.
+     - minor
+     - ``PEER_STATE`` follows every sideband FIFO reset, a core reset
+       included (Section 4.7).
+     - ``test=reset_core``
+     - passes
+   * - L7
+     - The header's limit during the other hop's retrain was not specified,
+       so the trailer's copy could read older than the header's.
+     - minor
+     - Both copies come from the status limit, which is frozen (Section 4.1).
+     - every run: each far end checks that the header's limit is never ahead
+       of the trailer's
+     - passes
+   * - L8
+     - At six staging entries, a single flit's credit leaves at r + 7,
+       because its own ack flit is already on its way.
+     - minor
+     - The idle case is defined (Section 5.5), and the plan's share table is
+       corrected to 13 cycles and a margin of 3 at six entries (Plan,
+       Section 5.4).
+     - ``test=latency`` counts only returns with the transmitter idle from
+       the read on
+     - passes
+   * - L9
+     - A failed credit-only flit on an idle hop sets ``awaiting``, so a
+       payload flit that fails next raises no nak, and recovery waits for the
+       replay timeout (512 cycles after reset).
+     - minor
+     - Proposed: clear ``awaiting`` when the next good flit shows no
+       transmission-count gap, since then only credit-only flits were lost.
+     - none; recovery by the timeout is not measured by a test
+     - open
+
+4. Checked without a fault
 ==========================
 
 The link, AXI4-Lite and sideband port budgets, the one-cycle credit loop (about
 15 gate levels), the macro read paths, the 6-cycle credit return, the pin
 counts per edge and the size of the ECO were worked through and found
-consistent. The 6-cycle credit return is measured by ``test=latency``, which
-passes.
+consistent. The 6-cycle credit return was found wrong by the second review
+(R4), because it was counted to a beat that did not hold the credit.
 
-3. Not yet reviewed
+5. Not yet reviewed
 ===================
 
-The changes listed in the Plan, Section 14, were made after this review. They
-alter the transmitter's timing for replayed flits, the place where frees are
-computed and the meaning of a credit-only flit's header (E7), and they have
-not yet had the same review.
+The items of the Plan, Section 14, other than E7, R4 and R6 (the frees
+computed at the receiver's verdict and the later replay timing), and the ECO
+revision's reserve, have not had the same review. The reserve's two limits
+are covered by E5.
