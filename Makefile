@@ -16,7 +16,7 @@ SIGNOFF_CONFIG     := signoff/rta.toml
 ECO_SIGNOFF_CONFIG := signoff/rta_eco.toml
 SIGNOFF_CORES      := 8
 
-.PHONY: all ci signoff signoff-quick signoff-early
+.PHONY: all ci signoff signoff-quick signoff-quick-eco signoff-early
 
 # ------------------------------------------------------------------------------
 # Everything from the committed files: layout to GDS, then the sign-off run
@@ -41,8 +41,13 @@ signoff: finish gds eco
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/quick
 
+# The ECO revision's lock, design description and testbench runs, on its
+# patched copy of the sources.
+signoff-quick-eco: eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff/eco_quick
+
 # Constraints and taps of the placed design in every mode and corner.
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/7_place.def -j 4 --out build/signoff/early
 
-ci: signoff-quick place check-layout check-layout-fault equiv signoff-early
+ci: signoff-quick signoff-quick-eco place check-layout check-layout-fault equiv signoff-early
