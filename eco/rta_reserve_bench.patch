@@ -3,7 +3,7 @@ Replay credit reserve in the reference model, with the testbench runs that measu
 diff -ru a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -87,10 +87,10 @@
+@@ -87,12 +87,12 @@
        "+test=lost",
        "+test=retrain",
        "+test=reset_core",
@@ -14,8 +14,11 @@ diff -ru a/design.json b/design.json
        "+test=sideband",
 +      "+test=reserve",
        "+test=mixed +seed=1",
-       "+test=mixed +seed=2"
+-      "+test=mixed +seed=2"
++      "+test=mixed +seed=2 +reserve"
      ],
+     "timescale": "1ns/1ps"
+   },
 diff -ru a/model/ref_regs.sv b/model/ref_regs.sv
 --- a/model/ref_regs.sv
 +++ b/model/ref_regs.sv
@@ -261,7 +264,30 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
      axil.read_expect(REG_CTRL, 32'h0000_0044, "CTRL after the collision");
      axil.write_and_read(REG_STATUS, 32'h0, value);
      axil.write_and_read(REG_COUNT_CLEAR, 32'h0000_FFFF, value);
-@@ -1972,23 +2022,291 @@
+@@ -1933,6 +1983,7 @@
+       9:  retrain(side == HOST ? 2'b01 : 2'b10, $urandom_range(1));
+       10: retrain(2'b11, $urandom_range(1));
+       11: begin
++            if (reserve_mixed) set_reserve($urandom_range(1));
+             cfg_edge();
+             axil.write(REG_COUNT_CLEAR, $urandom & 32'h0000_FFFF);
+             axil.read(REG_STATUS, value);
+@@ -1955,8 +2006,14 @@
+     endcase
+   endtask
+ 
++  // With +reserve the run starts with RESERVE set and every register event
++  // writes it again.
++  bit reserve_mixed = 0;
++
+   task automatic test_mixed();
+     logic [7:0] timeout;
++    reserve_mixed = $test$plusargs("reserve");
++    reserve_on    = reserve_mixed;
+     timeout = $urandom_range(1) ? 8'd8 : 8'd31;
+     set_timeout(timeout);
+     send_unlimited();
+@@ -1972,23 +2029,291 @@
    endtask
  
    // ==========================================================================
@@ -565,7 +591,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
        "workload":   test_workload();
        "latency":    test_latency();
        "crc":        test_crc();
-@@ -2000,8 +2318,26 @@
+@@ -2000,8 +2325,26 @@
        "registers":  test_registers();
        "sideband":   test_sideband();
        "mixed":      test_mixed();
