@@ -490,7 +490,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
 +    axil.read(REG_STATUS, value);
 +    if (value[25:20] != 0 || far_status[OPT].sink_index != sink_start + tx_new[OPT]
 +        || far_status[HOST].source_index != far_status[OPT].sink_index + value[8:4])
-+      fail($sformatf("%s: %0d new flits sent toward the optical side and %0d received, %0d sent by the host far end and %0d held, %0d unacknowledged",
++      fail($sformatf("%s: %0d new flits sent toward the optical side and %0d received, %0d from the host far end not delivered and %0d held, %0d unacknowledged",
 +                     when, tx_new[OPT], far_status[OPT].sink_index - sink_start,
 +                     far_status[HOST].source_index - far_status[OPT].sink_index, value[8:4], value[25:20]));
 +  endtask
