@@ -125,3 +125,14 @@ eco-checks: $(ECO_FLOW)/eco.v
 	  SCAN_DIR=$(ECO_DIR)/scan_shift
 	$(MAKE) four-state FINAL_NETLIST=$(ECO_FLOW)/eco.v FOUR_STATE_DIR=$(ECO_DIR)/four_state \
 	  CHECK_RTL="$(ECO_CHECK_RTL)"
+
+# ==============================================================================
+# Picture of the new cells
+# ==============================================================================
+
+$(ECO_FLOW)/eco_cells.png: $(ECO_FLOW)/eco.def flow/picture_eco.tcl
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/picture_eco.tcl > $(ECO_FLOW)/picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_FLOW)/picture.log; exit 1; }
+	convert $@ -colors 64 PNG8:$@
+
+eco: $(ECO_FLOW)/eco_cells.png

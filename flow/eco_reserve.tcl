@@ -537,6 +537,9 @@ write_db      $build_dir/eco.odb
 write_def     $build_dir/eco.def
 write_verilog -remove_cells $fill_cells $build_dir/eco.v
 
+# The fillers leave this session only, so that the cell counts match the
+# base's.
+remove_fillers
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_port_register_skew $build_dir/eco.ports.rpt $port_skew_limits
 report_corner_stage eco

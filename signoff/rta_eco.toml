@@ -34,3 +34,10 @@ max    = 80
 [[goal]]
 figure = "cells_moved"
 max    = 300
+
+# The optical side's rate with RESERVE set and the far end at its full share,
+# 128 cycles for the 15 credits left to new flits (Interface specification,
+# Section 4.8)
+[[goal]]
+figure = "bench_reserve_cycles_per_flit"
+max    = 8.54
