@@ -220,7 +220,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
      read_counter(0, kept_after);
      if (kept_after < kept_before) fail("a register reset changed the counters");
      core_cycles(500);
-@@ -1747,20 +1792,25 @@
+@@ -1747,20 +1792,35 @@
      axil.read_expect(12'h003, ID_VALUE, "ID at a byte address");
      axil.read_expect(12'h006, CTRL_RESET, "CTRL at a byte address");
  
@@ -244,7 +244,17 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
 -    axil.write(REG_CTRL, 32'h0000_0021, 4'hF, 3);
 -    axil.read_expect(REG_CTRL, 32'h0000_0021, "CTRL, address first");
 +    axil.read_expect(REG_CTRL, 32'h0000_0178, "CTRL after a byte-1 write of RESERVE");
-+    axil.write(REG_CTRL, 32'h0000_0121, 4'hF, 3);
++
++    // An address held without its data leaves CTRL as it was, although the
++    // data register still holds the last write's zeros on every lane.
++    axil.write(REG_COUNT_CLEAR, 32'h0000_0000);
++    fork
++      axil.write(REG_CTRL, 32'h0000_0121, 4'hF, 6);
++      begin
++        repeat (3) cfg_edge();
++        axil.read_expect(REG_CTRL, 32'h0000_0178, "CTRL while its write waits for the data");
++      end
++    join
 +    axil.read_expect(REG_CTRL, 32'h0000_0121, "CTRL, address first");
      axil.write(REG_CTRL, 32'h0000_0022, 4'hF, -3);
      axil.read_expect(REG_CTRL, 32'h0000_0022, "CTRL, data first");
@@ -255,7 +265,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
  
      // read-only and unmapped words ignore writes
      axil.write(REG_ID, 32'h0);
-@@ -1774,7 +1824,7 @@
+@@ -1774,7 +1834,7 @@
  
      // read and write of one register at one edge: the read sees the old value
      axil.write_and_read(REG_CTRL, 32'h0000_0044, value);
@@ -264,7 +274,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
      axil.read_expect(REG_CTRL, 32'h0000_0044, "CTRL after the collision");
      axil.write_and_read(REG_STATUS, 32'h0, value);
      axil.write_and_read(REG_COUNT_CLEAR, 32'h0000_FFFF, value);
-@@ -1933,6 +1983,7 @@
+@@ -1933,6 +1993,7 @@
        9:  retrain(side == HOST ? 2'b01 : 2'b10, $urandom_range(1));
        10: retrain(2'b11, $urandom_range(1));
        11: begin
@@ -272,7 +282,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
              cfg_edge();
              axil.write(REG_COUNT_CLEAR, $urandom & 32'h0000_FFFF);
              axil.read(REG_STATUS, value);
-@@ -1955,8 +2006,14 @@
+@@ -1955,8 +2016,14 @@
      endcase
    endtask
  
@@ -287,7 +297,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
      timeout = $urandom_range(1) ? 8'd8 : 8'd31;
      set_timeout(timeout);
      send_unlimited();
-@@ -1972,23 +2029,291 @@
+@@ -1972,23 +2039,291 @@
    endtask
  
    // ==========================================================================
@@ -591,7 +601,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
        "workload":   test_workload();
        "latency":    test_latency();
        "crc":        test_crc();
-@@ -2000,8 +2325,26 @@
+@@ -2000,8 +2335,26 @@
        "registers":  test_registers();
        "sideband":   test_sideband();
        "mixed":      test_mixed();
