@@ -20,3 +20,11 @@ detail_route_m8_5p4,detailed route,18.3,0.0,5.0,0,31,6621.5,41807,05_power_grid_
 detail_route_regfile_grid,detailed route,22.8,0.0,11.1,0,3,6619.0,41518,05_power_grid_drop.rst
 signoff_regfile_grid,sign-off,54.2,0.0,10.2,0,4,6619.0,41518,05_power_grid_drop.rst
 signoff_final,sign-off,46.9,0.0,0.7,0,0,6552.2,41268,07_signoff_pass.rst
+detail_route_header_limit,detailed route,25.4,0.0,1.7,0,0,6658.0,42265,08_review_fixes.rst
+signoff_header_limit,sign-off (timing and layout only),38.5,0.0,-2.0,0,,6658.0,42265,08_review_fixes.rst
+detail_route_grt_hold_35,detailed route,26.1,0.0,-2.1,0,0,7034.6,46869,08_review_fixes.rst
+detail_route_hold_repair,detailed route,30.8,0.0,16.3,0,0,6681.7,42424,08_review_fixes.rst
+signoff_review_fixes,sign-off,72.6,0.0,16.3,0,0,6681.7,42424,08_review_fixes.rst
+eco_fillers_kept,ECO route,-222.8,-29788.3,16.2,,0,,,09_eco_reserve.rst
+eco_compare_from_registers,ECO route,-15.2,-72.9,16.3,,0,,,09_eco_reserve.rst
+eco_final,ECO route,30.8,0.0,16.3,,0,6686.8,42464,09_eco_reserve.rst
