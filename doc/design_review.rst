@@ -102,10 +102,12 @@ architecture after this review.
      - serious
      - None beyond the requirement's definition, which the reserve follows.
        The plan states both limits (Plan, Section 3, item 8).
-     - ECO revision's testbench: the workload with the reserve bit clear, a
-       run with it set that measures the rate, and a far end that frees
-       nothing for failed flits
-     - planned, runs not yet defined
+     - ECO revision's testbench: ``test=workload`` with the reserve bit
+       clear, and ``test=reserve``, which measures the rate with the bit set
+       and drives a far end that frees nothing for failed flits
+     - passes: 8.0 cycles per flit with the bit clear, 8.533 with it set,
+       new flits held back after 15 errors while replays still get the last
+       credit, and the stall shown with the bit clear
    * - E6
      - After a lost nak, discarded flits return credits at once and the sender
        keeps sending, so its 33rd new flit overwrites the failed flit's replay

@@ -408,7 +408,10 @@ The reserve keeps a replay from waiting for a credit that new flits have
 spent. It does not return a credit that the far receiver never frees. It
 leaves 15 credits for new flits, so with the far end taking its whole
 112-cycle share of the 128-cycle loop, the optical-side rate falls to 15
-flits a loop, 8.53 cycles per flit, while the bit is set. A far receiver that
+flits a loop, 8.53 cycles per flit, while the bit is set. With traffic in both
+directions, a credit-only flit that the transmitter starts while the reserve
+holds back a new flit can delay the next grant by part of a flit, so the rate
+over a few loops varies around that figure. A far receiver that
 frees no credit for a failed flit loses one credit for each such flit, and
 after 15 of them the reserve holds back every new flit. The bit is read by the
 transmitter through the synchronous ``clk_cfg`` to ``clk_core`` path, so a
