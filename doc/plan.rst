@@ -798,10 +798,44 @@ of a new flit two cycles ahead of the mux (``mux_new_after``) never decides
 the room for a read, because at most ``STAGING_ENTRIES`` + 1 beats are held
 while a new flit is at the mux, and the room holds without that beat. An
 assertion in a scratch copy of the RTL, that the room is the same without
-that beat, held through all twelve runs and at both staging settings. ``replay_lo_enable`` only clocks and enables the
-replay macro, and the one access that its missing reset leaves after a core
+that beat, held through all twelve runs and at both staging settings.
+``replay_lo_enable`` only clocks and enables the replay macro, and the one access that its missing reset leaves after a core
 reset either reads a word that nothing selects or writes an entry that every
 later flit writes again before a replay can read it. The reset value of
 ``next_index`` in ``u_rx_opt`` is replaced at the start beat of every flit,
 and between flits it only moves the write address of a buffer whose write
 enable is low.
+
+15.4 ECO revision
+-----------------
+
+The ECO revision's testbench and model changes are ``eco/rta_reserve_bench.patch``,
+applied with the RTL patch to a copy of the sources. The model adds
+``CTRL.RESERVE`` and the optical-side grant rule. The run list stays at twelve:
+``test=reset_cfg`` and ``test=reset_sb`` share one run, a new ``test=reserve``
+run is added, and the second ``test=mixed`` run sets ``RESERVE`` and rewrites
+it at random. ``test=reserve`` measures the optical side's rate with the bit
+set and the far end at its full share (``FIGURE reserve_cycles_per_flit``),
+times a write of the bit against the first grant that it governs, and drives
+a far end that frees no credit for a failed flit, with the bit set and then
+clear. The register run checks the bit's reset value, its write lane, its
+read-back and its clear by ``rst_cfg_n``.
+
+The results of the ECO revision's function checks are listed below.
+
+=============================  ==================  ===============
+Figure                         Result              Limit
+=============================  ==================  ===============
+Runs passing                   12 of 12            12
+``cycles_per_flit``            8.000               8.0 at most
+``credit_return_cycles``       6                   6 at most
+``reserve_cycles_per_flit``    8.533               8.54 at most
+Line coverage                  100% (618 of 618)   90% at least
+Branch coverage                100% (265 of 265)   90% at least
+Mutants caught, all            29 of 30            26 of 30
+Mutants caught, control        18 of 20            14 of 20
+=============================  ==================  ===============
+
+The rate is measured with traffic in one direction. With traffic both ways it
+was seen to vary around 8.53 in a scratch run that is not part of the
+testbench. The reserve is tested at six staging entries only.
