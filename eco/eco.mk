@@ -45,26 +45,37 @@ ECO_RTL_FILES = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
 eco-source: $(ECO_SRC)/design.json
 
 # ==============================================================================
-# Synthesis of the patched RTL
+# Synthesized netlists of the ECO revision
 # ==============================================================================
 
-# This netlist is what the routed ECO database is proved against. The layout
-# does not use it: the patch is made on the base database by flow/eco_reserve.tcl.
+# The same patch that the layout gets is made on the base's synthesized
+# netlist, so that sign-off compares the routed ECO netlist with a netlist of
+# the same structure. The patched RTL is also synthesised on its own, and its
+# stage netlists guide the equivalence proof of the routed ECO netlist
+# against the patched RTL.
 $(ECO_DIR)/synth.inputs: $(ECO_SRC)/design.json FORCE
 	@sha256sum $(ECO_RTL_FILES) constraints/func.sdc flow/settings.tcl tools/synth.tcl tools/tools.mk > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_DIR)/1_synth.v: $(ECO_DIR)/synth.inputs
-	@mkdir -p $(ECO_DIR)/synth
-	$(call synthesize,$@,$(ECO_DIR)/synth,$(SYNTH_THREADS),$(ECO_SRC)/rtl)
+$(ECO_DIR)/rtl_synth/1_synth.v: $(ECO_DIR)/synth.inputs
+	@mkdir -p $(ECO_DIR)/rtl_synth
+	$(call synthesize,$@,$(ECO_DIR)/rtl_synth,$(SYNTH_THREADS),$(ECO_SRC)/rtl)
 
-eco-synth: $(ECO_DIR)/1_synth.v
+inputs_eco_synth := $(FLOW_DIR)/1_synth.v flow/eco_reserve_synth.tcl flow/eco_reserve_patch.tcl \
+                    $(LAYOUT_COMMON)
+
+$(ECO_DIR)/eco_synth.inputs: $(FLOW_DIR)/1_synth.v
+
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/eco_synth.inputs
+	$(call run_layout,flow/eco_reserve_synth.tcl,$(ECO_DIR)/eco_synth.log,$(LAYOUT_THREADS))
+
+eco-synth: $(ECO_DIR)/1_synth.v $(ECO_DIR)/rtl_synth/1_synth.v
 
 # ==============================================================================
 # Layout
 # ==============================================================================
 
-inputs_eco := $(FLOW_DIR)/11_finish.odb flow/eco_reserve.tcl $(CORNER_COMMON)
+inputs_eco := $(FLOW_DIR)/11_finish.odb flow/eco_reserve.tcl flow/eco_reserve_patch.tcl $(CORNER_COMMON)
 
 $(ECO_FLOW)/eco.inputs: $(FLOW_DIR)/11_finish.odb FORCE
 	@mkdir -p $(@D)
@@ -101,13 +112,16 @@ eco-views: $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/rta_$(corner).lib) \
            $(ECO_VIEWS)/rta.lef $(ECO_VIEWS)/rta.v $(ECO_VIEWS)/rta.sdc $(ECO_FLOW)/rta.gds
 
 # ==============================================================================
-# Equivalence of the routed ECO netlist with the patched RTL
+# Equivalence of the ECO netlists with the patched RTL
 # ==============================================================================
 
-eco-equiv: $(ECO_FLOW)/eco.v $(ECO_DIR)/1_synth.v
+eco-equiv: $(ECO_FLOW)/eco.v $(ECO_DIR)/1_synth.v $(ECO_DIR)/rtl_synth/1_synth.v
 	$(MAKE) equiv EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_NETLIST=$(ECO_FLOW)/eco.v \
 	  EQUIV_RTL_DIR=$(ECO_SRC)/rtl EQUIV_SYNTH_STAMP=$(ECO_DIR)/synth.inputs \
-	  EQUIV_HINTS=$(ECO_DIR)/synth/stages
+	  EQUIV_HINTS=$(ECO_DIR)/rtl_synth/stages
+	$(MAKE) equiv EQUIV_DIR=$(ECO_DIR)/equiv_synth EQUIV_NETLIST=$(ECO_DIR)/1_synth.v \
+	  EQUIV_RTL_DIR=$(ECO_SRC)/rtl EQUIV_SYNTH_STAMP=$(ECO_DIR)/synth.inputs \
+	  EQUIV_HINTS=$(ECO_DIR)/rtl_synth/stages
 
 eco: eco-gds eco-views
 
