@@ -777,7 +777,7 @@ layout faults, Section 4).
 15.3 Results
 ------------
 
-The results of the sign-off run's function checks on this revision are listed
+The results of the function checks in the base's sign-off run 08 are listed
 below.
 
 ============================  ==================  ===============
@@ -821,7 +821,8 @@ a far end that frees no credit for a failed flit, with the bit set and then
 clear. The register run checks the bit's reset value, its write lane, its
 read-back and its clear by ``rst_cfg_n``.
 
-The results of the ECO revision's function checks are listed below.
+The results of the function checks in the ECO revision's sign-off run 09 are
+listed below.
 
 =============================  ==================  ===============
 Figure                         Result              Limit
