@@ -585,8 +585,9 @@ existing ``clk_cfg`` leaf and the ``clk_cfg`` scan chain.
 
 The base revision keeps at least 60 ps of setup slack at SS on the credit loop
 after routing, for the two gate levels or so that the condition adds, and
-leaves whitespace beside the arbiter of ``u_tx_opt`` and ``u_regs``. The
-routed base has 219 ps on the loop from ``u_rx_opt.far_valid``.
+leaves whitespace beside the arbiter of ``u_tx_opt`` and ``u_regs``. With the
+reserve check, the loop is the ECO revision's worst setup path at +67.4 ps
+(run 09).
 
 The ECO is a patch in ``eco/`` applied to a copy of the RTL, a script on the
 routed base database (``flow/eco_reserve.tcl``) and an equivalence proof
