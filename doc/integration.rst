@@ -11,13 +11,13 @@ chiplet's spine channel along its north edge. The host die's PHY abuts the west
 edge and the optical engine's PHY the east edge. The south edge has no pins and
 abuts the next adapter.
 
-The outline is a 4:1 rectangle with its long axis east-west. Its size is fixed
-at RTL freeze from the measured cell area (Plan, Section 7.1). Over the
-estimated range the die is about 352 x 88 um to 361 x 90 um, and 352 x 88 um is the
-likely case. The figure will be given here once the outline is frozen.
+The outline is a 4:1 rectangle with its long axis east-west, 353.160 x
+88.290 um, fixed at RTL freeze from the measured cell area (Plan, Section
+7.1).
 
-The base and ECO revisions have the same outline, pins and power grid. They
-differ only in bit 8 of ``CTRL`` (Plan, Section 3, item 8). Software can tell
+The base and ECO revisions have the same outline, pins and power grid, which
+the ECO's sign-off holds frozen against the routed base. They differ only in
+bit 8 of ``CTRL`` (Interface specification, Section 4.8). Software can tell
 them apart by writing 1 to that bit and reading it back, since the base
 revision reads 0.
 
@@ -106,8 +106,10 @@ Sections 4.6 and 4.7. The link manager's duties are listed below.
    * - Event
      - Link manager's action
    * - ``LINK_INIT_REQ`` received
-     - resets both ends of its hop, drains the channel, then sends
-       ``LINK_INIT_DONE``
+     - resets both ends of its hop, then waits until no beat that the far
+       end sent before its reset can still reach the adapter, at least the
+       channel's delay, and only then sends ``LINK_INIT_DONE``; an answer
+       sent earlier lets an old flit free credits that were never spent
    * - its hop starts or ends a retrain
      - sends ``HOP_STATE`` with bit 0 set at the start and clear at the end
    * - ``rst_sb_n`` has been applied
@@ -208,7 +210,10 @@ must drive them from ``clk_cfg`` or its phase.
 
 The views of the routed block are built by ``make views`` from the final
 database of the layout flow. They are written to ``build/flow/views/``, and
-the merged layout stays at ``build/flow/rta.gds``. The views are listed below.
+the merged layout stays at ``build/flow/rta.gds``. The ECO revision's views
+are built by ``make eco`` into ``build/eco/flow/views/``, with its layout at
+``build/eco/flow/rta.gds``, and its pin order is the base's. The views are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -268,6 +273,7 @@ was read from. Each edge holds 516 pins on M6. The valid and start pins of
 receive and then transmit come first from the south, followed by the receive
 and transmit data bits interleaved from bit 0 to bit 255.
 
-The views above are those of the base revision. The ECO revision's views, the
-shift-mode constraints, and the timing and IR reports are not yet built by
-``make views``, and the block is not signed off.
+Both revisions' views are built by ``make``. The timing and IR-drop reports
+are those of the sign-off runs 08 and 09, kept by the sign-off command in its
+output folder, and the shift-mode constraints are the project's
+``constraints/shift.sdc``.

@@ -79,6 +79,9 @@ netlist. The worst setup path is ``u_tx_host.u_replay_lo`` read data into the
 CRC share register, through a typical-only macro view, so the figure is an
 estimate.
 
+The timing, clock and drop items of the run are kept in
+``runs/08_signoff_excerpts.txt``.
+
 4. Not checked
 ==============
 

@@ -98,6 +98,9 @@ The project's own checks passed on the ECO netlist: the scan shift through
 all twelve chains, with the ``clk_cfg`` chain one flop longer (88), and the
 four-state run of the patched RTL and the ECO netlist.
 
+The timing, clock and drop items of the run are kept in
+``runs/09_signoff_excerpts.txt``.
+
 3. Not checked
 ==============
 
