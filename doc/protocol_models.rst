@@ -350,6 +350,8 @@ about latencies or the replay timeout.
 
 The pipeline model has one transmitter and no hold, so a retrain's effect on
 the pipeline is not checked. It leaves out the header and CRC contents, the
+header's copy of the limit (Design review, R4), which the receiver does not
+apply, so the loop that the model checks still runs on the trailer's copy, the
 two output stages, and status changes other than credits (a new ack or a nak
 makes the status dirty in the same way). It does not check the receive side's
 cycle timing, only that the buffer writes follow the beats in order with any
