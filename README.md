@@ -115,7 +115,7 @@ The block is flat, so no timing across a hierarchy is needed.
     make model          # protocol model checks (outside CI)
     make                # both revisions: routed databases, GDS and hand-off views
     make eco            # the ECO revision alone, from the routed base
-    make eco-equiv      # equivalence of the routed ECO netlist with the patched RTL
+    make eco-equiv      # equivalence of both ECO netlists with the patched RTL
     make signoff        # the project's own checks, then the full sign-off of both revisions
     make ci             # what CI runs (see below)
 
