@@ -123,7 +123,7 @@ eco-equiv: $(ECO_FLOW)/eco.v $(ECO_DIR)/1_synth.v $(ECO_DIR)/rtl_synth/1_synth.v
 	  EQUIV_RTL_DIR=$(ECO_SRC)/rtl EQUIV_SYNTH_STAMP=$(ECO_DIR)/synth.inputs \
 	  EQUIV_HINTS=$(ECO_DIR)/rtl_synth/stages
 
-eco: eco-gds eco-views
+eco: eco-source eco-synth eco-gds eco-views
 
 # ==============================================================================
 # Own checks on the ECO netlist
@@ -134,7 +134,7 @@ ECO_CHECK_RTL = $(ECO_SRC)/rtl/rta_pkg.sv $(filter-out $(ECO_SRC)/rtl/rta_pkg.sv
 
 .PHONY: eco-checks
 
-eco-checks: $(ECO_FLOW)/eco.v
+eco-checks: $(ECO_FLOW)/eco.v $(ECO_SRC)/design.json
 	$(MAKE) scan-shift FINAL_NETLIST=$(ECO_FLOW)/eco.v STITCH_REPORT=$(ECO_FLOW)/eco_chains.log \
 	  SCAN_DIR=$(ECO_DIR)/scan_shift
 	$(MAKE) four-state FINAL_NETLIST=$(ECO_FLOW)/eco.v FOUR_STATE_DIR=$(ECO_DIR)/four_state \
