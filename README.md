@@ -59,6 +59,9 @@ Both revisions are signed off: the whole sign-off command gives SIGNOFF PASS
 on the base (run 08) and on the ECO revision (run 09), and the project's own
 checks pass on both layouts (scan shift through every chain, four-state run,
 floorplan and scan targets, equivalence of the ECO with the patched RTL).
+`make signoff` was then run in a fresh checkout of commit 98c5334: it rebuilt
+both layouts and gave SIGNOFF PASS for both revisions, with every recorded
+figure within the command's 2% of `runs/signoff.csv`.
 
 Closed at this commit:
 
