@@ -88,3 +88,11 @@ max = 8.0
 [[goal]]
 figure = "bench_max_credit_return_cycles"
 max = 6.0
+
+# Outline fixed at RTL freeze: 353.160 x 88.290 um (4:1), 47% starting
+# utilization over the core
+
+[[goal]]
+figure = "die_area_um2"
+min = 31180.0
+max = 31181.0
