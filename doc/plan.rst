@@ -435,10 +435,21 @@ A_cells um2   A_core um2  4:1 height   Core W x H um     Die W x H um     West, 
 ============  ==========  ===========  ================  ===============  =================
 
 Most of the estimated range falls under 6,282 um2, where the 86 um case
-applies. The trial synthesis measures A_cells and settles the case, and the
-figure at RTL freeze fixes the outline, which then joins the specification's
-limits. The trial synthesis has not been run yet, and no measured figure stands
-here.
+applies. The outline was fixed at RTL freeze from run 08's synthesis, whose
+4,948.5 um2 of standard cells give A_core = 27,263 um2. That is the 86 um case
+with the width rounded up to whole pairs of sites, which is listed below.
+
+======  =========  ==========  ==========  =================================
+Item    Width um   Height um   Area um2    Note
+======  =========  ==========  ==========  =================================
+Core    316.548    86.130      27,264.3    319 rows, 47.00% utilization
+Die     353.160    88.290      31,180.5    18.306 um margin west and east
+======  =========  ==========  ==========  =================================
+
+The die area is one of the specification's limits. The floorplan settings
+hold these figures rather than the derivation, so later changes of cell area
+move the utilization and never the outline. The layout target check prints
+the utilization over the core against the 47% that set it.
 
 7.2 Macro placement
 -------------------

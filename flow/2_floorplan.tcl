@@ -15,7 +15,8 @@ set block [ord::get_db_block]
 # Outline
 # ==============================================================================
 
-# Areas of the synthesized netlist, macros by their LEF outline
+# The outline is fixed in the settings. The utilization over the core is
+# printed against the 47% that sized it.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -25,32 +26,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area $inst]}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $target_util}]
 
-# A 4:1 die of height H with margin m all round has a core of (4H-2m)(H-2m).
-set m $core_margin
-set die_height [expr {(10 * $m + sqrt(100 * $m * $m - 16 * (4 * $m * $m - $core_target))) / 8}]
-set core_height [expr {$die_height - 2 * $m}]
-
-if {$core_height >= $min_core_height} {
-  set outline_case "utilization"
-  set rows [expr {int(ceil($core_height / $row_height))}]
-  set core_height [expr {$rows * $row_height}]
-  set die_height  [expr {$core_height + 2 * $m}]
-  set die_width   [expr {$aspect * $die_height}]
-  set core_width  [expr {$die_width - 2 * $m}]
-} else {
-  # The core keeps the replay macros' height, and the die's spare width becomes
-  # pin-escape margin on the link edges, so the die stays 4:1 at the same
-  # utilization over the core.
-  set outline_case "pin escape"
-  set rows [expr {int(ceil($min_core_height / $row_height))}]
-  set core_height [expr {$rows * $row_height}]
-  set die_height  [expr {$core_height + 2 * $m}]
-  set die_width   [expr {$aspect * $die_height}]
-  set pair_width  [expr {2 * $site_width}]
-  set core_width  [expr {ceil($core_target / $core_height / $pair_width) * $pair_width}]
-}
+set m           $core_margin
+set rows        [expr {int(round($core_height / $row_height))}]
 set side_margin [expr {($die_width - $core_width) / 2}]
 
 set core_lx $side_margin
@@ -58,13 +36,11 @@ set core_ly $m
 set core_ux [expr {$side_margin + $core_width}]
 set core_uy [expr {$m + $core_height}]
 
-puts [format "outline: %s case" $outline_case]
-puts [format "  cells %.1f um2, macros %.1f um2, core at %.0f%% %.1f um2" \
-  $cell_area $macro_area [expr {100 * $target_util}] $core_target]
-puts [format "  die %.3f x %.3f um, core %.3f x %.3f um (%d rows), margins %.3f west and east, %.3f north and south" \
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um (%d rows), margins %.3f west and east, %.3f north and south" \
   $die_width $die_height $core_width $core_height $rows $side_margin $m]
-puts [format "  utilization over the core %.1f%%" \
-  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "  cells %.1f um2, macros %.1f um2, utilization over the core %.2f%% (sized at %.0f%%)" \
+  $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100 * $target_util}]]
 
 initialize_floorplan -site $site \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -61,13 +61,17 @@ set site              asap7sc7p5t
 set row_height        0.270
 set site_width        0.054
 
-set target_util       0.47
-set aspect            4.0
-
-# about 1 um all round, on the row and M4 grids
+# Outline fixed at RTL freeze (Plan, Section 7.1): a 4:1 die, a core of 319
+# rows that keeps the replay macros' height, and 47% utilization over the core
+# from run 08's synthesis. It must not follow later changes of cell area.
+set die_width         353.160
+set die_height        88.290
+set core_width        316.548
+set core_height       86.130
 set core_margin       1.08
 
-# The replay macros are 84 um tall and stand upright on the south core edge.
+set target_util       0.47
+set aspect            4.0
 set min_core_height   86.0
 
 set replay_master     fakeram_256x128

@@ -7,6 +7,9 @@
 
 source flow/settings.tcl
 
+# outline of the settings, before the measured figures take these names
+set settings_outline [list $die_width $die_height $core_width $core_height]
+
 set layout_def    [expr {[info exists ::env(LAYOUT_DEF)]    ? $::env(LAYOUT_DEF)    : "$build_dir/7_place.def"}]
 set synth_netlist [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "$build_dir/1_synth.v"}]
 
@@ -162,6 +165,20 @@ result [expr {abs($west_margin - $east_margin) <= 2 * $site_width}] \
   [format "%.3f x %.3f um, margins %.3f west, %.3f east, %.3f south, %.3f north" \
     $core_width $core_height $west_margin $east_margin \
     [um [expr {$core_ly - [$die yMin]}]] [um [expr {[$die yMax] - $core_uy}]]]
+
+# The outline was fixed at RTL freeze and must not follow the cell area.
+set frozen_outline {353.160 88.290 316.548 86.130}
+set built_outline  [list $die_width $die_height $core_width $core_height]
+set outline_equal 1
+foreach frozen $frozen_outline built $built_outline setting $settings_outline {
+  if {abs($frozen - $built) > 0.0005 || abs($frozen - $setting) > 0.0005} {
+    set outline_equal 0
+  }
+}
+result $outline_equal \
+  "outline frozen at RTL freeze" \
+  [format "die %.3f x %.3f um, core %.3f x %.3f um, frozen die %.3f x %.3f, core %.3f x %.3f" \
+    {*}$built_outline {*}$frozen_outline]
 
 result [expr {$core_height >= $target_core_height && $min_core_height >= $target_core_height}] \
   "core height >= 86 um" \

@@ -31,12 +31,13 @@ check-layout:
 # Planted faults, each of which the check must reject on its own target
 # ------------------------------------------------------------------------------
 
-LAYOUT_FAULTS := pin_south replay_flip chain_cut cell_in_halo
+LAYOUT_FAULTS := pin_south replay_flip chain_cut cell_in_halo die_wider
 
 fault_target.pin_south    := pin sides
 fault_target.replay_flip  := replay macros south upright
 fault_target.chain_cut    := scan chains in to out
 fault_target.cell_in_halo := macro keep-outs clear
+fault_target.die_wider    := outline frozen at RTL freeze
 
 # A crash also exits 1, so the expected FAIL line is required as well.
 define layout_fault

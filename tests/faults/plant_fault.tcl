@@ -94,6 +94,15 @@ switch $::env(FAULT) {
     puts "planted: [$inst getName] beside [$regfile getName]"
   }
 
+  die_wider {
+    # The die grown by one placement site on the east edge, as a derived
+    # outline would grow with the cell area
+    set site [expr {round($site_width * [$block getDbUnitsPerMicron])}]
+    set east [expr {[$die xMax] + $site}]
+    $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] $east [$die yMax]]
+    puts "planted: die [expr {$east / 1000.0}] um wide, one site more"
+  }
+
   default {
     error "unknown fault $::env(FAULT)"
   }
