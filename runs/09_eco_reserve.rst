@@ -51,9 +51,9 @@ The first whole sign-off run failed one check: ``equiv`` left 292 registers
 undecided, mostly the CRC's XOR trees, because ``files.synth`` was then a
 fresh synthesis of the patched RTL, which maps them differently from the
 base. ``files.synth`` became the base's synthesized netlist with the same
-patch, and eqcheck proves both it and the routed ECO netlist equal to the
+patch, and the equivalence checker proves both it and the routed ECO netlist equal to the
 patched RTL (``make eco-equiv``, ``tools/excerpts/09_eco_reserve.txt``).
-Against the unpatched RTL the routed ECO netlist was not proved: eqcheck
+Against the unpatched RTL the routed ECO netlist was not proved: the equivalence checker
 ended inconclusive at its 600 s budget.
 
 2. Figures

@@ -49,7 +49,7 @@ on the macros' typical-only views and are estimates.
 | Placed cells | about 50,000 | 42,424 (29,941 synthesized) | 42,464 |
 | ECO: cells added and moved | <= 80 and <= 300 | | 40 and 0 |
 | ECO: clock tree, macros, pins and outline | frozen | | unchanged, one flop added to a clk_cfg leaf |
-| ECO: equivalence to the patched RTL | proved | | proved (eqcheck and sign-off) |
+| ECO: equivalence to the patched RTL | proved | | proved (equivalence checker and sign-off) |
 | Line and branch coverage | >= 90% | 100% and 100% | 100% and 100% |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
 
