@@ -72,7 +72,10 @@ The project's own checks passed on the same layout: the scan shift through all
 twelve chains (822 flops on each of ten ``clk_core`` chains, 87 and 137 on the
 others) with both planted scan faults rejected, the four-state run of the RTL
 and the final netlist with its planted fault rejected, and the floorplan and
-scan target check (SLVT 7.7% of cells).
+scan target check. That check reads the placed design before the clock tree
+(SLVT 7.7% of its cells). The SLVT share of the routed block, from the flow's
+own check at the finish stage, is 9.9% of its 42,424 standard cells, with
+taps and fillers left out.
 
 No change was aimed at the setup margin, which moved with the rebuilt
 netlist. The worst setup path is ``u_tx_host.u_replay_lo`` read data into the

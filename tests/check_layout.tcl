@@ -714,7 +714,7 @@ foreach inst $cells {
 }
 set share [expr {double($slvt) / max(1, $counted)}]
 result [expr {$share <= $target_slvt_share && $slvt_limit <= $target_slvt_share}] \
-  "SLVT share <= 25%" \
+  "SLVT share at placement <= 25%" \
   [format "%.1f%% (%d of %d cells), settings %.2f" [expr {100 * $share}] $slvt $counted $slvt_limit]
 
 # ==============================================================================
