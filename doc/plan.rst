@@ -102,6 +102,11 @@ range (Section 5.4). The trial synthesis found about 356 cells per entry and
 transmitter, and no setting from 2 to 6 reaches 50,000 placed cells. Six
 entries come nearest, at about 33,000, so ``STAGING_ENTRIES`` is 6.
 
+The planned size is therefore about 42,000 placed cells at six staging
+entries, beside the requirements' estimate of 50,000. Run 01 set the entry
+count, and runs 07 and 08 placed 41,268 and 42,424 cells (29,703 and 29,941
+synthesized). No logic is added to reach a size.
+
 Host to optical, a flit passes the west pins, ``u_rx_host``, ``u_xfer_h2o``
 (west to east), ``u_rxbuf_h2o`` in the east band, ``u_tx_opt`` and the east
 pins. Optical to host mirrors this through ``u_rx_opt``, ``u_xfer_o2h``,
