@@ -35,6 +35,7 @@ inputs_10_detail_route := $(FLOW_DIR)/9_global_route.odb  flow/10_detail_route.t
 inputs_11_finish       := $(FLOW_DIR)/10_detail_route.odb flow/11_finish.tcl       $(CORNER_COMMON)
 inputs_gds             := $(FLOW_DIR)/11_finish.def       flow/flow.mk
 inputs_picture_routed  := $(FLOW_DIR)/11_finish.def       flow/picture_routed.tcl  flow/settings.tcl
+inputs_picture_units   := $(FLOW_DIR)/11_finish.def       flow/picture_units.tcl   flow/settings.tcl flow/common.tcl
 
 # A stage's stamp holds the hash of its inputs' content and is rewritten only
 # when that hash changes, so new dates alone redo nothing.
@@ -48,7 +49,7 @@ FORCE:
 .PRECIOUS: $(FLOW_DIR)/%.inputs $(FLOW_DIR)/%.odb
 
 $(foreach stage,2_floorplan 3_pdn 4_scan_swap 5_global_place 6_scan_stitch 7_place picture ir_estimate \
-                8_cts 9_global_route 10_detail_route 11_finish gds picture_routed, \
+                8_cts 9_global_route 10_detail_route 11_finish gds picture_routed picture_units, \
   $(eval $(FLOW_DIR)/$(stage).inputs: $(filter $(FLOW_DIR)/%,$(inputs_$(stage)))))
 
 # ==============================================================================
@@ -69,7 +70,7 @@ ir_estimate:  $(FLOW_DIR)/ir_estimate.rpt
 cts:          $(FLOW_DIR)/8_cts.odb
 global_route: $(FLOW_DIR)/9_global_route.odb
 detail_route: $(FLOW_DIR)/10_detail_route.odb
-finish:       $(FLOW_DIR)/11_finish.odb $(FLOW_DIR)/routed.png
+finish:       $(FLOW_DIR)/11_finish.odb $(FLOW_DIR)/routed.png $(FLOW_DIR)/units.png
 gds:          $(FLOW_DIR)/rta.gds
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.inputs
@@ -94,6 +95,12 @@ $(FLOW_DIR)/routed.png: $(FLOW_DIR)/picture_routed.inputs
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/picture_routed.tcl > $(FLOW_DIR)/picture_routed.log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/picture_routed.log; exit 1; }
 	convert $@ -colors 64 PNG8:$@
+
+# The script writes the picture as drawing commands, which convert renders.
+$(FLOW_DIR)/units.png: $(FLOW_DIR)/picture_units.inputs
+	openroad -threads 1 -no_init -no_splash -exit flow/picture_units.tcl > $(FLOW_DIR)/picture_units.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/picture_units.log; exit 1; }
+	convert mvg:$(FLOW_DIR)/units.mvg +dither -colors 64 PNG8:$@
 
 # ==============================================================================
 # GDS
