@@ -31,6 +31,16 @@ BENCH_PARTS  := tb/rta_tb_pkg.sv \
 BENCH_RUNS   := workload latency crc lost retrain reset_core reset_cfg reset_sb registers sideband \
                 mixed:1 mixed:2
 
+# Runs with the synchronizer model that resolves late (+sync_late), which
+# takes the place of rtl/rta_sync.sv in a build of its own. Every reset run
+# and the sideband run, with three seeds each, and one seed of each in
+# make bench.
+LATE_SYNC    := tb/cells/rta_sync_late.sv
+LATE_TESTS   := reset_core reset_cfg reset_sb sideband
+LATE_SEEDS   := 1 2 3
+LATE_RUNS    := $(foreach seed,$(LATE_SEEDS),$(addsuffix :$(seed),$(LATE_TESTS)))
+BENCH_LATE_RUNS := $(addsuffix :1,$(LATE_TESTS))
+
 BENCH_FLAGS  := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4
 
 # ------------------------------------------------------------------------------
@@ -40,6 +50,11 @@ BENCH_FLAGS  := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1n
 $(BENCH_DIR)/rta_tb/rta_tb: $(BENCH_RTL) $(BENCH_MODEL) $(BENCH_PARTS) tb/rta_tb.sv
 	mkdir -p $(@D)
 	$(SIMULATOR_BUILD) $(BENCH_FLAGS) --top-module rta_tb --Mdir $(BENCH_DIR)/rta_tb -o rta_tb $^
+
+$(BENCH_DIR)/late/rta_tb: $(filter-out rtl/rta_sync.sv,$(BENCH_RTL)) $(LATE_SYNC) $(BENCH_MODEL) $(BENCH_PARTS) \
+                          tb/rta_tb.sv
+	mkdir -p $(@D)
+	$(SIMULATOR_BUILD) $(BENCH_FLAGS) --top-module rta_tb --Mdir $(BENCH_DIR)/late -o rta_tb $^
 
 $(BENCH_DIR)/staging_%/staging_tb: $(BENCH_RTL) $(BENCH_MODEL) $(BENCH_PARTS) tests/staging_tb.sv
 	mkdir -p $(@D)
@@ -68,15 +83,26 @@ BENCH_CHECK = \
 	  failed=1; \
 	fi
 
-.PHONY: bench bench-staging
+.PHONY: bench bench-staging bench-sync-late
 
-bench: $(BENCH_DIR)/rta_tb/rta_tb
-	@failed=0; binary=$<; \
-	for run in $(BENCH_RUNS); do \
-	  name=$$(echo $$run | tr : _); args=+test=$${run%%:*}; \
-	  case $$run in *:*) args="$$args +seed=$${run#*:}";; esac; \
+# $(1) runs, $(2) prefix of the run names, $(3) more plusargs
+BENCH_LOOP = \
+	for run in $(1); do \
+	  name=$(2)$$(echo $$run | tr : _); args="+test=$${run%%:*} $(3)"; \
+	  case $$run in *:*) args="$$args +seed=$${run\#*:}";; esac; \
 	  $(BENCH_CHECK); \
-	done; \
+	done
+
+bench: $(BENCH_DIR)/rta_tb/rta_tb $(BENCH_DIR)/late/rta_tb
+	@failed=0; binary=$<; \
+	$(call BENCH_LOOP,$(BENCH_RUNS),,); \
+	binary=$(BENCH_DIR)/late/rta_tb; \
+	$(call BENCH_LOOP,$(BENCH_LATE_RUNS),late_,+sync_late); \
+	test $$failed = 0
+
+bench-sync-late: $(BENCH_DIR)/late/rta_tb
+	@failed=0; binary=$<; \
+	$(call BENCH_LOOP,$(LATE_RUNS),late_,+sync_late); \
 	test $$failed = 0
 
 bench-staging: $(BENCH_DIR)/staging_2/staging_tb $(BENCH_DIR)/staging_6/staging_tb
@@ -86,3 +112,46 @@ bench-staging: $(BENCH_DIR)/staging_2/staging_tb $(BENCH_DIR)/staging_6/staging_
 	  name=staging_$$depth; args=+test=workload; $(BENCH_CHECK); \
 	done; \
 	test $$failed = 0
+
+# ------------------------------------------------------------------------------
+# Planted sideband FIFO faults under late synchronizers
+# ------------------------------------------------------------------------------
+
+# Each patch in tests/faults/sb_*.patch is applied to a copy of rtl/, which is
+# built twice, with the late synchronizer model and with rtl/rta_sync.sv. With
+# every seed, at least one late run must fail. The plain runs are listed for
+# comparison only, because a clear that races its reset indication needs a
+# late synchronizer to show.
+SYNC_FAULTS     := $(basename $(notdir $(wildcard tests/faults/sb_*.patch)))
+SYNC_FAULT_DIR  := $(BENCH_DIR)/faults
+SYNC_FAULT_RTL  := $(filter rtl/%,$(BENCH_RTL))
+SYNC_FAULT_BUILD = $(SIMULATOR_BUILD) $(BENCH_FLAGS) --top-module rta_tb --Mdir $$dir/$(1) -o rta_tb \
+	$(addprefix $$dir/,$(filter-out $(2),$(SYNC_FAULT_RTL))) $(3) tb/cells/icg_model.sv \
+	$(BENCH_MODEL) $(BENCH_PARTS) tb/rta_tb.sv > $$dir/$(1).log 2>&1 || { tail -n 20 $$dir/$(1).log; exit 1; }
+
+.PHONY: bench-sync-late-fault
+
+bench-sync-late-fault: $(addprefix bench-sync-late-fault.,$(SYNC_FAULTS))
+
+bench-sync-late-fault.%: tests/faults/%.patch $(SYNC_FAULT_RTL) $(LATE_SYNC) $(BENCH_MODEL) $(BENCH_PARTS) tb/rta_tb.sv
+	@dir=$(SYNC_FAULT_DIR)/$*; rm -rf $$dir; mkdir -p $$dir; \
+	cp --parents $(SYNC_FAULT_RTL) $$dir/; \
+	patch -d $$dir -p1 --no-backup-if-mismatch --quiet < $< || exit 1; \
+	$(call SYNC_FAULT_BUILD,late,rtl/rta_sync.sv,$(LATE_SYNC)); \
+	$(call SYNC_FAULT_BUILD,plain,,); \
+	echo "fault $*, plain synchronizers:"; \
+	failed=0; binary=$$dir/plain/rta_tb; \
+	$(call BENCH_LOOP,$(LATE_RUNS),$*_plain_,); \
+	echo "fault $*, late synchronizers:"; \
+	binary=$$dir/late/rta_tb; missed=""; \
+	for seed in $(LATE_SEEDS); do \
+	  caught=0; \
+	  for test in $(LATE_TESTS); do \
+	    failed=0; name=$*_late_$${test}_$$seed; args="+test=$$test +seed=$$seed +sync_late"; \
+	    $(BENCH_CHECK); \
+	    caught=$$((caught + failed)); \
+	  done; \
+	  if [ $$caught = 0 ]; then missed="$$missed $$seed"; fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "fault $*: not caught with seeds$$missed"; exit 1; fi; \
+	echo "fault $*: caught with every seed"

@@ -443,6 +443,11 @@ module rta_tb_env
   bit compare_core   = 0;
   bit compare_cfg    = 0;
   bit compare_sb     = 0;
+
+  // The model's synchronizers always take two cycles. With +sync_late the
+  // adapter's may take three, so its ports can run a cycle apart from the
+  // model's, and only the bench's own checks apply.
+  bit sync_late      = 0;
   int mismatch_limit = 1;
   int mismatches     = 0;
   bit mismatch_seen  = 0;
@@ -502,6 +507,38 @@ module rta_tb_env
       compare("sb_opt_out_valid",  dut_sb_opt_out_valid,  model_sb_opt_out_valid,  "clk_sb", sb_cycle);
       compare("sb_opt_out_data",   dut_sb_opt_out_data,   model_sb_opt_out_data,   "clk_sb", sb_cycle);
       mismatch_verdict();
+    end
+  end
+
+  // ==========================================================================
+  // PEER_STATE against the other hop's reports
+  // ==========================================================================
+  // A PEER_STATE shows the retrain state that the other link manager has
+  // reported now, or has reported within the last PEER_WINDOW clk_sb cycles.
+  // A core reset puts both hops in init, and messages that waited in a
+  // stalled FIFO may be older, so either opens the window again.
+  localparam int PEER_WINDOW = 100;
+
+  longint report_changed [2] = '{default: 0};
+  longint stalled_at     [2] = '{default: 0};
+  bit     report_before  [2] = '{default: 0};
+  int     peers_before   [2] = '{default: 0};
+
+  always @(posedge clk_sb) begin
+    #(0.1);
+    for (int side = 0; side < 2; side++) begin
+      if (manager_status[side].reported != report_before[side] || !rst_core_n) report_changed[side] = sb_cycle;
+      report_before[side] = manager_status[side].reported;
+      if (manager_control[side].out_stall) stalled_at[side] = sb_cycle;
+    end
+    for (int side = 0; side < 2; side++) begin
+      if (manager_status[side].peer_messages != peers_before[side]
+          && manager_status[side].peer_state != manager_status[1 - side].reported
+          && sb_cycle - report_changed[1 - side] > PEER_WINDOW && sb_cycle - stalled_at[side] > PEER_WINDOW)
+        fail($sformatf("PEER_STATE %0d on the %s side at clk_sb cycle %0d, the %s link manager has reported %0d since cycle %0d",
+                       manager_status[side].peer_state, side_name(side), sb_cycle, side_name(1 - side),
+                       manager_status[1 - side].reported, report_changed[1 - side]));
+      peers_before[side] = manager_status[side].peer_messages;
     end
   end
 
@@ -679,9 +716,9 @@ module rta_tb_env
 
     // judge outputs only once every reset has acted
     fork
-      begin repeat (8) @(posedge clk_core); compare_core = 1; monitor_on = 1; end
-      begin repeat (8) @(posedge clk_cfg);  compare_cfg  = 1; end
-      begin repeat (6) @(posedge clk_sb);   compare_sb   = 1; end
+      begin repeat (8) @(posedge clk_core); compare_core = !sync_late; monitor_on = 1; end
+      begin repeat (8) @(posedge clk_cfg);  compare_cfg  = !sync_late; end
+      begin repeat (6) @(posedge clk_sb);   compare_sb   = !sync_late; end
     join
     fork
       begin repeat (4) core_edge(); rst_core_n = 1; end
@@ -1718,10 +1755,20 @@ module rta_tb_env
     wait_peer(HOST, 0);
     core_cycles(300);
 
-    // with the sideband idle
-    sb_reset();
-    core_cycles(600);
-    check_hops(2'd1, 2'd1);
+    // With the sideband idle, three times. Two retrains of both hops ahead
+    // of each reset leave a retrain start in every other entry of each
+    // inbound FIFO, and in the entry that the next message will take. A side
+    // that reads that entry again after the pointer reset starts a retrain
+    // that no report asked for.
+    for (int round = 0; round < 3; round++) begin
+      retrain(2'b11, 0);
+      core_cycles(100);
+      retrain(2'b11, 1);
+      core_cycles(600);
+      sb_reset();
+      core_cycles(600);
+      check_hops(2'd1, 2'd1);
+    end
     stop_sources();
     wait_quiet();
     check_delivery();
@@ -1985,6 +2032,8 @@ module rta_tb_env
     void'($value$plusargs("mismatches=%d", mismatch_limit));
     void'($value$plusargs("watchdog=%d", watchdog));
     trace = $test$plusargs("trace");
+    sync_late = $test$plusargs("sync_late");
+    if (sync_late) note("synchronizers resolve late at random, no comparison with the model");
     seed = mix(seed_value);
     void'($urandom(seed_value));
     start();

@@ -30,6 +30,11 @@ module rta_tb_link_manager
   bit          peer_state    = 0;
   int          messages_sent = 0;
 
+  // The retrain state that the adapter has been told, from the last
+  // HOP_STATE taken since LINK_INIT_DONE, which the adapter ignores in init.
+  bit          initialized   = 0;
+  bit          reported      = 0;
+
   logic [31:0] queue [$];
   int          init_step    = 0;
   int          release_step = 0;
@@ -41,6 +46,7 @@ module rta_tb_link_manager
     status.peer_messages = peer_messages;
     status.peer_state    = peer_state;
     status.messages_sent = messages_sent;
+    status.reported      = reported;
   end
 
   function automatic void send(logic [31:0] message);
@@ -70,6 +76,8 @@ module rta_tb_link_manager
         if (message[23:0] != 0)
           fail($sformatf("%s link manager: LINK_INIT_REQ with argument %h", NAME, message[23:0]));
         init_requests++;
+        initialized  = 0;
+        reported     = 0;
         init_step    = 1;
         release_step = 0;
       end
@@ -102,7 +110,9 @@ module rta_tb_link_manager
       // inbound port
       if (in_valid && in_ready) begin
         messages_sent++;
+        if (queue[0][31:24] == OP_HOP_STATE && initialized) reported = queue[0][0];
         if (queue[0][31:24] == OP_INIT_DONE) begin
+          initialized  = 1;
           release_step = 1;
           if (retraining) queue.push_back(hop_state(1));
         end

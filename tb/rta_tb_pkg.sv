@@ -108,6 +108,7 @@ package rta_tb_pkg;
     logic [31:0] peer_messages;
     logic        peer_state;
     logic [31:0] messages_sent;
+    logic        reported;
   } manager_status_t;
 
   // ---------------------------------------------------------------- flit seen at a port
