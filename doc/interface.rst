@@ -68,7 +68,8 @@ with no logic between the pin and its register.
 
 Each side has a 32-bit message port in each direction on ``clk_sb``, with
 valid and ready handshakes (a transfer happens at a rising edge of ``clk_sb``
-where both are high).
+where both are high). ``sb_*_out_valid`` and ``sb_*_out_data`` are driven
+straight from registers on ``clk_sb``.
 
 ====================== ==== ===== ==================================
 Port                   Dir  Width Description
@@ -307,9 +308,11 @@ Each hop has one of three states in the coordinator: init, up and retrain.
 
 After ``rst_core_n`` both hops are in init. The adapter sends ``LINK_INIT_REQ``
 on each side's sideband output. The link manager on that side resets both ends
-of the hop, drains the channel, and answers ``LINK_INIT_DONE``, after which the
-hop is up. While a hop is in init its receiver drops every beat and its
-transmitter is held.
+of the hop, drains the channel, and answers ``LINK_INIT_DONE`` with the number
+that the request carried, after which the hop is up. While a hop is in init its
+receiver drops every beat and its transmitter is held. An answer that does not
+carry the number of the latest request is discarded (Section 4.7), so an answer
+to a request from before a reset never brings the hop up.
 
 Draining means that the link manager answers only once no beat sent by the
 far end before its reset can still reach the adapter's receive port, which
@@ -346,16 +349,18 @@ ignored. ``LINK_INIT_DONE`` outside init is ignored.
 ---------------------
 
 A sideband message has the opcode in bits 31:24 and the argument in bits
-23:0. Unused argument bits are zero. Unknown opcodes are ignored.
+23:0. The messages are listed below. Unused argument bits are zero, that is
+bits 23:1 of the two state messages and bits 23:8 of the two initialization
+messages. Unknown opcodes are ignored.
 
-========== ================== ======== ====================================
+========== ================== ======== ========================================
 Opcode     Name               Dir      Argument
-========== ================== ======== ====================================
+========== ================== ======== ========================================
 ``0x01``   ``HOP_STATE``      in       bit 0: the hop is retraining
-``0x02``   ``LINK_INIT_DONE`` in       none
+``0x02``   ``LINK_INIT_DONE`` in       bits 7:0: number of the request answered
 ``0x81``   ``PEER_STATE``     out      bit 0: the other hop is retraining
-``0x82``   ``LINK_INIT_REQ``  out      none
-========== ================== ======== ====================================
+``0x82``   ``LINK_INIT_REQ``  out      bits 7:0: request number
+========== ================== ======== ========================================
 
 Retrain reports are state messages. After a sideband reset the adapter sends
 ``PEER_STATE`` with the other hop's current state on each side, and
@@ -373,13 +378,71 @@ send it. If ``LINK_INIT_REQ`` and ``PEER_STATE`` wait on one side at once,
 ``LINK_INIT_REQ`` is sent first. A ``PEER_STATE`` that waits for room carries
 the state current when it is written.
 
+The outbound FIFO is read into a one-entry output register on ``clk_sb``,
+which drives ``sb_*_out_valid`` and ``sb_*_out_data``. At every rising edge of
+``clk_sb`` at which the register is empty or its message is taken, the
+register loads the message at the head of the FIFO, and the FIFO's read
+pointer advances. If the FIFO shows no message at that edge, the register is
+emptied. A message therefore leaves at the rate of one per ``clk_sb`` cycle
+while ``sb_*_out_ready`` is high, and up to five messages wait on each side.
+A message written into an empty outbound FIFO at a rising edge of
+``clk_core``, with the register empty or its message taken in time, is on the
+port from the third rising edge of ``clk_sb`` that follows the write.
+
 ``sb_*_in_ready`` is high while the sideband side of the inbound FIFO is out of
-reset (Section 6) and sees room. ``sb_*_out_valid`` is high while the sideband
-side of the outbound FIFO is out of reset and sees a message. ``sb_*_out_data``
-is zero while ``sb_*_out_valid`` is low. The read pointer reaches the write
-side in the same way as the write pointer reaches the read side, and each
-side's view of the other side's pointer reads zero while its own side is in
-reset and for two cycles after.
+reset (Section 6) and sees room. The output register is emptied at every
+rising edge of ``clk_sb`` at which the sideband side is in reset, so
+``sb_*_out_valid`` falls at the first such edge. A message that the link
+manager takes at that edge has left. ``sb_*_out_data`` is zero while
+``sb_*_out_valid`` is low. The read pointer reaches the write side in the same
+way as the write pointer reaches the read side, and each side's view of the
+other side's pointer reads zero while its own side is in reset and for two
+cycles after.
+
+Each side keeps a request number on ``clk_sb``. ``rst_sb_n`` sets it to zero,
+and a core reset leaves it unchanged. A ``LINK_INIT_REQ`` is given the number
+after the current one, modulo 256, as it enters the output register, and the
+request number takes that value at the edge at which the request leaves the
+port. The first request after a sideband reset therefore carries 1. A request
+is live from the edge at which it leaves, if the sideband side is out of reset
+then, until the next reset of the side's FIFOs, whichever reset causes it.
+
+A ``LINK_INIT_DONE`` is written into the inbound FIFO only if a request is
+live and bits 7:0 equal the request number. Any other ``LINK_INIT_DONE`` is
+accepted at the port like any message, under the same ready, and discarded,
+so it takes no room and the core side never sees it. The check uses the
+request number and live state from before the edge of the transfer. The
+cases below follow from these rules.
+
+================================== ===========================================
+Case                               Outcome
+================================== ===========================================
+core reset in init, the answer to  the answer is lost in the FIFO reset, or,
+the old request arrives before     after the sideband side has left reset,
+the new request leaves             discarded because no request is live
+core reset in init, the old        the new request carries the next number, so
+answer arrives after the new       the old answer is discarded and the hop
+request leaves                     waits for the answer to the new request
+sideband reset in init             the number restarts and no request is live;
+                                   the coordinator sends ``LINK_INIT_REQ``
+                                   again, with number 1
+both resets together, power-on     as for a sideband reset; the first request
+included                           carries 1
+request 256 after a given one      carries the same number, because the number
+                                   wraps from 255 to 0
+================================== ===========================================
+
+Two rules bind the link manager, because the adapter cannot tell the answers
+apart. After a sideband reset it must answer only a ``LINK_INIT_REQ`` that it
+receives after ``rst_sb_n`` is released, and drop any answer to an earlier
+request that it has not sent. The numbering restarts at that reset, so an
+answer to a request from before it can carry the number of the first request
+after it. Only the core domain keeps state through a sideband reset, and a
+reset of both domains together, as at power-on, clears that as well, so the
+adapter keeps no record that could tell such an answer from a new one.
+Second, it must not answer a request once it has received 256 later requests
+on that side. Answers to requests that precede a core reset need no rule,
+because the number survives that reset.
 
 ``LINK_INIT_REQ`` is sent after ``rst_core_n``. ``PEER_STATE`` is sent after
 every reset of the sideband FIFOs, which a core reset includes, so after a
@@ -592,7 +655,7 @@ Reset          Effect
                in them are lost. Their sideband ports follow the sideband
                side's reset, which begins two to three ``clk_sb`` edges after
                the core domain's, and a message accepted in that gap is lost
-               too. The
+               too. The request numbers of the sideband sides are kept. The
                AXI4-Lite port accepts no transfer while the core domain is in
                reset. ``CTRL`` keeps its value. After the reset the adapter
                requests link initialization on both sides (Section 4.6), and
@@ -601,8 +664,9 @@ Reset          Effect
                no transfer while the configuration domain is in reset. The
                link keeps running, using the reset value of ``CTRL``.
                Counters and status are not affected.
-``rst_sb_n``   resets both sideband FIFOs of each side. Messages in them are
-               lost and the sideband ports are not ready. The link keeps
+``rst_sb_n``   resets both sideband FIFOs of each side and the output
+               registers. Messages in them are lost and the sideband ports
+               are not ready. The request numbers restart. The link keeps
                running. Afterwards the adapter sends its state messages
                again (Section 4.7).
 ============== ===========================================================
@@ -611,14 +675,28 @@ No port accepts a transfer while the logic behind it is in reset. Each
 reset pin must stay low for at least one cycle of its own clock.
 
 A sideband FIFO is reset as one unit, whatever the length of the reset. The
-core side raises a reset request that reaches the sideband side through a
-two-stage synchronizer, and holds it until the sideband side's answer comes
-back through another. The sideband side is in reset while ``rst_sb_n`` is
-applied or the request is seen, and its answer follows that state one
-``clk_sb`` cycle later. The sideband side's ports stay held while either its
-reset or its answer is high, so they are released one ``clk_sb`` cycle after
-its reset ends. The core side is in reset while the core domain is, while its
-request is raised, and while the answer is seen.
+core side raises a reset request in every cycle in which the core domain is in
+reset. The request reaches the sideband side through a two-stage
+synchronizer, and the sideband side's answer comes back through another. The
+sideband side is in reset while ``rst_sb_n`` is applied or the request is
+seen, and its answer follows that state one ``clk_sb`` cycle later. The core
+side drops the request at the end of the first cycle in which the answer is
+seen, counting from the 32nd cycle in which the core domain is out of reset. The
+sideband side's ports stay held while either its reset or its answer is high,
+so they are released one ``clk_sb`` cycle after its reset ends. The core side
+is in reset while the core domain is, while its request is raised, and while
+the answer is seen.
+
+The 32 cycles (30.1 ns) are longer than the slowest round trip of the request
+and the answer, four ``clk_sb`` periods and three ``clk_core`` cycles
+(22.8 ns). The sideband side therefore sees every request, however short the
+core reset, and any answer level from before the request rose has reached the
+core side before the request can drop. This holds when a second core reset
+raises the request again while the answer to the first is still seen, so
+every core reset resets both FIFOs of each side, and a message accepted on a
+sideband port between two core resets is lost. The request never waits for
+the answer to fall, so no overlap of the two resets, including both ending
+together at power-on, can hold either side in reset for good.
 
 A side clears its FIFO pointers only while the other side is known to be in
 reset: the core side while it sees the answer, and the sideband side one
