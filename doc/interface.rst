@@ -208,14 +208,16 @@ otherwise it is ignored. A new payload flit is granted only while fewer than
 
 The receiver judges each flit when its last beat has been checked. The outcome
 for each case is listed below. ``awaiting`` means a nak has been raised and the
-receiver waits for the replay.
+receiver waits for the replay. It is unconfirmed while the flit that set it
+was a failed flit and no good flit has been received since.
 
 ============================== ============================================
 Received flit                  Outcome
 ============================== ============================================
 CRC fails, or framing error,   counted as an error; if not ``awaiting``,
-or type code not 01 or 10      ``awaiting`` and ``nak_pending`` are set;
-                               nothing is freed; header and trailer ignored
+or type code not 01 or 10      ``awaiting`` is set unconfirmed and
+                               ``nak_pending`` is set; nothing is freed;
+                               header and trailer ignored
 good credit-only flit          trailer applied (ack, nak, limit);
                                transmission-count gap freed; ``T`` set to
                                ``tcount``
@@ -230,9 +232,28 @@ good payload, ``seq - E`` in   trailer applied; gap freed; flit discarded
                                is sent again (Section 4.5)
 ============================== ============================================
 
+A failed flit may have been a credit-only flit, which needs no replay, but its
+header cannot be trusted. The next good flit settles it. Credit-only flits
+advance no transmission count, so a good flit without a transmission-count
+gap (``tcount = T``) shows that the sender started no payload transmission
+between the previous good flit and this one, and that every flit that failed
+in between was a credit-only flit. A good flit that finds ``awaiting``
+unconfirmed and shows no gap therefore clears ``awaiting`` before the table
+is applied to it, so a payload flit ahead of ``E`` raises a nak of its own. A
+gap confirms ``awaiting``, which then holds until a flit is kept. Every good
+flit ends the unconfirmed state, because the gap of a later flit counts only
+from the good flit before it.
+
 A nak is raised once for each error event and is carried by exactly one
-trailer: ``nak_pending`` clears when a trailer carries ``nak = 1``. If that
-flit is lost, the far transmitter's replay timeout recovers the hop.
+trailer. It is in the status as ``nak_pending`` from cycle c3 of the flit that
+raised it (Section 5.1) until the first trailer filled from then on carries
+``nak = 1``, so naks that wait at the same time share that trailer. Clearing an
+unconfirmed ``awaiting`` leaves ``nak_pending`` as it is, so a nak that has
+not yet been carried still leaves and costs the far transmitter one needless
+replay of its unacknowledged flits. If the flit that carries a nak is lost,
+the far transmitter's replay timeout recovers the hop. The timeout also
+recovers a payload flit that fails while ``awaiting`` is set and that the
+replay already under way does not send again.
 
 A framing error is a flit cut short by a beat with ``start`` high before its
 eighth beat. The cut flit fails. A beat with ``start`` low while no flit is
