@@ -66,6 +66,7 @@
       "tb/cells/icg_model.sv",
       "model/ref_reset_sync.sv",
       "model/ref_sb_fifo.sv",
+      "model/ref_sb_port.sv",
       "model/ref_coord.sv",
       "model/ref_regs.sv",
       "model/rta_ref.sv",

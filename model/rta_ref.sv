@@ -142,6 +142,7 @@ module rta_ref #(
   logic       cfg_reset;
   logic       sb_reset;
   logic       core_request   = 1'b1;
+  logic [4:0] core_running   = '0;
   logic [1:0] request_at_sb  = 2'b11;
   logic       sb_answer      = 1'b1;
   logic [1:0] answer_at_core = 2'b11;
@@ -153,12 +154,19 @@ module rta_ref #(
   ref_reset_sync u_cfg_reset  (.clock(clk_cfg),  .reset_pin_n(rst_cfg_n),  .in_reset(cfg_reset));
   ref_reset_sync u_sb_reset   (.clock(clk_sb),   .reset_pin_n(rst_sb_n),   .in_reset(sb_reset));
 
-  // FIFO reset request and answer
+  // FIFO reset request and answer. The request is raised in every cycle of
+  // a core reset and may drop from the 32nd cycle after it, at the first
+  // answer seen, so that an answer from before it has reached the core side.
   always @(posedge clk_core) begin
-    if (core_reset)
+    if (core_reset) begin
       core_request <= 1'b1;
-    else if (answer_at_core[1])
-      core_request <= 1'b0;
+      core_running <= '0;
+    end else begin
+      if (core_running == 5'd31 && answer_at_core[1])
+        core_request <= 1'b0;
+      if (core_running != 5'd31)
+        core_running <= core_running + 5'd1;
+    end
     answer_at_core <= {answer_at_core[0], sb_answer};
   end
 
@@ -186,16 +194,35 @@ module rta_ref #(
   logic [1:0][1:0]  hop_state;
   logic [1:0]       retrain_end;
 
+  logic [1:0]       inbound_keep;
+  logic [1:0]       head_valid;
+  logic [1:0]       head_take;
+  logic [1:0][31:0] head_data;
+
+  ref_sb_port u_host_port (
+    .clock      (clk_sb),            .sb_reset   (sb_reset),          .side_reset (sb_side_reset),
+    .in_valid   (sb_host_in_valid),  .in_data    (sb_host_in_data),   .in_keep    (inbound_keep[0]),
+    .out_valid  (sb_host_out_valid), .out_ready  (sb_host_out_ready), .out_data   (sb_host_out_data),
+    .head_valid (head_valid[0]),     .head_data  (head_data[0]),      .head_take  (head_take[0])
+  );
+
+  ref_sb_port u_opt_port (
+    .clock      (clk_sb),            .sb_reset   (sb_reset),          .side_reset (sb_side_reset),
+    .in_valid   (sb_opt_in_valid),   .in_data    (sb_opt_in_data),    .in_keep    (inbound_keep[1]),
+    .out_valid  (sb_opt_out_valid),  .out_ready  (sb_opt_out_ready),  .out_data   (sb_opt_out_data),
+    .head_valid (head_valid[1]),     .head_data  (head_data[1]),      .head_take  (head_take[1])
+  );
+
   ref_sb_fifo u_host_in (
     .write_clock (clk_sb),           .write_hold  (sb_fifo_hold),      .write_clear (sb_answer),
-    .write_valid (sb_host_in_valid), .write_ready (sb_host_in_ready), .write_data (sb_host_in_data),
+    .write_valid (inbound_keep[0]),  .write_ready (sb_host_in_ready), .write_data (sb_host_in_data),
     .read_clock  (clk_core),         .read_hold   (core_fifo_hold),    .read_clear  (answer_at_core[1]),
     .read_valid  (inbound_valid[0]), .read_ready  (1'b1),             .read_data  (inbound_data[0])
   );
 
   ref_sb_fifo u_opt_in (
     .write_clock (clk_sb),           .write_hold  (sb_fifo_hold),      .write_clear (sb_answer),
-    .write_valid (sb_opt_in_valid),  .write_ready (sb_opt_in_ready),  .write_data (sb_opt_in_data),
+    .write_valid (inbound_keep[1]),  .write_ready (sb_opt_in_ready),  .write_data (sb_opt_in_data),
     .read_clock  (clk_core),         .read_hold   (core_fifo_hold),    .read_clear  (answer_at_core[1]),
     .read_valid  (inbound_valid[1]), .read_ready  (1'b1),             .read_data  (inbound_data[1])
   );
@@ -204,14 +231,14 @@ module rta_ref #(
     .write_clock (clk_core),          .write_hold  (core_fifo_hold),    .write_clear (answer_at_core[1]),
     .write_valid (outbound_valid[0]), .write_ready (outbound_ready[0]), .write_data (outbound_data[0]),
     .read_clock  (clk_sb),            .read_hold   (sb_fifo_hold),      .read_clear  (sb_answer),
-    .read_valid  (sb_host_out_valid), .read_ready  (sb_host_out_ready), .read_data  (sb_host_out_data)
+    .read_valid  (head_valid[0]),     .read_ready  (head_take[0]),      .read_data  (head_data[0])
   );
 
   ref_sb_fifo u_opt_out (
     .write_clock (clk_core),          .write_hold  (core_fifo_hold),    .write_clear (answer_at_core[1]),
     .write_valid (outbound_valid[1]), .write_ready (outbound_ready[1]), .write_data (outbound_data[1]),
     .read_clock  (clk_sb),            .read_hold   (sb_fifo_hold),      .read_clear  (sb_answer),
-    .read_valid  (sb_opt_out_valid),  .read_ready  (sb_opt_out_ready),  .read_data  (sb_opt_out_data)
+    .read_valid  (head_valid[1]),     .read_ready  (head_take[1]),      .read_data  (head_data[1])
   );
 
   ref_coord u_coord (

@@ -543,6 +543,38 @@ module rta_tb_env
   end
 
   // ==========================================================================
+  // Sideband sides held after a core reset
+  // ==========================================================================
+  // The core domain is in reset from the third clk_core edge after the pin
+  // falls, and the sideband side of every FIFO from the second or third
+  // clk_sb edge after that, one more with late synchronizers. From then on
+  // no inbound port is ready and no outbound port valid, however short the
+  // core reset and whatever reset came before it.
+  // The output registers are emptied at the edge after that.
+  localparam int SB_HELD_EDGES = 3;
+
+  task automatic check_sb_held();
+    longint from;
+    int     edges;
+    repeat (3) @(posedge clk_core);
+    from  = cycle;
+    edges = SB_HELD_EDGES + (sync_late ? 1 : 0);
+    repeat (edges) @(posedge clk_sb);
+    #(SKEW_NS);
+    if (dut_sb_host_in_ready || dut_sb_opt_in_ready)
+      fail($sformatf("sideband ports ready %0d clk_sb edges after the core reset of cycle %0d: %b and %b",
+                     edges, from, dut_sb_host_in_ready, dut_sb_opt_in_ready));
+    @(posedge clk_sb);
+    #(SKEW_NS);
+    if (dut_sb_host_out_valid || dut_sb_opt_out_valid)
+      fail($sformatf("sideband ports valid %0d clk_sb edges after the core reset of cycle %0d: %b and %b",
+                     edges + 1, from, dut_sb_host_out_valid, dut_sb_opt_out_valid));
+  endtask
+
+  always @(negedge rst_core_n)
+    if (manager_control[HOST].enable) fork check_sb_held(); join_none
+
+  // ==========================================================================
   // Common steps
   // ==========================================================================
   task automatic core_cycles(int count);
@@ -1066,6 +1098,77 @@ module rta_tb_env
       fail("the flit sent past the credits was not lost");
   endtask
 
+  // A credit-only flit from the far end on side fails on an idle hop. Its
+  // nak goes out, and the far end answers it with a good credit-only flit,
+  // which shows no transmission-count gap, so only credit-only flits failed.
+  // A payload flit that fails next must raise a nak of its own. With the
+  // transmitter idle, the nak leaves in the trailer of a credit-only flit
+  // whose last beat is at the transmit port NAK_CYCLES after the failed
+  // flit's last beat at the receive port: nak_pending in c3, grant in c4,
+  // beat 7 at the mux in c11 and at the port in c13. The far end replays on
+  // that nak, and the replayed flit's last beat is at the receive port
+  // RECOVERY_CYCLES after the failed one's: the nak's trailer crosses the
+  // channel, the far end judges it two cycles later and grants in the next,
+  // its last beat is at its port ten cycles after the grant, and the flit
+  // crosses the other channel. The far end's replay timeout, which recovers
+  // the flit when no nak comes, is (31 + 1) x 16 = 512 cycles.
+  localparam int NAK_CYCLES      = 13;
+  localparam int RECOVERY_CYCLES = NAK_CYCLES + FROM_ADAPTER + 3 + 10 + TO_ADAPTER;
+
+  task automatic failed_credit_then_payload(int side);
+    int          other;
+    logic [31:0] damaged;
+    logic [31:0] naks;
+    longint      failed_at;
+    longint      nak_at;
+    longint      replay_at;
+    other = 1 - side;
+    stop_sources();
+    wait_quiet();
+
+    // the far end's credit-only flit that acks a flit from the other side
+    damaged = to_dut_status[side].damaged;
+    naks    = far_status[side].naks_received;
+    to_dut_control[side].corrupt_credit++;
+    send_more(other, 1);
+    wait_damaged_to_dut(side, damaged + 1);
+    wait_quiet();
+    if (far_status[side].naks_received == naks)
+      fail($sformatf("no nak toward the %s far end after its credit-only flit failed", side_name(side)));
+
+    tx_records[side].delete();
+    rx_records[side].delete();
+    recording = 1;
+    to_dut_control[side].corrupt_payload++;
+    send_more(side, 1);
+    wait_damaged_to_dut(side, damaged + 2);
+    wait_quiet();
+    recording = 0;
+
+    failed_at = -1;
+    replay_at = -1;
+    foreach (rx_records[side][i])
+      if (rx_records[side][i].kind == TYPE_PAYLOAD) begin
+        if (failed_at < 0) failed_at = rx_records[side][i].finish;
+        else if (replay_at < 0) replay_at = rx_records[side][i].finish;
+      end
+    nak_at = -1;
+    foreach (tx_records[side][i])
+      if (nak_at < 0 && tx_records[side][i].nak && tx_records[side][i].finish > failed_at)
+        nak_at = tx_records[side][i].finish;
+    if (failed_at < 0 || replay_at < 0) fail($sformatf("the failed flit from the %s far end was not sent again", side_name(side)));
+    note($sformatf("payload flit from the %s far end failed after a credit-only flit: nak at the port %0d cycles later, replayed flit in %0d",
+                   side_name(side), nak_at < 0 ? -1 : nak_at - failed_at, replay_at - failed_at));
+    note($sformatf("FIGURE nak_after_credit_failure_cycles %0d", nak_at < 0 ? -1 : nak_at - failed_at));
+    note($sformatf("FIGURE recovery_after_credit_failure_cycles %0d", replay_at - failed_at));
+    if (nak_at < 0 || nak_at - failed_at != NAK_CYCLES)
+      fail($sformatf("nak for a payload flit failed after a credit-only flit on the %s side at the port %0d cycles later, %0d expected",
+                     side_name(side), nak_at < 0 ? -1 : nak_at - failed_at, NAK_CYCLES));
+    if (replay_at - failed_at != RECOVERY_CYCLES)
+      fail($sformatf("flit from the %s far end sent again %0d cycles after it failed, %0d expected", side_name(side),
+                     replay_at - failed_at, RECOVERY_CYCLES));
+  endtask
+
   task automatic test_crc();
     logic [31:0] source [2];
     clear_counters();
@@ -1092,6 +1195,11 @@ module rta_tb_env
     core_cycles(800);
     stop_sources();
     wait_quiet();
+    check_delivery();
+
+    // a failed payload flit after a failed credit-only flit, on idle hops
+    failed_credit_then_payload(HOST);
+    failed_credit_then_payload(OPT);
     check_delivery();
 
     // every failed flit is counted once, on the side that received it, and
@@ -1474,6 +1582,13 @@ module rta_tb_env
   localparam int SHORT_RESET_CYCLES = 3;
   localparam int SHORT_RESET_PHASES = 6;
 
+  // Second core resets, in clk_core cycles after the sideband ports are held
+  // by the first. The answer to the first is seen at the core side from
+  // about 8 to 21 cycles when the request drops at the first answer, and
+  // from about 20 to 38 when it is held 32 cycles.
+  localparam int DOUBLE_RESET_FIRST = 4;
+  localparam int DOUBLE_RESET_LAST  = 44;
+
   // Beats forced onto both receive ports from the first cycle after the pin
   // rises, on into the cycles in which the hops are in init.
   localparam int INIT_BEATS = 12;
@@ -1485,7 +1600,8 @@ module rta_tb_env
   // end's flits were still in the channel when its link manager reset it,
   // so that they reach the adapter in init and only the drain keeps them out
   // of the new link.
-  task automatic link_init_after_reset(int requests [2], int peers [2], bit held, output bit in_flight);
+  task automatic link_init_after_reset(int requests [2], int peers [2], bit held, output bit in_flight,
+                                       input int resets = 1);
     bit seen [2];
     seen      = '{0, 0};
     in_flight = 0;
@@ -1509,13 +1625,16 @@ module rta_tb_env
       check_hops(2'd0, 2'd0);
     end
     for (int side = 0; side < 2; side++) begin
-      if (manager_status[side].init_requests != requests[side] + 1)
-        fail($sformatf("%0d LINK_INIT_REQ on the %s side after the core reset, 1 expected",
-                       manager_status[side].init_requests - requests[side], side_name(side)));
-      if (manager_status[side].peer_messages != peers[side] + 1 || manager_status[side].peer_state != 0)
-        fail($sformatf("%0d PEER_STATE on the %s side after the core reset, last %0d, 1 showing no retrain expected",
-                       manager_status[side].peer_messages - peers[side], side_name(side),
-                       manager_status[side].peer_state));
+      int new_requests;
+      int new_peers;
+      new_requests = manager_status[side].init_requests - requests[side];
+      new_peers    = manager_status[side].peer_messages - peers[side];
+      if (new_requests < 1 || new_requests > resets)
+        fail($sformatf("%0d LINK_INIT_REQ on the %s side after %0d core resets, 1 to %0d expected",
+                       new_requests, side_name(side), resets, resets));
+      if (new_peers < 1 || new_peers > resets || manager_status[side].peer_state != 0)
+        fail($sformatf("%0d PEER_STATE on the %s side after %0d core resets, last %0d, 1 to %0d showing no retrain expected",
+                       new_peers, side_name(side), resets, manager_status[side].peer_state, resets));
       manager_control[side].hold_answer = 0;
     end
     wait_link_up();
@@ -1531,7 +1650,6 @@ module rta_tb_env
       requests[side] = manager_status[side].init_requests;
       peers[side]    = manager_status[side].peer_messages;
       far_control[side].allow_gap = 1;
-      manager_control[side].hold_done = 1;
       manager_control[side].fillers  += 3;
     end
     core_edge();
@@ -1561,10 +1679,7 @@ module rta_tb_env
     link_init_after_reset(requests, peers, 0, in_flight);
     if (!write_access && value != 32'h0000_0055)
       fail($sformatf("CTRL reads %h after the core reset, 00000055 expected", value));
-    for (int side = 0; side < 2; side++) begin
-      far_control[side].allow_gap     = 0;
-      manager_control[side].hold_done = 0;
-    end
+    for (int side = 0; side < 2; side++) far_control[side].allow_gap = 0;
   endtask
 
   // The phase counts clk_core cycles from a clk_sb rising edge to the cycle
@@ -1612,6 +1727,115 @@ module rta_tb_env
                        side_name(side), length, phase));
   endtask
 
+  // ==========================================================================
+  // Core resets that meet an earlier reset or an initialization
+  // ==========================================================================
+  function automatic bit sb_ports_held();
+    return !dut_sb_host_in_ready && !dut_sb_opt_in_ready;
+  endfunction
+
+  task automatic wait_sb_held();
+    for (int i = 0; i < 100 && !sb_ports_held(); i++) sb_edge();
+    if (!sb_ports_held()) fail("the sideband ports stayed ready through a core reset");
+  endtask
+
+  task automatic wait_requests(int requests [2], int count);
+    for (int i = 0; i < 20000 && (manager_status[HOST].init_requests < requests[HOST] + count
+                                  || manager_status[OPT].init_requests < requests[OPT] + count); i++)
+      @(posedge clk_core);
+    for (int side = 0; side < 2; side++)
+      if (manager_status[side].init_requests < requests[side] + count)
+        fail($sformatf("%0d LINK_INIT_REQ on the %s side, %0d expected", manager_status[side].init_requests - requests[side],
+                       side_name(side), count));
+  endtask
+
+  task automatic pulse_core_reset(int length);
+    monitor_on = 0;
+    rst_core_n = 0;
+    repeat (length) core_edge();
+    rst_core_n = 1;
+  endtask
+
+  // A second core reset of one cycle comes delay cycles after the first has
+  // held the sideband ports, which sweeps it over the time in which the
+  // sideband side's answer to the first can still be seen at the core side.
+  // Each link manager puts a LINK_INIT_DONE for the request it answered
+  // last on its port as soon as the ports are held, so the port takes it as
+  // soon as the sideband side is let go. Every core reset must reset the
+  // sideband side again, so that message is lost, and both hops wait in init
+  // for the answers to the new requests.
+  task automatic double_core_reset(int delay);
+    int requests [2];
+    int peers    [2];
+    bit in_flight;
+    for (int side = 0; side < 2; side++) begin
+      requests[side] = manager_status[side].init_requests;
+      peers[side]    = manager_status[side].peer_messages;
+      far_control[side].allow_gap = 1;
+      manager_control[side].hold_answer = 1;
+    end
+    core_edge();
+    pulse_core_reset(SHORT_RESET_CYCLES);
+    wait_sb_held();
+    for (int side = 0; side < 2; side++) manager_control[side].answers++;
+    repeat (delay) core_edge();
+    pulse_core_reset(1);
+    link_init_after_reset(requests, peers, 1, in_flight, 2);
+    for (int side = 0; side < 2; side++) far_control[side].allow_gap = 0;
+  endtask
+
+  // A core reset during an initialization. The link managers hold their
+  // answers to the requests of the first core reset, and a second core reset
+  // comes while they wait. Without after, each link manager then ends its
+  // initialization at once and answers the old request, and the answer waits
+  // on the port until the sideband side is let go, ahead of the new request.
+  // With after, the answer to the old request is sent when the new request
+  // arrives. Either answer must be discarded, and both hops wait in init for
+  // the answers to the new requests.
+  task automatic reset_during_init(bit after);
+    int requests [2];
+    int peers    [2];
+    int taken    [2];
+    int stale    [2];
+    bit in_flight;
+    for (int side = 0; side < 2; side++) begin
+      requests[side] = manager_status[side].init_requests;
+      peers[side]    = manager_status[side].peer_messages;
+      stale[side]    = manager_status[side].stale_sent;
+      far_control[side].allow_gap = 1;
+      manager_control[side].hold_answer   = 1;
+      manager_control[side].stale_answers = after;
+    end
+    core_edge();
+    pulse_core_reset(SHORT_RESET_CYCLES);
+    wait_requests(requests, 1);
+    core_cycles(40);
+
+    for (int side = 0; side < 2; side++) begin
+      requests[side] = manager_status[side].init_requests;
+      peers[side]    = manager_status[side].peer_messages;
+      taken[side]    = manager_status[side].messages_sent;
+    end
+    core_edge();
+    pulse_core_reset(SHORT_RESET_CYCLES);
+    if (!after) begin
+      wait_sb_held();
+      for (int side = 0; side < 2; side++) manager_control[side].answers++;
+    end
+    wait_requests(requests, 1);
+    for (int side = 0; side < 2; side++) begin
+      if (!after && manager_status[side].messages_sent == taken[side])
+        fail($sformatf("the old answer on the %s side did not leave ahead of the new request", side_name(side)));
+      if (after && manager_status[side].stale_sent == stale[side])
+        fail($sformatf("no old answer on the %s side after the new request", side_name(side)));
+    end
+    link_init_after_reset(requests, peers, 1, in_flight);
+    for (int side = 0; side < 2; side++) begin
+      far_control[side].allow_gap = 0;
+      manager_control[side].stale_answers = 0;
+    end
+  endtask
+
   // Before the first long core reset every event counter but the timeouts is
   // made non-zero, and each must read zero after it while the link carries
   // clean traffic.
@@ -1635,6 +1859,17 @@ module rta_tb_env
     core_cycles(200);
     short_core_reset(3, 1, between);
     core_cycles(200);
+
+    // second core resets against the first one's answer, and core resets
+    // during an initialization with an answer to the old request
+    for (int delay = DOUBLE_RESET_FIRST; delay <= DOUBLE_RESET_LAST; delay += 2) begin
+      double_core_reset(delay);
+      core_cycles(100);
+    end
+    reset_during_init(0);
+    core_cycles(200);
+    reset_during_init(1);
+    core_cycles(300);
 
     // long core resets with every error counter non-zero
     for (int side = 0; side < 2; side++) begin
@@ -1717,6 +1952,107 @@ module rta_tb_env
     rst_sb_n = 1;
   endtask
 
+  // ==========================================================================
+  // Sideband reset during an initialization, and power-on
+  // ==========================================================================
+  // A core reset brings a request numbered 2 or more, and a sideband reset
+  // comes while the link managers hold their answers. They drop that
+  // initialization, as they must, and each sends the answer to it all the
+  // same. The adapter sends LINK_INIT_REQ again, numbered 1, and must
+  // discard the old answer, whose number differs.
+  task automatic sb_reset_during_init();
+    int requests [2];
+    int stale    [2];
+    bit in_flight;
+    for (int side = 0; side < 2; side++) begin
+      requests[side] = manager_status[side].init_requests;
+      far_control[side].allow_gap = 1;
+      manager_control[side].hold_answer = 1;
+    end
+    core_edge();
+    pulse_core_reset(SHORT_RESET_CYCLES);
+    wait_requests(requests, 1);
+    for (int side = 0; side < 2; side++)
+      if (manager_status[side].last_request < 2)
+        fail($sformatf("request number %0d on the %s side, 2 or more needed", manager_status[side].last_request,
+                       side_name(side)));
+    monitor_on = 1;
+    core_cycles(40);
+
+    for (int side = 0; side < 2; side++) begin
+      requests[side] = manager_status[side].init_requests;
+      stale[side]    = manager_status[side].stale_sent;
+    end
+    sb_reset();
+    for (int side = 0; side < 2; side++) manager_control[side].answers++;
+    wait_requests(requests, 1);
+    for (int side = 0; side < 2; side++)
+      if (manager_status[side].stale_sent == stale[side])
+        fail($sformatf("no old answer on the %s side after the sideband reset", side_name(side)));
+    core_cycles(100);
+    check_hops(2'd0, 2'd0);
+    for (int side = 0; side < 2; side++) manager_control[side].hold_answer = 0;
+    wait_link_up();
+    for (int side = 0; side < 2; side++) far_control[side].allow_gap = 0;
+  endtask
+
+  // All three resets, as at power-on, with the core and register pins
+  // rising skew_ns after the sideband pin, or ahead of it when negative. A
+  // pin that rises within 30 ps of a clock edge is moved to the next
+  // clk_sb cycle, so that no edge meets it in one time step.
+  function automatic bit near_edge(real at, real period);
+    real phase;
+    phase = at - period * $floor(at / period);
+    return phase < 0.03 || period - phase < 0.03;
+  endfunction
+
+  task automatic power_on(real skew_ns);
+    int     requests [2];
+    int     peers    [2];
+    logic [31:0] kept [2];
+    real    sb_delay;
+    real    core_delay;
+    bit     in_flight;
+    for (int side = 0; side < 2; side++) begin
+      requests[side] = manager_status[side].init_requests;
+      peers[side]    = manager_status[side].peer_messages;
+      far_control[side].allow_gap = 1;
+    end
+    sb_edge();
+    monitor_on = 0;
+    rst_core_n = 0;
+    rst_cfg_n  = 0;
+    rst_sb_n   = 0;
+    repeat (6) sb_edge();
+
+    sb_delay   = skew_ns < 0 ? -skew_ns : 0.0;
+    core_delay = skew_ns > 0 ? skew_ns : 0.0;
+    while (near_edge($realtime + core_delay, period_ns / 2.0)
+           || near_edge($realtime + sb_delay - 1.3, SB_PERIOD_NS / 2.0))
+      sb_edge();
+    fork
+      begin #(sb_delay); rst_sb_n = 1; end
+      begin #(core_delay); rst_core_n = 1; rst_cfg_n = 1; end
+    join
+
+    link_init_after_reset(requests, peers, 0, in_flight);
+    for (int side = 0; side < 2; side++) begin
+      if (manager_status[side].last_request != 1)
+        fail($sformatf("LINK_INIT_REQ number %0d on the %s side after power-on, 1 expected",
+                       manager_status[side].last_request, side_name(side)));
+      far_control[side].allow_gap = 0;
+      kept[side] = far_status[side].kept;
+    end
+    core_cycles(500);
+    for (int side = 0; side < 2; side++)
+      if (far_status[side].kept == kept[side])
+        fail($sformatf("no flit reached the %s far end after power-on with the core pin %.1f ns after the sideband pin",
+                       side_name(side), skew_ns));
+  endtask
+
+  localparam int  POWER_ON_RUNS = 10;
+  localparam real POWER_ON_SKEW [POWER_ON_RUNS] = '{0.0, -1.0, 1.0, -2.0, 2.0, -5.0, 5.0, -10.0, 10.0, 15.0};
+
   task automatic test_reset_sb();
     int messages [2];
     send_unlimited();
@@ -1768,6 +2104,15 @@ module rta_tb_env
       sb_reset();
       core_cycles(600);
       check_hops(2'd1, 2'd1);
+    end
+
+    // a sideband reset during an initialization, then power-on with the
+    // core and sideband pins rising together and at skews either way
+    sb_reset_during_init();
+    core_cycles(300);
+    foreach (POWER_ON_SKEW[i]) begin
+      power_on(POWER_ON_SKEW[i]);
+      core_cycles(100);
     end
     stop_sources();
     wait_quiet();
@@ -1883,10 +2228,58 @@ module rta_tb_env
   // ==========================================================================
   // Test: sideband traffic
   // ==========================================================================
+  // From the clk_sb edge at which hop's port takes a retrain report to the
+  // edge from which PEER_STATE with the new state is on the other side's
+  // port, with the sideband idle: the inbound crossing, the coordinator and
+  // the outbound crossing.
+  function automatic bit report_taken(int hop, bit state);
+    logic        valid;
+    logic        ready;
+    logic [31:0] data;
+    valid = hop == HOST ? sb_host_in_valid : sb_opt_in_valid;
+    ready = hop == HOST ? dut_sb_host_in_ready : dut_sb_opt_in_ready;
+    data  = hop == HOST ? sb_host_in_data : sb_opt_in_data;
+    return valid && ready && data == {OP_HOP_STATE, 23'h0, state};
+  endfunction
+
+  function automatic bit peer_shown(int side, bit state);
+    logic        valid;
+    logic [31:0] data;
+    valid = side == HOST ? dut_sb_host_out_valid : dut_sb_opt_out_valid;
+    data  = side == HOST ? dut_sb_host_out_data : dut_sb_opt_out_data;
+    return valid && data == {OP_PEER_STATE, 23'h0, state};
+  endfunction
+
+  task automatic report_latency(int hop, bit state, output int edges);
+    longint taken;
+    manager_control[hop].retraining = state;
+    for (int i = 0; i < 100 && !report_taken(hop, state); i++) sb_edge();
+    if (!report_taken(hop, state)) fail("the retrain report was not taken");
+    taken = sb_cycle + 1;
+    for (int i = 0; i < 100 && !peer_shown(1 - hop, state); i++) sb_edge();
+    if (!peer_shown(1 - hop, state)) fail("no PEER_STATE after a retrain report");
+    edges = int'(sb_cycle - taken);
+  endtask
+
   task automatic test_sideband();
     int messages [2];
+    int shortest;
+    int longest;
     send_unlimited();
     core_cycles(200);
+
+    // report to PEER_STATE, four times on each hop
+    shortest = 1000;
+    longest  = 0;
+    for (int round = 0; round < 8; round++) begin
+      int edges;
+      report_latency(round % 2, round / 2 % 2 == 0, edges);
+      if (edges < shortest) shortest = edges;
+      if (edges > longest) longest = edges;
+      core_cycles(60);
+    end
+    note($sformatf("retrain report to PEER_STATE: %0d to %0d clk_sb edges", shortest, longest));
+    note($sformatf("FIGURE sideband_report_edges %0d", longest));
 
     // Bursts into both inbound FIFOs at once. The core side reads faster
     // than the sideband writes, so an inbound FIFO fills only while the core

@@ -29,17 +29,29 @@ module rta_tb_link_manager
   int          peer_messages = 0;
   bit          peer_state    = 0;
   int          messages_sent = 0;
+  int          stale_sent    = 0;
 
   // The retrain state that the adapter has been told, from the last
   // HOP_STATE taken since LINK_INIT_DONE, which the adapter ignores in init.
   bit          initialized   = 0;
   bit          reported      = 0;
 
-  logic [31:0] queue [$];
+  // ---------------------------------------------------------------- request numbers
+  // The number of the last request taken, which the next one must follow,
+  // the request whose initialization is under way and the last one answered.
+  logic [7:0]  last_request  = '0;
+  logic [7:0]  pending       = '0;
+  logic [7:0]  answered      = '0;
+
+  // Each message waits with a mark that says whether it answers the request
+  // under way, which lets the far end go once the adapter has taken it.
+  logic [31:0] queue  [$];
+  bit          answer [$];
   int          init_step    = 0;
   int          release_step = 0;
   bit          retraining   = 0;
   int          fillers      = 0;
+  int          answers      = 0;
 
   always_comb begin
     status.init_requests = init_requests;
@@ -47,35 +59,60 @@ module rta_tb_link_manager
     status.peer_state    = peer_state;
     status.messages_sent = messages_sent;
     status.reported      = reported;
+    status.last_request  = last_request;
+    status.stale_sent    = stale_sent;
   end
 
-  function automatic void send(logic [31:0] message);
+  function automatic void send(logic [31:0] message, bit answers_request = 0);
     queue.push_back(message);
+    answer.push_back(answers_request);
   endfunction
 
   function automatic logic [31:0] hop_state(bit retrain);
     return {OP_HOP_STATE, 23'h0, retrain};
   endfunction
 
+  function automatic logic [31:0] init_done(logic [7:0] number);
+    return {OP_INIT_DONE, 16'h0, number};
+  endfunction
+
   // Messages that the adapter must ignore: an unknown opcode, the current
-  // hop state again, and LINK_INIT_DONE outside init. A LINK_INIT_DONE that
-  // waits through a core reset would end the adapter's init before the far
-  // end and channel are reset, so hold_done sends an unknown opcode instead.
+  // hop state again, and LINK_INIT_DONE for the request answered last, which
+  // the adapter discards once a newer request has left and ignores outside
+  // init.
   function automatic logic [31:0] filler(int index);
     case (index % 3)
       0:       return {8'h47, 24'h00A5C3};
       1:       return hop_state(retraining);
-      default: return control.hold_done ? {8'h47, 24'h005A3C} : {OP_INIT_DONE, 24'h0};
+      default: return init_done(answered);
     endcase
   endfunction
 
+  // The answer to the request under way, sent now as if the drain had ended.
+  function automatic void answer_now();
+    init_step = 0;
+    far_reset <= 0;
+    answered  = pending;
+    send(init_done(pending), 1);
+  endfunction
+
   // ---------------------------------------------------------------- message from the adapter
+  // With stale_answers, a request that comes while the one before is still
+  // under way finds the answer to that one already on its way.
   function automatic void take(logic [31:0] message);
     case (message[31:24])
       OP_INIT_REQ: begin
-        if (message[23:0] != 0)
+        if (message[23:8] != 0)
           fail($sformatf("%s link manager: LINK_INIT_REQ with argument %h", NAME, message[23:0]));
+        if (message[7:0] != last_request + 8'd1)
+          fail($sformatf("%s link manager: LINK_INIT_REQ number %0d after %0d", NAME, message[7:0], last_request));
+        if (init_step != 0 && control.stale_answers) begin
+          send(init_done(pending));
+          stale_sent++;
+        end
         init_requests++;
+        last_request = message[7:0];
+        pending      = message[7:0];
         initialized  = 0;
         reported     = 0;
         init_step    = 1;
@@ -97,13 +134,18 @@ module rta_tb_link_manager
 
       // Messages in the adapter's FIFOs are lost, so the hop state is sent
       // again. It is held on the port through the reset, so that it is
-      // present in the first cycle after the pin rises.
+      // present in the first cycle after the pin rises. The request numbers
+      // restart, so an initialization under way is dropped unanswered and
+      // only a request taken after the reset is answered.
       retraining = control.retraining;
       queue.delete();
-      queue.push_back(hop_state(retraining));
-      in_valid  <= 1;
-      in_data   <= queue[0];
-      out_ready <= 0;
+      answer.delete();
+      send(hop_state(retraining));
+      in_valid     <= 1;
+      in_data      <= queue[0];
+      out_ready    <= 0;
+      init_step     = 0;
+      last_request  = '0;
 
     end else begin
 
@@ -111,15 +153,16 @@ module rta_tb_link_manager
       if (in_valid && in_ready) begin
         messages_sent++;
         if (queue[0][31:24] == OP_HOP_STATE && initialized) reported = queue[0][0];
-        if (queue[0][31:24] == OP_INIT_DONE) begin
+        if (answer[0]) begin
           initialized  = 1;
           release_step = 1;
-          if (retraining) queue.push_back(hop_state(1));
+          if (retraining) send(hop_state(1));
         end
         void'(queue.pop_front());
+        void'(answer.pop_front());
       end
 
-      // state reports and fillers asked for by the test
+      // state reports, fillers and answers asked for by the test
       if (control.retraining != retraining) begin
         retraining = control.retraining;
         send(hop_state(retraining));
@@ -127,6 +170,15 @@ module rta_tb_link_manager
       while (fillers < control.fillers) begin
         send(filler(fillers));
         fillers++;
+      end
+      while (answers < control.answers) begin
+        if (init_step != 0) begin
+          answer_now();
+        end else begin
+          send(init_done(last_request));
+          stale_sent++;
+        end
+        answers++;
       end
       in_valid <= queue.size() != 0;
       in_data  <= queue.size() != 0 ? queue[0] : 32'h0;
@@ -145,13 +197,8 @@ module rta_tb_link_manager
       if (init_step != 0) begin
         far_reset <= 1;
         init_hold <= 1;
-        if (init_step <= control.drain_cycles || control.hold_answer) begin
-          init_step++;
-        end else begin
-          init_step = 0;
-          far_reset <= 0;
-          send({OP_INIT_DONE, 24'h0});
-        end
+        if (init_step <= control.drain_cycles || control.hold_answer) init_step++;
+        else answer_now();
       end
       if (release_step != 0) begin
         release_step++;

@@ -97,10 +97,11 @@ package rta_tb_pkg;
     logic        enable;
     logic        out_stall;
     logic        retraining;
-    logic        hold_done;
+    logic        stale_answers;
     logic        hold_answer;
     logic [15:0] drain_cycles;
     logic [15:0] fillers;
+    logic [15:0] answers;
   } manager_control_t;
 
   typedef struct packed {
@@ -109,6 +110,8 @@ package rta_tb_pkg;
     logic        peer_state;
     logic [31:0] messages_sent;
     logic        reported;
+    logic [7:0]  last_request;
+    logic [31:0] stale_sent;
   } manager_status_t;
 
   // ---------------------------------------------------------------- flit seen at a port
