@@ -34,8 +34,8 @@ module rta_sb
   // ==========================================================================
 
   // Both FIFOs of the side are reset as one unit. A core reset can end
-  // between two clk_sb edges, so the core side raises a request and holds
-  // it until the sideband side answers from reset. The core side stays in
+  // between two clk_sb edges, so the core side raises a request and holds it
+  // until the sideband side answers from reset. The core side stays in
   // reset until that answer drops again, by which time the sideband side
   // has left reset with its pointers cleared. A sideband reset lasts a
   // clk_sb period at least, so clk_core always samples the answer it raises.
@@ -45,18 +45,35 @@ module rta_sb
   // or writing. The core side clears on the answer. The sideband side
   // clears one clk_sb cycle after it answers, by which time clk_core has
   // seen the answer.
-  logic core_request;
-  logic request_at_sb;
-  logic sb_side_reset;
-  logic sb_answer;
-  logic sb_hold;
-  logic answer_at_core;
-  logic core_side_reset;
+  logic       core_request;
+  logic [4:0] request_age;
+  logic       request_settled;
+  logic       request_at_sb;
+  logic       sb_side_reset;
+  logic       sb_answer;
+  logic       sb_hold;
+  logic       answer_at_core;
+  logic       core_side_reset;
+
+  // The request is held for 32 cycles after the core reset, longer than the
+  // round trip through both synchronizers, so a second reset that comes while
+  // the old answer is still seen cannot drop it on that answer before the
+  // sideband side has seen it. It never waits for the answer to fall, which
+  // both resets ending together at power-on would hold high.
+  assign request_settled = (request_age == 5'd31);
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      request_age <= '0;
+    end else if (!request_settled) begin
+      request_age <= request_age + 5'd1;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       core_request <= 1'b1;
-    end else if (answer_at_core) begin
+    end else if (request_settled && answer_at_core) begin
       core_request <= 1'b0;
     end
   end
@@ -84,11 +101,48 @@ module rta_sb
   assign active          = ~core_side_reset;
 
   // ==========================================================================
+  // Request number
+  // ==========================================================================
+
+  // A core reset keeps the number, so that an answer to a request from
+  // before it cannot match the next request. Only rst_sb restarts it.
+  logic [7:0] request_number;
+  logic [7:0] number_after_edge;
+  logic       request_live;
+  logic       request_leaving;
+
+  assign request_leaving   = sb_out_valid & sb_out_ready & (sb_out_data[31:24] == SB_INIT_REQ);
+  assign number_after_edge = request_leaving ? sb_out_data[7:0] : request_number;
+
+  always_ff @(posedge clk_sb) begin
+    if (rst_sb) begin
+      request_number <= '0;
+    end else if (request_leaving) begin
+      request_number <= sb_out_data[7:0];
+    end
+  end
+
+  always_ff @(posedge clk_sb) begin
+    if (sb_hold) begin
+      request_live <= 1'b0;
+    end else if (request_leaving) begin
+      request_live <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
   // Inbound: link manager to coordinator
   // ==========================================================================
 
   logic        in_valid;
   logic [31:0] in_data;
+  logic        in_write;
+  logic        answer_stale;
+
+  // an answer to any but the live request is taken at the port and dropped
+  assign answer_stale = (sb_in_data[31:24] == SB_INIT_DONE)
+                      & ~(request_live & (sb_in_data[7:0] == request_number));
+  assign in_write     = sb_in_valid & ~answer_stale;
 
   rta_sb_fifo #(
     .WIDTH (SB_BITS)
@@ -96,7 +150,7 @@ module rta_sb
     .wr_clk   (clk_sb),
     .wr_hold  (sb_hold),
     .wr_clear (sb_answer),
-    .wr_valid (sb_in_valid),
+    .wr_valid (in_write),
     .wr_ready (sb_in_ready),
     .wr_data  (sb_in_data),
     .rd_clk   (clk_core),
@@ -109,7 +163,7 @@ module rta_sb
 
   logic unused_argument;
 
-  // message decode; argument bits above bit 0 are ignored
+  // message decode; the FIFO holds only answers that matched
   assign hop_report      = in_valid & (in_data[31:24] == SB_HOP_STATE);
   assign hop_retrain     = in_data[0];
   assign init_done       = in_valid & (in_data[31:24] == SB_INIT_DONE);
@@ -121,6 +175,10 @@ module rta_sb
 
   logic        out_write;
   logic [31:0] out_message;
+  logic        fifo_out_valid;
+  logic [31:0] fifo_out_data;
+  logic        out_load;
+  logic [31:0] out_next;
 
   assign out_write   = send_init_req | send_peer_state;
   assign out_message = send_init_req ? {SB_INIT_REQ, 24'd0} : {SB_PEER_STATE, 23'd0, peer_retrain};
@@ -137,9 +195,29 @@ module rta_sb
     .rd_clk   (clk_sb),
     .rd_hold  (sb_hold),
     .rd_clear (sb_answer),
-    .rd_valid (sb_out_valid),
-    .rd_ready (sb_out_ready),
-    .rd_data  (sb_out_data)
+    .rd_valid (fifo_out_valid),
+    .rd_ready (out_load),
+    .rd_data  (fifo_out_data)
   );
+
+  // output register; the FIFO reads zero while it shows no message
+  assign out_load = ~sb_out_valid | sb_out_ready;
+
+  always_comb begin
+    out_next = fifo_out_data;
+    if (fifo_out_data[31:24] == SB_INIT_REQ) begin
+      out_next[7:0] = number_after_edge + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk_sb) begin
+    if (sb_hold) begin
+      sb_out_valid <= 1'b0;
+      sb_out_data  <= '0;
+    end else if (out_load) begin
+      sb_out_valid <= fifo_out_valid;
+      sb_out_data  <= out_next;
+    end
+  end
 
 endmodule
