@@ -148,12 +148,6 @@ set_output_delay {*}$sb_edge -min 0        [get_ports scan_out[11]]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_sb] -to [get_clocks clk_core]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_sb]
 
-# The outbound FIFOs read their clk_core storage straight out to the sideband
-# data ports. The same one-period bound holds inside the block, and the port's
-# own 2.25 ns budget comes on top of it.
-set_max_delay [expr {$core_period + 2250}] -ignore_clock_latency \
-  -from [get_clocks clk_core] -to [get_ports {sb_host_out_data* sb_opt_out_data*}]
-
 # The same crossings have no hold relation, because the clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk_sb] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_sb]

@@ -66,8 +66,8 @@ reason = "FIFO words written on clk_sb and read on clk_core only below the write
 [[crossing]]
 scheme = "qualified"
 from   = ["u_sb_host.u_fifo_out.storage", "u_sb_opt.u_fifo_out.storage"]
-to     = ["sb_host_out_data", "sb_opt_out_data"]
-reason = "FIFO words written on clk_core and driven to the sideband data port on clk_sb only below the write pointer synchronised into clk_sb"
+to     = ["u_sb_host.sb_out_data", "u_sb_opt.sb_out_data"]
+reason = "FIFO words written on clk_core and loaded into the clk_sb output register only below the write pointer synchronised into clk_sb; the FIFO reads zero otherwise"
 
 # ------------------------------------------------------------------------------
 # Power
