@@ -384,10 +384,12 @@ which drives ``sb_*_out_valid`` and ``sb_*_out_data``. At every rising edge of
 register loads the message at the head of the FIFO, and the FIFO's read
 pointer advances. If the FIFO shows no message at that edge, the register is
 emptied. A message therefore leaves at the rate of one per ``clk_sb`` cycle
-while ``sb_*_out_ready`` is high, and up to five messages wait on each side.
-A message written into an empty outbound FIFO at a rising edge of
-``clk_core``, with the register empty or its message taken in time, is on the
-port from the third rising edge of ``clk_sb`` that follows the write.
+while ``sb_*_out_ready`` is high, and up to five outbound messages wait on
+each side, four in the FIFO and one in the register. A message written into
+an empty outbound FIFO at a rising edge of ``clk_core`` is on the port from
+the third rising edge of ``clk_sb`` that follows the write, if the register is
+empty or its message is taken at that edge. This is one ``clk_sb`` edge later
+than the FIFO alone could show it.
 
 ``sb_*_in_ready`` is high while the sideband side of the inbound FIFO is out of
 reset (Section 6) and sees room. The output register is emptied at every
