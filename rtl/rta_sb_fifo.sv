@@ -107,7 +107,7 @@ module rta_sb_fifo #(
   end
 
   // Storage is not reset, so the data is forced low while nothing is valid
-  // to keep the port independent of the start state.
+  // to keep the reader independent of the start state.
   assign rd_data = rd_valid ? storage[rd_binary[1:0]] : '0;
 
   rta_sync #(
