@@ -178,6 +178,7 @@ module rta_rx
   logic [7:0] expected_seq;
   logic [7:0] expected_tcount;
   logic       awaiting;
+  logic       awaiting_unconfirmed;
 
   logic       type_payload;
   logic       type_credit;
@@ -190,6 +191,9 @@ module rta_rx
   logic       seq_behind;
   logic       flit_kept;
   logic       flit_discarded;
+  logic       awaiting_withdrawn;
+  logic       awaiting_held;
+  logic       awaiting_after_good;
   logic       raise_nak;
   logic [7:0] tcount_gap;
   logic [7:0] free_count;
@@ -206,7 +210,14 @@ module rta_rx
   assign seq_ahead      = ~seq_in_order & ~seq_behind;
   assign flit_kept      = payload_good & seq_in_order;
   assign flit_discarded = payload_good & ~seq_in_order;
-  assign raise_nak      = ~awaiting & (flit_failed | (payload_good & seq_ahead));
+
+  // A good flit without a transmission-count gap shows that only credit-only
+  // flits failed since the previous good flit, so the wait that they set is
+  // dropped before the flit is judged.
+  assign awaiting_withdrawn  = awaiting_unconfirmed & (header_tcount == expected_tcount);
+  assign awaiting_held       = awaiting & ~awaiting_withdrawn;
+  assign awaiting_after_good = ~(type_payload & seq_in_order) & ((type_payload & seq_ahead) | awaiting_held);
+  assign raise_nak           = (flit_failed & ~awaiting) | (payload_good & seq_ahead & ~awaiting_held);
 
   // A credit-only flit carries the count of sequenced transmissions before
   // it, and a channel keeps order, so its gap is all lost. A discarded flit
@@ -240,13 +251,25 @@ module rta_rx
     end
   end
 
+  // The state after a good flit is formed from registers alone, so the CRC
+  // result only chooses between it and the state after a failed flit.
   always_ff @(posedge clk) begin
     if (rst) begin
       awaiting <= 1'b0;
-    end else if (flit_kept) begin
-      awaiting <= 1'b0;
-    end else if (raise_nak) begin
+    end else if (flit_good) begin
+      awaiting <= awaiting_after_good;
+    end else if (flit_failed) begin
       awaiting <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      awaiting_unconfirmed <= 1'b0;
+    end else if (flit_good) begin
+      awaiting_unconfirmed <= 1'b0;
+    end else if (flit_failed & ~awaiting) begin
+      awaiting_unconfirmed <= 1'b1;
     end
   end
 
