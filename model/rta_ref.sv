@@ -310,6 +310,7 @@ module rta_ref #(
   flit_t        verdict_flit  [2];
   logic [7:0]   expected_seq  [2];
   logic         awaiting      [2];
+  logic         unconfirmed   [2];
   logic         nak_pending   [2];
 
   // strip stages and buffers
@@ -398,6 +399,7 @@ module rta_ref #(
       verdict_cut[side]     = 1'b0;
       expected_seq[side]    = 8'd0;
       awaiting[side]        = 1'b0;
+      unconfirmed[side]     = 1'b0;
       nak_pending[side]     = 1'b0;
 
       transfer[side][0]     = '0;
@@ -656,6 +658,15 @@ module rta_ref #(
     flit_t flit       = verdict_flit[side];
     logic  nak_raised = 1'b0;
 
+    // A wait that a failed flit set may have been for a credit-only flit. The
+    // next good flit settles it: without a transmission-count gap only
+    // credit-only flits failed, and the wait ends before the flit is judged.
+    if (outcome[side] inside {OUTCOME_CREDIT, OUTCOME_KEPT, OUTCOME_AHEAD, OUTCOME_DUPLICATE}) begin
+      if (unconfirmed[side] && flit[23:16] == expected_tcount[side])
+        awaiting[side] = 1'b0;
+      unconfirmed[side] = 1'b0;
+    end
+
     // receiver state
     case (outcome[side])
       OUTCOME_KEPT: begin
@@ -664,8 +675,9 @@ module rta_ref #(
       end
       OUTCOME_ERROR, OUTCOME_AHEAD: begin
         if (!awaiting[side]) begin
-          awaiting[side] = 1'b1;
-          nak_raised     = 1'b1;
+          awaiting[side]    = 1'b1;
+          unconfirmed[side] = outcome[side] == OUTCOME_ERROR;
+          nak_raised        = 1'b1;
         end
       end
       default: ;

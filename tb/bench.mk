@@ -155,3 +155,29 @@ bench-sync-late-fault.%: tests/faults/%.patch $(SYNC_FAULT_RTL) $(LATE_SYNC) $(B
 	done; \
 	if [ -n "$$missed" ]; then echo "fault $*: not caught with seeds$$missed"; exit 1; fi; \
 	echo "fault $*: caught with every seed"
+
+# ------------------------------------------------------------------------------
+# Planted reset handshake fault
+# ------------------------------------------------------------------------------
+
+# The plain form of the fix for a second core reset, which waits for the
+# answer to fall, must hold the adapter in reset after power-on. Every run of
+# the copy must fail.
+HANDSHAKE_FAULT      := reset_answer_low_first
+HANDSHAKE_FAULT_RUNS := reset_core reset_sb
+
+.PHONY: bench-reset-fault
+
+bench-reset-fault: tests/faults/$(HANDSHAKE_FAULT).patch $(SYNC_FAULT_RTL) $(BENCH_MODEL) $(BENCH_PARTS) tb/rta_tb.sv
+	@dir=$(SYNC_FAULT_DIR)/$(HANDSHAKE_FAULT); rm -rf $$dir; mkdir -p $$dir; \
+	cp --parents $(SYNC_FAULT_RTL) $$dir/; \
+	patch -d $$dir -p1 --no-backup-if-mismatch --quiet < $< || exit 1; \
+	$(call SYNC_FAULT_BUILD,plain,,); \
+	binary=$$dir/plain/rta_tb; caught=0; \
+	for test in $(HANDSHAKE_FAULT_RUNS); do \
+	  failed=0; name=$(HANDSHAKE_FAULT)_$$test; args=+test=$$test; \
+	  $(BENCH_CHECK); \
+	  caught=$$((caught + failed)); \
+	done; \
+	if [ $$caught != $(words $(HANDSHAKE_FAULT_RUNS)) ]; then echo "fault $(HANDSHAKE_FAULT): not caught by every run"; exit 1; fi; \
+	echo "fault $(HANDSHAKE_FAULT): caught by every run"

@@ -1108,14 +1108,14 @@ module rta_tb_env
   // beat 7 at the mux in c11 and at the port in c13. The far end replays on
   // that nak, and the replayed flit's last beat is at the receive port
   // RECOVERY_CYCLES after the failed one's: the nak's trailer crosses the
-  // channel, the far end judges it two cycles later and grants in the next,
-  // its last beat is at its port ten cycles after the grant, and the flit
-  // crosses the other channel. The far end's replay timeout, which recovers
-  // the flit when no nak comes, is (31 + 1) x 16 = 512 cycles.
+  // channel, the far end takes 12 cycles from its last beat to the replayed
+  // flit's last beat at its own port, and that flit crosses the other
+  // channel. The far end's replay timeout, which recovers the flit when no
+  // nak comes, is (31 + 1) x 16 = 512 cycles.
   localparam int NAK_CYCLES      = 13;
-  localparam int RECOVERY_CYCLES = NAK_CYCLES + FROM_ADAPTER + 3 + 10 + TO_ADAPTER;
+  localparam int RECOVERY_CYCLES = NAK_CYCLES + FROM_ADAPTER + 12 + TO_ADAPTER;
 
-  task automatic failed_credit_then_payload(int side);
+  task automatic failed_credit_then_payload(int side, ref longint worst_nak, ref longint worst_recovery);
     int          other;
     logic [31:0] damaged;
     logic [31:0] naks;
@@ -1159,18 +1159,20 @@ module rta_tb_env
     if (failed_at < 0 || replay_at < 0) fail($sformatf("the failed flit from the %s far end was not sent again", side_name(side)));
     note($sformatf("payload flit from the %s far end failed after a credit-only flit: nak at the port %0d cycles later, replayed flit in %0d",
                    side_name(side), nak_at < 0 ? -1 : nak_at - failed_at, replay_at - failed_at));
-    note($sformatf("FIGURE nak_after_credit_failure_cycles %0d", nak_at < 0 ? -1 : nak_at - failed_at));
-    note($sformatf("FIGURE recovery_after_credit_failure_cycles %0d", replay_at - failed_at));
     if (nak_at < 0 || nak_at - failed_at != NAK_CYCLES)
       fail($sformatf("nak for a payload flit failed after a credit-only flit on the %s side at the port %0d cycles later, %0d expected",
                      side_name(side), nak_at < 0 ? -1 : nak_at - failed_at, NAK_CYCLES));
     if (replay_at - failed_at != RECOVERY_CYCLES)
       fail($sformatf("flit from the %s far end sent again %0d cycles after it failed, %0d expected", side_name(side),
                      replay_at - failed_at, RECOVERY_CYCLES));
+    if (nak_at - failed_at > worst_nak) worst_nak = nak_at - failed_at;
+    if (replay_at - failed_at > worst_recovery) worst_recovery = replay_at - failed_at;
   endtask
 
   task automatic test_crc();
     logic [31:0] source [2];
+    longint      worst_nak;
+    longint      worst_recovery;
     clear_counters();
     for (int side = 0; side < 2; side++) source[side] = far_status[side].source_index;
 
@@ -1198,8 +1200,12 @@ module rta_tb_env
     check_delivery();
 
     // a failed payload flit after a failed credit-only flit, on idle hops
-    failed_credit_then_payload(HOST);
-    failed_credit_then_payload(OPT);
+    worst_nak      = 0;
+    worst_recovery = 0;
+    failed_credit_then_payload(HOST, worst_nak, worst_recovery);
+    failed_credit_then_payload(OPT, worst_nak, worst_recovery);
+    note($sformatf("FIGURE nak_after_credit_failure_cycles %0d", worst_nak));
+    note($sformatf("FIGURE recovery_after_credit_failure_cycles %0d", worst_recovery));
     check_delivery();
 
     // every failed flit is counted once, on the side that received it, and
@@ -1583,11 +1589,12 @@ module rta_tb_env
   localparam int SHORT_RESET_PHASES = 6;
 
   // Second core resets, in clk_core cycles after the sideband ports are held
-  // by the first. The answer to the first is seen at the core side from
-  // about 8 to 21 cycles when the request drops at the first answer, and
-  // from about 20 to 38 when it is held 32 cycles.
+  // by the first. The sideband side is let go at about 21 cycles when the
+  // request drops at the first answer, and at about 38 when it is held for
+  // 32 cycles, and the answer is seen at the core side until two or three
+  // cycles after that.
   localparam int DOUBLE_RESET_FIRST = 4;
-  localparam int DOUBLE_RESET_LAST  = 44;
+  localparam int DOUBLE_RESET_LAST  = 50;
 
   // Beats forced onto both receive ports from the first cycle after the pin
   // rises, on into the cycles in which the hops are in init.
@@ -1764,10 +1771,32 @@ module rta_tb_env
   // soon as the sideband side is let go. Every core reset must reset the
   // sideband side again, so that message is lost, and both hops wait in init
   // for the answers to the new requests.
-  task automatic double_core_reset(int delay);
-    int requests [2];
-    int peers    [2];
-    bit in_flight;
+  // Per side, the clk_sb edge at which the port took the first LINK_INIT_DONE
+  // since answer_taken was cleared, and that of the last fall of its ready.
+  longint answer_taken [2] = '{default: -1};
+  longint ready_fell   [2] = '{default: -1};
+  bit     ready_before [2] = '{default: 0};
+
+  always @(posedge clk_sb) begin
+    #(SKEW_NS);
+    for (int side = 0; side < 2; side++) begin
+      logic        valid;
+      logic        ready;
+      logic [31:0] data;
+      valid = side == HOST ? sb_host_in_valid : sb_opt_in_valid;
+      ready = side == HOST ? dut_sb_host_in_ready : dut_sb_opt_in_ready;
+      data  = side == HOST ? sb_host_in_data : sb_opt_in_data;
+      if (valid && ready && data[31:24] == OP_INIT_DONE && answer_taken[side] < 0) answer_taken[side] = sb_cycle + 1;
+      if (ready_before[side] && !ready) ready_fell[side] = sb_cycle;
+      ready_before[side] = ready;
+    end
+  end
+
+  task automatic double_core_reset(int delay, ref int between);
+    int     requests [2];
+    int     peers    [2];
+    bit     in_flight;
+    longint second;
     for (int side = 0; side < 2; side++) begin
       requests[side] = manager_status[side].init_requests;
       peers[side]    = manager_status[side].peer_messages;
@@ -1777,11 +1806,20 @@ module rta_tb_env
     core_edge();
     pulse_core_reset(SHORT_RESET_CYCLES);
     wait_sb_held();
-    for (int side = 0; side < 2; side++) manager_control[side].answers++;
+    for (int side = 0; side < 2; side++) begin
+      answer_taken[side] = -1;
+      manager_control[side].answers++;
+    end
     repeat (delay) core_edge();
+    second = sb_cycle;
     pulse_core_reset(1);
     link_init_after_reset(requests, peers, 1, in_flight, 2);
-    for (int side = 0; side < 2; side++) far_control[side].allow_gap = 0;
+    for (int side = 0; side < 2; side++) begin
+      far_control[side].allow_gap = 0;
+      if (answer_taken[side] > second && ready_fell[side] >= answer_taken[side]) between++;
+      if (trace) note($sformatf("second core reset at clk_sb %0d, %0d after the first: %s port took LINK_INIT_DONE at %0d, ready fell at %0d",
+                                second, delay, side_name(side), answer_taken[side], ready_fell[side]));
+    end
   endtask
 
   // A core reset during an initialization. The link managers hold their
@@ -1862,10 +1900,13 @@ module rta_tb_env
 
     // second core resets against the first one's answer, and core resets
     // during an initialization with an answer to the old request
+    between = 0;
     for (int delay = DOUBLE_RESET_FIRST; delay <= DOUBLE_RESET_LAST; delay += 2) begin
-      double_core_reset(delay);
+      double_core_reset(delay, between);
       core_cycles(100);
     end
+    note($sformatf("%0d LINK_INIT_DONE taken between two core resets and lost", between));
+    if (between == 0) fail("no LINK_INIT_DONE was taken between two core resets");
     reset_during_init(0);
     core_cycles(200);
     reset_during_init(1);
@@ -1955,8 +1996,8 @@ module rta_tb_env
   // ==========================================================================
   // Sideband reset during an initialization, and power-on
   // ==========================================================================
-  // A core reset brings a request numbered 2 or more, and a sideband reset
-  // comes while the link managers hold their answers. They drop that
+  // Core resets bring a request numbered 2 or more, and a sideband reset
+  // comes while the link managers hold their answers to it. They drop that
   // initialization, as they must, and each sends the answer to it all the
   // same. The adapter sends LINK_INIT_REQ again, numbered 1, and must
   // discard the old answer, whose number differs.
@@ -1964,19 +2005,26 @@ module rta_tb_env
     int requests [2];
     int stale    [2];
     bit in_flight;
-    for (int side = 0; side < 2; side++) begin
-      requests[side] = manager_status[side].init_requests;
-      far_control[side].allow_gap = 1;
-      manager_control[side].hold_answer = 1;
+    for (int round = 0; round < 3 && manager_status[HOST].last_request < 2; round++) begin
+      for (int side = 0; side < 2; side++) begin
+        requests[side] = manager_status[side].init_requests;
+        far_control[side].allow_gap = 1;
+        manager_control[side].hold_answer = 1;
+      end
+      core_edge();
+      pulse_core_reset(SHORT_RESET_CYCLES);
+      wait_requests(requests, 1);
+      monitor_on = 1;
+      if (manager_status[HOST].last_request < 2) begin
+        for (int side = 0; side < 2; side++) manager_control[side].hold_answer = 0;
+        wait_link_up();
+        core_cycles(200);
+      end
     end
-    core_edge();
-    pulse_core_reset(SHORT_RESET_CYCLES);
-    wait_requests(requests, 1);
     for (int side = 0; side < 2; side++)
       if (manager_status[side].last_request < 2)
         fail($sformatf("request number %0d on the %s side, 2 or more needed", manager_status[side].last_request,
                        side_name(side)));
-    monitor_on = 1;
     core_cycles(40);
 
     for (int side = 0; side < 2; side++) begin
