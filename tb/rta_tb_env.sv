@@ -443,6 +443,11 @@ module rta_tb_env
   bit compare_core   = 0;
   bit compare_cfg    = 0;
   bit compare_sb     = 0;
+
+  // The model's synchronizers always take two cycles. With +sync_late the
+  // adapter's may take three, so its ports can run a cycle apart from the
+  // model's, and only the bench's own checks apply.
+  bit sync_late      = 0;
   int mismatch_limit = 1;
   int mismatches     = 0;
   bit mismatch_seen  = 0;
@@ -504,6 +509,70 @@ module rta_tb_env
       mismatch_verdict();
     end
   end
+
+  // ==========================================================================
+  // PEER_STATE against the other hop's reports
+  // ==========================================================================
+  // A PEER_STATE shows the retrain state that the other link manager has
+  // reported now, or has reported within the last PEER_WINDOW clk_sb cycles.
+  // A core reset puts both hops in init, and messages that waited in a
+  // stalled FIFO may be older, so either opens the window again.
+  localparam int PEER_WINDOW = 100;
+
+  longint report_changed [2] = '{default: 0};
+  longint stalled_at     [2] = '{default: 0};
+  bit     report_before  [2] = '{default: 0};
+  int     peers_before   [2] = '{default: 0};
+
+  always @(posedge clk_sb) begin
+    #(0.1);
+    for (int side = 0; side < 2; side++) begin
+      if (manager_status[side].reported != report_before[side] || !rst_core_n) report_changed[side] = sb_cycle;
+      report_before[side] = manager_status[side].reported;
+      if (manager_control[side].out_stall) stalled_at[side] = sb_cycle;
+    end
+    for (int side = 0; side < 2; side++) begin
+      if (manager_status[side].peer_messages != peers_before[side]
+          && manager_status[side].peer_state != manager_status[1 - side].reported
+          && sb_cycle - report_changed[1 - side] > PEER_WINDOW && sb_cycle - stalled_at[side] > PEER_WINDOW)
+        fail($sformatf("PEER_STATE %0d on the %s side at clk_sb cycle %0d, the %s link manager has reported %0d since cycle %0d",
+                       manager_status[side].peer_state, side_name(side), sb_cycle, side_name(1 - side),
+                       manager_status[1 - side].reported, report_changed[1 - side]));
+      peers_before[side] = manager_status[side].peer_messages;
+    end
+  end
+
+  // ==========================================================================
+  // Sideband sides held after a core reset
+  // ==========================================================================
+  // The core domain is in reset from the third clk_core edge after the pin
+  // falls, and the sideband side of every FIFO from the second or third
+  // clk_sb edge after that, one more with late synchronizers. From then on
+  // no inbound port is ready and no outbound port valid, however short the
+  // core reset and whatever reset came before it.
+  // The output registers are emptied at the edge after that.
+  localparam int SB_HELD_EDGES = 3;
+
+  task automatic check_sb_held();
+    longint from;
+    int     edges;
+    repeat (3) @(posedge clk_core);
+    from  = cycle;
+    edges = SB_HELD_EDGES + (sync_late ? 1 : 0);
+    repeat (edges) @(posedge clk_sb);
+    #(SKEW_NS);
+    if (dut_sb_host_in_ready || dut_sb_opt_in_ready)
+      fail($sformatf("sideband ports ready %0d clk_sb edges after the core reset of cycle %0d: %b and %b",
+                     edges, from, dut_sb_host_in_ready, dut_sb_opt_in_ready));
+    @(posedge clk_sb);
+    #(SKEW_NS);
+    if (dut_sb_host_out_valid || dut_sb_opt_out_valid)
+      fail($sformatf("sideband ports valid %0d clk_sb edges after the core reset of cycle %0d: %b and %b",
+                     edges + 1, from, dut_sb_host_out_valid, dut_sb_opt_out_valid));
+  endtask
+
+  always @(negedge rst_core_n)
+    if (manager_control[HOST].enable) fork check_sb_held(); join_none
 
   // ==========================================================================
   // Common steps
@@ -679,9 +748,9 @@ module rta_tb_env
 
     // judge outputs only once every reset has acted
     fork
-      begin repeat (8) @(posedge clk_core); compare_core = 1; monitor_on = 1; end
-      begin repeat (8) @(posedge clk_cfg);  compare_cfg  = 1; end
-      begin repeat (6) @(posedge clk_sb);   compare_sb   = 1; end
+      begin repeat (8) @(posedge clk_core); compare_core = !sync_late; monitor_on = 1; end
+      begin repeat (8) @(posedge clk_cfg);  compare_cfg  = !sync_late; end
+      begin repeat (6) @(posedge clk_sb);   compare_sb   = !sync_late; end
     join
     fork
       begin repeat (4) core_edge(); rst_core_n = 1; end
@@ -1029,8 +1098,81 @@ module rta_tb_env
       fail("the flit sent past the credits was not lost");
   endtask
 
+  // A credit-only flit from the far end on side fails on an idle hop. Its
+  // nak goes out, and the far end answers it with a good credit-only flit,
+  // which shows no transmission-count gap, so only credit-only flits failed.
+  // A payload flit that fails next must raise a nak of its own. With the
+  // transmitter idle, the nak leaves in the trailer of a credit-only flit
+  // whose last beat is at the transmit port NAK_CYCLES after the failed
+  // flit's last beat at the receive port: nak_pending in c3, grant in c4,
+  // beat 7 at the mux in c11 and at the port in c13. The far end replays on
+  // that nak, and the replayed flit's last beat is at the receive port
+  // RECOVERY_CYCLES after the failed one's: the nak's trailer crosses the
+  // channel, the far end takes 12 cycles from its last beat to the replayed
+  // flit's last beat at its own port, and that flit crosses the other
+  // channel. The far end's replay timeout, which recovers the flit when no
+  // nak comes, is (31 + 1) x 16 = 512 cycles.
+  localparam int NAK_CYCLES      = 13;
+  localparam int RECOVERY_CYCLES = NAK_CYCLES + FROM_ADAPTER + 12 + TO_ADAPTER;
+
+  task automatic failed_credit_then_payload(int side, ref longint worst_nak, ref longint worst_recovery);
+    int          other;
+    logic [31:0] damaged;
+    logic [31:0] naks;
+    longint      failed_at;
+    longint      nak_at;
+    longint      replay_at;
+    other = 1 - side;
+    stop_sources();
+    wait_quiet();
+
+    // the far end's credit-only flit that acks a flit from the other side
+    damaged = to_dut_status[side].damaged;
+    naks    = far_status[side].naks_received;
+    to_dut_control[side].corrupt_credit++;
+    send_more(other, 1);
+    wait_damaged_to_dut(side, damaged + 1);
+    wait_quiet();
+    if (far_status[side].naks_received == naks)
+      fail($sformatf("no nak toward the %s far end after its credit-only flit failed", side_name(side)));
+
+    tx_records[side].delete();
+    rx_records[side].delete();
+    recording = 1;
+    to_dut_control[side].corrupt_payload++;
+    send_more(side, 1);
+    wait_damaged_to_dut(side, damaged + 2);
+    wait_quiet();
+    recording = 0;
+
+    failed_at = -1;
+    replay_at = -1;
+    foreach (rx_records[side][i])
+      if (rx_records[side][i].kind == TYPE_PAYLOAD) begin
+        if (failed_at < 0) failed_at = rx_records[side][i].finish;
+        else if (replay_at < 0) replay_at = rx_records[side][i].finish;
+      end
+    nak_at = -1;
+    foreach (tx_records[side][i])
+      if (nak_at < 0 && tx_records[side][i].nak && tx_records[side][i].finish > failed_at)
+        nak_at = tx_records[side][i].finish;
+    if (failed_at < 0 || replay_at < 0) fail($sformatf("the failed flit from the %s far end was not sent again", side_name(side)));
+    note($sformatf("payload flit from the %s far end failed after a credit-only flit: nak at the port %0d cycles later, replayed flit in %0d",
+                   side_name(side), nak_at < 0 ? -1 : nak_at - failed_at, replay_at - failed_at));
+    if (nak_at < 0 || nak_at - failed_at != NAK_CYCLES)
+      fail($sformatf("nak for a payload flit failed after a credit-only flit on the %s side at the port %0d cycles later, %0d expected",
+                     side_name(side), nak_at < 0 ? -1 : nak_at - failed_at, NAK_CYCLES));
+    if (replay_at - failed_at != RECOVERY_CYCLES)
+      fail($sformatf("flit from the %s far end sent again %0d cycles after it failed, %0d expected", side_name(side),
+                     replay_at - failed_at, RECOVERY_CYCLES));
+    if (nak_at - failed_at > worst_nak) worst_nak = nak_at - failed_at;
+    if (replay_at - failed_at > worst_recovery) worst_recovery = replay_at - failed_at;
+  endtask
+
   task automatic test_crc();
     logic [31:0] source [2];
+    longint      worst_nak;
+    longint      worst_recovery;
     clear_counters();
     for (int side = 0; side < 2; side++) source[side] = far_status[side].source_index;
 
@@ -1055,6 +1197,15 @@ module rta_tb_env
     core_cycles(800);
     stop_sources();
     wait_quiet();
+    check_delivery();
+
+    // a failed payload flit after a failed credit-only flit, on idle hops
+    worst_nak      = 0;
+    worst_recovery = 0;
+    failed_credit_then_payload(HOST, worst_nak, worst_recovery);
+    failed_credit_then_payload(OPT, worst_nak, worst_recovery);
+    note($sformatf("FIGURE nak_after_credit_failure_cycles %0d", worst_nak));
+    note($sformatf("FIGURE recovery_after_credit_failure_cycles %0d", worst_recovery));
     check_delivery();
 
     // every failed flit is counted once, on the side that received it, and
@@ -1437,6 +1588,14 @@ module rta_tb_env
   localparam int SHORT_RESET_CYCLES = 3;
   localparam int SHORT_RESET_PHASES = 6;
 
+  // Second core resets, in clk_core cycles after the sideband ports are held
+  // by the first. The sideband side is let go at about 21 cycles when the
+  // request drops at the first answer, and at about 38 when it is held for
+  // 32 cycles, and the answer is seen at the core side until two or three
+  // cycles after that.
+  localparam int DOUBLE_RESET_FIRST = 4;
+  localparam int DOUBLE_RESET_LAST  = 50;
+
   // Beats forced onto both receive ports from the first cycle after the pin
   // rises, on into the cycles in which the hops are in init.
   localparam int INIT_BEATS = 12;
@@ -1448,7 +1607,8 @@ module rta_tb_env
   // end's flits were still in the channel when its link manager reset it,
   // so that they reach the adapter in init and only the drain keeps them out
   // of the new link.
-  task automatic link_init_after_reset(int requests [2], int peers [2], bit held, output bit in_flight);
+  task automatic link_init_after_reset(int requests [2], int peers [2], bit held, output bit in_flight,
+                                       input int resets = 1);
     bit seen [2];
     seen      = '{0, 0};
     in_flight = 0;
@@ -1472,13 +1632,16 @@ module rta_tb_env
       check_hops(2'd0, 2'd0);
     end
     for (int side = 0; side < 2; side++) begin
-      if (manager_status[side].init_requests != requests[side] + 1)
-        fail($sformatf("%0d LINK_INIT_REQ on the %s side after the core reset, 1 expected",
-                       manager_status[side].init_requests - requests[side], side_name(side)));
-      if (manager_status[side].peer_messages != peers[side] + 1 || manager_status[side].peer_state != 0)
-        fail($sformatf("%0d PEER_STATE on the %s side after the core reset, last %0d, 1 showing no retrain expected",
-                       manager_status[side].peer_messages - peers[side], side_name(side),
-                       manager_status[side].peer_state));
+      int new_requests;
+      int new_peers;
+      new_requests = manager_status[side].init_requests - requests[side];
+      new_peers    = manager_status[side].peer_messages - peers[side];
+      if (new_requests < 1 || new_requests > resets)
+        fail($sformatf("%0d LINK_INIT_REQ on the %s side after %0d core resets, 1 to %0d expected",
+                       new_requests, side_name(side), resets, resets));
+      if (new_peers < 1 || new_peers > resets || manager_status[side].peer_state != 0)
+        fail($sformatf("%0d PEER_STATE on the %s side after %0d core resets, last %0d, 1 to %0d showing no retrain expected",
+                       new_peers, side_name(side), resets, manager_status[side].peer_state, resets));
       manager_control[side].hold_answer = 0;
     end
     wait_link_up();
@@ -1494,7 +1657,6 @@ module rta_tb_env
       requests[side] = manager_status[side].init_requests;
       peers[side]    = manager_status[side].peer_messages;
       far_control[side].allow_gap = 1;
-      manager_control[side].hold_done = 1;
       manager_control[side].fillers  += 3;
     end
     core_edge();
@@ -1524,10 +1686,7 @@ module rta_tb_env
     link_init_after_reset(requests, peers, 0, in_flight);
     if (!write_access && value != 32'h0000_0055)
       fail($sformatf("CTRL reads %h after the core reset, 00000055 expected", value));
-    for (int side = 0; side < 2; side++) begin
-      far_control[side].allow_gap     = 0;
-      manager_control[side].hold_done = 0;
-    end
+    for (int side = 0; side < 2; side++) far_control[side].allow_gap = 0;
   endtask
 
   // The phase counts clk_core cycles from a clk_sb rising edge to the cycle
@@ -1575,6 +1734,146 @@ module rta_tb_env
                        side_name(side), length, phase));
   endtask
 
+  // ==========================================================================
+  // Core resets that meet an earlier reset or an initialization
+  // ==========================================================================
+  function automatic bit sb_ports_held();
+    return !dut_sb_host_in_ready && !dut_sb_opt_in_ready;
+  endfunction
+
+  task automatic wait_sb_held();
+    for (int i = 0; i < 100 && !sb_ports_held(); i++) sb_edge();
+    if (!sb_ports_held()) fail("the sideband ports stayed ready through a core reset");
+  endtask
+
+  task automatic wait_requests(int requests [2], int count);
+    for (int i = 0; i < 20000 && (manager_status[HOST].init_requests < requests[HOST] + count
+                                  || manager_status[OPT].init_requests < requests[OPT] + count); i++)
+      @(posedge clk_core);
+    for (int side = 0; side < 2; side++)
+      if (manager_status[side].init_requests < requests[side] + count)
+        fail($sformatf("%0d LINK_INIT_REQ on the %s side, %0d expected", manager_status[side].init_requests - requests[side],
+                       side_name(side), count));
+  endtask
+
+  task automatic pulse_core_reset(int length);
+    monitor_on = 0;
+    rst_core_n = 0;
+    repeat (length) core_edge();
+    rst_core_n = 1;
+  endtask
+
+  // A second core reset of one cycle comes delay cycles after the first has
+  // held the sideband ports, which sweeps it over the time in which the
+  // sideband side's answer to the first can still be seen at the core side.
+  // Each link manager puts a LINK_INIT_DONE for the request it answered
+  // last on its port as soon as the ports are held, so the port takes it as
+  // soon as the sideband side is let go. Every core reset must reset the
+  // sideband side again, so that message is lost, and both hops wait in init
+  // for the answers to the new requests.
+  // Per side, the clk_sb edge at which the port took the first LINK_INIT_DONE
+  // since answer_taken was cleared, and that of the last fall of its ready.
+  longint answer_taken [2] = '{default: -1};
+  longint ready_fell   [2] = '{default: -1};
+  bit     ready_before [2] = '{default: 0};
+
+  always @(posedge clk_sb) begin
+    #(SKEW_NS);
+    for (int side = 0; side < 2; side++) begin
+      logic        valid;
+      logic        ready;
+      logic [31:0] data;
+      valid = side == HOST ? sb_host_in_valid : sb_opt_in_valid;
+      ready = side == HOST ? dut_sb_host_in_ready : dut_sb_opt_in_ready;
+      data  = side == HOST ? sb_host_in_data : sb_opt_in_data;
+      if (valid && ready && data[31:24] == OP_INIT_DONE && answer_taken[side] < 0) answer_taken[side] = sb_cycle + 1;
+      if (ready_before[side] && !ready) ready_fell[side] = sb_cycle;
+      ready_before[side] = ready;
+    end
+  end
+
+  task automatic double_core_reset(int delay, ref int between);
+    int     requests [2];
+    int     peers    [2];
+    bit     in_flight;
+    longint second;
+    for (int side = 0; side < 2; side++) begin
+      requests[side] = manager_status[side].init_requests;
+      peers[side]    = manager_status[side].peer_messages;
+      far_control[side].allow_gap = 1;
+      manager_control[side].hold_answer = 1;
+    end
+    core_edge();
+    pulse_core_reset(SHORT_RESET_CYCLES);
+    wait_sb_held();
+    for (int side = 0; side < 2; side++) begin
+      answer_taken[side] = -1;
+      manager_control[side].answers++;
+    end
+    repeat (delay) core_edge();
+    second = sb_cycle;
+    pulse_core_reset(1);
+    link_init_after_reset(requests, peers, 1, in_flight, 2);
+    for (int side = 0; side < 2; side++) begin
+      far_control[side].allow_gap = 0;
+      if (answer_taken[side] > second && ready_fell[side] >= answer_taken[side]) between++;
+      if (trace) note($sformatf("second core reset at clk_sb %0d, %0d after the first: %s port took LINK_INIT_DONE at %0d, ready fell at %0d",
+                                second, delay, side_name(side), answer_taken[side], ready_fell[side]));
+    end
+  endtask
+
+  // A core reset during an initialization. The link managers hold their
+  // answers to the requests of the first core reset, and a second core reset
+  // comes while they wait. Without after, each link manager then ends its
+  // initialization at once and answers the old request, and the answer waits
+  // on the port until the sideband side is let go, ahead of the new request.
+  // With after, the answer to the old request is sent when the new request
+  // arrives. Either answer must be discarded, and both hops wait in init for
+  // the answers to the new requests.
+  task automatic reset_during_init(bit after);
+    int requests [2];
+    int peers    [2];
+    int taken    [2];
+    int stale    [2];
+    bit in_flight;
+    for (int side = 0; side < 2; side++) begin
+      requests[side] = manager_status[side].init_requests;
+      peers[side]    = manager_status[side].peer_messages;
+      stale[side]    = manager_status[side].stale_sent;
+      far_control[side].allow_gap = 1;
+      manager_control[side].hold_answer   = 1;
+      manager_control[side].stale_answers = after;
+    end
+    core_edge();
+    pulse_core_reset(SHORT_RESET_CYCLES);
+    wait_requests(requests, 1);
+    core_cycles(40);
+
+    for (int side = 0; side < 2; side++) begin
+      requests[side] = manager_status[side].init_requests;
+      peers[side]    = manager_status[side].peer_messages;
+      taken[side]    = manager_status[side].messages_sent;
+    end
+    core_edge();
+    pulse_core_reset(SHORT_RESET_CYCLES);
+    if (!after) begin
+      wait_sb_held();
+      for (int side = 0; side < 2; side++) manager_control[side].answers++;
+    end
+    wait_requests(requests, 1);
+    for (int side = 0; side < 2; side++) begin
+      if (!after && manager_status[side].messages_sent == taken[side])
+        fail($sformatf("the old answer on the %s side did not leave ahead of the new request", side_name(side)));
+      if (after && manager_status[side].stale_sent == stale[side])
+        fail($sformatf("no old answer on the %s side after the new request", side_name(side)));
+    end
+    link_init_after_reset(requests, peers, 1, in_flight);
+    for (int side = 0; side < 2; side++) begin
+      far_control[side].allow_gap = 0;
+      manager_control[side].stale_answers = 0;
+    end
+  endtask
+
   // Before the first long core reset every event counter but the timeouts is
   // made non-zero, and each must read zero after it while the link carries
   // clean traffic.
@@ -1598,6 +1897,20 @@ module rta_tb_env
     core_cycles(200);
     short_core_reset(3, 1, between);
     core_cycles(200);
+
+    // second core resets against the first one's answer, and core resets
+    // during an initialization with an answer to the old request
+    between = 0;
+    for (int delay = DOUBLE_RESET_FIRST; delay <= DOUBLE_RESET_LAST; delay += 2) begin
+      double_core_reset(delay, between);
+      core_cycles(100);
+    end
+    note($sformatf("%0d LINK_INIT_DONE taken between two core resets and lost", between));
+    if (between == 0) fail("no LINK_INIT_DONE was taken between two core resets");
+    reset_during_init(0);
+    core_cycles(200);
+    reset_during_init(1);
+    core_cycles(300);
 
     // long core resets with every error counter non-zero
     for (int side = 0; side < 2; side++) begin
@@ -1680,6 +1993,114 @@ module rta_tb_env
     rst_sb_n = 1;
   endtask
 
+  // ==========================================================================
+  // Sideband reset during an initialization, and power-on
+  // ==========================================================================
+  // Core resets bring a request numbered 2 or more, and a sideband reset
+  // comes while the link managers hold their answers to it. They drop that
+  // initialization, as they must, and each sends the answer to it all the
+  // same. The adapter sends LINK_INIT_REQ again, numbered 1, and must
+  // discard the old answer, whose number differs.
+  task automatic sb_reset_during_init();
+    int requests [2];
+    int stale    [2];
+    bit in_flight;
+    for (int round = 0; round < 3 && manager_status[HOST].last_request < 2; round++) begin
+      for (int side = 0; side < 2; side++) begin
+        requests[side] = manager_status[side].init_requests;
+        far_control[side].allow_gap = 1;
+        manager_control[side].hold_answer = 1;
+      end
+      core_edge();
+      pulse_core_reset(SHORT_RESET_CYCLES);
+      wait_requests(requests, 1);
+      monitor_on = 1;
+      if (manager_status[HOST].last_request < 2) begin
+        for (int side = 0; side < 2; side++) manager_control[side].hold_answer = 0;
+        wait_link_up();
+        core_cycles(200);
+      end
+    end
+    for (int side = 0; side < 2; side++)
+      if (manager_status[side].last_request < 2)
+        fail($sformatf("request number %0d on the %s side, 2 or more needed", manager_status[side].last_request,
+                       side_name(side)));
+    core_cycles(40);
+
+    for (int side = 0; side < 2; side++) begin
+      requests[side] = manager_status[side].init_requests;
+      stale[side]    = manager_status[side].stale_sent;
+    end
+    sb_reset();
+    for (int side = 0; side < 2; side++) manager_control[side].answers++;
+    wait_requests(requests, 1);
+    for (int side = 0; side < 2; side++)
+      if (manager_status[side].stale_sent == stale[side])
+        fail($sformatf("no old answer on the %s side after the sideband reset", side_name(side)));
+    core_cycles(100);
+    check_hops(2'd0, 2'd0);
+    for (int side = 0; side < 2; side++) manager_control[side].hold_answer = 0;
+    wait_link_up();
+    for (int side = 0; side < 2; side++) far_control[side].allow_gap = 0;
+  endtask
+
+  // All three resets, as at power-on, with the core and register pins
+  // rising skew_ns after the sideband pin, or ahead of it when negative. A
+  // pin that rises within 30 ps of a clock edge is moved to the next
+  // clk_sb cycle, so that no edge meets it in one time step.
+  function automatic bit near_edge(real at, real period);
+    real phase;
+    phase = at - period * $floor(at / period);
+    return phase < 0.03 || period - phase < 0.03;
+  endfunction
+
+  task automatic power_on(real skew_ns);
+    int     requests [2];
+    int     peers    [2];
+    logic [31:0] kept [2];
+    real    sb_delay;
+    real    core_delay;
+    bit     in_flight;
+    for (int side = 0; side < 2; side++) begin
+      requests[side] = manager_status[side].init_requests;
+      peers[side]    = manager_status[side].peer_messages;
+      far_control[side].allow_gap = 1;
+    end
+    sb_edge();
+    monitor_on = 0;
+    rst_core_n = 0;
+    rst_cfg_n  = 0;
+    rst_sb_n   = 0;
+    repeat (6) sb_edge();
+
+    sb_delay   = skew_ns < 0 ? -skew_ns : 0.0;
+    core_delay = skew_ns > 0 ? skew_ns : 0.0;
+    while (near_edge($realtime + core_delay, period_ns / 2.0)
+           || near_edge($realtime + sb_delay - 1.3, SB_PERIOD_NS / 2.0))
+      sb_edge();
+    fork
+      begin #(sb_delay); rst_sb_n = 1; end
+      begin #(core_delay); rst_core_n = 1; rst_cfg_n = 1; end
+    join
+
+    link_init_after_reset(requests, peers, 0, in_flight);
+    for (int side = 0; side < 2; side++) begin
+      if (manager_status[side].last_request != 1)
+        fail($sformatf("LINK_INIT_REQ number %0d on the %s side after power-on, 1 expected",
+                       manager_status[side].last_request, side_name(side)));
+      far_control[side].allow_gap = 0;
+      kept[side] = far_status[side].kept;
+    end
+    core_cycles(500);
+    for (int side = 0; side < 2; side++)
+      if (far_status[side].kept == kept[side])
+        fail($sformatf("no flit reached the %s far end after power-on with the core pin %.1f ns after the sideband pin",
+                       side_name(side), skew_ns));
+  endtask
+
+  localparam int  POWER_ON_RUNS = 10;
+  localparam real POWER_ON_SKEW [POWER_ON_RUNS] = '{0.0, -1.0, 1.0, -2.0, 2.0, -5.0, 5.0, -10.0, 10.0, 15.0};
+
   task automatic test_reset_sb();
     int messages [2];
     send_unlimited();
@@ -1718,10 +2139,29 @@ module rta_tb_env
     wait_peer(HOST, 0);
     core_cycles(300);
 
-    // with the sideband idle
-    sb_reset();
-    core_cycles(600);
-    check_hops(2'd1, 2'd1);
+    // With the sideband idle, three times. Two retrains of both hops ahead
+    // of each reset leave a retrain start in every other entry of each
+    // inbound FIFO, and in the entry that the next message will take. A side
+    // that reads that entry again after the pointer reset starts a retrain
+    // that no report asked for.
+    for (int round = 0; round < 3; round++) begin
+      retrain(2'b11, 0);
+      core_cycles(100);
+      retrain(2'b11, 1);
+      core_cycles(600);
+      sb_reset();
+      core_cycles(600);
+      check_hops(2'd1, 2'd1);
+    end
+
+    // a sideband reset during an initialization, then power-on with the
+    // core and sideband pins rising together and at skews either way
+    sb_reset_during_init();
+    core_cycles(300);
+    foreach (POWER_ON_SKEW[i]) begin
+      power_on(POWER_ON_SKEW[i]);
+      core_cycles(100);
+    end
     stop_sources();
     wait_quiet();
     check_delivery();
@@ -1836,10 +2276,58 @@ module rta_tb_env
   // ==========================================================================
   // Test: sideband traffic
   // ==========================================================================
+  // From the clk_sb edge at which hop's port takes a retrain report to the
+  // edge from which PEER_STATE with the new state is on the other side's
+  // port, with the sideband idle: the inbound crossing, the coordinator and
+  // the outbound crossing.
+  function automatic bit report_taken(int hop, bit state);
+    logic        valid;
+    logic        ready;
+    logic [31:0] data;
+    valid = hop == HOST ? sb_host_in_valid : sb_opt_in_valid;
+    ready = hop == HOST ? dut_sb_host_in_ready : dut_sb_opt_in_ready;
+    data  = hop == HOST ? sb_host_in_data : sb_opt_in_data;
+    return valid && ready && data == {OP_HOP_STATE, 23'h0, state};
+  endfunction
+
+  function automatic bit peer_shown(int side, bit state);
+    logic        valid;
+    logic [31:0] data;
+    valid = side == HOST ? dut_sb_host_out_valid : dut_sb_opt_out_valid;
+    data  = side == HOST ? dut_sb_host_out_data : dut_sb_opt_out_data;
+    return valid && data == {OP_PEER_STATE, 23'h0, state};
+  endfunction
+
+  task automatic report_latency(int hop, bit state, output int edges);
+    longint taken;
+    manager_control[hop].retraining = state;
+    for (int i = 0; i < 100 && !report_taken(hop, state); i++) sb_edge();
+    if (!report_taken(hop, state)) fail("the retrain report was not taken");
+    taken = sb_cycle + 1;
+    for (int i = 0; i < 100 && !peer_shown(1 - hop, state); i++) sb_edge();
+    if (!peer_shown(1 - hop, state)) fail("no PEER_STATE after a retrain report");
+    edges = int'(sb_cycle - taken);
+  endtask
+
   task automatic test_sideband();
     int messages [2];
+    int shortest;
+    int longest;
     send_unlimited();
     core_cycles(200);
+
+    // report to PEER_STATE, four times on each hop
+    shortest = 1000;
+    longest  = 0;
+    for (int round = 0; round < 8; round++) begin
+      int edges;
+      report_latency(round % 2, round / 2 % 2 == 0, edges);
+      if (edges < shortest) shortest = edges;
+      if (edges > longest) longest = edges;
+      core_cycles(60);
+    end
+    note($sformatf("retrain report to PEER_STATE: %0d to %0d clk_sb edges", shortest, longest));
+    note($sformatf("FIGURE sideband_report_edges %0d", longest));
 
     // Bursts into both inbound FIFOs at once. The core side reads faster
     // than the sideband writes, so an inbound FIFO fills only while the core
@@ -1985,6 +2473,8 @@ module rta_tb_env
     void'($value$plusargs("mismatches=%d", mismatch_limit));
     void'($value$plusargs("watchdog=%d", watchdog));
     trace = $test$plusargs("trace");
+    sync_late = $test$plusargs("sync_late");
+    if (sync_late) note("synchronizers resolve late at random, no comparison with the model");
     seed = mix(seed_value);
     void'($urandom(seed_value));
     start();
