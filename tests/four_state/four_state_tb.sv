@@ -14,8 +14,10 @@ module four_state_tb;
   localparam int      IDLE_CYCLES  = 500;
   localparam int      LINK_CYCLES  = 1500;
 
+  // The first request after a sideband reset carries number 1, and the
+  // outbound ports are always ready, so it has left long before the answer.
   localparam logic [31:0] HOP_UP         = 32'h0100_0000;
-  localparam logic [31:0] LINK_INIT_DONE = 32'h0200_0000;
+  localparam logic [31:0] LINK_INIT_DONE = 32'h0200_0001;
 
   // ==========================================================================
   // Clocks
