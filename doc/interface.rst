@@ -647,9 +647,11 @@ r + 6       first beat at the port
 The transmit credit loop, from a far limit seen to a grant that uses it, is
 one cycle. A flit's last beat at a receive port in cycle ``c0``, with the other
 side's transmitter idle and holding credits, has its first beat at the other
-side's transmit port in cycle ``c0 + 7``, and its credit, once that flit's last
-beat has been read, in the header of a credit-only flit leaving the receiving
-side by cycle ``c0 + 16``.
+side's transmit port in cycle ``c0 + 7``. Its credit, once that flit's last
+beat has been read in cycle ``c0 + 6``, rides the trailer of the credit-only
+flit that carries the flit's ack, whose beat 7 is at the receiving side's
+transmit port in cycle ``c0 + 13``. No header carries it, because that flit
+was granted in ``c0 + 4``, before the read.
 
 When the returning transmitter is busy, the credit rides in the trailer of the
 flit that it grants next, whose beat 7 passes the mux by cycle ``r + 11``, as
@@ -787,6 +789,13 @@ Bits    Field       Description
                     resets to 0 in the ECO revision
 31:9    reserved    reads 0
 ======= =========== ===========================================================
+
+The timeout must exceed the round trip from a flit's grant to the verdict on
+the far end's ack of it, or every flit that meets an idle far end is replayed
+once. Nothing is lost then, but each such replay costs a flit time. The round
+trip is the two channels' delay plus about 25 cycles in the two adapters, and
+about 117 cycles with the testbench's channels, for which ``TIMEOUT`` must be
+8 (144 cycles) or more.
 
 The ``STATUS`` fields are listed below.
 

@@ -300,7 +300,7 @@ n+1, so two entries are the fewest that sustain one beat per cycle.
 
 The steps of the adapter's share for a host-to-optical flit are listed below,
 at S = 2, the slowest setting accepted. Cycles c10 to c16 are the 6-cycle
-credit return of the Interface specification, Section 5.4, with r = c10.
+credit return of the Interface specification, Section 5.5, with r = c10.
 
 ======== =============================================================== ====================
 Cycle    Event                                                           Unit
@@ -329,14 +329,18 @@ accepted staging settings, with the far end at its full 112 cycles.
 S      Read of beat 7   Credit at port    Share  Loop        Margin
 =====  ===============  ================  =====  ==========  ======
 2      c10              c16               16     128 cycles  0
-4      c8               c14               14     126 cycles  2
+4      c8               c13               13     125 cycles  3
 6      c6               c13               13     125 cycles  3
 =====  ===============  ================  =====  ==========  ======
 
-At S = 6 the read of beat 7 falls in c6, after the flit's own ack has made the
-status dirty and started a credit-only flit in c4. The credit then rides that
-flit's trailer, whose beat 7 reaches the port in c13, one cycle later than an
-idle header would. Throughput therefore holds at one flit every 8 cycles for
+At S = 4 and S = 6 the read of beat 7 falls in c8 or c6, after the flit's own
+ack has made the status dirty and started a credit-only flit in c4. That
+flit's beat 7 passes the mux in c11, when a limit freed in c8 or earlier is in
+the status (from r + 3), so the credit rides its trailer and reaches the port
+in c13. The rule of 18 - S cycles therefore holds for S = 2 and 3 only. The
+credit-return cycle is simulated at S = 6 only (``test=latency``). The S = 2
+and S = 4 rows are derived from these cycle rules, and at S = 2 the workload's
+throughput was also run. Throughput therefore holds at one flit every 8 cycles for
 all settings from 2 to 6.
 
 5.5 Credit return with a busy transmitter
