@@ -143,14 +143,17 @@ proc only_match {nets what} {
 set arbiter u_tx_opt.u_arbiter
 set window  [flop_output {u_tx_opt.u_replay.unacked[5]}]
 
+# A gate that both decisions share is counted behind each of them.
 set decision_nets [dict create]
 foreach register [list "$arbiter.granted_new" "$arbiter.granted_credit"] {
   set pending [list [pin_net [register $register] D]]
+  set seen [dict create]
   for {set level 0} {$level < 12 && [llength $pending]} {incr level} {
     set next {}
     foreach net $pending {
-      if {[dict exists $decision_nets $net]} continue
-      dict set decision_nets $net $register
+      if {[dict exists $seen $net]} continue
+      dict set seen $net 1
+      dict lappend decision_nets $net $register
       set pin [driver $net]
       if {$pin eq "NULL" || [is_flop [$pin getInst]]} continue
       foreach input [[$pin getInst] getITerms] {
@@ -185,7 +188,13 @@ while {[llength $pending]} {
   }
 }
 foreach register [list "$arbiter.granted_new" "$arbiter.granted_credit"] {
-  if {[lsearch -index 3 $window_pins $register] < 0} {
+  set reached 0
+  foreach entry $window_pins {
+    if {$register in [lindex $entry 3]} {
+      set reached 1
+    }
+  }
+  if {!$reached} {
     error "the window register reaches no gate behind $register"
   }
 }
