@@ -108,8 +108,13 @@ $(ECO_VIEWS)/rta_%.lib: $(ECO_VIEWS)/rta.spef flow/12_views_timing.tcl
 	VIEW_DB=$(ECO_FLOW)/eco.odb VIEW_DIR=$(ECO_VIEWS) VIEW_CORNER=$* \
 	  $(call run_layout,flow/12_views_timing.tcl,$(ECO_VIEWS)/12_views_$*.log,$(LAYOUT_THREADS))
 
+$(ECO_VIEWS)/rta_shift.sdc: $(ECO_VIEWS)/rta.spef flow/12_views_shift.tcl constraints/shift.sdc
+	VIEW_DB=$(ECO_FLOW)/eco.odb VIEW_DIR=$(ECO_VIEWS) \
+	  $(call run_layout,flow/12_views_shift.tcl,$(ECO_VIEWS)/12_views_shift.log,$(LAYOUT_THREADS))
+
 eco-views: $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/rta_$(corner).lib) \
-           $(ECO_VIEWS)/rta.lef $(ECO_VIEWS)/rta.v $(ECO_VIEWS)/rta.sdc $(ECO_FLOW)/rta.gds
+           $(ECO_VIEWS)/rta.lef $(ECO_VIEWS)/rta.v $(ECO_VIEWS)/rta.sdc $(ECO_VIEWS)/rta_shift.sdc \
+           $(ECO_FLOW)/rta.gds
 
 # ==============================================================================
 # Equivalence of the ECO netlists with the patched RTL

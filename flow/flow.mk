@@ -137,15 +137,17 @@ inputs_12_views        := $(FLOW_DIR)/11_finish.odb $(FLOW_DIR)/11_finish.v flow
                           constraints/func_case.sdc $(CORNER_COMMON)
 inputs_12_views_timing := $(VIEWS_DIR)/rta.spef flow/12_views_timing.tcl constraints/func_case.sdc \
                           $(CORNER_COMMON)
+inputs_12_views_shift  := $(VIEWS_DIR)/rta.spef flow/12_views_shift.tcl constraints/shift.sdc $(CORNER_COMMON)
 inputs_pin_order       := $(FLOW_DIR)/11_finish.def flow/pin_order.tcl flow/settings.tcl
 
-$(foreach stage,12_views 12_views_timing pin_order, \
+$(foreach stage,12_views 12_views_timing 12_views_shift pin_order, \
   $(eval $(FLOW_DIR)/$(stage).inputs: $(filter $(FLOW_DIR)/%,$(inputs_$(stage)))))
 
 .PHONY: views
 
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rta_$(corner).lib) \
        $(VIEWS_DIR)/rta.lef $(VIEWS_DIR)/rta.v $(VIEWS_DIR)/rta.spef $(VIEWS_DIR)/rta.sdc \
+       $(VIEWS_DIR)/rta_shift.sdc \
        $(VIEWS_DIR)/pin_order.csv $(FLOW_DIR)/rta.gds
 
 $(VIEWS_DIR)/rta.spef: $(FLOW_DIR)/12_views.inputs
@@ -157,6 +159,9 @@ $(VIEWS_DIR)/rta.lef $(VIEWS_DIR)/rta.v $(VIEWS_DIR)/rta.sdc: $(VIEWS_DIR)/rta.s
 # Each corner's timing view is made in a session of its own.
 $(VIEWS_DIR)/rta_%.lib: $(FLOW_DIR)/12_views_timing.inputs
 	VIEW_CORNER=$* $(call run_layout,flow/12_views_timing.tcl,$(VIEWS_DIR)/12_views_$*.log,$(LAYOUT_THREADS))
+
+$(VIEWS_DIR)/rta_shift.sdc: $(FLOW_DIR)/12_views_shift.inputs
+	$(call run_layout,flow/12_views_shift.tcl,$(VIEWS_DIR)/12_views_shift.log,$(LAYOUT_THREADS))
 
 $(VIEWS_DIR)/pin_order.csv: $(FLOW_DIR)/pin_order.inputs
 	@mkdir -p $(VIEWS_DIR)
