@@ -112,9 +112,17 @@ $(ECO_VIEWS)/rta_shift.sdc: $(ECO_VIEWS)/rta.spef flow/12_views_shift.tcl constr
 	VIEW_DB=$(ECO_FLOW)/eco.odb VIEW_DIR=$(ECO_VIEWS) \
 	  $(call run_layout,flow/12_views_shift.tcl,$(ECO_VIEWS)/12_views_shift.log,$(LAYOUT_THREADS))
 
+# The table is read from the ECO's own DEF, so that the hand-off shows its
+# pins where the base has them.
+$(ECO_VIEWS)/pin_order.csv: $(ECO_FLOW)/eco.def flow/pin_order.tcl flow/settings.tcl
+	@mkdir -p $(ECO_VIEWS)
+	VIEW_DEF=$(ECO_FLOW)/eco.def VIEW_DIR=$(ECO_VIEWS) \
+	  openroad -threads 1 -no_init -no_splash -exit flow/pin_order.tcl > $(ECO_VIEWS)/pin_order.log 2>&1 \
+	  || { tail -n 20 $(ECO_VIEWS)/pin_order.log; exit 1; }
+
 eco-views: $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/rta_$(corner).lib) \
            $(ECO_VIEWS)/rta.lef $(ECO_VIEWS)/rta.v $(ECO_VIEWS)/rta.sdc $(ECO_VIEWS)/rta_shift.sdc \
-           $(ECO_FLOW)/rta.gds
+           $(ECO_VIEWS)/pin_order.csv $(ECO_FLOW)/rta.gds
 
 # ==============================================================================
 # Equivalence of the ECO netlists with the patched RTL

@@ -4,8 +4,13 @@
 
 source flow/settings.tcl
 
+# The ECO revision names its own DEF and views folder.
 set def_file   $build_dir/11_finish.def
 set table_file $build_dir/views/pin_order.csv
+if {[info exists ::env(VIEW_DEF)]} {
+  set def_file   $::env(VIEW_DEF)
+  set table_file $::env(VIEW_DIR)/pin_order.csv
+}
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
