@@ -229,8 +229,9 @@ good payload, ``seq - E`` in   trailer applied; gap freed; flit discarded
 1 to 127                       and its credit freed; if not ``awaiting``,
                                ``awaiting`` and ``nak_pending`` are set
 good payload, ``seq - E`` in   trailer applied; gap freed; flit discarded
-128 to 255 (a duplicate)       and its credit freed; the receiver's status
-                               is sent again (Section 4.5)
+128 to 255 (a duplicate)       and its credit freed; ``awaiting`` clears;
+                               the receiver's status is sent again
+                               (Section 4.5)
 ============================== ============================================
 
 A failed flit may have been a credit-only flit, which needs no replay, but its
@@ -241,9 +242,17 @@ between the previous good flit and this one, and that every flit that failed
 in between was a credit-only flit. A good flit that finds ``awaiting``
 unconfirmed and shows no gap therefore clears ``awaiting`` before the table
 is applied to it, so a payload flit ahead of ``E`` raises a nak of its own. A
-gap confirms ``awaiting``, which then holds until a flit is kept. Every good
-flit ends the unconfirmed state, because the gap of a later flit counts only
-from the good flit before it.
+gap confirms ``awaiting``, which then holds until a flit is kept or a
+duplicate is received. Every good flit ends the unconfirmed state, because the
+gap of a later flit counts only from the good flit before it.
+
+A duplicate comes from a replay, and a replay sends in order from a flit at or
+below ``E``, so the flits after a duplicate reach ``E`` before any later flit
+unless flit ``E`` fails or is lost. Either raises a nak of its own once
+``awaiting`` is clear. A failed duplicate therefore never holds back the nak
+for a later new flit that fails. ``awaiting`` only decides whether a nak is
+raised, and credits are freed without regard to it, so clearing it can cost
+the far transmitter a needless replay but cannot lose a flit or a credit.
 
 A nak is raised once for each error event and is carried by exactly one
 trailer. It is in the status as ``nak_pending`` from cycle c3 of the flit that
@@ -391,7 +400,9 @@ must send ``HOP_STATE`` again after a sideband reset.
 Each direction of each side crosses through a four-entry FIFO. The write
 pointer is Gray coded and reaches the read side through two flip-flops of the
 read clock. A message written at a rising edge of the write clock can be read
-in the cycle after the second rising edge of the read clock that follows it.
+in the cycle after the second rising edge of the read clock that follows it,
+or after the third when the first flip-flop resolves late, which a write close
+to a read clock edge can cause.
 The core side reads an inbound message in the first cycle in which it is
 visible, and the message takes effect at the end of that cycle. An outbound
 message is written at the end of the cycle in which the coordinator decides to
@@ -408,12 +419,15 @@ emptied. A message therefore leaves at the rate of one per ``clk_sb`` cycle
 while ``sb_*_out_ready`` is high, and up to five outbound messages wait on
 each side, four in the FIFO and one in the register. A message written into
 an empty outbound FIFO at a rising edge of ``clk_core`` is on the port from
-the third rising edge of ``clk_sb`` that follows the write, if the register is
-empty or its message is taken at that edge. This is one ``clk_sb`` edge later
-than the FIFO alone could show it.
+the third rising edge of ``clk_sb`` that follows the write, or from the fourth
+when the synchronizer's first stage resolves late, if the register is empty or
+its message is taken at that edge. This is one ``clk_sb`` edge later than the
+FIFO alone could show it.
 
 ``sb_*_in_ready`` is high while the sideband side of the inbound FIFO is out of
-reset (Section 6) and sees room. The output register is emptied at every
+reset (Section 6.2) and sees room. For a core reset the sideband side enters
+reset before the core domain does, so the port accepts no message while the
+core domain is in reset. The output register is emptied at every
 rising edge of ``clk_sb`` at which the sideband side is in reset, so
 ``sb_*_out_valid`` falls at the first such edge. A message that the link
 manager takes at that edge has left. ``sb_*_out_data`` is zero while
@@ -429,6 +443,12 @@ request number takes that value at the edge at which the request leaves the
 port. The first request after a sideband reset therefore carries 1. A request
 is live from the edge at which it leaves, if the sideband side is out of reset
 then, until the next reset of the side's FIFOs, whichever reset causes it.
+
+A request taken at the first edge at which the sideband side is in reset has
+left but is not live. At that edge ``rst_sb_n`` wins over the request: the
+number becomes zero, and the next request carries 1. In a core reset the
+number takes the value of the request taken, and the next request carries the
+number after it.
 
 A ``LINK_INIT_DONE`` is written into the inbound FIFO only if a request is
 live and bits 7:0 equal the request number. Any other ``LINK_INIT_DONE`` is
@@ -556,6 +576,14 @@ grant register holds the chosen flit in cycle ``g = a + 1``.
   flit's slot (Section 5.5). A setting outside 2 to 6 fails an assertion at
   the start of simulation.
 
+The replay buffer is a pair of single-port macros, each with one address
+register. A new payload flit writes beat k at the end of cycle ``g + k``, as
+the beat passes the mux, with zeros under the header and trailer fields, which
+are filled again when the flit is replayed. A replayed flit reads beat k at
+the end of cycle ``g + k``. A credit-only flit does not use the buffer. A flit
+therefore uses the macros in the eight cycles ``g`` to ``g + 7`` alone, and the
+next grant holds no earlier than ``g + 8``, so a read never meets a write.
+
 Credits in cycle ``a`` are the latest far limit seen (a far limit seen in cycle
 ``a`` counts) minus every sequenced grant that holds in cycle ``a`` or before.
 A buffered flit counts as available in cycle ``a`` if it was committed before
@@ -661,9 +689,20 @@ traffic, so the throughput figure is not affected.
 6. Resets
 =========
 
-Each reset pin is registered and passed through two more stages, so a domain's
-logic is in reset from the third rising edge of its clock after the pin is
-sampled low until the third rising edge after it is sampled high.
+6.1 Reset timing
+----------------
+
+Each reset pin is registered. The ``rst_cfg_n`` and ``rst_sb_n`` registers
+are followed by two more stages, so the logic of those domains is in reset
+from the third rising edge of its clock after the pin is sampled low until
+the third rising edge after it is sampled high. The ``rst_core_n`` register is
+followed by 31 more stages. The core domain is therefore in reset at every
+rising edge of ``clk_core`` from the 32nd after ``rst_core_n`` is sampled low
+to the 31st after it is sampled high, and runs again from the 32nd. The longer
+delay lets the sideband sides close their ports before the core domain enters
+reset (Section 6.2). A domain is in reset at an edge if its logic takes its
+reset state at that edge. Each reset pin must stay low for at least one cycle
+of its own clock.
 
 What each reset does alone is listed below.
 
@@ -674,15 +713,15 @@ Reset          Effect
                lost, sequence numbers, transmission counts, credits and
                counters return to zero, and both hops go to init. Link
                transmit ports send nothing and receive ports drop every
-               beat. Both sideband FIFOs of each side are reset, so messages
-               in them are lost. Their sideband ports follow the sideband
-               side's reset, which begins two to three ``clk_sb`` edges after
-               the core domain's, and a message accepted in that gap is lost
-               too. The request numbers of the sideband sides are kept. The
-               AXI4-Lite port accepts no transfer while the core domain is in
-               reset. ``CTRL`` keeps its value. After the reset the adapter
-               requests link initialization on both sides (Section 4.6), and
-               each far end restarts from zero.
+               beat. Both sideband FIFOs of each side are reset, so
+               outbound messages in them are lost. The inbound sideband
+               ports and the AXI4-Lite port close before the core domain
+               enters reset, and every transfer that they accepted has
+               been read or performed by then (Sections 6.2 and 7.1). The
+               request numbers of the sideband sides are kept. ``CTRL``
+               keeps its value. After the reset the adapter requests link
+               initialization on both sides (Section 4.6), and each far
+               end restarts from zero.
 ``rst_cfg_n``  resets the AXI4-Lite interface and ``CTRL``. The port accepts
                no transfer while the configuration domain is in reset. The
                link keeps running, using the reset value of ``CTRL``.
@@ -694,42 +733,74 @@ Reset          Effect
                again (Section 4.7).
 ============== ===========================================================
 
-No port accepts a transfer while the logic behind it is in reset. Each
-reset pin must stay low for at least one cycle of its own clock.
+No port accepts a transfer at an edge at which the logic behind it is in
+reset, whether that logic lies in the port's own domain or in a domain that it
+feeds.
+
+6.2 Sideband FIFO reset
+-----------------------
 
 A sideband FIFO is reset as one unit, whatever the length of the reset. The
-core side raises a reset request in every cycle in which the core domain is in
-reset. The request reaches the sideband side through a two-stage
-synchronizer, and the sideband side's answer comes back through another. The
-sideband side is in reset while ``rst_sb_n`` is applied or the request is
-seen, and its answer follows that state one ``clk_sb`` cycle later. The core
-side drops the request at the end of the first cycle in which the answer is
-seen, counting from the 32nd cycle in which the core domain is out of reset. The
-sideband side's ports stay held while either its reset or its answer is high,
-so they are released one ``clk_sb`` cycle after its reset ends. The core side
-is in reset while the core domain is, while its request is raised, and while
-the answer is seen.
+core side raises a reset request at the first rising edge of ``clk_core``
+after ``rst_core_n`` is sampled low, from the pin register, and keeps it
+raised while the pin register or any stage after it holds a reset. The request
+reaches the sideband side through a two-stage synchronizer, and the sideband
+side's answer comes back through another. The sideband side is in reset while
+``rst_sb_n`` is applied or the request is seen, and its answer follows that
+state one ``clk_sb`` cycle later. The core side drops the request at the end
+of the first cycle in which the answer is seen, counting from the 32nd cycle
+in which the core domain is out of reset. The sideband side's ports stay held
+while either its reset or its answer is high, so they are released one
+``clk_sb`` cycle after its reset ends.
 
-The 32 cycles (30.1 ns) are longer than the slowest round trip of the request
-and the answer, four ``clk_sb`` periods and three ``clk_core`` cycles
-(22.8 ns). The sideband side therefore sees every request, however short the
-core reset, and any answer level from before the request rose has reached the
-core side before the request can drop. This holds when a second core reset
-raises the request again while the answer to the first is still seen, so
-every core reset resets both FIFOs of each side, and a message accepted on a
-sideband port between two core resets is lost. The request never waits for
-the answer to fall, so no overlap of the two resets, including both ending
-together at power-on, can hold either side in reset for good.
+The core side is in reset while the core domain is, while the answer is seen,
+and from the core domain's reset until the request drops. Before the core
+domain enters reset only the answer holds it, so the core side still reads
+every message that the sideband side accepted before it closed its port.
+
+With ``rst_core_n`` sampled low at edge e0, the request rises at e1 and the
+core domain enters reset at e32, 31 cycles (29.2 ns) later. The sideband side
+sees the request at the second rising edge of ``clk_sb`` after it rises, or at
+the third when the synchronizer's first stage resolves late. That edge is the
+last at which ``sb_*_in_ready`` is high, and a message can be taken at it. The
+answer rises at the next ``clk_sb`` edge and is seen by the core side at the
+second or third ``clk_core`` edge after that. The round trip takes at most four
+``clk_sb`` periods and three ``clk_core`` cycles (22.8 ns), so both sideband
+sides have closed their inbound ports, and the core side sees their answers,
+before the core domain enters reset. A message taken at the last edge is read
+by the core side within four ``clk_core`` cycles (3.8 ns), before the answer,
+which rises a ``clk_sb`` period after that edge, can be seen. Every message
+accepted on an inbound sideband port before a core reset is therefore read by
+the coordinator before the core domain enters reset.
+
+After the core domain leaves reset, the request stays raised for 32 cycles
+(30.1 ns) at least, which is again longer than the round trip. The sideband
+side therefore sees every request, however short the core reset, and any
+answer level from before the request rose has reached the core side before
+the request can drop. A second core reset raises the request again from its
+own pin register, whether the request of the first is still raised or has
+dropped, so every core reset resets both FIFOs of each side and the entry
+timing above holds for it too. The request never waits for the answer to
+fall, so no overlap of the two resets, including both ending together at
+power-on, can hold either side in reset for good.
 
 A side clears its FIFO pointers only while the other side is known to be in
 reset: the core side while it sees the answer, and the sideband side one
 ``clk_sb`` cycle after it raises the answer, which ``clk_core`` has seen by
 then. A cleared pointer therefore never reaches a side that is still reading
-or writing. After a core reset the sideband side leaves reset first, when the
-request drops, and the core side leaves about two ``clk_core`` cycles after
-the answer drops. After a sideband reset alone the core side is in reset while
-the answer is seen, which every ``clk_sb`` cycle of reset makes at least five
-``clk_core`` cycles long.
+or writing. After a core reset the sideband side leaves reset first. It sees
+the request drop at the second or third ``clk_sb`` edge, its answer falls at
+the next edge, and ``sb_*_in_ready`` can be high from that edge. The core side
+leaves about two ``clk_core`` cycles after the answer drops. After a sideband
+reset alone the core side is in reset while the answer is seen, which every
+``clk_sb`` cycle of reset makes at least five ``clk_core`` cycles long.
+
+The timing assumes ``clk_core`` at 1.0625 GHz and a ``clk_sb`` period of
+6.5 ns or less, so that four ``clk_sb`` periods and three ``clk_core`` cycles
+fit in 31 ``clk_core`` cycles. At 200 MHz the margin is 6.4 ns. The core domain
+enters reset at e32 whether or not the answer has come, so a slow or stopped
+``clk_sb`` never delays a core reset. With ``clk_sb`` slower than assumed, a
+sideband port can close after the core domain has entered reset.
 
 7. Registers
 ============
@@ -743,20 +814,35 @@ writes to them have no effect.
 
 ``axil_awready`` and ``axil_wready`` are high while the respective channel
 holds no accepted request, no write response is pending and both the
-configuration and core domains are out of reset. When both an address and data
-are held, the write is performed at the end of the following ``clk_cfg`` cycle
-and ``axil_bvalid`` rises in the cycle after that. ``axil_arready`` is high
-while no read request is held, no read response is pending and both domains
-are out of reset. The read value is sampled at the end of the cycle after the
+configuration and core domains count as out of reset (below). When both an
+address and data are held, the write is performed at the end of the following
+``clk_cfg`` cycle and ``axil_bvalid`` rises in the cycle after that.
+``axil_arready`` is high while no read request is held, no read response is
+pending and both domains count as out of reset. The read value is sampled at the end of the cycle after the
 address was accepted, and ``axil_rvalid`` rises in the next cycle.
 
 A write strobe bit enables its byte lane. ``CTRL.TIMEOUT`` lies in lane 0,
 ``CTRL.RESERVE`` in lane 1, and ``COUNT_CLEAR`` uses lanes 0 and 1.
 
 The AXI4-Lite outputs change only at ``clk_cfg`` rising edges. The core domain
-counts as in reset for a ``clk_cfg`` cycle if it was in reset in the last
-``clk_core`` cycle before the edge that starts it. A write or a response
-already accepted completes during a reset of the core domain.
+counts as in reset for a ``clk_cfg`` cycle if it is in reset (Section 6.1) at
+the ``clk_core`` edge that ends the cycle or at either of the two ``clk_core``
+edges after it. A read or write touches the core domain only at the two
+``clk_core`` edges after the edge that accepts its last channel, where a
+clear is applied and the read value is taken, so every accepted access is
+performed while the core domain runs. The configuration side looks ahead in
+the core reset pipeline for this, which it can because ``clk_cfg`` is derived
+from ``clk_core``.
+
+With ``rst_core_n`` sampled low at edge e0, the core domain is in reset from
+e32 and the port accepts no transfer from e30 until the reset ends. The last
+transfer can be accepted at e28 or e29, depending on the phase of
+``clk_cfg``. With ``rst_core_n`` sampled high at edge f0, the core domain runs
+from f32, and the port accepts again from the first ``clk_cfg`` edge at or
+after f32, so an access in the first ``clk_cfg`` cycle after the reset works
+as specified. An address or data held when the reset begins stays held, and a
+response already pending completes during the reset.
+
 ``axil_rdata`` holds the last value read, and is zero after ``rst_cfg_n``.
 
 7.2 Register map
