@@ -79,25 +79,45 @@ module rta
   // Reset trees
   // ==========================================================================
 
-  logic rst_core;
-  logic rst_cfg;
-  logic rst_sb;
+  localparam int CORE_RESET_STAGES = 32;
 
-  rta_reset u_reset_core (
+  logic                         rst_core;
+  logic [CORE_RESET_STAGES-2:0] core_reset_ahead;
+  logic                         core_reset_pending;
+  logic [2:0]                   core_reset_soon;
+  logic                         rst_cfg;
+  logic                         rst_sb;
+
+  // The core reset is 32 edges behind its pin so that the sideband sides
+  // can close their ports before the core domain enters reset. They are
+  // asked from the pin register on, and the request covers every reset that
+  // the pipeline holds.
+  rta_reset #(
+    .STAGES (CORE_RESET_STAGES)
+  ) u_reset_core (
     .clk       (clk_core),
     .rst_n_pin (rst_core_n),
+    .ahead     (core_reset_ahead),
     .rst       (rst_core)
   );
+
+  assign core_reset_pending = rst_core | (|core_reset_ahead);
+
+  // Stages 29 to 27, sampled at a clk_cfg edge, decide the core reset at the
+  // second, third and fourth clk_core edges after it.
+  assign core_reset_soon = core_reset_ahead[CORE_RESET_STAGES-3:CORE_RESET_STAGES-5];
 
   rta_reset u_reset_cfg (
     .clk       (clk_cfg),
     .rst_n_pin (rst_cfg_n),
+    .ahead     (),
     .rst       (rst_cfg)
   );
 
   rta_reset u_reset_sb (
     .clk       (clk_sb),
     .rst_n_pin (rst_sb_n),
+    .ahead     (),
     .rst       (rst_sb)
   );
 
@@ -358,52 +378,54 @@ module rta
   );
 
   rta_sb u_sb_host (
-    .clk_core        (clk_core),
-    .clk_sb          (clk_sb),
-    .rst_core        (rst_core),
-    .rst_sb          (rst_sb),
-    .sb_in_valid     (sb_host_in_valid),
-    .sb_in_ready     (sb_host_in_ready),
-    .sb_in_data      (sb_host_in_data),
-    .sb_out_valid    (sb_host_out_valid),
-    .sb_out_ready    (sb_host_out_ready),
-    .sb_out_data     (sb_host_out_data),
-    .active          (host_sb_active),
-    .hop_report      (host_hop_report),
-    .hop_retrain     (host_hop_retrain),
-    .init_done       (host_init_done),
-    .out_room        (host_out_room),
-    .send_init_req   (host_send_init_req),
-    .send_peer_state (host_send_peer_state),
-    .peer_retrain    (host_peer_retrain)
+    .clk_core           (clk_core),
+    .clk_sb             (clk_sb),
+    .rst_core           (rst_core),
+    .core_reset_pending (core_reset_pending),
+    .rst_sb             (rst_sb),
+    .sb_in_valid        (sb_host_in_valid),
+    .sb_in_ready        (sb_host_in_ready),
+    .sb_in_data         (sb_host_in_data),
+    .sb_out_valid       (sb_host_out_valid),
+    .sb_out_ready       (sb_host_out_ready),
+    .sb_out_data        (sb_host_out_data),
+    .active             (host_sb_active),
+    .hop_report         (host_hop_report),
+    .hop_retrain        (host_hop_retrain),
+    .init_done          (host_init_done),
+    .out_room           (host_out_room),
+    .send_init_req      (host_send_init_req),
+    .send_peer_state    (host_send_peer_state),
+    .peer_retrain       (host_peer_retrain)
   );
 
   rta_sb u_sb_opt (
-    .clk_core        (clk_core),
-    .clk_sb          (clk_sb),
-    .rst_core        (rst_core),
-    .rst_sb          (rst_sb),
-    .sb_in_valid     (sb_opt_in_valid),
-    .sb_in_ready     (sb_opt_in_ready),
-    .sb_in_data      (sb_opt_in_data),
-    .sb_out_valid    (sb_opt_out_valid),
-    .sb_out_ready    (sb_opt_out_ready),
-    .sb_out_data     (sb_opt_out_data),
-    .active          (opt_sb_active),
-    .hop_report      (opt_hop_report),
-    .hop_retrain     (opt_hop_retrain),
-    .init_done       (opt_init_done),
-    .out_room        (opt_out_room),
-    .send_init_req   (opt_send_init_req),
-    .send_peer_state (opt_send_peer_state),
-    .peer_retrain    (opt_peer_retrain)
+    .clk_core           (clk_core),
+    .clk_sb             (clk_sb),
+    .rst_core           (rst_core),
+    .core_reset_pending (core_reset_pending),
+    .rst_sb             (rst_sb),
+    .sb_in_valid        (sb_opt_in_valid),
+    .sb_in_ready        (sb_opt_in_ready),
+    .sb_in_data         (sb_opt_in_data),
+    .sb_out_valid       (sb_opt_out_valid),
+    .sb_out_ready       (sb_opt_out_ready),
+    .sb_out_data        (sb_opt_out_data),
+    .active             (opt_sb_active),
+    .hop_report         (opt_hop_report),
+    .hop_retrain        (opt_hop_retrain),
+    .init_done          (opt_init_done),
+    .out_room           (opt_out_room),
+    .send_init_req      (opt_send_init_req),
+    .send_peer_state    (opt_send_peer_state),
+    .peer_retrain       (opt_peer_retrain)
   );
 
   rta_regs u_regs (
     .clk_core        (clk_core),
     .clk_cfg         (clk_cfg),
-    .rst_core_n      (rst_core_n),
     .rst_core        (rst_core),
+    .core_reset_soon (core_reset_soon),
     .rst_cfg         (rst_cfg),
     .axil_awvalid    (axil_awvalid),
     .axil_awready    (axil_awready),

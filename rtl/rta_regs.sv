@@ -7,8 +7,8 @@ module rta_regs
 (
   input  logic         clk_core,
   input  logic         clk_cfg,
-  input  logic         rst_core_n,
   input  logic         rst_core,
+  input  logic [2:0]   core_reset_soon,
   input  logic         rst_cfg,
 
   // ---------------------------------------------------------------- AXI4-Lite, clk_cfg
@@ -63,41 +63,20 @@ module rta_regs
   // Core reset seen from clk_cfg
   // ==========================================================================
 
-  // The core reset follows its pin register by two clk_core edges. A copy
-  // of that register, sampled at a clk_cfg edge, therefore holds the core
-  // reset of the last clk_core cycle before the next clk_cfg edge. The
-  // readies close and open in step with the core reset, and no clk_core
-  // path reaches the AXI pins.
-  logic core_pin_low;
-  logic core_reset_ahead;
+  // An access accepted at a clk_cfg edge reaches the core domain at the
+  // next two clk_core edges. The port therefore closes for a clk_cfg cycle
+  // if the core domain is in reset at the edge that ends it or at either of
+  // the two after, which the core reset pipeline shows at the edge that
+  // starts it. At the end of a reset this opens at the first clk_cfg edge at
+  // which the core domain runs.
+  logic core_reset_near;
   logic port_reset;
 
-  always_ff @(posedge clk_core) begin
-    core_pin_low <= ~rst_core_n;
-  end
-
   always_ff @(posedge clk_cfg) begin
-    core_reset_ahead <= core_pin_low;
+    core_reset_near <= |core_reset_soon;
   end
 
-  // The copy is checked from the second clk_cfg edge after the first
-  // configuration reset, because from power-up neither reset tree holds a
-  // value of its pin before then. The two flops feed only the check and
-  // start at zero by their declaration, so no power-up state opens it early.
-  // Synthesis drops them with the assertion.
-  logic [1:0] reset_seen = 2'b00;
-
-  always_ff @(posedge clk_cfg) begin
-    reset_seen <= {reset_seen[0], reset_seen[0] | rst_cfg};
-  end
-
-  always_ff @(posedge clk_cfg) begin
-    if (reset_seen[1] && !rst_cfg) begin
-      assert (core_reset_ahead == rst_core);
-    end
-  end
-
-  assign port_reset = rst_cfg | core_reset_ahead;
+  assign port_reset = rst_cfg | core_reset_near;
 
   // ==========================================================================
   // Write channels

@@ -2,21 +2,21 @@
 // rta_reset.sv : reset pin register and distribution stages
 // ============================================================================
 
-module rta_reset (
-  input  logic clk,
-  input  logic rst_n_pin,
-  output logic rst
+module rta_reset #(
+  parameter int STAGES = 3
+) (
+  input  logic              clk,
+  input  logic              rst_n_pin,
+  output logic [STAGES-2:0] ahead,
+  output logic              rst
 );
 
-  logic pin_sample;
-  logic stage_one;
-
-  // The pin is registered once and then pipelined, so the internal reset
-  // follows the pin by three rising edges of its own clock.
+  // ahead[0] is the pin register and ahead[k] holds the pin sampled k edges
+  // before it, so the internal reset follows the pin by STAGES rising edges
+  // of its own clock and ahead shows each reset before it arrives.
   always_ff @(posedge clk) begin
-    pin_sample <= ~rst_n_pin;
-    stage_one  <= pin_sample;
-    rst        <= stage_one;
+    ahead <= {ahead[STAGES-3:0], ~rst_n_pin};
+    rst   <= ahead[STAGES-2];
   end
 
 endmodule

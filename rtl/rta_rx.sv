@@ -213,10 +213,12 @@ module rta_rx
 
   // A good flit without a transmission-count gap shows that only credit-only
   // flits failed since the previous good flit, so the wait that they set is
-  // dropped before the flit is judged.
+  // dropped before the flit is judged. A duplicate ends the wait as a kept
+  // flit does, because the replay that sent it reaches E before any later
+  // flit, and a nak is then raised if E fails or is lost.
   assign awaiting_withdrawn  = awaiting_unconfirmed & (header_tcount == expected_tcount);
   assign awaiting_held       = awaiting & ~awaiting_withdrawn;
-  assign awaiting_after_good = ~(type_payload & seq_in_order) & ((type_payload & seq_ahead) | awaiting_held);
+  assign awaiting_after_good = type_payload ? seq_ahead : awaiting_held;
   assign raise_nak           = (flit_failed & ~awaiting) | (payload_good & seq_ahead & ~awaiting_held);
 
   // A credit-only flit carries the count of sequenced transmissions before

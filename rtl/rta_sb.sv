@@ -8,6 +8,7 @@ module rta_sb
   input  logic        clk_core,
   input  logic        clk_sb,
   input  logic        rst_core,
+  input  logic        core_reset_pending,
   input  logic        rst_sb,
 
   // ---------------------------------------------------------------- sideband port, clk_sb
@@ -40,12 +41,19 @@ module rta_sb
   // has left reset with its pointers cleared. A sideband reset lasts a
   // clk_sb period at least, so clk_core always samples the answer it raises.
   //
+  // The request rises from the core reset pin register, 31 cycles before
+  // the core domain enters reset, which covers the round trip. The inbound
+  // port is therefore closed before the logic behind it is reset, and only
+  // the answer holds the core side until then, so that it still reads what
+  // the port took before it closed.
+  //
   // A side clears its pointers only while the other side is known to be
   // held, so a cleared pointer never reaches a side that is still reading
   // or writing. The core side clears on the answer. The sideband side
   // clears one clk_sb cycle after it answers, by which time clk_core has
   // seen the answer.
   logic       core_request;
+  logic       core_held;
   logic [4:0] request_age;
   logic       request_settled;
   logic       request_at_sb;
@@ -63,7 +71,7 @@ module rta_sb
   assign request_settled = (request_age == 5'd31);
 
   always_ff @(posedge clk_core) begin
-    if (rst_core) begin
+    if (core_reset_pending) begin
       request_age <= '0;
     end else if (!request_settled) begin
       request_age <= request_age + 5'd1;
@@ -71,10 +79,18 @@ module rta_sb
   end
 
   always_ff @(posedge clk_core) begin
-    if (rst_core) begin
+    if (core_reset_pending) begin
       core_request <= 1'b1;
     end else if (request_settled && answer_at_core) begin
       core_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      core_held <= 1'b1;
+    end else if (request_settled && answer_at_core) begin
+      core_held <= 1'b0;
     end
   end
 
@@ -97,7 +113,7 @@ module rta_sb
   );
 
   assign sb_hold         = sb_side_reset | sb_answer;
-  assign core_side_reset = rst_core | core_request | answer_at_core;
+  assign core_side_reset = rst_core | core_held | answer_at_core;
   assign active          = ~core_side_reset;
 
   // ==========================================================================
