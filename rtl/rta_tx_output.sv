@@ -80,6 +80,14 @@ module rta_tx_output
     end
   end
 
+  // The arbiter's spacing alone keeps a grant off a flit's last accesses,
+  // and a grant here would take over the address registers in mid-flit.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(replay_continues && (grant_new || grant_replay)));
+    end
+  end
+
   // one address register beside each macro
   always_ff @(posedge clk) begin
     if (grant_new) begin
