@@ -160,6 +160,27 @@ module rta_tb_axil_master
       fail($sformatf("register %h %s reads %h, %h expected", addr, what, value, expected));
   endtask
 
+  // ---------------------------------------------------------------- held requests
+  // While holding is set, a read of read_addr and a write of data to
+  // write_addr are each raised again in the cycle after their response, so
+  // every channel shows valid at every edge at which it could be ready.
+  // The value of each read is kept in read_values.
+  bit          holding = 0;
+  logic [31:0] read_values [$];
+
+  task automatic hold_requests(logic [11:0] read_addr, logic [11:0] write_addr, logic [31:0] data);
+    align();
+    holding = 1;
+    fork
+      while (holding) begin
+        logic [31:0] value;
+        read(read_addr, value, 1);
+        read_values.push_back(value);
+      end
+      while (holding) write(write_addr, data, 4'hF, 0, 1);
+    join
+  endtask
+
   // Read and write of one register at the same edge.
   task automatic write_and_read(logic [11:0] addr, logic [31:0] data, output logic [31:0] value);
     align();

@@ -543,36 +543,122 @@ module rta_tb_env
   end
 
   // ==========================================================================
-  // Sideband sides held after a core reset
+  // No transfer into a core domain in reset
   // ==========================================================================
-  // The core domain is in reset from the third clk_core edge after the pin
-  // falls, and the sideband side of every FIFO from the second or third
-  // clk_sb edge after that, one more with late synchronizers. From then on
-  // no inbound port is ready and no outbound port valid, however short the
-  // core reset and whatever reset came before it.
-  // The output registers are emptied at the edge after that.
-  localparam int SB_HELD_EDGES = 3;
+  // With rst_core_n sampled low at edge e0, the core domain is in reset at
+  // edges e<CORE_RESET_EDGES> to f<CORE_RESET_EDGES - 1>, where f0 samples
+  // the pin high. The reset request rises at e<REQUEST_EDGE>, and the
+  // sideband side sees it at the second clk_sb edge after that, the last at
+  // which an inbound port can take a message, so every inbound port is
+  // closed from the third edge (the fourth with late synchronizers). It
+  // stays closed until the request drops, at least 31 cycles after the core
+  // domain runs again, and the output registers are empty from the edge
+  // after it closes. A message taken so late that the coordinator cannot
+  // read it before the reset, three clk_core edges after the transfer or
+  // four, is lost, which the first check below names apart.
+  //
+  // An AXI4-Lite transfer touches the core domain at the two clk_core edges
+  // after the one that accepts it, so no channel may take a request at
+  // e<CORE_RESET_EDGES - 2> or later, until the core domain runs again.
+  localparam int CORE_RESET_EDGES = 3;
+  localparam int REQUEST_EDGE     = 3;
+  localparam int SB_LAST_EDGE     = 2;
+  localparam int SB_CLOSED_AFTER  = 30;
 
-  task automatic check_sb_held();
-    longint from;
-    int     edges;
-    repeat (3) @(posedge clk_core);
-    from  = cycle;
-    edges = SB_HELD_EDGES + (sync_late ? 1 : 0);
-    repeat (edges) @(posedge clk_sb);
-    #(SKEW_NS);
-    if (dut_sb_host_in_ready || dut_sb_opt_in_ready)
-      fail($sformatf("sideband ports ready %0d clk_sb edges after the core reset of cycle %0d: %b and %b",
-                     edges, from, dut_sb_host_in_ready, dut_sb_opt_in_ready));
-    @(posedge clk_sb);
-    #(SKEW_NS);
-    if (dut_sb_host_out_valid || dut_sb_opt_out_valid)
-      fail($sformatf("sideband ports valid %0d clk_sb edges after the core reset of cycle %0d: %b and %b",
-                     edges + 1, from, dut_sb_host_out_valid, dut_sb_opt_out_valid));
+  longint pin_rose_cycle  = -1;
+  int     closed_checks   = 0;
+  bit     sb_phase_seen [32];
+
+  always @(posedge rst_core_n) pin_rose_cycle = cycle;
+
+  task automatic wait_core_cycle(longint target);
+    while (cycle < target) begin
+      @(posedge clk_core);
+      #(0.01);
+    end
+  endtask
+
+  function automatic string handshake_name(bit ar, bit aw, bit w);
+    string name;
+    name = "";
+    if (ar) name = "read address";
+    if (aw) name = {name, name == "" ? "" : ", ", "write address"};
+    if (w)  name = {name, name == "" ? "" : ", ", "write data"};
+    return name;
+  endfunction
+
+  task automatic check_closed();
+    longint fell;
+    longint rose;
+    real    e0_at;
+    fell = cycle;
+    rose = -1;
+    wait_core_cycle(fell + 1);
+    e0_at = $realtime - 0.01;
+    fork
+      begin
+        int  edges;
+        int  closed;
+        real request_at;
+        bit  host_taken;
+        bit  opt_taken;
+        wait_core_cycle(fell + 1 + REQUEST_EDGE);
+        request_at = $realtime - 0.01;
+        closed     = SB_LAST_EDGE + 1 + (sync_late ? 1 : 0);
+        edges      = 0;
+        forever begin
+          @(posedge clk_sb);
+          edges++;
+          if (edges == 1) sb_phase_seen[int'($floor(($realtime - request_at) / period_ns * 4.0)) % 32] = 1;
+          host_taken = sb_host_in_valid && dut_sb_host_in_ready;
+          opt_taken  = sb_opt_in_valid && dut_sb_opt_in_ready;
+          if ((host_taken || opt_taken)
+              && $realtime - e0_at > (CORE_RESET_EDGES - (sync_late ? 4 : 3)) * period_ns)
+            fail($sformatf("sideband port took a message %.2f ns after e0 of the core reset of cycle %0d, too late to be read before the core domain enters reset at e%0d (host %b, optical %b)",
+                           $realtime - e0_at, fell, CORE_RESET_EDGES, host_taken, opt_taken));
+          if (edges >= closed && (dut_sb_host_in_ready || dut_sb_opt_in_ready))
+            fail($sformatf("sideband ports ready at the %0d. clk_sb edge after the reset request of the core reset of cycle %0d rose: %b and %b",
+                           edges, fell, dut_sb_host_in_ready, dut_sb_opt_in_ready));
+          if (edges == closed + 1 && (dut_sb_host_out_valid || dut_sb_opt_out_valid))
+            fail($sformatf("sideband ports valid at the %0d. clk_sb edge after the reset request of the core reset of cycle %0d rose: %b and %b",
+                           edges, fell, dut_sb_host_out_valid, dut_sb_opt_out_valid));
+        end
+      end
+      forever begin
+        bit  ar;
+        bit  aw;
+        bit  w;
+        real edge_index;
+        @(posedge clk_cfg);
+        ar = axil_arvalid && dut_axil_arready;
+        aw = axil_awvalid && dut_axil_awready;
+        w  = axil_wvalid && dut_axil_wready;
+        edge_index = ($realtime - e0_at) / period_ns;
+        if ((ar || aw || w) && edge_index > CORE_RESET_EDGES - 2.5
+            && (rose < 0 || edge_index < rose + CORE_RESET_EDGES - 0.5))
+          fail($sformatf("AXI4-Lite port took a %s request at e%0d of the core reset of cycle %0d, which enters reset at e%0d",
+                         handshake_name(ar, aw, w), int'(edge_index), fell, CORE_RESET_EDGES));
+      end
+      begin
+        wait (rst_core_n === 1'b1);
+        #(0.005);
+        rose = pin_rose_cycle - fell;
+        wait_core_cycle(pin_rose_cycle + 1 + CORE_RESET_EDGES + SB_CLOSED_AFTER);
+      end
+    join_any
+    disable fork;
+    closed_checks++;
   endtask
 
   always @(negedge rst_core_n)
-    if (manager_control[HOST].enable) fork check_sb_held(); join_none
+    if (manager_control[HOST].enable) fork check_closed(); join_none
+
+  function automatic int count_phases();
+    int count;
+    count = 0;
+    foreach (sb_phase_seen[i]) if (sb_phase_seen[i]) count++;
+    return count;
+  endfunction
 
   // ==========================================================================
   // Common steps
@@ -1119,9 +1205,6 @@ module rta_tb_env
     int          other;
     logic [31:0] damaged;
     logic [31:0] naks;
-    longint      failed_at;
-    longint      nak_at;
-    longint      replay_at;
     other = 1 - side;
     stop_sources();
     wait_quiet();
@@ -1136,12 +1219,63 @@ module rta_tb_env
     if (far_status[side].naks_received == naks)
       fail($sformatf("no nak toward the %s far end after its credit-only flit failed", side_name(side)));
 
+    failed_payload_nak(side, "a credit-only flit", worst_nak, worst_recovery);
+  endtask
+
+  // The far end on side sends two flits whose acks are lost, so its replay
+  // timeout sends both again. The first of these duplicates fails and the
+  // second arrives good and is discarded, and the nak for the failed one
+  // names the newest kept flit, so the far end has nothing to replay. A new
+  // payload flit that fails next must raise a nak of its own as above, and
+  // not wait for the far end's replay timeout.
+  task automatic failed_duplicate_then_payload(int side, ref longint worst_nak, ref longint worst_recovery);
+    int          other;
+    logic [31:0] damaged;
+    logic [31:0] naks;
+    logic [31:0] sink;
+    logic [31:0] replayed;
+    logic [31:0] duplicates;
+    other = 1 - side;
+    stop_sources();
+    wait_quiet();
+
+    damaged  = to_dut_status[side].damaged;
+    naks     = far_status[side].naks_received;
+    sink     = far_status[other].sink_index;
+    replayed = far_status[side].sent_replayed;
+    core_edge();
+    lose_all(side, 0, 1);
+    send_more(side, 2);
+    for (int i = 0; i < 2000 && far_status[other].sink_index != sink + 2; i++) @(posedge clk_core);
+    if (far_status[other].sink_index != sink + 2)
+      fail($sformatf("the two flits from the %s far end were not forwarded", side_name(side)));
+    to_dut_control[side].corrupt_payload++;
+    for (int i = 0; i < 3000 && far_status[side].sent_replayed < replayed + 2; i++) @(posedge clk_core);
+    lose_all(side, 0, 0);
+    if (far_status[side].sent_replayed < replayed + 2)
+      fail($sformatf("the %s far end did not replay its two flits after their acks were lost", side_name(side)));
+    wait_damaged_to_dut(side, damaged + 1);
+    wait_quiet();
+    if (far_status[side].naks_received == naks)
+      fail($sformatf("no nak toward the %s far end after its replayed flit failed", side_name(side)));
+
+    failed_payload_nak(side, "a failed duplicate", worst_nak, worst_recovery);
+  endtask
+
+  // A payload flit from the far end on side fails on an idle hop, after
+  // the case named by after.
+  task automatic failed_payload_nak(int side, string after, ref longint worst_nak, ref longint worst_recovery);
+    logic [31:0] damaged;
+    longint      failed_at;
+    longint      nak_at;
+    longint      replay_at;
+    damaged = to_dut_status[side].damaged;
     tx_records[side].delete();
     rx_records[side].delete();
     recording = 1;
     to_dut_control[side].corrupt_payload++;
     send_more(side, 1);
-    wait_damaged_to_dut(side, damaged + 2);
+    wait_damaged_to_dut(side, damaged + 1);
     wait_quiet();
     recording = 0;
 
@@ -1157,11 +1291,11 @@ module rta_tb_env
       if (nak_at < 0 && tx_records[side][i].nak && tx_records[side][i].finish > failed_at)
         nak_at = tx_records[side][i].finish;
     if (failed_at < 0 || replay_at < 0) fail($sformatf("the failed flit from the %s far end was not sent again", side_name(side)));
-    note($sformatf("payload flit from the %s far end failed after a credit-only flit: nak at the port %0d cycles later, replayed flit in %0d",
-                   side_name(side), nak_at < 0 ? -1 : nak_at - failed_at, replay_at - failed_at));
+    note($sformatf("payload flit from the %s far end failed after %s: nak at the port %0d cycles later, replayed flit in %0d",
+                   side_name(side), after, nak_at < 0 ? -1 : nak_at - failed_at, replay_at - failed_at));
     if (nak_at < 0 || nak_at - failed_at != NAK_CYCLES)
-      fail($sformatf("nak for a payload flit failed after a credit-only flit on the %s side at the port %0d cycles later, %0d expected",
-                     side_name(side), nak_at < 0 ? -1 : nak_at - failed_at, NAK_CYCLES));
+      fail($sformatf("nak for a payload flit failed after %s on the %s side at the port %0d cycles later, %0d expected",
+                     after, side_name(side), nak_at < 0 ? -1 : nak_at - failed_at, NAK_CYCLES));
     if (replay_at - failed_at != RECOVERY_CYCLES)
       fail($sformatf("flit from the %s far end sent again %0d cycles after it failed, %0d expected", side_name(side),
                      replay_at - failed_at, RECOVERY_CYCLES));
@@ -1206,6 +1340,15 @@ module rta_tb_env
     failed_credit_then_payload(OPT, worst_nak, worst_recovery);
     note($sformatf("FIGURE nak_after_credit_failure_cycles %0d", worst_nak));
     note($sformatf("FIGURE recovery_after_credit_failure_cycles %0d", worst_recovery));
+    check_delivery();
+
+    // a failed payload flit after a failed duplicate, on idle hops
+    worst_nak      = 0;
+    worst_recovery = 0;
+    failed_duplicate_then_payload(HOST, worst_nak, worst_recovery);
+    failed_duplicate_then_payload(OPT, worst_nak, worst_recovery);
+    note($sformatf("FIGURE nak_after_duplicate_failure_cycles %0d", worst_nak));
+    note($sformatf("FIGURE recovery_after_duplicate_failure_cycles %0d", worst_recovery));
     check_delivery();
 
     // every failed flit is counted once, on the side that received it, and
@@ -1589,16 +1732,17 @@ module rta_tb_env
   localparam int SHORT_RESET_PHASES = 6;
 
   // Second core resets, in clk_core cycles after the sideband ports are held
-  // by the first. The sideband side is let go at about 21 cycles when the
-  // request drops at the first answer, and at about 38 when it is held for
-  // 32 cycles, and the answer is seen at the core side until two or three
-  // cycles after that.
+  // by the first. The core domain enters reset about 18 cycles after that,
+  // and the request drops 32 cycles after it runs again, so the sideband side
+  // is let go at about 66 cycles, and the answer is seen at the core side
+  // until about 75.
   localparam int DOUBLE_RESET_FIRST = 4;
-  localparam int DOUBLE_RESET_LAST  = 50;
+  localparam int DOUBLE_RESET_LAST  = 100;
+  localparam int DOUBLE_RESET_STEP  = 4;
 
   // Beats forced onto both receive ports from the first cycle after the pin
   // rises, on into the cycles in which the hops are in init.
-  localparam int INIT_BEATS = 12;
+  localparam int INIT_BEATS = CORE_RESET_EDGES + 9;
 
   // After a core reset the adapter sends LINK_INIT_REQ and then PEER_STATE
   // once on each side, because the core reset also resets the sideband
@@ -1690,8 +1834,8 @@ module rta_tb_env
   endtask
 
   // The phase counts clk_core cycles from a clk_sb rising edge to the cycle
-  // in which the pin falls. The core domain is in reset from the third
-  // rising edge after that, for as many cycles as the pin was low.
+  // in which the pin falls. The core domain is in reset CORE_RESET_EDGES
+  // edges after the pin register, for as many cycles as the pin was low.
   task automatic short_core_reset(int phase, int length, ref int between);
     int          requests [2];
     int          peers    [2];
@@ -1709,7 +1853,7 @@ module rta_tb_env
     repeat (phase) core_edge();
     monitor_on = 0;
     rst_core_n = 0;
-    reset_from = $realtime - SKEW_NS + 3 * period_ns;
+    reset_from = $realtime - SKEW_NS + CORE_RESET_EDGES * period_ns;
     repeat (length) core_edge();
     rst_core_n = 1;
     core_cycles(length + 3);
@@ -1883,6 +2027,7 @@ module rta_tb_env
     bit          in_flight;
     set_timeout(8'h55);
     send_unlimited();
+    for (int side = 0; side < 2; side++) manager_control[side].stream = 1;
     core_cycles(300);
 
     // short core resets against every phase of clk_sb
@@ -1901,11 +2046,11 @@ module rta_tb_env
     // second core resets against the first one's answer, and core resets
     // during an initialization with an answer to the old request
     between = 0;
-    for (int delay = DOUBLE_RESET_FIRST; delay <= DOUBLE_RESET_LAST; delay += 2) begin
+    for (int delay = DOUBLE_RESET_FIRST; delay <= DOUBLE_RESET_LAST; delay += DOUBLE_RESET_STEP) begin
       double_core_reset(delay, between);
       core_cycles(100);
     end
-    note($sformatf("%0d LINK_INIT_DONE taken between two core resets and lost", between));
+    note($sformatf("%0d LINK_INIT_DONE taken between two core resets", between));
     if (between == 0) fail("no LINK_INIT_DONE was taken between two core resets");
     reset_during_init(0);
     core_cycles(200);
@@ -1952,6 +2097,10 @@ module rta_tb_env
     stop_sources();
     wait_quiet();
     check_delivery();
+    for (int side = 0; side < 2; side++) manager_control[side].stream = 0;
+    note($sformatf("%0d core resets with messages held on the sideband ports, first clk_sb edge in %0d of 22 quarter-cycle steps after the reset request",
+                   closed_checks, count_phases()));
+    if (closed_checks < 30) fail($sformatf("only %0d core resets checked for closed ports", closed_checks));
   endtask
 
   task automatic cfg_reset(bit write_access, logic [31:0] expected);
@@ -2168,6 +2317,81 @@ module rta_tb_env
   endtask
 
   // ==========================================================================
+  // Core resets with requests held on every AXI4-Lite channel
+  // ==========================================================================
+  // A read of COUNTER0 and a write of COUNT_CLEAR are held on the port
+  // across the start of a core reset, and over six offsets the edge that
+  // samples the pin meets both phases of clk_cfg and every point of the
+  // held requests' three-cycle rhythm. The standing check above fails on a
+  // handshake once the core domain is in reset. After the reset, each
+  // channel must take its request at the end of the first clk_cfg cycle
+  // that starts after a clk_core cycle out of reset, and the read must
+  // return zero, as the counters were reset and the hops are in init.
+  localparam int HELD_RESET_CYCLES  = 4;
+  localparam int HELD_RESET_OFFSETS = 6;
+
+  task automatic core_reset_held_requests(int offset);
+    int     requests [2];
+    int     peers    [2];
+    bit     in_flight;
+    bit     held_done;
+    real    left_at;
+    real    expected;
+    real    taken [3];
+    for (int side = 0; side < 2; side++) begin
+      requests[side] = manager_status[side].init_requests;
+      peers[side]    = manager_status[side].peer_messages;
+      far_control[side].allow_gap = 1;
+    end
+    cfg_edge();
+    held_done = 0;
+    fork
+      begin
+        axil.hold_requests(REG_COUNTER0, REG_COUNT_CLEAR, 32'h0);
+        held_done = 1;
+      end
+    join_none
+    repeat (12 + offset) core_edge();
+    monitor_on = 0;
+    rst_core_n = 0;
+    repeat (HELD_RESET_CYCLES) core_edge();
+    rst_core_n = 1;
+
+    // The core domain runs again from the edge CORE_RESET_EDGES after the
+    // one that samples the pin high, and the port takes the held requests
+    // at the first clk_cfg edge from then on.
+    repeat (CORE_RESET_EDGES) @(posedge clk_core);
+    left_at = $realtime + period_ns;
+    #(SKEW_NS);
+    expected = left_at + (clk_cfg ? period_ns : 0.0);
+    taken    = '{-1.0, -1.0, -1.0};
+    for (int i = 0; i < 20 && (taken[0] < 0 || taken[1] < 0 || taken[2] < 0); i++) begin
+      @(posedge clk_cfg);
+      if (taken[0] < 0 && axil_arvalid && dut_axil_arready) taken[0] = $realtime;
+      if (taken[1] < 0 && axil_awvalid && dut_axil_awready) taken[1] = $realtime;
+      if (taken[2] < 0 && axil_wvalid && dut_axil_wready)   taken[2] = $realtime;
+      #(SKEW_NS);
+      if (taken[0] >= 0) axil.holding = 0;
+    end
+    axil.holding = 0;
+    wait (held_done);
+    if (trace)
+      note($sformatf("held requests at offset %0d: taken %.2f, %.2f and %.2f ns after the core domain left reset, %.2f expected",
+                     offset, taken[0] - left_at, taken[1] - left_at, taken[2] - left_at, expected - left_at));
+    foreach (taken[i])
+      if (taken[i] < 0 || taken[i] - expected > 0.01 || expected - taken[i] > 0.01)
+        fail($sformatf("held %s request taken %.2f ns after the core domain left reset, %.2f ns expected (offset %0d)",
+                       i == 0 ? "read address" : i == 1 ? "write address" : "write data",
+                       taken[i] - left_at, expected - left_at, offset));
+    if (axil.read_values[$] != 0)
+      fail($sformatf("COUNTER0 reads %h in the first read after a core reset", axil.read_values[$]));
+    axil.read_values.delete();
+
+    link_init_after_reset(requests, peers, 0, in_flight);
+    for (int side = 0; side < 2; side++) far_control[side].allow_gap = 0;
+  endtask
+
+  // ==========================================================================
   // Test: registers and access collisions
   // ==========================================================================
   task automatic test_registers();
@@ -2271,6 +2495,16 @@ module rta_tb_env
     for (int index = 0; index < 16; index++) expect_counter(index, 0, "counter after a clear");
     axil.write(REG_COUNT_CLEAR, 32'h0000_0002);
     axil.read(REG_STATUS, value);
+
+    // core resets with requests held on every channel, and the link
+    // managers' messages held on the sideband ports
+    for (int side = 0; side < 2; side++) manager_control[side].stream = 1;
+    for (int offset = 0; offset < HELD_RESET_OFFSETS; offset++) begin
+      core_reset_held_requests(offset);
+      core_cycles(100);
+    end
+    for (int side = 0; side < 2; side++) manager_control[side].stream = 0;
+    axil.read_expect(REG_CTRL, CTRL_RESET, "CTRL after the core resets");
   endtask
 
   // ==========================================================================

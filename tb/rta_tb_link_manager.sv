@@ -30,6 +30,7 @@ module rta_tb_link_manager
   bit          peer_state    = 0;
   int          messages_sent = 0;
   int          stale_sent    = 0;
+  int          streamed      = 0;
 
   // The retrain state that the adapter has been told, from the last
   // HOP_STATE taken since LINK_INIT_DONE, which the adapter ignores in init.
@@ -53,6 +54,11 @@ module rta_tb_link_manager
   int          fillers      = 0;
   int          answers      = 0;
 
+  // With control.stream, the current hop state is offered on the port in
+  // every cycle in which no other message waits, so that a port that opens
+  // at any edge takes one. The adapter ignores it as a repeat or in init.
+  bit          in_streamed  = 0;
+
   always_comb begin
     status.init_requests = init_requests;
     status.peer_messages = peer_messages;
@@ -61,6 +67,7 @@ module rta_tb_link_manager
     status.reported      = reported;
     status.last_request  = last_request;
     status.stale_sent    = stale_sent;
+    status.streamed      = streamed;
   end
 
   function automatic void send(logic [31:0] message, bit answers_request = 0);
@@ -143,6 +150,7 @@ module rta_tb_link_manager
       send(hop_state(retraining));
       in_valid     <= 1;
       in_data      <= queue[0];
+      in_streamed   = 0;
       out_ready    <= 0;
       init_step     = 0;
       last_request  = '0;
@@ -150,7 +158,10 @@ module rta_tb_link_manager
     end else begin
 
       // inbound port
-      if (in_valid && in_ready) begin
+      if (in_valid && in_ready && in_streamed) begin
+        streamed++;
+        if (initialized) reported = in_data[0];
+      end else if (in_valid && in_ready) begin
         messages_sent++;
         if (queue[0][31:24] == OP_HOP_STATE && initialized) reported = queue[0][0];
         if (answer[0]) begin
@@ -180,8 +191,9 @@ module rta_tb_link_manager
         end
         answers++;
       end
-      in_valid <= queue.size() != 0;
-      in_data  <= queue.size() != 0 ? queue[0] : 32'h0;
+      in_streamed = queue.size() == 0 && control.stream;
+      in_valid   <= queue.size() != 0 || in_streamed;
+      in_data    <= queue.size() != 0 ? queue[0] : in_streamed ? hop_state(retraining) : 32'h0;
 
       // outbound port
       if (control.enable && out_valid && out_ready) take(out_data);

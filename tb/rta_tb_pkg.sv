@@ -99,6 +99,7 @@ package rta_tb_pkg;
     logic        retraining;
     logic        stale_answers;
     logic        hold_answer;
+    logic        stream;
     logic [15:0] drain_cycles;
     logic [15:0] fillers;
     logic [15:0] answers;
@@ -112,6 +113,7 @@ package rta_tb_pkg;
     logic        reported;
     logic [7:0]  last_request;
     logic [31:0] stale_sent;
+    logic [31:0] streamed;
   } manager_status_t;
 
   // ---------------------------------------------------------------- flit seen at a port
