@@ -4,7 +4,7 @@
 module ref_regs (
   input  logic             clock,
   input  logic             cfg_reset,
-  input  logic             core_reset,
+  input  logic             core_reset,   // core domain in reset at this edge or either of the next two
 
   input  logic             axil_awvalid,
   output logic             axil_awready,

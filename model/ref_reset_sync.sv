@@ -1,16 +1,22 @@
 // ============================================================================
-// ref_reset_sync.sv : reset pin register and two further stages
+// ref_reset_sync.sv : reset pin register and further stages
 // ============================================================================
-module ref_reset_sync (
-  input  logic clock,
-  input  logic reset_pin_n,
-  output logic in_reset
+module ref_reset_sync #(
+  parameter int STAGES = 3
+) (
+  input  logic              clock,
+  input  logic              reset_pin_n,
+  output logic              in_reset,
+  output logic [STAGES-1:0] stage_reset
 );
 
-  logic [2:0] stage = 3'b000;
+  // Stage 0 is the pin register. The domain's logic takes its reset state
+  // at every edge at which the last stage holds a reset.
+  logic [STAGES-1:0] stage = '0;
 
-  always @(posedge clock) stage <= {stage[1:0], reset_pin_n};
+  always @(posedge clock) stage <= {stage[STAGES-2:0], reset_pin_n};
 
-  assign in_reset = !stage[2];
+  assign stage_reset = ~stage;
+  assign in_reset    = !stage[STAGES-1];
 
 endmodule

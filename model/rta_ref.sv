@@ -138,27 +138,46 @@ module rta_ref #(
   // ==========================================================================
   // Resets
   // ==========================================================================
-  logic       core_reset;
-  logic       cfg_reset;
-  logic       sb_reset;
-  logic       core_request   = 1'b1;
-  logic [4:0] core_running   = '0;
-  logic [1:0] request_at_sb  = 2'b11;
-  logic       sb_answer      = 1'b1;
-  logic [1:0] answer_at_core = 2'b11;
-  logic       sb_side_reset;
-  logic       sb_fifo_hold;
-  logic       core_fifo_hold;
+  // The core reset pin register is followed by 31 stages, so the core domain
+  // is in reset at edges e32 to f31 when the pin register takes the low level
+  // at e0 and the high level at f0. The FIFO reset request rises from the
+  // pin register at e1, so the sideband sides close their ports and answer
+  // before the core domain enters reset.
+  localparam int CORE_STAGES = 32;
 
-  ref_reset_sync u_core_reset (.clock(clk_core), .reset_pin_n(rst_core_n), .in_reset(core_reset));
-  ref_reset_sync u_cfg_reset  (.clock(clk_cfg),  .reset_pin_n(rst_cfg_n),  .in_reset(cfg_reset));
-  ref_reset_sync u_sb_reset   (.clock(clk_sb),   .reset_pin_n(rst_sb_n),   .in_reset(sb_reset));
+  logic                   core_reset;
+  logic [CORE_STAGES-1:0] core_stage_reset;
+  logic                   core_pipe_reset;
+  logic                   core_reset_ahead;
+  logic                   cfg_reset;
+  logic                   sb_reset;
+  logic                   core_request   = 1'b1;
+  logic [4:0]             core_running   = '0;
+  logic                   request_after  = 1'b1;
+  logic [1:0]             request_at_sb  = 2'b11;
+  logic                   sb_answer      = 1'b1;
+  logic [1:0]             answer_at_core = 2'b11;
+  logic                   sb_side_reset;
+  logic                   sb_fifo_hold;
+  logic                   core_fifo_hold;
 
-  // FIFO reset request and answer. The request is raised in every cycle of
-  // a core reset and may drop from the 32nd cycle after it, at the first
-  // answer seen, so that an answer from before it has reached the core side.
+  ref_reset_sync #(.STAGES(CORE_STAGES)) u_core_reset (
+    .clock(clk_core), .reset_pin_n(rst_core_n), .in_reset(core_reset), .stage_reset(core_stage_reset));
+  ref_reset_sync u_cfg_reset (.clock(clk_cfg), .reset_pin_n(rst_cfg_n), .in_reset(cfg_reset), .stage_reset());
+  ref_reset_sync u_sb_reset  (.clock(clk_sb),  .reset_pin_n(rst_sb_n),  .in_reset(sb_reset),  .stage_reset());
+
+  // Read at a clk_cfg edge, the last three stages tell whether the core
+  // domain is in reset at that edge or at one of the two clk_core edges
+  // after it, at which an access accepted at the edge touches it.
+  assign core_pipe_reset  = |core_stage_reset;
+  assign core_reset_ahead = |core_stage_reset[CORE_STAGES-1 -: 3];
+
+  // FIFO reset request and answer. The request is raised while any stage
+  // holds a reset and may drop from the 32nd cycle after the core domain's
+  // reset, at the first answer seen, so that an answer from before it has
+  // reached the core side.
   always @(posedge clk_core) begin
-    if (core_reset) begin
+    if (core_pipe_reset) begin
       core_request <= 1'b1;
       core_running <= '0;
     end else begin
@@ -167,6 +186,10 @@ module rta_ref #(
       if (core_running != 5'd31)
         core_running <= core_running + 5'd1;
     end
+    if (core_reset)
+      request_after <= 1'b1;
+    else if (!core_request)
+      request_after <= 1'b0;
     answer_at_core <= {answer_at_core[0], sb_answer};
   end
 
@@ -178,10 +201,12 @@ module rta_ref #(
   // Each side clears its pointers while it knows the other side to be held:
   // the core side while it sees the answer, the sideband side while its
   // answer is up. The sideband side is held for that last answer cycle too,
-  // so that no transfer meets the clear.
+  // so that no transfer meets the clear. Before the core domain enters
+  // reset only the answer holds the core side, which therefore reads every
+  // message taken before the sideband side closed its port.
   assign sb_side_reset  = sb_reset || request_at_sb[1];
   assign sb_fifo_hold   = sb_side_reset || sb_answer;
-  assign core_fifo_hold = core_reset || core_request || answer_at_core[1];
+  assign core_fifo_hold = core_reset || answer_at_core[1] || (request_after && core_request);
 
   // ==========================================================================
   // Sideband
@@ -273,7 +298,7 @@ module rta_ref #(
   ref_regs u_regs (
     .clock        (clk_cfg),
     .cfg_reset    (cfg_reset),
-    .core_reset   (core_reset),
+    .core_reset   (core_reset_ahead),
     .axil_awvalid (axil_awvalid), .axil_awready (axil_awready), .axil_awaddr (axil_awaddr),
     .axil_wvalid  (axil_wvalid),  .axil_wready  (axil_wready),  .axil_wdata  (axil_wdata),
     .axil_wstrb   (axil_wstrb),
@@ -671,6 +696,9 @@ module rta_ref #(
     case (outcome[side])
       OUTCOME_KEPT: begin
         expected_seq[side]++;
+        awaiting[side] = 1'b0;
+      end
+      OUTCOME_DUPLICATE: begin
         awaiting[side] = 1'b0;
       end
       OUTCOME_ERROR, OUTCOME_AHEAD: begin

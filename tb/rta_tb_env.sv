@@ -560,8 +560,8 @@ module rta_tb_env
   // An AXI4-Lite transfer touches the core domain at the two clk_core edges
   // after the one that accepts it, so no channel may take a request at
   // e<CORE_RESET_EDGES - 2> or later, until the core domain runs again.
-  localparam int CORE_RESET_EDGES = 3;
-  localparam int REQUEST_EDGE     = 3;
+  localparam int CORE_RESET_EDGES = 32;
+  localparam int REQUEST_EDGE     = 1;
   localparam int SB_LAST_EDGE     = 2;
   localparam int SB_CLOSED_AFTER  = 30;
 
@@ -1219,7 +1219,7 @@ module rta_tb_env
     if (far_status[side].naks_received == naks)
       fail($sformatf("no nak toward the %s far end after its credit-only flit failed", side_name(side)));
 
-    failed_payload_nak(side, "a credit-only flit", worst_nak, worst_recovery);
+    failed_payload_nak(side, "a credit-only flit", 1, worst_nak, worst_recovery);
   endtask
 
   // The far end on side sends two flits whose acks are lost, so its replay
@@ -1234,11 +1234,13 @@ module rta_tb_env
     logic [31:0] naks;
     logic [31:0] sink;
     logic [31:0] replayed;
-    logic [31:0] duplicates;
+    logic [31:0] discards;
+    logic [31:0] value;
     other = 1 - side;
     stop_sources();
     wait_quiet();
 
+    read_counter(8 * side + 2, discards);
     damaged  = to_dut_status[side].damaged;
     naks     = far_status[side].naks_received;
     sink     = far_status[other].sink_index;
@@ -1258,13 +1260,20 @@ module rta_tb_env
     wait_quiet();
     if (far_status[side].naks_received == naks)
       fail($sformatf("no nak toward the %s far end after its replayed flit failed", side_name(side)));
+    read_counter(8 * side + 2, value);
+    if (value != discards + 1)
+      fail($sformatf("the adapter discarded %0d flits from the %s far end's replay, 1 expected", value - discards,
+                     side_name(side)));
 
-    failed_payload_nak(side, "a failed duplicate", worst_nak, worst_recovery);
+    failed_payload_nak(side, "a failed duplicate", 0, worst_nak, worst_recovery);
   endtask
 
   // A payload flit from the far end on side fails on an idle hop, after
-  // the case named by after.
-  task automatic failed_payload_nak(int side, string after, ref longint worst_nak, ref longint worst_recovery);
+  // the case named by after. With exact clear, a flit that the transmitter
+  // has already started, such as an idle refresh, may carry the nak sooner,
+  // so the nak and the replay must come no later than the idle figures.
+  task automatic failed_payload_nak(int side, string after, bit exact, ref longint worst_nak,
+                                    ref longint worst_recovery);
     logic [31:0] damaged;
     longint      failed_at;
     longint      nak_at;
@@ -1293,12 +1302,12 @@ module rta_tb_env
     if (failed_at < 0 || replay_at < 0) fail($sformatf("the failed flit from the %s far end was not sent again", side_name(side)));
     note($sformatf("payload flit from the %s far end failed after %s: nak at the port %0d cycles later, replayed flit in %0d",
                    side_name(side), after, nak_at < 0 ? -1 : nak_at - failed_at, replay_at - failed_at));
-    if (nak_at < 0 || nak_at - failed_at != NAK_CYCLES)
-      fail($sformatf("nak for a payload flit failed after %s on the %s side at the port %0d cycles later, %0d expected",
-                     after, side_name(side), nak_at < 0 ? -1 : nak_at - failed_at, NAK_CYCLES));
-    if (replay_at - failed_at != RECOVERY_CYCLES)
-      fail($sformatf("flit from the %s far end sent again %0d cycles after it failed, %0d expected", side_name(side),
-                     replay_at - failed_at, RECOVERY_CYCLES));
+    if (nak_at < 0 || nak_at - failed_at > NAK_CYCLES || (exact && nak_at - failed_at != NAK_CYCLES))
+      fail($sformatf("nak for a payload flit failed after %s on the %s side at the port %0d cycles later, %s%0d expected",
+                     after, side_name(side), nak_at < 0 ? -1 : nak_at - failed_at, exact ? "" : "at most ", NAK_CYCLES));
+    if (replay_at - failed_at > RECOVERY_CYCLES || (exact && replay_at - failed_at != RECOVERY_CYCLES))
+      fail($sformatf("flit from the %s far end sent again %0d cycles after it failed, %s%0d expected", side_name(side),
+                     replay_at - failed_at, exact ? "" : "at most ", RECOVERY_CYCLES));
     if (nak_at - failed_at > worst_nak) worst_nak = nak_at - failed_at;
     if (replay_at - failed_at > worst_recovery) worst_recovery = replay_at - failed_at;
   endtask
@@ -1856,7 +1865,7 @@ module rta_tb_env
     reset_from = $realtime - SKEW_NS + CORE_RESET_EDGES * period_ns;
     repeat (length) core_edge();
     rst_core_n = 1;
-    core_cycles(length + 3);
+    core_cycles(CORE_RESET_EDGES + length);
 
     rises = 0;
     foreach (sb_rises[i])
