@@ -74,7 +74,7 @@ diff -ru a/model/ref_regs.sv b/model/ref_regs.sv
 diff -ru a/model/rta_ref.sv b/model/rta_ref.sv
 --- a/model/rta_ref.sv
 +++ b/model/rta_ref.sv
-@@ -262,6 +262,7 @@
+@@ -287,6 +287,7 @@
    logic [1:0][5:0]   unacked_view = '0;
    logic [31:0]       status_view;
    logic [7:0]        timeout;
@@ -82,7 +82,7 @@ diff -ru a/model/rta_ref.sv b/model/rta_ref.sv
    logic [15:0]       count_clear;
  
    // The register block and the core process read each other's registers at
-@@ -284,6 +285,7 @@
+@@ -309,6 +310,7 @@
      .status       (status_view),
      .counter      (counter_view),
      .timeout      (timeout),
@@ -90,7 +90,7 @@ diff -ru a/model/rta_ref.sv b/model/rta_ref.sv
      .count_clear  (count_clear)
    );
  
-@@ -379,6 +381,7 @@
+@@ -404,6 +406,7 @@
    logic [7:0]   unacked       [2];
    logic [7:0]   replay_from   [2];
    logic         replay_active [2];
@@ -98,7 +98,7 @@ diff -ru a/model/rta_ref.sv b/model/rta_ref.sv
    grant_t       grant_now     [2];
    logic [7:0]   acked_now     [2];
    logic         expire_now    [2];
-@@ -548,12 +551,16 @@
+@@ -573,12 +576,16 @@
      replay_active[side] = replay_flag[side] && replay_from[side] != next_seq[side];
      buffered            = slot_waiting[other] > 0 || commit_now[other];
  
@@ -157,7 +157,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
    always @(posedge clk_core) begin
      for (int side = 0; side < 2; side++) begin
        if (trace && tx_done[side]) print_record($sformatf("%s_tx", side ? "opt" : "host"), tx_record[side]);
-@@ -705,13 +736,22 @@
+@@ -791,13 +822,22 @@
      axil.write(REG_COUNT_CLEAR, 32'h0000_FFFF);
    endtask
  
@@ -181,7 +181,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
    // Counters after clean traffic: every kept flit forwarded, no error event.
    task automatic check_clean_counters(logic [31:0] host_kept, logic [31:0] opt_kept);
      expect_counter(0,  host_kept, "host flits kept");
-@@ -1684,8 +1724,9 @@
+@@ -1837,8 +1877,9 @@
      join
  
      link_init_after_reset(requests, peers, 0, in_flight);
@@ -193,7 +193,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
      for (int side = 0; side < 2; side++) far_control[side].allow_gap = 0;
    endtask
  
-@@ -1923,6 +1964,7 @@
+@@ -2077,6 +2118,7 @@
        if (value == 0 && index % 8 != 6)
          fail($sformatf("COUNTER%0d is zero before the core reset", index));
      end
@@ -201,7 +201,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
      core_reset(0, in_flight);
      if (!in_flight) fail("no flit in flight toward the adapter at the core reset");
      core_cycles(1000);
-@@ -1970,14 +2012,17 @@
+@@ -2128,14 +2170,17 @@
      logic [31:0] kept_before;
      logic [31:0] kept_after;
      set_timeout(8'h40);
@@ -220,7 +220,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
      read_counter(0, kept_after);
      if (kept_after < kept_before) fail("a register reset changed the counters");
      core_cycles(500);
-@@ -2187,20 +2232,35 @@
+@@ -2420,20 +2465,35 @@
      axil.read_expect(12'h003, ID_VALUE, "ID at a byte address");
      axil.read_expect(12'h006, CTRL_RESET, "CTRL at a byte address");
  
@@ -265,7 +265,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
  
      // read-only and unmapped words ignore writes
      axil.write(REG_ID, 32'h0);
-@@ -2214,7 +2274,7 @@
+@@ -2447,7 +2507,7 @@
  
      // read and write of one register at one edge: the read sees the old value
      axil.write_and_read(REG_CTRL, 32'h0000_0044, value);
@@ -274,7 +274,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
      axil.read_expect(REG_CTRL, 32'h0000_0044, "CTRL after the collision");
      axil.write_and_read(REG_STATUS, 32'h0, value);
      axil.write_and_read(REG_COUNT_CLEAR, 32'h0000_FFFF, value);
-@@ -2421,6 +2481,7 @@
+@@ -2664,6 +2724,7 @@
        9:  retrain(side == HOST ? 2'b01 : 2'b10, $urandom_range(1));
        10: retrain(2'b11, $urandom_range(1));
        11: begin
@@ -282,7 +282,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
              cfg_edge();
              axil.write(REG_COUNT_CLEAR, $urandom & 32'h0000_FFFF);
              axil.read(REG_STATUS, value);
-@@ -2443,8 +2504,14 @@
+@@ -2686,8 +2747,14 @@
      endcase
    endtask
  
@@ -297,7 +297,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
      timeout = $urandom_range(1) ? 8'd8 : 8'd31;
      set_timeout(timeout);
      send_unlimited();
-@@ -2460,15 +2527,313 @@
+@@ -2703,15 +2770,313 @@
    endtask
  
    // ==========================================================================
@@ -611,7 +611,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
      void'($value$plusargs("seed=%d", seed_value));
      void'($value$plusargs("mismatches=%d", mismatch_limit));
      void'($value$plusargs("watchdog=%d", watchdog));
-@@ -2478,20 +2843,8 @@
+@@ -2721,20 +3086,8 @@
      seed = mix(seed_value);
      void'($urandom(seed_value));
      start();
