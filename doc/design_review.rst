@@ -286,7 +286,9 @@ and the table gives the result.
 The changes of E7, R4 and R6 were reviewed in the same way, from the
 requirements, the plan and the Interface specification alone, without
 running anything. The table gives each case that was shown and what became of
-it. Cases L3, L4 and L9 are open.
+it. Cases L2, L3, L4 and L9 were then fixed or shown by tests, each test seen
+to fail on the RTL before its change (the record of these tests is
+``tests/faults/sideband_cases.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -316,9 +318,12 @@ it. Cases L3, L4 and L9 are open.
      - serious
      - Each side clears its pointers only while the other side is known to
        be held (Interface specification, Section 6).
-     - none: the race needs a synchronizer that resolves a cycle late, which
-       the simulation does not model
-     - fixed by construction, not shown by a test
+     - the bench's synchronizer model resolves a changed bit one edge late
+       at random (``+sync_late``); ``make bench-sync-late`` runs every reset
+       test and the sideband test with it, and ``make
+       bench-sync-late-fault`` shows that it catches a side that clears its
+       pointers early, which the plain model does not
+     - passes
    * - L3
      - ``LINK_INIT_DONE`` is not tied to a request. A sideband or core reset
        during an initialization can let an answer to an older request bring
@@ -326,28 +331,37 @@ it. Cases L3, L4 and L9 are open.
        one, and the far end's restart then loses flits and frees credits
        never spent.
      - serious
-     - Proposed: a request number in ``LINK_INIT_REQ`` that
-       ``LINK_INIT_DONE`` echoes, kept in the sideband domain so that a core
-       reset does not restart it.
-     - none
-     - open
+     - ``LINK_INIT_REQ`` carries a request number, kept on ``clk_sb`` so
+       that a core reset does not restart it, which ``LINK_INIT_DONE`` must
+       echo; any other answer is discarded at the port. After a sideband
+       reset the link manager answers only later requests (Interface
+       specification, Section 4.7). The message model checks both resets
+       during an initialization (Protocol models).
+     - ``test=reset_core``: old answers before and after the new request
+       leaves, and long resets with answers waiting; ``test=reset_sb``:
+       sideband reset during an initialization
+     - passes
    * - L4
      - A second core reset that comes while the answer to the first is still
        seen does not reach the sideband side again, so a message accepted
        between the two resets is delivered rather than lost.
      - minor
-     - Proposed: count the answer only after it has been seen low since the
-       request rose. A plain version of this deadlocks at power-on, when both
-       resets end together, and was not built.
-     - none
-     - open
+     - The core side holds its request for at least 32 cycles out of reset
+       and drops it on the answer, which by then reflects the new request
+       (Section 6.2). The plain version, which deadlocks at power-on, is
+       kept as a planted fault.
+     - ``test=reset_core``: double core resets with a message taken between
+       them; ``test=reset_sb``: power-on with the pins 0 to 15 ns apart
+       both ways; ``make bench-reset-fault``
+     - passes
    * - L5
      - The sideband ports stay ready for two to three ``clk_sb`` edges into a
        core reset, and a message accepted then is lost.
      - minor
-     - The specification now states the gap (Section 6).
+     - The specification stated the gap at first. The third review showed
+       it breaks the requirement, and M1 closes it.
      - ``test=reset_core`` compares the ports with the reference model
-     - passes
+     - closed by M1
    * - L6
      - After a core reset during the other hop's retrain, the link manager
        kept the last ``PEER_STATE`` it had, which still said retraining.
@@ -379,12 +393,118 @@ it. Cases L3, L4 and L9 are open.
        payload flit that fails next raises no nak, and recovery waits for the
        replay timeout (512 cycles after reset).
      - minor
-     - Proposed: clear ``awaiting`` when the next good flit shows no
-       transmission-count gap, since then only credit-only flits were lost.
-     - none; recovery by the timeout is not measured by a test
-     - open
+     - ``awaiting`` set by a failed flit is unconfirmed until the next good
+       flit, which clears it when it shows no transmission-count gap
+       (Section 4.3).
+     - ``test=crc``: a failed credit-only flit, then a failed payload flit,
+       on each idle hop; nak after 13 cycles, recovery after 118 (512
+       before)
+     - passes
 
-4. Checked without a fault
+4. Review of the closure changes
+================================
+
+The items of the Plan, Section 14, not reviewed before (the frees computed
+at the receiver's verdict, the later replay timing, the idle credit-only
+flit, the ``CTRL`` layout and the credit-limit stages), the ECO revision's
+reserve, and the changes of L3, L4, L9 and the registered sideband outputs
+were reviewed in the same way, from the requirements, the plan and the
+Interface specification alone, without running anything. The review found
+two serious and six minor cases, listed below. It found no lost,
+duplicated, leaked or invented flit or credit and no stall in the items
+reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 24 26 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+     - Status
+   * - M1
+     - The inbound sideband ports stayed ready for two or three ``clk_sb``
+       edges after the core domain entered reset, and again between two
+       core resets, so a message taken then was lost while the logic behind
+       the port was in reset.
+     - serious
+     - The core domain enters reset 32 edges after its pin is sampled low,
+       and the sideband reset request rises from the pin register, so both
+       sideband sides are held before the core logic is reset (Interface
+       specification, Section 6). This replaces the stated gap of L5.
+     - a standing check of every core reset in every run;
+       ``test=reset_core`` holds messages on both inbound ports across 64
+       core resets
+     - passes
+   * - M2
+     - The AXI4-Lite port took a transfer one ``clk_cfg`` cycle before the
+       core domain entered reset, performed on counters in reset.
+     - serious
+     - A ``clk_cfg`` cycle counts as in reset when the core domain is in
+       reset at its end or at either of the next two ``clk_core`` edges
+       (Section 7.1).
+     - ``test=registers``: reads and writes held across six core resets at
+       both ``clk_cfg`` phases, and the first access after each reset
+     - passes
+   * - M3
+     - A failed replayed duplicate confirmed ``awaiting``, so a later failed
+       new flit raised no nak and waited for the replay timeout.
+     - minor
+     - A good duplicate also clears ``awaiting`` (Section 4.3); at worst one
+       needless replay follows.
+     - ``test=crc``: two acks lost, the first duplicate damaged, then the
+       next new flit; nak after 13 cycles, recovery after 118 (512 before)
+     - passes
+   * - M4
+     - The idle credit return was said to leave in a header by ``c0 + 16``,
+       but at six staging entries it rides the ack's credit-only flit's
+       trailer at ``c0 + 13``; the plan's four-entry row was one cycle
+       late.
+     - minor
+     - Specification Section 5.5 and the plan's share table corrected.
+     - ``test=latency`` at six entries
+     - passes
+   * - M5
+     - The outbound sideband latency was stated as exact, but a
+       late-resolving synchronizer adds an edge.
+     - minor
+     - The third or fourth ``clk_sb`` edge (Section 4.7).
+     - ``sideband_report_edges``: 3, and 4 with late synchronizers
+     - passes
+   * - M6
+     - The request number after a request taken at a reset's first edge was
+       ambiguous.
+     - minor
+     - Stated as built: the request has left but is not live (Section 4.7).
+     - none: both readings bring no hop up on a stale answer
+     - specified
+   * - M7
+     - The replay buffer's write cycle was unstated, so a replay read
+       meeting a write could not be ruled out (suspected, not shown).
+     - minor
+     - Beat k is written at the end of ``g + k`` and the next grant holds
+       no earlier than ``g + 8``, so a read never meets a write (Section
+       5.2).
+     - an assertion in every run, seen to fire on a planted grant two
+       cycles early
+     - passes
+   * - M8
+     - A ``TIMEOUT`` below the ack round trip replays every isolated flit.
+     - minor
+     - The lower bound is stated beside ``CTRL`` (Section 7.2).
+     - none: nothing is lost
+     - specified
+
+The review did not read the RTL, the testbench or the models, and did not
+work the retrain rules, the counter and clear collisions, scan, clocks, the
+power grid or the floorplan case by case. It noted one hazard without
+showing it: after a core reset, the far end's drain in the adapter-to-far-end
+direction rests on the first request leaving late enough, which holds for
+the testbench's channel but is stated for no longer channel.
+
+5. Checked without a fault
 ==========================
 
 The link, AXI4-Lite and sideband port budgets, the one-cycle credit loop (about
@@ -393,10 +513,13 @@ counts per edge and the size of the ECO were worked through and found
 consistent. The 6-cycle credit return was found wrong by the second review
 (R4), because it was counted to a beat that did not hold the credit.
 
-5. Not yet reviewed
-===================
-
-The items of the Plan, Section 14, other than E7, R4 and R6 (the frees
-computed at the receiver's verdict and the later replay timing), and the ECO
-revision's reserve, have not had the same review. The reserve's two limits
-are covered by E5.
+The third review worked through and found consistent: each sequenced
+transmission freed exactly once, by keeping, discarding or the gap, failed
+credit-only flits included; the far limit never decreasing and the header's
+copy never newer than the trailer's; the busy-transmitter return by r + 11
+(r + 12 with a replay pending); the replayed flit's beats consecutive with
+the next grant at g + 9; the idle refresh's recovery of lost credit-only
+flits, limits and all 16 credits; buffer occupancy within the outstanding
+credits across a retrain freeze; the ``CTRL`` fields and the reserve's
+limits and rate; the 32-cycle request hold against the 22.8 ns round trip;
+and the rejection of stale ``LINK_INIT_DONE`` answers after a core reset.

@@ -352,6 +352,13 @@ count, and the gap that it shows would free credits that were never spent.
 The adapter cannot tell such a flit from a new one, so the rule binds the link
 manager.
 
+The same holds toward the far end. The adapter sends no beat from the cycle in
+which its core domain enters reset, and ``LINK_INIT_REQ`` leaves later. The
+link manager must therefore keep the far end's receiver in reset, or have it
+drop every beat, until the channel's delay has passed after it received the
+request, so that no beat that the adapter sent before its reset reaches the
+restarted far end.
+
 A hop's link manager reports a retrain with ``HOP_STATE`` (argument bit 0 set
 at retrain start, clear at retrain end). While hop X retrains:
 
