@@ -501,8 +501,9 @@ The review did not read the RTL, the testbench or the models, and did not
 work the retrain rules, the counter and clear collisions, scan, clocks, the
 power grid or the floorplan case by case. It noted one hazard without
 showing it: after a core reset, the far end's drain in the adapter-to-far-end
-direction rests on the first request leaving late enough, which holds for
-the testbench's channel but is stated for no longer channel.
+direction rested on the first request leaving late enough, which holds for
+the testbench's channel. The specification now states the link manager's
+duty for that direction (Section 4.6).
 
 5. Checked without a fault
 ==========================
