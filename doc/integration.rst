@@ -78,16 +78,39 @@ functional operation ``scan_en`` must be 0.
 =========
 
 ``rst_core_n``, ``rst_cfg_n`` and ``rst_sb_n`` are active low and must be
-synchronous to their clocks. The block registers each at its pin and
-distributes it through two more stages, so a domain is in reset from the third
-rising edge after the pin is sampled low until the third rising edge after it
-is sampled high. Each reset can be applied alone, in any order, and what each
-does is given in the Interface specification, Section 6. A port does not
-accept a transfer while the logic behind it is in reset.
+synchronous to their clocks. Each must stay low for at least one cycle of its
+own clock, and each can be applied alone, in any order, or together. The
+block registers each at its pin, and the timing of each domain's reset is
+listed below (Interface specification, Section 6.1).
+
+==============  ============  ==================================  ====================================
+Pin             Clock         Domain in reset                     Ports closed
+==============  ============  ==================================  ====================================
+``rst_cfg_n``   ``clk_cfg``   3rd edge after the pin is low to    AXI4-Lite, while the domain is in
+                              3rd edge after it is high           reset
+``rst_sb_n``    ``clk_sb``    3rd edge after the pin is low to    sideband, while the domain is in
+                              3rd edge after it is high, the      reset and one ``clk_sb`` cycle more
+                              sideband FIFOs with it
+``rst_core_n``  ``clk_core``  32nd edge after the pin is low to   link ports in the same cycles;
+                              31st edge after it is high          inbound sideband and AXI4-Lite
+                                                                  before the domain enters reset
+==============  ============  ==================================  ====================================
+
+The core domain enters reset 32 edges after its pin so that both sideband
+sides and the AXI4-Lite port have closed, and every transfer that they took
+has been read or performed, before its logic is reset. No port takes a
+transfer while the logic behind it is in reset. The sideband handshake that
+makes this so assumes a ``clk_sb`` period of at most 6.5 ns (Interface
+specification, Section 6.2). A slower or stopped ``clk_sb`` never delays a
+core reset, but a sideband message could then be taken after the core
+domain's reset has begun.
 
 A reset of ``rst_core_n`` alone loses the flits held in the adapter. On leaving
 it, the adapter requests a link initialization on both sides, and both hops
-stay down until their link managers answer (Section 5).
+stay down until their link managers answer (Section 5). ``CTRL`` keeps its
+value through it. A reset of ``rst_cfg_n`` alone returns ``CTRL`` to its reset
+value while the link keeps running. A reset of ``rst_sb_n`` alone loses the
+sideband messages in flight, and the adapter sends its state messages again.
 
 5. Link managers and far ends
 =============================
@@ -106,14 +129,21 @@ Sections 4.6 and 4.7. The link manager's duties are listed below.
    * - Event
      - Link manager's action
    * - ``LINK_INIT_REQ`` received
-     - resets both ends of its hop, then waits until no beat that the far
-       end sent before its reset can still reach the adapter, at least the
-       channel's delay, and only then sends ``LINK_INIT_DONE``; an answer
-       sent earlier lets an old flit free credits that were never spent
+     - resets both ends of its hop and keeps the far end's receiver in reset
+       for at least the channel's delay, so that no beat that the adapter
+       sent before its reset reaches the restarted far end; then waits until
+       no beat that the far end sent before its reset can still reach the
+       adapter, and only then sends ``LINK_INIT_DONE`` with the request's
+       number in bits 7:0
+   * - ``rst_sb_n`` has been applied
+     - sends ``HOP_STATE`` again with the hop's current state, and answers
+       only ``LINK_INIT_REQ`` messages received after the reset; the request
+       numbers restart at the reset, so an older answer could carry a new
+       request's number
+   * - 256 later requests received on its side
+     - never answers the older request, because the number wraps
    * - its hop starts or ends a retrain
      - sends ``HOP_STATE`` with bit 0 set at the start and clear at the end
-   * - ``rst_sb_n`` has been applied
-     - sends ``HOP_STATE`` again with the hop's current state
    * - ``PEER_STATE`` received
      - takes note that the other hop is retraining or back up, and sends no
        answer
@@ -121,11 +151,36 @@ Sections 4.6 and 4.7. The link manager's duties are listed below.
      - takes it from ``sb_*_out`` (a ``PEER_STATE`` that waits for room carries
        the state current when it is written)
 
-The far end's first flit after a retrain may arrive before or after the
-``HOP_STATE`` that ends it. Both orders are correct, and the link manager need
-not order them.
+An answer whose number is not that of the latest request since the side's
+last reset is taken at the port and discarded, so a link manager that
+answers a request from before a core reset does no harm. The far end's first
+flit after a retrain may arrive before or after the ``HOP_STATE`` that ends
+it. Both orders are correct, and the link manager need not order them.
 
-5.2 Far ends
+5.2 Sideband latency
+--------------------
+
+The sideband outputs ``sb_*_out_valid`` and ``sb_*_out_data`` are driven from
+registers on ``clk_sb``, so no path from ``clk_core`` reaches a port and the
+chiplet needs no exception for them. The latencies are listed below, in
+rising edges of ``clk_sb`` (Interface specification, Section 4.7). The later
+figure applies when a synchronizer's first stage resolves a cycle late.
+
+=============================================  ====================================
+Path                                           Latency
+=============================================  ====================================
+outbound message written on ``clk_core`` to    from the 3rd or 4th ``clk_sb`` edge
+``sb_*_out_valid``                             after the write
+retrain report taken on one side to            3 or 4 edges, one more than before
+``PEER_STATE`` on the other side's port        the outputs were registered
+inbound message taken to its effect            read in the ``clk_core`` cycle after
+                                               the 2nd or 3rd ``clk_sb`` edge
+=============================================  ====================================
+
+Up to five outbound messages wait on each side, four in the FIFO and one in
+the output register.
+
+5.3 Far ends
 ------------
 
 The dies across each hop must meet the obligations below, which the adapter's
@@ -205,75 +260,210 @@ sideband. The link ports are registered with no logic between pin and
 register. The AXI4-Lite ports are on the divided clock, so the management spine
 must drive them from ``clk_cfg`` or its phase.
 
-8. Hand-off views
-=================
+8. Hand-off package
+===================
 
-The views of the routed block are built by ``make views`` from the final
-database of the layout flow. They are written to ``build/flow/views/``, and
-the merged layout stays at ``build/flow/rta.gds``. The ECO revision's views
-are built by ``make eco`` into ``build/eco/flow/views/``, with its layout at
-``build/eco/flow/rta.gds``, and its pin order is the base's. The views are
-listed below.
+Each revision is delivered as one package, which holds the views of the routed block, the RTL of that revision and the reports of its sign-off run. The packages
+are built by ``make handoff`` into ``build/handoff/rta/`` for the base and
+``build/handoff/rta_eco/`` for the ECO revision. The target rebuilds any view
+whose inputs have changed, but it does not run sign-off, which ``make
+signoff`` does into ``build/signoff/full/`` and ``build/signoff/eco/``.
+
+No package is left when the target fails. It fails when a revision's
+sign-off run is missing, lacks one of the reports listed in Section 8.4, has
+a slack or static drop check that did not pass, or read a file that has
+changed since the run. It also fails when the ECO's pin table differs from
+the base's.
+
+8.1 Contents
+------------
+
+The files of a package are listed below. Paths are relative to the package
+folder, and both revisions use the same names.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 62
+   :widths: 34 66
 
-   * - View
-     - File
+   * - File
      - Contents
-   * - layout
-     - ``rta.gds``
-     - the merged layout of the routed block, with the SRAM macros as empty
-       cells because the kit has no layout for them
-   * - abstract
-     - ``rta.lef``
-     - outline of 353.16 x 88.29 um, signal pins on M5 to M7, supply pins
-       ``VDD`` and ``VSS`` on M9, and M1 to M9 obstructed over the whole block
-   * - timing
-     - ``rta_SS.lib``, ``rta_TT.lib``, ``rta_FF.lib``
-     - functional mode with ``scan_en`` at 0, at SS (0.63 V, 100 C), TT
-       (0.70 V, 25 C) and FF (0.77 V, 0 C)
-   * - netlist
-     - ``rta.v``
-     - the routed netlist with its scan chains stitched, fillers left out
-   * - parasitics
-     - ``rta.spef``
-     - extracted from the routed database with the kit's extraction rules
-   * - constraints
-     - ``rta.sdc``
-     - functional mode, as written by the timer behind the clock tree
-   * - pin order
-     - ``pin_order.csv``
-     - the link pins of the west and east edges from south to north, with
-       layer, centre and direction
+   * - ``layout/rta.odb``
+     - the routed database (the ECO's is the patched routed base)
+   * - ``layout/rta.gds``
+     - the merged layout, with the SRAM macros as empty cells
+   * - ``abstract/rta.lef``
+     - outline, pins, and M1 to M9 obstructed over the whole block
+   * - ``liberty/rta_SS.lib``, ``rta_TT.lib``, ``rta_FF.lib``
+     - timing model of the functional mode at one corner each
+   * - ``netlist/rta.v``
+     - the routed netlist with its scan chains stitched
+   * - ``parasitics/rta_SS.spef``, ``rta_TT.spef``, ``rta_FF.spef``
+     - parasitics of the routed block under each corner's name (Section 8.3)
+   * - ``constraints/rta_func.sdc``
+     - functional mode, ``scan_en`` held at 0
+   * - ``constraints/rta_shift.sdc``
+     - scan shift mode, ``scan_en`` held at 1
+   * - ``pin_order.csv``
+     - the link pins of the west and east edges from south to north
+   * - ``rtl/``
+     - the RTL of the revision and the behavioural models of the macros
+   * - ``signoff/``
+     - the sign-off reports of Section 8.4
+   * - ``NOTES.txt``
+     - revision, commit, sign-off run and verdict, and the notes of Sections
+       8.2 and 8.3
+   * - ``MANIFEST.csv``
+     - size and checksum of every other file (Section 8.5)
 
-Each timing view is made in a session with only its own corner loaded,
-because with several corners the model takes the slow clock-to-output at
-every corner. The views are made from the functional constraints without
-their driving cells, since the model would otherwise add the clock port's
-driver to every arc. The chiplet applies its own drivers. The timer leaves out
-of the model the path exceptions that name an end point, among them the bound
-on ``sb_host_out_data`` and ``sb_opt_out_data`` (Section 7), which the chiplet
-must restate at its level.
+The ECO package's pin table is read from the ECO's own layout. Below its
+first line, which names the DEF that it was read from, it equals the base's.
 
-The kit's extraction rules hold one process model, so the one SPEF file serves
-all three corners. Its 1,413 unannotated drivers are unconnected full-adder
-carry outputs, which have no wire.
+8.2 Modes and views
+-------------------
+
+The block has two modes, which are given below with the files that time each
+of them.
+
+=======  =========  =====================================  ==============================  ===============================
+Mode     scan_en    Clock periods                          Constraints                     Liberty views
+=======  =========  =====================================  ==============================  ===============================
+func     0          ``clk_core`` 941.18 ps, ``clk_cfg``    ``constraints/rta_func.sdc``    ``rta_SS.lib``, ``rta_TT.lib``,
+                    1882.36 ps, ``clk_sb`` 5 ns                                            ``rta_FF.lib``
+shift    1          every clock 10 ns                      ``constraints/rta_shift.sdc``   none
+=======  =========  =====================================  ==============================  ===============================
+
+Every Liberty view models the functional mode only and goes with
+``rta_func.sdc``. It was made from the functional constraints without their
+driving cells, and no path exception of the block ends at a port, so the views hold every arc that the chiplet times.
+The shift mode has no Liberty view. It must be timed on ``rta.v`` with a SPEF
+file and ``rta_shift.sdc``. Both SDC files were written by the timer behind
+the clock tree, and each names the registers that its port budgets count
+from (Section 7).
+
+The views of one corner are used together, as listed below.
+
+======  ================  =================  ===================  ==================
+Corner  Conditions        Liberty view       Parasitics           Kit cell libraries
+======  ================  =================  ===================  ==================
+SS      0.63 V, 100 C     ``rta_SS.lib``     ``rta_SS.spef``      ``*_SS_*``
+TT      0.70 V, 25 C      ``rta_TT.lib``     ``rta_TT.spef``      ``*_TT_*``
+FF      0.77 V, 0 C       ``rta_FF.lib``     ``rta_FF.spef``      ``*_FF_*``
+======  ================  =================  ===================  ==================
+
+8.3 Parasitics
+--------------
+
+The kit's extraction rules hold one process model, so the block is
+extracted once and that extraction serves every corner. The three SPEF files
+are copies of it, and they have the same checksum in the manifest. The
+sign-off run also uses one set of RC rules for the slow and the fast corner.
+
+8.4 Sign-off reports
+--------------------
+
+The package holds the reports of its revision's sign-off run, which are
+listed below. The run is named in ``NOTES.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - File in ``signoff/``
+     - Contents
+   * - ``report.json``
+     - verdict, figures, every check's items, and the checksum of every
+       file that the run read
+   * - ``timing/MODE/CORNER/setup.rpt``, ``hold.rpt``
+     - worst paths of each mode (func, shift) at each corner (SS, TT, FF)
+   * - ``timing/MODE/CORNER/min_pulse_width.rpt``, ``min_period.rpt``,
+       ``max_skew.rpt``, ``max_slew.rpt``, ``max_capacitance.rpt``,
+       ``max_fanout.rpt``
+     - the check tables of the same mode and corner
+   * - ``ir/VDD.log``, ``ir/VSS.log``
+     - static drop of each supply net, worst and average
+   * - ``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``
+     - the voltage at each instance's supply pin
+
+The target compares the checksums in ``report.json`` with the current files,
+so the reports are those of the layout and constraints in the package. Note
+that a timer run on the package's netlist, SPEF and SDC can give slacks that
+differ from the sign-off run's by some picoseconds, because sign-off extracts
+the parasitics afresh and reads the project's own constraints at each corner.
+
+8.5 Manifest
+------------
+
+``MANIFEST.csv`` lists every file of the package but itself, one row each,
+sorted by path. Its columns are given below.
+
+======  ==============================================
+Column  Contents
+======  ==============================================
+file    path relative to the package folder
+bytes   size in bytes
+sha256  SHA-256 checksum, 64 lowercase hex digits
+======  ==============================================
+
+A received package can be checked against its manifest with::
+
+   tail -n +2 MANIFEST.csv | awk -F, '{print $3 "  " $1}' | sha256sum -c
+
+8.6 How the views are made
+--------------------------
+
+The views are built by ``make views`` for the base and ``make eco`` for the
+ECO revision, from the final database of each layout. Each timing view is
+made in a session with only its own corner loaded, because with several
+corners the model takes the slow clock-to-output at every corner. The views
+are made from the functional constraints without their driving cells, since
+the model would otherwise add the clock port's driver to every arc. The
+chiplet applies its own drivers.
 
 The constraints are written by the timer, not copied from the project's
 ``func.sdc``. That file picks each clock's reference register for the port
 budgets (Section 7) when it is read, with a procedure of the sign-off tools
-that the chiplet's tools do not have. The written file names those registers
-and reads in any SDC timer against ``rta.v``.
+that the chiplet's tools do not have. The written files name those
+registers and read in any SDC timer against ``rta.v``.
 
-The pin order of the current routed run is kept in the repository as
-``doc/pin_order.csv``, whose first line names its generator and the DEF it
-was read from. Each edge holds 516 pins on M6. The valid and start pins of
-receive and then transmit come first from the south, followed by the receive
-and transmit data bits interleaved from bit 0 to bit 255.
+Each edge holds 516 link pins on M6. From the south, the valid and start
+pins of receive and then transmit come first, followed by the receive and
+transmit data bits interleaved from bit 0 to bit 255. The pin order of the
+current routed base is kept in the repository as ``doc/pin_order.csv``, whose
+first line names its generator and the DEF it was read from.
 
-Both revisions' views are built by ``make``. The timing and IR-drop reports
-are those of the sign-off runs 08 and 09, kept by the sign-off command in its
-output folder, and the shift-mode constraints are the project's
-``constraints/shift.sdc``.
+9. What was not analysed
+========================
+
+The analyses below were not run on either revision. Each is listed with its
+reason, so that the chiplet can cover it at its own level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Analysis
+     - Reason
+   * - signal integrity (crosstalk delay and noise)
+     - No crosstalk analysis was run, and the layout tool's noise repair is
+       turned off, because no limit of the kit or of the constraints asks for
+       it and the sign-off command does not judge it. The 256-bit transfer
+       buses that run the length of the strip in parallel, and the link
+       ports' wires on M6, are therefore unchecked for coupling.
+   * - electromigration
+     - The kit's technology LEF holds no current-density limits, so neither
+       the supply straps nor the signal wires can be checked for current.
+   * - dynamic IR drop
+     - Only static drop was analysed (sign-off, with the workload's average
+       activity). No tool on the project's machine runs a dynamic analysis.
+   * - antenna rules
+     - The kit has no antenna rules: its technology LEF has no antenna
+       values and its deck no antenna check, so the flow's antenna check has
+       nothing to judge and reports zero.
+   * - DRC outside the drawn windows
+     - The sign-off command checks ASAP7 layouts on windows of 10 um. The
+       die holds 324 of them, and 65 (a fifth) are checked, so the rest of
+       the die has had no DRC.
+   * - timing and power through the SRAMs
+     - The macros have typical-only abstract views. Paths through them, and
+       power and drop, are estimates (Section 6).
+
