@@ -128,6 +128,15 @@ proc snap_y {y} {
   expr {ceil($y / 0.048 - 1e-6) * 0.048}
 }
 
+# A regfile block's middle also keeps one phase to the 0.048 um M5 tracks:
+# 0.036 um past a track, which is two sites times 4k + 3. Half a track off
+# that phase, the pins of run 10's east block left 1,737 violations.
+proc snap_regfile_x {x} {
+  global site_width
+  set pair [expr {2 * $site_width}]
+  expr {(round(($x / $pair - 3) / 4.0) * 4 + 3) * $pair}
+}
+
 proc place_fixed {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
@@ -160,7 +169,7 @@ foreach side {host opt} {
     # Two columns back to back, west pins facing west and east pins east,
     # centred in the band's height, so that the buses to and from them spread
     # over the whole M6 span of the inner replay macro.
-    set x [snap_x $band_middle($side)]
+    set x [snap_regfile_x $band_middle($side)]
     set lower [snap_y [expr {$core_ly + ($core_height - 2 * $regfile_height) / 2}]]
     set upper [snap_y [expr {$lower + $regfile_height}]]
     place_fixed $bank0 [expr {$x - $regfile_width}] $lower R0
