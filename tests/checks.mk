@@ -74,7 +74,7 @@ scan_fault_caught.si_own_qn = \
   test -n "$$chain" && grep -q "FAIL chain $$chain " $(1)/sim.log
 
 scan_fault_caught.se_tied_low = \
-  chain=$$(sed -nE 's/.*FAIL chain ([0-9]+) (bits differ|observed length|the single one never left).*/\1/p' $(1)/sim.log | head -n 1); \
+  chain=$$(sed -nE 's/.*FAIL chain ([0-9]+) (bits differ|observed length|the single one never left|scan_out unknown).*/\1/p' $(1)/sim.log | head -n 1); \
   test -n "$$chain" && ! grep -q "FAIL chain $$chain " $(1)/trace.log
 
 define scan_fault
