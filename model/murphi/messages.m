@@ -13,25 +13,50 @@ const
   DATA_SPAN     : 7;     -- undelivered flits in the system, plus one
   DUPLICATE     : 7;     -- data tag of a flit already delivered
   STALE         : 8;     -- data tag of a flit sent before a core reset
+  REQUEST_SPAN  : 2;     -- link-init request numbers modulo this
+  MANAGER_DEPTH : 2;     -- requests a link manager holds
 
   -- A credit-only flit carries the sender's transmission count, and a
   -- good one frees the gap up to it. False checks the earlier rule, in
   -- which a credit-only flit carried zero and freed nothing.
   CREDIT_FLIT_COUNT : true;
 
+  -- LINK_INIT_DONE echoes the request number, and only an answer to the
+  -- live request reaches the coordinator. False checks the earlier rule,
+  -- in which any answer in init brought the hop up.
+  INIT_NUMBER : true;
+
+  -- The link manager's two rules: no answer to a request received before
+  -- a sideband reset, and none once REQUEST_SPAN later requests have come.
+  DROP_BEFORE_SB_RESET : true;
+  DROP_AFTER_WRAP      : true;
+
+  -- A hop comes up only after the far end's restart for the latest
+  -- request, and the far end never restarts while its hop is out of init.
+  -- False leaves the harm to the credit and delivery checks.
+  INIT_CHECKS : true;
+
+  -- The link manager takes, restarts and answers in separate steps, or in
+  -- one step on the side set false.
+  STEP_INIT_HOST : true;
+  STEP_INIT_OPT  : true;
+
   -- faults, set per run
-  LOSS_HOST    : false;
-  LOSS_OPT     : false;
-  RETRAIN_HOST : false;
-  RETRAIN_OPT  : false;
-  WITH_RESET   : false;
+  LOSS_HOST     : false;
+  LOSS_OPT      : false;
+  RETRAIN_HOST  : false;
+  RETRAIN_OPT   : false;
+  WITH_RESET    : false;
+  WITH_SB_RESET : false;
+  START_IN_INIT : false;
 
 -- ---------------------------------------------------------------- types
 type
-  seq_t   : 0..SEQ_SPAN-1;
-  count_t : 0..COUNT_SPAN-1;
-  data_t  : 0..STALE;
-  kind_t  : enum { PAYLOAD, CREDIT_ONLY };
+  seq_t     : 0..SEQ_SPAN-1;
+  count_t   : 0..COUNT_SPAN-1;
+  request_t : 0..REQUEST_SPAN-1;
+  data_t    : 0..STALE;
+  kind_t    : enum { PAYLOAD, CREDIT_ONLY };
 
   flit_t : record
     kind   : kind_t;
@@ -80,6 +105,21 @@ type
     slot  : array [0..1] of message_t;
   end;
 
+  -- Requests held by a link manager, oldest first, so the requests that
+  -- came after one are those behind it. Latest is a check variable, set
+  -- while the coordinator has decided no request after the newest held.
+  job_t : record
+    number : request_t;
+    answer : boolean;
+  end;
+
+  manager_t : record
+    count     : 0..MANAGER_DEPTH;
+    restarted : boolean;     -- far end restarted for the oldest request
+    latest    : boolean;
+    job       : array [0..MANAGER_DEPTH-1] of job_t;
+  end;
+
   hop_t     : 0..1;     -- 0 host hop, 1 optical hop
   channel_i : 0..3;     -- 0 host to adapter, 1 adapter to host,
                         -- 2 adapter to optical, 3 optical to adapter
@@ -100,7 +140,7 @@ var
   -- adapter
   hop          : array [hop_t] of hop_state_t;
   sideband     : array [hop_t] of sideband_t;
-  init_request : array [hop_t] of boolean;
+  request      : array [hop_t] of boolean;     -- LINK_INIT_REQ not yet taken
   rx_host      : receiver_t;
   h2o_buffer   : buffer_t;
   frozen       : boolean;
@@ -108,10 +148,21 @@ var
   tx_host      : boolean;     -- status dirty
   tx_opt       : sender_t;
 
+  -- sideband sides
+  number : array [hop_t] of request_t;
+  live   : array [hop_t] of boolean;
+
   -- optical far end
   opt_rx    : receiver_t;
   opt_held  : 0..SLOTS;
   opt_dirty : boolean;
+
+  -- link managers
+  manager : array [hop_t] of manager_t;
+
+  -- set by the far end's restart for the latest request, cleared by the
+  -- next request the coordinator decides and when the hop comes up
+  far_ready : array [hop_t] of boolean;
 
 -- ============================================================================
 -- Helpers
@@ -225,6 +276,50 @@ begin
   end;
   sideband[h].count := sideband[h].count - 1;
   undefine sideband[h].slot[sideband[h].count];
+end;
+
+-- Resets both FIFOs of a side and its output register. No request is live
+-- until the next one leaves.
+procedure sideband_clear(h : hop_t);
+begin
+  sideband[h].count := 0;
+  undefine sideband[h].slot;
+  request[h] := false;
+  live[h]    := false;
+end;
+
+-- The coordinator decides a LINK_INIT_REQ. Every request the link manager
+-- holds is older from now on.
+procedure request_send(h : hop_t);
+begin
+  request[h]         := true;
+  far_ready[h]       := false;
+  manager[h].latest  := false;
+end;
+
+-- ---------------------------------------------------------------- link managers
+function stepped(h : hop_t) : boolean;
+begin
+  return h = 0 & STEP_INIT_HOST | h = 1 & STEP_INIT_OPT;
+end;
+
+procedure manager_pop(h : hop_t);
+begin
+  for i : 0..MANAGER_DEPTH-2 do
+    if i + 1 < manager[h].count then
+      manager[h].job[i] := manager[h].job[i + 1];
+    end;
+  end;
+  manager[h].count := manager[h].count - 1;
+  undefine manager[h].job[manager[h].count];
+  manager[h].restarted := false;
+
+  -- With no request held, the live flag matters to nothing until the next
+  -- request leaves, so it is folded.
+  if manager[h].count = 0 then
+    manager[h].latest := false;
+    live[h] := false;
+  end;
 end;
 
 -- ---------------------------------------------------------------- senders
@@ -447,13 +542,14 @@ begin
   opt_dirty := false;
 end;
 
+-- The link managers do not see a core reset. It resets the FIFOs of both
+-- directions, and the request numbers, kept on the sideband side, go on.
 procedure adapter_reset();
 begin
   for h : hop_t do
-    hop[h]          := INIT;
-    init_request[h] := true;
-    sideband[h].count := 0;
-    undefine sideband[h].slot;
+    hop[h] := INIT;
+    sideband_clear(h);
+    request_send(h);
   end;
   receiver_reset(rx_host);
   h2o_buffer.count := 0;
@@ -462,6 +558,72 @@ begin
   undefine frozen_limit;
   tx_host := false;
   sender_reset(tx_opt);
+end;
+
+-- The request leaves the output register, and its number becomes the
+-- side's request number. A manager that works in one step keeps the
+-- number at 0, because its answer is always to the live request.
+procedure manager_take(h : hop_t);
+var
+  n : 0..MANAGER_DEPTH;
+begin
+  request[h] := false;
+  if INIT_NUMBER & stepped(h) then
+    number[h] := (number[h] + 1) % REQUEST_SPAN;
+  end;
+  live[h] := true;
+
+  n := manager[h].count;
+  for i : 0..MANAGER_DEPTH-1 do
+    if i + REQUEST_SPAN = n & DROP_AFTER_WRAP then
+      manager[h].job[i].answer := false;
+    end;
+  end;
+  manager[h].job[n].number := number[h];
+  manager[h].job[n].answer := true;
+  manager[h].latest := true;
+  manager[h].count  := n + 1;
+end;
+
+-- Both ends of the hop restart from zero and the channel is drained.
+procedure manager_restart(h : hop_t);
+begin
+  assert !INIT_CHECKS | hop[h] = INIT "far end restarted with its hop out of init";
+  phy_up[h] := true;
+  channel_clear(2 * h);
+  channel_clear(2 * h + 1);
+
+  -- In init the adapter's side of the hop has kept its reset values since
+  -- the core reset, apart from normal-form shifts, which are undone here,
+  -- and the host's flits since the reset were all dropped. Out of init the
+  -- adapter keeps its state, and the host's discarded flits stay due, so
+  -- that the delivery check sees them lost.
+  if h = 0 then
+    if hop[h] = INIT then
+      host_reset();
+      receiver_reset(rx_host);
+    else
+      sender_reset(host_tx);
+    end;
+  else
+    opt_reset();
+    if hop[h] = INIT then
+      sender_reset(tx_opt);
+    end;
+  end;
+  synced[h]    := true;
+  far_ready[h] := manager[h].latest & manager[h].count = 1;
+  manager[h].restarted := true;
+end;
+
+-- The port takes the answer like any message, and writes it into the
+-- inbound FIFO only if it carries the number of the live request.
+procedure manager_answer(h : hop_t);
+begin
+  if !INIT_NUMBER | live[h] & manager[h].job[0].number = number[h] then
+    sideband_push(h, INIT_DONE);
+  end;
+  manager_pop(h);
 end;
 
 -- ============================================================================
@@ -740,9 +902,16 @@ ruleset h : hop_t do
     sideband_pop(h);
     old_limit := h2o_limit();
 
+    -- The earlier rule ignores an answer outside init, and under the
+    -- numbered rule none reaches the coordinator there.
     if m = INIT_DONE then
-      assert hop[h] = INIT "link init done outside init";
-      hop[h] := UP;
+      if hop[h] != INIT then
+        assert !INIT_NUMBER "link init done outside init";
+      else
+        assert !INIT_CHECKS | far_ready[h] "hop up before the far end restarted for the latest request";
+        hop[h]       := UP;
+        far_ready[h] := false;
+      end;
     elsif hop[h] = INIT then
       -- hop state ignored in init
     elsif m = HOP_RETRAIN then
@@ -791,6 +960,30 @@ begin
     end;
   end;
   host_next := 0;
+  normalize();
+end;
+
+-- The link keeps running, the request numbers restart, and LINK_INIT_REQ
+-- is sent again on a side whose hop is still in init. Each link manager
+-- keeps what it holds, but may answer none of it.
+rule "sideband reset"
+  WITH_SB_RESET
+==>
+begin
+  delivering := false;
+  assert !(RETRAIN_HOST | RETRAIN_OPT) "HOP_STATE after a sideband reset not modelled";
+  for h : hop_t do
+    sideband_clear(h);
+    number[h] := 0;
+    for i : 0..MANAGER_DEPTH-1 do
+      if i < manager[h].count & DROP_BEFORE_SB_RESET then
+        manager[h].job[i].answer := false;
+      end;
+    end;
+    if hop[h] = INIT then
+      request_send(h);
+    end;
+  end;
   normalize();
 end;
 
@@ -892,9 +1085,11 @@ end;
 
 ruleset h : hop_t do
   -- Retrains are taken to be further apart than the sideband latency, so
-  -- a new one starts only after the adapter has read the last report.
+  -- a new one starts only after the adapter has read the last report, and
+  -- none starts while the link manager holds a request.
   rule "retrain starts"
     (h = 0 & RETRAIN_HOST | h = 1 & RETRAIN_OPT) & phy_up[h] & sideband[h].count = 0 & hop[h] != RETRAIN
+    & manager[h].count = 0
   ==>
   begin
     delivering := false;
@@ -921,28 +1116,53 @@ ruleset h : hop_t do
     normalize();
   end;
 
-  -- Both ends of the hop restart from zero and the channel is drained.
-  rule "link initialization"
-    init_request[h] & sideband[h].count < 2
+  rule "link manager takes a request"
+    stepped(h) & request[h] & manager[h].count < MANAGER_DEPTH
   ==>
   begin
     delivering := false;
-    init_request[h] := false;
-    phy_up[h] := true;
-    channel_clear(2 * h);
-    channel_clear(2 * h + 1);
-    -- The adapter's side of the hop has kept its reset values since the
-    -- core reset, apart from normal-form shifts, which are undone here.
-    assert hop[h] = INIT "link initialization outside init";
-    if h = 0 then
-      host_reset();
-      receiver_reset(rx_host);
-    else
-      opt_reset();
-      sender_reset(tx_opt);
-    end;
-    synced[h] := true;
-    sideband_push(h, INIT_DONE);
+    manager_take(h);
+    normalize();
+  end;
+
+  rule "link manager restarts the far end"
+    stepped(h) & manager[h].count > 0 & !manager[h].restarted
+  ==>
+  begin
+    delivering := false;
+    manager_restart(h);
+    normalize();
+  end;
+
+  rule "link manager answers"
+    stepped(h) & manager[h].count > 0 & manager[h].restarted & manager[h].job[0].answer
+    & sideband[h].count < 2
+  ==>
+  begin
+    delivering := false;
+    manager_answer(h);
+    normalize();
+  end;
+
+  -- A request that a later one has overtaken, or that may not be answered,
+  -- can be dropped at any point.
+  rule "link manager drops a request"
+    stepped(h) & (manager[h].count > 1 | manager[h].count = 1 & !manager[h].job[0].answer)
+  ==>
+  begin
+    delivering := false;
+    manager_pop(h);
+    normalize();
+  end;
+
+  rule "link initialization in one step"
+    !stepped(h) & request[h] & sideband[h].count < 2
+  ==>
+  begin
+    delivering := false;
+    manager_take(h);
+    manager_restart(h);
+    manager_answer(h);
     normalize();
   end;
 end;
@@ -958,16 +1178,26 @@ begin
     channel_clear(c);
   end;
   for h : hop_t do
-    phy_up[h] := true;
-    synced[h] := true;
+    phy_up[h]  := true;
+    synced[h]  := true;
+    number[h]  := 0;
+    manager[h].count     := 0;
+    manager[h].restarted := false;
+    manager[h].latest    := false;
+    undefine manager[h].job;
   end;
   host_reset();
   adapter_reset();
-  for h : hop_t do
-    hop[h]          := UP;
-    init_request[h] := false;
-  end;
   opt_reset();
+
+  -- Power-on resets both domains and leaves both ends at their reset
+  -- values. Otherwise the run starts with both hops up.
+  for h : hop_t do
+    if !START_IN_INIT then
+      hop[h]     := UP;
+      request[h] := false;
+    end;
+  end;
 end;
 
 -- ============================================================================
