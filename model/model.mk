@@ -13,6 +13,8 @@ MODEL_LIMIT := 300
 MODEL_RUNS := messages_loss_host messages_loss_opt messages_retrain_host \
               messages_retrain_opt messages_retrain_both \
               messages_reset_host messages_reset_opt \
+              messages_init_sb messages_init_host messages_init_opt \
+              messages_init_wrap \
               pipeline_datapath pipeline_datapath_4 pipeline_datapath_6 \
               pipeline_credit pipeline_credit_4
 
@@ -29,8 +31,22 @@ messages_retrain_both_SET   := RETRAIN_HOST RETRAIN_OPT
 messages_retrain_both_SIZES := CHANNEL_DEPTH=1
 messages_reset_host_MODEL   := messages
 messages_reset_host_SET     := WITH_RESET RETRAIN_HOST
+messages_reset_host_CLEAR   := STEP_INIT_HOST STEP_INIT_OPT
 messages_reset_opt_MODEL    := messages
 messages_reset_opt_SET      := WITH_RESET RETRAIN_OPT
+messages_reset_opt_CLEAR    := STEP_INIT_HOST STEP_INIT_OPT
+messages_init_sb_MODEL      := messages
+messages_init_sb_SET        := WITH_SB_RESET START_IN_INIT
+messages_init_host_MODEL    := messages
+messages_init_host_SET      := WITH_RESET WITH_SB_RESET
+messages_init_host_CLEAR    := STEP_INIT_OPT
+messages_init_opt_MODEL     := messages
+messages_init_opt_SET       := WITH_RESET WITH_SB_RESET
+messages_init_opt_CLEAR     := STEP_INIT_HOST
+messages_init_wrap_MODEL    := messages
+messages_init_wrap_SET      := WITH_RESET
+messages_init_wrap_CLEAR    := STEP_INIT_OPT
+messages_init_wrap_SIZES    := MANAGER_DEPTH=3
 pipeline_datapath_MODEL     := tx_pipeline
 pipeline_datapath_SET       := PROGRESS
 pipeline_datapath_4_MODEL   := tx_pipeline
@@ -47,9 +63,13 @@ pipeline_credit_4_SIZES     := STAGING=4
 
 # Runs that must end on a known counterexample: credit-only flits that
 # carry no transmission count, the plan's credit bound for a replayed
-# flit, and the two faults of the plan that its review found.
+# flit, the two faults of the plan that its review found, the link
+# initialization without request numbers, and a link manager that breaks
+# either of its two rules.
 MODEL_FAULT_RUNS := zero_count_loss_host zero_count_retrain_opt plan_replay_credit \
-                    plan_header_status plan_late_read
+                    plan_header_status plan_late_read \
+                    init_old_core init_old_sb init_old_core_harm init_old_sb_harm \
+                    init_answer_before_sb init_answer_after_wrap
 
 zero_count_loss_host_MODEL     := messages
 zero_count_loss_host_SET       := LOSS_HOST
@@ -70,6 +90,31 @@ plan_header_status_EXPECT      := credit not sent in time
 plan_late_read_MODEL           := tx_pipeline
 plan_late_read_CLEAR           := READ_WITH_GRANT
 plan_late_read_EXPECT          := beat missing from the staging entries
+init_old_core_MODEL            := messages
+init_old_core_SET              := WITH_RESET
+init_old_core_CLEAR            := INIT_NUMBER DROP_BEFORE_SB_RESET STEP_INIT_OPT
+init_old_core_EXPECT           := hop up before the far end restarted
+init_old_sb_MODEL              := messages
+init_old_sb_SET                := WITH_SB_RESET START_IN_INIT
+init_old_sb_CLEAR              := INIT_NUMBER DROP_BEFORE_SB_RESET
+init_old_sb_EXPECT             := hop up before the far end restarted
+init_old_core_harm_MODEL       := messages
+init_old_core_harm_SET         := WITH_RESET
+init_old_core_harm_CLEAR       := INIT_NUMBER DROP_BEFORE_SB_RESET STEP_INIT_OPT INIT_CHECKS
+init_old_core_harm_EXPECT      := flit from before a reset kept
+init_old_sb_harm_MODEL         := messages
+init_old_sb_harm_SET           := WITH_SB_RESET START_IN_INIT
+init_old_sb_harm_CLEAR         := INIT_NUMBER DROP_BEFORE_SB_RESET INIT_CHECKS
+init_old_sb_harm_EXPECT        := host hop credits within the buffer
+init_answer_before_sb_MODEL    := messages
+init_answer_before_sb_SET      := WITH_SB_RESET START_IN_INIT
+init_answer_before_sb_CLEAR    := DROP_BEFORE_SB_RESET
+init_answer_before_sb_EXPECT   := hop up before the far end restarted
+init_answer_after_wrap_MODEL   := messages
+init_answer_after_wrap_SET     := WITH_RESET
+init_answer_after_wrap_CLEAR   := DROP_AFTER_WRAP STEP_INIT_OPT
+init_answer_after_wrap_SIZES   := MANAGER_DEPTH=3
+init_answer_after_wrap_EXPECT  := hop up before the far end restarted
 
 # ---------------------------------------------------------------- rules
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.run
