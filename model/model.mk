@@ -13,8 +13,8 @@ MODEL_LIMIT := 300
 MODEL_RUNS := messages_loss_host messages_loss_opt messages_retrain_host \
               messages_retrain_opt messages_retrain_both \
               messages_reset_host messages_reset_opt \
-              messages_init_sb messages_init_host messages_init_opt \
-              messages_init_wrap \
+              messages_init_sb messages_init_sb_unnumbered \
+              messages_init_host messages_init_opt messages_init_wrap \
               pipeline_datapath pipeline_datapath_4 pipeline_datapath_6 \
               pipeline_credit pipeline_credit_4
 
@@ -37,6 +37,9 @@ messages_reset_opt_SET      := WITH_RESET RETRAIN_OPT
 messages_reset_opt_CLEAR    := STEP_INIT_HOST STEP_INIT_OPT
 messages_init_sb_MODEL      := messages
 messages_init_sb_SET        := WITH_SB_RESET START_IN_INIT
+messages_init_sb_unnumbered_MODEL := messages
+messages_init_sb_unnumbered_SET   := WITH_SB_RESET START_IN_INIT
+messages_init_sb_unnumbered_CLEAR := INIT_NUMBER
 messages_init_host_MODEL    := messages
 messages_init_host_SET      := WITH_RESET WITH_SB_RESET
 messages_init_host_CLEAR    := STEP_INIT_OPT
@@ -64,12 +67,12 @@ pipeline_credit_4_SIZES     := STAGING=4
 # Runs that must end on a known counterexample: credit-only flits that
 # carry no transmission count, the plan's credit bound for a replayed
 # flit, the two faults of the plan that its review found, the link
-# initialization without request numbers, and a link manager that breaks
-# either of its two rules.
+# initialization without request numbers, a link manager that breaks
+# either of its two rules, and one that serves a later request first.
 MODEL_FAULT_RUNS := zero_count_loss_host zero_count_retrain_opt plan_replay_credit \
                     plan_header_status plan_late_read \
                     init_old_core init_old_sb init_old_core_harm init_old_sb_harm \
-                    init_answer_before_sb init_answer_after_wrap
+                    init_answer_before_sb init_answer_after_wrap init_out_of_order
 
 zero_count_loss_host_MODEL     := messages
 zero_count_loss_host_SET       := LOSS_HOST
@@ -115,6 +118,10 @@ init_answer_after_wrap_SET     := WITH_RESET
 init_answer_after_wrap_CLEAR   := DROP_AFTER_WRAP STEP_INIT_OPT
 init_answer_after_wrap_SIZES   := MANAGER_DEPTH=3
 init_answer_after_wrap_EXPECT  := hop up before the far end restarted
+init_out_of_order_MODEL        := messages
+init_out_of_order_SET          := WITH_RESET
+init_out_of_order_CLEAR        := IN_ORDER STEP_INIT_OPT
+init_out_of_order_EXPECT       := far end restarted with its hop out of init
 
 # ---------------------------------------------------------------- rules
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.run

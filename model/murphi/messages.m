@@ -41,6 +41,10 @@ const
   STEP_INIT_HOST : true;
   STEP_INIT_OPT  : true;
 
+  -- A link manager serves its requests in the order received. False lets
+  -- it turn to a later request before it has restarted for the first.
+  IN_ORDER : true;
+
   -- faults, set per run
   LOSS_HOST     : false;
   LOSS_OPT      : false;
@@ -107,16 +111,16 @@ type
 
   -- Requests held by a link manager, oldest first, so the requests that
   -- came after one are those behind it. Latest is a check variable, set
-  -- while the coordinator has decided no request after the newest held.
+  -- while the coordinator has decided no request after this one.
   job_t : record
     number : request_t;
     answer : boolean;
+    latest : boolean;
   end;
 
   manager_t : record
     count     : 0..MANAGER_DEPTH;
-    restarted : boolean;     -- far end restarted for the oldest request
-    latest    : boolean;
+    restarted : boolean;     -- far end restarted for the first request
     job       : array [0..MANAGER_DEPTH-1] of job_t;
   end;
 
@@ -292,9 +296,13 @@ end;
 -- holds is older from now on.
 procedure request_send(h : hop_t);
 begin
-  request[h]         := true;
-  far_ready[h]       := false;
-  manager[h].latest  := false;
+  request[h]   := true;
+  far_ready[h] := false;
+  for i : 0..MANAGER_DEPTH-1 do
+    if i < manager[h].count then
+      manager[h].job[i].latest := false;
+    end;
+  end;
 end;
 
 -- ---------------------------------------------------------------- link managers
@@ -317,7 +325,6 @@ begin
   -- With no request held, the live flag matters to nothing until the next
   -- request leaves, so it is folded.
   if manager[h].count = 0 then
-    manager[h].latest := false;
     live[h] := false;
   end;
 end;
@@ -581,8 +588,8 @@ begin
   end;
   manager[h].job[n].number := number[h];
   manager[h].job[n].answer := true;
-  manager[h].latest := true;
-  manager[h].count  := n + 1;
+  manager[h].job[n].latest := true;
+  manager[h].count := n + 1;
 end;
 
 -- Both ends of the hop restart from zero and the channel is drained.
@@ -612,7 +619,7 @@ begin
     end;
   end;
   synced[h]    := true;
-  far_ready[h] := manager[h].latest & manager[h].count = 1;
+  far_ready[h] := manager[h].job[0].latest;
   manager[h].restarted := true;
 end;
 
@@ -1155,6 +1162,19 @@ ruleset h : hop_t do
     normalize();
   end;
 
+  rule "link manager turns to a later request"
+    !IN_ORDER & stepped(h) & manager[h].count > 1 & !manager[h].restarted
+  ==>
+  var
+    first : job_t;
+  begin
+    delivering := false;
+    first := manager[h].job[0];
+    manager[h].job[0] := manager[h].job[1];
+    manager[h].job[1] := first;
+    normalize();
+  end;
+
   rule "link initialization in one step"
     !stepped(h) & request[h] & sideband[h].count < 2
   ==>
@@ -1183,7 +1203,6 @@ begin
     number[h]  := 0;
     manager[h].count     := 0;
     manager[h].restarted := false;
-    manager[h].latest    := false;
     undefine manager[h].job;
   end;
   host_reset();
