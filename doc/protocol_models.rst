@@ -14,10 +14,10 @@ its model file.
 
 ``make model`` runs every configuration of Section 2 and fails on any error, or
 on a run that is still going after 300 s. ``make model-faults`` runs the
-configurations of Section 3.3, each of which must end on its known error. The
-targets are in ``model/model.mk``. Rumur generates each checker with four
-threads, the C is compiled with ``cc -O2 -mcx16``, and the logs stay in
-``build/model``. Neither target runs in CI.
+configurations of Sections 3.3 and 3.4, each of which must end on its known
+error. The targets are in ``model/model.mk``. Rumur generates each checker
+with four threads, the C is compiled with ``cc -O2 -mcx16``, and the logs stay
+in ``build/model``. Neither target runs in CI.
 
 1.1 Message model
 -----------------
@@ -40,13 +40,17 @@ Host far end         oldest unacknowledged sequence number, unacknowledged
                      frozen limit
 ``u_tx_opt``         the same sender state as the host far end
 ``u_tx_host``        status dirty
-``u_coord``          state of each hop (init, up, retrain), link-init request
-                     per side, two-entry inbound sideband FIFO per side
+``u_coord``          state of each hop (init, up, retrain), two-entry inbound
+                     sideband FIFO per side, and a ``LINK_INIT_REQ`` waiting in
+                     the outbound FIFO or output register of each side
+Sideband sides       request number and live flag, per side
 Optical far end      receiver state as for ``u_rx_host``, flits held, status
                      dirty
 Channels             four in-order channels, two flits deep toward the far
                      ends and one flit deep back
-Link managers        PHY up or retraining, for each hop
+Link managers        PHY up or retraining, and up to two requests held in the
+                     order received, each with its number and whether it may
+                     still be answered, for each hop
 ==================== ==========================================================
 
 Senders follow Section 4.4 (replay before new before credit-only, the window,
@@ -63,10 +67,29 @@ The faults are these:
   word, while the adapter learns of both events from ``HOP_STATE`` through its
   sideband FIFO. The far end's first flit after the retrain can therefore
   reach the adapter before or after the report of the retrain's end.
-* A core reset can come in any state. Both hops go to init and the adapter
-  asks for a link initialization. The link manager resets its far end, drains
-  both channels and answers ``LINK_INIT_DONE``, and the far end can send
-  before the adapter has read the answer.
+* A core reset can come in any state. Both hops go to init, both FIFOs of
+  each side lose what they hold, and the coordinator sends a new
+  ``LINK_INIT_REQ`` on each side. The link managers do not see the reset. A
+  link manager takes each request from the port, restarts its far end and
+  drains both channels, and answers, each in a step of its own, so that a
+  reset can fall between any two of them. The far end can send before the
+  adapter has read the answer.
+* A sideband reset can come in any state. It empties both FIFOs of each side
+  and the output registers, the request numbers restart at 0, and the
+  coordinator sends ``LINK_INIT_REQ`` again on a side whose hop is in init. A
+  link manager keeps the requests it holds and may still restart its far end
+  for them, but answers none of them.
+
+The sideband side follows the Interface specification, Section 4.7. A request
+takes the next number as it leaves the port, and is live from then until the
+next reset of its side's FIFOs. An answer that comes while no request is live,
+or that carries another number, is discarded at the port and never reaches
+the coordinator. A link manager works on the oldest request it holds, and
+may drop it whenever a later one waits. It answers no request received before
+a sideband reset, and none that has ``REQUEST_SPAN`` later requests behind it.
+Either side's link manager can be set to work in one step, which leaves out
+the interleavings on that side and gives exactly the state count of the
+earlier model, in which the initialization was a single step.
 
 The sizes are listed below.
 
@@ -80,6 +103,9 @@ Constant          Model  Design  Reason
 ``COUNT_SPAN``    4      256     above ``SLOTS`` + 1, see below
 ``CHANNEL_DEPTH`` 2      none    1 in the run with both hops retraining
 ``STATUS_DEPTH``  1      none    limits and acks are cumulative
+``REQUEST_SPAN``  2      256     see below
+``MANAGER_DEPTH`` 2      none    3 in the run for the link manager's limit of
+                                 later requests
 ================= ====== ======= ===============================================
 
 A receiver takes ``seq - E`` from 1 to half the span as ahead and the rest as
@@ -91,6 +117,17 @@ window is therefore enough, and the design's 256 against 32 meets it. Credit
 and transmission counts are compared modulo their span, and a span above
 ``SLOTS`` + 1 keeps one credit too many apart from none.
 
+A request number is only compared for equality with the live one. After a
+sideband reset the numbers count up again from 1 with every request that
+leaves, and the link manager answers none from before it. An answer to a
+request that has from 1 to ``REQUEST_SPAN`` - 1 later requests behind it
+therefore carries another number and is discarded, and the link manager
+drops the answer to a request with ``REQUEST_SPAN`` later ones. A discarded
+answer and a dropped one have the same effect, which is none, so while the
+link manager keeps its rules the span does not change what the adapter sees,
+and a span of 2 stands for the design's 256. At a span of 2 the limit of later
+requests comes into play only with three requests held, which one run covers.
+
 1.2 Message model checks
 ------------------------
 
@@ -101,7 +138,9 @@ above the buffer size, a kept flit with the buffer full, a payload flit on the
 credit direction, ``LINK_INIT_DONE`` outside init and a repeated retrain
 report. The Interface specification gives an outcome for the first and the
 last two (Sections 4.6 and 5.3), and the model shows that they never occur
-while both ends follow the protocol.
+while both ends follow the protocol. Under the earlier, unnumbered rule of
+Section 3.4 an answer does reach the coordinator outside init, and the model
+then ignores it, as the specification says.
 
 The invariants are these, for each hop between consistent ends:
 
@@ -110,13 +149,21 @@ The invariants are these, for each hop between consistent ends:
   Credits are therefore never negative and never more than the buffer.
 * The flit that the receiver expects is inside its sender's unacknowledged
   range, so a nakked flit is still in the replay buffer.
+* A hop comes up only after the far end has restarted for the latest
+  request that the coordinator sent, and a far end restarts only while its
+  hop is in init. Otherwise flits and counts from before the far end's
+  restart meet an adapter that has been reset since, or a restart meets an
+  adapter that has not, and flits are lost and credits freed that were never
+  spent. Setting ``INIT_CHECKS`` false leaves this to the credit and delivery
+  checks, which find the same cases (Section 3.4).
 
 Delivery is checked with data tags. Each payload flit carries the number of
 flits due before it at the optical end. The optical end must keep tag 0, after
 which every tag drops by one and a copy at 0 becomes a duplicate. A tag above
 0 at delivery is a lost or reordered flit, and a duplicate delivered is a flit
-delivered twice. Flits in flight at a core reset are marked stale and are not
-checked.
+delivered twice. Flits in flight at a core reset, and those the host still
+holds for replay, are marked stale. The adapter must never keep one, and the
+optical end does not check their order.
 
 Deadlock is checked with a Rumur liveness property. From every reachable state
 there must be a path to a state in which a flit has just been delivered at the
@@ -194,31 +241,47 @@ The checks are these:
 2. Results
 ==========
 
-Every run of ``make model`` passes. The runs are listed below, with wall-clock
+Every run of ``make model`` passes at commit 2c45835, and every run of ``make
+model-faults`` ends on its error. The runs are listed below, with wall-clock
 times on four threads while the machine carried other work. The whole target
-takes about 13 minutes.
+takes about 21 minutes.
 
-======================== ======================================= ========== ============ ======
-Run                      Faults or settings                      States     Rules fired  Time
-======================== ======================================= ========== ============ ======
-messages_loss_host       loss and CRC failure on the host hop    1,345,142  8,939,853    42 s
-messages_loss_opt        loss and CRC failure on the optical hop 1,213,607  7,925,281    41 s
-messages_retrain_host    retrains of the host hop                600,954    3,269,667    16 s
-messages_retrain_opt     retrains of the optical hop             1,131,501  5,986,082    35 s
-messages_retrain_both    retrains of both hops, channels 1 deep  7,020,110  40,027,236   200 s
-messages_reset_host      core resets and host hop retrains       1,580,770  10,490,401   40 s
-messages_reset_opt       core resets and optical hop retrains    2,382,322  15,954,458   70 s
-pipeline_datapath        S = 2, liveness                         218,964    2,008,596    19 s
-pipeline_datapath_4      S = 4, liveness                         274,556    2,507,252    25 s
-pipeline_datapath_6      S = 6, liveness                         336,484    3,087,106    34 s
-pipeline_credit          S = 2, credit return                    2,877,060  31,972,760   63 s
-pipeline_credit_4        S = 4, credit return                    3,640,532  40,279,856   81 s
-======================== ======================================= ========== ============ ======
+=========================== ======================================= ========== ============ ======
+Run                         Faults or settings                      States     Rules fired  Time
+=========================== ======================================= ========== ============ ======
+messages_loss_host          loss and CRC failure on the host hop    1,345,142  8,939,853    41 s
+messages_loss_opt           loss and CRC failure on the optical hop 1,213,607  7,925,281    39 s
+messages_retrain_host       retrains of the host hop                600,954    3,269,667    14 s
+messages_retrain_opt        retrains of the optical hop             1,131,501  5,986,082    35 s
+messages_retrain_both       retrains of both hops, channels 1 deep  7,020,110  40,027,236   209 s
+messages_reset_host         core resets and host hop retrains,      1,580,770  10,490,401   43 s
+                            initialization in one step
+messages_reset_opt          core resets and optical hop retrains,   2,382,322  15,954,458   73 s
+                            initialization in one step
+messages_init_sb            sideband resets from power-on, both     300,134    1,743,187    8 s
+                            sides in steps
+messages_init_sb_unnumbered as messages_init_sb, without request    82,693     483,821      2 s
+                            numbers
+messages_init_host          core and sideband resets, host side in  4,080,161  33,831,758   116 s
+                            steps
+messages_init_opt           core and sideband resets, optical side  4,947,425  40,748,235   144 s
+                            in steps
+messages_init_wrap          core resets, host side in steps, three  3,057,364  22,175,218   88 s
+                            requests held
+pipeline_datapath           S = 2, liveness                         218,964    2,008,596    17 s
+pipeline_datapath_4         S = 4, liveness                         274,556    2,507,252    24 s
+pipeline_datapath_6         S = 6, liveness                         336,484    3,087,106    31 s
+pipeline_credit             S = 2, credit return                    2,877,060  31,972,760   58 s
+pipeline_credit_4           S = 4, credit return                    3,640,532  40,279,856   81 s
+=========================== ======================================= ========== ============ ======
 
 The message runs follow the current Interface specification, in which a
-credit-only flit carries the transmission count (Section 3.1). The pipeline
-runs allow the extra cycle of Section 3.2. Without either, the runs fail, as
-Section 3.3 shows.
+credit-only flit carries the transmission count (Section 3.1) and
+``LINK_INIT_DONE`` echoes the request number (Section 3.4). The pipeline runs
+allow the extra cycle of Section 3.2. Without these, the runs fail, as
+Sections 3.3 and 3.4 show. The seven message runs that were there before the
+link initialization was modelled in steps give the same states and rules as
+before, so the one-step initialization is the earlier model exactly.
 
 3. Counterexamples and changes
 ==============================
@@ -288,8 +351,8 @@ pipeline model fails on a bad design. With the status in the header at beat 0
 (finding O1) the credit bound fails, and with the read of beat S issued from
 the grant register (finding O2) beat 2 is missing at the mux at S = 2.
 
-The runs of ``make model-faults`` are listed below. Each passes only when its
-error is found.
+The runs of ``make model-faults`` for Sections 3.1 to 3.3 are listed below.
+Each passes only when its error is found.
 
 ======================== ======================================= ======================================== ======
 Run                      Setting                                 Error found                              Time
@@ -306,6 +369,104 @@ with the sender at its last credits on each hop, a retrain that starts while
 the adapter is sending with its last credits, and a read of beat 7 in cycle
 ``r`` while the returning transmitter is idle with a replay that is granted in
 ``r + 4``.
+
+3.4 Answers to an older link initialization request
+---------------------------------------------------
+
+Under the earlier rule ``LINK_INIT_DONE`` carried no number, and any answer
+that reached the coordinator in init brought the hop up (Design review, L3).
+With the initialization in steps and a reset between them, the model finds
+the case within a thousand states, with either reset.
+
+With core resets on the host side the run ends as follows:
+
+1. A core reset puts both hops in init, and the coordinator sends request A.
+2. The host's link manager takes A.
+3. A second core reset empties both FIFOs and resets the adapter again, and
+   the coordinator sends request B, which waits at the port.
+4. The link manager restarts the host for A and drains the hop, then answers
+   A.
+5. The coordinator takes the answer as one to B and brings the hop up, while
+   the host has not restarted for B.
+
+Left to run, the link manager then takes B and restarts the host with the
+hop up. If the restart for A comes before the second core reset instead, the
+host can send a flit between the two, and the adapter keeps that flit once
+the hop is up, although it was sent before the adapter's reset.
+
+Sideband resets alone need no core reset. From power-on the run ends as
+follows:
+
+1. The coordinator sends request A on the host side, and the link manager
+   takes it.
+2. A sideband reset empties the FIFOs, and the coordinator sends request B,
+   which the link manager also takes.
+3. The link manager restarts the host for A. The host sends flit 0, with
+   transmission count 0.
+4. The answer to A brings the hop up, and the adapter keeps flit 0 and sets
+   ``T`` to 1.
+5. The link manager restarts the host for B with the hop up. The host drops
+   flit 0 from its replay buffer and starts its counts again from 0.
+
+The host's next flit carries count 0 against ``T`` = 1. In the design that is
+a gap of 255 where at most 16 can occur, and freeing it frees credits that
+were never spent. In the model the credit invariant fails at step 5.
+
+The Interface specification now numbers the requests (Sections 4.6, 4.7 and
+6). The port discards an answer that comes while no request is live or that
+carries another number. The number is kept on ``clk_sb``, so a core reset
+does not restart it, and a sideband reset, which does, binds the link
+manager to answer no request from before it. A second rule keeps an answer
+from coming round to the live number after 256 later requests. Every run of
+Section 2 passes with these rules. Each rule is needed. Without the first,
+an answer to A carries 1, the number that B also gets after the sideband
+reset, and it brings the hop up. Without the second, a link manager holding
+three requests at a span of 2 answers the first with the number of the third.
+With the first rule alone and no numbers, sideband resets alone are harmless
+(``messages_init_sb_unnumbered``), and the numbers are needed for the core
+reset, which the link manager does not see.
+
+The numbers do not cover a link manager that leaves the order of its
+requests. With ``IN_ORDER`` set false it can turn to a later request before it
+has restarted the far end for the first, and the run ends as follows:
+
+1. A core reset puts both hops in init, and the host's link manager takes
+   request A.
+2. A second core reset follows, and the link manager also takes request B,
+   which is now the live one.
+3. The link manager restarts the host for B and answers it, and the hop
+   comes up.
+4. The link manager restarts the host for A with the hop up.
+
+The answer to A would be discarded at the port, but the restart alone drops
+the host's unacknowledged flits and starts its counts again, as in the
+sideband case above. The Interface specification, Section 4.7, should bind
+the link manager with a third rule: once it has answered a request, it must
+neither restart the far end nor answer for a request received before that
+one.
+
+The runs of ``make model-faults`` for this section are listed below. Each
+passes only when its error is found.
+
+======================== ======================================= ======================================== ======
+Run                      Setting                                 Error found                              Time
+======================== ======================================= ======================================== ======
+init_old_core            no numbers, core resets                 hop up before the far end restarted      0 s
+init_old_sb              no numbers, sideband resets             hop up before the far end restarted      0 s
+init_old_core_harm       as init_old_core, ``INIT_CHECKS`` false flit from before a reset kept            0 s
+init_old_sb_harm         as init_old_sb, ``INIT_CHECKS`` false   host hop credits within the buffer       0 s
+init_answer_before_sb    answers from before a sideband reset    hop up before the far end restarted      0 s
+init_answer_after_wrap   answers after two later requests        hop up before the far end restarted      0 s
+init_out_of_order        a later request served first            far end restarted with its hop out of    0 s
+                                                                 init
+======================== ======================================= ======================================== ======
+
+The testbench needs a directed test for each of the first two: a core reset
+after the link manager has taken the request, with the old answer sent once
+before and once after the new request leaves, and a sideband reset between
+the link manager taking the request and answering it. In both the old answer
+must not bring the hop up. The adapter cannot check the link manager's rules,
+so the testbench's link manager must keep all three.
 
 4. Decisions
 ============
@@ -335,6 +496,21 @@ into the Interface specification.
 8. In the pipeline model a far limit raises the credits by at most one in a
    cycle, acks arrive in order for flits whose last beat has passed the mux,
    and a replay always starts from the oldest unacknowledged flit.
+9. A link manager serves its requests in the order received. It restarts the
+   far end for the oldest and answers it or drops it before it turns to the
+   next. Gap: Section 4.7 binds the link manager with two rules, but not
+   with this one, and a link manager that leaves the order restarts the far
+   end with the hop up (Section 3.4).
+10. A link manager does not see a core reset and goes on with what it holds.
+    At a sideband reset it keeps its requests and may still restart the far
+    end for them, but answers none, because Section 4.7 forbids only the
+    answer.
+11. The far end's restart and the drain are one step. A request that the link
+    manager takes at the edge at which a reset begins has left but is not
+    live, which the model reaches as the take followed by the reset.
+12. The coordinator's new request after a reset is sent in the same step as
+    the reset. An answer read before the request leaves would have to pass
+    the port while no request is live, and is discarded there.
 
 5. What the models leave out
 ============================
@@ -343,10 +519,22 @@ The message model leaves out payload from the optical to the host side, which
 is the mirror image of the direction modelled, and the ECO credit reserve.
 Loss is checked on one hop at a time and never together with retrains or
 resets, because a run with loss on both hops did not finish in 300 s. Retrains
-of both hops at once run with channels one flit deep for the same reason. Sideband resets
-(``rst_sb_n``), ``PEER_STATE`` messages and the repeat of ``HOP_STATE`` after a
-sideband reset are not modelled. The model has no time, so it says nothing
-about latencies or the replay timeout.
+of both hops at once run with channels one flit deep for the same reason.
+
+Sideband resets are checked only without retrains, because the repeat of
+``HOP_STATE`` after a sideband reset is not modelled, and ``PEER_STATE``
+messages are left out. The runs with core resets and retrains keep the
+initialization in one step. In each run with both resets, only one side's
+link manager works in steps, because the run with core resets alone and both
+sides in steps did not finish in 300 s. Both sides work in steps only in the
+run with sideband resets from power-on. A link manager holds at most two
+requests, or three in one run, and it never takes them out of order
+(Section 4, item 9). Resets are single steps, so the model says nothing about
+the 32-cycle hold of the core side's reset request, the length of a reset, or
+the edge at which a message meets one, beyond the order of steps.
+
+The model has no time, so it says nothing about latencies or the replay
+timeout.
 
 The pipeline model has one transmitter and no hold, so a retrain's effect on
 the pipeline is not checked. It leaves out the header and CRC contents, the
