@@ -440,10 +440,10 @@ has restarted the far end for the first, and the run ends as follows:
 
 The answer to A would be discarded at the port, but the restart alone drops
 the host's unacknowledged flits and starts its counts again, as in the
-sideband case above. The Interface specification, Section 4.7, should bind
-the link manager with a third rule: once it has answered a request, it must
-neither restart the far end nor answer for a request received before that
-one.
+sideband case above. The Interface specification, Section 4.7, therefore
+binds the link manager with a third rule: once it has answered a request, it
+must neither restart the far end nor answer for a request received before
+that one.
 
 The runs of ``make model-faults`` for this section are listed below. Each
 passes only when its error is found.
@@ -461,12 +461,16 @@ init_out_of_order        a later request served first            far end restart
                                                                  init
 ======================== ======================================= ======================================== ======
 
-The testbench needs a directed test for each of the first two: a core reset
-after the link manager has taken the request, with the old answer sent once
-before and once after the new request leaves, and a sideband reset between
-the link manager taking the request and answering it. In both the old answer
-must not bring the hop up. The adapter cannot check the link manager's rules,
-so the testbench's link manager must keep all three.
+The first two counterexamples are directed tests of the testbench: in
+``test=reset_core`` a core reset comes after the link manager has taken the
+request, with the old answer sent once before and once after the new request
+leaves, and in ``test=reset_sb`` a sideband reset comes between the link
+manager taking the request and answering it. In both the old answer must not
+bring the hop up, and on the RTL before the numbers both failed (Design
+review, L3). The third is an obligation of the link manager, which the
+adapter cannot check. The testbench's link managers keep all three rules: a
+new request ends the work on any earlier one, and no restart follows an
+answer.
 
 4. Decisions
 ============
@@ -534,7 +538,9 @@ the 32-cycle hold of the core side's reset request, the length of a reset, or
 the edge at which a message meets one, beyond the order of steps.
 
 The model has no time, so it says nothing about latencies or the replay
-timeout.
+timeout. Its receiver keeps the nak wait of the plan, which holds until a
+flit is kept. The changes of Design review L9 and M3 end the wait sooner and
+can only raise more naks, which the model does not check.
 
 The pipeline model has one transmitter and no hold, so a retrain's effect on
 the pipeline is not checked. It leaves out the header and CRC contents, the
