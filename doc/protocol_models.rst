@@ -468,9 +468,9 @@ leaves, and in ``test=reset_sb`` a sideband reset comes between the link
 manager taking the request and answering it. In both the old answer must not
 bring the hop up, and on the RTL before the numbers both failed (Design
 review, L3). The third is an obligation of the link manager, which the
-adapter cannot check. The testbench's link managers keep all three rules: a
-new request ends the work on any earlier one, and no restart follows an
-answer.
+adapter cannot check. Apart from the stale answers that those tests send on
+purpose, the testbench's link managers keep all three rules: a new request
+ends the work on any earlier one, and no restart follows an answer.
 
 4. Decisions
 ============
