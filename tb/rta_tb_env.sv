@@ -138,9 +138,12 @@ module rta_tb_env
   // The sideband clock is asynchronous. A rising edge that would land
   // within 20 ps of a clk_core rising edge is moved 40 ps later, so the
   // simulation never has to order edges of the two clocks in one time step.
+  // A test may stop the clock, which then stays low from its next falling
+  // edge and starts again with a full low phase.
   localparam real SB_PERIOD_NS = 5.0;
 
   real sb_rises [$];
+  bit  sb_stopped = 0;
 
   initial begin
     real base_ns;
@@ -149,6 +152,10 @@ module rta_tb_env
     clk_sb  = 0;
     base_ns = 1.3;
     forever begin
+      if (!clk_sb && sb_stopped) begin
+        wait (!sb_stopped);
+        base_ns = $realtime + SB_PERIOD_NS / 2.0;
+      end
       edge_ns = base_ns;
       if (!clk_sb) begin
         phase_ns = edge_ns - period_ns * $floor(edge_ns / period_ns);
@@ -2027,6 +2034,122 @@ module rta_tb_env
     end
   endtask
 
+  // ==========================================================================
+  // Core reset with clk_sb stopped
+  // ==========================================================================
+  // clk_sb stops with a LINK_INIT_DONE for the last request waiting on each
+  // inbound port, and a core reset comes and goes while it is stopped. The
+  // core domain enters and leaves reset on time, but the core side of each
+  // sideband FIFO stays in reset until its request drops, which takes the
+  // answer from the sideband side. When the clock runs again the port takes
+  // the waiting message at the first edge, before the sideband side has seen
+  // the request, so the message is lost in the FIFO reset. Each side must then
+  // send LINK_INIT_REQ with the next number and PEER_STATE, once each and in
+  // that order, and both hops wait in init for the answers to them.
+  //
+  // With in_init the hops are in init for a core reset just before, and the
+  // waiting message is the link manager's first answer to its request.
+  // Otherwise the hops are up under traffic and it repeats the last answer.
+  localparam int SB_STOP_LEAD  = 10;
+  localparam int SB_STOP_AFTER = 200;
+
+  task automatic core_reset_sb_stopped(bit in_init);
+    int          requests [2];
+    int          peers    [2];
+    int          sent     [2];
+    logic [31:0] answers  [2];
+    logic [31:0] kept     [2];
+    logic [31:0] value;
+    longint      stopped_at;
+    longint      fell;
+    bit          seen     [2];
+    bit          in_flight;
+    for (int side = 0; side < 2; side++) begin
+      far_control[side].allow_gap = 1;
+      manager_control[side].hold_answer = 1;
+    end
+
+    // hops in init with the requests unanswered
+    if (in_init) begin
+      for (int side = 0; side < 2; side++) requests[side] = manager_status[side].init_requests;
+      core_edge();
+      pulse_core_reset(SHORT_RESET_CYCLES);
+      wait_requests(requests, 1);
+      monitor_on = 1;
+      core_cycles(40);
+    end else begin
+      read_counter(0, value);
+      if (value == 0) fail("COUNTER0 is zero before the core reset with clk_sb stopped");
+    end
+
+    // stop with the answers on the ports
+    for (int side = 0; side < 2; side++) begin
+      requests[side] = manager_status[side].init_requests;
+      peers[side]    = manager_status[side].peer_messages;
+      sent[side]     = manager_status[side].messages_sent;
+      answers[side]  = {OP_INIT_DONE, 16'h0, manager_status[side].last_request};
+      manager_control[side].answers++;
+    end
+    sb_edge();
+    if (!sb_host_in_valid || sb_host_in_data != answers[HOST] || !sb_opt_in_valid || sb_opt_in_data != answers[OPT])
+      fail($sformatf("LINK_INIT_DONE not waiting on the ports as clk_sb stops: %b %h and %b %h", sb_host_in_valid,
+                     sb_host_in_data, sb_opt_in_valid, sb_opt_in_data));
+    sb_stopped = 1;
+    @(negedge clk_sb);
+    stopped_at = sb_cycle;
+
+    // Core reset. A read issued once the core domain is in reset is taken
+    // when it runs again, while the clock is still stopped.
+    core_cycles(SB_STOP_LEAD);
+    core_edge();
+    fell = cycle;
+    monitor_on = 0;
+    rst_core_n = 0;
+    repeat (SHORT_RESET_CYCLES) core_edge();
+    rst_core_n = 1;
+    wait_core_cycle(fell + 1 + CORE_RESET_EDGES);
+    axil.read(REG_COUNTER0, value);
+    if (value != 0) fail($sformatf("COUNTER0 reads %h after a core reset with clk_sb stopped", value));
+    check_hops(2'd0, 2'd0);
+    wait_core_cycle(pin_rose_cycle + 1 + CORE_RESET_EDGES + SB_STOP_AFTER);
+    if (sb_cycle != stopped_at) fail("clk_sb ran while it was stopped");
+
+    // The port takes the answer at the first edge and closes by the third
+    // (the fourth with late synchronizers).
+    sb_stopped = 0;
+    sb_edge();
+    for (int side = 0; side < 2; side++)
+      if (manager_status[side].messages_sent != sent[side] + 1)
+        fail($sformatf("the %s port did not take LINK_INIT_DONE at the first clk_sb edge after the stop",
+                       side_name(side)));
+    repeat (SB_LAST_EDGE - 1 + (sync_late ? 1 : 0)) sb_edge();
+    if (dut_sb_host_in_ready || dut_sb_opt_in_ready)
+      fail($sformatf("sideband ports ready at the %0d. clk_sb edge after the stop: %b and %b",
+                     SB_LAST_EDGE + 1 + (sync_late ? 1 : 0), dut_sb_host_in_ready, dut_sb_opt_in_ready));
+
+    // LINK_INIT_REQ ahead of PEER_STATE on each side
+    seen = '{0, 0};
+    for (int i = 0; i < 20000 && !(seen[HOST] && seen[OPT]); i++) begin
+      @(posedge clk_core);
+      for (int side = 0; side < 2; side++) begin
+        if (!seen[side] && manager_status[side].peer_messages != peers[side])
+          fail($sformatf("PEER_STATE ahead of LINK_INIT_REQ on the %s side after a core reset with clk_sb stopped",
+                         side_name(side)));
+        if (manager_status[side].init_requests != requests[side]) seen[side] = 1;
+      end
+    end
+    link_init_after_reset(requests, peers, 1, in_flight);
+
+    for (int side = 0; side < 2; side++) begin
+      far_control[side].allow_gap = 0;
+      kept[side] = far_status[side].kept;
+    end
+    core_cycles(600);
+    for (int side = 0; side < 2; side++)
+      if (far_status[side].kept == kept[side])
+        fail($sformatf("no flit reached the %s far end after the core reset with clk_sb stopped", side_name(side)));
+  endtask
+
   // Before the first long core reset every event counter but the timeouts is
   // made non-zero, and each must read zero after it while the link carries
   // clean traffic.
@@ -2064,6 +2187,12 @@ module rta_tb_env
     reset_during_init(0);
     core_cycles(200);
     reset_during_init(1);
+    core_cycles(300);
+
+    // core resets with clk_sb stopped, in init and under traffic
+    core_reset_sb_stopped(1);
+    core_cycles(200);
+    core_reset_sb_stopped(0);
     core_cycles(300);
 
     // long core resets with every error counter non-zero
