@@ -119,7 +119,7 @@ diff -ru a/model/rta_ref.sv b/model/rta_ref.sv
 diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
 --- a/tb/rta_tb_env.sv
 +++ b/tb/rta_tb_env.sv
-@@ -417,6 +417,37 @@
+@@ -424,6 +424,37 @@
  
    bit trace = 0;
  
@@ -157,7 +157,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
    always @(posedge clk_core) begin
      for (int side = 0; side < 2; side++) begin
        if (trace && tx_done[side]) print_record($sformatf("%s_tx", side ? "opt" : "host"), tx_record[side]);
-@@ -791,13 +822,22 @@
+@@ -798,13 +829,22 @@
      axil.write(REG_COUNT_CLEAR, 32'h0000_FFFF);
    endtask
  
@@ -181,7 +181,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
    // Counters after clean traffic: every kept flit forwarded, no error event.
    task automatic check_clean_counters(logic [31:0] host_kept, logic [31:0] opt_kept);
      expect_counter(0,  host_kept, "host flits kept");
-@@ -1837,8 +1877,9 @@
+@@ -1844,8 +1884,9 @@
      join
  
      link_init_after_reset(requests, peers, 0, in_flight);
@@ -193,7 +193,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
      for (int side = 0; side < 2; side++) far_control[side].allow_gap = 0;
    endtask
  
-@@ -2077,6 +2118,7 @@
+@@ -2210,6 +2251,7 @@
        if (value == 0 && index % 8 != 6)
          fail($sformatf("COUNTER%0d is zero before the core reset", index));
      end
@@ -201,7 +201,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
      core_reset(0, in_flight);
      if (!in_flight) fail("no flit in flight toward the adapter at the core reset");
      core_cycles(1000);
-@@ -2128,14 +2170,17 @@
+@@ -2261,14 +2303,17 @@
      logic [31:0] kept_before;
      logic [31:0] kept_after;
      set_timeout(8'h40);
@@ -220,7 +220,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
      read_counter(0, kept_after);
      if (kept_after < kept_before) fail("a register reset changed the counters");
      core_cycles(500);
-@@ -2420,20 +2465,35 @@
+@@ -2553,20 +2598,35 @@
      axil.read_expect(12'h003, ID_VALUE, "ID at a byte address");
      axil.read_expect(12'h006, CTRL_RESET, "CTRL at a byte address");
  
@@ -265,7 +265,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
  
      // read-only and unmapped words ignore writes
      axil.write(REG_ID, 32'h0);
-@@ -2447,7 +2507,7 @@
+@@ -2580,7 +2640,7 @@
  
      // read and write of one register at one edge: the read sees the old value
      axil.write_and_read(REG_CTRL, 32'h0000_0044, value);
@@ -274,7 +274,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
      axil.read_expect(REG_CTRL, 32'h0000_0044, "CTRL after the collision");
      axil.write_and_read(REG_STATUS, 32'h0, value);
      axil.write_and_read(REG_COUNT_CLEAR, 32'h0000_FFFF, value);
-@@ -2664,6 +2724,7 @@
+@@ -2797,6 +2857,7 @@
        9:  retrain(side == HOST ? 2'b01 : 2'b10, $urandom_range(1));
        10: retrain(2'b11, $urandom_range(1));
        11: begin
@@ -282,7 +282,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
              cfg_edge();
              axil.write(REG_COUNT_CLEAR, $urandom & 32'h0000_FFFF);
              axil.read(REG_STATUS, value);
-@@ -2686,8 +2747,14 @@
+@@ -2819,8 +2880,14 @@
      endcase
    endtask
  
@@ -297,7 +297,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
      timeout = $urandom_range(1) ? 8'd8 : 8'd31;
      set_timeout(timeout);
      send_unlimited();
-@@ -2703,15 +2770,313 @@
+@@ -2836,15 +2903,313 @@
    endtask
  
    // ==========================================================================
@@ -611,7 +611,7 @@ diff -ru a/tb/rta_tb_env.sv b/tb/rta_tb_env.sv
      void'($value$plusargs("seed=%d", seed_value));
      void'($value$plusargs("mismatches=%d", mismatch_limit));
      void'($value$plusargs("watchdog=%d", watchdog));
-@@ -2721,20 +3086,8 @@
+@@ -2854,20 +3219,8 @@
      seed = mix(seed_value);
      void'($urandom(seed_value));
      start();

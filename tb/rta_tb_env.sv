@@ -2045,7 +2045,8 @@ module rta_tb_env
   // the waiting message at the first edge, before the sideband side has seen
   // the request, so the message is lost in the FIFO reset. Each side must then
   // send LINK_INIT_REQ with the next number and PEER_STATE, once each and in
-  // that order, and both hops wait in init for the answers to them.
+  // that order, and both hops wait in init for the answers to them. The
+  // outbound ports are empty as the clock stops.
   //
   // With in_init the hops are in init for a core reset just before, and the
   // waiting message is the link manager's first answer to its request.
@@ -2094,6 +2095,9 @@ module rta_tb_env
     if (!sb_host_in_valid || sb_host_in_data != answers[HOST] || !sb_opt_in_valid || sb_opt_in_data != answers[OPT])
       fail($sformatf("LINK_INIT_DONE not waiting on the ports as clk_sb stops: %b %h and %b %h", sb_host_in_valid,
                      sb_host_in_data, sb_opt_in_valid, sb_opt_in_data));
+    if (dut_sb_host_out_valid || dut_sb_opt_out_valid)
+      fail($sformatf("messages on the outbound ports as clk_sb stops: %h and %h", dut_sb_host_out_data,
+                     dut_sb_opt_out_data));
     sb_stopped = 1;
     @(negedge clk_sb);
     stopped_at = sb_cycle;
