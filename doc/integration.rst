@@ -142,6 +142,9 @@ Sections 4.6 and 4.7. The link manager's duties are listed below.
        request's number
    * - 256 later requests received on its side
      - never answers the older request, because the number wraps
+   * - a request answered
+     - neither restarts the far end nor answers for any request that it
+       received before that one
    * - its hop starts or ends a retrain
      - sends ``HOP_STATE`` with bit 0 set at the start and clear at the end
    * - ``PEER_STATE`` received

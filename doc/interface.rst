@@ -482,7 +482,7 @@ request 256 after a given one      carries the same number, because the number
                                    wraps from 255 to 0
 ================================== ===========================================
 
-Two rules bind the link manager, because the adapter cannot tell the answers
+Three rules bind the link manager, because the adapter cannot tell the answers
 apart. After a sideband reset it must answer only a ``LINK_INIT_REQ`` that it
 receives after ``rst_sb_n`` is released, and drop any answer to an earlier
 request that it has not sent. The numbering restarts at that reset, so an
@@ -492,7 +492,11 @@ reset of both domains together, as at power-on, clears that as well, so the
 adapter keeps no record that could tell such an answer from a new one.
 Second, it must not answer a request once it has received 256 later requests
 on that side. Answers to requests that precede a core reset need no rule,
-because the number survives that reset.
+because the number survives that reset. Third, it must serve its requests in
+order: once it has answered a request, it must neither restart the far end
+nor answer for a request that it received before that one. An answer to such
+a request would be discarded, but the restart alone would drop the far end's
+unacknowledged flits while the hop is up.
 
 ``LINK_INIT_REQ`` is sent after ``rst_core_n``. ``PEER_STATE`` is sent after
 every reset of the sideband FIFOs, which a core reset includes, so after a
@@ -808,8 +812,11 @@ The timing assumes ``clk_core`` at 1.0625 GHz and a ``clk_sb`` period of
 6.5 ns or less, so that four ``clk_sb`` periods and three ``clk_core`` cycles
 fit in 31 ``clk_core`` cycles. At 200 MHz the margin is 6.4 ns. The core domain
 enters reset at e32 whether or not the answer has come, so a slow or stopped
-``clk_sb`` never delays a core reset. With ``clk_sb`` slower than assumed, a
-sideband port can close after the core domain has entered reset.
+``clk_sb`` never delays a core reset. With ``clk_sb`` slower than assumed, or
+stopped, the sideband ports still close at the same ``clk_sb`` edges, so they
+can close after the core domain has entered reset. An inbound message taken
+in that gap is lost in the FIFO reset, whatever its opcode, and a message in
+an outbound output register can still be taken until the port closes.
 
 7. Registers
 ============
