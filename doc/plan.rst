@@ -686,6 +686,23 @@ The project departs from the architecture plan in the points below.
    held. With the two resets crossing through plain synchronizers, a core
    reset shorter than a ``clk_sb`` period cleared one side only (Design
    review, R6).
+9. ``LINK_INIT_REQ`` carries a request number on ``clk_sb`` that
+   ``LINK_INIT_DONE`` must echo, and the link manager serves its requests in
+   order. Without it an answer to a request from before a reset brought a
+   hop up early (Design review, L3).
+10. The core side holds its sideband reset request for 32 cycles out of
+    reset, so that a second core reset soon after the first still reaches
+    the sideband side (Design review, L4).
+11. The sideband outputs are registered on ``clk_sb``, which adds one
+    ``clk_sb`` edge to the outbound latency and removes the only path from
+    ``clk_core`` to a port.
+12. The core domain enters reset 32 edges after its pin, and the sideband
+    reset request and the AXI4-Lite port's view of the core reset come from
+    the earlier stages, so that no port takes a transfer while the logic
+    behind it is in reset (Design review, M1 and M2).
+13. A failed flit's nak wait ends at the next good flit that shows no
+    transmission-count gap, or at a good duplicate, so that a later error
+    raises its own nak (Design review, L9 and M3).
 
 15. Verification
 ================

@@ -28,3 +28,6 @@ signoff_review_fixes,sign-off,72.6,0.0,16.3,0,0,6681.7,42424,08_review_fixes.rst
 eco_fillers_kept,ECO route,-222.8,-29788.3,16.2,,0,,,09_eco_reserve.rst
 eco_compare_from_registers,ECO route,-15.2,-72.9,16.3,,0,,,09_eco_reserve.rst
 eco_final,ECO route,30.8,0.0,16.3,,0,6686.8,42464,09_eco_reserve.rst
+rebuild_sideband_changes,detailed route,14.6,0.0,16.7,0,0,6807.6,43756,10_rebuild_routing.rst
+eco_shared_window_gate,ECO route,-21.9,-80.6,16.7,,0,6812.6,43797,10_rebuild_routing.rst
+rebuild_delayed_core_reset,detailed route,34.2,0.0,16.9,0,1737,6936.4,45195,10_rebuild_routing.rst
