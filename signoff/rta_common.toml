@@ -217,17 +217,13 @@ reason = "no register of this revision has a bit in byte lanes 2 and 3"
 [[allow]]
 what   = "unread_input"
 names  = [
-  "sb_host_in_data[1]", "sb_host_in_data[2]", "sb_host_in_data[3]", "sb_host_in_data[4]",
-  "sb_host_in_data[5]", "sb_host_in_data[6]", "sb_host_in_data[7]", "sb_host_in_data[8]",
-  "sb_host_in_data[9]", "sb_host_in_data[10]", "sb_host_in_data[11]", "sb_host_in_data[12]",
-  "sb_host_in_data[13]", "sb_host_in_data[14]", "sb_host_in_data[15]", "sb_host_in_data[16]",
-  "sb_host_in_data[17]", "sb_host_in_data[18]", "sb_host_in_data[19]", "sb_host_in_data[20]",
-  "sb_host_in_data[21]", "sb_host_in_data[22]", "sb_host_in_data[23]", "sb_opt_in_data[1]",
-  "sb_opt_in_data[2]", "sb_opt_in_data[3]", "sb_opt_in_data[4]", "sb_opt_in_data[5]",
-  "sb_opt_in_data[6]", "sb_opt_in_data[7]", "sb_opt_in_data[8]", "sb_opt_in_data[9]",
-  "sb_opt_in_data[10]", "sb_opt_in_data[11]", "sb_opt_in_data[12]", "sb_opt_in_data[13]",
-  "sb_opt_in_data[14]", "sb_opt_in_data[15]", "sb_opt_in_data[16]", "sb_opt_in_data[17]",
-  "sb_opt_in_data[18]", "sb_opt_in_data[19]", "sb_opt_in_data[20]", "sb_opt_in_data[21]",
-  "sb_opt_in_data[22]", "sb_opt_in_data[23]",
+  "sb_host_in_data[8]", "sb_host_in_data[9]", "sb_host_in_data[10]", "sb_host_in_data[11]",
+  "sb_host_in_data[12]", "sb_host_in_data[13]", "sb_host_in_data[14]", "sb_host_in_data[15]",
+  "sb_host_in_data[16]", "sb_host_in_data[17]", "sb_host_in_data[18]", "sb_host_in_data[19]",
+  "sb_host_in_data[20]", "sb_host_in_data[21]", "sb_host_in_data[22]", "sb_host_in_data[23]",
+  "sb_opt_in_data[8]", "sb_opt_in_data[9]", "sb_opt_in_data[10]", "sb_opt_in_data[11]",
+  "sb_opt_in_data[12]", "sb_opt_in_data[13]", "sb_opt_in_data[14]", "sb_opt_in_data[15]",
+  "sb_opt_in_data[16]", "sb_opt_in_data[17]", "sb_opt_in_data[18]", "sb_opt_in_data[19]",
+  "sb_opt_in_data[20]", "sb_opt_in_data[21]", "sb_opt_in_data[22]", "sb_opt_in_data[23]",
 ]
-reason = "a sideband message carries information only in its opcode and argument bit 0"
+reason = "no inbound sideband message uses argument bits 23:8"
