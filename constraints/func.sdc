@@ -148,12 +148,6 @@ set_output_delay {*}$sb_edge -min 0        [get_ports scan_out[11]]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_sb] -to [get_clocks clk_core]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_sb]
 
-# scan_en is timed on clk_core for the flow's hold repair of shift paths, but
-# it changes only between modes and both sign-off modes hold it constant. Its
-# fanout to the clk_sb registers is therefore kept out of the one-period bound,
-# which it would otherwise fill with buffers.
-set_false_path -setup -from [get_ports scan_en] -to [get_clocks clk_sb]
-
 # The same crossings have no hold relation, because the clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk_sb] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_sb]

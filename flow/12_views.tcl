@@ -42,7 +42,7 @@ write_spef $views_dir/$design.spef
 # reads in any timer without the sign-off helper that func.sdc sources.
 with_output_to_variable notes { report_worst_slack -max }
 set ::clock_tree_built 1
-read_constraints
+read_constraints 0
 read_sdc constraints/func_case.sdc
 write_sdc -digits 3 $views_dir/$design.sdc
 

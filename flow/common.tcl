@@ -22,11 +22,18 @@ proc read_kit {} {
 
 # The constraints must read without a warning, because a name that matches
 # nothing leaves its ports or paths unconstrained.
-proc read_constraints {} {
-  with_output_to_variable messages { read_sdc constraints/func.sdc }
-  puts -nonewline $messages
-  if {[regexp {WARNING|ERROR} $messages]} {
-    error "constraints/func.sdc does not read cleanly"
+# The hand-off views take func.sdc alone, without the flow's additions.
+proc read_constraints {{with_flow 1}} {
+  set files constraints/func.sdc
+  if {$with_flow} {
+    lappend files constraints/flow.sdc
+  }
+  foreach sdc $files {
+    with_output_to_variable messages { read_sdc $sdc }
+    puts -nonewline $messages
+    if {[regexp {WARNING|ERROR} $messages]} {
+      error "$sdc does not read cleanly"
+    }
   }
 }
 

@@ -15,7 +15,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../tools/tools.mk
 # ==============================================================================
 
 RTL_FILES      := $(sort $(wildcard rtl/*.sv))
-LAYOUT_COMMON  := flow/settings.tcl flow/common.tcl constraints/func.sdc tools/tools.mk
+LAYOUT_COMMON  := flow/settings.tcl flow/common.tcl constraints/func.sdc constraints/flow.sdc tools/tools.mk
 
 inputs_synth        := $(RTL_FILES) constraints/func.sdc flow/settings.tcl tools/synth.tcl tools/tools.mk
 inputs_2_floorplan  := $(FLOW_DIR)/1_synth.v           flow/2_floorplan.tcl    $(LAYOUT_COMMON)
