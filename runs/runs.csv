@@ -31,3 +31,6 @@ eco_final,ECO route,30.8,0.0,16.3,,0,6686.8,42464,09_eco_reserve.rst
 rebuild_sideband_changes,detailed route,14.6,0.0,16.7,0,0,6807.6,43756,10_rebuild_routing.rst
 eco_shared_window_gate,ECO route,-21.9,-80.6,16.7,,0,6812.6,43797,10_rebuild_routing.rst
 rebuild_delayed_core_reset,detailed route,34.2,0.0,16.9,0,1737,6936.4,45195,10_rebuild_routing.rst
+rebuild_regfile_phase,detailed route,40.2,0.0,17.8,0,0,6748.0,42951,11_rebuild_signoff.rst
+signoff_rebuild,sign-off,50.9,0.0,16.9,0,0,6748.0,42951,11_rebuild_signoff.rst
+eco_rebuild,ECO route,16.5,0.0,17.7,,0,6753.1,42992,11_rebuild_signoff.rst
