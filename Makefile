@@ -15,7 +15,7 @@ include flow/handoff.mk
 
 SIGNOFF_CONFIG     := signoff/rta.toml
 ECO_SIGNOFF_CONFIG := signoff/rta_eco.toml
-SIGNOFF_CORES      := 8
+SIGNOFF_CORES      := 7
 
 .PHONY: all ci signoff signoff-quick signoff-quick-eco signoff-early
 
@@ -26,12 +26,21 @@ SIGNOFF_CORES      := 8
 all: finish gds views eco
 
 # The project's own checks run first, so that a failing sign-off run still
-# leaves their results. The ECO revision follows the base.
+# leaves their results. The two revisions' runs go side by side, each on
+# seven cores, and each writes its own log. SIGNOFF_FLAGS can add --release.
+SIGNOFF_FLAGS ?=
+
 signoff: finish gds eco
 	$(MAKE) scan-shift scan-shift-fault four-state four-state-fault check-layout
 	$(MAKE) eco-checks eco-equiv
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/eco
+	@mkdir -p build/signoff
+	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/full \
+	  > build/signoff/full.log 2>&1 & base=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/eco \
+	  > build/signoff/eco.log 2>&1 & eco=$$!; \
+	status=0; wait $$base || status=1; wait $$eco || status=1; \
+	grep -E '^(PASS|FAIL|N/A|OPEN)|^figures:|^SIGNOFF' build/signoff/full.log build/signoff/eco.log; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Checks run on every change
