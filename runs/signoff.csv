@@ -1,32 +1,42 @@
 name,figure,value
 rta,bench_credit_return_cycles,6
 rta,bench_cycles_per_flit,8
-rta,cell_area_um2,6681.74
+rta,bench_nak_after_credit_failure_cycles,13
+rta,bench_nak_after_duplicate_failure_cycles,13
+rta,bench_recovery_after_credit_failure_cycles,118
+rta,bench_recovery_after_duplicate_failure_cycles,118
+rta,bench_sideband_report_edges,3
+rta,cell_area_um2,6671.09
 rta,core_area_um2,24036.5
 rta,die_area_um2,31180.5
-rta,excepted_endpoints,2040
-rta,exceptions,12
-rta,hold_slack_ns,0.01634
-rta,max_delays_ns,10.0735
+rta,excepted_endpoints,1912
+rta,exceptions,10
+rta,hold_slack_ns,0.017542
+rta,max_delays_ns,0.94118
 rta,period_ns,0.94118
-rta,power_mw,122.475
-rta,setup_slack_ns,0.072559
-rta,synth_cells,29941
-rta,timed_endpoints,37454
-rta,wire_length_um,475556
+rta,power_mw,122.717
+rta,setup_slack_ns,0.044047
+rta,synth_cells,30538
+rta,timed_endpoints,37958
+rta,wire_length_um,498019
 rta_eco,bench_credit_return_cycles,6
 rta_eco,bench_cycles_per_flit,8
+rta_eco,bench_nak_after_credit_failure_cycles,13
+rta_eco,bench_nak_after_duplicate_failure_cycles,13
+rta_eco,bench_recovery_after_credit_failure_cycles,118
+rta_eco,bench_recovery_after_duplicate_failure_cycles,118
 rta_eco,bench_reserve_cycles_per_flit,8.533
-rta_eco,cell_area_um2,6686.75
+rta_eco,bench_sideband_report_edges,3
+rta_eco,cell_area_um2,6676.15
 rta_eco,core_area_um2,24036.5
 rta_eco,die_area_um2,31180.5
-rta_eco,excepted_endpoints,2040
-rta_eco,exceptions,12
-rta_eco,hold_slack_ns,0.016345
-rta_eco,max_delays_ns,10.0735
+rta_eco,excepted_endpoints,1912
+rta_eco,exceptions,10
+rta_eco,hold_slack_ns,0.017542
+rta_eco,max_delays_ns,0.94118
 rta_eco,period_ns,0.94118
-rta_eco,power_mw,122.487
-rta_eco,setup_slack_ns,0.06738
-rta_eco,synth_cells,29981
-rta_eco,timed_endpoints,37458
-rta_eco,wire_length_um,476893
+rta_eco,power_mw,122.726
+rta_eco,setup_slack_ns,0.0215
+rta_eco,synth_cells,30579
+rta_eco,timed_endpoints,37962
+rta_eco,wire_length_um,499017
