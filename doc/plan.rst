@@ -606,8 +606,9 @@ existing ``clk_cfg`` leaf and the ``clk_cfg`` scan chain.
 The base revision keeps at least 60 ps of setup slack at SS on the credit loop
 after routing, for the two gate levels or so that the condition adds, and
 leaves whitespace beside the arbiter of ``u_tx_opt`` and ``u_regs``. With the
-reserve check, the loop is the ECO revision's worst setup path at +67.4 ps
-(run 09).
+reserve check, the loop is the ECO revision's worst setup path: +67.4 ps in
+run 09, and +21.5 ps in run 12, where the rebuilt synthesis feeds the window
+into one gate that both decisions share, one level deeper in the grant.
 
 The ECO is a patch in ``eco/`` applied to a copy of the RTL, a script on the
 routed base database (``flow/eco_reserve.tcl``) and an equivalence proof
@@ -616,7 +617,8 @@ if the base differs from what it expects. It compares each candidate far
 limit with ``spent_next`` straight from the registers, selects the result with
 ``far_valid``, and ANDs the reserve check into the replay-window signal where
 that signal enters the new-flit grant and the credit-only choice, which the
-window reaches nowhere else in the arbiter. The RESERVE flip-flop joins the scan chain
+window reaches nowhere else in the arbiter. A gate that both decisions share
+counts for each of them. The RESERVE flip-flop joins the scan chain
 right after a ``CTRL.TIMEOUT`` flip-flop, on the clock leaf of the flip-flop
 that follows it there. Only the new cells are legalised, and only their nets and the nets
 whose pins changed are routed again. The revision is signed off as
@@ -764,7 +766,10 @@ about 4 seconds of simulation in the sign-off run.
        buffer that holds 16 flits, after which every held flit must arrive
        unchanged. Damaged flits from the adapter, a flit sent past the
        credits, damaged flits of both kinds in all four channels under full
-       traffic, and the error, kept and sent counters.
+       traffic, and the error, kept and sent counters. On each idle hop a
+       failed credit-only flit, and a failed replayed duplicate, each followed
+       by a failed payload flit whose nak must come within 13 cycles
+       (Design review, L9 and M3).
    * - ``test=lost``
      - Lost naks with the longest replay timeout, so that 31 flits follow the
        lost one, and lost acks on each side. Outages longer than the credit
@@ -788,18 +793,28 @@ about 4 seconds of simulation in the sign-off run.
        after, and far-end flits in flight that only the drain keeps out of
        the new link. After every core reset one ``LINK_INIT_REQ`` and one
        ``PEER_STATE`` leave each side, the hops stay in init until the link
-       managers answer, and the link carries traffic again.
+       managers answer, and the link carries traffic again. Messages held
+       on both inbound sideband ports across 64 core resets, 25 of them
+       double, none of which may be taken after the core domain's reset has
+       begun (M1). Stale ``LINK_INIT_DONE`` answers before and after the new
+       request leaves (L3), and ``clk_sb`` stopped across a core reset in
+       init and under traffic.
    * - ``test=reset_cfg``
      - ``rst_cfg_n`` alone in traffic, with a read and a write in the first
        cycle after.
    * - ``test=reset_sb``
      - ``rst_sb_n`` alone during sideband traffic and a retrain, and with the
-       sideband idle. ``PEER_STATE`` is sent again with the hop states.
+       sideband idle. ``PEER_STATE`` is sent again with the hop states. A
+       sideband reset during an initialization with the old answer sent after
+       it (L3), and power-on with the two reset pins 0 to 15 ns apart either
+       way (L4).
    * - ``test=registers``
      - Every register after reset, strobes, address and data order, byte
        addresses, read-only and unmapped words, a read and a write at one
        edge, slow responses, counters against the far ends' counts, and
-       counter events against clears.
+       counter events against clears. Reads and writes held across six core
+       resets at both ``clk_cfg`` phases, none taken once the port must close
+       (M2), and the first access after each reset.
    * - ``test=sideband``
      - Bursts into both inbound FIFOs, both outbound FIFOs held full through
        six retrains, and both sides' reports at once.
@@ -809,13 +824,15 @@ about 4 seconds of simulation in the sign-off run.
        bursts and loss windows that can outlast every credit of a hop.
 
 ``make bench-staging`` runs the workload again with ``STAGING_ENTRIES`` at 2
-and at 6. Each check above was seen to fail once on a bad input (Planted
+and at 6. ``make bench`` also builds the testbench with a synchronizer model
+that resolves a changed bit one edge late at random, and runs the reset and
+sideband tests with it (Design review, L2). Each check above was seen to fail once on a bad input (Planted
 layout faults, Section 4).
 
 15.3 Results
 ------------
 
-The results of the function checks in the base's sign-off run 08 are listed
+The results of the function checks in the base's sign-off run 12 are listed
 below.
 
 ============================  ==================  ===============
@@ -824,8 +841,8 @@ Figure                        Result              Limit
 Runs passing                  12 of 12            12
 ``cycles_per_flit``           8.000               8.0 at most
 ``credit_return_cycles``      6                   6 at most
-Line coverage                 100% (612 of 612)   90% at least
-Branch coverage               100% (262 of 262)   90% at least
+Line coverage                 100% (646 of 646)   90% at least
+Branch coverage               100% (287 of 287)   90% at least
 Mutants caught, all           29 of 30            26 of 30
 Mutants caught, control       18 of 20            14 of 20
 ============================  ==================  ===============
@@ -859,7 +876,7 @@ a far end that frees no credit for a failed flit, with the bit set and then
 clear. The register run checks the bit's reset value, its write lane, its
 read-back and its clear by ``rst_cfg_n``.
 
-The results of the function checks in the ECO revision's sign-off run 09 are
+The results of the function checks in the ECO revision's sign-off run 12 are
 listed below.
 
 =============================  ==================  ===============
@@ -869,8 +886,8 @@ Runs passing                   12 of 12            12
 ``cycles_per_flit``            8.000               8.0 at most
 ``credit_return_cycles``       6                   6 at most
 ``reserve_cycles_per_flit``    8.533               8.54 at most
-Line coverage                  100% (618 of 618)   90% at least
-Branch coverage                100% (265 of 265)   90% at least
+Line coverage                  100% (652 of 652)   90% at least
+Branch coverage                100% (290 of 290)   90% at least
 Mutants caught, all            29 of 30            26 of 30
 Mutants caught, control        18 of 20            14 of 20
 =============================  ==================  ===============
