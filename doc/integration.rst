@@ -228,8 +228,9 @@ Item                            Value
 Nets                            ``VDD``, ``VSS``
 Bump grid                       50 um per net, ``VSS`` offset 25 um from ``VDD``
 Landing                         M9 straps (north-south) under each 16 um pad
-Estimated power                 about 60 mW, 30 mW of it in the macros
-Estimated current               about 86 mA per net at 0.70 V
+Power on the workload, TT       122.7 mW in run 12, 89.5 mW of it in the macros
+Current                         about 175 mA per net at 0.70 V
+Static drop in the block        2.03% on ``VDD``, 1.91% on ``VSS`` (run 12)
 Block's static drop budget      3% of the supply per net, 21 mV at 0.70 V
 ==============================  ==============================================
 
@@ -237,8 +238,10 @@ The block's 3% is measured from its M9 pads to its cells. The drop in the
 chiplet's grid and bumps up to those pads adds to it, so the chiplet's own
 budget must leave the block its 3%. The bump coordinates come from the
 chiplet's bump map and are an input to the block's power-grid script. The
-power figures are estimates until the workload's activity gives them on the
-routed design.
+power and drop figures are estimates: the macros have typical-only views, and
+the sign-off command adds the specification's per-macro power on top of each
+macro's Liberty power, so the macros count about 89 mW where the
+requirements put their whole power at 30 mW.
 
 7. Port budgets
 ===============
