@@ -115,3 +115,6 @@ route repair
 The second rebuild's 4,508 hold buffers, against 3,324 in run 08, were placed
 mostly in the east band around the same block. They were not studied further,
 since run 11, with the block back in phase, needed 3,760.
+
+The tool log lines that this record cites are kept in
+``tools/excerpts/10_12_rebuild.txt``.

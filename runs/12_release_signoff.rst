@@ -66,3 +66,6 @@ standard cells, taps and fillers left out, in the flow's finish check.
 Signal integrity, electromigration, dynamic drop and antenna rules were not
 analysed, and the DRC deck ran on 65 of the die's 324 windows (Integration
 notes, Section 9).
+
+The tool log lines that this record cites are kept in
+``tools/excerpts/10_12_rebuild.txt``.

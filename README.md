@@ -12,42 +12,59 @@ ASAP7 as the level `rta`, with 12 SRAM macros, in two revisions: the base,
 and the ECO revision `rta_eco`, which adds the replay credit reserve
 (`CTRL.RESERVE`) to the routed base.
 
-![Routed layout](runs/rta_routed.png)
+![Units and macros of the base layout, run 12](runs/rta_units.png)
+
+The picture shows the base layout of run 12 with each unit's standard cells
+in its own colour; the routed view with every layer is `runs/rta_routed.png`,
+and `runs/eco_cells.png` shows where the ECO's 41 cells went.
 
 The specification is in `doc/`: the plan with floorplan and clocking
 (`doc/plan.rst`), the ports, flit format, protocol, timing and registers of
 both revisions (`doc/interface.rst`), integration notes
-(`doc/integration.rst`), the review tables (`doc/design_review.rst`) and the
-protocol model checks (`doc/protocol_models.rst`). The ECO's RTL and testbench
-changes are patches in `eco/`, and `runs/eco_cells.png` shows where its 40
-cells went.
+(`doc/integration.rst`), the review tables (`doc/design_review.rst`), the
+protocol model checks (`doc/protocol_models.rst`) and the release notes
+(`doc/release_notes.rst`). The ECO's RTL and testbench changes are patches in
+`eco/`.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`, named below once it is made. Its
+figures come from run 12, whose layouts were built by `make` at commit
+52ab518 and signed off at commit 25a8a3c. No input of the flow or of the
+sign-off runs has changed since; the later commits change documents, run
+records and pictures only. Run 13 rebuilt both layouts from a fresh clone of
+commit a4b3b1b.
+
+Both revisions are signed off: the whole sign-off command gives SIGNOFF PASS
+on the base and on the ECO revision in run 12, and the release bars
+(`--release`) pass on both in the clean rebuild of run 13, which also rebuilt
+every layout from a fresh clone with `make signoff`. The project's own checks
+pass on both layouts.
 
 ## Targets and results
 
-The figures below come from two whole sign-off runs that both gave SIGNOFF
-PASS: run 08 on the base (`runs/08_review_fixes.rst`) and run 09 on the ECO
-revision (`runs/09_eco_reserve.rst`), both recorded in `runs/signoff.csv`.
-`make` rebuilds both layouts from this commit. The base's flow inputs last
-changed at commit 5d58df1 and the ECO's at commit cc03459, both with six
-staging entries. Figures on paths through the SRAMs, and power and drop, rest
-on the macros' typical-only views and are estimates.
+The figures below come from run 12 (`runs/12_release_signoff.rst`), recorded
+in `runs/signoff.csv`, and run 13 repeated them within the record's tolerance
+(`runs/13_clean_rebuild.rst`). Figures on paths through the SRAMs, and power
+and drop, rest on the macros' typical-only views and are estimates.
 
-| Target | Limit | Base, run 08 | ECO, run 09 |
+| Target | Limit | Base, run 12 | ECO, run 12 |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, with uncertainty | >= 0 ps | +72.6 ps (func), +274.6 ps (shift) | +67.4 ps (func, on the new reserve check), +274.7 ps (shift) |
-| Hold at SS, TT and FF | >= 0 ps | +16.3 ps worst (FF) | +16.3 ps worst (FF) |
-| Port registers from the mean clock arrival | <= 47 ps | 15.8 ps (clk_core) | 15.8 ps (clk_core) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, with uncertainty | >= 0 ps | +44.0 ps (func), +228.9 ps (shift) | +21.5 ps (func, on the reserve check), +228.9 ps (shift) |
+| Hold at SS, TT and FF | >= 0 ps | +17.5 ps worst (FF) | +17.5 ps worst (FF) |
+| Port registers from the mean clock arrival | <= 47 ps | 10.4 ps (clk_core) | 10.5 ps (clk_core) |
 | Throughput, two-way sustained, eight phases | <= 8.0 cycles per flit | 8.0 | 8.0 with `RESERVE` clear |
 | Optical-side rate with `RESERVE` set | 128/15 = 8.53 cycles per flit | | 8.533 |
 | Credit return, idle transmitter, to the first beat that holds the credit | <= 6 cycles | 6 | 6 |
-| Transmit credit loop | 1 cycle | 1 cycle, not the worst path | 1 cycle, the worst path at +67.4 ps |
-| SLVT share | <= 25% of cells | 9.9% after routing (flow report) | 9.9% (no SLVT cell added) |
-| Static IR drop, VDD and VSS | <= 3% | 2.06% and 1.92% | 2.06% and 1.92% |
+| Transmit credit loop | 1 cycle | 1 cycle, not the worst path | 1 cycle, the worst path at +21.5 ps |
+| Nak after a failed flit that follows a failed credit-only flit or duplicate | one round trip | 13 cycles, recovery in 118 | 13 cycles, recovery in 118 |
+| SLVT share | <= 25% of cells | 7.3% of 42,584 routed cells, taps and fillers out (flow's finish check) | 7.3% |
+| Static IR drop, VDD and VSS | <= 3% | 2.03% and 1.91% | 2.03% and 1.91% |
 | Signal layers | M1 to M7 | M2 to M7, M8 and M9 power only | same |
 | DRC and LVS (ASAP7: no error beyond a stock block's) | 0 | 0 and pass | 0 and pass |
-| Outline | 4:1, 47% over the core | 353.160 x 88.290 um die, 47.0% at floorplan | unchanged (frozen) |
-| Placed cells | about 50,000 | 42,424 (29,941 synthesized) | 42,464 |
-| ECO: cells added and moved | <= 80 and <= 300 | | 40 and 0 |
+| Die area, fixed at RTL freeze | 31,180 to 31,181 um2 | 353.160 x 88.290 um, 47.36% over the core at floorplan | unchanged (frozen) |
+| Placed cells | about 42,000 planned at six staging entries (requirements: about 50,000) | 42,584 (30,538 synthesized) | 42,625 |
+| ECO: cells added and moved | <= 80 and <= 300 | | 41 and 0 |
 | ECO: clock tree, macros, pins and outline | frozen | | unchanged, one flop added to a clk_cfg leaf |
 | ECO: equivalence to the patched RTL | proved | | proved (equivalence checker and sign-off) |
 | Line and branch coverage | >= 90% | 100% and 100% | 100% and 100% |
@@ -55,72 +72,68 @@ on the macros' typical-only views and are estimates.
 
 ## Status
 
-Both revisions are signed off: the whole sign-off command gives SIGNOFF PASS
-on the base (run 08) and on the ECO revision (run 09), and the project's own
-checks pass on both layouts (scan shift through every chain, four-state run,
-floorplan and scan targets, equivalence of the ECO with the patched RTL).
-`make signoff` was then run in a fresh checkout of commit 98c5334: it rebuilt
-both layouts and gave SIGNOFF PASS for both revisions, with every recorded
-figure within the command's 2% of `runs/signoff.csv`.
+Closed at this release:
 
-Closed at this commit:
+- The RTL at full size, one module per file, with six staging entries. The
+  planned size is about 42,000 placed cells at that setting, beside the
+  requirements' estimate of 50,000 (Plan, Section 2; runs 01 and 08); no
+  logic was added to reach a size.
+- Three reviews of the plan and its changes (Design review): every case is
+  fixed or specified, each fix with a directed test that failed on the RTL
+  before it. The third review's serious cases, a sideband or AXI4-Lite
+  transfer taken while the core logic was in reset (M1, M2), were fixed by a
+  core reset that enters 32 edges after its pin.
+- The link initialization answer is tied to its request by a number (L3),
+  every core reset reaches the sideband side (L4), and the race of L2 is shown
+  by a synchronizer model that resolves late at random.
+- The sideband outputs are registered on `clk_sb`, so no exception reaches a
+  port; the outbound latency is one `clk_sb` edge longer.
+- The outline is fixed at RTL freeze (353.160 x 88.290 um) in the floorplan
+  settings and in the specification's limits, and the layout target check
+  fails on any other outline.
+- Murphi models of the messages, with sideband and core resets during an
+  initialization, and of the transmitter pipeline (`make model`).
+- Both layouts to GDS with hand-off views and a hand-off package per revision
+  (`make handoff`), reproducible with `make` from a fresh clone.
 
-- The RTL at full size, one module per file, with six staging entries, the
-  setting nearest the planned cell count (no setting from 2 to 6 reaches
-  50,000 placed cells, see `runs/01_trial_synthesis.rst`).
-- The second review of the plan (Design review, R1 to R6): R4 (credit limit
-  in the header) and R6 (sideband FIFO reset handshake) changed the design,
-  and the others were already handled; each has a directed test that passes.
-- The testbench, written from the specification, with twelve runs that
-  compare every port with the cycle-exact reference model (`model/`), and
-  its ECO counterpart with the reserve run.
-- Murphi models of the messages and of the transmitter pipeline (`make model`).
-- Synthesis, floorplan, power grid, scan, placement, clock tree, routing with
-  a hold repair on the extracted wires, GDS and the hand-off views (LEF,
-  Liberty at SS, TT and FF, netlist, SPEF, SDC, and the link pin order in
-  `doc/pin_order.csv`, the same for both revisions), reproducible with
-  `make`, for the base and the ECO revision.
+Open, each with its reason:
 
-RTL freeze: the base RTL was frozen at commit e91f6e6 and changed since only
-for the review's R4 and R6 and the review case L2. The outline is the
-pin-escape case of the plan: the core is 316.548 x 86.130 um and the die
-353.160 x 88.290 um, with the remaining width as pin-escape margin on the
-west and east edges.
-
-Open:
-
-- The review of the later changes found three cases that are not fixed
-  (Design review, L3, L4 and L9): an answer to an older link initialization
-  request can bring a hop up after a reset during an initialization, a second
-  core reset within about 27 ns of the first can let a sideband message
-  through, and a failed credit-only flit on an idle hop delays the nak of the
-  next error until the replay timeout. Each has a proposed fix.
-- The race of L2 (a cleared FIFO pointer crossing ahead of the reset
-  indication) is fixed by construction but not shown by a test, because the
-  simulation does not model a synchronizer that resolves a cycle late.
-- The placed cell count, 42,424, is below the planned 50,000; no logic was
-  added to reach a size.
-- Three mutants survive in each revision. Each was judged unable to change a
-  port (`doc/plan.rst`, Section 15.3), so no test can catch them; this rests
-  on reasoning and on probes in scratch copies, not on a proof.
+- Three mutants survive in each revision (the `mux_beat < 6` term, the lost
+  reset of `replay_lo_enable`, the reset value of `next_index`). Each is
+  argued unable to reach a port (Plan, Section 15.3), with a scratch-copy
+  assertion for the first; this rests on reasoning, not a proof.
 - The reserve rate is measured with traffic in one direction only, and the
   reserve is tested at six staging entries only.
-- Static drop and power count each macro's Liberty power plus the
-  specification's per-macro figure, which sign-off adds on top; the
-  requirements give that figure as the macro's whole power, so the drop is
-  pessimistic for the macros.
+- No test runs `clk_sb` slower than the 6.5 ns that the sideband reset
+  handshake assumes, other than stopping it.
+- Not analysed (Integration notes, Section 9): signal integrity on the
+  parallel 256-bit buses, electromigration (the kit has no current limits),
+  dynamic drop, antenna rules (the kit has none), and DRC outside the 65 of
+  324 windows that the sign-off command draws.
+- The message model keeps the plan's nak wait and leaves out payload in the
+  optical-to-host direction and loss together with resets (Protocol models,
+  Section 5). The four-entry staging row of the plan's share table is derived,
+  not simulated.
+- Limit note: the locked `[power] macro_mw` figures are added by the sign-off
+  command on top of each macro's Liberty power, while the requirements give
+  them as each macro's whole power, so drop and power count about 89 mW of
+  macro power against the requirements' 30 mW. Both revisions pass anyway,
+  so no item is pending.
 
 The block is flat, so no timing across a hierarchy is needed.
 
 ## Use
 
-    make bench          # twelve testbench runs of the base against the reference model
-    make model          # protocol model checks (outside CI)
+    make bench          # twelve testbench runs against the reference model, and the late-synchronizer runs
+    make model          # protocol model checks (outside CI, about 21 minutes)
     make                # both revisions: routed databases, GDS and hand-off views
     make eco            # the ECO revision alone, from the routed base
     make eco-equiv      # equivalence of both ECO netlists with the patched RTL
-    make signoff        # the project's own checks, then the full sign-off of both revisions
+    make signoff        # the project's own checks, then both revisions' sign-off side by side
+    make handoff        # one package per revision in build/handoff, after make signoff
     make ci             # what CI runs (see below)
+
+`make signoff SIGNOFF_FLAGS=--release` applies the release bars.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks on the base and its
@@ -132,7 +145,7 @@ design.
 ## Tools
 
 The project needs the machine's sign-off command, `signoff`, whose verdict
-alone signs the design off, and OpenROAD, KLayout, Verilator, Rumur and
-`patch`. The synthesis, layout, simulation and equivalence tools, their
-versions and the step each one runs are listed in `tools/README.rst`;
+alone signs the design off, and OpenROAD, KLayout, Verilator, ImageMagick,
+Rumur and `patch`. The synthesis, layout, simulation and equivalence tools,
+their versions and the step each one runs are listed in `tools/README.rst`;
 everything that names them lives in `tools/`.
