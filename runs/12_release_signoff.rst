@@ -60,7 +60,31 @@ to 30,538 cells), although only the flow's ``scan_en`` exception moved out of
 ``func.sdc``. The SLVT share of the routed base is 7.3% of its 42,584
 standard cells, taps and fillers left out, in the flow's finish check.
 
-3. Not run
+3. Sideband outputs
+===================
+
+The sideband data outputs were driven from ``clk_core`` FIFO storage through
+the read mux, under a ``set_max_delay`` of one ``clk_core`` period from
+``clk_core`` to the ports. They are now registered on ``clk_sb``. The slacks
+below were read in the flow's own timer at SS on the routed bases of run 08
+and run 12.
+
+=========================================  ==================  ==================
+Path                                       Run 08              Run 12
+=========================================  ==================  ==================
+``clk_core`` storage to ``sb_*_out_data``  +686.4 ps (bound)   none
+``clk_sb`` register to ``sb_*_out_data``   +1,981.4 ps         +2,414.3 ps
+``clk_core`` storage to the output         none                +460.5 ps (bound)
+register
+Outbound latency, ``clk_sb`` edges         2 (3 late)          3 (4 late)
+=========================================  ==================  ==================
+
+The latency counts from a message's write on ``clk_core`` to the first
+``clk_sb`` edge from which it is on the port. The larger figure applies when
+a synchronizer's first stage resolves a cycle late. The block's timing views
+no longer carry a ``clk_core`` arc on a sideband port.
+
+4. Not run
 ==========
 
 Signal integrity, electromigration, dynamic drop and antenna rules were not
