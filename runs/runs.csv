@@ -36,3 +36,5 @@ signoff_rebuild,sign-off,50.9,0.0,16.9,0,0,6748.0,42951,11_rebuild_signoff.rst
 eco_rebuild,ECO route,16.5,0.0,17.7,,0,6753.1,42992,11_rebuild_signoff.rst
 signoff_release_base,sign-off,44.0,0.0,17.5,0,0,6671.1,42584,12_release_signoff.rst
 signoff_release_eco,sign-off,21.5,0.0,17.5,0,0,6676.2,42625,12_release_signoff.rst
+clean_rebuild_release_base,sign-off (release bars),44.0,0.0,17.5,0,0,6671.1,42584,13_clean_rebuild.rst
+clean_rebuild_release_eco,sign-off (release bars),21.5,0.0,17.5,0,0,6676.2,42625,13_clean_rebuild.rst
