@@ -6,8 +6,10 @@ Epidote-RTA adapter: release notes, 1.0
 ===========
 
 Release 1.0 delivers the adapter block ``rta`` in two revisions, both signed
-off by the sign-off command in whole runs (run 12) and again under the
-release bars in a clean rebuild (run 13). The contents are listed below.
+off by the sign-off command in whole runs (run 12), and again under the
+release bars in a clean rebuild from a fresh clone (run 13) and in the
+working copy with the specification's lock compared (run 14). The contents
+are listed below.
 
 .. list-table::
    :header-rows: 1

@@ -38,3 +38,5 @@ signoff_release_base,sign-off,44.0,0.0,17.5,0,0,6671.1,42584,12_release_signoff.
 signoff_release_eco,sign-off,21.5,0.0,17.5,0,0,6676.2,42625,12_release_signoff.rst
 clean_rebuild_release_base,sign-off (release bars),44.0,0.0,17.5,0,0,6671.1,42584,13_clean_rebuild.rst
 clean_rebuild_release_eco,sign-off (release bars),21.5,0.0,17.5,0,0,6676.2,42625,13_clean_rebuild.rst
+release_bars_base,sign-off (release bars),44.0,0.0,17.5,0,0,6671.1,42584,14_release_bars.rst
+release_bars_eco,sign-off (release bars),21.5,0.0,17.5,0,0,6676.2,42625,14_release_bars.rst

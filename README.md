@@ -35,17 +35,20 @@ sign-off runs has changed since; the later commits change documents, run
 records and pictures only. Run 13 rebuilt both layouts from a fresh clone of
 commit a4b3b1b.
 
-Both revisions are signed off: the whole sign-off command gives SIGNOFF PASS
-on the base and on the ECO revision in run 12, and the release bars
-(`--release`) pass on both in the clean rebuild of run 13, which also rebuilt
-every layout from a fresh clone with `make signoff`. The project's own checks
-pass on both layouts.
+Both revisions are signed off. The whole sign-off command gave SIGNOFF PASS
+on the base and on the ECO revision in run 12. Under the release bars
+(`--release`), which compare every figure with the record and allow nothing
+open, both passed again in run 13, a fresh clone's `make signoff` that
+rebuilt every layout to the same figures, and in run 14, in the working
+copy where the specification's lock is compared too. The project's own
+checks pass on both layouts, and `make handoff` builds both hand-off
+packages from a fresh clone.
 
 ## Targets and results
 
 The figures below come from run 12 (`runs/12_release_signoff.rst`), recorded
-in `runs/signoff.csv`, and run 13 repeated them within the record's tolerance
-(`runs/13_clean_rebuild.rst`). Figures on paths through the SRAMs, and power
+in `runs/signoff.csv`, and runs 13 and 14 repeated them exactly
+(`runs/13_clean_rebuild.rst`, `runs/14_release_bars.rst`). Figures on paths through the SRAMs, and power
 and drop, rest on the macros' typical-only views and are estimates.
 
 | Target | Limit | Base, run 12 | ECO, run 12 |
