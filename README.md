@@ -28,7 +28,7 @@ protocol model checks (`doc/protocol_models.rst`) and the release notes
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its figures come from run 12, whose layouts were built by `make` at commit
+Release 1.0 is commit 5761434, tagged `v1.0`. Its figures come from run 12, whose layouts were built by `make` at commit
 52ab518 and signed off at commit 25a8a3c. No input of the flow or of the
 sign-off runs has changed since; the later commits change documents, run
 records and pictures only. Run 13 rebuilt both layouts from a fresh clone of
