@@ -12,6 +12,13 @@ set core_period   941.18
 set cfg_period    1882.36
 set sb_period     5000.0
 
+# The 1.2 GHz grade (level rta_1200) runs the same constraints with its own
+# periods. Its flow and sign-off modes set SPEED_GRADE to 1200.
+if {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) eq "1200"} {
+  set core_period 833.33
+  set cfg_period  1666.66
+}
+
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # clk_cfg is clk_core divided by two above the block, with its rising edges on

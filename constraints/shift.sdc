@@ -11,6 +11,12 @@
 set shift_period 10000.0
 set core_period  941.18
 
+# clk_core's period in the 1.2 GHz grade (level rta_1200), for the crossing
+# bound below
+if {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) eq "1200"} {
+  set core_period 833.33
+}
+
 # The tester drives every clock port at the shift rate.
 create_clock -name clk_core -period $shift_period [get_ports clk_core]
 create_clock -name clk_cfg  -period $shift_period [get_ports clk_cfg]

@@ -14,10 +14,16 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../tools/tools.mk
 # Inputs by stage
 # ==============================================================================
 
-RTL_FILES      := $(sort $(wildcard rtl/*.sv))
-LAYOUT_COMMON  := flow/settings.tcl flow/common.tcl constraints/func.sdc constraints/flow.sdc tools/tools.mk
+# A speed grade other than release 1.0's runs these rules again with its own
+# folders, sources and settings file (flow/grade.mk).
+RTL_DIR        := rtl
+RTL_FILES      := $(sort $(wildcard $(RTL_DIR)/*.sv))
+GRADE_SETTINGS :=
+LAYOUT_COMMON  := flow/settings.tcl flow/common.tcl constraints/func.sdc constraints/flow.sdc tools/tools.mk \
+                  $(GRADE_SETTINGS)
 
-inputs_synth        := $(RTL_FILES) constraints/func.sdc flow/settings.tcl tools/synth.tcl tools/tools.mk
+inputs_synth        := $(RTL_FILES) constraints/func.sdc flow/settings.tcl tools/synth.tcl tools/tools.mk \
+                       $(GRADE_SETTINGS)
 inputs_2_floorplan  := $(FLOW_DIR)/1_synth.v           flow/2_floorplan.tcl    $(LAYOUT_COMMON)
 inputs_3_pdn        := $(FLOW_DIR)/2_floorplan.odb     flow/3_pdn.tcl          $(LAYOUT_COMMON)
 inputs_4_scan_swap  := $(FLOW_DIR)/3_pdn.odb           flow/4_scan_swap.tcl    $(LAYOUT_COMMON)
@@ -75,7 +81,7 @@ gds:          $(FLOW_DIR)/rta.gds
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.inputs
 	@mkdir -p $(SYNTH_DIR)
-	$(call synthesize,$@,$(SYNTH_DIR),$(SYNTH_THREADS))
+	$(call synthesize,$@,$(SYNTH_DIR),$(SYNTH_THREADS),$(RTL_DIR))
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
 	$(call run_layout,flow/$*.tcl,$(FLOW_DIR)/$*.log,$(LAYOUT_THREADS))

@@ -7,7 +7,15 @@
 # ==============================================================================
 
 set design        rta
-set build_dir     build/flow
+
+# Speed grade: 1062 for release 1.0 (levels rta and rta_eco), 1200 for the
+# 1.2 GHz grade (level rta_1200), whose differences are in settings_1200.tcl
+if {[info exists ::env(SPEED_GRADE)]} {
+  set speed_grade $::env(SPEED_GRADE)
+} else {
+  set speed_grade 1062
+}
+set build_dir     [dict get {1062 build/flow 1200 build/rta_1200/flow} $speed_grade]
 
 if {[info exists ::env(FLOW_HOME)]} {
   set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -224,3 +232,11 @@ set drt_hold_margin   8.0
 # every flavour, so that each row gap gets the implant of the cells beside it
 set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ==============================================================================
+# Speed grade
+# ==============================================================================
+
+if {$speed_grade eq "1200"} {
+  source flow/settings_1200.tcl
+}
