@@ -11,6 +11,7 @@ include model/model.mk
 include tb/bench.mk
 include tests/checks.mk
 include eco/eco.mk
+include flow/grade.mk
 include flow/handoff.mk
 
 SIGNOFF_CONFIG     := signoff/rta.toml
