@@ -2,7 +2,7 @@
 # rta.toml : sign-off configuration of the base revision
 # ==============================================================================
 
-include = ["signoff/rta.limits.toml", "signoff/rta_common.toml"]
+include = ["signoff/rta.limits.toml", "signoff/rta_common.toml", "signoff/rta_modes.toml"]
 design  = "design.json"
 
 # ------------------------------------------------------------------------------

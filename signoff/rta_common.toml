@@ -1,22 +1,10 @@
 # ==============================================================================
-# rta_common.toml : sign-off settings shared by both revisions
+# rta_common.toml : sign-off settings shared by every level
 # ==============================================================================
 
 # clk_cfg is clk_core divided by two above the block, its rising edges on
 # clk_core's, so paths between the two are timed as synchronous paths.
 related_clocks = [["clk_cfg", "clk_core"]]
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc", "constraints/func_case.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Macros with the project's own behavioural models

@@ -2,7 +2,7 @@
 # rta_eco.toml : sign-off configuration of the ECO revision
 # ==============================================================================
 
-include = ["signoff/rta_eco.limits.toml", "signoff/rta_common.toml"]
+include = ["signoff/rta_eco.limits.toml", "signoff/rta_common.toml", "signoff/rta_modes.toml"]
 design  = "build/eco/src/design.json"
 
 # ------------------------------------------------------------------------------
