@@ -54,7 +54,7 @@ set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 file mkdir $report_dir
-synthesize -stages $report_dir/stages
+synthesize -effort $synth_effort -stages $report_dir/stages
 
 # ==============================================================================
 # Results
