@@ -56,6 +56,7 @@ proc cell_libs {corner flavours} {
 
 set synth_corner   SS
 set synth_flavours {LVT RVT}
+set synth_effort   medium
 
 # DFFHQx4 has no scan twin, and scan flops and latches come only from the scan
 # swap. The small xp cells are barred as in the kit's own flow, for routing.

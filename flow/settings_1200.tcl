@@ -6,6 +6,16 @@
 # named here is as released.
 
 # ==============================================================================
+# Synthesis
+# ==============================================================================
+
+# SLVT lets synthesis meet 833 ps on the CRC and grant paths without the larger
+# logic it builds from LVT and RVT alone, which took the netlist to 47.7% of
+# the release core. The longer search of the higher effort saves a little more.
+set synth_flavours {LVT RVT SLVT}
+set synth_effort   high
+
+# ==============================================================================
 # Clock tree
 # ==============================================================================
 
