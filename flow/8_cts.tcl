@@ -37,9 +37,17 @@ proc output_net {inst} {
 # AND with scan_en ahead of each scan_out buffer holds the port low while
 # scan_en is low, as the RTL and the testbench's model have it. The scan_en
 # tree holds inverter pairs from repair, so the AND takes the net on the SE
-# pin of the chain's last flop, which has scan_en's own polarity.
+# pin of the chain's last flop, which has scan_en's own polarity. The buffer
+# at the port is the stitch's own, or one that placement's repair put in its
+# place.
 for {set index 0} {$index < 12} {incr index} {
-  set buffer [$block findInst scan_out_buffer_$index]
+  set buffer "NULL"
+  foreach pin [[[$block findBTerm "scan_out\[$index\]"] getNet] getITerms] {
+    if {[$pin isOutputSignal]} { set buffer [$pin getInst] }
+  }
+  if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    error "scan_out\[$index\] is not driven by a buffer"
+  }
   set tail [[$buffer findITerm A] getNet]
   set net $tail
   set last "NULL"
