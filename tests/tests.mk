@@ -63,3 +63,44 @@ check-layout-fault.$(1):
 endef
 
 $(foreach fault,$(LAYOUT_FAULTS),$(eval $(call layout_fault,$(fault))))
+
+# ------------------------------------------------------------------------------
+# Release 1.0's results, rebuilt
+# ------------------------------------------------------------------------------
+
+# Later levels share release 1.0's scripts and constraints, which must still
+# build it exactly. Each listed result is held to its sha256 from the release
+# build; a result that is missing, or not in the list, fails.
+RELEASE_DIGESTS := tests/cases/release_1.0.sha256
+RELEASE_FILES   ?= $(shell sed -n 's/^[0-9a-f]\{64\}  //p' $(RELEASE_DIGESTS))
+
+# $(1) result as released, $(2) file that is checked in its place
+define release_digest_check
+expected=$$(sed -n 's#^\([0-9a-f]\{64\}\)  $(1)$$#\1#p' $(RELEASE_DIGESTS)); \
+if [ -z "$$expected" ]; then \
+  echo "FAIL  $(1) has no release digest"; status=1; \
+elif [ ! -f $(2) ]; then \
+  echo "FAIL  $(1) is missing"; status=1; \
+elif [ "$$(sha256sum < $(2) | cut -c 1-64)" != "$$expected" ]; then \
+  echo "FAIL  $(1) differs from release 1.0"; status=1; \
+else \
+  echo "PASS  $(1) as released"; \
+fi
+endef
+
+.PHONY: release-check release-check-fault
+
+release-check:
+	@status=0; \
+	$(foreach file,$(RELEASE_FILES),$(call release_digest_check,$(file),$(file));) \
+	test $$status = 0
+
+# One line of a copy of the synthesized netlist changes, and the check must
+# reject the copy.
+release-check-fault:
+	@mkdir -p $(CHECK_DIR)/faults
+	@sed '0,/^  wire /s//  wire planted_fault;\n  wire /' build/flow/1_synth.v > $(CHECK_DIR)/faults/1_synth.v
+	@status=0; \
+	$(call release_digest_check,build/flow/1_synth.v,$(CHECK_DIR)/faults/1_synth.v); \
+	if [ $$status = 1 ]; then echo "fault changed_netlist: rejected"; \
+	else echo "fault changed_netlist: not rejected"; exit 1; fi
