@@ -14,33 +14,38 @@ include eco/eco.mk
 include flow/grade.mk
 include flow/handoff.mk
 
-SIGNOFF_CONFIG     := signoff/rta.toml
-ECO_SIGNOFF_CONFIG := signoff/rta_eco.toml
-SIGNOFF_CORES      := 7
+SIGNOFF_CONFIG       := signoff/rta.toml
+ECO_SIGNOFF_CONFIG   := signoff/rta_eco.toml
+GRADE_SIGNOFF_CONFIG := signoff/rta_1200.toml
+SIGNOFF_CORES        := 5
 
-.PHONY: all ci signoff signoff-quick signoff-quick-eco signoff-early
+.PHONY: all ci signoff signoff-quick signoff-quick-eco signoff-quick-grade signoff-early release-check-placed
 
 # ------------------------------------------------------------------------------
 # Everything from the committed files: layout to GDS, then the sign-off run
 # ------------------------------------------------------------------------------
 
-all: finish gds views eco
+all: finish gds views eco grade
 
 # The project's own checks run first, so that a failing sign-off run still
-# leaves their results. The two revisions' runs go side by side, each on
-# seven cores, and each writes its own log. SIGNOFF_FLAGS can add --release.
+# leaves their results. The three levels' runs go side by side, each on five
+# cores, and each writes its own log. SIGNOFF_FLAGS can add --release.
 SIGNOFF_FLAGS ?=
 
-signoff: finish gds eco
-	$(MAKE) scan-shift scan-shift-fault four-state four-state-fault check-layout
+signoff: finish gds eco grade
+	$(MAKE) scan-shift scan-shift-fault four-state four-state-fault check-layout release-check
 	$(MAKE) eco-checks eco-equiv
+	$(MAKE) grade-checks grade-equiv
 	@mkdir -p build/signoff
 	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/full \
 	  > build/signoff/full.log 2>&1 & base=$$!; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/eco \
 	  > build/signoff/eco.log 2>&1 & eco=$$!; \
-	status=0; wait $$base || status=1; wait $$eco || status=1; \
-	grep -E '^(PASS|FAIL|N/A|OPEN)|^figures:|^SIGNOFF' build/signoff/full.log build/signoff/eco.log; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/grade \
+	  > build/signoff/grade.log 2>&1 & grade=$$!; \
+	status=0; wait $$base || status=1; wait $$eco || status=1; wait $$grade || status=1; \
+	grep -E '^(PASS|FAIL|N/A|OPEN)|^figures:|^SIGNOFF' build/signoff/full.log build/signoff/eco.log \
+	  build/signoff/grade.log; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -57,8 +62,18 @@ signoff-quick:
 signoff-quick-eco: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff/eco_quick
 
+# The 1.2 GHz grade's lock and design description. Its testbench runs are
+# those of the ECO revision at the grade's period, and run in make signoff.
+signoff-quick-grade: grade-source
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design -j 4 --out build/signoff/grade_quick
+
 # Constraints and taps of the placed design in every mode and corner.
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/7_place.def -j 4 --out build/signoff/early
 
-ci: signoff-quick signoff-quick-eco place check-layout check-layout-fault equiv signoff-early
+# Release 1.0's synthesized netlist and placement, as released
+release-check-placed: place
+	$(MAKE) release-check release-check-fault RELEASE_FILES="build/flow/1_synth.v build/flow/7_place.def"
+
+ci: signoff-quick signoff-quick-eco signoff-quick-grade place check-layout check-layout-fault \
+    release-check-placed equiv signoff-early

@@ -2,10 +2,11 @@
 # handoff.mk : hand-off package of each revision
 # ==============================================================================
 
-# Included from the project's root after flow/flow.mk and eco/eco.mk.
+# Included from the project's root after flow/flow.mk, eco/eco.mk and
+# flow/grade.mk.
 
 HANDOFF_DIR       := build/handoff
-HANDOFF_REVISIONS := rta rta_eco
+HANDOFF_REVISIONS := rta rta_eco rta_1200
 HANDOFF_MODES     := func shift
 
 HANDOFF_VIEWS     := rta.lef rta.v rta.spef rta.sdc rta_shift.sdc pin_order.csv \
@@ -29,14 +30,25 @@ handoff_sources_rta_eco  := $(ECO_SRC)
 handoff_signoff_rta_eco  := build/signoff/eco
 handoff_config_rta_eco   := signoff/rta_eco.toml
 
-$(foreach revision,$(HANDOFF_REVISIONS), \
+handoff_database_rta_1200 := $(GRADE_FLOW)/11_finish.odb
+handoff_gds_rta_1200      := $(GRADE_FLOW)/rta.gds
+handoff_views_rta_1200    := $(GRADE_FLOW)/views
+handoff_sources_rta_1200  := $(GRADE_SRC)
+handoff_signoff_rta_1200  := build/signoff/grade
+handoff_config_rta_1200   := signoff/rta_1200.toml
+
+$(foreach revision,rta rta_eco, \
   $(eval handoff-$(revision): $(handoff_database_$(revision)) $(handoff_gds_$(revision)) \
                               $(addprefix $(handoff_views_$(revision))/,$(HANDOFF_VIEWS))))
 
-# The ECO's pin table must equal the base's.
-handoff_base_pins_rta_eco := $(VIEWS_DIR)/pin_order.csv
+# The ECO's and the grade's pin tables must equal the base's.
+handoff_base_pins_rta_eco  := $(VIEWS_DIR)/pin_order.csv
+handoff_base_pins_rta_1200 := $(VIEWS_DIR)/pin_order.csv
 
 handoff-rta_eco: $(ECO_SRC)/design.json $(handoff_base_pins_rta_eco)
+
+# The grade's layout and views are made by its own run of the flow's rules.
+handoff-rta_1200: grade $(handoff_base_pins_rta_1200)
 
 # ==============================================================================
 # Sign-off reports
