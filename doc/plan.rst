@@ -89,9 +89,10 @@ size in synthesized cells before scan and repair, at four staging entries.
      - 3,500
    * - ``u_reset_core``, ``u_reset_cfg``, ``u_reset_sb``
      - ``rta_reset``
-     - pin register and two distribution stages
+     - pin register and distribution stages, 31 for ``clk_core`` and two
+       for the others
      - none
-     - 3 each
+     - 32, 3 and 3
 
 The sum is about 35,000 cells. Inverters for the QN-only flip-flops, scan, clock
 gates, and hold and repair buffers are expected to bring this to 45,000 to
@@ -228,9 +229,10 @@ stages, the staging entries and the replay read path, and their SE pin is on
 ----------
 
 ``rst_core_n``, ``rst_cfg_n`` and ``rst_sb_n`` are active low and synchronous
-to their clocks. Each is registered at its pin and passed through two more
-stages (``u_reset_core``, ``u_reset_cfg``, ``u_reset_sb``). A domain is in
-reset from the third rising edge after the pin is sampled low. A domain in
+to their clocks. Each is registered at its pin and passed through more
+stages (``u_reset_core``, ``u_reset_cfg``, ``u_reset_sb``). The ``clk_cfg``
+and ``clk_sb`` domains are in reset from the third rising edge after the pin
+is sampled low, and the core domain from the 32nd (Section 14, item 12). A domain in
 reset accepts no transfer on any port whose logic lies behind it, whether that
 logic is in the domain itself or is fed by it. A sideband FIFO is reset as one
 unit. The core side holds a reset request through ``rta_sync`` until the
@@ -581,8 +583,8 @@ The counts are those of the layout of the frozen RTL, traced by the scan
 shift check (``make scan-shift``). Each ``scan_out`` passes through an AND
 gate with its chain's scan enable, added in the layout, so that the port is
 low in functional mode as in the RTL. Each staging entry adds 512 flip-flops over the
-two transmitters, about 51 per ``clk_core`` chain. At 100 MHz a chain of 750
-shifts in 7.5 us.
+two transmitters, about 51 per ``clk_core`` chain. At 100 MHz a chain of 822
+flip-flops shifts in 8.22 us.
 
 The flow's constraints leave ``scan_en`` free, so that shift paths through
 gated registers get hold repair. The sign-off modes hold it by case analysis,
@@ -895,3 +897,148 @@ Mutants caught, control        18 of 20            14 of 20
 The rate is measured with traffic in one direction. With traffic both ways it
 was seen to vary around 8.53 in a scratch run that is not part of the
 testbench. The reserve is tested at six staging entries only.
+
+16. The 1.2 GHz grade
+=====================
+
+16.1 Scope
+----------
+
+The level ``rta_1200`` is a faster speed grade of the adapter for the same
+chiplet slot. It has the ECO revision's function, ``CTRL.RESERVE`` included,
+and runs ``clk_core`` at 1.2 GHz, which carries 1.2 x 256 = 307.2 Gb/s each
+way. ``clk_cfg`` is ``clk_core`` divided by two (600 MHz) and ``clk_sb`` stays
+at 200 MHz. Everything else is that of release 1.0: the outline of
+Section 7.1, the pin sides and link pin order, the twelve macros and their
+places, the layers, the power grid and bump map, the 3% drop limit, the 25%
+SLVT ceiling, the port budgets, the uncertainties, scan, and every latency in
+cycles. The grade is built from synthesis, and its limits are the
+specification's for ``rta_1200``.
+
+The clocks of the grade are listed below.
+
+============  ==========  ==========  ===========  ===========
+Clock         Frequency   Period      Setup        Hold
+                                      uncertainty  uncertainty
+============  ==========  ==========  ===========  ===========
+``clk_core``  1.2 GHz     833.33 ps   30 ps        8 ps
+``clk_cfg``   600 MHz     1666.66 ps  50 ps        8 ps
+``clk_sb``    200 MHz     5000 ps     150 ps       8 ps
+============  ==========  ==========  ===========  ===========
+
+The sideband reset handshake of the Interface specification, Section 6.2,
+must fit its round trip of four ``clk_sb`` periods, three ``clk_core`` cycles
+and two crossings, each bounded to one ``clk_core`` period, into 31
+``clk_core`` cycles. At 1.2 GHz these are 25.8 ns, so the grade needs a
+``clk_sb`` period of 5.4 ns or less, and 200 MHz leaves 1.7 ns.
+
+16.2 Sources and build
+----------------------
+
+Release 1.0 must still build exactly as released, so the grade changes none of
+its sources. Its RTL is the ECO revision's patched copy of the base RTL
+(Section 12), with any patch of the grade's own in ``grade/`` applied on top.
+None was needed. The constraints and flow settings are those of release 1.0.
+The variable ``SPEED_GRADE``, set to 1200 by the grade's make rules and by its
+sign-off modes, selects the grade's periods in the constraints and reads
+``flow/settings_1200.tcl`` after the flow settings. Without it every value is
+release 1.0's. ``make release-check`` holds a rebuild of release 1.0's
+netlists and layouts to their digests from the release build, and the rebuild
+after these changes matched them (run 15).
+
+16.3 Cycle budgets at 833.33 ps
+-------------------------------
+
+The budgets start from run 12's routed layouts, read at SS by
+``flow/path_classes.tcl`` with the sign-off constraints: 5% OCV, the macros'
+own 10% derate, and 30 ps of setup uncertainty on ``clk_core`` and 50 ps on
+``clk_cfg``.
+Each path keeps its delay at the faster clock, so its slack falls by the
+change of period, 941.18 - 833.33 = 107.85 ps. The worst path of each class
+and its slack in run 12 and at 833.33 ps are listed below.
+
+==============================  ===============================================  ========  ===========
+Class                           Worst path in run 12                             Run 12    At 833.33
+==============================  ===============================================  ========  ===========
+Transmit credit loop, optical   ``u_arbiter.spent_next`` through the reserve      +21.5 ps  -86.3 ps
+side, with the reserve compare  compare to ``u_output.select_entry`` (ECO)
+Transmit credit loop, host      ``u_arbiter.header_seq`` to the CRC share         +182.0    +74.2
+side
+Replay macro read               ``u_replay_hi`` read data to the CRC share        +44.0     -63.8
+Buffer macro read               receive buffer read data to a staging entry       +557.2    +449.4
+Grant to the beat mux           ``u_output.select_entry`` to the CRC share        +72.0     -35.8
+Credit-limit stages             ``u_limit_h2o.out`` to the CRC share              +117.9    +10.1
+Link inputs                     ``opt_rx_data`` to its port register              +228.2    +120.4
+Link outputs                    ``opt_tx_data`` port register to its pin          +139.9    +32.1
+AXI4-Lite on ``clk_cfg``        ``axil_wvalid`` to ``u_regs.w_data``              +551.3    +335.6
+==============================  ===============================================  ========  ===========
+
+``clk_cfg`` halves with ``clk_core``, so the AXI4-Lite paths lose twice the
+change, 215.7 ps. The port paths keep their outside delays of 330 ps and
+940 ps, which the grade does not change.
+
+Three classes miss at the new clock, all in the transmitters.
+
+1. The loop of run 12 starts at a scan flip-flop of the RVT flavour driving
+   four loads, whose output takes 162.6 ps with a slew of 177 ps, and runs
+   through 13 cells. Five of them (243.5 ps) are the ECO's own gates, which
+   were placed by hand beside a frozen netlist. Its budget for clock to
+   output and logic is the period, less the uncertainty (30 ps), the capture
+   flip-flop's setup (36.4 ps) and the capture clock's lead of 38.8 ps on the
+   launch clock, plus 15.6 ps of reconvergence credit. That is 851.6 ps at
+   941.18 ps and 743.7 ps at 833.33 ps, against the 830.1 ps that run 12's
+   loop takes. The grade synthesizes the reserve compare with the rest of the
+   arbiter from the RTL, so the compare is timed and sized with the loop, and
+   LVT or SLVT cells take the launch register's load.
+2. The replay macro read gives 239.8 ps from clock to output (218 ps on the
+   typical view, derated by 10%) and reaches the CRC share through 13 cells
+   (577.1 ps), mostly the XOR tree. The macro's clock pin is fed through its
+   clock gate and a BUFx12f and arrives 46.8 ps after the capture
+   register's, which the path pays. With the uncertainty, 15.6 ps of
+   reconvergence credit and the capture flip-flop's setup of 19.0 ps, the
+   budget for clock to output and logic is 861.0 ps at 941.18 ps and
+   753.2 ps at 833.33 ps, against 816.9 ps in run 12. The tree stays as
+   built, so the logic must give up 64 ps.
+3. The grant to the beat mux reaches the same CRC share from the select
+   registers through 14 cells, two of them full adders of the XOR tree.
+
+Each is a matter of cell choice and logic structure at a given depth, and no
+class needs another cycle or a different floorplan.
+
+Two budgets of release 1.0 scale with the period. The port registers must lie
+within 5% of the period of their mean clock arrival, 41.7 ps on ``clk_core``
+and 83.3 ps on ``clk_cfg`` (250 ps on ``clk_sb``, unchanged). A receive buffer
+read that lands in a staging entry has 833.33 - 1.1 x 218 - 30 = 563.5 ps for
+the wire from the macro and the register's setup (estimate), against 671 ps
+at 941.18 ps. The grade is therefore
+synthesized at the new clock with SLVT allowed, so that synthesis builds the
+CRC share and the loop for 833.33 ps, and placement repair finishes the rest.
+The loop keeps one cycle, and no path gets a new stage.
+
+16.4 Threshold voltages
+-----------------------
+
+Run 12's base used SLVT for 7.3% of its cells, all from repair. The grade
+lets synthesis choose SLVT as well, for the three classes above, and leaves
+the rest of the netlist in LVT and RVT. Its share is expected near 15% after
+routing, inside the 25% ceiling, and the flow stops at any stage whose share
+exceeds it. Synthesis maps most flip-flops to RVT, as in release 1.0, and
+repair may swap any of them, the loop's launch registers among them, to LVT
+or SLVT. The clock buffers stay LVT.
+
+16.5 Power and drop
+-------------------
+
+Run 12 drew 122.7 mW on the workload at TT, of which 89.5 mW is in the
+macros. The specification's limits add 2.0 and 3.5 mW per macro on top of the
+macros' Liberty power (30 mW in all), and for the grade 2.26 and 3.95 mW
+(33.9 mW), scaled by 1.2 / 1.0625. The switching power of the cells and of
+the macros' Liberty views scales with the clock, so the grade is expected to
+draw about
+
+  (122.7 - 30.0) x 1.2 / 1.0625 + 33.9 = 138.6 mW
+
+with more for the added cells and SLVT leakage (estimate). The static drop
+scales with the current, which puts run 12's 2.03% on ``VDD`` and 1.91% on
+``VSS`` at about 2.29% and 2.16% (estimate), under the 3% limit with the
+same grid and bumps.
