@@ -505,7 +505,100 @@ direction rested on the first request leaving late enough, which holds for
 the testbench's channel. The specification now states the link manager's
 duty for that direction (Section 4.6).
 
-5. Checked without a fault
+5. Review of the 1.2 GHz grade
+==============================
+
+The plan of the grade ``rta_1200`` (Plan, Section 16) and its sentences in
+the Interface specification, Sections 2.1 and 6.2, were reviewed against the
+requirements, the plan and the specification alone, at ``clk_core``
+833.33 ps, ``clk_cfg`` 1666.66 ps and ``clk_sb`` 5 ns, without reading the
+RTL, scripts or run records. The grade changes no architecture: no stage, no
+restructured loop and no new floorplan. The review found no serious case and
+the seven minor cases below. None changes what a port does at 200 MHz on
+``clk_sb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+     - Status
+   * - G1
+     - The plan gave every reset a pin register and two stages, so the
+       core domain would be in reset from e3, and a sideband message taken
+       15 ns after the request rose would reach logic 13.3 ns into its
+       reset. The specification and the RTL have 31 stages (e32).
+     - minor
+     - Plan, Section 4.2 and the unit table, corrected to 31 stages for
+       ``clk_core``.
+     - ``test=reset_core`` (M1) at both grades
+     - specified
+   * - G2
+     - The handshake's round trip counted clock edges but not the two
+       crossings of request and answer, each bounded to one ``clk_core``
+       period. With them the longest ``clk_sb`` period is 6.1 ns in release
+       1.0 (6.5 stated) and 5.4 ns in the grade (5.8 stated), and the margin
+       at 200 MHz 4.5 and 1.7 ns.
+     - minor
+     - Specification, Section 6.2, the plan's Section 16.1 and the
+       integration notes restated with the crossings.
+     - none: the testbench runs ``clk_sb`` at 200 MHz only
+     - specified
+   * - G3
+     - The plan said the grade's flip-flops stay LVT as in release 1.0,
+       while run 12's loop starts at an RVT flip-flop.
+     - minor
+     - Plan, Section 16.4: synthesis maps most flip-flops to RVT and repair
+       may swap them.
+     - the flow's flavour count at each stage
+     - specified
+   * - G4
+     - The budget table was said to be read with 30 ps of uncertainty,
+       which would leave the ``clk_cfg`` row 20 ps optimistic.
+     - minor
+     - The table was read with the sign-off constraints, 50 ps on
+       ``clk_cfg``; Section 16.3 now says so.
+     - ``flow/path_classes.tcl`` on run 12
+     - specified
+   * - G5
+     - The replay read's budget left out the capture setup and the
+       reconvergence credit, so its terms did not give run 12's slack.
+     - minor
+     - Section 16.3 lists them (19.0 and 15.6 ps); the logic must give up
+       64 ps, as stated.
+     - ``flow/path_classes.tcl`` on run 12
+     - specified
+   * - G6
+     - The plan's shift time was for a chain of 750, while the chains hold
+       821 to 827 flip-flops.
+     - minor
+     - Section 10 corrected to 822 flip-flops and 8.22 us.
+     - ``make scan-shift``
+     - specified
+   * - G7
+     - The grade's port register skew limit and staging read budget were
+       not given.
+     - minor
+     - Section 16.3 gives 41.7 and 83.3 ps, and 563.5 ps.
+     - sign-off's clocks check; ``flow/path_classes.tcl``
+     - specified
+
+The review worked through and found consistent at the grade: the budget
+table and the loop's budget of 743.7 ps, the port budgets, 307.2 Gb/s at
+8 cycles per flit, the credit loop of 128 cycles, the 6-cycle credit return,
+the reserve rate of 128 / 15 cycles, the register port's window around a
+core reset, the pointer crossings, the power and drop estimates, and the
+32-cycle request hold against the round trip. It noted for the integration
+notes that the far end's 112 cycles of the credit loop are 93.3 ns at 1.2 GHz
+against 105.4 ns in release 1.0. It left out the synchronous paths between
+``clk_cfg`` and ``clk_core``, the macro write paths and the clock-gating
+checks, which the plan gives no figures for, and synchronizer MTBF.
+
+6. Checked without a fault
 ==========================
 
 The link, AXI4-Lite and sideband port budgets, the one-cycle credit loop (about

@@ -100,8 +100,8 @@ The core domain enters reset 32 edges after its pin so that both sideband
 sides and the AXI4-Lite port have closed, and every transfer that they took
 has been read or performed, before its logic is reset. No port takes a
 transfer while the logic behind it is in reset. The sideband handshake that
-makes this so assumes a ``clk_sb`` period of at most 6.5 ns (Interface
-specification, Section 6.2). A slower or stopped ``clk_sb`` never delays a
+makes this so assumes a ``clk_sb`` period of at most 6.1 ns, and 5.4 ns in
+the 1.2 GHz grade (Interface specification, Section 6.2). A slower or stopped ``clk_sb`` never delays a
 core reset, but a sideband message could then be taken after the core
 domain's reset has begun.
 

@@ -39,6 +39,11 @@ Port           Dir    Description
 ``rst_sb_n``   in     active low, synchronous to ``clk_sb``
 ============== ====== ==================================================
 
+The 1.2 GHz grade ``rta_1200`` has the ECO revision's ports, registers and
+behaviour, with ``clk_core`` at 1.2 GHz and ``clk_cfg`` at 600 MHz, still
+``clk_core`` divided by two with aligned edges. ``clk_sb`` stays at 200 MHz.
+Every latency and rate in cycles is the same in both grades.
+
 2.2 Link ports
 --------------
 
@@ -777,8 +782,10 @@ sees the request at the second rising edge of ``clk_sb`` after it rises, or at
 the third when the synchronizer's first stage resolves late. That edge is the
 last at which ``sb_*_in_ready`` is high, and a message can be taken at it. The
 answer rises at the next ``clk_sb`` edge and is seen by the core side at the
-second or third ``clk_core`` edge after that. The round trip takes at most four
-``clk_sb`` periods and three ``clk_core`` cycles (22.8 ns), so both sideband
+second or third ``clk_core`` edge after that. The request and the answer each
+cross between the clocks within one ``clk_core`` period, which the
+constraints bound. The round trip therefore takes at most four ``clk_sb``
+periods, three ``clk_core`` cycles and two crossings (24.7 ns), so both sideband
 sides have closed their inbound ports, and the core side sees their answers,
 before the core domain enters reset. A message taken at the last edge is read
 by the core side within four ``clk_core`` cycles (3.8 ns), before the answer,
@@ -809,8 +816,12 @@ reset alone the core side is in reset while the answer is seen, which every
 ``clk_sb`` cycle of reset makes at least five ``clk_core`` cycles long.
 
 The timing assumes ``clk_core`` at 1.0625 GHz and a ``clk_sb`` period of
-6.5 ns or less, so that four ``clk_sb`` periods and three ``clk_core`` cycles
-fit in 31 ``clk_core`` cycles. At 200 MHz the margin is 6.4 ns. The core domain
+6.1 ns or less, so that four ``clk_sb`` periods, three ``clk_core`` cycles and
+the two crossings fit in 31 ``clk_core`` cycles. At 200 MHz the margin is
+4.5 ns. In the 1.2 GHz grade the 31 cycles last 25.8 ns, the round trip at
+200 MHz 24.2 ns and the request's 32 cycles out of reset 26.7 ns, so the
+grade needs a ``clk_sb`` period of 5.4 ns or less and has 1.7 ns of margin at
+200 MHz. The core domain
 enters reset at e32 whether or not the answer has come, so a slow or stopped
 ``clk_sb`` never delays a core reset. With ``clk_sb`` slower than assumed, or
 stopped, the sideband ports still close at the same ``clk_sb`` edges, so they

@@ -106,7 +106,7 @@ Open, each with its reason:
   assertion for the first; this rests on reasoning, not a proof.
 - The reserve rate is measured with traffic in one direction only, and the
   reserve is tested at six staging entries only.
-- No test runs `clk_sb` slower than the 6.5 ns that the sideband reset
+- No test runs `clk_sb` slower than the 6.1 ns that the sideband reset
   handshake assumes, other than stopping it.
 - Not analysed (Integration notes, Section 9): signal integrity on the
   parallel 256-bit buses, electromigration (the kit has no current limits),
