@@ -955,23 +955,52 @@ own 10% derate, and 30 ps of setup uncertainty on ``clk_core`` and 50 ps on
 ``clk_cfg``.
 Each path keeps its delay at the faster clock, so its slack falls by the
 change of period, 941.18 - 833.33 = 107.85 ps. The worst path of each class
-and its slack in run 12 and at 833.33 ps are listed below.
+and its slack in run 12 and at 833.33 ps, in ps, are listed below.
 
-==============================  ===============================================  ========  ===========
-Class                           Worst path in run 12                             Run 12    At 833.33
-==============================  ===============================================  ========  ===========
-Transmit credit loop, optical   ``u_arbiter.spent_next`` through the reserve      +21.5 ps  -86.3 ps
-side, with the reserve compare  compare to ``u_output.select_entry`` (ECO)
-Transmit credit loop, host      ``u_arbiter.header_seq`` to the CRC share         +182.0    +74.2
-side
-Replay macro read               ``u_replay_hi`` read data to the CRC share        +44.0     -63.8
-Buffer macro read               receive buffer read data to a staging entry       +557.2    +449.4
-Grant to the beat mux           ``u_output.select_entry`` to the CRC share        +72.0     -35.8
-Credit-limit stages             ``u_limit_h2o.out`` to the CRC share              +117.9    +10.1
-Link inputs                     ``opt_rx_data`` to its port register              +228.2    +120.4
-Link outputs                    ``opt_tx_data`` port register to its pin          +139.9    +32.1
-AXI4-Lite on ``clk_cfg``        ``axil_wvalid`` to ``u_regs.w_data``              +551.3    +335.6
-==============================  ===============================================  ========  ===========
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 12 12
+
+   * - Class
+     - Worst path in run 12
+     - Run 12
+     - At 833.33
+   * - Transmit credit loop, optical side, with the reserve compare
+     - ``u_arbiter.spent_next`` through the reserve compare to ``u_output.select_entry`` (ECO)
+     - +21.5
+     - -86.3
+   * - Transmit credit loop, host side
+     - ``u_arbiter.header_seq`` to the CRC share
+     - +182.0
+     - +74.2
+   * - Replay macro read
+     - ``u_replay_hi`` read data to the CRC share
+     - +44.0
+     - -63.8
+   * - Buffer macro read
+     - receive buffer read data to a staging entry
+     - +557.2
+     - +449.4
+   * - Grant to the beat mux
+     - ``u_output.select_entry`` to the CRC share
+     - +72.0
+     - -35.8
+   * - Credit-limit stages
+     - ``u_limit_h2o.out`` to the CRC share
+     - +117.9
+     - +10.1
+   * - Link inputs
+     - ``opt_rx_data`` to its port register
+     - +228.2
+     - +120.4
+   * - Link outputs
+     - ``opt_tx_data`` port register to its pin
+     - +139.9
+     - +32.1
+   * - AXI4-Lite on ``clk_cfg``
+     - ``axil_wvalid`` to ``u_regs.w_data``
+     - +551.3
+     - +335.6
 
 ``clk_cfg`` halves with ``clk_core``, so the AXI4-Lite paths lose twice the
 change, 215.7 ps. The port paths keep their outside delays of 330 ps and
