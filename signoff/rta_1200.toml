@@ -30,6 +30,40 @@ def   = "build/rta_1200/flow/11_finish.def"
 gds   = "build/rta_1200/flow/rta.gds"
 
 # ------------------------------------------------------------------------------
+# Sideband crossings at a drifting phase
+# ------------------------------------------------------------------------------
+
+# The testbench keeps clk_sb at 5 ns, exactly six clk_core periods at the
+# grade's 0.83333 ns, so every sideband transfer meets clk_core at one phase.
+# These runs repeat the tests that cross between the two clocks at 0.8363 ns,
+# where clk_sb's edges drift across clk_core's as on the chip. The bench takes
+# the first period given, ahead of the one that sign-off appends.
+[[extra_bench]]
+top      = "rta_tb"
+files    = [
+  "build/rta_1200/src/tb/cells/icg_model.sv",
+  "build/rta_1200/src/model/ref_reset_sync.sv",
+  "build/rta_1200/src/model/ref_sb_fifo.sv",
+  "build/rta_1200/src/model/ref_sb_port.sv",
+  "build/rta_1200/src/model/ref_coord.sv",
+  "build/rta_1200/src/model/ref_regs.sv",
+  "build/rta_1200/src/model/rta_ref.sv",
+  "build/rta_1200/src/tb/rta_tb_pkg.sv",
+  "build/rta_1200/src/tb/rta_tb_port_monitor.sv",
+  "build/rta_1200/src/tb/rta_tb_axil_master.sv",
+  "build/rta_1200/src/tb/rta_tb_link_manager.sv",
+  "build/rta_1200/src/tb/rta_tb_channel.sv",
+  "build/rta_1200/src/tb/rta_tb_far_end.sv",
+  "build/rta_1200/src/tb/rta_tb_env.sv",
+  "build/rta_1200/src/tb/rta_tb.sv",
+]
+plusargs = [
+  "+test=sideband +period_ns=0.8363",
+  "+test=reset_core +period_ns=0.8363",
+  "+test=reset_cfg +then=reset_sb +period_ns=0.8363",
+]
+
+# ------------------------------------------------------------------------------
 # Goals of the reserve revision's function
 # ------------------------------------------------------------------------------
 
