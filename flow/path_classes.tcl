@@ -43,6 +43,8 @@ proc cells_of {patterns} {
 set classes [list \
   "credit loop, optical side"   [list -from [cells_of u_tx_opt.u_arbiter.*]] \
   "credit loop, host side"      [list -from [cells_of u_tx_host.u_arbiter.*]] \
+  "reserve compare to grant"    [list -from [cells_of u_tx_opt.u_arbiter.spent*] \
+                                      -to [cells_of u_tx_opt.u_output.select_entry*]] \
   "replay macro read"           [list -from [cells_of {u_tx_*.u_replay_lo.u_macro u_tx_*.u_replay_hi.u_macro}]] \
   "buffer macro read"           [list -from [cells_of u_rxbuf_*.u_bank*.u_macro]] \
   "grant to beat mux"           [list -from [cells_of {u_tx_*.u_output.select_*}]] \
