@@ -19,6 +19,27 @@ rta,setup_slack_ns,0.044047
 rta,synth_cells,30538
 rta,timed_endpoints,37958
 rta,wire_length_um,498019
+rta_1200,bench_credit_return_cycles,6
+rta_1200,bench_cycles_per_flit,8
+rta_1200,bench_nak_after_credit_failure_cycles,13
+rta_1200,bench_nak_after_duplicate_failure_cycles,13
+rta_1200,bench_recovery_after_credit_failure_cycles,118
+rta_1200,bench_recovery_after_duplicate_failure_cycles,118
+rta_1200,bench_reserve_cycles_per_flit,8.533
+rta_1200,bench_sideband_report_edges,3
+rta_1200,cell_area_um2,7042.24
+rta_1200,core_area_um2,24036.5
+rta_1200,die_area_um2,31180.5
+rta_1200,excepted_endpoints,1912
+rta_1200,exceptions,10
+rta_1200,hold_slack_ns,0.016083
+rta_1200,max_delays_ns,0.83333
+rta_1200,period_ns,0.83333
+rta_1200,power_mw,139.668
+rta_1200,setup_slack_ns,0.042822
+rta_1200,synth_cells,30893
+rta_1200,timed_endpoints,37962
+rta_1200,wire_length_um,491003
 rta_eco,bench_credit_return_cycles,6
 rta_eco,bench_cycles_per_flit,8
 rta_eco,bench_nak_after_credit_failure_cycles,13
