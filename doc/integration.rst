@@ -473,3 +473,69 @@ reason, so that the chiplet can cover it at its own level.
      - The macros have typical-only abstract views. Paths through them, and
        power and drop, are estimates (Section 6).
 
+
+10. The 1.2 GHz grade
+=====================
+
+The grade ``rta_1200`` takes the same slot, outline, pins, power grid and bump
+map as release 1.0 and has the ECO revision's function, ``CTRL.RESERVE``
+included. It is a layout of its own, synthesized and placed for 1.2 GHz, so
+its netlist, clock tree and routing differ from the revisions', while its link
+pin order equals the base's. The items that differ for the chiplet are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.0 revisions
+     - ``rta_1200``
+   * - ``clk_core``
+     - 1.0625 GHz, 941.18 ps
+     - 1.2 GHz, 833.33 ps
+   * - ``clk_cfg``, divided by two with aligned rising edges
+     - 531.25 MHz, 1882.36 ps
+     - 600 MHz, 1666.66 ps
+   * - ``clk_sb``
+     - 200 MHz, 6.1 ns at most
+     - 200 MHz, 5.4 ns at most
+   * - port registers from their mean arrival
+     - 47 ps ``clk_core``, 94 ps ``clk_cfg``
+     - 41 ps ``clk_core``, 83 ps ``clk_cfg``
+   * - link beats, left to the block after 330 ps outside and uncertainty
+     - 581 ps
+     - 473 ps
+   * - AXI4-Lite, left to the block after 940 ps outside and uncertainty
+     - 892 ps
+     - 677 ps
+   * - far end's 112 cycles of the credit loop
+     - 105.4 ns
+     - 93.3 ns
+   * - power on the workload, TT (estimate)
+     - 122.7 mW (run 12)
+     - 139.7 mW (run 17)
+   * - static drop in the block, ``VDD`` and ``VSS`` (estimate)
+     - 2.03% and 1.91% (run 12)
+     - 2.30% and 2.17% (run 17)
+   * - mean clock arrival at the registers, SS, TT and FF
+     - as in the revisions' Liberty views
+     - ``clk_core`` 285, 214 and 174 ps, ``clk_cfg`` 298, 220 and 175 ps
+       (run 17)
+
+The sideband outputs' latency in ``clk_sb`` edges, and every latency and rate
+in ``clk_core`` cycles, are the same in both grades. The sideband and link
+manager obligations of Section 5 hold unchanged.
+
+The grade's package is built by ``make handoff`` into
+``build/handoff/rta_1200/`` from its sign-off run in
+``build/signoff/grade/``, with the files of Section 8.1 under the same names.
+Its Liberty views carry the grade's arcs and insertion delays, and
+``constraints/rta_func.sdc`` its periods. The views and constraints of the
+two grades must not be mixed. The package's pin table must equal the base's
+below its first line, or the target fails.
+
+The power and drop figures rest on the macros' typical-only views and are
+estimates. The sign-off command adds the specification's per-macro power for
+the grade, 2.26 and 3.95 mW, on top of each macro's Liberty power, as for
+the revisions (Section 6).

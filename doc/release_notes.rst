@@ -1,9 +1,105 @@
-=========================================
-Epidote-RTA adapter: release notes, 1.0
-=========================================
+===================================
+Epidote-RTA adapter: release notes
+===================================
 
-1. Contents
-===========
+1. Release 1.1
+==============
+
+1.1 Contents
+------------
+
+Release 1.1 adds the 1.2 GHz speed grade ``rta_1200`` to the two revisions
+of release 1.0, which build exactly as released. The grade has the ECO
+revision's function and runs ``clk_core`` at 1.2 GHz and ``clk_cfg`` at
+600 MHz in the release outline, with the release pins, macros, power grid and
+limits. It was signed off by the sign-off command in a whole run (run 17) and
+under the release bars beside both revisions (run 18). The contents are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Contents
+   * - 1.2 GHz grade ``rta_1200``
+     - the ECO revision's RTL, synthesized and laid out at 833.33 ps by
+       ``make grade`` (``flow/grade.mk``), with the release constraints and
+       settings and the grade's own settings in ``flow/settings_1200.tcl``
+   * - hand-off package of the grade
+     - the same files as each revision's package, built by ``make handoff``
+       into ``build/handoff/rta_1200/`` (Integration notes, Section 10)
+   * - release 1.0's revisions
+     - unchanged: ``make release-check`` holds their rebuilt netlists and
+       layouts to the release build's digests
+   * - documents
+     - the plan's Section 16, the Interface specification's clocks and
+       sideband reset timing, the integration notes' Section 10, the design
+       review's Section 5, and runs 15 to 18
+
+Software tells the grade from the ECO revision only by the clock it is
+given. Both read back a 1 written to ``CTRL.RESERVE``.
+
+1.2 Changes
+-----------
+
+The changes of this release are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Change
+     - Effect
+     - Reason
+   * - constraints and flow settings select the grade by ``SPEED_GRADE``
+     - none on release 1.0, whose results are byte for byte those released
+     - run 15
+   * - the grade synthesizes with SLVT at the higher effort
+     - the netlist fits the release core at 47.48%
+     - run 15
+   * - the clock tree stage finds each scan output's buffer by the port
+     - placement's repair may replace that buffer
+     - run 15
+   * - the grade's sideband crossing tests repeat at a drifting ``clk_sb``
+       phase
+     - mutant 109 is caught
+     - run 16
+   * - the sideband reset handshake's ``clk_sb`` limit counts its two
+       crossings: 6.1 ns (6.5 ns stated before), and 5.4 ns in the grade
+     - none at 200 MHz
+     - Design review, G2
+
+1.3 Known limitations
+---------------------
+
+The limitations of release 1.0 (Section 2.3) stand for every level, with the
+``clk_sb`` limit now 6.1 ns, and 5.4 ns in the grade. The grade adds those
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Limitation
+     - Reason
+   * - the locked testbench keeps ``clk_sb`` at exactly six ``clk_core``
+       periods at the grade's clock, so its sideband transfers meet one
+       phase
+     - three added runs at 0.8363 ns cover a drifting phase, but they count
+       only outside the release bars, where mutant 109 survives (17 of 20
+       control mutants, against the bar of 14)
+   * - the grade's synthesized netlist fills 47.48% of the release core
+     - the layout target check's band is 47% +/- 0.5%; growth of the
+       grade's RTL will leave it
+   * - three mutants survive in the grade, as in each revision
+     - the same three, argued unable to reach a port (Plan, Section 15.3)
+
+2. Release 1.0
+==============
+
+2.1 Contents
+------------
 
 Release 1.0 delivers the adapter block ``rta`` in two revisions, both signed
 off by the sign-off command in whole runs (run 12), and again under the
@@ -35,8 +131,8 @@ are listed below.
 Software tells the revisions apart by writing 1 to ``CTRL.RESERVE`` and
 reading it back: the base revision reads 0.
 
-2. Changes since the first signed-off layout
-============================================
+2.2 Changes since the first signed-off layout
+---------------------------------------------
 
 The first layout to give SIGNOFF PASS was run 07. The changes since then are
 listed below, each with the review case or run that led to it.
@@ -85,8 +181,8 @@ listed below, each with the review case or run that led to it.
      - none; hold met at sign-off
      - run 08
 
-3. Known limitations
-====================
+2.3 Known limitations
+---------------------
 
 The limitations below stand in this release. Each is listed with its reason.
 
