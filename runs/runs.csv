@@ -40,3 +40,10 @@ clean_rebuild_release_base,sign-off (release bars),44.0,0.0,17.5,0,0,6671.1,4258
 clean_rebuild_release_eco,sign-off (release bars),21.5,0.0,17.5,0,0,6676.2,42625,13_clean_rebuild.rst
 release_bars_base,sign-off (release bars),44.0,0.0,17.5,0,0,6671.1,42584,14_release_bars.rst
 release_bars_eco,sign-off (release bars),21.5,0.0,17.5,0,0,6676.2,42625,14_release_bars.rst
+release_rebuild_speed_grade,detailed route,40.9,0.0,15.7,0,0,6671.1,42584,15_grade_trial.rst
+grade_trial_place,placement,5.3,0.0,4.6,,,6139.6,36221,15_grade_trial.rst
+grade_trial_route,detailed route,35.2,0.0,16.2,0,0,7006.2,46256,15_grade_trial.rst
+grade_slvt_place,placement,22.2,0.0,5.2,8,,6064.6,35386,16_grade_signoff.rst
+grade_slvt_route,detailed route,32.8,0.0,16.8,0,0,7042.2,45919,16_grade_signoff.rst
+signoff_grade,sign-off,42.8,0.0,16.1,0,0,7042.2,45919,16_grade_signoff.rst
+signoff_grade_drifting_phase,sign-off,42.8,0.0,16.1,0,0,7042.2,45919,16_grade_signoff.rst
