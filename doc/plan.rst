@@ -1071,3 +1071,35 @@ with more for the added cells and SLVT leakage (estimate). The static drop
 scales with the current, which puts run 12's 2.03% on ``VDD`` and 1.91% on
 ``VSS`` at about 2.29% and 2.16% (estimate), under the 3% limit with the
 same grid and bumps.
+
+16.6 Results
+------------
+
+The grade's layout met the clock at placement with synthesis from LVT and
+RVT alone (run 15), but its netlist filled 47.68% of the release core. With
+SLVT in synthesis and the higher effort it fills 47.48%, and the layout of
+run 16 passed every check of the sign-off command and of the project (runs 16
+and 17). Its figures are listed below.
+
+==============================  ==================  ==============
+Figure                          Run 17              Limit
+==============================  ==================  ==============
+Setup, func, SS                 +42.8 ps            >= 0
+Hold, worst (FF)                +16.1 ps            >= 0
+Credit loop, optical side       +114.3 ps           >= 0
+Reserve compare to the grant    +175.0 ps           >= 0
+Replay macro read               +42.8 ps            >= 0
+Grant to the beat mux           +75.3 ps            >= 0
+SLVT share                      17.2%               25%
+Static drop, VDD and VSS        2.30%, 2.17%        3%
+Power on the workload, TT       139.7 mW
+Placed cells (synthesized)      45,919 (30,893)
+==============================  ==================  ==============
+
+The loop and the macro read needed no change of the RTL, the floorplan or
+the clock tree. Synthesized for 833.33 ps with the arbiter, the reserve
+compare and grant take 465.4 ps from the launch register's output, against
+667.4 ps for the ECO's hand-placed gates, and the launch register drives a
+third of the load. The replay read's CRC share takes 452.0 ps, against
+577.1 ps, with SLVT at the macro's output and an XOR tree rebuilt for the new
+clock. Power and drop came within 1% of the estimates of Section 16.5.
