@@ -273,7 +273,8 @@ Each revision is delivered as one package, which holds the views of the routed b
 are built by ``make handoff`` into ``build/handoff/rta/`` for the base and
 ``build/handoff/rta_eco/`` for the ECO revision. The target rebuilds any view
 whose inputs have changed, but it does not run sign-off, which ``make
-signoff`` does into ``build/signoff/full/`` and ``build/signoff/eco/``.
+signoff`` does into ``build/signoff/full/`` and ``build/signoff/eco/``. The
+1.2 GHz grade's package is built in the same way (Section 10).
 
 No package is left when the target fails. It fails when a revision's
 sign-off run is missing, lacks one of the reports listed in Section 8.4, has
