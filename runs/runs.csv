@@ -47,3 +47,6 @@ grade_slvt_place,placement,22.2,0.0,5.2,8,,6064.6,35386,16_grade_signoff.rst
 grade_slvt_route,detailed route,32.8,0.0,16.8,0,0,7042.2,45919,16_grade_signoff.rst
 signoff_grade,sign-off,42.8,0.0,16.1,0,0,7042.2,45919,16_grade_signoff.rst
 signoff_grade_drifting_phase,sign-off,42.8,0.0,16.1,0,0,7042.2,45919,16_grade_signoff.rst
+release_bars_three_levels_base,sign-off (release bars),44.0,0.0,17.5,0,0,6671.1,42584,18_release_bars.rst
+release_bars_three_levels_eco,sign-off (release bars),21.5,0.0,17.5,0,0,6676.2,42625,18_release_bars.rst
+release_bars_three_levels_grade,sign-off (release bars),42.8,0.0,16.1,0,0,7042.2,45919,18_release_bars.rst

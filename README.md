@@ -10,13 +10,16 @@ holds one hop while the other retrains. Registers are reached over AXI4-Lite
 and link-state messages over two sideband ports. The block is built flat in
 ASAP7 as the level `rta`, with 12 SRAM macros, in two revisions: the base,
 and the ECO revision `rta_eco`, which adds the replay credit reserve
-(`CTRL.RESERVE`) to the routed base.
+(`CTRL.RESERVE`) to the routed base. A third level, `rta_1200`, is the
+1.2 GHz speed grade: the ECO revision's function synthesized and laid out
+for a 1.2 GHz `clk_core` in the same outline, pins and power grid.
 
 ![Units and macros of the base layout, run 12](runs/rta_units.png)
 
 The picture shows the base layout of run 12 with each unit's standard cells
 in its own colour; the routed view with every layer is `runs/rta_routed.png`,
-and `runs/eco_cells.png` shows where the ECO's 41 cells went.
+`runs/eco_cells.png` shows where the ECO's 41 cells went, and
+`runs/rta_1200_units.png` shows the 1.2 GHz grade of run 16.
 
 The specification is in `doc/`: the plan with floorplan and clocking
 (`doc/plan.rst`), the ports, flit format, protocol, timing and registers of
@@ -24,53 +27,71 @@ both revisions (`doc/interface.rst`), integration notes
 (`doc/integration.rst`), the review tables (`doc/design_review.rst`), the
 protocol model checks (`doc/protocol_models.rst`) and the release notes
 (`doc/release_notes.rst`). The ECO's RTL and testbench changes are patches in
-`eco/`.
+`eco/`. The grade is planned in the plan's Section 16 and built by
+`flow/grade.mk` from the ECO revision's sources, with release 1.0's
+constraints and settings and its own in `flow/settings_1200.tcl`.
 
 ## Release 1.0
 
-Release 1.0 is commit 5761434, tagged `v1.0`. Its figures come from run 12, whose layouts were built by `make` at commit
-52ab518 and signed off at commit 25a8a3c. No input of the flow or of the
-sign-off runs has changed since; the later commits change documents, run
-records and pictures only. Run 13 rebuilt both layouts from a fresh clone of
-commit a4b3b1b.
+Release 1.0 is commit 5761434. Its figures come from run 12, whose layouts
+were built by `make` at commit 52ab518 and signed off at commit 25a8a3c. Run
+13 rebuilt both layouts from a fresh clone of commit a4b3b1b. Since release
+1.1 the constraints and flow scripts also serve the 1.2 GHz grade. They keep
+release 1.0's values, and the netlists and layouts that they build for both
+revisions equal release 1.0's byte for byte (run 15, `make release-check`).
 
 Both revisions are signed off. The whole sign-off command gave SIGNOFF PASS
 on the base and on the ECO revision in run 12. Under the release bars
 (`--release`), which compare every figure with the record and allow nothing
 open, both passed again in run 13, a fresh clone's `make signoff` that
 rebuilt every layout to the same figures, and in run 14, in the working
-copy where the specification's lock is compared too. The project's own
-checks pass on both layouts, and `make handoff` builds both hand-off
-packages from a fresh clone.
+copy where the specification's lock is compared too, and in run 18 beside
+the grade. The project's own checks pass on both layouts, and `make handoff`
+builds both hand-off packages from a fresh clone.
+
+## Release 1.1
+
+Release 1.1 adds the 1.2 GHz grade `rta_1200`. Its layout was built by `make`
+at commit eb96910 (run 16), and the whole sign-off command gave SIGNOFF PASS
+on it with `--record` at commit d4b272a (run 17). Run 18 applied the release
+bars to all three levels with `make signoff SIGNOFF_FLAGS=--release` at
+commit bd85ee5, and all three gave SIGNOFF PASS (`runs/18_release_bars.rst`).
+The grade's own checks pass: scan shift, the four-state run, the layout
+target check, the SLVT share and the equivalence of its routed netlist with
+its RTL. The grade is signed off, and `make handoff` builds its package
+beside the two revisions'.
 
 ## Targets and results
 
-The figures below come from run 12 (`runs/12_release_signoff.rst`), recorded
-in `runs/signoff.csv`, and runs 13 and 14 repeated them exactly
-(`runs/13_clean_rebuild.rst`, `runs/14_release_bars.rst`). Figures on paths through the SRAMs, and power
-and drop, rest on the macros' typical-only views and are estimates.
+The figures of both revisions come from run 12 (`runs/12_release_signoff.rst`),
+recorded in `runs/signoff.csv`, and runs 13 and 14 repeated them exactly
+(`runs/13_clean_rebuild.rst`, `runs/14_release_bars.rst`). The grade's come
+from run 17 (`runs/16_grade_signoff.rst`), also recorded there. The grade's
+limits are those of the revisions, with `clk_core` at 833.33 ps and the port
+register window at 41 ps. Figures on paths through the SRAMs, and power and
+drop, rest on the macros' typical-only views and are estimates.
 
-| Target | Limit | Base, run 12 | ECO, run 12 |
-|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, with uncertainty | >= 0 ps | +44.0 ps (func), +228.9 ps (shift) | +21.5 ps (func, on the reserve check), +228.9 ps (shift) |
-| Hold at SS, TT and FF | >= 0 ps | +17.5 ps worst (FF) | +17.5 ps worst (FF) |
-| Port registers from the mean clock arrival | <= 47 ps | 10.4 ps (clk_core) | 10.5 ps (clk_core) |
-| Throughput, two-way sustained, eight phases | <= 8.0 cycles per flit | 8.0 | 8.0 with `RESERVE` clear |
-| Optical-side rate with `RESERVE` set | 128/15 = 8.53 cycles per flit | | 8.533 |
-| Credit return, idle transmitter, to the first beat that holds the credit | <= 6 cycles | 6 | 6 |
-| Transmit credit loop | 1 cycle | 1 cycle, not the worst path | 1 cycle, the worst path at +21.5 ps |
-| Nak after a failed flit that follows a failed credit-only flit or duplicate | one round trip | 13 cycles, recovery in 118 | 13 cycles, recovery in 118 |
-| SLVT share | <= 25% of cells | 7.3% of 42,584 routed cells, taps and fillers out (flow's finish check) | 7.3% |
-| Static IR drop, VDD and VSS | <= 3% | 2.03% and 1.91% | 2.03% and 1.91% |
-| Signal layers | M1 to M7 | M2 to M7, M8 and M9 power only | same |
-| DRC and LVS (ASAP7: no error beyond a stock block's) | 0 | 0 and pass | 0 and pass |
-| Die area, fixed at RTL freeze | 31,180 to 31,181 um2 | 353.160 x 88.290 um, 47.36% over the core at floorplan | unchanged (frozen) |
-| Placed cells | about 42,000 planned at six staging entries (requirements: about 50,000) | 42,584 (30,538 synthesized) | 42,625 |
-| ECO: cells added and moved | <= 80 and <= 300 | | 41 and 0 |
-| ECO: clock tree, macros, pins and outline | frozen | | unchanged, one flop added to a clk_cfg leaf |
-| ECO: equivalence to the patched RTL | proved | | proved (equivalence checker and sign-off) |
-| Line and branch coverage | >= 90% | 100% and 100% | 100% and 100% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
+| Target | Limit | Base, run 12 | ECO, run 12 | 1.2 GHz grade, run 17 |
+|---|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 5% OCV, with uncertainty | >= 0 ps | +44.0 ps (func), +228.9 ps (shift) | +21.5 ps (func, on the reserve check), +228.9 ps (shift) | +42.8 ps (func, replay macro read), +169.8 ps (shift) |
+| Hold at SS, TT and FF | >= 0 ps | +17.5 ps worst (FF) | +17.5 ps worst (FF) | +16.1 ps worst (FF) |
+| Port registers from the mean clock arrival | <= 47 ps (grade: 41 ps) | 10.4 ps (clk_core) | 10.5 ps (clk_core) | 10.2 ps (clk_core) |
+| Throughput, two-way sustained, eight phases | <= 8.0 cycles per flit | 8.0 | 8.0 with `RESERVE` clear | 8.0 with `RESERVE` clear |
+| Optical-side rate with `RESERVE` set | 128/15 = 8.53 cycles per flit | | 8.533 | 8.533 |
+| Credit return, idle transmitter, to the first beat that holds the credit | <= 6 cycles | 6 | 6 | 6 |
+| Transmit credit loop | 1 cycle | 1 cycle, not the worst path | 1 cycle, the worst path at +21.5 ps | 1 cycle, +114.3 ps (reserve compare +175.0 ps) |
+| Nak after a failed flit that follows a failed credit-only flit or duplicate | one round trip | 13 cycles, recovery in 118 | 13 cycles, recovery in 118 | 13 cycles, recovery in 118 |
+| SLVT share | <= 25% of cells | 7.3% of 42,584 routed cells, taps and fillers out (flow's finish check) | 7.3% | 17.2% of 45,919 |
+| Static IR drop, VDD and VSS | <= 3% | 2.03% and 1.91% | 2.03% and 1.91% | 2.30% and 2.17% |
+| Signal layers | M1 to M7 | M2 to M7, M8 and M9 power only | same | same |
+| DRC and LVS (ASAP7: no error beyond a stock block's) | 0 | 0 and pass | 0 and pass | 0 and pass |
+| Die area, fixed at RTL freeze | 31,180 to 31,181 um2 | 353.160 x 88.290 um, 47.29% over the core at floorplan (layout target check) | unchanged (frozen) | release outline, 47.48% at floorplan |
+| Placed cells | about 42,000 planned at six staging entries (requirements: about 50,000) | 42,584 (30,538 synthesized) | 42,625 | 45,919 (30,893 synthesized) |
+| ECO: cells added and moved | <= 80 and <= 300 | | 41 and 0 | |
+| ECO: clock tree, macros, pins and outline | frozen | | unchanged, one flop added to a clk_cfg leaf | |
+| ECO or grade: equivalence to its RTL | proved | | proved (equivalence checker and sign-off) | proved (equivalence checker and sign-off) |
+| Line and branch coverage | >= 90% | 100% and 100% | 100% and 100% | 100% and 100% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 (17 of 20 by the locked testbench alone) |
 
 ## Status
 
@@ -97,17 +118,32 @@ Closed at this release:
   initialization, and of the transmitter pipeline (`make model`).
 - Both layouts to GDS with hand-off views and a hand-off package per revision
   (`make handoff`), reproducible with `make` from a fresh clone.
+- The 1.2 GHz grade `rta_1200` to GDS with its hand-off package, signed off
+  in the release outline with the release pin order, macros, grid and
+  limits, its loop still one cycle and no stage added (Plan, Section 16). Its
+  plan was reviewed as the earlier ones were, and the seven minor cases
+  (Design review, Section 5) are specified.
+- Release 1.0's two revisions still build byte for byte as released, which
+  `make release-check` holds.
 
 Open, each with its reason:
 
-- Three mutants survive in each revision (the `mux_beat < 6` term, the lost
-  reset of `replay_lo_enable`, the reset value of `next_index`). Each is
-  argued unable to reach a port (Plan, Section 15.3), with a scratch-copy
-  assertion for the first; this rests on reasoning, not a proof.
+- Three mutants survive in each revision and in the grade (the
+  `mux_beat < 6` term, the lost reset of `replay_lo_enable`, the reset value
+  of `next_index`). Each is argued unable to reach a port (Plan, Section
+  15.3), with a scratch-copy assertion for the first; this rests on
+  reasoning, not a proof.
+- At the grade's 0.83333 ns the locked testbench's 5 ns `clk_sb` is exactly
+  six `clk_core` periods, so sideband transfers meet one phase, and mutant
+  109 (a read pointer bit flipped while idle) passed it. Three added runs at
+  0.8363 ns catch it, but added runs do not count under the release bars,
+  where the grade has 17 of 20 control mutants (run 16).
+- The grade's netlist fills 47.48% of the release core at floorplan, 0.02%
+  inside the layout target check's band of 47% +/- 0.5% (run 15).
 - The reserve rate is measured with traffic in one direction only, and the
   reserve is tested at six staging entries only.
-- No test runs `clk_sb` slower than the 6.1 ns that the sideband reset
-  handshake assumes, other than stopping it.
+- No test runs `clk_sb` slower than the 6.1 ns (the grade: 5.4 ns) that the
+  sideband reset handshake assumes, other than stopping it.
 - Not analysed (Integration notes, Section 9): signal integrity on the
   parallel 256-bit buses, electromigration (the kit has no current limits),
   dynamic drop, antenna rules (the kit has none), and DRC outside the 65 of
@@ -119,8 +155,8 @@ Open, each with its reason:
 - Limit note: the locked `[power] macro_mw` figures are added by the sign-off
   command on top of each macro's Liberty power, while the requirements give
   them as each macro's whole power, so drop and power count about 89 mW of
-  macro power against the requirements' 30 mW. Both revisions pass anyway,
-  so no item is pending.
+  macro power against the requirements' 30 mW, and 101 mW against 34 mW in
+  the grade. Every level passes anyway, so no item is pending.
 
 The block is flat, so no timing across a hierarchy is needed.
 
@@ -128,21 +164,28 @@ The block is flat, so no timing across a hierarchy is needed.
 
     make bench          # twelve testbench runs against the reference model, and the late-synchronizer runs
     make model          # protocol model checks (outside CI, about 21 minutes)
-    make                # both revisions: routed databases, GDS and hand-off views
+    make                # every level: routed databases, GDS and hand-off views
     make eco            # the ECO revision alone, from the routed base
     make eco-equiv      # equivalence of both ECO netlists with the patched RTL
-    make signoff        # the project's own checks, then both revisions' sign-off side by side
-    make handoff        # one package per revision in build/handoff, after make signoff
+    make grade          # the 1.2 GHz grade alone, from synthesis
+    make grade-checks   # the grade's scan shift, four-state run and layout target check
+    make grade-equiv    # equivalence of the grade's routed netlist with its RTL
+    make release-check  # release 1.0's rebuilt netlists and layouts against its digests
+    make signoff        # the project's own checks, then the three levels' sign-off side by side
+    make handoff        # one package per level in build/handoff, after make signoff
     make ci             # what CI runs (see below)
 
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench, coverage and mutant checks on the base and its
-lock, design and bench checks on the ECO revision, the flow through placement
-with the layout target check and its planted faults, the equivalence proof of
-the placed netlist against the RTL, and the early sign-off check of the placed
-design.
+command's lock, design, bench, coverage and mutant checks on the base, its
+lock, design and bench checks on the ECO revision and its lock and design
+checks on the grade, the flow through placement with the layout target check
+and its planted faults, release 1.0's synthesized netlist and placement
+against their digests, the equivalence proof of the placed netlist against
+the RTL, and the early sign-off check of the placed design. CI leaves to
+`make signoff` the grade's testbench runs, synthesis and layout, its own
+checks and equivalence proof, and every whole sign-off run.
 
 ## Tools
 
