@@ -62,6 +62,9 @@ and every file matched its manifest's checksum.
 5. Not run
 ==========
 
-The run was made in the working copy and not from a fresh clone, and CI was
-run separately (README). The analyses that release 1.0 left out were left out
-here too (Integration notes, Section 9).
+The run was made in the working copy and not from a fresh clone. CI
+(``.ci/run``) passed from a fresh clone of commit ea461d7 in 1,098 s, with
+only ``PATH`` set in its environment. There ``make release-check`` found the
+base's synthesized netlist and placement equal to release 1.0's, so the
+digests hold across clones. The analyses that release 1.0 left out were left
+out here too (Integration notes, Section 9).

@@ -101,7 +101,8 @@ Closed at this release:
   planned size is about 42,000 placed cells at that setting, beside the
   requirements' estimate of 50,000 (Plan, Section 2; runs 01 and 08); no
   logic was added to reach a size.
-- Three reviews of the plan and its changes (Design review): every case is
+- Three reviews of the plan and its changes, and a fourth of the grade's
+  plan (Design review): every case is
   fixed or specified, each fix with a directed test that failed on the RTL
   before it. The third review's serious cases, a sideband or AXI4-Lite
   transfer taken while the core logic was in reset (M1, M2), were fixed by a
@@ -120,9 +121,9 @@ Closed at this release:
   (`make handoff`), reproducible with `make` from a fresh clone.
 - The 1.2 GHz grade `rta_1200` to GDS with its hand-off package, signed off
   in the release outline with the release pin order, macros, grid and
-  limits, its loop still one cycle and no stage added (Plan, Section 16). Its
-  plan was reviewed as the earlier ones were, and the seven minor cases
-  (Design review, Section 5) are specified.
+  limits, its loop still one cycle and no stage added (Plan, Section 16).
+  The review of its plan found seven minor cases and no serious one (Design
+  review, Section 5), and each is specified.
 - Release 1.0's two revisions still build byte for byte as released, which
   `make release-check` holds.
 
