@@ -51,11 +51,12 @@ builds both hand-off packages from a fresh clone.
 
 ## Release 1.1
 
-Release 1.1 adds the 1.2 GHz grade `rta_1200`. Its layout was built by `make`
-at commit eb96910 (run 16), and the whole sign-off command gave SIGNOFF PASS
-on it with `--record` at commit d4b272a (run 17). Run 18 applied the release
-bars to all three levels with `make signoff SIGNOFF_FLAGS=--release` at
-commit bd85ee5, and all three gave SIGNOFF PASS (`runs/18_release_bars.rst`).
+Release 1.1 is commit bce9d33. It adds the 1.2 GHz grade `rta_1200`. Its
+layout was built by `make` at commit eb96910 (run 16), and the whole sign-off
+command gave SIGNOFF PASS on it with `--record` at commit d4b272a (run 17).
+Run 18 applied the release bars to all three levels with
+`make signoff SIGNOFF_FLAGS=--release` at commit bd85ee5, and all three gave
+SIGNOFF PASS (`runs/18_release_bars.rst`).
 The grade's own checks pass: scan shift, the four-state run, the layout
 target check, the SLVT share and the equivalence of its routed netlist with
 its RTL. The grade is signed off, and `make handoff` builds its package
