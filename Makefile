@@ -36,6 +36,7 @@ signoff: finish gds eco grade
 	$(MAKE) scan-shift scan-shift-fault four-state four-state-fault check-layout release-check
 	$(MAKE) eco-checks eco-equiv
 	$(MAKE) grade-checks grade-equiv
+	$(MAKE) view-corners view-corners-fault
 	@mkdir -p build/signoff
 	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/full \
 	  > build/signoff/full.log 2>&1 & base=$$!; \

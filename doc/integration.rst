@@ -418,10 +418,17 @@ A received package can be checked against its manifest with::
 8.6 How the views are made
 --------------------------
 
-The views are built by ``make views`` for the base and ``make eco`` for the
-ECO revision, from the final database of each layout. Each timing view is
-made in a session with only its own corner loaded, because with several
-corners the model takes the slow clock-to-output at every corner. The views
+The views are built by ``make views`` for the base, ``make eco`` for the
+ECO revision and ``make grade`` for the grade, from the final database of
+each layout. Each timing view is made in a session with only its own corner
+loaded, because with several corners loaded the fast model takes slow-corner
+figures: in this project's tools, the slow corner's minimum period of every
+clock, and in other versions the slow clock-to-output, which would hide hold
+misses at the chiplet's top. ``make handoff`` checks each package's three
+views against each other before it packages them: every clock-to-output and
+clock tree path table and each minimum period must grow from the fast view
+to the slow view (``tests/view_corners.py``; ``make view-corners-fault``
+shows it rejecting a fast view written with both corners loaded). The views
 are made from the functional constraints without their driving cells, since
 the model would otherwise add the clock port's driver to every arc. The
 chiplet applies its own drivers.

@@ -131,7 +131,8 @@ $(addprefix handoff-check-,$(HANDOFF_REVISIONS)): handoff-check-%:
 $(HANDOFF_TARGETS): private package = $(HANDOFF_DIR)/$*.part
 $(HANDOFF_TARGETS): private view_dir = $(handoff_views_$*)
 
-# Each package is made in a folder of its own and renamed when complete. The
+# Each package is made in a folder of its own and renamed when complete. Its
+# three timing views must be in corner order (tests/view_corners.py). The
 # ECO's pin table is read from its own DEF and must match the base's below
 # its first line, which names the DEF. The kit's extraction rules hold one
 # process model, so the one SPEF file is copied under each corner's name.
@@ -139,6 +140,10 @@ $(HANDOFF_TARGETS): handoff-%:
 	@rm -rf $(HANDOFF_DIR)/$* $(package)
 	@$(call check_signoff,$*)
 	@$(call check_signoff_inputs,$*)
+	@mkdir -p $(HANDOFF_DIR); \
+	  python3 tests/view_corners.py $(foreach corner,SS TT FF,$(view_dir)/rta_$(corner).lib) > $(HANDOFF_DIR)/$*.views.log; \
+	  status=$$?; grep -E '^(FAIL|compared)' $(HANDOFF_DIR)/$*.views.log; \
+	  [ $$status = 0 ] || { echo "handoff: the timing views of $* in $(view_dir) are not in corner order"; exit 1; }
 	$(if $(handoff_base_pins_$*),@if [ "$$(tail -n +2 $(handoff_base_pins_$*))" != "$$(tail -n +2 $(view_dir)/pin_order.csv)" ]; then \
 	  echo "handoff: the link pins of $(view_dir)/pin_order.csv differ from $(handoff_base_pins_$*)"; exit 1; fi)
 

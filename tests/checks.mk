@@ -145,3 +145,51 @@ four-state-fault:
 	  echo "fault $(RESET_FAULT): not rejected on axil_bvalid (status $$status)"; \
 	  exit 1; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Corner order of each level's timing views
+# ------------------------------------------------------------------------------
+
+# The views are not prerequisites, so that the check never starts a flow
+# stage; a missing view fails it. $(VIEWS_DIR), $(ECO_VIEWS) and $(GRADE_FLOW)
+# are set by the flow's includes and read when the recipe runs.
+VIEW_CHECK_DIR   := build/view_corners
+VIEW_CHECK_LEVELS = rta:$(VIEWS_DIR) rta_eco:$(ECO_VIEWS) rta_1200:$(GRADE_FLOW)/views
+
+.PHONY: view-corners view-corners-fault
+
+view-corners:
+	@status=0; \
+	for level in $(VIEW_CHECK_LEVELS); do \
+	  name=$${level%%:*}; dir=$${level#*:}; \
+	  echo "$$name ($$dir)"; \
+	  python3 tests/view_corners.py $$dir/rta_SS.lib $$dir/rta_TT.lib $$dir/rta_FF.lib || status=1; \
+	done; \
+	test $$status = 0
+
+# Two planted faults on the base's views, each of which the check must
+# reject: the fast view written in a session with the slow and fast corners
+# loaded together, and the fast view replaced by the slow one.
+view-corners-fault:
+	@mkdir -p $(VIEW_CHECK_DIR)/both_corners_loaded
+	@VIEW_DB=$(FLOW_DIR)/11_finish.odb VIEW_DIR=$(VIEWS_DIR) FAULT_DIR=$(VIEW_CHECK_DIR)/both_corners_loaded \
+	  $(call run_layout,tests/faults/plant_view_fault.tcl,$(VIEW_CHECK_DIR)/both_corners_loaded/plant.log,4)
+	@grep '^planted: ' $(VIEW_CHECK_DIR)/both_corners_loaded/plant.log
+	@python3 tests/view_corners.py $(VIEWS_DIR)/rta_SS.lib $(VIEWS_DIR)/rta_TT.lib \
+	  $(VIEW_CHECK_DIR)/both_corners_loaded/rta_FF.lib > $(VIEW_CHECK_DIR)/both_corners_loaded.log; \
+	  status=$$?; \
+	  grep -m 3 '^FAIL' $(VIEW_CHECK_DIR)/both_corners_loaded.log; \
+	  if [ $$status = 1 ] && grep -q "^FAIL ('clk_core', 'minimum_period'" $(VIEW_CHECK_DIR)/both_corners_loaded.log; then \
+	    echo "fault both_corners_loaded: rejected"; \
+	  else \
+	    echo "fault both_corners_loaded: not rejected on the clk_core minimum period (exit $$status)"; exit 1; \
+	  fi
+	@python3 tests/view_corners.py $(VIEWS_DIR)/rta_SS.lib $(VIEWS_DIR)/rta_TT.lib $(VIEWS_DIR)/rta_SS.lib \
+	  > $(VIEW_CHECK_DIR)/fast_copied_from_slow.log; \
+	  status=$$?; \
+	  grep -m 1 '^FAIL' $(VIEW_CHECK_DIR)/fast_copied_from_slow.log; \
+	  if [ $$status = 1 ] && grep -q "^FAIL ('[^']*', 'rising_edge'" $(VIEW_CHECK_DIR)/fast_copied_from_slow.log; then \
+	    echo "fault fast_copied_from_slow: rejected"; \
+	  else \
+	    echo "fault fast_copied_from_slow: not rejected on a clock-to-output arc (exit $$status)"; exit 1; \
+	  fi
