@@ -12,6 +12,7 @@ include tb/bench.mk
 include tests/checks.mk
 include eco/eco.mk
 include flow/grade.mk
+include tests/sb_period.mk
 include flow/handoff.mk
 
 SIGNOFF_CONFIG       := signoff/rta.toml
@@ -37,6 +38,7 @@ signoff: finish gds eco grade
 	$(MAKE) eco-checks eco-equiv
 	$(MAKE) grade-checks grade-equiv
 	$(MAKE) view-corners view-corners-fault
+	$(MAKE) bench-sb-limit bench-sb-limit-fault
 	@mkdir -p build/signoff
 	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/full \
 	  > build/signoff/full.log 2>&1 & base=$$!; \
