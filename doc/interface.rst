@@ -821,7 +821,9 @@ the two crossings fit in 31 ``clk_core`` cycles. At 200 MHz the margin is
 4.5 ns. In the 1.2 GHz grade the 31 cycles last 25.8 ns, the round trip at
 200 MHz 24.2 ns and the request's 32 cycles out of reset 26.7 ns, so the
 grade needs a ``clk_sb`` period of 5.4 ns or less and has 1.7 ns of margin at
-200 MHz. The core domain
+200 MHz. The reset and sideband tests pass at those limits on every level,
+with the RTL synchronizer and with the late-resolving model
+(``make bench-sb-limit``). The core domain
 enters reset at e32 whether or not the answer has come, so a slow or stopped
 ``clk_sb`` never delays a core reset. With ``clk_sb`` slower than assumed, or
 stopped, the sideband ports still close at the same ``clk_sb`` edges, so they

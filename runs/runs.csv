@@ -50,3 +50,5 @@ signoff_grade_drifting_phase,sign-off,42.8,0.0,16.1,0,0,7042.2,45919,16_grade_si
 release_bars_three_levels_base,sign-off (release bars),44.0,0.0,17.5,0,0,6671.1,42584,18_release_bars.rst
 release_bars_three_levels_eco,sign-off (release bars),21.5,0.0,17.5,0,0,6676.2,42625,18_release_bars.rst
 release_bars_three_levels_grade,sign-off (release bars),42.8,0.0,16.1,0,0,7042.2,45919,18_release_bars.rst
+view_corner_order_three_levels,timing views,,,,,,,,19_views_and_sb_limit.rst
+sb_limit_reset_sideband_runs,testbench,,,,,,,,19_views_and_sb_limit.rst

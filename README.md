@@ -127,6 +127,10 @@ Closed at this release:
   review, Section 5), and each is specified.
 - Release 1.0's two revisions still build byte for byte as released, which
   `make release-check` holds.
+- Each level's three timing views grow from the fast to the slow corner in
+  every clock-to-output and clock tree path table and minimum period, which
+  `make view-corners` checks and `make handoff` requires; a fast view written
+  with both corners loaded is rejected (run 19).
 
 Open, each with its reason:
 
@@ -144,8 +148,13 @@ Open, each with its reason:
   inside the layout target check's band of 47% +/- 0.5% (run 15).
 - The reserve rate is measured with traffic in one direction only, and the
   reserve is tested at six staging entries only.
-- No test runs `clk_sb` slower than the 6.1 ns (the grade: 5.4 ns) that the
-  sideband reset handshake assumes, other than stopping it.
+- The reset and sideband tests pass at the slowest `clk_sb` that the
+  sideband reset handshake allows (6.1 ns, the grade 5.4 ns) with seeds 1 to
+  3 of the late synchronizer, but late seed 6 at 6.1 ns fails `reset_core` on
+  the test's own precondition that a flit be in flight at the reset (run 19).
+  Beyond the limit no test reaches the message loss that the Interface
+  specification (Section 6.2) describes: with two timing-bound checks of the
+  test relaxed in a scratch copy, every run passed up to 8.0 ns.
 - Not analysed (Integration notes, Section 9): signal integrity on the
   parallel 256-bit buses, electromigration (the kit has no current limits),
   dynamic drop, antenna rules (the kit has none), and DRC outside the 65 of
@@ -173,6 +182,9 @@ The block is flat, so no timing across a hierarchy is needed.
     make grade-checks   # the grade's scan shift, four-state run and layout target check
     make grade-equiv    # equivalence of the grade's routed netlist with its RTL
     make release-check  # release 1.0's rebuilt netlists and layouts against its digests
+    make view-corners   # corner order of every level's timing views
+    make bench-sb-limit # reset and sideband tests of every level at the slowest clk_sb allowed
+    make bench-sb-sweep # the base's reset and sideband tests from clk_sb 5.0 to 8.0 ns, tabled
     make signoff        # the project's own checks, then the three levels' sign-off side by side
     make handoff        # one package per level in build/handoff, after make signoff
     make ci             # what CI runs (see below)
