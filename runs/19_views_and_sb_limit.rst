@@ -17,13 +17,13 @@ level (``tests/view_corners.py``): each clock-to-output and clock tree path
 table, interpolated inside the breakpoints that the views share, and each
 clock's minimum period must grow strictly from the fast view to the slow one.
 
-===========  ========  ==========================  ========================  ======
-Level        Tables    Largest typical/slow ratio  Largest fast/slow ratio   Result
-===========  ========  ==========================  ========================  ======
-``rta``      1,260     0.813                       0.684                     PASS
-``rta_eco``  1,260     0.813                       0.684                     PASS
-``rta_1200`` 1,260     0.817                       0.692                     PASS
-===========  ========  ==========================  ========================  ======
+============  ========  ==========================  ========================  ======
+Level         Tables    Largest typical/slow ratio  Largest fast/slow ratio   Result
+============  ========  ==========================  ========================  ======
+``rta``       1,260     0.813                       0.684                     PASS
+``rta_eco``   1,260     0.813                       0.684                     PASS
+``rta_1200``  1,260     0.817                       0.692                     PASS
+============  ========  ==========================  ========================  ======
 
 ``make view-corners-fault`` wrote the base's fast view once more in one
 session with the slow and fast corners loaded. In this layout tool the fast
