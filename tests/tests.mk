@@ -104,3 +104,84 @@ release-check-fault:
 	$(call release_digest_check,build/flow/1_synth.v,$(CHECK_DIR)/faults/1_synth.v); \
 	if [ $$status = 1 ]; then echo "fault changed_netlist: rejected"; \
 	else echo "fault changed_netlist: not rejected"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# The flow's DRC deck over each level's whole GDS
+# ------------------------------------------------------------------------------
+
+# The sign-off command draws a fifth of the die's windows for DRC. These
+# targets run the flow's own ASAP7 deck on each level's whole GDS, and on a
+# stock block, the flow's gcd design built by the stock flow, to tell which
+# rules a stock block breaks too. tests/drc_full.py tables the markers of each
+# rule and fails on a rule that neither the stock block nor the sign-off
+# run's windows show. A whole die takes about an hour and a half on one core
+# (the deck's deep mode is single-threaded), so it is left out of make
+# signoff; the three levels may run side by side with make -j 4.
+DRC_FULL_DIR   := build/drc_full
+DRC_DECK        = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+DRC_STOCK_GDS  := $(DRC_FULL_DIR)/stock/work/results/asap7/gcd/base/6_final.gds
+drc_gds.rta      = $(FLOW_DIR)/rta.gds
+drc_gds.rta_eco  = $(ECO_FLOW)/rta.gds
+drc_gds.rta_1200 = $(GRADE_FLOW)/rta.gds
+drc_windows.rta      := build/signoff/full/drc/violations.txt
+drc_windows.rta_eco  := build/signoff/eco/drc/violations.txt
+drc_windows.rta_1200 := build/signoff/grade/drc/violations.txt
+
+run_drc_deck = klayout -b -r $(DRC_DECK) -rd in_gds=$(abspath $(1)) -rd report_file=$(abspath $(2)) > $(2:.lyrdb=.log) 2>&1 \
+               || { tail -n 20 $(2:.lyrdb=.log); exit 1; }
+
+.PHONY: drc-full drc-full-fault
+
+# The stock flow runs in an environment of its own, so that nothing of this
+# project's make reaches it.
+$(DRC_STOCK_GDS):
+	@mkdir -p $(DRC_FULL_DIR)/stock
+	cd $(DRC_FULL_DIR)/stock && env -i PATH="$$PATH" HOME="$$HOME" make -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk NUM_CORES=4 \
+	  WORK_HOME=$(abspath $(DRC_FULL_DIR))/stock/work > flow.log 2>&1 || { tail -n 20 flow.log; exit 1; }
+
+$(DRC_FULL_DIR)/stock.lyrdb: $(DRC_STOCK_GDS)
+	$(call run_drc_deck,$<,$@)
+
+# The GDS files are read, not remade: a missing one stops the target. A
+# report is made again when its GDS's digest differs from the one it was
+# made from.
+$(addprefix $(DRC_FULL_DIR)/,$(addsuffix .lyrdb,rta rta_eco rta_1200)): $(DRC_FULL_DIR)/%.lyrdb: FORCE
+	@mkdir -p $(DRC_FULL_DIR)
+	@test -f $(drc_gds.$*) || { echo "drc-full: $(drc_gds.$*) is missing; run make first"; exit 1; }
+	@digest=$$(sha256sum < $(drc_gds.$*) | cut -c 1-64); \
+	if [ -f $@ ] && [ "$$(cat $@.sha256 2> /dev/null)" = "$$digest" ]; then \
+	  echo "drc-full: $@ is of the current $(drc_gds.$*)"; \
+	else \
+	  rm -f $@ $@.sha256; echo "drc-full: the deck on $(drc_gds.$*)"; \
+	  $(call run_drc_deck,$(drc_gds.$*),$@); \
+	  echo $$digest > $@.sha256; \
+	fi
+
+drc-full: $(DRC_FULL_DIR)/stock.lyrdb $(foreach level,rta rta_eco rta_1200,$(DRC_FULL_DIR)/$(level).lyrdb)
+	@status=0; \
+	for level in rta rta_eco rta_1200; do \
+	  case $$level in rta) windows=$(drc_windows.rta);; rta_eco) windows=$(drc_windows.rta_eco);; \
+	                  rta_1200) windows=$(drc_windows.rta_1200);; esac; \
+	  python3 tests/drc_full.py $(DRC_FULL_DIR)/$$level.lyrdb --stock $(DRC_FULL_DIR)/stock.lyrdb \
+	    --windows $$windows --level $$level || status=1; \
+	done; \
+	test $$status = 0
+
+# A copy of the stock block with one M3 wire under the minimum width must be
+# reported as a finding on M3.W.1.
+drc-full-fault: $(DRC_FULL_DIR)/stock.lyrdb
+	@mkdir -p $(DRC_FULL_DIR)/fault
+	@klayout -b -r tests/faults/plant_drc_fault.py -rd source=$(abspath $(DRC_STOCK_GDS)) \
+	  -rd target=$(abspath $(DRC_FULL_DIR))/fault/stock_m3.gds > $(DRC_FULL_DIR)/fault/plant.log 2>&1 \
+	  || { cat $(DRC_FULL_DIR)/fault/plant.log; exit 1; }
+	@grep '^planted: ' $(DRC_FULL_DIR)/fault/plant.log
+	@$(call run_drc_deck,$(DRC_FULL_DIR)/fault/stock_m3.gds,$(DRC_FULL_DIR)/fault/stock_m3.lyrdb)
+	@python3 tests/drc_full.py $(DRC_FULL_DIR)/fault/stock_m3.lyrdb --stock $(DRC_FULL_DIR)/stock.lyrdb \
+	  --windows $(drc_windows.rta) --level stock_m3 > $(DRC_FULL_DIR)/fault/summary.log; \
+	  status=$$?; grep '^FAIL' $(DRC_FULL_DIR)/fault/summary.log; \
+	  if [ $$status = 1 ] && grep -q '^FAIL M3.W.1: ' $(DRC_FULL_DIR)/fault/summary.log; then \
+	    echo "fault m3_narrow: rejected"; \
+	  else \
+	    echo "fault m3_narrow: not rejected on M3.W.1 (exit $$status)"; exit 1; \
+	  fi
