@@ -106,7 +106,7 @@ release-check-fault:
 	else echo "fault changed_netlist: not rejected"; exit 1; fi
 
 # ------------------------------------------------------------------------------
-# The flow's DRC deck over each level's whole GDS
+# The flow's DRC deck over each level's whole GDS, on the interconnect layers
 # ------------------------------------------------------------------------------
 
 # The sign-off command draws a fifth of the die's windows for DRC. These
@@ -114,11 +114,25 @@ release-check-fault:
 # stock block, the flow's gcd design built by the stock flow, to tell which
 # rules a stock block breaks too. tests/drc_full.py tables the markers of each
 # rule and fails on a rule that neither the stock block nor the sign-off
-# run's windows show. A whole die takes about an hour and a half on one core
-# (the deck's deep mode is single-threaded), so it is left out of make
-# signoff; the three levels may run side by side with make -j 4.
+# run's windows show.
+#
+# The whole deck's front-end rules (well, fin, gate, active, select and
+# threshold layers, LISD and LIG) took over 45 minutes for their first 28 of
+# 272 rules on the base's die, in the deck's deep mode, which runs on one
+# core. Those layers lie inside the kit's cells, which the router never
+# enters, so they are left to the sign-off windows, where the cells and their
+# abutment repeat. The run-time copy of the deck keeps its layers and its
+# rules from M1 up: the cells' pins and rails and every via and metal layer
+# that the router and the power grid draw. It also runs flat in tiles of
+# 40 um with the deck's own 1 um border, on DRC_THREADS cores, since in deep
+# mode one V1 enclosure operation took 29 minutes. Flat mode reports every
+# marker in the top cell, where deep mode reports a cell's markers once, so
+# the counts of the stock block and of the levels are not comparable; the
+# summary compares which rules have markers. The levels run one after the
+# other: do not add -j.
 DRC_FULL_DIR   := build/drc_full
 DRC_DECK        = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+DRC_BEOL_DECK  := $(DRC_FULL_DIR)/asap7_interconnect.lydrc
 DRC_STOCK_GDS  := $(DRC_FULL_DIR)/stock/work/results/asap7/gcd/base/6_final.gds
 drc_gds.rta      = $(FLOW_DIR)/rta.gds
 drc_gds.rta_eco  = $(ECO_FLOW)/rta.gds
@@ -127,7 +141,23 @@ drc_windows.rta      := build/signoff/full/drc/violations.txt
 drc_windows.rta_eco  := build/signoff/eco/drc/violations.txt
 drc_windows.rta_1200 := build/signoff/grade/drc/violations.txt
 
-run_drc_deck = klayout -b -r $(DRC_DECK) -rd in_gds=$(abspath $(1)) -rd report_file=$(abspath $(2)) > $(2:.lyrdb=.log) 2>&1 \
+# Everything ahead of the first front-end section (the set-up and the layer
+# definitions), then everything from the M1 section on, without the deck's
+# deep line and with its tile size and thread count replaced. Each of the
+# five lines must be found once, or the copy is not made. The copy is made
+# on every call and replaced only when its content changes.
+DRC_THREADS    := 12
+$(DRC_BEOL_DECK): FORCE
+	@mkdir -p $(@D)
+	@for line in '^###   WELL' '^###   M1' '^deep$$' '^tiles(1000.um)$$' '^threads(8)$$'; do \
+	  test $$(tr -d '\r' < $(DRC_DECK) | grep -c "$$line") = 1 \
+	    || { echo "drc-full: '$$line' is not once in $(DRC_DECK), as this copy expects"; exit 1; }; \
+	done
+	@awk '/^###   WELL/ { skip = 1 } /^###   M1/ { skip = 0 } /^deep\r?$$/ { next } !skip' $(DRC_DECK) \
+	  | sed -e 's/^tiles(1000.um)/tiles(40.um)/' -e 's/^threads(8)/threads($(DRC_THREADS))/' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+run_drc_deck = klayout -b -r $(DRC_BEOL_DECK) -rd in_gds=$(abspath $(1)) -rd report_file=$(abspath $(2)) > $(2:.lyrdb=.log) 2>&1 \
                || { tail -n 20 $(2:.lyrdb=.log); exit 1; }
 
 .PHONY: drc-full drc-full-fault
@@ -140,16 +170,16 @@ $(DRC_STOCK_GDS):
 	  DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk NUM_CORES=4 \
 	  WORK_HOME=$(abspath $(DRC_FULL_DIR))/stock/work > flow.log 2>&1 || { tail -n 20 flow.log; exit 1; }
 
-$(DRC_FULL_DIR)/stock.lyrdb: $(DRC_STOCK_GDS)
+$(DRC_FULL_DIR)/stock.lyrdb: $(DRC_STOCK_GDS) $(DRC_BEOL_DECK)
 	$(call run_drc_deck,$<,$@)
 
 # The GDS files are read, not remade: a missing one stops the target. A
-# report is made again when its GDS's digest differs from the one it was
-# made from.
-$(addprefix $(DRC_FULL_DIR)/,$(addsuffix .lyrdb,rta rta_eco rta_1200)): $(DRC_FULL_DIR)/%.lyrdb: FORCE
+# report is made again when the digest of its GDS and the deck's copy
+# differs from the one it was made from.
+$(addprefix $(DRC_FULL_DIR)/,$(addsuffix .lyrdb,rta rta_eco rta_1200)): $(DRC_FULL_DIR)/%.lyrdb: $(DRC_BEOL_DECK) FORCE
 	@mkdir -p $(DRC_FULL_DIR)
 	@test -f $(drc_gds.$*) || { echo "drc-full: $(drc_gds.$*) is missing; run make first"; exit 1; }
-	@digest=$$(sha256sum < $(drc_gds.$*) | cut -c 1-64); \
+	@digest=$$(cat $(drc_gds.$*) $(DRC_BEOL_DECK) | sha256sum | cut -c 1-64); \
 	if [ -f $@ ] && [ "$$(cat $@.sha256 2> /dev/null)" = "$$digest" ]; then \
 	  echo "drc-full: $@ is of the current $(drc_gds.$*)"; \
 	else \
