@@ -473,10 +473,14 @@ reason, so that the chiplet can cover it at its own level.
      - The kit has no antenna rules: its technology LEF has no antenna
        values and its deck no antenna check, so the flow's antenna check has
        nothing to judge and reports zero.
-   * - DRC outside the drawn windows
+   * - front-end DRC outside the drawn windows
      - The sign-off command checks ASAP7 layouts on windows of 10 um. The
-       die holds 324 of them, and 65 (a fifth) are checked, so the rest of
-       the die has had no DRC.
+       die holds 324 of them, and 65 (a fifth) are checked. The flow's deck
+       also ran over each whole die on M1 and every layer above it (run 20,
+       ``make drc-full``), where its one rule outside the windows' and a
+       stock block's, M4.W.3, marks only the via plates on the regfiles' M4
+       supply pins, as tall as those pins. The front-end layers and V0, which
+       lie inside the kit's cells, had no DRC outside the windows.
    * - timing and power through the SRAMs
      - The macros have typical-only abstract views. Paths through them, and
        power and drop, are estimates (Section 6).

@@ -52,3 +52,6 @@ release_bars_three_levels_eco,sign-off (release bars),21.5,0.0,17.5,0,0,6676.2,4
 release_bars_three_levels_grade,sign-off (release bars),42.8,0.0,16.1,0,0,7042.2,45919,18_release_bars.rst
 view_corner_order_three_levels,timing views,,,,,,,,19_views_and_sb_limit.rst
 sb_limit_reset_sideband_runs,testbench,,,,,,,,19_views_and_sb_limit.rst
+drc_whole_die_interconnect_base,DRC (whole die M1 up),,,,,3960,,,20_drc_whole_die.rst
+drc_whole_die_interconnect_eco,DRC (whole die M1 up),,,,,3960,,,20_drc_whole_die.rst
+drc_whole_die_interconnect_grade,DRC (whole die M1 up),,,,,3936,,,20_drc_whole_die.rst

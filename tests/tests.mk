@@ -116,10 +116,10 @@ release-check-fault:
 # rule and fails on a rule that neither the stock block nor the sign-off
 # run's windows show.
 #
-# The whole deck's front-end rules (well, fin, gate, active, select and
-# threshold layers, LISD and LIG) took over 45 minutes for their first 28 of
-# 272 rules on the base's die, in the deck's deep mode, which runs on one
-# core. Those layers lie inside the kit's cells, which the router never
+# On the base's die, in the deck's deep mode, which runs on one core, the
+# first 44 of the deck's 272 rules, all front-end rules (well, fin, gate and
+# active layers), took 31 minutes, and the 45th had not ended 18 minutes
+# later. Those layers lie inside the kit's cells, which the router never
 # enters, so they are left to the sign-off windows, where the cells and their
 # abutment repeat. The run-time copy of the deck keeps its layers and its
 # rules from M1 up: the cells' pins and rails and every via and metal layer

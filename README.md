@@ -62,6 +62,15 @@ target check, the SLVT share and the equivalence of its routed netlist with
 its RTL. The grade is signed off, and `make handoff` builds its package
 beside the two revisions'.
 
+## Checks added after release 1.1
+
+Runs 19 and 20 added checks and changed no RTL, netlist, layout or sign-off
+figure: the corner order of every level's timing views, which `make handoff`
+now requires (`runs/19_views_and_sb_limit.rst`); the reset and sideband
+tests of every level at the slowest `clk_sb` that the reset handshake allows
+(same record); and the flow's DRC deck over each level's whole die, from M1
+up (`runs/20_drc_whole_die.rst`), whose one finding is listed under Status.
+
 ## Targets and results
 
 The figures of both revisions come from run 12 (`runs/12_release_signoff.rst`),
@@ -127,6 +136,8 @@ Closed at this release:
   review, Section 5), and each is specified.
 - Release 1.0's two revisions still build byte for byte as released, which
   `make release-check` holds.
+- The flow's DRC deck ran over each level's whole die on M1 and every layer
+  above it (`make drc-full`, run 20); its one finding is listed below.
 - Each level's three timing views grow from the fast to the slow corner in
   every clock-to-output and clock tree path table and minimum period, which
   `make view-corners` checks and `make handoff` requires; a fast view written
@@ -138,7 +149,11 @@ Open, each with its reason:
   `mux_beat < 6` term, the lost reset of `replay_lo_enable`, the reset value
   of `next_index`). Each is argued unable to reach a port (Plan, Section
   15.3), with a scratch-copy assertion for the first; this rests on
-  reasoning, not a proof.
+  reasoning, not a proof. Two scratch attempts at a formal proof for the
+  third, on the receiver unit alone against its mutant (property-directed
+  reachability, and induction strengthened with the equality of every
+  register pair, `next_index` only inside a flit), did not finish in 25 and
+  20 minutes.
 - At the grade's 0.83333 ns the locked testbench's 5 ns `clk_sb` is exactly
   six `clk_core` periods, so sideband transfers meet one phase, and mutant
   109 (a read pointer bit flipped while idle) passed it. Three added runs at
@@ -155,10 +170,18 @@ Open, each with its reason:
   Beyond the limit no test reaches the message loss that the Interface
   specification (Section 6.2) describes: with two timing-bound checks of the
   test relaxed in a scratch copy, every run passed up to 8.0 ns.
+- The flow's DRC deck over the whole die of each level, on M1 and every via
+  and metal layer above it (run 20), shows one rule that neither the
+  sign-off windows nor a stock block show: M4.W.3, 3,960 markers on the base
+  and the ECO revision and 3,936 on the grade, all on the M4 plates of the vias that join the
+  regfiles' M4 supply pins to the regfile grid. The plates are 96 nm tall,
+  four times the minimum width, as every M4 supply pin of the kit's regfile
+  abstract is, so the pins would carry the same markers; the plates were
+  not changed.
 - Not analysed (Integration notes, Section 9): signal integrity on the
   parallel 256-bit buses, electromigration (the kit has no current limits),
-  dynamic drop, antenna rules (the kit has none), and DRC outside the 65 of
-  324 windows that the sign-off command draws.
+  dynamic drop, antenna rules (the kit has none), and the front-end layers
+  and V0 outside the 65 of 324 windows that the sign-off command draws.
 - The message model keeps the plan's nak wait and leaves out payload in the
   optical-to-host direction and loss together with resets (Protocol models,
   Section 5). The four-entry staging row of the plan's share table is derived,
@@ -185,6 +208,7 @@ The block is flat, so no timing across a hierarchy is needed.
     make view-corners   # corner order of every level's timing views
     make bench-sb-limit # reset and sideband tests of every level at the slowest clk_sb allowed
     make bench-sb-sweep # the base's reset and sideband tests from clk_sb 5.0 to 8.0 ns, tabled
+    make drc-full       # the flow's DRC deck, M1 and up, over each level's whole die (about 31 minutes a level)
     make signoff        # the project's own checks, then the three levels' sign-off side by side
     make handoff        # one package per level in build/handoff, after make signoff
     make ci             # what CI runs (see below)
