@@ -105,7 +105,7 @@ drop, rest on the macros' typical-only views and are estimates.
 
 ## Status
 
-Closed at this release:
+Closed (release 1.1, and the checks added after it):
 
 - The RTL at full size, one module per file, with six staging entries. The
   planned size is about 42,000 placed cells at that setting, beside the
@@ -165,16 +165,17 @@ Open, each with its reason:
   reserve is tested at six staging entries only.
 - The reset and sideband tests pass at the slowest `clk_sb` that the
   sideband reset handshake allows (6.1 ns, the grade 5.4 ns) with seeds 1 to
-  3 of the late synchronizer, but late seed 6 at 6.1 ns fails `reset_core` on
-  the test's own precondition that a flit be in flight at the reset (run 19).
+  3 of the late synchronizer, but late seed 6 at 6.1 ns and late seed 3 at
+  5.9 ns fail `reset_core` on the test's own precondition that a flit be in
+  flight at the reset (run 19).
   Beyond the limit no test reaches the message loss that the Interface
   specification (Section 6.2) describes: with two timing-bound checks of the
   test relaxed in a scratch copy, every run passed up to 8.0 ns.
 - The flow's DRC deck over the whole die of each level, on M1 and every via
   and metal layer above it (run 20), shows one rule that neither the
   sign-off windows nor a stock block show: M4.W.3, 3,960 markers on the base
-  and the ECO revision and 3,936 on the grade, all on the M4 plates of the vias that join the
-  regfiles' M4 supply pins to the regfile grid. The plates are 96 nm tall,
+  and the ECO revision and 3,936 on the grade, all on the M4 plates of the
+  vias that join the regfiles' M4 supply pins to the regfile grid. The plates are 96 nm tall,
   four times the minimum width, as every M4 supply pin of the kit's regfile
   abstract is, so the pins would carry the same markers; the plates were
   not changed.
