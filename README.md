@@ -70,6 +70,7 @@ now requires (`runs/19_views_and_sb_limit.rst`); the reset and sideband
 tests of every level at the slowest `clk_sb` that the reset handshake allows
 (same record); and the flow's DRC deck over each level's whole die, from M1
 up (`runs/20_drc_whole_die.rst`), whose one finding is listed under Status.
+CI (`.ci/run`) passed from a fresh clone of commit d3c89ad in 1,228 s.
 
 ## Targets and results
 
