@@ -28,7 +28,8 @@ inputs_2_floorplan  := $(FLOW_DIR)/1_synth.v           flow/2_floorplan.tcl    $
 inputs_3_pdn        := $(FLOW_DIR)/2_floorplan.odb     flow/3_pdn.tcl          $(LAYOUT_COMMON)
 inputs_4_scan_swap  := $(FLOW_DIR)/3_pdn.odb           flow/4_scan_swap.tcl    $(LAYOUT_COMMON)
 inputs_5_global_place := $(FLOW_DIR)/4_scan_swap.odb   flow/5_global_place.tcl $(LAYOUT_COMMON)
-inputs_6_scan_stitch  := $(FLOW_DIR)/5_global_place.odb flow/6_scan_stitch.tcl $(LAYOUT_COMMON)
+inputs_6_scan_stitch  := $(FLOW_DIR)/5_global_place.odb flow/6_scan_stitch.tcl flow/spares.tcl \
+                         $(LAYOUT_COMMON)
 inputs_7_place      := $(FLOW_DIR)/6_scan_stitch.odb   flow/7_place.tcl        $(LAYOUT_COMMON)
 inputs_picture      := $(FLOW_DIR)/7_place.def         flow/picture.tcl        flow/settings.tcl
 inputs_ir_estimate  := $(FLOW_DIR)/7_place.odb         flow/ir_estimate.tcl    $(LAYOUT_COMMON)

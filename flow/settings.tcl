@@ -160,6 +160,74 @@ set scan_buffer       BUFx4_ASAP7_75t_R
 set scan_fanout       24
 
 # ==============================================================================
+# Spare cells
+# ==============================================================================
+
+# Mixes by the change that they serve (Plan, Section 17.1). A loop cluster
+# takes the transmit credit loop's share of a reserve-sized change at
+# 833.33 ps, so its gates are SLVT at the drives of the reserve's own
+# compare. The register cluster holds the control register's share in the
+# flavours of the register unit. Each flop comes with an AND2x2 for its
+# synchronous reset. flop:CLOCK is an SDFHx1 on that clock's port, which the
+# tree builder then puts on a leaf.
+set spare_mixes {
+  loop {
+    XNOR2x2_ASAP7_75t_SL 16  AND4x2_ASAP7_75t_SL  4  AO33x2_ASAP7_75t_SL 2
+    AOI21x1_ASAP7_75t_SL  2  OAI21x1_ASAP7_75t_SL 2  AO22x2_ASAP7_75t_SL 2
+    NAND2x2_ASAP7_75t_SL  2  NOR2x2_ASAP7_75t_SL  2  INVx2_ASAP7_75t_SL  4
+    INVx1_ASAP7_75t_SL    4  BUFx4_ASAP7_75t_SL   2  BUFx2_ASAP7_75t_R   2
+    AND2x2_ASAP7_75t_R    2  flop:clk_core        2
+  }
+  registers {
+    AND5x1_ASAP7_75t_R    4  AND4x1_ASAP7_75t_R   6  OR4x1_ASAP7_75t_R   2
+    AND3x1_ASAP7_75t_R    2  AO22x1_ASAP7_75t_R   2  OR2x2_ASAP7_75t_R   2
+    NAND2x2_ASAP7_75t_R   2  NOR2x2_ASAP7_75t_R   2  INVx1_ASAP7_75t_R  10
+    BUFx4_ASAP7_75t_R     2  BUFx2_ASAP7_75t_R    2  AND2x2_ASAP7_75t_R  6
+    flop:clk_cfg          4  flop:clk_core        2
+  }
+  general {
+    XNOR2x2_ASAP7_75t_L   2  AND4x2_ASAP7_75t_L   1  AO22x2_ASAP7_75t_L  1
+    AOI21x1_ASAP7_75t_L   2  OAI21x1_ASAP7_75t_L  1  NAND2x2_ASAP7_75t_L 2
+    NOR2x2_ASAP7_75t_L    2  OR2x2_ASAP7_75t_L    1  INVx2_ASAP7_75t_L   2
+    INVx1_ASAP7_75t_L     4  BUFx4_ASAP7_75t_L    1  BUFx2_ASAP7_75t_R   1
+    AND2x2_ASAP7_75t_R    2  flop:clk_core        2
+  }
+  spread {
+    NAND2x2_ASAP7_75t_L   1  NOR2x2_ASAP7_75t_L   1  AOI22x1_ASAP7_75t_L 1
+    INVx2_ASAP7_75t_L     1  BUFx4_ASAP7_75t_L    1  AND2x2_ASAP7_75t_R  1
+    flop:clk_core         1
+  }
+}
+
+# Clusters where late changes are likely, each centred on the registers
+# that its patterns name (RTL names, bus indices left out)
+set spare_clusters {
+  arb_opt    loop      {u_tx_opt.u_arbiter.* u_rx_opt.far_limit* u_rx_opt.far_valid*}
+  arb_host   loop      {u_tx_host.u_arbiter.* u_rx_host.far_limit* u_rx_host.far_valid*}
+  regs       registers {u_regs.ctrl_*}
+  limit_h2o  general   {u_limit_h2o.*}
+  limit_o2h  general   {u_limit_o2h.*}
+  coord      general   {u_coord.*}
+  rx_host    general   {u_rx_host.ack_* u_rx_host.nak_* u_rx_host.far_ack* u_rx_host.far_nak*}
+  rx_opt     general   {u_rx_opt.ack_* u_rx_opt.nak_* u_rx_opt.far_ack* u_rx_opt.far_nak*}
+}
+
+# The spread: a point every 30 um along three rows of the core, where no
+# macro, pin band or cluster is near
+set spare_spread_pitch   30.0
+set spare_spread_rows    {0.17 0.50 0.83}
+set spare_cluster_gap    15.0
+
+# Keep-outs: the macros' channels and hold-buffer zones, and the pin bands
+set spare_macro_gap      5.0
+set spare_edge_gap       4.0
+
+# Inputs are tied low, at most 16 pins on each tie cell.
+set spare_tie_cell       TIELOx1_ASAP7_75t_R
+set spare_tie_fanout     16
+set spare_flop_cell      SDFHx1_ASAP7_75t_R
+
+# ==============================================================================
 # Placement and repair
 # ==============================================================================
 
