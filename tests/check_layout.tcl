@@ -700,6 +700,191 @@ result [expr {![llength $missing] && [dict size $on_chain] == [llength $flops]}]
     [expr {[llength $missing] ? ", off every chain: [join [lrange $missing 0 4] {, }]" : ""}]]
 
 # ==============================================================================
+# Spare cells
+# ==============================================================================
+
+# The spares must hold the plan's mix in every cluster and at every spread
+# point, stand near the registers that place their cluster, keep out of the
+# macro channels and pin bands, and be held as placed: fixed, inputs on a
+# tie cell (a flop's clock, scan enable and scan input on their nets), gate
+# outputs open.
+set spare_place_tolerance 12.0
+set spare_spread_minimum  24
+
+proc spare_mix_counts {mix} {
+  global spare_flop_cell
+  set counts [dict create]
+  foreach {kind count} $mix {
+    if {[string match flop:* $kind]} {
+      set kind $spare_flop_cell
+    }
+    dict incr counts $kind $count
+  }
+  return $counts
+}
+
+proc register_name {inst} {
+  regsub -all {\[\d+\]} [lindex [split [string map {\\ ""} [$inst getName]] \$] 0] ""
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return "NULL"
+}
+
+set spare_groups [dict create]
+foreach inst $cells {
+  if {[regexp {^spare_(.+)_(\d+_\S+|tie_\d+)$} [$inst getName] -> group]} {
+    dict lappend spare_groups $group $inst
+  }
+}
+
+set spare_faults {}
+set spare_count 0
+set spare_area 0.0
+set spread_points {}
+dict for {group insts} $spare_groups {
+  set counts [dict create]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    incr spare_count
+    set spare_area [expr {$spare_area + [box_area $master]}]
+    if {[$master getName] ne $spare_tie_cell} {
+      dict incr counts [$master getName]
+    }
+    lassign [inst_centre $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      lappend spare_faults "[$inst getName] is [$inst getPlacementStatus], not fixed"
+    }
+    set box [$inst getBBox]
+    foreach macro $macros {
+      set macro_box [$macro getBBox]
+      set gap [expr {$spare_macro_gap * [$block getDbUnitsPerMicron]}]
+      if {[$box xMax] > [$macro_box xMin] - $gap && [$box xMin] < [$macro_box xMax] + $gap &&
+          [$box yMax] > [$macro_box yMin] - $gap && [$box yMin] < [$macro_box yMax] + $gap} {
+        lappend spare_faults "[$inst getName] in the channel of [$macro getName]"
+      }
+    }
+    if {[um [expr {$core_uy - [$box yMax]}]] < $spare_edge_gap ||
+        [um [expr {[$box xMin] - $core_lx}]] < $spare_edge_gap ||
+        [um [expr {$core_ux - [$box xMax]}]] < $spare_edge_gap} {
+      lappend spare_faults "[$inst getName] in a pin band"
+    }
+
+    foreach pin [$inst getITerms] {
+      set mterm [$pin getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL"} continue
+      set net [$pin getNet]
+      set name [$mterm getName]
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        if {[$master getName] eq $spare_tie_cell} {
+          if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+            lappend spare_faults "[$inst getName] ties nothing"
+          }
+        } elseif {[is_flop $master]} {
+          if {$net eq "NULL"} {
+            lappend spare_faults "[$inst getName]/$name is off the scan chain"
+          }
+        } elseif {$net ne "NULL"} {
+          lappend spare_faults "[$inst getName]/$name drives [$net getName]"
+        }
+        continue
+      }
+      if {$net eq "NULL"} {
+        lappend spare_faults "[$inst getName]/$name floats"
+        continue
+      }
+      if {[is_flop $master] && $name in {CLK SE SI}} continue
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || [[$driver getMaster] getName] ne $spare_tie_cell} {
+        lappend spare_faults "[$inst getName]/$name is not tied"
+      }
+    }
+  }
+
+  set centre_x [expr {$sum_x / [llength $insts]}]
+  set centre_y [expr {$sum_y / [llength $insts]}]
+  if {[regexp {^spread_\d+$} $group]} {
+    set mix_name spread
+    lappend spread_points [list $group $centre_x $centre_y]
+  } else {
+    set index [lsearch -exact [lmap {name mix patterns} $spare_clusters {set name}] $group]
+    if {$index < 0} {
+      lappend spare_faults "group $group is not in the plan"
+      continue
+    }
+    lassign [lrange $spare_clusters [expr {3 * $index}] [expr {3 * $index + 2}]] name mix_name patterns
+    set reg_x 0.0
+    set reg_y 0.0
+    set registers 0
+    foreach inst $cells {
+      if {![is_flop [$inst getMaster]]} continue
+      set register [register_name $inst]
+      foreach pattern $patterns {
+        if {[string match $pattern $register]} {
+          lassign [inst_centre $inst] x y
+          set reg_x [expr {$reg_x + $x}]
+          set reg_y [expr {$reg_y + $y}]
+          incr registers
+          break
+        }
+      }
+    }
+    if {!$registers} {
+      lappend spare_faults "cluster $group: no register matches $patterns"
+    } else {
+      set distance [expr {hypot($centre_x - $reg_x / $registers, $centre_y - $reg_y / $registers)}]
+      if {$distance > $spare_place_tolerance} {
+        lappend spare_faults [format "cluster %s stands %.1f um from its registers" $group $distance]
+      }
+    }
+  }
+  set expected [spare_mix_counts [dict get $spare_mixes $mix_name]]
+  if {[lsort -stride 2 $counts] ne [lsort -stride 2 $expected]} {
+    lappend spare_faults "group $group holds [lsort -stride 2 $counts], not the $mix_name mix"
+  }
+}
+
+foreach {name mix patterns} $spare_clusters {
+  if {![dict exists $spare_groups $name]} {
+    lappend spare_faults "cluster $name is missing"
+  }
+}
+if {[llength $spread_points] < $spare_spread_minimum} {
+  lappend spare_faults "[llength $spread_points] spread points, fewer than $spare_spread_minimum"
+}
+foreach first $spread_points {
+  foreach second $spread_points {
+    lassign $first first_name first_x first_y
+    lassign $second second_name second_x second_y
+    if {$first_name < $second_name && hypot($first_x - $second_x, $first_y - $second_y) < $spare_cluster_gap} {
+      lappend spare_faults "spread points $first_name and $second_name are closer than $spare_cluster_gap um"
+    }
+  }
+}
+
+result [expr {![llength $spare_faults]}] \
+  "spare cells to the plan" \
+  [format "%d cells in %d clusters and %d spread points, %.1f um2 (%.2f%% of the core)%s" \
+    $spare_count [expr {[dict size $spare_groups] - [llength $spread_points]}] [llength $spread_points] \
+    $spare_area [expr {100 * $spare_area / $core_area}] \
+    [expr {[llength $spare_faults] ? ": [join [lrange $spare_faults 0 4] {; }]" : ""}]]
+
+# ==============================================================================
 # Threshold voltage
 # ==============================================================================
 

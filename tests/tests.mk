@@ -31,13 +31,15 @@ check-layout:
 # Planted faults, each of which the check must reject on its own target
 # ------------------------------------------------------------------------------
 
-LAYOUT_FAULTS := pin_south replay_flip chain_cut cell_in_halo die_wider
+LAYOUT_FAULTS := pin_south replay_flip chain_cut cell_in_halo die_wider spare_cluster_missing spare_input_floating
 
 fault_target.pin_south    := pin sides
 fault_target.replay_flip  := replay macros south upright
 fault_target.chain_cut    := scan chains in to out
 fault_target.cell_in_halo := macro keep-outs clear
 fault_target.die_wider    := outline frozen at RTL freeze
+fault_target.spare_cluster_missing := spare cells to the plan
+fault_target.spare_input_floating  := spare cells to the plan
 
 # A crash also exits 1, so the expected FAIL line is required as well.
 define layout_fault

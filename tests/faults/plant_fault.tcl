@@ -103,6 +103,27 @@ switch $::env(FAULT) {
     puts "planted: die [expr {$east / 1000.0}] um wide, one site more"
   }
 
+  spare_cluster_missing {
+    # The coordinator's spare cluster left out, ties and all
+    set removed 0
+    foreach inst [lsort -command by_name [$block getInsts]] {
+      if {[string match spare_coord_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+    puts "planted: $removed cells of the coord spare cluster removed"
+  }
+
+  spare_input_floating {
+    # One input of a spare gate taken off its tie net
+    foreach inst [lsort -command by_name [$block getInsts]] {
+      if {[string match spare_arb_opt_*_XNOR2x2 [$inst getName]]} break
+    }
+    [$inst findITerm B] disconnect
+    puts "planted: [$inst getName]/B floating"
+  }
+
   default {
     error "unknown fault $::env(FAULT)"
   }
