@@ -120,9 +120,16 @@ $(ECO_VIEWS)/pin_order.csv: $(ECO_FLOW)/eco.def flow/pin_order.tcl flow/settings
 	  openroad -threads 1 -no_init -no_splash -exit flow/pin_order.tcl > $(ECO_VIEWS)/pin_order.log 2>&1 \
 	  || { tail -n 20 $(ECO_VIEWS)/pin_order.log; exit 1; }
 
+# The spare list of the ECO names the function of each spare that it used.
+$(ECO_VIEWS)/spares.csv: $(ECO_FLOW)/eco.def flow/spare_list.tcl flow/settings.tcl
+	@mkdir -p $(ECO_VIEWS)
+	VIEW_DEF=$(ECO_FLOW)/eco.def VIEW_DIR=$(ECO_VIEWS) \
+	  openroad -threads 1 -no_init -no_splash -exit flow/spare_list.tcl > $(ECO_VIEWS)/spare_list.log 2>&1 \
+	  || { tail -n 20 $(ECO_VIEWS)/spare_list.log; exit 1; }
+
 eco-views: $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/rta_$(corner).lib) \
            $(ECO_VIEWS)/rta.lef $(ECO_VIEWS)/rta.v $(ECO_VIEWS)/rta.sdc $(ECO_VIEWS)/rta_shift.sdc \
-           $(ECO_VIEWS)/pin_order.csv $(ECO_FLOW)/rta.gds
+           $(ECO_VIEWS)/pin_order.csv $(ECO_VIEWS)/spares.csv $(ECO_FLOW)/rta.gds
 
 # ==============================================================================
 # Equivalence of the ECO netlists with the patched RTL
@@ -148,7 +155,7 @@ ECO_CHECK_RTL = $(ECO_SRC)/rtl/rta_pkg.sv $(filter-out $(ECO_SRC)/rtl/rta_pkg.sv
 .PHONY: eco-checks
 
 eco-checks: $(ECO_FLOW)/eco.v $(ECO_SRC)/design.json
-	$(MAKE) scan-shift FINAL_NETLIST=$(ECO_FLOW)/eco.v STITCH_REPORT=$(ECO_FLOW)/eco_chains.log \
+	$(MAKE) scan-shift FINAL_NETLIST=$(ECO_FLOW)/eco.v STITCH_REPORT=$(FLOW_DIR)/6_scan_stitch.log \
 	  SCAN_DIR=$(ECO_DIR)/scan_shift
 	$(MAKE) four-state FINAL_NETLIST=$(ECO_FLOW)/eco.v FOUR_STATE_DIR=$(ECO_DIR)/four_state \
 	  CHECK_RTL="$(ECO_CHECK_RTL)"

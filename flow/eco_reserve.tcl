@@ -25,25 +25,26 @@ set eco_layout 1
 source flow/eco_reserve_patch.tcl
 
 # ==============================================================================
-# Placement
+# Spares
 # ==============================================================================
 
-# Each new cell starts at the mean position of the base cells on its nets,
-# or of the new cells placed before it, and only new cells move in the
-# legalisation. The fillers are taken out for it and put back afterwards.
-proc start_position {inst placed} {
+# Each new cell becomes the free spare of its type and drive, in any
+# threshold flavour, nearest the mean place of the base cells on its nets,
+# or of the new cells mapped before it. Nothing is added, moved or resized.
+proc cell_type {master} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master ""
+}
+
+proc spare_target {connections mapped} {
   set sum_x 0
   set sum_y 0
   set count 0
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    if {[$net getName] eq [$::scan_enable getName]} continue
+  foreach {pin net} $connections {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
     foreach other [$net getITerms] {
-      set other_inst [$other getInst]
-      if {$other_inst eq $inst} continue
-      if {$other_inst in $::new_insts && $other_inst ni $placed} continue
-      lassign [$other_inst getLocation] x y
+      set inst [$other getInst]
+      if {[string match spare_* [$inst getName]] && $inst ni $mapped} continue
+      lassign [inst_centre $inst] x y
       incr sum_x $x
       incr sum_y $y
       incr count
@@ -55,52 +56,69 @@ proc start_position {inst placed} {
   list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
 }
 
-set placed {}
-set pending $new_insts
+set free_spares [dict create]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![is_flop $inst] && [spare_is_free $inst]} {
+    dict lappend free_spares [cell_type [[$inst getMaster] getName]] $inst
+  }
+}
+
+set mapped [list $reserve_spare]
+set spare_map {}
+set pending $new_cells
 while {[llength $pending]} {
   set waiting {}
-  foreach inst $pending {
-    set position [start_position $inst $placed]
-    if {$position eq ""} {
-      lappend waiting $inst
+  foreach cell $pending {
+    lassign $cell name master connections
+    set target [spare_target $connections $mapped]
+    if {$target eq ""} {
+      lappend waiting $cell
       continue
     }
-    $inst setLocation {*}$position
-    $inst setPlacementStatus PLACED
-    lappend placed $inst
+    lassign $target x y
+    set type [cell_type $master]
+    set best "NULL"
+    set best_distance 1e30
+    foreach inst [expr {[dict exists $free_spares $type] ? [dict get $free_spares $type] : {}}] {
+      lassign [inst_centre $inst] spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq "NULL"} {
+      error "no free spare $type for $name"
+    }
+    dict set free_spares $type [lsearch -all -inline -not -exact [dict get $free_spares $type] $best]
+    foreach {pin net} $connections {
+      connect_spare $best $pin $net
+    }
+    lappend mapped $best
+    lappend spare_map [list $name $master [$best getName] [[$best getMaster] getName] \
+      [microns $best_distance] {*}[lmap value [inst_centre $best] {microns $value}]]
   }
   if {[llength $waiting] == [llength $pending]} {
-    error "new cells without a placed neighbour: [lmap inst $waiting {$inst getName}]"
+    error "new cells without a placed neighbour: [lmap cell $waiting {lindex $cell 0}]"
   }
   set pending $waiting
 }
 
-remove_fillers
-
-set macro_places {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_places [list [$inst getName] [$inst getLocation] [$inst getOrient]]
-  }
+set file [open $build_dir/eco_spares.csv w]
+puts $file "function,cell,spare,spare_cell,distance_um,x_um,y_um"
+puts $file [format "%s,%s,%s,%s,0.0,%.3f,%.3f" {u_regs.ctrl_reserve} SDFHx1_ASAP7_75t_R \
+  [$reserve_spare getName] [[$reserve_spare getMaster] getName] \
+  {*}[lmap value [inst_centre $reserve_spare] {microns $value}]]
+foreach entry $spare_map {
+  puts $file [format "%s,%s,%s,%s,%.1f,%.3f,%.3f" {*}$entry]
 }
+close $file
+puts "spares used: [expr {[llength $spare_map] + 1}]"
 
-set held {}
-foreach inst [$block getInsts] {
-  if {$inst in $new_insts || [$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus FIRM
-  lappend held $inst
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-foreach entry $macro_places {
-  lassign $entry name location orient
-  set inst [$block findInst $name]
-  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
-    error "macro $name moved"
+# A spare tie net left without a load goes with its tie cell's output.
+foreach net $touched_nets {
+  if {[string match spare_*_tie_*_net [$net getName]] && [llength [$net getITerms]] == 1} {
+    puts "tie net [$net getName] now drives nothing"
   }
 }
 
@@ -108,7 +126,8 @@ foreach entry $macro_places {
 # Route
 # ==============================================================================
 
-# Every net whose pins changed loses its wires and is routed again.
+# Every net whose pins changed loses its wires and is routed again, on the
+# signal layers only. The fillers and every instance stay where they are.
 foreach net $touched_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -118,7 +137,6 @@ global_route -end_incremental
 
 detailed_route -output_drc $build_dir/eco.drc.rpt -verbose 1
 
-filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
@@ -129,24 +147,6 @@ check_placement -verbose
 set opens [check_wiring]
 set antennas [check_antennas -report_file $build_dir/eco.antenna.rpt]
 puts "wiring faults: $opens, antenna violations: $antennas"
-
-# The stitch report of the base, with the clk_cfg chain one flop longer, for
-# the scan shift check of the ECO netlist.
-set in [open build/flow/6_scan_stitch.log]
-set out [open $build_dir/eco_chains.log w]
-set lengthened 0
-foreach line [split [read $in] \n] {
-  if {[regexp {^(chain\s+\d+\s+clk_cfg\s+)(\d+)( flops.*)$} $line -> head length tail]} {
-    set line "$head[expr {$length + 1}]$tail"
-    incr lengthened
-  }
-  puts $out $line
-}
-close $in
-close $out
-if {$lengthened != 1} {
-  error "the base has $lengthened clk_cfg chains, where one was expected"
-}
 
 write_db      $build_dir/eco.odb
 write_def     $build_dir/eco.def

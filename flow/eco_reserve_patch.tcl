@@ -3,7 +3,9 @@
 # ==============================================================================
 
 # Sourced with a database open and eco_layout set: 1 for the routed base,
-# 0 for the synthesized netlist. block is the design's block.
+# 0 for the synthesized netlist. block is the design's block. In the routed
+# base every new cell is a spare, so new_cell only records the cell there,
+# and flow/eco_reserve.tcl maps it onto a spare.
 
 # ==============================================================================
 # Base objects
@@ -131,6 +133,101 @@ proc only_match {nets what} {
 }
 
 # ------------------------------------------------------------------------------
+# Spares of the routed base
+# ------------------------------------------------------------------------------
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc register_places {pattern} {
+  set places {}
+  dict for {name inst_name} $::registers {
+    if {[string match $pattern [regsub -all {\[\d+\]} $name ""]]} {
+      lappend places [inst_centre [base_inst $inst_name]]
+    }
+  }
+  if {![llength $places]} {
+    error "the base has no register $pattern"
+  }
+  return $places
+}
+
+# A spare is free while its inputs are all on spare tie nets.
+proc spare_is_free {inst} {
+  foreach pin [$inst getITerms] {
+    set mterm [$pin getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+    if {[$mterm getName] in {CLK SE SI}} continue
+    set net [$pin getNet]
+    if {$net eq "NULL" || ![string match spare_*_tie_*_net [$net getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc nearest_spare_flop {clock places} {
+  set sum_x 0
+  set sum_y 0
+  foreach place $places {
+    incr sum_x [lindex $place 0]
+    incr sum_y [lindex $place 1]
+  }
+  set x [expr {$sum_x / [llength $places]}]
+  set y [expr {$sum_y / [llength $places]}]
+  set best "NULL"
+  set best_distance 1e30
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]] || ![is_flop $inst] || ![spare_is_free $inst]} continue
+    if {[clock_port_of [$inst findITerm CLK]] ne $clock} continue
+    lassign [inst_centre $inst] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no free $clock spare flop"
+  }
+  return $best
+}
+
+# The clock port behind a clock pin, through the tree's buffers and inverters
+proc clock_port_of {pin} {
+  set net [$pin getNet]
+  while {$net ne "NULL"} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set source [driver $net]
+    if {$source eq "NULL"} break
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+# Moves one spare pin from its tie net, if any, onto a net.
+proc connect_spare {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  $inst setDoNotTouch 0
+  if {$old ne "NULL"} {
+    $old setDoNotTouch 0
+    $iterm disconnect
+    if {$old ni $::touched_nets} {
+      lappend ::touched_nets $old
+    }
+  }
+  $iterm connect $net
+  if {$net ni $::touched_nets} {
+    lappend ::touched_nets $net
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Arbiter of the optical-side transmitter
 # ------------------------------------------------------------------------------
 
@@ -234,27 +331,14 @@ if {[llength [$read_bit8 getITerms]] != 2} {
   error "read_value\[8\] ([$read_bit8 getName]) must have one load"
 }
 
-# In the layout the new flop joins the scan chain right after a TIMEOUT flop,
-# and the clk_cfg leaf of the flop that follows it there. The synthesized
-# netlist has no scan, and its flop takes the TIMEOUT flops' clock.
+# In the layout the RESERVE flop is the clk_cfg spare flop nearest the
+# TIMEOUT flops, which the base already clocks from a clk_cfg leaf and
+# holds in the clk_cfg chain, so clock and scan stay as they are. The
+# synthesized netlist has no scan, and its flop takes the TIMEOUT flops'
+# clock.
 if {$eco_layout} {
-  set chain_to ""
-  for {set bit 0} {$bit < 8 && $chain_to eq ""} {incr bit} {
-    set chain_in [flop_output "u_regs.ctrl_timeout\[$bit\]"]
-    foreach pin [$chain_in getITerms] {
-      set inst [$pin getInst]
-      if {[[$pin getMTerm] getName] eq "SI" && [is_flop $inst]} {
-        set chain_to [$inst getName]
-        break
-      }
-    }
-  }
-  if {$chain_to eq ""} {
-    error "no TIMEOUT flop drives a scan input directly"
-  }
-  set leaf_clock  [pin_net $chain_to CLK]
-  set scan_enable [pin_net $chain_to SE]
-  puts "RESERVE joins the scan chain ahead of $chain_to, on [$leaf_clock getName]"
+  set reserve_spare [nearest_spare_flop clk_cfg [register_places u_regs.ctrl_timeout*]]
+  puts "RESERVE is spare [$reserve_spare getName], on [[pin_net [$reserve_spare getName] CLK] getName]"
 } else {
   set leaf_clock [pin_net [register {u_regs.ctrl_timeout[0]}] CLK]
 }
@@ -264,6 +348,7 @@ if {$eco_layout} {
 # ==============================================================================
 
 set new_insts {}
+set new_cells {}
 set touched_nets {}
 
 # Net names take a suffix, so that no net shares a name with a new cell.
@@ -273,8 +358,18 @@ proc new_net {name} {
   return $net
 }
 
-# One cell; connections are pin and net pairs.
+# One cell; connections are pin and net pairs. In the layout the cell is
+# recorded for the mapping onto a spare.
 proc new_cell {name master connections} {
+  if {$::eco_layout} {
+    foreach {pin net} $connections {
+      if {$net ni $::touched_nets} {
+        lappend ::touched_nets $net
+      }
+    }
+    lappend ::new_cells [list $name $master $connections]
+    return
+  }
   set lib_master [[ord::get_db] findMaster $master]
   if {$lib_master eq "NULL"} {
     error "no master $master"
@@ -318,7 +413,11 @@ proc move_pin {inst_name pin net} {
 # RESERVE flop, write and read
 # ------------------------------------------------------------------------------
 
-set reserve_n   [new_net eco_reserve_n]
+if {$eco_layout} {
+  set reserve_n [pin_net [$reserve_spare getName] QN]
+} else {
+  set reserve_n [new_net eco_reserve_n]
+}
 set reserve     [new_net eco_reserve]
 set write_low     [new_net eco_write_word_low]
 set write_high    [new_net eco_write_word_high]
@@ -331,9 +430,7 @@ set next_value  [new_net eco_reserve_next]
 set flop_input  [new_net eco_reserve_d]
 
 if {$eco_layout} {
-  new_cell {u_regs.ctrl_reserve$_DFFE_PP_} SDFHx1_ASAP7_75t_R \
-    [list CLK $leaf_clock D $flop_input SE $scan_enable SI $chain_in QN $reserve_n]
-  move_pin $chain_to SI $reserve_n
+  connect_spare $reserve_spare D $flop_input
 } else {
   new_cell {u_regs.ctrl_reserve$_DFFE_PP_} DFFHQNx1_ASAP7_75t_R \
     [list CLK $leaf_clock D $flop_input QN $reserve_n]
@@ -422,5 +519,9 @@ foreach entry $window_pins {
   move_pin $inst $pin [expr {$inversions ? $window_reserved_n : $window_reserved}]
 }
 
-puts "ECO cells added: [llength $new_insts]"
+if {$eco_layout} {
+  puts "ECO cells to map onto spares: [llength $new_cells], and the RESERVE flop"
+} else {
+  puts "ECO cells added: [llength $new_insts]"
+}
 

@@ -20,20 +20,24 @@ gds   = "build/eco/flow/rta.gds"
 # Against the routed base
 # ------------------------------------------------------------------------------
 
+# The change is drawn in signal metal alone: every placed instance, fill,
+# tap and spare, the clock tree, the pins and the supply layers stay as in
+# the routed base.
 [frozen]
 start  = "build/flow/11_finish.def"
-keep   = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-except = ["u_regs.ctrl_reserve$_DFFE_PP_"]
-reason = "the RESERVE flop is the one sink added to the clk_cfg tree, on an existing leaf net"
+keep   = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the reserve is made in metal only, from spares that the base already holds and clocks"
 
-# The ECO's own bounds on the change
+# The ECO's own bounds on the change, inside the requirements' 80 added and
+# 300 moved
 [[goal]]
 figure = "cells_added"
-max    = 80
+max    = 0
 
 [[goal]]
 figure = "cells_moved"
-max    = 300
+max    = 0
 
 # The optical side's rate with RESERVE set and the far end at its full share,
 # 128 cycles for the 15 credits left to new flits (Interface specification,
