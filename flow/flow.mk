@@ -153,8 +153,9 @@ inputs_12_views_timing := $(VIEWS_DIR)/rta.spef flow/12_views_timing.tcl constra
                           $(CORNER_COMMON)
 inputs_12_views_shift  := $(VIEWS_DIR)/rta.spef flow/12_views_shift.tcl constraints/shift.sdc $(CORNER_COMMON)
 inputs_pin_order       := $(FLOW_DIR)/11_finish.def flow/pin_order.tcl flow/settings.tcl
+inputs_spare_list      := $(FLOW_DIR)/11_finish.def flow/spare_list.tcl flow/settings.tcl
 
-$(foreach stage,12_views 12_views_timing 12_views_shift pin_order, \
+$(foreach stage,12_views 12_views_timing 12_views_shift pin_order spare_list, \
   $(eval $(FLOW_DIR)/$(stage).inputs: $(filter $(FLOW_DIR)/%,$(inputs_$(stage)))))
 
 .PHONY: views
@@ -162,7 +163,7 @@ $(foreach stage,12_views 12_views_timing 12_views_shift pin_order, \
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rta_$(corner).lib) \
        $(VIEWS_DIR)/rta.lef $(VIEWS_DIR)/rta.v $(VIEWS_DIR)/rta.spef $(VIEWS_DIR)/rta.sdc \
        $(VIEWS_DIR)/rta_shift.sdc \
-       $(VIEWS_DIR)/pin_order.csv $(FLOW_DIR)/rta.gds
+       $(VIEWS_DIR)/pin_order.csv $(VIEWS_DIR)/spares.csv $(FLOW_DIR)/rta.gds
 
 $(VIEWS_DIR)/rta.spef: $(FLOW_DIR)/12_views.inputs
 	@mkdir -p $(VIEWS_DIR)
@@ -181,3 +182,8 @@ $(VIEWS_DIR)/pin_order.csv: $(FLOW_DIR)/pin_order.inputs
 	@mkdir -p $(VIEWS_DIR)
 	openroad -threads 1 -no_init -no_splash -exit flow/pin_order.tcl > $(VIEWS_DIR)/pin_order.log 2>&1 \
 	  || { tail -n 20 $(VIEWS_DIR)/pin_order.log; exit 1; }
+
+$(VIEWS_DIR)/spares.csv: $(FLOW_DIR)/spare_list.inputs
+	@mkdir -p $(VIEWS_DIR)
+	openroad -threads 1 -no_init -no_splash -exit flow/spare_list.tcl > $(VIEWS_DIR)/spare_list.log 2>&1 \
+	  || { tail -n 20 $(VIEWS_DIR)/spare_list.log; exit 1; }

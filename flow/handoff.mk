@@ -9,7 +9,7 @@ HANDOFF_DIR       := build/handoff
 HANDOFF_REVISIONS := rta rta_eco rta_1200
 HANDOFF_MODES     := func shift
 
-HANDOFF_VIEWS     := rta.lef rta.v rta.spef rta.sdc rta_shift.sdc pin_order.csv \
+HANDOFF_VIEWS     := rta.lef rta.v rta.spef rta.sdc rta_shift.sdc pin_order.csv spares.csv \
                      $(foreach corner,$(VIEW_CORNERS),rta_$(corner).lib)
 
 # ==============================================================================
@@ -156,7 +156,7 @@ $(HANDOFF_TARGETS): handoff-%:
 	for corner in $(VIEW_CORNERS); do cp $(view_dir)/rta.spef $(package)/parasitics/rta_$$corner.spef; done
 	cp $(view_dir)/rta.sdc $(package)/constraints/rta_func.sdc
 	cp $(view_dir)/rta_shift.sdc $(package)/constraints/rta_shift.sdc
-	cp $(view_dir)/pin_order.csv $(package)/
+	cp $(view_dir)/pin_order.csv $(view_dir)/spares.csv $(package)/
 	cd $(handoff_sources_$*) && cp --parents rtl/*.sv rtl/macros/*.sv $(abspath $(package))/
 	cd $(handoff_signoff_$*) && cp --parents $(HANDOFF_SIGNOFF_FILES) $(abspath $(package))/signoff/
 
