@@ -312,6 +312,9 @@ folder, and both revisions use the same names.
      - scan shift mode, ``scan_en`` held at 1
    * - ``pin_order.csv``
      - the link pins of the west and east edges from south to north
+   * - ``spares.csv``
+     - every spare cell with its cell, group, place, clock port, leaf net,
+       scan chain and use (Section 11)
    * - ``rtl/``
      - the RTL of the revision and the behavioural models of the macros
    * - ``signoff/``
@@ -551,3 +554,48 @@ The power and drop figures rest on the macros' typical-only views and are
 estimates. The sign-off command adds the specification's per-macro power for
 the grade, 2.26 and 3.95 mW, on top of each macro's Liberty power, as for
 the revisions (Section 6).
+
+
+11. Spare cells and later changes
+=================================
+
+Every level of release 1.2 holds 453 spare cells and 47 spare flip-flops
+among them, in eight clusters and 27 spread points, with 63 tie cells (Plan,
+Section 17). The spares are fixed, their inputs are tied low and their gate
+outputs are open. Each spare flip-flop is on a clock leaf of ``clk_core`` or
+``clk_cfg`` and in its domain's scan chain, with D tied low. The spares count
+apart from the placed cells in the README's targets table.
+
+Each package's ``spares.csv`` lists them, one row each, as given below.
+
+======================  =======================================================
+Column                  Contents
+======================  =======================================================
+``instance``            instance name, ``spare_GROUP_NN_CELL``
+``cell``                library cell with its flavour
+``group``               cluster name, or ``spread_NN``
+``x_um``, ``y_um``      lower-left corner of the cell
+``clock``               clock port of a flip-flop's leaf
+``leaf_net``            the clock leaf net that reaches its clock pin
+``chain``               the scan output that its chain ends at, and the
+                        flip-flops between it and that output
+``use``                 ``free``, or the net that the spare drives after a
+                        change
+======================  =======================================================
+
+In the ECO revision's list, the 41 spares that the reserve took carry the
+names of the nets that they drive (``eco_*``), and the RESERVE flip-flop is
+``spare_regs_00_SDFHx1``.
+
+A later change is made in metal only, as the reserve was. The change is
+written as a netlist edit on the routed level, and each new cell is mapped
+onto a free spare of the same type and drive nearest the cells that it
+joins. A spare flip-flop keeps its clock leaf and chain place, so the change
+rewires its D pin and reads its QN pin, and the scan chains and clock tree
+stay as they are. The changed nets, and the tie nets that lose loads, are
+routed again on M2 to M7. Every placed instance, the fill, the clock tree,
+the pins and the supply layers M8 and M9 with their vias stay as in the
+base, so the base layers and the power grid need no new masks. The change is
+then proved equal to its RTL and signed off with a ``[frozen]`` table like
+that of ``signoff/rta_eco.toml``.
+

@@ -574,17 +574,18 @@ chain ends on a synchronizer's first stage. The chains are listed below.
 ==========  ==============  ===================  ========================
 Chains      Clock           Flip-flops           Length per chain
 ==========  ==============  ===================  ========================
-0 to 9      ``clk_core``    8,218 at S = 6       821 or 822
-10          ``clk_cfg``     87                   87
-11          ``clk_sb``      135                  135
+0 to 9      ``clk_core``    8,305 at S = 6       830 or 831
+10          ``clk_cfg``     91                   91
+11          ``clk_sb``      221                  221
 ==========  ==============  ===================  ========================
 
-The counts are those of the layout of the frozen RTL, traced by the scan
-shift check (``make scan-shift``). Each ``scan_out`` passes through an AND
+The counts are those of the base layout of release 1.2, spare flip-flops
+included (43 on ``clk_core`` and 4 on ``clk_cfg``, Section 17), traced by the
+scan shift check (``make scan-shift``). Each ``scan_out`` passes through an AND
 gate with its chain's scan enable, added in the layout, so that the port is
 low in functional mode as in the RTL. Each staging entry adds 512 flip-flops over the
-two transmitters, about 51 per ``clk_core`` chain. At 100 MHz a chain of 822
-flip-flops shifts in 8.22 us.
+two transmitters, about 51 per ``clk_core`` chain. At 100 MHz a chain of 831
+flip-flops shifts in 8.31 us.
 
 The flow's constraints leave ``scan_en`` free, so that shift paths through
 gated registers get hold repair. The sign-off modes hold it by case analysis,
@@ -594,13 +595,16 @@ gated registers get hold repair. The sign-off modes hold it by case analysis,
 ======================
 
 LVT is the primary threshold voltage, with RVT. SLVT is used only where timing
-repair needs it and stays at or below 25% of cells for the chiplet's leakage
-budget. A project script counts it at each stage.
+repair needs it, and for the spares of the two loop clusters (Section 17.1),
+and stays at or below 25% of cells for the chiplet's leakage budget. A
+project script counts it at each stage.
 
 12. ECO readiness
 =================
 
-The ECO adds the ``CTRL.RESERVE`` flip-flop on ``clk_cfg`` and a condition in
+This section describes the reserve ECO as releases 1.0 and 1.1 made it, as a
+placement change. From release 1.2 the same edit is made in metal only from
+spare cells, as Section 17 describes. The ECO adds the ``CTRL.RESERVE`` flip-flop on ``clk_cfg`` and a condition in
 the grant of ``u_tx_opt``. It must fit within 80 added cells and 300 moved
 ones, with the clock tree and macros frozen. The new flip-flop joins an
 existing ``clk_cfg`` leaf and the ``clk_cfg`` scan chain.
@@ -1103,3 +1107,252 @@ compare and grant take 465.4 ps from the launch register's output, against
 third of the load. The replay read's CRC share takes 452.0 ps, against
 577.1 ps, with SLVT at the macro's output and an XOR tree rebuilt for the new
 clock. Power and drop came within 1% of the estimates of Section 16.5.
+
+17. Spare cells and the metal-only ECO
+======================================
+
+From release 1.2 every level carries spare cells, and the ECO revision is made
+from them in metal only. The base layers of a production block go to the fab
+first, so a late change must then be drawn in signal metal from cells that
+the base already holds. The reserve of Section 12 is the one such change
+known, and it sets the mix, the count and the places.
+
+17.1 Mix and count
+------------------
+
+The reserve takes 41 cells, listed below by where they go. The
+register share decodes the write and read of ``CTRL`` bit 8 and holds the bit.
+The loop share compares both candidate far limits with ``spent_next`` and
+gates the replay window into the grant.
+
+==========================  =============  ====================================
+Cell                        Count          Use
+==========================  =============  ====================================
+SDFHx1 (RVT), ``clk_cfg``   1              the RESERVE bit, in the chain
+AND2x2 (RVT)                1              its synchronous reset
+AND5x1, AND4x1 (RVT)        2, 3           write and read address decode
+OR4x1, AND3x1 (RVT)         1, 1           write strobe and hold flags
+AO22x1, OR2x2 (RVT)         1, 1           next value, read merge
+INVx1 (RVT)                 5              polarities
+XNOR2x2 (LVT)               16             two 8-bit equality compares
+AND4x2 (LVT)                4              the compares' AND trees
+AO33x2, AOI21x1 (LVT)       1, 1           last-credit select, window gate
+INVx2, INVx1 (LVT)          1, 2           ``far_valid`` and window polarities
+==========================  =============  ====================================
+
+The likeliest second change of the same size is the same condition on the
+host side, or a control bit that gates another unit. So each transmitter's
+arbiter gets a loop cluster that holds the loop share with room to spare,
+the register unit gets a cluster that holds the register share twice, and
+the other units where a late change can land get a general cluster. A sparse
+spread covers the rest of the core.
+
+A metal-only change cannot resize a cell or swap its flavour, so the spares
+come in the flavours and drives that their paths need. The reserve compare of
+release 1.1 met 941.18 ps by +21.5 ps in LVT with its cells placed where the
+router wanted them. A spare stands a few micrometres further, and at
+833.33 ps the grade's loop has 107.85 ps less. The loop clusters are therefore
+SLVT at the reserve's own drives. The register cluster is RVT, as the
+register unit is, since its paths on ``clk_cfg`` have over a nanosecond of
+slack. The general clusters and the spread are LVT. Every cluster has BUFx4
+cells for long new nets and RVT BUFx2 cells as hold delay, and every spare
+flip-flop is an SDFHx1 like the design's own, with an AND2x2 for its
+synchronous reset. The mixes are listed below (``flow/settings.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 12 12
+
+   * - Mix
+     - Cells
+     - Spares
+     - Flops
+   * - loop
+     - 16 XNOR2x2, 4 AND4x2, 2 AO33x2, 2 AOI21x1, 2 OAI21x1, 2 AO22x2,
+       2 NAND2x2, 2 NOR2x2, 4 INVx2, 4 INVx1, 2 BUFx4 (SLVT); 2 BUFx2,
+       2 AND2x2 (RVT)
+     - 48
+     - 2 ``clk_core``
+   * - registers
+     - 4 AND5x1, 6 AND4x1, 2 OR4x1, 2 AND3x1, 2 AO22x1, 2 OR2x2, 2 NAND2x2,
+       2 NOR2x2, 10 INVx1, 2 BUFx4, 2 BUFx2, 6 AND2x2 (RVT)
+     - 48
+     - 4 ``clk_cfg``, 2 ``clk_core``
+   * - general
+     - 2 XNOR2x2, 1 AND4x2, 1 AO22x2, 2 AOI21x1, 1 OAI21x1, 2 NAND2x2,
+       2 NOR2x2, 1 OR2x2, 2 INVx2, 4 INVx1, 1 BUFx4 (LVT); 1 BUFx2,
+       2 AND2x2 (RVT)
+     - 24
+     - 2 ``clk_core``
+   * - spread
+     - 1 NAND2x2, 1 NOR2x2, 1 AOI22x1, 1 INVx2, 1 BUFx4 (LVT); 1 AND2x2 (RVT)
+     - 7
+     - 1 ``clk_core``
+
+The spare counts include the flip-flops. Each group's inputs are tied low by
+TIELOx1 cells, 16 pins to a tie cell. The clusters and the spread are listed
+below with their counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 13 13
+
+   * - Groups
+     - Mix
+     - Spares
+     - Flops
+     - Ties
+   * - ``arb_opt``, ``arb_host``
+     - loop
+     - 96
+     - 4
+     - 14
+   * - ``regs``
+     - registers
+     - 48
+     - 6
+     - 7
+   * - ``limit_h2o``, ``limit_o2h``, ``coord``, ``rx_host``, ``rx_opt``
+     - general
+     - 120
+     - 10
+     - 15
+   * - 27 spread points
+     - spread
+     - 189
+     - 27
+     - 27
+   * - Total
+     -
+     - 453
+     - 47
+     - 63
+
+The reserve uses 41 of the 453 spares. The loop cluster beside ``u_tx_opt``
+holds its 25 loop cells with 23 to spare, and the one beside ``u_tx_host``
+holds a second change of that kind whole. The register cluster holds its
+16 register cells twice over.
+
+17.2 Places
+-----------
+
+Each cluster is centred on the registers of its unit, found by query on the
+first global placement. Its spares take the free sites nearest that centre,
+by the sum of the distances along and across the rows. No spare stands
+within 5 um of a macro, which keeps them out of the macro channels and the
+hold-buffer zones beside the macro pins, or within 4 um of the core's edges,
+where the pins and their buffers are. The clusters are listed below, with
+their centres in the base of run 21 (``rta``) and in the grade
+(``rta_1200``).
+
+=============  ============================================  ==============  ==============
+Cluster        Registers that centre it                      ``rta``, um     ``rta_1200``
+=============  ============================================  ==============  ==============
+``arb_opt``    ``u_tx_opt.u_arbiter``, ``u_rx_opt`` far       261.4, 53.9     263.5, 68.2
+               limit and valid
+``arb_host``   ``u_tx_host.u_arbiter``, ``u_rx_host`` far     91.3, 61.8      93.3, 64.4
+               limit and valid
+``regs``       ``u_regs.ctrl_*``                              181.2, 72.4     174.7, 82.1
+``limit_h2o``  ``u_limit_h2o``                                123.6, 65.9     123.8, 65.1
+``limit_o2h``  ``u_limit_o2h``                                241.6, 58.8     233.7, 62.8
+``coord``      ``u_coord``                                    174.6, 74.8     170.3, 71.3
+``rx_host``    ``u_rx_host`` ack, nak and far ack and nak     128.1, 62.2     127.2, 65.2
+``rx_opt``     ``u_rx_opt`` ack, nak and far ack and nak      231.8, 61.6     226.0, 61.6
+=============  ============================================  ==============  ==============
+
+The spread runs along three rows at 17%, 50% and 83% of the core height. Each
+row is cut into ten 31.7 um spans, and each span takes the point nearest its
+middle that stands 7 um clear of every macro, 6 um clear of the core's edges
+and 15 um clear of every cluster. The macro columns take the rest, which leaves
+27 points in both levels.
+
+17.3 How the spares are held
+----------------------------
+
+The spares are made in the scan stitch stage, after the first global
+placement and ahead of the stitch, and are fixed there. Placement, repair,
+the clock tree and the fillers then work around them. Gates and tie cells
+are dont_touch, and so are the tie nets, so that no repair resizes a spare or
+buffers a tie net, and no hold fix lands on one. Gate outputs are left open.
+
+A spare flip-flop has its clock pin on the ``clk_core`` or ``clk_cfg`` port
+before the tree is built, so the trunk or the tree builder puts it on a leaf
+with the registers around it. Its scan enable is on ``scan_en`` and the stitch
+puts it into its domain's chain by place, with D on a tie cell. A change
+therefore rewires D and reads QN, and adds no clock sink and no chain edit.
+The flip-flops are fixed but not dont_touch, because the tree builder stops
+on a dont_touch sink.
+
+The 47 spare flip-flops add 47 x 0.48 fF = 22 fF of clock pin to the leaves.
+At 0.70 V and 1.0625 GHz that pin load alone takes
+22 fF x 0.49 V2 x 1.0625 GHz = 11.7 uW, with the flip-flops' internal
+clock power on top (estimate). The layout target check holds each level's
+spares to the plan: every group's mix, each cluster within 12 um of its
+registers, at least 24 spread points 15 um apart, no spare in a keep-out,
+every spare fixed, every input on a tie cell but a flip-flop's clock, scan
+enable and scan input, and every gate output open. It rejects a missing
+cluster and a floating spare input (planted faults).
+
+17.4 Cost
+---------
+
+The costs of the spares are listed below, from the Liberty views and the
+placed base of run 21. Spares are not part of the planned size. The README
+lists them apart from the placed cells.
+
+==========================================  ============================
+Item                                        Spares
+==========================================  ============================
+Cells                                       453 spares and 63 tie cells
+Area                                        64.6 um2, 0.24% of the core
+Utilization at floorplan                    unchanged (spares come later)
+Leakage, TT and SS                          1.8 and 12.8 uW (estimate)
+Leakage share of the SLVT loop clusters     79% at TT
+Clock pin load                              22 fF, about 12 uW at TT
+==========================================  ============================
+
+The drop and power that sign-off reads with the spares in place are given in
+Section 17.7.
+
+17.5 The metal-only ECO
+-----------------------
+
+``rta_eco`` is made from the routed base by ``flow/eco_reserve.tcl``, with the
+same RTL patch, the same bench patch and the same limits as before. The
+change may draw signal wiring on M1 to M7 and the vias between them. Every
+front-end layer, every placed instance with fill, taps and spares, the clock
+tree, the pins, and the supply layers M8 and M9 with the vias V7 and V8 stay
+as in the base. The ``[frozen]`` table of ``signoff/rta_eco.toml`` holds all of
+these, and its goals are 0 cells added and 0 moved, inside the
+requirements' 80 and 300.
+
+The netlist edit is that of release 1.0 (``flow/eco_reserve_patch.tcl``),
+which finds its patch points by query on the base. In the layout it records
+each new cell, and each is then mapped onto the free spare of the same type
+and drive, in any flavour, nearest the mean place of the base cells on its
+nets, or of the cells mapped before it. The RESERVE flip-flop is the
+``clk_cfg`` spare flip-flop nearest the ``CTRL.TIMEOUT`` flip-flops. Its clock
+leaf and chain place are the base's, so the scan shift check reads the base's
+chains. The tie nets that lose loads and every net whose pins changed lose
+their wires, and incremental global routing and detailed routing route them
+again on M2 to M7. The router may move wires of neighbouring nets on those
+layers, which the method allows.
+
+Setup on the loop is closed by the SLVT loop cluster and hold by the wires
+and cells as they stand, since no cell can be added. Where a path of the ECO
+could not close from the spares, the spare plan would be at fault, and the
+spares would be moved or added in the base and the base rebuilt. The routed
+ECO netlist is proved equal to the patched RTL by the project's equivalence
+proof and by the sign-off command.
+
+17.6 Release 1.0's placement ECO
+--------------------------------
+
+Releases 1.0 and 1.1 made the reserve as a placement ECO. Its 41 cells were
+new instances legalised into the routed base after its fillers were taken
+out, which changes the front-end layers and needs new base masks. Release
+1.2 keeps the netlist edit, the patches, the limits and the function, and
+draws the same change in metal from spares. The cells have the same types
+and drives, and the loop share is SLVT where release 1.0 used LVT. The
+placement ECO is not part of release 1.2. Releases 1.0 and 1.1 rebuild it
+from their own commits (README).
