@@ -7,6 +7,7 @@ EQUIV_NETLIST      ?= build/flow/7_place.v
 EQUIV_HINTS        ?= build/synth/stages
 EQUIV_SYNTH_STAMP  ?= build/flow/synth.inputs
 EQUIV_RTL_DIR      ?= rtl
+EQUIV_REGISTER_MAP ?=
 EQUIV_THREADS      := 4
 EQUIV_BUDGET_S     := 600
 
@@ -34,7 +35,8 @@ EQUIV_LIB_LIST  = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUI
 # The reference must come from the RTL that synthesis read, so the sources are
 # held to the hashes in synthesis's input stamp first. The scan outputs exist
 # only in the netlist and come off both sides. The macros stay library cells
-# and are compared at their pins.
+# and are compared at their pins. A spare flop that a metal-only change put
+# to use is read under its register's RTL name, from EQUIV_REGISTER_MAP.
 equiv-inputs:
 	@rm -rf $(EQUIV_DIR)/in
 	@mkdir -p $(EQUIV_DIR)/in
@@ -48,6 +50,7 @@ equiv-inputs:
 	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL) \
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
 	tclsh tools/equiv_ports.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v scan_out
+	$(if $(EQUIV_REGISTER_MAP),tclsh tools/equiv_names.tcl $(EQUIV_REGISTER_MAP) $(EQUIV_DIR)/in/net.v)
 	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages
 	sed -e "s|@LIBERTY@|$(EQUIV_LIB_LIST)|" -e "s|@RESET_CYCLES@|$(EQUIV_RESET_CYCLES)|" \
 	    -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
