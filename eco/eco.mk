@@ -85,7 +85,7 @@ $(ECO_FLOW)/eco.inputs: $(FLOW_DIR)/11_finish.odb FORCE
 $(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco.inputs
 	$(call run_layout,flow/eco_reserve.tcl,$(ECO_FLOW)/eco.log,$(LAYOUT_THREADS))
 
-$(ECO_FLOW)/eco.def $(ECO_FLOW)/eco.v: $(ECO_FLOW)/eco.odb
+$(ECO_FLOW)/eco.def $(ECO_FLOW)/eco.v $(ECO_FLOW)/eco_registers.map: $(ECO_FLOW)/eco.odb
 
 $(ECO_FLOW)/rta.gds: $(ECO_FLOW)/eco.def flow/flow.mk
 	$(call merge_gds,$(ECO_FLOW),eco.def)
@@ -135,10 +135,12 @@ eco-views: $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/rta_$(corner).lib) \
 # Equivalence of the ECO netlists with the patched RTL
 # ==============================================================================
 
+# The routed netlist's RESERVE flop is a spare under its own name, which the
+# proof reads under the register's RTL name (the ECO script's map).
 eco-equiv: $(ECO_FLOW)/eco.v $(ECO_DIR)/1_synth.v $(ECO_DIR)/rtl_synth/1_synth.v
 	$(MAKE) equiv EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_NETLIST=$(ECO_FLOW)/eco.v \
 	  EQUIV_RTL_DIR=$(ECO_SRC)/rtl EQUIV_SYNTH_STAMP=$(ECO_DIR)/synth.inputs \
-	  EQUIV_HINTS=$(ECO_DIR)/rtl_synth/stages
+	  EQUIV_HINTS=$(ECO_DIR)/rtl_synth/stages EQUIV_REGISTER_MAP=$(ECO_FLOW)/eco_registers.map
 	$(MAKE) equiv EQUIV_DIR=$(ECO_DIR)/equiv_synth EQUIV_NETLIST=$(ECO_DIR)/1_synth.v \
 	  EQUIV_RTL_DIR=$(ECO_SRC)/rtl EQUIV_SYNTH_STAMP=$(ECO_DIR)/synth.inputs \
 	  EQUIV_HINTS=$(ECO_DIR)/rtl_synth/stages

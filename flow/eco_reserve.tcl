@@ -115,6 +115,12 @@ foreach entry $spare_map {
 close $file
 puts "spares used: [expr {[llength $spare_map] + 1}]"
 
+# The spare flop keeps its name in the layout. The equivalence proof reads
+# it under the register's RTL name, which this map gives.
+set file [open $build_dir/eco_registers.map w]
+puts $file [list [$reserve_spare getName] {u_regs.ctrl_reserve$_DFFE_PP_}]
+close $file
+
 # A spare tie net left without a load goes with its tie cell's output.
 foreach net $touched_nets {
   if {[string match spare_*_tie_*_net [$net getName]] && [llength [$net getITerms]] == 1} {
