@@ -780,6 +780,7 @@ dict for {group insts} $spare_groups {
       }
     }
     if {[um [expr {$core_uy - [$box yMax]}]] < $spare_edge_gap ||
+        [um [expr {[$box yMin] - $core_ly}]] < $spare_edge_gap ||
         [um [expr {[$box xMin] - $core_lx}]] < $spare_edge_gap ||
         [um [expr {$core_ux - [$box xMax]}]] < $spare_edge_gap} {
       lappend spare_faults "[$inst getName] in a pin band"
@@ -876,6 +877,90 @@ foreach first $spread_points {
     }
   }
 }
+
+# A change of the reserve's size must fit at every cluster: its loop share at
+# each loop and general cluster, its register share at the register cluster.
+# Each cell takes the nearest spare of its type and drive, in any flavour,
+# not taken before, and must stand within the reach of the cluster's
+# registers. Each cluster is tried on the whole free set. The reach is that
+# at which the metal-only reserve met the loop at 941.18 ps, whose cells
+# stood up to 17.7 um from their ideal places (Plan, Section 17.7).
+set loop_share     {XNOR2x2 16 AND4x2 4 AO33x2 1 AOI21x1 1 INVx2 1 INVx1 2}
+set register_share {SDFHx1 1 AND2x2 1 AND5x1 2 AND4x1 3 OR4x1 1 AND3x1 1 AO22x1 1 OR2x2 1 INVx1 5}
+set change_reach   20.0
+
+proc cell_type {master} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master ""
+}
+
+set free_spares {}
+dict for {group insts} $spare_groups {
+  foreach inst $insts {
+    if {[[$inst getMaster] getName] ne $spare_tie_cell} {
+      lappend free_spares [list [cell_type [[$inst getMaster] getName]] {*}[inst_centre $inst]]
+    }
+  }
+}
+
+set change_faults {}
+set change_worst 0.0
+foreach {name mix_name patterns} $spare_clusters {
+  set share [expr {$mix_name eq "registers" ? $register_share : $loop_share}]
+  set reg_x 0.0
+  set reg_y 0.0
+  set registers 0
+  foreach inst $cells {
+    if {![is_flop [$inst getMaster]]} continue
+    set register [register_name $inst]
+    foreach pattern $patterns {
+      if {[string match $pattern $register]} {
+        lassign [inst_centre $inst] x y
+        set reg_x [expr {$reg_x + $x}]
+        set reg_y [expr {$reg_y + $y}]
+        incr registers
+        break
+      }
+    }
+  }
+  if {!$registers} continue
+  set reg_x [expr {$reg_x / $registers}]
+  set reg_y [expr {$reg_y / $registers}]
+  set pool $free_spares
+  set farthest 0.0
+  foreach {type count} $share {
+    for {set copy 0} {$copy < $count} {incr copy} {
+      set best -1
+      set best_distance 1e30
+      set index 0
+      foreach spare $pool {
+        lassign $spare spare_type x y
+        if {$spare_type eq $type} {
+          set distance [expr {abs($x - $reg_x) + abs($y - $reg_y)}]
+          if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+        }
+        incr index
+      }
+      if {$best < 0} {
+        lappend change_faults "$name: no $type left"
+        continue
+      }
+      set pool [lreplace $pool $best $best]
+      set farthest [expr {max($farthest, $best_distance)}]
+    }
+  }
+  set change_worst [expr {max($change_worst, $farthest)}]
+  if {$farthest > $change_reach} {
+    lappend change_faults [format "%s: a spare %.1f um from its registers" $name $farthest]
+  }
+}
+
+result [expr {![llength $change_faults]}] \
+  "reserve-sized change at every cluster" \
+  [format "farthest spare %.1f um from its cluster's registers, reach %.1f um%s" $change_worst $change_reach \
+    [expr {[llength $change_faults] ? ": [join [lrange $change_faults 0 5] {; }]" : ""}]]
 
 result [expr {![llength $spare_faults]}] \
   "spare cells to the plan" \

@@ -31,7 +31,8 @@ check-layout:
 # Planted faults, each of which the check must reject on its own target
 # ------------------------------------------------------------------------------
 
-LAYOUT_FAULTS := pin_south replay_flip chain_cut cell_in_halo die_wider spare_cluster_missing spare_input_floating
+LAYOUT_FAULTS := pin_south replay_flip chain_cut cell_in_halo die_wider spare_cluster_missing spare_input_floating \
+                 spare_in_pin_band
 
 fault_target.pin_south    := pin sides
 fault_target.replay_flip  := replay macros south upright
@@ -40,6 +41,7 @@ fault_target.cell_in_halo := macro keep-outs clear
 fault_target.die_wider    := outline frozen at RTL freeze
 fault_target.spare_cluster_missing := spare cells to the plan
 fault_target.spare_input_floating  := spare cells to the plan
+fault_target.spare_in_pin_band     := spare cells to the plan
 
 # A crash also exits 1, so the expected FAIL line is required as well.
 define layout_fault

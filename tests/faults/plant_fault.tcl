@@ -124,6 +124,23 @@ switch $::env(FAULT) {
     puts "planted: [$inst getName]/B floating"
   }
 
+  spare_in_pin_band {
+    # One spread spare moved into the band along the north edge
+    foreach inst [lsort -command by_name [$block getInsts]] {
+      if {[string match spare_spread_*_NAND2x2 [$inst getName]]} break
+    }
+    set row [expr {round($row_height * [$block getDbUnitsPerMicron])}]
+    set top 0
+    foreach entry [$block getRows] {
+      set top [expr {max($top, [[$entry getBBox] yMax])}]
+    }
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$top - 2 * $row}]
+    $inst setPlacementStatus FIRM
+    puts "planted: [$inst getName] two rows below the core's north edge"
+  }
+
   default {
     error "unknown fault $::env(FAULT)"
   }
