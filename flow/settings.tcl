@@ -166,8 +166,9 @@ set scan_fanout       24
 # Mixes by the change that they serve (Plan, Section 17.1). A loop cluster
 # takes the transmit credit loop's share of a reserve-sized change at
 # 833.33 ps, so its gates are SLVT at the drives of the reserve's own
-# compare. The register cluster holds the control register's share in the
-# flavours of the register unit. Each flop comes with an AND2x2 for its
+# compare. A general cluster holds that share's compare in SLVT too. The
+# register cluster holds the control register's share in the flavours of
+# the register unit. Each flop comes with an AND2x2 for its
 # synchronous reset. flop:CLOCK is an SDFHx1 on that clock's port, which the
 # tree builder then puts on a leaf.
 set spare_mixes {
@@ -186,11 +187,11 @@ set spare_mixes {
     flop:clk_cfg          4  flop:clk_core        2
   }
   general {
-    XNOR2x2_ASAP7_75t_L   2  AND4x2_ASAP7_75t_L   1  AO22x2_ASAP7_75t_L  1
-    AOI21x1_ASAP7_75t_L   2  OAI21x1_ASAP7_75t_L  1  NAND2x2_ASAP7_75t_L 2
-    NOR2x2_ASAP7_75t_L    2  OR2x2_ASAP7_75t_L    1  INVx2_ASAP7_75t_L   2
-    INVx1_ASAP7_75t_L     4  BUFx4_ASAP7_75t_L    1  BUFx2_ASAP7_75t_R   1
-    AND2x2_ASAP7_75t_R    2  flop:clk_core        2
+    XNOR2x2_ASAP7_75t_SL 16  AND4x2_ASAP7_75t_SL  4  AO33x2_ASAP7_75t_SL 1
+    AO22x2_ASAP7_75t_L    1  AOI21x1_ASAP7_75t_L  2  OAI21x1_ASAP7_75t_L 1
+    NAND2x2_ASAP7_75t_L   2  NOR2x2_ASAP7_75t_L   2  OR2x2_ASAP7_75t_L   1
+    INVx2_ASAP7_75t_L     2  INVx1_ASAP7_75t_L    4  BUFx4_ASAP7_75t_L   1
+    BUFx2_ASAP7_75t_R     1  AND2x2_ASAP7_75t_R   2  flop:clk_core       2
   }
   spread {
     NAND2x2_ASAP7_75t_L   1  NOR2x2_ASAP7_75t_L   1  AOI22x1_ASAP7_75t_L 1
@@ -218,7 +219,8 @@ set spare_spread_pitch   30.0
 set spare_spread_rows    {0.17 0.50 0.83}
 set spare_cluster_gap    15.0
 
-# Keep-outs: the macros' channels and hold-buffer zones, and the pin bands
+# Keep-outs: the macros' channels and hold-buffer zones, and a band along
+# every core edge, where the pins and their buffers are
 set spare_macro_gap      5.0
 set spare_edge_gap       4.0
 

@@ -66,7 +66,7 @@ proc spare_rows {} {
     set box [$row getBBox]
     set row_ly [$box yMin]
     set row_uy [$box yMax]
-    if {$row_uy > [$core yMax] - $edge_gap} continue
+    if {$row_uy > [$core yMax] - $edge_gap || $row_ly < [$core yMin] + $edge_gap} continue
     set spans [list [list -1 [expr {[$core xMin] + $edge_gap}]] \
                     [list [expr {[$core xMax] - $edge_gap}] [expr {[$core xMax] + 1}]]]
     foreach blocker $blockers {
@@ -275,7 +275,7 @@ proc add_spares {} {
       set best ""
       for {set x $bin_lx} {$x <= $bin_ux} {incr x $step} {
         if {$x < [$core xMin] + $edge_gap || $x > [$core xMax] - $edge_gap} continue
-        if {$y > [$core yMax] - $edge_gap} continue
+        if {$y > [$core yMax] - $edge_gap || $y < [$core yMin] + $edge_gap} continue
         set clear 1
         foreach box $macros {
           if {$x > [$box xMin] - $macro_gap && $x < [$box xMax] + $macro_gap &&
