@@ -30,7 +30,10 @@ source flow/eco_reserve_patch.tcl
 
 # Each new cell becomes the free spare of its type and drive, in any
 # threshold flavour, nearest the mean place of the base cells on its nets,
-# or of the new cells mapped before it. Nothing is added, moved or resized.
+# or of the new cells mapped before it. It is taken from the cluster that
+# the edit names for it while that cluster has one, so that the loop's cells
+# stay on the loop cluster's SLVT spares. Nothing is added, moved or
+# resized.
 proc cell_type {master} {
   regsub {_ASAP7_75t_(SL|L|R)$} $master ""
 }
@@ -69,7 +72,7 @@ set pending $new_cells
 while {[llength $pending]} {
   set waiting {}
   foreach cell $pending {
-    lassign $cell name master connections
+    lassign $cell name master connections home
     set target [spare_target $connections $mapped]
     if {$target eq ""} {
       lappend waiting $cell
@@ -77,9 +80,12 @@ while {[llength $pending]} {
     }
     lassign $target x y
     set type [cell_type $master]
+    set candidates [expr {[dict exists $free_spares $type] ? [dict get $free_spares $type] : {}}]
+    set at_home [lsearch -all -inline -glob [lmap inst $candidates {$inst getName}] spare_${home}_*]
     set best "NULL"
     set best_distance 1e30
-    foreach inst [expr {[dict exists $free_spares $type] ? [dict get $free_spares $type] : {}}] {
+    foreach inst $candidates {
+      if {[llength $at_home] && [$inst getName] ni $at_home} continue
       lassign [inst_centre $inst] spare_x spare_y
       set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
       if {$distance < $best_distance} {

@@ -359,7 +359,7 @@ proc new_net {name} {
 }
 
 # One cell; connections are pin and net pairs. In the layout the cell is
-# recorded for the mapping onto a spare.
+# recorded for the mapping onto a spare of the cluster in spare_home.
 proc new_cell {name master connections} {
   if {$::eco_layout} {
     foreach {pin net} $connections {
@@ -367,7 +367,7 @@ proc new_cell {name master connections} {
         lappend ::touched_nets $net
       }
     }
-    lappend ::new_cells [list $name $master $connections]
+    lappend ::new_cells [list $name $master $connections $::spare_home]
     return
   }
   set lib_master [[ord::get_db] findMaster $master]
@@ -412,6 +412,8 @@ proc move_pin {inst_name pin net} {
 # ------------------------------------------------------------------------------
 # RESERVE flop, write and read
 # ------------------------------------------------------------------------------
+
+set spare_home regs
 
 if {$eco_layout} {
   set reserve_n [pin_net [$reserve_spare getName] QN]
@@ -475,6 +477,8 @@ foreach load $read_loads {
 # ------------------------------------------------------------------------------
 # Reserve check in the arbiter
 # ------------------------------------------------------------------------------
+
+set spare_home arb_opt
 
 # One credit is left when the far limit that the credit check sees equals
 # spent_next. Both candidate limits are compared with spent_next straight
