@@ -598,7 +598,104 @@ against 105.4 ns in release 1.0. It left out the synchronous paths between
 ``clk_cfg`` and ``clk_core``, the macro write paths and the clock-gating
 checks, which the plan gives no figures for, and synchronizer MTBF.
 
-6. Checked without a fault
+6. Review of the spare cells and the metal-only ECO
+===================================================
+
+The spare plan and the metal-only method (Plan, Section 17) were reviewed
+against the requirements, the plan and the Interface specification by a
+reviewer with no part in them, who also read the spare placement and the
+first metal-only ECO of run 21 to work the cases with numbers. The cases
+were the reserve's cells on the nearest spares with the loop budget at
+941.18 ps, the RESERVE flip-flop's clock, reset and scan in metal only, hold
+at FF on the rewired nets, a second change of the same size in another unit,
+and a cluster against the local routing congestion. The review found one
+serious case and four minor ones, listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+     - Status
+   * - S1
+     - A second change shaped like the reserve's loop share (16 XNOR2x2,
+       4 AND4x2, AO33x2, AOI21x1, INVx2, 2 INVx1) at a receiver, the
+       coordinator or a limit stage. A general cluster held 2 XNOR2x2 and
+       1 AND4x2, so the change took spares from five other clusters, up to
+       130.6 um away at ``u_rx_opt``. A 27 fF operand net at a launch
+       register costs about 200 ps, against +34.6 ps on the receiver's
+       worst path.
+     - serious
+     - Each general cluster holds the loop share's compare in SLVT (16
+       XNOR2x2, 4 AND4x2, 1 AO33x2), 2.7 um2 a cluster.
+     - layout target check, a reserve-sized change at every cluster within
+       20 um: failed on the first plan (83.4 um at ``coord``), passes at
+       16.2 um
+     - fixed
+   * - S2
+     - The loop clusters' register centres fall inside the receive buffer
+       blocks, since each arbiter's registers lie on both sides of its
+       band's regfiles. The spares stand west of ``u_rxbuf_h2o``, and the
+       eight ``spent_next`` operand nets grew from about 6 um to 44 to
+       49 um over the block, 179.4 ps from clock to output. The loop still
+       met 941.18 ps by +63.3 ps, and the plan's "a few micrometres" was
+       wrong.
+     - minor
+     - None in the base, whose arbiter registers straddle the regfiles by
+       the floorplan of release 1.0. The plan now gives the distances and
+       the loop's slack.
+     - ``flow/path_classes.tcl`` on the ECO's sign-off run
+     - specified
+   * - S3
+     - The nearest-spare mapping ignored clusters and flavours. The window
+       gate and two inverters went to the receiver's LVT cluster, 31.2 um
+       from their place, and the worst ECO path ran through them. The
+       ``reserve`` net from the register cluster to the arbiter is driven by
+       an RVT INVx1 over about 51 um (+151.0 ps at 941.18 ps).
+     - minor
+     - The edit names a home cluster for each cell, and the mapping takes
+       spares there first. The long net keeps its INVx1, with 113 ps of
+       slack in the flow's timing.
+     - ``eco_spares.csv`` of each ECO build; the ECO's sign-off slack
+     - fixed
+   * - S4
+     - Section 10 counted 41 ``clk_core`` spare flip-flops against 43,
+       Section 17.4 pointed to a Section 17.7 that did not exist, the
+       plan gave no timing of the metal-only ECO, and the ECO's scan shift
+       and four-state runs were older than the spares.
+     - minor
+     - Counts corrected, Section 17.7 added with the sign-off figures, and
+       the ECO's own checks rerun by ``make signoff``.
+     - ``make signoff`` (run 22)
+     - fixed
+   * - S5
+     - The keep-out along the core's edges was applied to the north, west
+       and east edges only, in the placement and in the check. No spare
+       stood in the south band.
+     - minor
+     - Both apply it to all four edges.
+     - planted fault ``spare_in_pin_band``
+     - fixed
+
+The review worked through and found consistent: the counts of each mix
+(453 spares, 47 flip-flops and 63 tie cells on the first plan), the area,
+leakage and clock pin power, the RESERVE flip-flop on a ``clk_cfg`` leaf and
+in the ``clk_cfg`` chain after a ``CTRL.TIMEOUT`` flip-flop with its reset
+through a spare AND2x2 (hold +53.8 ps on D and +21.0 ps on the scan input at
+FF), hold of at least +38.0 ps at FF on every rewired path, a host-side
+reserve on the ``arb_host`` and register clusters within 12.6 um (about
++80 ps at 941.18 ps and +62 ps at 833.33 ps, estimates), and the clusters
+against the global route's congestion report, where none of its 34
+markers falls in a cluster. It did not check timing with the sign-off
+command's extraction, drop and power with the spares, DRC and LVS of the
+ECO, or the grade's layout target check with spares. No second change was
+routed or timed.
+
+7. Checked without a fault
 ==========================
 
 The link, AXI4-Lite and sideband port budgets, the one-cycle credit loop (about

@@ -559,8 +559,8 @@ the revisions (Section 6).
 11. Spare cells and later changes
 =================================
 
-Every level of release 1.2 holds 453 spare cells and 47 spare flip-flops
-among them, in eight clusters and 27 spread points, with 63 tie cells (Plan,
+Every level of release 1.2 holds 543 spare cells and 47 spare flip-flops
+among them, in eight clusters and 27 spread points, with 78 tie cells (Plan,
 Section 17). The spares are fixed, their inputs are tied low and their gate
 outputs are open. Each spare flip-flop is on a clock leaf of ``clk_core`` or
 ``clk_cfg`` and in its domain's scan chain, with D tied low. The spares count
@@ -585,7 +585,7 @@ Column                  Contents
 
 In the ECO revision's list, the 41 spares that the reserve took carry the
 names of the nets that they drive (``eco_*``), and the RESERVE flip-flop is
-``spare_regs_00_SDFHx1``.
+``spare_regs_03_SDFHx1``.
 
 A later change is made in metal only, as the reserve was. The change is
 written as a netlist edit on the routed level, and each new cell is mapped

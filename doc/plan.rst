@@ -1144,17 +1144,20 @@ The likeliest second change of the same size is the same condition on the
 host side, or a control bit that gates another unit. So each transmitter's
 arbiter gets a loop cluster that holds the loop share with room to spare,
 the register unit gets a cluster that holds the register share twice, and
-the other units where a late change can land get a general cluster. A sparse
-spread covers the rest of the core.
+the other units where a late change can land get a general cluster that
+holds the loop share's compare and the usual gates (Design review, S1). A
+sparse spread covers the rest of the core.
 
 A metal-only change cannot resize a cell or swap its flavour, so the spares
 come in the flavours and drives that their paths need. The reserve compare of
 release 1.1 met 941.18 ps by +21.5 ps in LVT with its cells placed where the
-router wanted them. A spare stands a few micrometres further, and at
-833.33 ps the grade's loop has 107.85 ps less. The loop clusters are therefore
-SLVT at the reserve's own drives. The register cluster is RVT, as the
-register unit is, since its paths on ``clk_cfg`` have over a nanosecond of
-slack. The general clusters and the spread are LVT. Every cluster has BUFx4
+router wanted them. A spare stands up to about 20 um from that place, and at
+833.33 ps the grade's loop has 107.85 ps less. The loop clusters, and the
+compare of each general cluster, are therefore SLVT at the reserve's own
+drives. The register cluster is RVT, as the register unit is, since its
+paths on ``clk_cfg`` have over a nanosecond of slack. The one net of the
+register share that enters the loop, ``reserve``, has 113 ps in the flow's
+timing at 941.18 ps. The rest of the general clusters and the spread are LVT. Every cluster has BUFx4
 cells for long new nets and RVT BUFx2 cells as hold delay, and every spare
 flip-flop is an SDFHx1 like the design's own, with an AND2x2 for its
 synchronous reset. The mixes are listed below (``flow/settings.tcl``).
@@ -1179,10 +1182,10 @@ synchronous reset. The mixes are listed below (``flow/settings.tcl``).
      - 48
      - 4 ``clk_cfg``, 2 ``clk_core``
    * - general
-     - 2 XNOR2x2, 1 AND4x2, 1 AO22x2, 2 AOI21x1, 1 OAI21x1, 2 NAND2x2,
-       2 NOR2x2, 1 OR2x2, 2 INVx2, 4 INVx1, 1 BUFx4 (LVT); 1 BUFx2,
-       2 AND2x2 (RVT)
-     - 24
+     - 16 XNOR2x2, 4 AND4x2, 1 AO33x2 (SLVT); 1 AO22x2, 2 AOI21x1,
+       1 OAI21x1, 2 NAND2x2, 2 NOR2x2, 1 OR2x2, 2 INVx2, 4 INVx1, 1 BUFx4
+       (LVT); 1 BUFx2, 2 AND2x2 (RVT)
+     - 42
      - 2 ``clk_core``
    * - spread
      - 1 NAND2x2, 1 NOR2x2, 1 AOI22x1, 1 INVx2, 1 BUFx4 (LVT); 1 AND2x2 (RVT)
@@ -1214,9 +1217,9 @@ below with their counts.
      - 7
    * - ``limit_h2o``, ``limit_o2h``, ``coord``, ``rx_host``, ``rx_opt``
      - general
-     - 120
+     - 210
      - 10
-     - 15
+     - 30
    * - 27 spread points
      - spread
      - 189
@@ -1224,14 +1227,17 @@ below with their counts.
      - 27
    * - Total
      -
-     - 453
+     - 543
      - 47
-     - 63
+     - 78
 
-The reserve uses 41 of the 453 spares. The loop cluster beside ``u_tx_opt``
+The reserve uses 41 of the 543 spares. The loop cluster beside ``u_tx_opt``
 holds its 25 loop cells with 23 to spare, and the one beside ``u_tx_host``
-holds a second change of that kind whole. The register cluster holds its
-16 register cells twice over.
+and each general cluster hold a second change of that kind whole. The
+register cluster holds its 16 register cells twice over. The layout target
+check maps such a change onto the free spares at every cluster and requires
+each of its cells to stand within 20 um of the cluster's registers, the
+distance at which the metal-only reserve closed its loop (Section 17.7).
 
 17.2 Places
 -----------
@@ -1241,9 +1247,16 @@ first global placement. Its spares take the free sites nearest that centre,
 by the sum of the distances along and across the rows. No spare stands
 within 5 um of a macro, which keeps them out of the macro channels and the
 hold-buffer zones beside the macro pins, or within 4 um of the core's edges,
-where the pins and their buffers are. The clusters are listed below, with
-their centres in the base of run 21 (``rta``) and in the grade
-(``rta_1200``).
+where the pins and their buffers are.
+
+Each arbiter's registers lie on both sides of its band's regfiles, so the
+loop clusters' centres fall inside the receive buffer blocks, and their
+spares stand at the block's edge nearer the grant. For the reserve this is
+the west edge of ``u_rxbuf_h2o``, where the far-limit operands and the grant
+are, and the ``spent_next`` operands reach the compare over the block in
+44 to 49 um of wire (Design review, S2). The clusters are listed below, with
+the centres of their registers at the first global placement in the base
+(``rta``) and in the grade (``rta_1200``) of run 21.
 
 =============  ============================================  ==============  ==============
 Cluster        Registers that centre it                      ``rta``, um     ``rta_1200``
@@ -1303,11 +1316,11 @@ lists them apart from the placed cells.
 ==========================================  ============================
 Item                                        Spares
 ==========================================  ============================
-Cells                                       453 spares and 63 tie cells
-Area                                        64.6 um2, 0.24% of the core
+Cells                                       543 spares and 78 tie cells
+Area                                        79.0 um2, 0.29% of the core
 Utilization at floorplan                    unchanged (spares come later)
-Leakage, TT and SS                          1.8 and 12.8 uW (estimate)
-Leakage share of the SLVT loop clusters     79% at TT
+Leakage, TT and SS                          4.1 and 26.5 uW (estimate)
+Leakage share of the 189 SLVT spares        91% at TT
 Clock pin load                              22 fF, about 12 uW at TT
 ==========================================  ============================
 
@@ -1328,9 +1341,12 @@ requirements' 80 and 300.
 
 The netlist edit is that of release 1.0 (``flow/eco_reserve_patch.tcl``),
 which finds its patch points by query on the base. In the layout it records
-each new cell, and each is then mapped onto the free spare of the same type
-and drive, in any flavour, nearest the mean place of the base cells on its
-nets, or of the cells mapped before it. The RESERVE flip-flop is the
+each new cell with the cluster that it belongs to, ``regs`` for the
+register share and ``arb_opt`` for the loop share. Each cell is then mapped
+onto the free spare of the same type and drive, in any flavour, in that
+cluster, nearest the mean place of the base cells on its nets or of the
+cells mapped before it. Only a cluster without such a spare would send a
+cell elsewhere. The RESERVE flip-flop is the
 ``clk_cfg`` spare flip-flop nearest the ``CTRL.TIMEOUT`` flip-flops. Its clock
 leaf and chain place are the base's, so the scan shift check reads the base's
 chains. The tie nets that lose loads and every net whose pins changed lose
@@ -1339,7 +1355,9 @@ again on M2 to M7. The router may move wires of neighbouring nets on those
 layers, which the method allows.
 
 Setup on the loop is closed by the SLVT loop cluster and hold by the wires
-and cells as they stand, since no cell can be added. Where a path of the ECO
+and cells as they stand, since no cell can be added. The proof reads the
+RESERVE flip-flop, which keeps its spare's name in the layout, under its
+RTL name from a map that the ECO script writes. Where a path of the ECO
 could not close from the spares, the spare plan would be at fault, and the
 spares would be moved or added in the base and the base rebuilt. The routed
 ECO netlist is proved equal to the patched RTL by the project's equivalence
