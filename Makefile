@@ -74,7 +74,7 @@ signoff-quick-grade: grade-source
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/7_place.def -j 4 --out build/signoff/early
 
-# Release 1.0's synthesized netlist and placement, as released
+# The base's synthesized netlist and placement, as released
 release-check-placed: place
 	$(MAKE) release-check release-check-fault RELEASE_FILES="build/flow/1_synth.v build/flow/7_place.def"
 

@@ -69,13 +69,19 @@ endef
 $(foreach fault,$(LAYOUT_FAULTS),$(eval $(call layout_fault,$(fault))))
 
 # ------------------------------------------------------------------------------
-# Release 1.0's results, rebuilt
+# The current release's results, rebuilt
 # ------------------------------------------------------------------------------
 
-# Later levels share release 1.0's scripts and constraints, which must still
-# build it exactly. Each listed result is held to its sha256 from the release
-# build; a result that is missing, or not in the list, fails.
-RELEASE_DIGESTS := tests/cases/release_1.0.sha256
+# Each listed result of the three levels is held to its sha256 from the
+# release build; a result that is missing, or not in the list, fails.
+# Earlier releases rebuild from their own commits, which hold their own
+# digests. make release-digests writes the list from a build of the release.
+RELEASE         := 1.2
+RELEASE_DIGESTS := tests/cases/release_$(RELEASE).sha256
+RELEASE_RESULTS := build/flow/1_synth.v build/flow/7_place.def build/flow/11_finish.def build/flow/11_finish.v \
+                   build/eco/1_synth.v build/eco/rtl_synth/1_synth.v build/eco/flow/eco.def \
+                   build/rta_1200/flow/1_synth.v build/rta_1200/flow/7_place.def \
+                   build/rta_1200/flow/11_finish.def build/rta_1200/flow/11_finish.v
 RELEASE_FILES   ?= $(shell sed -n 's/^[0-9a-f]\{64\}  //p' $(RELEASE_DIGESTS))
 
 # $(1) result as released, $(2) file that is checked in its place
@@ -86,13 +92,23 @@ if [ -z "$$expected" ]; then \
 elif [ ! -f $(2) ]; then \
   echo "FAIL  $(1) is missing"; status=1; \
 elif [ "$$(sha256sum < $(2) | cut -c 1-64)" != "$$expected" ]; then \
-  echo "FAIL  $(1) differs from release 1.0"; status=1; \
+  echo "FAIL  $(1) differs from release $(RELEASE)"; status=1; \
 else \
   echo "PASS  $(1) as released"; \
 fi
 endef
 
-.PHONY: release-check release-check-fault
+.PHONY: release-check release-check-fault release-digests
+
+release-digests:
+	@for file in $(RELEASE_RESULTS); do test -f $$file || { echo "release-digests: $$file is missing"; exit 1; }; done
+	@mkdir -p $(dir $(RELEASE_DIGESTS)); commit=$$(git rev-parse --short HEAD); \
+	  git diff --quiet HEAD || { echo "release-digests: the working copy has uncommitted changes"; exit 1; }; \
+	  { echo "# sha256 of release $(RELEASE)'s results, written by make release-digests with"; \
+	    echo "# sha256sum from the build of commit $$commit; make release-check holds a rebuild"; \
+	    echo "# to them"; \
+	    sha256sum $(RELEASE_RESULTS); } > $(RELEASE_DIGESTS)
+	@echo "release-digests: $(RELEASE_DIGESTS) written"
 
 release-check:
 	@status=0; \
