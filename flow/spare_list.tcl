@@ -73,7 +73,7 @@ proc next_in_chain {net} {
         if {[[$pin getMTerm] getName] eq "SI"} {
           return [list flop $load]
         }
-        if {[regexp {^(BUF|INV)} [[$load getMaster] getName]] ||
+        if {[regexp {^(BUF|HB|INV|CKINV)} [[$load getMaster] getName]] ||
             ([string match scan_out_gate_* [$load getName]] && [[$pin getMTerm] getName] eq "A")} {
           lappend next [[driver_pin_of $load] getNet]
         }

@@ -61,7 +61,7 @@ proc from_scan_enable {net} {
     }
     set cell [lindex [dict get $::drivers $net] 0]
     set master [master_of $cell]
-    if {[string match INV* $master]} {
+    if {[regexp {^(INV|CKINV)} $master]} {
       incr inversions
     } elseif {![regexp {^(BUF|HB)} $master]} {
       return -1
@@ -104,7 +104,7 @@ proc scan_targets {start} {
         continue
       } elseif {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
         set next [pin_net $cell Y]
-      } elseif {[string match INV* $master] && $pin eq "A"} {
+      } elseif {[regexp {^(INV|CKINV)} $master] && $pin eq "A"} {
         set next [pin_net $cell Y]
         set invert 1
       } elseif {[string match AND2* $master]} {
