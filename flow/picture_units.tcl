@@ -20,11 +20,14 @@ set block [ord::get_db_block]
 # the unit of a register it feeds, as in the floorplan. Gates that feed no
 # register (output logic, output port buffers) then take the unit of their
 # driver. Clock nets are followed neither way, so the clock tree keeps a class
-# of its own. The three reset synchronizers share one colour.
+# of its own. The three reset synchronizers share one colour. Spare cells and
+# their tie cells form a class of their own, which is not followed.
 set unit [dict create]
 set pending {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(u_[a-z0-9_]+)\.} [$inst getName] -> name]} {
+  if {[string match spare_* [$inst getName]]} {
+    dict set unit $inst spares
+  } elseif {[regexp {^(u_[a-z0-9_]+)\.} [$inst getName] -> name]} {
     regsub {^u_reset_.*} $name u_reset_* name
     dict set unit $inst $name
     lappend pending $inst
@@ -95,6 +98,7 @@ set colours {
   u_coord       #e6194b
   u_regs        #9a6324
   u_reset_*     #000000
+  spares        #00c8c8
 }
 set other_colour  #a9a9a9
 set other_label   "clock tree, taps and tie-offs"
@@ -146,7 +150,8 @@ set legend_row    30
 set legend_column 264
 set legend_span   6
 set entries       [expr {[dict size $colours] + 1}]
-set height [expr {$legend_top + $legend_row * (($entries + $legend_span - 1) / $legend_span) + $margin}]
+set legend_rows [expr {($entries + $legend_span - 1) / $legend_span}]
+set height [expr {$legend_top + $legend_row * ($legend_rows + 1) + $margin}]
 
 proc px {x} {
   global margin scale
@@ -234,5 +239,5 @@ foreach {name colour} [concat $colours [list $other_label $other_colour]] {
 
 puts $out "text-anchor end"
 puts $out [format "text %d %d 'die %.2f x %.2f µm, core dashed'" [expr {$width - $margin}] \
-  [expr {$legend_top + ($index - 1) / $legend_span * $legend_row + 15}] [microns [$die dx]] [microns [$die dy]]]
+  [expr {$legend_top + $legend_rows * $legend_row + 15}] [microns [$die dx]] [microns [$die dy]]]
 close $out
