@@ -85,7 +85,7 @@ $(ECO_FLOW)/eco.inputs: $(FLOW_DIR)/11_finish.odb FORCE
 $(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco.inputs
 	$(call run_layout,flow/eco_reserve.tcl,$(ECO_FLOW)/eco.log,$(LAYOUT_THREADS))
 
-$(ECO_FLOW)/eco.def $(ECO_FLOW)/eco.v $(ECO_FLOW)/eco_registers.map: $(ECO_FLOW)/eco.odb
+$(ECO_FLOW)/eco.def $(ECO_FLOW)/eco.v $(ECO_FLOW)/eco_registers.map $(ECO_FLOW)/eco_spares.csv: $(ECO_FLOW)/eco.odb
 
 $(ECO_FLOW)/rta.gds: $(ECO_FLOW)/eco.def flow/flow.mk
 	$(call merge_gds,$(ECO_FLOW),eco.def)
@@ -163,10 +163,10 @@ eco-checks: $(ECO_FLOW)/eco.v $(ECO_SRC)/design.json
 	  CHECK_RTL="$(ECO_CHECK_RTL)"
 
 # ==============================================================================
-# Picture of the new cells
+# Picture of the spares that the ECO used
 # ==============================================================================
 
-$(ECO_FLOW)/eco_cells.png: $(ECO_FLOW)/eco.def flow/picture_eco.tcl
+$(ECO_FLOW)/eco_cells.png: $(ECO_FLOW)/eco.def $(ECO_FLOW)/eco_spares.csv flow/picture_eco.tcl
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/picture_eco.tcl > $(ECO_FLOW)/picture.log 2>&1 \
 	  || { tail -n 20 $(ECO_FLOW)/picture.log; exit 1; }
 	convert $@ -colors 64 PNG8:$@

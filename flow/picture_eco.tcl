@@ -10,11 +10,20 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def build/eco/flow/eco.def
 
-# Wires and fillers would hide the few new cells, which stay highlighted.
+# Wires and fillers would hide the spares that the ECO used, which stay
+# highlighted.
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-select -type Inst -name "eco_*" -highlight 0
-select -type Inst -name "u_regs.ctrl_reserve*" -highlight 0
+set used {}
+set file [open build/eco/flow/eco_spares.csv]
+gets $file
+while {[gets $file line] >= 0} {
+  lappend used [lindex [split $line ,] 2]
+}
+close $file
+foreach name $used {
+  select -type Inst -name $name -highlight 0
+}
 
 set die [[ord::get_db_block] getDieArea]
 set units [[ord::get_db_block] getDbUnitsPerMicron]
