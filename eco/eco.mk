@@ -85,7 +85,11 @@ $(ECO_FLOW)/eco.inputs: $(FLOW_DIR)/11_finish.odb FORCE
 $(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco.inputs
 	$(call run_layout,flow/eco_reserve.tcl,$(ECO_FLOW)/eco.log,$(LAYOUT_THREADS))
 
+# The ECO script writes these beside its database. The recipe makes make
+# read their dates again once the database is made, so that the GDS, pin
+# table and spare list behind them are remade too.
 $(ECO_FLOW)/eco.def $(ECO_FLOW)/eco.v $(ECO_FLOW)/eco_registers.map $(ECO_FLOW)/eco_spares.csv: $(ECO_FLOW)/eco.odb
+	@test -f $@
 
 $(ECO_FLOW)/rta.gds: $(ECO_FLOW)/eco.def flow/flow.mk
 	$(call merge_gds,$(ECO_FLOW),eco.def)
