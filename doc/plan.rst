@@ -1374,3 +1374,36 @@ draws the same change in metal from spares. The cells have the same types
 and drives, and the loop share is SLVT where release 1.0 used LVT. The
 placement ECO is not part of release 1.2. Releases 1.0 and 1.1 rebuild it
 from their own commits (README).
+
+17.7 Results
+------------
+
+The spares were placed in the base and the grade and the ECO was made from
+them in run 21, and the three levels were signed off in run 22. The figures
+that the spares and the method concern are listed below, from the sign-off
+runs, with the loop classes read by ``flow/path_classes.tcl``.
+
+====================================  ==============  ==============  ==============
+Figure                                ``rta``         ``rta_eco``     ``rta_1200``
+====================================  ==============  ==============  ==============
+Setup, func, SS                       +47.6 ps        +47.5 ps        +34.8 ps
+Hold, worst (FF)                      +14.2 ps        +14.8 ps        +16.2 ps
+Credit loop, optical side             +96.2 ps        +96.1 ps        +104.8 ps
+Reserve compare to the grant                          +133.8 ps       +150.4 ps
+SLVT share                            6.4%            6.4%            14.6%
+Static drop, VDD and VSS              2.03%, 1.88%    2.03%, 1.88%    2.30%, 2.15%
+Power on the workload, TT             122.47 mW       122.48 mW       139.45 mW
+Cells, spares and ties included       42,716          42,716          47,410
+Cells added, moved, resized                           0, 0, 0
+Spares used, nets routed again                        41, 109
+====================================  ==============  ==============  ==============
+
+The reserve's compare cells stood up to 17.4 um from their ideal places and
+its window gate 52.0 um, since that gate's ideal place lies between the
+register cluster and the grant. The reserve compare reaches the grant at
++133.8 ps through five SLVT spares (161.1 ps), where the placement ECO of
+release 1.1 had +21.5 ps, and the ``spent_next`` launch register takes
+168.4 ps into the wire over the receive buffer block. Every rewired path
+holds at FF, and the ECO's router left no violation. The spares' cost lies
+inside the change that repair's different paths made between releases: the
+base's power fell from 122.72 to 122.47 mW and its drop stayed at 2.03%.

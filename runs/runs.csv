@@ -55,3 +55,13 @@ sb_limit_reset_sideband_runs,testbench,,,,,,,,19_views_and_sb_limit.rst
 drc_whole_die_interconnect_base,DRC (whole die M1 up),,,,,3960,,,20_drc_whole_die.rst
 drc_whole_die_interconnect_eco,DRC (whole die M1 up),,,,,3960,,,20_drc_whole_die.rst
 drc_whole_die_interconnect_grade,DRC (whole die M1 up),,,,,3936,,,20_drc_whole_die.rst
+spares_first_plan_route_base,detailed route,34.6,0.0,17.9,0,0,6754.9,43033,21_spare_layouts.rst
+spares_first_plan_route_grade,detailed route,24.8,0.0,14.5,0,0,7002.9,45237,21_spare_layouts.rst
+spares_first_plan_eco_metal_only,ECO route (metal only),34.6,0.0,17.9,,0,6754.9,43033,21_spare_layouts.rst
+spares_route_base,detailed route,39.7,0.0,17.6,0,0,6722.0,42715,21_spare_layouts.rst
+spares_route_grade,detailed route,29.6,0.0,17.2,0,0,7138.8,47410,21_spare_layouts.rst
+spares_eco_metal_only,ECO route (metal only),39.4,0.0,17.6,,0,6722.0,42715,21_spare_layouts.rst
+spares_slew_repair_base,detailed route,39.7,0.0,17.6,0,0,6722.1,42716,22_spares_signoff.rst
+signoff_spares_base,sign-off,47.6,0.0,14.2,0,0,6722.1,42716,22_spares_signoff.rst
+signoff_spares_eco,sign-off,47.5,0.0,14.8,0,0,6722.1,42716,22_spares_signoff.rst
+signoff_spares_grade,sign-off,34.8,0.0,16.2,0,0,7138.8,47410,22_spares_signoff.rst
