@@ -2,10 +2,111 @@
 Epidote-RTA adapter: release notes
 ===================================
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
 1.1 Contents
+------------
+
+Release 1.2 adds spare cells to every level and makes the ECO revision a
+metal-only change of the base. The base ``rta`` and the grade ``rta_1200``
+keep their RTL and synthesized netlists, byte for byte, and carry 543 spares
+and 78 tie cells in eight clusters and 27 spread points (Plan, Section 17).
+``rta_eco`` is made from the routed base with the same RTL patch, bench
+patch and limits as before, by mapping the reserve's 41 cells onto spares
+and routing the changed nets on M2 to M7. It adds, moves and resizes no
+cell, and every placed instance, the fill, the clock tree, the pins and the
+supply layers M8 and M9 with their vias are those of the base. The contents
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Contents
+   * - spare cells in ``rta`` and ``rta_1200``
+     - made in the scan stitch stage by ``flow/spares.tcl`` from the plan in
+       ``flow/settings.tcl``, fixed, tied, and held to the plan by the layout
+       target check
+   * - ``rta_eco`` in metal only
+     - ``flow/eco_reserve.tcl`` on the routed base, with a ``[frozen]`` table
+       that holds the base layers, clock tree, pins and supply layers, and
+       goals of 0 cells added and 0 moved
+   * - spare list in each package
+     - ``spares.csv``: instance, cell, group, place, clock leaf, chain and use
+       (Integration notes, Section 11)
+   * - release digests
+     - ``make release-check`` holds the three levels' rebuilt netlists and
+       layouts to release 1.2's digests in ``tests/cases/release_1.2.sha256``
+   * - documents
+     - the plan's Section 17, the integration notes' Section 11, the design
+       review's Section 6, and runs 21 to 23
+
+Releases 1.0 and 1.1 are built from their own commits (README). Software
+tells the levels apart as before.
+
+1.2 Changes
+-----------
+
+The changes of this release are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Change
+     - Effect
+     - Reason
+   * - spares in every level
+     - a later change can be made in metal only; the ECO revision is one
+     - Plan, Section 17
+   * - general clusters hold a reserve-sized compare in SLVT
+     - a second change of the reserve's size fits at every cluster within
+       20 um
+     - Design review, S1
+   * - the ECO maps each cell onto a spare of its own cluster
+     - the loop share stays on SLVT spares beside the optical arbiter
+     - Design review, S3
+   * - the proof reads the RESERVE spare under its RTL name
+     - the routed ECO netlist is proved in under a minute
+     - run 21
+   * - the detailed route stage repairs slew on the routed wires, with the
+       output ports loaded as in the shift mode
+     - a hold buffer's 136 um net and a link output driver meet 320 ps
+     - run 22
+   * - the scan chain trace takes CKINV cells as inverters
+     - the trace follows a chain through a repair inverter of that kind
+     - run 22
+
+1.3 Known limitations
+---------------------
+
+The limitations of releases 1.0 and 1.1 (Sections 2.3 and 3.3) stand. This
+release adds those below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Limitation
+     - Reason
+   * - each loop cluster stands beside its band's receive buffer block, and
+       the reserve's ``spent_next`` operands cross the block in 44 to 49 um
+       of wire
+     - the arbiter's registers lie on both sides of the regfiles in the
+       floorplan of release 1.0 (Design review, S2)
+   * - no second change was made or routed from the spares
+     - the layout target check only maps one at every cluster
+   * - the spares' leakage and clock pin power are computed from the
+       Liberty views
+     - the sign-off power figure holds them with the rest of the cells
+
+
+2. Release 1.1
+==============
+
+2.1 Contents
 ------------
 
 Release 1.1 adds the 1.2 GHz speed grade ``rta_1200`` to the two revisions
@@ -40,7 +141,7 @@ below.
 Software tells the grade from the ECO revision only by the clock it is
 given. Both read back a 1 written to ``CTRL.RESERVE``.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes of this release are listed below.
@@ -70,10 +171,10 @@ The changes of this release are listed below.
      - none at 200 MHz
      - Design review, G2
 
-1.3 Known limitations
+2.3 Known limitations
 ---------------------
 
-The limitations of release 1.0 (Section 2.3) stand for every level, with the
+The limitations of release 1.0 (Section 3.3) stand for every level, with the
 ``clk_sb`` limit now 6.1 ns, and 5.4 ns in the grade. The grade adds those
 below.
 
@@ -95,10 +196,10 @@ below.
    * - three mutants survive in the grade, as in each revision
      - the same three, argued unable to reach a port (Plan, Section 15.3)
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 1.0 delivers the adapter block ``rta`` in two revisions, both signed
@@ -131,7 +232,7 @@ are listed below.
 Software tells the revisions apart by writing 1 to ``CTRL.RESERVE`` and
 reading it back: the base revision reads 0.
 
-2.2 Changes since the first signed-off layout
+3.2 Changes since the first signed-off layout
 ---------------------------------------------
 
 The first layout to give SIGNOFF PASS was run 07. The changes since then are
@@ -181,7 +282,7 @@ listed below, each with the review case or run that led to it.
      - none; hold met at sign-off
      - run 08
 
-2.3 Known limitations
+3.3 Known limitations
 ---------------------
 
 The limitations below stand in this release. Each is listed with its reason.
