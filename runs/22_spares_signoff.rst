@@ -65,9 +65,11 @@ functional constraints give the link ports 4 fF. The flow read it at
 The detailed route stage now ends with an electrical repair on the routed
 wires, with every output loaded with 10 fF and a slew limit of 300 ps,
 20 ps inside the library's, for the difference between the two timers'
-readings. It runs only where a pin violates. It found five pins in the
-base and none in the grade, whose layout stayed the same byte for byte, so
-the grade's run of Section 1 stands. The base then read 0.2736 ns at worst
+readings. It runs only where a pin violates. In the base it found five
+pins over 300 ps, three drivers and two of the ports that they drive, and
+resized the three and buffered one net. It found none in the grade, whose
+layout stayed the same byte for byte, so the grade's run of Section 1
+stands. The base then read 0.2736 ns at worst
 in the functional mode and 0.3049 ns in the shift mode.
 
 The ECO's first run after this repair failed LVS on the old GDS, since make

@@ -10,110 +10,92 @@ holds one hop while the other retrains. Registers are reached over AXI4-Lite
 and link-state messages over two sideband ports. The block is built flat in
 ASAP7 as the level `rta`, with 12 SRAM macros, in two revisions: the base,
 and the ECO revision `rta_eco`, which adds the replay credit reserve
-(`CTRL.RESERVE`) to the routed base. A third level, `rta_1200`, is the
-1.2 GHz speed grade: the ECO revision's function synthesized and laid out
-for a 1.2 GHz `clk_core` in the same outline, pins and power grid.
+(`CTRL.RESERVE`) to the routed base in metal only, from spare cells that the
+base holds. A third level, `rta_1200`, is the 1.2 GHz speed grade: the ECO
+revision's function synthesized and laid out for a 1.2 GHz `clk_core` in the
+same outline, pins and power grid, with the same spares.
 
-![Units and macros of the base layout, run 12](runs/rta_units.png)
+![Units, macros and spare cells of the base layout, run 22](runs/rta_units.png)
 
-The picture shows the base layout of run 12 with each unit's standard cells
-in its own colour; the routed view with every layer is `runs/rta_routed.png`,
-`runs/eco_cells.png` shows where the ECO's 41 cells went, and
-`runs/rta_1200_units.png` shows the 1.2 GHz grade of run 16.
+The picture shows the base layout of run 22 with each unit's standard cells
+in its own colour and the spare cells in cyan; the routed view with every
+layer is `runs/rta_routed.png`, `runs/eco_cells.png` shows the spares that
+the ECO used, and `runs/rta_1200_units.png` shows the 1.2 GHz grade.
 
-The specification is in `doc/`: the plan with floorplan and clocking
-(`doc/plan.rst`), the ports, flit format, protocol, timing and registers of
-both revisions (`doc/interface.rst`), integration notes
+The specification is in `doc/`: the plan with floorplan, clocking and spare
+cells (`doc/plan.rst`), the ports, flit format, protocol, timing and
+registers of both revisions (`doc/interface.rst`), integration notes
 (`doc/integration.rst`), the review tables (`doc/design_review.rst`), the
 protocol model checks (`doc/protocol_models.rst`) and the release notes
 (`doc/release_notes.rst`). The ECO's RTL and testbench changes are patches in
 `eco/`. The grade is planned in the plan's Section 16 and built by
-`flow/grade.mk` from the ECO revision's sources, with release 1.0's
-constraints and settings and its own in `flow/settings_1200.tcl`.
+`flow/grade.mk`; the spares and the metal-only ECO are planned in its
+Section 17.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 5761434. Its figures come from run 12, whose layouts
-were built by `make` at commit 52ab518 and signed off at commit 25a8a3c. Run
-13 rebuilt both layouts from a fresh clone of commit a4b3b1b. Since release
-1.1 the constraints and flow scripts also serve the 1.2 GHz grade. They keep
-release 1.0's values, and the netlists and layouts that they build for both
-revisions equal release 1.0's byte for byte (run 15, `make release-check`).
+| Release | Commit | Contents |
+|---|---|---|
+| 1.0 | 5761434 | base and ECO revision, the ECO as a placement change (runs 12 to 14) |
+| 1.1 | bce9d33 | adds the 1.2 GHz grade `rta_1200` (runs 15 to 18) |
+| 1.2 | main (named here once it lands) | spare cells in every level, the ECO in metal only (runs 21 to 23) |
 
-Both revisions are signed off. The whole sign-off command gave SIGNOFF PASS
-on the base and on the ECO revision in run 12. Under the release bars
-(`--release`), which compare every figure with the record and allow nothing
-open, both passed again in run 13, a fresh clone's `make signoff` that
-rebuilt every layout to the same figures, and in run 14, in the working
-copy where the specification's lock is compared too, and in run 18 beside
-the grade. The project's own checks pass on both layouts, and `make handoff`
-builds both hand-off packages from a fresh clone.
+Each release is built from its own commit: a clone checked out at that
+commit runs `make` and `make signoff` as its README says. Main builds
+release 1.2, and `make release-check` holds its rebuilt netlists and layouts
+to release 1.2's digests (`tests/cases/release_1.2.sha256`). The base's and
+the ECO's synthesized netlists are release 1.0's, and the grade's is
+release 1.1's, byte for byte (run 21).
 
-## Release 1.1
-
-Release 1.1 is commit bce9d33. It adds the 1.2 GHz grade `rta_1200`. Its
-layout was built by `make` at commit eb96910 (run 16), and the whole sign-off
-command gave SIGNOFF PASS on it with `--record` at commit d4b272a (run 17).
-Run 18 applied the release bars to all three levels with
-`make signoff SIGNOFF_FLAGS=--release` at commit bd85ee5, and all three gave
-SIGNOFF PASS (`runs/18_release_bars.rst`).
-The grade's own checks pass: scan shift, the four-state run, the layout
-target check, the SLVT share and the equivalence of its routed netlist with
-its RTL. The grade is signed off, and `make handoff` builds its package
-beside the two revisions'.
-
-## Checks added after release 1.1
-
-Runs 19 and 20 added checks and changed no RTL, netlist, layout or sign-off
-figure: the corner order of every level's timing views, which `make handoff`
-now requires (`runs/19_views_and_sb_limit.rst`); the reset and sideband
-tests of every level at the slowest `clk_sb` that the reset handshake allows
-(same record); and the flow's DRC deck over each level's whole die, from M1
-up (`runs/20_drc_whole_die.rst`), whose one finding is listed under Status.
-CI (`.ci/run`) passed from a fresh clone of commit d3c89ad in 1,228 s.
+Release 1.2 is signed off. Each level gave SIGNOFF PASS in a whole run of
+the sign-off command with `--record` (run 22), and all three gave SIGNOFF
+PASS again under the release bars with `make signoff
+SIGNOFF_FLAGS=--release` (run 23), after which `make handoff` built the
+three packages.
 
 ## Targets and results
 
-The figures of both revisions come from run 12 (`runs/12_release_signoff.rst`),
-recorded in `runs/signoff.csv`, and runs 13 and 14 repeated them exactly
-(`runs/13_clean_rebuild.rst`, `runs/14_release_bars.rst`). The grade's come
-from run 17 (`runs/16_grade_signoff.rst`), also recorded there. The grade's
-limits are those of the revisions, with `clk_core` at 833.33 ps and the port
-register window at 41 ps. Figures on paths through the SRAMs, and power and
-drop, rest on the macros' typical-only views and are estimates.
+Every figure below comes from the sign-off runs of run 22
+(`runs/22_spares_signoff.rst`), recorded in `runs/signoff.csv`, unless the
+row names another run. The grade's limits are those of the revisions, with
+`clk_core` at 833.33 ps and the port register window at 41 ps. Figures on
+paths through the SRAMs, and power and drop, rest on the macros'
+typical-only views and are estimates.
 
-| Target | Limit | Base, run 12 | ECO, run 12 | 1.2 GHz grade, run 17 |
+| Target | Limit | Base | ECO (metal only) | 1.2 GHz grade |
 |---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, with uncertainty | >= 0 ps | +44.0 ps (func), +228.9 ps (shift) | +21.5 ps (func, on the reserve check), +228.9 ps (shift) | +42.8 ps (func, replay macro read), +169.8 ps (shift) |
-| Hold at SS, TT and FF | >= 0 ps | +17.5 ps worst (FF) | +17.5 ps worst (FF) | +16.1 ps worst (FF) |
-| Port registers from the mean clock arrival | <= 47 ps (grade: 41 ps) | 10.4 ps (clk_core) | 10.5 ps (clk_core) | 10.2 ps (clk_core) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, with uncertainty | >= 0 ps | +47.6 ps (func, replay macro read), +255.3 ps (shift) | +47.5 ps (func), +255.1 ps (shift) | +34.8 ps (func, replay macro read), +161.2 ps (shift) |
+| Hold at SS, TT and FF | >= 0 ps | +14.2 ps worst (FF) | +14.8 ps worst (FF) | +16.2 ps worst (FF) |
+| Port registers from the mean clock arrival | <= 47 ps (grade: 41 ps) | 12.0 ps (clk_core) | 12.0 ps (clk_core) | 15.5 ps (clk_core) |
 | Throughput, two-way sustained, eight phases | <= 8.0 cycles per flit | 8.0 | 8.0 with `RESERVE` clear | 8.0 with `RESERVE` clear |
 | Optical-side rate with `RESERVE` set | 128/15 = 8.53 cycles per flit | | 8.533 | 8.533 |
 | Credit return, idle transmitter, to the first beat that holds the credit | <= 6 cycles | 6 | 6 | 6 |
-| Transmit credit loop | 1 cycle | 1 cycle, not the worst path | 1 cycle, the worst path at +21.5 ps | 1 cycle, +114.3 ps (reserve compare +175.0 ps) |
+| Transmit credit loop | 1 cycle | 1 cycle, +96.2 ps | 1 cycle, +96.1 ps; reserve compare to the grant +133.8 ps through SLVT spares | 1 cycle, +104.8 ps (reserve compare +150.4 ps) |
 | Nak after a failed flit that follows a failed credit-only flit or duplicate | one round trip | 13 cycles, recovery in 118 | 13 cycles, recovery in 118 | 13 cycles, recovery in 118 |
-| SLVT share | <= 25% of cells | 7.3% of 42,584 routed cells, taps and fillers out (flow's finish check) | 7.3% | 17.2% of 45,919 |
-| Static IR drop, VDD and VSS | <= 3% | 2.03% and 1.91% | 2.03% and 1.91% | 2.30% and 2.17% |
+| SLVT share | <= 25% of cells | 6.4% of 42,716 routed cells, taps and fillers out (flow's finish check) | 6.4% | 14.6% of 47,410 |
+| Static IR drop, VDD and VSS | <= 3% | 2.03% and 1.88% | 2.03% and 1.88% | 2.30% and 2.15% |
 | Signal layers | M1 to M7 | M2 to M7, M8 and M9 power only | same | same |
 | DRC and LVS (ASAP7: no error beyond a stock block's) | 0 | 0 and pass | 0 and pass | 0 and pass |
 | Die area, fixed at RTL freeze | 31,180 to 31,181 um2 | 353.160 x 88.290 um, 47.29% over the core at floorplan (layout target check) | unchanged (frozen) | release outline, 47.48% at floorplan |
-| Placed cells | about 42,000 planned at six staging entries (requirements: about 50,000) | 42,584 (30,538 synthesized) | 42,625 | 45,919 (30,893 synthesized) |
-| ECO: cells added and moved | <= 80 and <= 300 | | 41 and 0 | |
-| ECO: clock tree, macros, pins and outline | frozen | | unchanged, one flop added to a clk_cfg leaf | |
+| Placed cells, spares apart | about 42,000 planned at six staging entries (requirements: about 50,000) | 42,095 (30,538 synthesized) | 42,095 | 46,789 (30,893 synthesized) |
+| Spare cells, apart from the placed cells | to the plan (Plan, Section 17) | 543 spares (47 flip-flops) and 78 tie cells, 79.0 um2, 0.29% of the core (run 21) | the same, 41 in use | the same |
+| ECO: cells added and moved | <= 80 and <= 300; goals 0 and 0 | | 0 and 0, none resized | |
+| ECO: spares used, layers redrawn, nets routed again | metal only | | 41 spares; the router's signal layers M2 to M7 and their vias, pin access on M1, with V7, M8, V8 and M9 unchanged (frozen check); 109 nets | |
+| ECO: base layers, clock tree, macros, pins, outline | frozen | | 0 changes in each | |
 | ECO or grade: equivalence to its RTL | proved | | proved (equivalence checker and sign-off) | proved (equivalence checker and sign-off) |
-| Line and branch coverage | >= 90% | 100% and 100% | 100% and 100% | 100% and 100% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 (17 of 20 by the locked testbench alone) |
+| Line and branch coverage | >= 90% | 100% and 100% | not run on the ECO's configuration | 100% and 100% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | not run on the ECO's configuration | 29 of 30, 18 of 20 (17 of 20 by the locked testbench alone, run 23) |
 
 ## Status
 
-Closed (release 1.1, and the checks added after it):
+Closed (release 1.2):
 
 - The RTL at full size, one module per file, with six staging entries. The
   planned size is about 42,000 placed cells at that setting, beside the
   requirements' estimate of 50,000 (Plan, Section 2; runs 01 and 08); no
   logic was added to reach a size.
-- Three reviews of the plan and its changes, and a fourth of the grade's
-  plan (Design review): every case is
+- Three reviews of the plan and its changes, a fourth of the grade's plan
+  and a fifth of the spare plan (Design review): every case is
   fixed or specified, each fix with a directed test that failed on the RTL
   before it. The third review's serious cases, a sideband or AXI4-Lite
   transfer taken while the core logic was in reset (M1, M2), were fixed by a
@@ -128,17 +110,32 @@ Closed (release 1.1, and the checks added after it):
   fails on any other outline.
 - Murphi models of the messages, with sideband and core resets during an
   initialization, and of the transmitter pipeline (`make model`).
-- Both layouts to GDS with hand-off views and a hand-off package per revision
-  (`make handoff`), reproducible with `make` from a fresh clone.
+- Every level to GDS with hand-off views and a hand-off package, which now
+  holds the level's spare list (`make handoff`), reproducible with `make`
+  from a fresh clone.
+- Spare cells in every level: 543 spares (47 flip-flops on clock leaves and
+  in the scan chains) and 78 tie cells in eight clusters and 27 spread
+  points, fixed and tied, held to the plan by the layout target check,
+  which rejects a missing cluster, a floating spare input and a spare in
+  the pin band, and maps a change of the reserve's size at every cluster
+  within 20 um (Plan, Section 17; runs 21 and 22).
+- The ECO revision in metal only: the reserve's 41 cells on spares, no cell
+  added, moved or resized, the base layers, clock tree, pins and supply
+  layers frozen, proved equal to the patched RTL by the equivalence checker
+  and the sign-off command, and signed off (run 22). Its review found one
+  serious case, a second change away from the arbiters, now covered
+  (Design review, S1).
 - The 1.2 GHz grade `rta_1200` to GDS with its hand-off package, signed off
   in the release outline with the release pin order, macros, grid and
   limits, its loop still one cycle and no stage added (Plan, Section 16).
   The review of its plan found seven minor cases and no serious one (Design
   review, Section 5), and each is specified.
-- Release 1.0's two revisions still build byte for byte as released, which
-  `make release-check` holds.
+- The three levels build byte for byte as released, which `make
+  release-check` holds against release 1.2's digests; releases 1.0 and 1.1
+  build from their own commits.
 - The flow's DRC deck ran over each level's whole die on M1 and every layer
-  above it (`make drc-full`, run 20); its one finding is listed below.
+  above it (`make drc-full`, run 20), and over the metal-only ECO's die
+  (run 23); its one finding is listed below.
 - Each level's three timing views grow from the fast to the slow corner in
   every clock-to-output and clock tree path table and minimum period, which
   `make view-corners` checks and `make handoff` requires; a fast view written
@@ -173,13 +170,18 @@ Open, each with its reason:
   specification (Section 6.2) describes: with two timing-bound checks of the
   test relaxed in a scratch copy, every run passed up to 8.0 ns.
 - The flow's DRC deck over the whole die of each level, on M1 and every via
-  and metal layer above it (run 20), shows one rule that neither the
+  and metal layer above it (run 20, and run 23 for the metal-only ECO), shows one rule that neither the
   sign-off windows nor a stock block show: M4.W.3, 3,960 markers on the base
   and the ECO revision and 3,936 on the grade, all on the M4 plates of the
   vias that join the regfiles' M4 supply pins to the regfile grid. The plates are 96 nm tall,
   four times the minimum width, as every M4 supply pin of the kit's regfile
   abstract is, so the pins would carry the same markers; the plates were
   not changed.
+- Each loop spare cluster stands beside its band's receive buffer block,
+  because the arbiter's registers lie on both sides of it, so the reserve's
+  `spent_next` operands cross the block in 44 to 49 um of wire (Design
+  review, S2). No second change was made or routed from the spares; the
+  layout target check only maps one at every cluster.
 - Not analysed (Integration notes, Section 9): signal integrity on the
   parallel 256-bit buses, electromigration (the kit has no current limits),
   dynamic drop, antenna rules (the kit has none), and the front-end layers
@@ -201,12 +203,13 @@ The block is flat, so no timing across a hierarchy is needed.
     make bench          # twelve testbench runs against the reference model, and the late-synchronizer runs
     make model          # protocol model checks (outside CI, about 21 minutes)
     make                # every level: routed databases, GDS and hand-off views
-    make eco            # the ECO revision alone, from the routed base
+    make eco            # the ECO revision alone, in metal only from the routed base and its spares
     make eco-equiv      # equivalence of both ECO netlists with the patched RTL
     make grade          # the 1.2 GHz grade alone, from synthesis
     make grade-checks   # the grade's scan shift, four-state run and layout target check
     make grade-equiv    # equivalence of the grade's routed netlist with its RTL
-    make release-check  # release 1.0's rebuilt netlists and layouts against its digests
+    make release-check  # the three levels' rebuilt netlists and layouts against release 1.2's digests
+    make release-digests # writes those digests from a build of a clean commit
     make view-corners   # corner order of every level's timing views
     make bench-sb-limit # reset and sideband tests of every level at the slowest clk_sb allowed
     make bench-sb-sweep # the base's reset and sideband tests from clk_sb 5.0 to 8.0 ns, tabled
@@ -221,8 +224,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks on the base, its
 lock, design and bench checks on the ECO revision and its lock and design
 checks on the grade, the flow through placement with the layout target check
-and its planted faults, release 1.0's synthesized netlist and placement
-against their digests, the equivalence proof of the placed netlist against
+and its planted faults, the base's synthesized netlist and placement
+against release 1.2's digests, the equivalence proof of the placed netlist against
 the RTL, and the early sign-off check of the placed design. CI leaves to
 `make signoff` the grade's testbench runs, synthesis and layout, its own
 checks and equivalence proof, and every whole sign-off run.
