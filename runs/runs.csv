@@ -65,3 +65,7 @@ spares_slew_repair_base,detailed route,39.7,0.0,17.6,0,0,6722.1,42716,22_spares_
 signoff_spares_base,sign-off,47.6,0.0,14.2,0,0,6722.1,42716,22_spares_signoff.rst
 signoff_spares_eco,sign-off,47.5,0.0,14.8,0,0,6722.1,42716,22_spares_signoff.rst
 signoff_spares_grade,sign-off,34.8,0.0,16.2,0,0,7138.8,47410,22_spares_signoff.rst
+release_bars_spares_base,sign-off (release bars),47.6,0.0,14.2,0,0,6722.1,42716,23_release_bars.rst
+release_bars_spares_eco,sign-off (release bars),47.5,0.0,14.8,0,0,6722.1,42716,23_release_bars.rst
+release_bars_spares_grade,sign-off (release bars),34.8,0.0,16.2,0,0,7138.8,47410,23_release_bars.rst
+drc_whole_die_interconnect_eco_metal_only,DRC (whole die M1 up),,,,,3936,,,23_release_bars.rst
