@@ -480,8 +480,9 @@ reason, so that the chiplet can cover it at its own level.
      - The sign-off command checks ASAP7 layouts on windows of 10 um. The
        die holds 324 of them, and 65 (a fifth) are checked. The flow's deck
        also ran over each whole die on M1 and every layer above it (run 20,
-       ``make drc-full``), where its one rule outside the windows' and a
-       stock block's, M4.W.3, marks only the via plates on the regfiles' M4
+       ``make drc-full``), and over the metal-only ECO of release 1.2
+       (run 23), where its one rule outside the windows' and a stock
+       block's, M4.W.3, marks only the via plates on the regfiles' M4
        supply pins, as tall as those pins. The front-end layers and V0, which
        lie inside the kit's cells, had no DRC outside the windows.
    * - timing and power through the SRAMs

@@ -169,14 +169,16 @@ Open, each with its reason:
   Beyond the limit no test reaches the message loss that the Interface
   specification (Section 6.2) describes: with two timing-bound checks of the
   test relaxed in a scratch copy, every run passed up to 8.0 ns.
-- The flow's DRC deck over the whole die of each level, on M1 and every via
-  and metal layer above it (run 20, and run 23 for the metal-only ECO), shows one rule that neither the
-  sign-off windows nor a stock block show: M4.W.3, 3,960 markers on the base
-  and the ECO revision and 3,936 on the grade, all on the M4 plates of the
-  vias that join the regfiles' M4 supply pins to the regfile grid. The plates are 96 nm tall,
-  four times the minimum width, as every M4 supply pin of the kit's regfile
+- The flow's DRC deck over the whole die, on M1 and every via and metal
+  layer above it, shows one rule that neither the sign-off windows nor a
+  stock block show: M4.W.3, on the M4 plates of the vias that join the
+  regfiles' M4 supply pins to the regfile grid. Run 20 found it on the
+  layouts of release 1.1 (3,960 markers on the base and the ECO revision,
+  3,936 on the grade), and run 23 on the metal-only ECO of release 1.2
+  (3,936), where the change added no rule. The plates are 96 nm tall, four
+  times the minimum width, as every M4 supply pin of the kit's regfile
   abstract is, so the pins would carry the same markers; the plates were
-  not changed.
+  not changed. The base and the grade with spares were not run whole-die.
 - Each loop spare cluster stands beside its band's receive buffer block,
   because the arbiter's registers lie on both sides of it, so the reserve's
   `spent_next` operands cross the block in 44 to 49 um of wire (Design
