@@ -61,8 +61,19 @@ timing views passed the corner order check, and every file of the base's
 package matched its manifest's checksum. In the ECO's spare list, 41 of the
 543 spares carry the net that they drive and 502 are free.
 
-4. Not run here
-===============
+4. CI from a fresh clone
+========================
+
+``.ci/run`` ran in a fresh clone of commit e603017 with an empty home and a
+plain ``build/`` folder, after the sign-off runs had ended, and passed in
+1,250 s, against 1,228 s at commit d3c89ad. The layout target check and
+its eight planted faults, ``make release-check`` of the base's synthesized
+netlist and placement against release 1.2's digests with its planted
+change rejected, the equivalence proof of the placed netlist (14 s) and
+the early sign-off check of the placement all passed.
+
+5. Not run here
+================
 
 The whole-die DRC of the base and the grade with spares, and the front-end
 layers and V0 outside the sign-off windows, as in run 20.

@@ -51,7 +51,8 @@ Release 1.2 is signed off. Each level gave SIGNOFF PASS in a whole run of
 the sign-off command with `--record` (run 22), and all three gave SIGNOFF
 PASS again under the release bars with `make signoff
 SIGNOFF_FLAGS=--release` (run 23), after which `make handoff` built the
-three packages.
+three packages. CI (`.ci/run`) passed from a fresh clone of commit e603017
+in 1,250 s (run 23).
 
 ## Targets and results
 
