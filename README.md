@@ -38,7 +38,7 @@ Section 17.
 |---|---|---|
 | 1.0 | 5761434 | base and ECO revision, the ECO as a placement change (runs 12 to 14) |
 | 1.1 | bce9d33 | adds the 1.2 GHz grade `rta_1200` (runs 15 to 18) |
-| 1.2 | main (named here once it lands) | spare cells in every level, the ECO in metal only (runs 21 to 23) |
+| 1.2 | 61386aa | spare cells in every level, the ECO in metal only (runs 21 to 23) |
 
 Each release is built from its own commit: a clone checked out at that
 commit runs `make` and `make signoff` as its README says. Main builds
