@@ -602,9 +602,9 @@ checks, which the plan gives no figures for, and synchronizer MTBF.
 ===================================================
 
 The spare plan and the metal-only method (Plan, Section 17) were reviewed
-against the requirements, the plan and the Interface specification by a
-reviewer with no part in them, who also read the spare placement and the
-first metal-only ECO of run 21 to work the cases with numbers. The cases
+against the requirements, the plan and the Interface specification, apart
+from their design, and the spare placement and the first metal-only ECO of
+run 21 were read to work the cases with numbers. The cases
 were the reserve's cells on the nearest spares with the loop budget at
 941.18 ps, the RESERVE flip-flop's clock, reset and scan in metal only, hold
 at FF on the rewired nets, a second change of the same size in another unit,
