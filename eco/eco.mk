@@ -158,13 +158,37 @@ eco: eco-source eco-synth eco-gds eco-views
 ECO_CHECK_RTL = $(ECO_SRC)/rtl/rta_pkg.sv $(filter-out $(ECO_SRC)/rtl/rta_pkg.sv,$(ECO_RTL_FILES)) \
                 $(MACRO_MODELS) tb/cells/icg_model.sv
 
-.PHONY: eco-checks
+.PHONY: eco-checks eco-wires eco-wires-fault
 
 eco-checks: $(ECO_FLOW)/eco.v $(ECO_SRC)/design.json
 	$(MAKE) scan-shift FINAL_NETLIST=$(ECO_FLOW)/eco.v STITCH_REPORT=$(FLOW_DIR)/6_scan_stitch.log \
 	  SCAN_DIR=$(ECO_DIR)/scan_shift
 	$(MAKE) four-state FINAL_NETLIST=$(ECO_FLOW)/eco.v FOUR_STATE_DIR=$(ECO_DIR)/four_state \
 	  CHECK_RTL="$(ECO_CHECK_RTL)"
+	$(MAKE) eco-wires eco-wires-fault
+
+# The sign-off command's frozen check holds cells, places, the clock tree's
+# cells and sinks, pins and the supply layers, but no signal or clock wire.
+# tests/eco_wires.py compares every net's connections and wires in the
+# routed base and the ECO: it lists the nets of the change, the neighbours
+# whose wires the router moved and the layers redrawn, and fails on a clock
+# net's wire, a special net or a layer above M7 that changed. A copy of the
+# ECO's DEF with one clock wire moved a track must fail it.
+ECO_WIRES_FAULT := $(ECO_DIR)/faults/eco_clock_wire.def
+
+eco-wires: $(ECO_FLOW)/eco.def $(FLOW_DIR)/11_finish.def
+	python3 tests/eco_wires.py $(FLOW_DIR)/11_finish.def $(ECO_FLOW)/eco.def --report $(ECO_FLOW)/eco_wires.rpt
+
+eco-wires-fault: $(ECO_FLOW)/eco.def $(FLOW_DIR)/11_finish.def
+	@mkdir -p $(dir $(ECO_WIRES_FAULT))
+	@python3 tests/faults/plant_wire_fault.py $(ECO_FLOW)/eco.def $(ECO_WIRES_FAULT)
+	@python3 tests/eco_wires.py $(FLOW_DIR)/11_finish.def $(ECO_WIRES_FAULT) > $(ECO_WIRES_FAULT:.def=.log); \
+	  status=$$?; grep '^FAIL' $(ECO_WIRES_FAULT:.def=.log); \
+	  if [ $$status = 1 ] && grep -q '^FAIL clock net .* has other wires than in the base' $(ECO_WIRES_FAULT:.def=.log); then \
+	    echo "fault eco_clock_wire: rejected"; rm -f $(ECO_WIRES_FAULT); \
+	  else \
+	    echo "fault eco_clock_wire: not rejected (exit $$status)"; exit 1; \
+	  fi
 
 # ==============================================================================
 # Picture of the spares that the ECO used
