@@ -4,11 +4,28 @@
 
 source flow/corners.tcl
 
+# The reserve starts from the routed base and writes to build/eco/flow. A
+# trial of a second change starts from the routed ECO (ECO_START_DB, with
+# its register map in ECO_START_MAP), writes to ECO_OUT_DIR, and names its
+# side, CTRL bit, name prefix and register in ECO_SIDE, ECO_BIT, ECO_PREFIX
+# and ECO_REGISTER (flow/eco_reserve_patch.tcl).
 set base_db $build_dir/11_finish.odb
+if {[info exists ::env(ECO_START_DB)]} {
+  set base_db $::env(ECO_START_DB)
+}
 open_corner_stage $base_db 1
 
 set build_dir build/eco/flow
+if {[info exists ::env(ECO_OUT_DIR)]} {
+  set build_dir $::env(ECO_OUT_DIR)
+}
 file mkdir $build_dir
+
+foreach {setting variable} {eco_side ECO_SIDE eco_bit ECO_BIT eco_prefix ECO_PREFIX eco_register ECO_REGISTER} {
+  if {[info exists ::env($variable)]} {
+    set $setting $::env($variable)
+  }
+}
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -46,7 +63,7 @@ proc spare_target {connections mapped} {
     if {[$net getSigType] in {POWER GROUND CLOCK}} continue
     foreach other [$net getITerms] {
       set inst [$other getInst]
-      if {[string match spare_* [$inst getName]] && $inst ni $mapped} continue
+      if {[string match spare_* [$inst getName]] && [spare_is_free $inst] && $inst ni $mapped} continue
       lassign [inst_centre $inst] x y
       incr sum_x $x
       incr sum_y $y
@@ -112,7 +129,7 @@ while {[llength $pending]} {
 
 set file [open $build_dir/eco_spares.csv w]
 puts $file "function,cell,spare,spare_cell,distance_um,x_um,y_um"
-puts $file [format "%s,%s,%s,%s,0.0,%.3f,%.3f" {u_regs.ctrl_reserve} SDFHx1_ASAP7_75t_R \
+puts $file [format "%s,%s,%s,%s,0.0,%.3f,%.3f" [lindex [split $eco_register \$] 0] SDFHx1_ASAP7_75t_R \
   [$reserve_spare getName] [[$reserve_spare getMaster] getName] \
   {*}[lmap value [inst_centre $reserve_spare] {microns $value}]]
 foreach entry $spare_map {
@@ -124,7 +141,12 @@ puts "spares used: [expr {[llength $spare_map] + 1}]"
 # The spare flop keeps its name in the layout. The equivalence proof reads
 # it under the register's RTL name, which this map gives.
 set file [open $build_dir/eco_registers.map w]
-puts $file [list [$reserve_spare getName] {u_regs.ctrl_reserve$_DFFE_PP_}]
+if {[info exists ::env(ECO_START_MAP)]} {
+  set start_map [open $::env(ECO_START_MAP)]
+  puts -nonewline $file [read $start_map]
+  close $start_map
+}
+puts $file [list [$reserve_spare getName] $eco_register]
 close $file
 
 # A spare tie net left without a load goes with its tie cell's output.

@@ -6,6 +6,20 @@
 # 0 for the synthesized netlist. block is the design's block. In the routed
 # base every new cell is a spare, so new_cell only records the cell there,
 # and flow/eco_reserve.tcl maps it onto a spare.
+#
+# The reserve is the optical side's, on CTRL bit 8. A trial of a second
+# change of the same size sets these first: the transmitter side (opt or
+# host), the CTRL bit, the prefix of the new cells' and nets' names and the
+# new register's name in the synthesized netlist.
+foreach {setting value} [list eco_side opt eco_bit 8 eco_prefix eco \
+                              eco_register {u_regs.ctrl_reserve$_DFFE_PP_}] {
+  if {![info exists $setting]} {
+    set $setting $value
+  }
+}
+if {$eco_bit < 8 || $eco_bit > 15} {
+  error "CTRL bit $eco_bit is not in the byte of w_strb\[1\]"
+}
 
 # ==============================================================================
 # Base objects
@@ -237,8 +251,8 @@ proc connect_spare {inst pin net} {
 # window register therefore gets the window ANDed with the reserve check,
 # which changes both decisions as the patched RTL does. The window's other
 # loads (replay timer, replay start, STATUS) keep the register's output.
-set arbiter u_tx_opt.u_arbiter
-set window  [flop_output {u_tx_opt.u_replay.unacked[5]}]
+set arbiter u_tx_${eco_side}.u_arbiter
+set window  [flop_output "u_tx_${eco_side}.u_replay.unacked\[5\]"]
 
 # A gate that both decisions share is counted behind each of them.
 set decision_nets [dict create]
@@ -299,9 +313,9 @@ foreach entry $window_pins {
   puts "window enters the arbiter at [lindex $entry 0]/[lindex $entry 1], inverted [lindex $entry 2]"
 }
 
-set far_valid_n [flop_output {u_rx_opt.far_valid}]
+set far_valid_n [flop_output "u_rx_${eco_side}.far_valid"]
 for {set bit 0} {$bit < 8} {incr bit} {
-  set far_limit_in_n($bit)  [flop_output "u_rx_opt.far_limit\[$bit\]"]
+  set far_limit_in_n($bit)  [flop_output "u_rx_${eco_side}.far_limit\[$bit\]"]
   set far_limit_n($bit)     [flop_output "$arbiter.far_limit\[$bit\]"]
   set spent_next_n($bit)    [flop_output "$arbiter.spent_next\[$bit\]"]
 }
@@ -319,16 +333,16 @@ for {set bit 0} {$bit < 10} {incr bit} {
 set address_held_n [flop_output {u_regs.aw_held}]
 set data_held_n    [flop_output {u_regs.w_held}]
 set strobe1_n      [flop_output {u_regs.w_strb[1]}]
-set data8_n        [flop_output {u_regs.w_data[8]}]
+set data8_n        [flop_output "u_regs.w_data\[$eco_bit\]"]
 set cfg_reset_n    [flop_output {u_reset_cfg.rst}]
 
 # read_value[8] ahead of axil_rdata[8]: the input of its next-state gate
 # that the read address reaches. CTRL reads 0 there in the base.
-set read_gate [through_buffers [pin_net [register {u_regs.axil_rdata[8]}] D]]
+set read_gate [through_buffers [pin_net [register "u_regs.axil_rdata\[$eco_bit\]"] D]]
 set read_bit8 [only_match [lmap net [gate_inputs $read_gate] {
-  expr {[cone_holds $net "u_regs.ar_word*" 6] ? $net : [continue]}}] "read_value\[8\]"]
+  expr {[cone_holds $net "u_regs.ar_word*" 6] ? $net : [continue]}}] "read_value\[$eco_bit\]"]
 if {[llength [$read_bit8 getITerms]] != 2} {
-  error "read_value\[8\] ([$read_bit8 getName]) must have one load"
+  error "read_value\[$eco_bit\] ([$read_bit8 getName]) must have one load"
 }
 
 # In the layout the RESERVE flop is the clk_cfg spare flop nearest the
@@ -418,58 +432,58 @@ set spare_home regs
 if {$eco_layout} {
   set reserve_n [pin_net [$reserve_spare getName] QN]
 } else {
-  set reserve_n [new_net eco_reserve_n]
+  set reserve_n [new_net ${eco_prefix}_reserve_n]
 }
-set reserve     [new_net eco_reserve]
-set write_low     [new_net eco_write_word_low]
-set write_high    [new_net eco_write_word_high]
-set write_blocked [new_net eco_write_blocked]
-set write_open    [new_net eco_write_open]
-set write         [new_net eco_reserve_write]
-set write_n       [new_net eco_reserve_write_n]
-set data8       [new_net eco_reserve_data]
-set next_value  [new_net eco_reserve_next]
-set flop_input  [new_net eco_reserve_d]
+set reserve     [new_net ${eco_prefix}_reserve]
+set write_low     [new_net ${eco_prefix}_write_word_low]
+set write_high    [new_net ${eco_prefix}_write_word_high]
+set write_blocked [new_net ${eco_prefix}_write_blocked]
+set write_open    [new_net ${eco_prefix}_write_open]
+set write         [new_net ${eco_prefix}_reserve_write]
+set write_n       [new_net ${eco_prefix}_reserve_write_n]
+set data8       [new_net ${eco_prefix}_reserve_data]
+set next_value  [new_net ${eco_prefix}_reserve_next]
+set flop_input  [new_net ${eco_prefix}_reserve_d]
 
 if {$eco_layout} {
   connect_spare $reserve_spare D $flop_input
 } else {
-  new_cell {u_regs.ctrl_reserve$_DFFE_PP_} DFFHQNx1_ASAP7_75t_R \
+  new_cell $eco_register DFFHQNx1_ASAP7_75t_R \
     [list CLK $leaf_clock D $flop_input QN $reserve_n]
 }
 
-new_cell eco_reserve_inv INVx1_ASAP7_75t_R [list A $reserve_n Y $reserve]
-new_cell eco_write_low AND5x1_ASAP7_75t_R \
+new_cell ${eco_prefix}_reserve_inv INVx1_ASAP7_75t_R [list A $reserve_n Y $reserve]
+new_cell ${eco_prefix}_write_low AND5x1_ASAP7_75t_R \
   [list A $write_word_n(1) B $write_word_n(2) C $write_word_n(3) D $write_word_n(4) E $write_word_n(5) Y $write_low]
-new_cell eco_write_high AND4x1_ASAP7_75t_R \
+new_cell ${eco_prefix}_write_high AND4x1_ASAP7_75t_R \
   [list A $write_word_n(6) B $write_word_n(7) C $write_word_n(8) D $write_word_n(9) Y $write_high]
-new_cell eco_write_hold OR4x1_ASAP7_75t_R \
+new_cell ${eco_prefix}_write_hold OR4x1_ASAP7_75t_R \
   [list A $address_held_n B $data_held_n C $strobe1_n D $write_word_n(0) Y $write_blocked]
-new_cell eco_write_open INVx1_ASAP7_75t_R [list A $write_blocked Y $write_open]
-new_cell eco_write_hit AND3x1_ASAP7_75t_R [list A $write_low B $write_high C $write_open Y $write]
-new_cell eco_write_inv INVx1_ASAP7_75t_R [list A $write Y $write_n]
-new_cell eco_data_inv INVx1_ASAP7_75t_R [list A $data8_n Y $data8]
-new_cell eco_reserve_mux AO22x1_ASAP7_75t_R \
+new_cell ${eco_prefix}_write_open INVx1_ASAP7_75t_R [list A $write_blocked Y $write_open]
+new_cell ${eco_prefix}_write_hit AND3x1_ASAP7_75t_R [list A $write_low B $write_high C $write_open Y $write]
+new_cell ${eco_prefix}_write_inv INVx1_ASAP7_75t_R [list A $write Y $write_n]
+new_cell ${eco_prefix}_data_inv INVx1_ASAP7_75t_R [list A $data8_n Y $data8]
+new_cell ${eco_prefix}_reserve_mux AO22x1_ASAP7_75t_R \
   [list A1 $write A2 $data8 B1 $write_n B2 $reserve Y $next_value]
-new_cell eco_reserve_reset AND2x2_ASAP7_75t_R \
+new_cell ${eco_prefix}_reserve_reset AND2x2_ASAP7_75t_R \
   [list A $cfg_reset_n B $next_value Y $flop_input]
 
 # CTRL read: ar_word is 1
-set word_low    [new_net eco_read_word_low]
-set word_high   [new_net eco_read_word_high]
-set word_bit0   [new_net eco_read_word_bit0]
-set read_hit    [new_net eco_read_reserve]
-set read_value  [new_net eco_read_bit8]
+set word_low    [new_net ${eco_prefix}_read_word_low]
+set word_high   [new_net ${eco_prefix}_read_word_high]
+set word_bit0   [new_net ${eco_prefix}_read_word_bit0]
+set read_hit    [new_net ${eco_prefix}_read_reserve]
+set read_value  [new_net ${eco_prefix}_read_bit8]
 
-new_cell eco_read_low AND5x1_ASAP7_75t_R \
+new_cell ${eco_prefix}_read_low AND5x1_ASAP7_75t_R \
   [list A $read_word_n(1) B $read_word_n(2) C $read_word_n(3) D $read_word_n(4) E $read_word_n(5) Y $word_low]
-new_cell eco_read_high AND4x1_ASAP7_75t_R \
+new_cell ${eco_prefix}_read_high AND4x1_ASAP7_75t_R \
   [list A $read_word_n(6) B $read_word_n(7) C $read_word_n(8) D $read_word_n(9) Y $word_high]
-new_cell eco_read_bit0_inv INVx1_ASAP7_75t_R [list A $read_word_n(0) Y $word_bit0]
-new_cell eco_read_hit AND4x1_ASAP7_75t_R \
+new_cell ${eco_prefix}_read_bit0_inv INVx1_ASAP7_75t_R [list A $read_word_n(0) Y $word_bit0]
+new_cell ${eco_prefix}_read_hit AND4x1_ASAP7_75t_R \
   [list A $word_low B $word_high C $word_bit0 D $reserve Y $read_hit]
 set read_loads [input_pins $read_bit8]
-new_cell eco_read_merge OR2x2_ASAP7_75t_R [list A $read_bit8 B $read_hit Y $read_value]
+new_cell ${eco_prefix}_read_merge OR2x2_ASAP7_75t_R [list A $read_bit8 B $read_hit Y $read_value]
 foreach load $read_loads {
   move_pin {*}$load $read_value
 }
@@ -478,45 +492,45 @@ foreach load $read_loads {
 # Reserve check in the arbiter
 # ------------------------------------------------------------------------------
 
-set spare_home arb_opt
+set spare_home arb_${eco_side}
 
 # One credit is left when the far limit that the credit check sees equals
 # spent_next. Both candidate limits are compared with spent_next straight
 # from their registers, and far_valid only selects the result, so the check
 # adds no more depth to the loop than the credit check has.
-set far_valid [new_net eco_far_valid]
-new_cell eco_far_valid_inv INVx2_ASAP7_75t_L [list A $far_valid_n Y $far_valid]
+set far_valid [new_net ${eco_prefix}_far_valid]
+new_cell ${eco_prefix}_far_valid_inv INVx2_ASAP7_75t_L [list A $far_valid_n Y $far_valid]
 
 foreach source {in arbiter} {
   for {set bit 0} {$bit < 8} {incr bit} {
-    set equal($source,$bit) [new_net eco_equal_${source}_$bit]
+    set equal($source,$bit) [new_net ${eco_prefix}_equal_${source}_$bit]
     set limit_n [expr {$source eq "in" ? $far_limit_in_n($bit) : $far_limit_n($bit)}]
-    new_cell eco_equal_${source}_$bit XNOR2x2_ASAP7_75t_L \
+    new_cell ${eco_prefix}_equal_${source}_$bit XNOR2x2_ASAP7_75t_L \
       [list A $limit_n B $spent_next_n($bit) Y $equal($source,$bit)]
   }
   foreach {half first} {low 0 high 4} {
-    set last($source,$half) [new_net eco_last_${source}_$half]
-    new_cell eco_last_${source}_$half AND4x2_ASAP7_75t_L \
+    set last($source,$half) [new_net ${eco_prefix}_last_${source}_$half]
+    new_cell ${eco_prefix}_last_${source}_$half AND4x2_ASAP7_75t_L \
       [list A $equal($source,$first) B $equal($source,[expr {$first + 1}]) \
             C $equal($source,[expr {$first + 2}]) D $equal($source,[expr {$first + 3}]) \
             Y $last($source,$half)]
   }
 }
 
-set last_credit     [new_net eco_last_credit]
-set window_shut     [new_net eco_window_shut]
-set window_reserved [new_net eco_window_reserved]
+set last_credit     [new_net ${eco_prefix}_last_credit]
+set window_shut     [new_net ${eco_prefix}_window_shut]
+set window_reserved [new_net ${eco_prefix}_window_reserved]
 
 # window and not (last credit and reserve)
-new_cell eco_last_credit AO33x2_ASAP7_75t_L \
+new_cell ${eco_prefix}_last_credit AO33x2_ASAP7_75t_L \
   [list A1 $far_valid A2 $last(in,low) A3 $last(in,high) \
         B1 $far_valid_n B2 $last(arbiter,low) B3 $last(arbiter,high) Y $last_credit]
-new_cell eco_window_inv INVx1_ASAP7_75t_L [list A $window Y $window_shut]
-new_cell eco_window_reserved AOI21x1_ASAP7_75t_L \
+new_cell ${eco_prefix}_window_inv INVx1_ASAP7_75t_L [list A $window Y $window_shut]
+new_cell ${eco_prefix}_window_reserved AOI21x1_ASAP7_75t_L \
   [list A1 $last_credit A2 $reserve B $window_shut Y $window_reserved]
 if {[lsearch -index 2 $window_pins 1] >= 0} {
-  set window_reserved_n [new_net eco_window_reserved_n]
-  new_cell eco_window_reserved_inv INVx1_ASAP7_75t_L [list A $window_reserved Y $window_reserved_n]
+  set window_reserved_n [new_net ${eco_prefix}_window_reserved_n]
+  new_cell ${eco_prefix}_window_reserved_inv INVx1_ASAP7_75t_L [list A $window_reserved Y $window_reserved_n]
 }
 foreach entry $window_pins {
   lassign $entry inst pin inversions
