@@ -139,13 +139,6 @@ proc gate_inputs {net} {
   return $found
 }
 
-proc only_match {nets what} {
-  if {[llength $nets] != 1} {
-    error "[llength $nets] nets match $what, where one was expected"
-  }
-  lindex $nets 0
-}
-
 # ------------------------------------------------------------------------------
 # Spares of the routed base
 # ------------------------------------------------------------------------------
@@ -337,12 +330,27 @@ set data8_n        [flop_output "u_regs.w_data\[$eco_bit\]"]
 set cfg_reset_n    [flop_output {u_reset_cfg.rst}]
 
 # read_value[8] ahead of axil_rdata[8]: the input of its next-state gate
-# that the read address reaches. CTRL reads 0 there in the base.
-set read_gate [through_buffers [pin_net [register "u_regs.axil_rdata\[$eco_bit\]"] D]]
-set read_bit8 [only_match [lmap net [gate_inputs $read_gate] {
-  expr {[cone_holds $net "u_regs.ar_word*" 6] ? $net : [continue]}}] "read_value\[$eco_bit\]"]
-if {[llength [$read_bit8 getITerms]] != 2} {
-  error "read_value\[$eco_bit\] ([$read_bit8 getName]) must have one load"
+# that the read address reaches. CTRL reads 0 there in the base. Where more
+# than one input of that gate reaches the read address, or the one input
+# has other loads, the read value's term cannot be told apart, and the new
+# bit is merged at the register's D pin instead, gated by the read's load
+# condition (ar_held and not reset).
+set read_register [register "u_regs.axil_rdata\[$eco_bit\]"]
+set read_gate [through_buffers [pin_net $read_register D]]
+set read_terms {}
+foreach net [gate_inputs $read_gate] {
+  if {$net ni $read_terms && [cone_holds $net "u_regs.ar_word*" 6]} {
+    lappend read_terms $net
+  }
+}
+if {[llength $read_terms] == 1 && [llength [[lindex $read_terms 0] getITerms]] == 2} {
+  set read_merge_at term
+  set read_bit8 [lindex $read_terms 0]
+} else {
+  set read_merge_at register
+  set read_d      [pin_net $read_register D]
+  set read_held_n [flop_output {u_regs.ar_held}]
+  puts "read_value\[$eco_bit\]: [llength $read_terms] terms reach the read address; merged at the register's D pin"
 }
 
 # In the layout the RESERVE flop is the clk_cfg spare flop nearest the
@@ -482,10 +490,21 @@ new_cell ${eco_prefix}_read_high AND4x1_ASAP7_75t_R \
 new_cell ${eco_prefix}_read_bit0_inv INVx1_ASAP7_75t_R [list A $read_word_n(0) Y $word_bit0]
 new_cell ${eco_prefix}_read_hit AND4x1_ASAP7_75t_R \
   [list A $word_low B $word_high C $word_bit0 D $reserve Y $read_hit]
-set read_loads [input_pins $read_bit8]
-new_cell ${eco_prefix}_read_merge OR2x2_ASAP7_75t_R [list A $read_bit8 B $read_hit Y $read_value]
-foreach load $read_loads {
-  move_pin {*}$load $read_value
+if {$read_merge_at eq "term"} {
+  set read_loads [input_pins $read_bit8]
+  new_cell ${eco_prefix}_read_merge OR2x2_ASAP7_75t_R [list A $read_bit8 B $read_hit Y $read_value]
+  foreach load $read_loads {
+    move_pin {*}$load $read_value
+  }
+} else {
+  set read_held     [new_net ${eco_prefix}_read_held]
+  set read_load     [new_net ${eco_prefix}_read_load]
+  set read_load_hit [new_net ${eco_prefix}_read_load_hit]
+  new_cell ${eco_prefix}_read_held_inv INVx1_ASAP7_75t_R [list A $read_held_n Y $read_held]
+  new_cell ${eco_prefix}_read_load AND2x2_ASAP7_75t_R [list A $read_held B $cfg_reset_n Y $read_load]
+  new_cell ${eco_prefix}_read_load_hit AND2x2_ASAP7_75t_R [list A $read_load B $read_hit Y $read_load_hit]
+  new_cell ${eco_prefix}_read_merge OR2x2_ASAP7_75t_R [list A $read_d B $read_load_hit Y $read_value]
+  move_pin $read_register D $read_value
 }
 
 # ------------------------------------------------------------------------------
