@@ -11,6 +11,7 @@ include model/model.mk
 include tb/bench.mk
 include tests/checks.mk
 include eco/eco.mk
+include tests/second_change.mk
 include flow/grade.mk
 include tests/sb_period.mk
 include flow/handoff.mk
