@@ -695,6 +695,14 @@ command's extraction, drop and power with the spares, DRC and LVS of the
 ECO, or the grade's layout target check with spares. No second change was
 routed or timed.
 
+After the review, run 24 made the host-side reserve that the review worked
+on paper as a trial on the routed ECO, in metal only, and routed and timed
+it (Plan, Section 17.7). It took 43 spares from ``arb_host``, ``regs`` and,
+for one INVx1 that ``regs`` no longer had, ``coord``. The host loop met by
++111.4 ps in the flow's timer at 941.18 ps, against the review's estimate of
+about +80 ps. No change was made at a general cluster, which the layout
+target check's mapping alone still covers (S1).
+
 7. Checked without a fault
 ==========================
 

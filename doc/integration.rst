@@ -594,9 +594,22 @@ onto a free spare of the same type and drive nearest the cells that it
 joins. A spare flip-flop keeps its clock leaf and chain place, so the change
 rewires its D pin and reads its QN pin, and the scan chains and clock tree
 stay as they are. The changed nets, and the tie nets that lose loads, are
-routed again on M2 to M7. Every placed instance, the fill, the clock tree,
-the pins and the supply layers M8 and M9 with their vias stay as in the
-base, so the base layers and the power grid need no new masks. The change is
-then proved equal to its RTL and signed off with a ``[frozen]`` table like
-that of ``signoff/rta_eco.toml``.
+routed again on M2 to M7, with pin access on M1. Every placed instance, the
+fill, the clock tree, the pins and the supply layers M8 and M9 with their
+vias stay as in the base, so the base layers and the power grid need no new
+masks. The change is then proved equal to its RTL and signed off with a
+``[frozen]`` table like that of ``signoff/rta_eco.toml``. That table holds
+no wire of a signal or clock net, and the router may move a neighbour's
+wires, so ``tests/eco_wires.py`` compares the two routed DEFs net by net: it
+lists the neighbours that moved and fails on any changed clock wire or
+special net. For the reserve it found one neighbour net with a short detour
+on M4 and no clock or supply wire changed (run 24).
+
+``make second-change`` shows such a change end to end: the reserve's
+netlist edit applied again on the routed ECO for the host side on ``CTRL``
+bit 9, mapped onto 43 of the remaining spares, routed, proved equal to its
+RTL and timed (Plan, Section 17.7; a trial, not a level). After the reserve
+and that trial, 459 of the 543 spares are free, but the register cluster
+has no INVx1 left, so a further register change takes its inverters from
+the ``coord`` cluster beside it.
 

@@ -1351,8 +1351,13 @@ cell elsewhere. The RESERVE flip-flop is the
 leaf and chain place are the base's, so the scan shift check reads the base's
 chains. The tie nets that lose loads and every net whose pins changed lose
 their wires, and incremental global routing and detailed routing route them
-again on M2 to M7. The router may move wires of neighbouring nets on those
-layers, which the method allows.
+again on M2 to M7, with pin access on M1. The router may move wires of
+neighbouring signal nets on those layers, which the method allows, but no
+clock or supply wire. The sign-off command's frozen check holds cells,
+places, the clock tree's cells and sinks, pins and the supply layers, and no
+wire of a signal or clock net, so ``tests/eco_wires.py`` compares every
+net's connections and wires with the base's and fails on a changed clock
+wire, a changed special net or a change above M7 (``make eco-checks``).
 
 Setup on the loop is closed by the SLVT loop cluster and hold by the wires
 and cells as they stand, since no cell can be added. The proof reads the
@@ -1404,6 +1409,49 @@ register cluster and the grant. The reserve compare reaches the grant at
 +133.8 ps through five SLVT spares (161.1 ps), where the placement ECO of
 release 1.1 had +21.5 ps, and the ``spent_next`` launch register takes
 168.4 ps into the wire over the receive buffer block. Every rewired path
-holds at FF, and the ECO's router left no violation. The spares' cost lies
+holds at FF, and the ECO's router left no violation. The 109 nets routed
+again are the 108 whose connections changed, 40 of them new, and one
+neighbour net that the router gave a short detour over M4. No clock wire
+and no special net changed, and the change drew on M1 to M7 and V1 to V6
+(run 24). The spares' cost lies
 inside the change that repair's different paths made between releases: the
 base's power fell from 122.72 to 122.47 mW and its drop stayed at 2.03%.
+
+A second change of the same size was then made as a trial in run 24, on the
+routed ECO and from the spares that the reserve left: the same reserve on
+the host side, on ``CTRL`` bit 9 (``make second-change``, with the RTL patch
+in ``tests/second_change/``). It is the likeliest second change of Section
+17.1, and it is not part of any level. The ECO's own scripts made it, with
+the side, the bit and the start layout as settings. Bit 9's read term
+ahead of the read data register could not be told apart, as two terms there
+reach the read address, so the bit was merged at the register's D pin,
+gated by the read's load condition. That takes three cells more than the
+reserve's read merge. The results are listed below, with the ECO before the
+trial beside it. Its timing is the flow's own timer after extraction, not
+the sign-off command's, which read the ECO's optical loop 18.6 ps better
+than the flow's timer does (+96.1 against +77.5 ps).
+
+========================================  ========================  ==========================
+Figure                                    ECO (run 22 layout)       Trial on the ECO
+========================================  ========================  ==========================
+Spares used, by cluster                   41: 25 ``arb_opt``,       43: 24 ``arb_host``,
+                                          16 ``regs``               18 ``regs``, 1 ``coord``
+Cells added, moved; routing violations    0, 0; 0                   0, 0; 0
+Nets routed again, neighbours moved       109, 1                    111, 0
+Clock wires or special nets changed       0                         0
+Credit loop, host side, SS                +129.2 ps                 +111.4 ps
+Reserve compare to the grant, host        (no reserve)              +133.0 ps
+Credit loop, optical side, SS             +77.5 ps                  +77.4 ps
+Worst setup, SS; worst hold, FF           +39.4 ps; +17.6 ps        +39.4 ps; +17.6 ps
+Hold through the change's nets, FF        +58.2 ps                  +61.8 ps
+========================================  ========================  ==========================
+
+The routed trial netlist was proved equal to its patched RTL by the
+equivalence checker, and its twelve scan chains shift whole, with the new
+register on the spare flip-flop ``spare_regs_01_SDFHx1`` in the ``clk_cfg``
+chain. The farthest cells stood as in the reserve: the window gate 51.9 um
+from its ideal place and the window inverter 39.2 um. The register cluster's
+ten INVx1 spares were spent by the two changes with one more wanted, so one
+INVx1 came from the ``coord`` cluster, 16.2 um away; a third change of the
+register share would draw its inverters from ``coord``. The trial ran no
+testbench, no sign-off command, and no DRC beyond the router's own.
