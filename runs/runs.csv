@@ -69,3 +69,6 @@ release_bars_spares_base,sign-off (release bars),47.6,0.0,14.2,0,0,6722.1,42716,
 release_bars_spares_eco,sign-off (release bars),47.5,0.0,14.8,0,0,6722.1,42716,23_release_bars.rst
 release_bars_spares_grade,sign-off (release bars),34.8,0.0,16.2,0,0,7138.8,47410,23_release_bars.rst
 drc_whole_die_interconnect_eco_metal_only,DRC (whole die M1 up),,,,,3936,,,23_release_bars.rst
+drc_whole_die_interconnect_base_spares,DRC (whole die M1 up),,,,,3936,,,24_checks_and_second_change.rst
+drc_whole_die_interconnect_grade_spares,DRC (whole die M1 up),,,,,3960,,,24_checks_and_second_change.rst
+second_change_trial_host_reserve,metal-only trial on the ECO (flow's timer),39.4,0.0,17.6,,0,6722.1,42716,24_checks_and_second_change.rst

@@ -43,7 +43,9 @@ Section 17.
 Each release is built from its own commit: a clone checked out at that
 commit runs `make` and `make signoff` as its README says. Main builds
 release 1.2, and `make release-check` holds its rebuilt netlists and layouts
-to release 1.2's digests (`tests/cases/release_1.2.sha256`). The base's and
+to release 1.2's digests (`tests/cases/release_1.2.sha256`). The commits
+after 61386aa add checks, a trial and records; the ECO scripts that they
+generalized rebuilt the ECO byte for byte (run 24). The base's and
 the ECO's synthesized netlists are release 1.0's, and the grade's is
 release 1.1's, byte for byte (run 21).
 
@@ -81,7 +83,7 @@ typical-only views and are estimates.
 | Placed cells, spares apart | about 42,000 planned at six staging entries (requirements: about 50,000) | 42,095 (30,538 synthesized) | 42,095 | 46,789 (30,893 synthesized) |
 | Spare cells, apart from the placed cells | to the plan (Plan, Section 17) | 543 spares (47 flip-flops) and 78 tie cells, 79.0 um2, 0.29% of the core (run 21) | the same, 41 in use | the same |
 | ECO: cells added and moved | <= 80 and <= 300; goals 0 and 0 | | 0 and 0, none resized | |
-| ECO: spares used, layers redrawn, nets routed again | metal only | | 41 spares; the router's signal layers M2 to M7 and their vias, pin access on M1, with V7, M8, V8 and M9 unchanged (frozen check); 109 nets | |
+| ECO: spares used, layers redrawn, nets routed again | metal only | | 41 spares; M1 to M7 and V1 to V6 redrawn, with V7, M8, V8 and M9 unchanged (frozen check); 109 nets: the 108 of the change and one neighbour, with no clock wire or special net changed (`tests/eco_wires.py`, run 24) | |
 | ECO: base layers, clock tree, macros, pins, outline | frozen | | 0 changes in each | |
 | ECO or grade: equivalence to its RTL | proved | | proved (equivalence checker and sign-off) | proved (equivalence checker and sign-off) |
 | Line and branch coverage | >= 90% | 100% and 100% | not run on the ECO's configuration | 100% and 100% |
@@ -135,8 +137,20 @@ Closed (release 1.2):
   release-check` holds against release 1.2's digests; releases 1.0 and 1.1
   build from their own commits.
 - The flow's DRC deck ran over each level's whole die on M1 and every layer
-  above it (`make drc-full`, run 20), and over the metal-only ECO's die
-  (run 23); its one finding is listed below.
+  above it (`make drc-full`): on release 1.1's layouts (run 20), on the
+  metal-only ECO (run 23) and on the base and the grade with their spares
+  (run 24); its one finding is listed below.
+- The ECO's wires are compared with the routed base's net by net
+  (`tests/eco_wires.py`, in `make eco-checks`), since the sign-off
+  command's frozen check holds no signal or clock wire: 108 nets of the
+  change and one neighbour with a short detour on M4, no clock wire or
+  special net changed; a clock wire moved one track is rejected (run 24).
+- A second change of the reserve's size, the same reserve on the host side
+  on `CTRL` bit 9, was made on the routed ECO from the remaining spares as a
+  trial (`make second-change`, run 24): 43 spares, nothing added or moved,
+  111 nets routed with no neighbour or clock wire moved, proved equal to its
+  RTL, scan chains whole, and the host loop met by +111.4 ps in the flow's
+  timer (Plan, Section 17.7). It is not a level and was not signed off.
 - Each level's three timing views grow from the fast to the slow corner in
   every clock-to-output and clock tree path table and minimum period, which
   `make view-corners` checks and `make handoff` requires; a fast view written
@@ -175,16 +189,21 @@ Open, each with its reason:
   stock block show: M4.W.3, on the M4 plates of the vias that join the
   regfiles' M4 supply pins to the regfile grid. Run 20 found it on the
   layouts of release 1.1 (3,960 markers on the base and the ECO revision,
-  3,936 on the grade), and run 23 on the metal-only ECO of release 1.2
-  (3,936), where the change added no rule. The plates are 96 nm tall, four
-  times the minimum width, as every M4 supply pin of the kit's regfile
-  abstract is, so the pins would carry the same markers; the plates were
-  not changed. The base and the grade with spares were not run whole-die.
+  3,936 on the grade), run 23 on the metal-only ECO of release 1.2
+  (3,936), where the change added no rule, and run 24 on the base and the
+  grade with spares (3,936 and 3,960), where the spares added no rule. The
+  plates are 96 nm tall, four times the minimum width, as every M4 supply
+  pin of the kit's regfile abstract is, so the pins would carry the same
+  markers; the plates were not changed.
 - Each loop spare cluster stands beside its band's receive buffer block,
   because the arbiter's registers lie on both sides of it, so the reserve's
   `spent_next` operands cross the block in 44 to 49 um of wire (Design
-  review, S2). No second change was made or routed from the spares; the
-  layout target check only maps one at every cluster.
+  review, S2). A second change was made from the spares only as a trial,
+  the host-side reserve at the host's loop cluster and the register
+  cluster (run 24); at the general clusters the layout target check only
+  maps one. That trial spent the register cluster's last INVx1 spares and
+  took one more from the `coord` cluster, 16.2 um away, so a third register
+  change would draw its inverters from there.
 - Not analysed (Integration notes, Section 9): signal integrity on the
   parallel 256-bit buses, electromigration (the kit has no current limits),
   dynamic drop, antenna rules (the kit has none), and the front-end layers
