@@ -162,7 +162,16 @@ told apart. After each change ``make eco`` rebuilt the ECO and ``make
 release-check`` passed on all eleven results, the ECO's DEF and its
 synthesized netlist included.
 
-5. Not run here
+5. CI from a fresh clone
+========================
+
+``.ci/run`` ran in a fresh clone of commit 18f9c27 with only ``PATH`` in
+its environment and passed in 1,431 s, against 1,250 s in run 23. The
+whole-die DRC of the ECO in Section 1 and ``make eco-checks`` ran beside it
+for its first 15 minutes. The targets that CI runs did not change in this
+run.
+
+6. Not run here
 ===============
 
 The sign-off command, on any level or on the trial: no level changed, and

@@ -54,7 +54,9 @@ the sign-off command with `--record` (run 22), and all three gave SIGNOFF
 PASS again under the release bars with `make signoff
 SIGNOFF_FLAGS=--release` (run 23), after which `make handoff` built the
 three packages. CI (`.ci/run`) passed from a fresh clone of commit e603017
-in 1,250 s (run 23).
+in 1,250 s (run 23), and from a fresh clone of commit 18f9c27, with a bare
+environment, in 1,431 s, while the whole-die DRC of run 24 shared the
+machine for its first 15 minutes (run 24).
 
 ## Targets and results
 
