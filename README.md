@@ -229,6 +229,8 @@ The block is flat, so no timing across a hierarchy is needed.
     make                # every level: routed databases, GDS and hand-off views
     make eco            # the ECO revision alone, in metal only from the routed base and its spares
     make eco-equiv      # equivalence of both ECO netlists with the patched RTL
+    make eco-checks     # the ECO's scan shift, four-state run and wires against the routed base
+    make second-change  # trial: the host-side reserve made from the remaining spares on the routed ECO
     make grade          # the 1.2 GHz grade alone, from synthesis
     make grade-checks   # the grade's scan shift, four-state run and layout target check
     make grade-equiv    # equivalence of the grade's routed netlist with its RTL
