@@ -2,13 +2,9 @@
 # loop_paths.tcl : the credit loops and a change's nets in a routed layout
 # ==============================================================================
 
-# LOOP_DB=X.odb LOOP_REPORT=FILE [LOOP_NETS=PATTERN] laypnr -exit tests/second_change/loop_paths.tcl
-# Reads a routed ECO layout at both corners, extracts its wires, and prints
-# the worst setup path at SS of each transmitter's credit loop and of each
-# reserve compare to the grant, and the worst setup path at SS and hold path
-# at FF through the nets that LOOP_NETS names. The flow's own timer reads
-# these, not the sign-off command's. LOOP_REPORT gets each path in full. A
-# class without a path stops the script with an error.
+# tests/second_change.mk runs this in the layout tool with LOOP_DB, LOOP_REPORT
+# and an optional LOOP_NETS pattern set. The paths are the flow timer's, not
+# the sign-off command's, and a class without a path is an error.
 
 source flow/corners.tcl
 
