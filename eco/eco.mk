@@ -194,9 +194,10 @@ eco-wires-fault: $(ECO_FLOW)/eco.def $(FLOW_DIR)/11_finish.def
 # Picture of the spares that the ECO used
 # ==============================================================================
 
-$(ECO_FLOW)/eco_cells.png: $(ECO_FLOW)/eco.def $(ECO_FLOW)/eco_spares.csv flow/picture_eco.tcl
-	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/picture_eco.tcl > $(ECO_FLOW)/picture.log 2>&1 \
+# The script writes the picture as drawing commands, which convert renders.
+$(ECO_FLOW)/eco_cells.png: $(ECO_FLOW)/eco.def $(ECO_FLOW)/eco_spares.csv flow/picture_eco.tcl flow/settings.tcl
+	openroad -threads 1 -no_init -no_splash -exit flow/picture_eco.tcl > $(ECO_FLOW)/picture.log 2>&1 \
 	  || { tail -n 20 $(ECO_FLOW)/picture.log; exit 1; }
-	convert $@ -colors 64 PNG8:$@
+	convert mvg:$(ECO_FLOW)/eco_cells.mvg +dither -colors 64 PNG8:$@
 
 eco: $(ECO_FLOW)/eco_cells.png
