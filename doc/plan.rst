@@ -1455,3 +1455,228 @@ ten INVx1 spares were spent by the two changes with one more wanted, so one
 INVx1 came from the ``coord`` cluster, 16.2 um away; a third change of the
 register share would draw its inverters from ``coord``. The trial ran no
 testbench, no sign-off command, and no DRC beyond the router's own.
+
+18. Area and power recovery
+===========================
+
+Release 1.3 takes out of every level the cells and power that the layout
+stages spent without need. The RTL, the synthesized netlists, the outline,
+the constraints and the locked limits stay as in release 1.2, so each
+level's synthesized netlist is release 1.2's byte for byte. The recovery is
+made in the clock tree, scan and repair stages, and the ECO is made again in
+metal only on the recovered base.
+
+18.1 Where the cells and power go
+---------------------------------
+
+Release 1.2 was rebuilt from its own scripts at the start of this work, and
+every netlist and layout matched its release digest (run 25). The cells
+that each layout stage adds were counted by kind from the stage databases
+with ``make census`` (``flow/census.tcl`` and ``flow/layout_census.py``). The
+cells of the routed layouts that synthesis did not make are listed below.
+Repair also takes some cells out, synthesized ones among them, and resizes
+others in place. The ECO revision adds no cell to the base, so its counts
+are the base's.
+
+==============================  ==================  ==================
+Kind                            ``rta``             ``rta_1200``
+==============================  ==================  ==================
+Synthesized cells               30,538              30,893
+Spares and tie cells            621                 621
+Scan enable tree and outputs    147                 184
+Port buffers                    345                 391
+Clock tree                      383                 478
+Hold buffers                    7,251 (587 um2)     8,409 (683 um2)
+Setup, slew and fanout repair   3,943 (259 um2)     6,807 (450 um2)
+Tie cells of repair             511                 511
+Synthesized cells removed       -1,023              -884
+Routed cells                    42,716              47,410
+==============================  ==================  ==================
+
+Hold repair runs in three stages, each with a margin on top of the
+constraints' 8 ps hold uncertainty: 10 ps after the clock tree, 20 ps after
+global route and 8 ps after detailed route. Each hold buffer was traced to
+the pins it delays and back to the cell or port that drives its chain, and
+was put in the first class of the list below that fits. The counts are
+listed by class and by the stage that added the buffer.
+
+=====================================  ========  ========  ========  =====  ==========
+Class (``rta``)                        8_cts     9_global  10_detail Total  ``rta_1200``
+                                       (10 ps)   (20 ps)   (8 ps)
+=====================================  ========  ========  ========  =====  ==========
+Macro inputs (50 ps hold)              484       584       30        1,098  1,268
+Link input ports                       478       301       140       919    1,093
+Other ports                            23        33        1         57     73
+Scan shift (Q to SI)                   2,251     2,228     243       4,722  5,230
+Functional, register to register       97        317       41        455    745
+All                                    3,333     3,463     455       7,251  8,409
+=====================================  ========  ========  ========  =====  ==========
+
+The power on the sign-off workload at TT was split by group from the
+sign-off power check's instance table (run 25). Clock gates are counted
+with the clock tree. Macro power includes the 30 mW that the sign-off
+command adds on top of the macros' Liberty power. Leakage at SS is the mean
+of each cell's Liberty state values at SS, summed over the placed cells, and
+is an estimate.
+
+===================================  ===========  ===========  ===========
+Figure                               ``rta``      ``rta_eco``  ``rta_1200``
+===================================  ===========  ===========  ===========
+Power on the workload, TT            122.47 mW    122.48 mW    139.45 mW
+Macros                               89.48 mW     ECO_MACRO    100.80 mW
+Standard cells                       32.99 mW     ECO_CELLS    38.65 mW
+Clock tree and clock gates           4.25 mW      ECO_CLOCK    5.04 mW
+Registers                            12.49 mW     ECO_REGS     14.33 mW
+Combinational logic and buffers      16.25 mW     ECO_COMB     19.28 mW
+Hold buffers alone                   2.02 mW                   HOLD_GRADE
+Leakage at TT, LVT, RVT, SLVT        8.8, 4.3,    ECO_LEAKTT   13.1, 4.0,
+                                     32.4 uW                   87.9 uW
+Leakage at SS, LVT, RVT, SLVT        71.5, 39.1,  ECO_LEAKSS   106.5, 35.5,
+                                     124.0 uW                  316.6 uW
+===================================  ===========  ===========  ===========
+
+The macros take three quarters of the power, and the standard cells'
+share is mostly the registers' clock pins and the logic. The hold buffers
+are 17% of the base's cells but 6% of its standard cell power, since most
+of them delay scan shift paths whose nets switch with the functional data
+ahead of them.
+
+18.2 Causes
+-----------
+
+Scan shift paths hold most of the buffers. The chains are stitched by
+location after the first global placement, before the clock tree exists,
+and the tree builder then clusters its leaves by location of its own. In
+the base 5,377 of the 8,605 flip-flop to flip-flop hops joined flops on
+different leaves. Such a hop meets the skew of the two leaves and the 5%
+derate of their separate branches, against a clock-to-QN of about 35 ps at
+FF and an SI hold time near 0. 3,946 of these hops carried 4,667 hold
+buffers, where the 3,228 hops inside one leaf carried 67.
+
+The margins add up. A hop or port path that meets hold by 8 ps at the clock
+tree must meet it by 28 ps after global route, where each miss costs a
+buffer of about 13 ps at FF, and the worst hold of every level still ended
+14 to 16 ps above zero at sign-off. The 20 ps at global route served the
+link input paths, which lost up to 13 ps in detailed routing, but the stage
+after detailed routing repairs hold on extracted wires in any case.
+
+Hold repair used BUFx2 and BUFx4 cells (13 ps at FF for 0.073 um2 in
+BUFx2) because the dont-use list bars every xp cell, the kit's delay cells
+HB1xp67 to HB4xp67 among them. HB4xp67 gives 34 ps at FF for 0.102 um2.
+
+Each macro input needs 50 ps of hold in the macros' single timing view with
+its 10% derate. The macros' clock pins hang on the register tree at leaf
+level (Section 9), so a macro is clocked with the registers that launch its
+address and data, and nearly every input pin took a buffer (1,098 buffers
+for about 1,200 pins in the base).
+
+The link inputs have a minimum input delay of 0 from the registers' mean
+clock arrival, as the specification's port budget gives. The reference
+register's clock branch and the input register's are timed with opposite
+derates, so each input path must be delayed by the hold uncertainty and the
+derate of the unshared part of the two branches. This class is argued in
+Section 18.4.
+
+Setup repair after global route resized 6,000 to 12,000 cells in the
+trials, most of them on paths that met, where a few endpoints fell short of
+its margin. This costs area and SLVT share, not cells.
+
+18.3 Changes
+------------
+
+Each change below was judged at global route on the base, one on top of the
+other, in the trials of run 25. The figures are the flow's own timer at SS
+with hold at FF, and the hold buffers are those of the routed layout at
+that stage.
+
+==========================================  =========  =========  ========  ========  =====
+Trial at global route (``rta``)             Cells      Hold       Hold um2  WNS, ps   SLVT
+                                                       buffers
+==========================================  =========  =========  ========  ========  =====
+Release 1.2                                 42,260     6,796                +21.2     6.5%
+A: scan chains reordered by clock leaf      38,376     2,723      217.5     +19.9     9.6%
+B: A and delay cells for hold               38,150     2,572      159.9     +30.4     9.4%
+C: B and margins of 3, 5 and 5 ps           37,823     2,148      133.0     +26.7     14.6%
+D: C and macros clocked one level earlier   37,567     1,892      120.1     +20.9     8.6%
+==========================================  =========  =========  ========  ========  =====
+
+1. Scan chain order by clock leaf. After the tree is built and the macros
+   are hung on it, the clock tree stage reorders each chain's inner flops
+   leaf by leaf, each leaf's flops by nearest neighbour and the next leaf
+   nearest the last flop. Each chain keeps its flops, its head and its tail,
+   so its length, its scan input and output, and the rule that no chain ends
+   on a synchronizer's first stage stay as stitched. Buffers that fed only
+   the old shift nets are removed. Leaf changes along the chains fell from
+   5,377 to 507 and scan shift buffers from 4,722 to 481 at global route.
+2. Delay cells for hold. ``repair_hold`` in ``flow/corners.tcl`` frees
+   HB1xp67 to HB4xp67 in RVT for each hold repair alone. Hold cell area fell
+   by a quarter at the same count.
+3. Margins. The repair after detailed routing works on extracted wires with
+   5 ps, which covers the 3.7 ps by which sign-off read such a path worse
+   than the flow (run 22). The stages before it need only a small margin,
+   since what they leave is repaired later: 3 ps after the tree and 5 ps
+   after global route. Trial C left 174 buffers to the last stage, which
+   routed them with no violation, and ended at +8.2 ps of hold at FF.
+4. Macros clocked one level earlier. Each regfile's clock buffer is fed two
+   levels above the nearest register leaf instead of one, and each replay
+   macro's clock gate three instead of two (``macro_clock_lead``). The
+   macros' write side has over 200 ps of setup slack (replay macros
+   211 ps, regfiles 337 ps in release 1.2), while their read side holds the
+   worst path of every level, which gains what the write side gives. Macro
+   input buffers fell from 701 to 194 at global route.
+5. Power recovery at global route. After the setup repair, a power
+   recovery pass with a margin of 30 ps gives cells on paths with more
+   slack back a higher threshold or a smaller size, and first sizes the few
+   ends under its margin. On top of trial D it took SLVT from 8.6% to 7.6%
+   of the cells and the leakage at SS from 258 to 230 uW, and the
+   standard cell power on the workload from 31.79 to 31.74 mW (trial F).
+   The margin stays well below the credit loops' slack, which ended at
+   +109 and +122 ps in the flow's timer.
+
+Two other changes were examined and left out. A delay cell in place of the
+port buffer of each link input was put back to a buffer by the repairs that
+follow, and clocking the link input registers a tree level early would take
+them to about 40 ps from the mean arrival at SS, inside the 47 ps window but
+with little left for a later change of the tree.
+
+18.4 Goals
+----------
+
+The goals of the recovery are listed below with the prediction for each
+level, made from the trials of run 25 before the layouts of release 1.3 were
+built: D and F for the base and G, the grade built with D's changes. The ECO
+revision has the base's cells. A figure of sign-off is predicted from the
+flow's timer with the offsets of release 1.2 (sign-off read setup 5 to 8 ps
+better and hold about 3 ps worse than the flow).
+
+=====================================  ===============  ===============  ===============  ===============
+Goal                                   Bound            ``rta``          ``rta_eco``      ``rta_1200``
+=====================================  ===============  ===============  ===============  ===============
+Hold buffers                           half of 1.2's    about 2,100      as the base      about 2,550
+                                       or fewer         of 7,251                          of 8,409
+Standard cell area                     below 1.2's      about 6,290 um2  as the base      about 6,600 um2
+                                                        of 6,722.1                        of 7,138.8
+Standard cell power, TT                below 1.2's      about 31.7 mW    about 31.7 mW    about 37 mW
+                                                        of 32.99                          of 38.65
+Worst functional setup, SS             +20 ps or more   about +48 ps     about +48 ps     about +27 ps
+Credit loops and reserve compare, SS   +50 ps or more   over +100 ps     over +100 ps     over +90 ps
+Hold at SS, TT and FF                  0 or more        about +5 ps      about +5 ps      about +5 ps
+Port registers from the mean arrival   47 ps (41 ps)    about 12 ps      about 12 ps      about 16 ps
+Static drop, VDD and VSS               3% or less       about 2%         about 2%         about 2.3%
+=====================================  ===============  ===============  ===============  ===============
+
+The hold buffers that stay are argued by class. The link inputs keep one
+or two delay cells each, because their minimum input delay of 0 is the
+specification's and the derate of the separate clock branches, about 20 ps
+at FF, with the 8 ps uncertainty, exceeds a buffer's delay. Register to
+register paths keep theirs where two leaves of the tree differ by more than
+the launching path's delay. The shift hops that still change leaf, about
+500, keep one cell where the two leaves are far apart in the tree. Macro
+inputs keep theirs where the launching register sits on a leaf that is
+itself early.
+
+The standard cell area and power of each level are held by goals in its
+sign-off configuration, as bounds a little above the figure that release
+1.3 reaches, so that a later rebuild cannot lose them. The hold buffers are
+held by ``make census``, which fails where a level has more than half of
+release 1.2's.

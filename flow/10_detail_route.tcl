@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $drt_hold_margin
+repair_hold $drt_hold_margin
 
 set held {}
 foreach inst [$block getInsts] {

@@ -285,11 +285,15 @@ proc nearest_leaf {x y} {
 }
 
 # The macro clock pins load 25 fF each, so each regfile gets a buffer of its own
-# beside its pins, fed from the net above the nearest leaf. It stands in for a
-# leaf buffer, and the regfile is clocked with the registers around it.
+# beside its pins. It stands in for a leaf buffer, fed macro_clock_lead levels
+# higher than the nearest leaf, so the regfile is clocked that many levels
+# ahead of the registers around it.
 dict for {macro pins} $regfile_clocks {
   lassign [beside_pin [lindex $pins 0] 1.0] x y
-  set feed [net_above [nearest_leaf $x $y]]
+  set feed [nearest_leaf $x $y]
+  for {set level 0} {$level <= $macro_clock_lead} {incr level} {
+    set feed [net_above $feed]
+  }
   set buffer [new_buffer $macro_clock_cell [$macro getName]_clock $feed $x $y]
   set buffer_net [output_net $buffer]
   foreach pin $pins {
@@ -298,13 +302,16 @@ dict for {macro pins} $regfile_clocks {
   puts [format "%-32s on %s" [$macro getName] [$feed getName]]
 }
 
-# A replay macro's clock gate is fed two levels above the nearest leaf, and a
-# buffer beside the macro drives its pin, so that the gate and the buffer take
-# the place of the two lowest levels of the tree.
+# A replay macro's clock gate and a buffer beside the macro take the place of
+# the two lowest levels of the tree, and the gate is fed macro_clock_lead
+# levels higher still.
 foreach entry $replay_gates {
   lassign $entry gate pin
   lassign [centre_of $gate] x y
-  set feed [net_above [net_above [nearest_leaf $x $y]]]
+  set feed [nearest_leaf $x $y]
+  for {set level 0} {$level <= $macro_clock_lead + 1} {incr level} {
+    set feed [net_above $feed]
+  }
   [$gate findITerm CLK] connect $feed
   lassign [beside_pin $pin 1.0] x y
   set gated [$pin getNet]
@@ -347,6 +354,193 @@ if {[llength $cfg_delays]} {
 }
 
 # ==============================================================================
+# Scan chain order by clock leaf
+# ==============================================================================
+
+# A shift from a flop to one on another leaf meets the skew of the two leaves
+# and the derate of their separate branches, and needed hold cells on three of
+# four such hops in release 1.2. Each chain keeps its flops, head and tail, so
+# its length and scan_out stay as stitched, but its flops are taken leaf by
+# leaf, the nearest leaf next.
+proc scan_load {net} {
+  set pending [list $net]
+  set found {}
+  set buffers {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$pin getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+        lappend buffers $inst
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} { lappend pending $out }
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[$net getName]: [llength $found] scan loads"
+  }
+  list [lindex $found 0] $buffers
+}
+
+# the flop behind a pin, through buffers and inverters
+proc flop_behind {pin} {
+  set net [$pin getNet]
+  while {1} {
+    set driver "NULL"
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "NULL"} { error "[$net getName] has no driver" }
+    if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} { return $driver }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc chain_members {index} {
+  set block [ord::get_db_block]
+  set tail [flop_behind [[$block findInst scan_out_gate_$index] findITerm A]]
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set members {}
+  set buffers {}
+  lassign [scan_load $net] flop -
+  while {1} {
+    lappend members $flop
+    if {$flop eq $tail} break
+    if {[llength $members] > 100000} { error "chain $index does not reach its tail" }
+    lassign [scan_load [[$flop findITerm QN] getNet]] flop path
+    lappend buffers {*}$path
+  }
+  list $members $buffers
+}
+
+proc distance {a b} {
+  lassign [centre_of $a] ax ay
+  lassign [centre_of $b] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+# the members of one leaf from the flop nearest to the last one placed
+proc walk {from flops} {
+  set order {}
+  while {[llength $flops]} {
+    set best 0
+    set best_distance 1e30
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+      set gap [distance $from [lindex $flops $index]]
+      if {$gap < $best_distance} {
+        set best $index
+        set best_distance $gap
+      }
+    }
+    set from [lindex $flops $best]
+    lappend order $from
+    set flops [lreplace $flops $best $best]
+  }
+  return $order
+}
+
+proc order_by_leaf {members} {
+  set head [lindex $members 0]
+  set tail [lindex $members end]
+  set leaves [dict create]
+  foreach flop [lrange $members 1 end-1] {
+    dict lappend leaves [[$flop findITerm CLK] getNet] $flop
+  }
+  set tail_leaf [[$tail findITerm CLK] getNet]
+  set order [list $head]
+  set current [[$head findITerm CLK] getNet]
+  while {[dict size $leaves]} {
+    if {![dict exists $leaves $current]} {
+      set best ""
+      set best_distance 1e30
+      dict for {leaf flops} $leaves {
+        if {$leaf eq $tail_leaf && [dict size $leaves] > 1} continue
+        foreach flop $flops {
+          set gap [distance [lindex $order end] $flop]
+          if {$gap < $best_distance} {
+            set best $leaf
+            set best_distance $gap
+          }
+        }
+      }
+      set current $best
+    }
+    lappend order {*}[walk [lindex $order end] [dict get $leaves $current]]
+    dict unset leaves $current
+  }
+  lappend order $tail
+}
+
+proc leaf_changes {chain} {
+  set changes 0
+  for {set index 1} {$index < [llength $chain]} {incr index} {
+    if {[[[lindex $chain $index] findITerm CLK] getNet] ne [[[lindex $chain $index-1] findITerm CLK] getNet]} {
+      incr changes
+    }
+  }
+  return $changes
+}
+
+set before_total 0
+set after_total 0
+set old_buffers {}
+for {set index 0} {$index < 12} {incr index} {
+  lassign [chain_members $index] members path
+  lappend old_buffers {*}$path
+  set order [order_by_leaf $members]
+  if {[llength $order] != [llength $members]} {
+    error "chain $index: [llength $order] flops ordered of [llength $members]"
+  }
+  set before [leaf_changes $members]
+  set after [leaf_changes $order]
+  incr before_total $before
+  incr after_total $after
+  for {set position 1} {$position < [llength $order]} {incr position} {
+    set scan_in [[lindex $order $position] findITerm SI]
+    $scan_in disconnect
+    $scan_in connect [[[lindex $order $position-1] findITerm QN] getNet]
+  }
+  puts [format "chain %2d  %5d flops  leaf changes %5d before, %4d after" $index [llength $order] $before $after]
+}
+puts "leaf changes in all chains: $before_total before, $after_total after"
+
+# buffers that fed only the old shift paths
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  set kept {}
+  foreach inst $old_buffers {
+    set out [[$inst findITerm Y] getNet]
+    set loads 0
+    if {$out ne "NULL"} {
+      foreach pin [$out getITerms] {
+        if {[$pin isInputSignal]} { incr loads }
+      }
+      incr loads [llength [$out getBTerms]]
+    }
+    if {$loads} {
+      lappend kept $inst
+      continue
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    if {$out ne "NULL"} { odb::dbNet_destroy $out }
+    incr removed
+    set again 1
+  }
+  set old_buffers $kept
+}
+puts "buffers of the old shift paths removed: $removed"
+
+# ==============================================================================
 # Constraints on the built tree
 # ==============================================================================
 
@@ -364,7 +558,7 @@ report_port_register_skew $build_dir/8_cts.ports_before_repair.rpt $port_skew_li
 
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_hold $cts_hold_margin
 detailed_placement
 check_placement -verbose
 

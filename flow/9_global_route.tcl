@@ -25,7 +25,8 @@ report_port_register_skew $build_dir/9_global_route.ports_before_repair.rpt $por
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $grt_setup_margin
-repair_timing -hold -hold_margin $grt_hold_margin
+repair_timing -recover_power 100 -setup_margin $grt_power_margin
+repair_hold $grt_hold_margin
 detailed_placement
 global_route -end_incremental
 

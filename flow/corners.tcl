@@ -64,6 +64,20 @@ proc quiet_scan_enable_arcs {} {
 }
 
 # ==============================================================================
+# Hold repair
+# ==============================================================================
+
+# The kit's delay cells give two to three times a buffer's delay for their
+# area, but the dont-use list bars them with the other xp cells, so they are
+# freed for hold repair alone.
+proc repair_hold {margin} {
+  global hold_cells
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $hold_cells
+}
+
+# ==============================================================================
 # Reports
 # ==============================================================================
 

@@ -187,3 +187,29 @@ $(VIEWS_DIR)/spares.csv: $(FLOW_DIR)/spare_list.inputs
 	@mkdir -p $(VIEWS_DIR)
 	openroad -threads 1 -no_init -no_splash -exit flow/spare_list.tcl > $(VIEWS_DIR)/spare_list.log 2>&1 \
 	  || { tail -n 20 $(VIEWS_DIR)/spare_list.log; exit 1; }
+
+# ==============================================================================
+# Cells by stage and kind, hold buffers by class, power by group
+# ==============================================================================
+
+# CENSUS_POWER names a sign-off run's folder whose power check ran on this
+# layout, for the power split.
+CENSUS_STAGES  := 2_floorplan 4_scan_swap 5_global_place 6_scan_stitch 7_place 8_cts 9_global_route \
+                  10_detail_route
+CENSUS_DIR     := $(FLOW_DIR)/census
+CENSUS_POWER   ?=
+
+# half of release 1.2's 7,251 hold buffers (Plan, Section 18.4)
+CENSUS_HOLD_MAX ?= 3625
+
+.PHONY: census
+
+$(CENSUS_DIR)/%.cells: $(FLOW_DIR)/%.odb flow/census.tcl
+	@mkdir -p $(@D)
+	CENSUS_DB=$< CENSUS_CELLS=$@ CENSUS_HOLD=$(CENSUS_DIR)/$*.hold \
+	  $(call run_layout,flow/census.tcl,$(CENSUS_DIR)/$*.log,1)
+
+census: $(foreach stage,$(CENSUS_STAGES),$(CENSUS_DIR)/$(stage).cells)
+	python3 flow/layout_census.py $(CENSUS_DIR) --max-hold $(CENSUS_HOLD_MAX) $(if $(CENSUS_POWER),--power $(CENSUS_POWER)) \
+	  > $(CENSUS_DIR)/census.txt || { cat $(CENSUS_DIR)/census.txt; exit 1; }
+	@cat $(CENSUS_DIR)/census.txt

@@ -43,7 +43,7 @@ $(GRADE_SRC)/design.json: $(GRADE_DIR)/grade_source.inputs
 	  -e 's#"period_ns": 1.88236#"period_ns": 1.66667#; s#"target_ns": 1.88236#"target_ns": 1.66667#' $@
 	@test $$(grep -c '0\.83333\|1\.66667' $@) -eq 4 || { echo "grade: the periods of $@ were not set"; exit 1; }
 
-.PHONY: grade-source grade-synth grade-place grade grade-views grade-checks grade-equiv
+.PHONY: grade-source grade-synth grade-place grade grade-views grade-census grade-checks grade-equiv
 
 grade-source: $(GRADE_SRC)/design.json
 
@@ -65,6 +65,10 @@ grade: grade-source
 	$(call grade_make,finish gds views)
 
 grade-views: grade
+
+# half of release 1.2's 8,409 hold buffers in the grade (Plan, Section 18.4)
+grade-census: grade-source
+	$(call grade_make,census CENSUS_HOLD_MAX=4204)
 
 # ==============================================================================
 # Own checks on the grade's layout

@@ -259,6 +259,12 @@ set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                        BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew    30
 set macro_clock_cell  BUFx12f_ASAP7_75t_L
+
+# Macros are clocked this many tree levels ahead of the registers around them,
+# which gives their 50 ps input hold and their read paths the time that the
+# write side, with over 200 ps of setup slack, can spare.
+set macro_clock_lead  1
+
 set port_buffer_cell  BUFx4_ASAP7_75t_L
 set scan_gate_cell    AND2x2_ASAP7_75t_L
 
@@ -266,8 +272,13 @@ set scan_gate_cell    AND2x2_ASAP7_75t_L
 set cfg_delay_cell    BUFx4_ASAP7_75t_L
 set cfg_delay_step    24.0
 
+# the kit's delay cells, in RVT for their leakage, for hold repair only
+set hold_cells        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Hold is repaired again on the routes and on the extracted wires, so the
+# tree stage keeps only a little in hand.
 set cts_setup_margin  10.0
-set cts_hold_margin   10.0
+set cts_hold_margin   3.0
 
 # Port registers within 5% of the period (at least 30 ps) of the mean arrival
 set port_skew_limits  {clk_core 47 clk_cfg 94 clk_sb 250}
@@ -281,9 +292,15 @@ set port_skew_limits  {clk_core 47 clk_cfg 94 clk_sb 250}
 set route_adjustment  {M2-M5 0.25 M6 0.15 M7 0.25}
 set grt_setup_margin  5.0
 
+# Power recovery gives cells of paths with more slack than this back their
+# threshold and size. It stays well below the credit loops' slack.
+set grt_power_margin  30.0
+
 # Detailed routing took up to 13 ps of hold at FF from the link input
-# registers, whose ports have no minimum input delay.
-set grt_hold_margin   20.0
+# registers, whose ports have no minimum input delay. Those are repaired on
+# the extracted wires after routing, where a margin here of 20 ps buffered
+# thousands of paths that routing never moved.
+set grt_hold_margin   5.0
 
 # ==============================================================================
 # Detailed route
@@ -294,7 +311,7 @@ set grt_hold_margin   20.0
 # extracted. A margin of 35 ps at global route fixed none of them and buffered
 # 9,470 other endpoints, so the few that miss are repaired on the extracted
 # wires instead. Sign-off read such a path 3.7 ps worse than the flow.
-set drt_hold_margin   8.0
+set drt_hold_margin   5.0
 
 # ==============================================================================
 # Finish
