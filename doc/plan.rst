@@ -1523,16 +1523,16 @@ is an estimate.
 Figure                               ``rta``      ``rta_eco``  ``rta_1200``
 ===================================  ===========  ===========  ===========
 Power on the workload, TT            122.47 mW    122.48 mW    139.45 mW
-Macros                               89.48 mW     ECO_MACRO    100.80 mW
-Standard cells                       32.99 mW     ECO_CELLS    38.65 mW
-Clock tree and clock gates           4.25 mW      ECO_CLOCK    5.04 mW
-Registers                            12.49 mW     ECO_REGS     14.33 mW
-Combinational logic and buffers      16.25 mW     ECO_COMB     19.28 mW
-Hold buffers alone                   2.02 mW                   HOLD_GRADE
-Leakage at TT, LVT, RVT, SLVT        8.8, 4.3,    ECO_LEAKTT   13.1, 4.0,
-                                     32.4 uW                   87.9 uW
-Leakage at SS, LVT, RVT, SLVT        71.5, 39.1,  ECO_LEAKSS   106.5, 35.5,
-                                     124.0 uW                  316.6 uW
+Macros                               89.48 mW     89.48 mW     100.80 mW
+Standard cells                       32.99 mW     32.99 mW     38.65 mW
+Clock tree and clock gates           4.25 mW      4.25 mW      5.04 mW
+Registers                            12.49 mW     12.49 mW     14.33 mW
+Combinational logic and buffers      16.25 mW     16.26 mW     19.28 mW
+Hold buffers alone                   2.02 mW      2.02 mW      2.71 mW
+Leakage at TT, LVT, RVT, SLVT        8.8, 4.3,    8.8, 4.3,    13.1, 4.0,
+                                     32.4 uW      32.3 uW      87.9 uW
+Leakage at SS, LVT, RVT, SLVT        71.5, 39.1,  71.5, 39.1,  106.5, 35.5,
+                                     124.0 uW     124.0 uW     316.6 uW
 ===================================  ===========  ===========  ===========
 
 The macros take three quarters of the power, and the standard cells'
