@@ -171,6 +171,55 @@ global_route -end_incremental
 
 detailed_route -output_drc $build_dir/eco.drc.rpt -verbose 1
 
+# ==============================================================================
+# Clock wires as in the base
+# ==============================================================================
+
+# The router may reshape the wires and patches of a clock net beside the
+# change's wires, which no rule asked for in the one case seen (run 26). Each
+# clock net whose wires differ from the start layout's gets them back, and
+# the DRC check that follows must find nothing.
+write_def $build_dir/eco_routed.def
+puts [exec python3 flow/eco_clock_wires.py [file rootname $base_db].def $build_dir/eco_routed.def \
+  $build_dir/eco_clock_wires.txt]
+
+set file [open $build_dir/eco_clock_wires.txt]
+set restore [read $file]
+close $file
+set scale [expr {[$block getDbUnitsPerMicron] / [lindex $restore 1]}]
+set tech [$db getTech]
+foreach {name wiring} [lrange $restore 2 end] {
+  set net [$block findNet $name]
+  odb::dbWire_destroy [$net getWire]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  foreach path $wiring {
+    lassign $path layer x y kind
+    set values [lrange $path 4 end]
+    $encoder newPath [$tech findLayer $layer] ROUTED
+    $encoder addPoint [expr {$x * $scale}] [expr {$y * $scale}]
+    switch $kind {
+      point { $encoder addPoint {*}[lmap value $values { expr {$value * $scale} }] }
+      rect  { $encoder addRect {*}[lmap value $values { expr {$value * $scale} }] }
+      via {
+        set via [$tech findVia $values]
+        if {$via eq "NULL"} { error "$name: via $values is not in the technology" }
+        $encoder addTechVia $via
+      }
+    }
+  }
+  $encoder end
+}
+
+drt::check_drc -output_file $build_dir/eco.drc_restored.rpt
+set file [open $build_dir/eco.drc_restored.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+puts "DRC markers with the clock wires restored: $markers"
+if {$markers} {
+  error "the restored clock wires break the rules ($build_dir/eco.drc_restored.rpt)"
+}
+
 global_connect
 check_placement -verbose
 
