@@ -2,10 +2,9 @@
 # path_classes.tcl : worst setup path of each planned path class
 # ==============================================================================
 
-# PATH_RUN=build/signoff/NAME [SPEED_GRADE=1200] [PATH_REPORT=FILE] openroad -exit flow/path_classes.tcl
-# Reads a sign-off run's routed layout and its extracted SS parasitics, and
-# prints the worst setup path of each class in the plan's cycle budgets.
-# PATH_REPORT also gets each of these paths in full.
+# make path-classes runs this on each level's sign-off run, named by
+# PATH_RUN, with SPEED_GRADE and PATH_REPORT. It reads the run's routed layout
+# and extracted SS parasitics, and PATH_REPORT gets each worst path in full.
 
 set run $::env(PATH_RUN)
 
@@ -60,11 +59,20 @@ if {[info exists ::env(PATH_REPORT)]} {
   file delete $report
 }
 
+# Margins kept for later changes (Plan, Sections 12 and 18.4)
+set least_slack [dict create \
+  "credit loop, optical side" 60.0 "credit loop, host side" 60.0 \
+  "reserve compare to grant" 50.0 "every path, clk_core" 20.0]
+set missed {}
+
 puts [format "%-28s %9s %9s  %s" class slack arrival "start -> end"]
 foreach {label arguments} $classes {
   set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$arguments]
   if {![llength $paths]} {
     puts [format "%-28s %9s" $label "no path"]
+    if {[dict exists $least_slack $label] && $label ne "reserve compare to grant"} {
+      lappend missed "$label has no path"
+    }
     continue
   }
   set path [lindex $paths 0]
@@ -73,6 +81,9 @@ foreach {label arguments} $classes {
   set slack   [sta::time_sta_ui [$path slack]]
   set arrival [sta::time_sta_ui [$path data_arrival_time]]
   puts [format "%-28s %9.1f %9.1f  %s -> %s" $label $slack $arrival $start $end]
+  if {[dict exists $least_slack $label] && $slack < [dict get $least_slack $label]} {
+    lappend missed [format "%s at %.1f ps, under %.1f ps" $label $slack [dict get $least_slack $label]]
+  }
   if {[info exists report]} {
     set file [open $report a]
     puts $file "\n# $label"
@@ -81,3 +92,11 @@ foreach {label arguments} $classes {
       -fields {slew cap fanout} -digits 1 {*}$arguments >> $report
   }
 }
+
+foreach miss $missed {
+  puts "FAIL  $miss"
+}
+if {[llength $missed]} {
+  exit 1
+}
+puts "PASS  every class keeps its margin"

@@ -193,3 +193,35 @@ view-corners-fault:
 	  else \
 	    echo "fault fast_copied_from_slow: not rejected on a clock-to-output arc (exit $$status)"; exit 1; \
 	  fi
+
+# ------------------------------------------------------------------------------
+# Path classes of each level's sign-off run
+# ------------------------------------------------------------------------------
+
+# The worst setup path of each class of the plan's budgets, read from each
+# level's whole sign-off run in build/signoff and held to the margins kept
+# for later changes (Plan, Section 18.4). Each entry is run folder:grade.
+PATH_RUNS := full:1062 eco:1062 grade:1200
+
+.PHONY: path-classes path-classes-fault
+
+path-classes:
+	@status=0; \
+	for entry in $(PATH_RUNS); do \
+	  run=$${entry%%:*}; grade=$${entry##*:}; echo "== $$run"; \
+	  SPEED_GRADE=$$grade PATH_RUN=build/signoff/$$run PATH_REPORT=build/signoff/$$run.paths.rpt \
+	    openroad -no_init -no_splash -exit flow/path_classes.tcl > build/signoff/$$run.paths.log 2>&1 || status=1; \
+	  grep -E '^(class|credit|reserve|replay|buffer|grant|link|AXI|every|PASS|FAIL)' build/signoff/$$run.paths.log \
+	    || tail -n 20 build/signoff/$$run.paths.log; \
+	done; \
+	test $$status = 0
+
+# The base's layout read at the grade's period must miss a margin.
+path-classes-fault:
+	@SPEED_GRADE=1200 PATH_RUN=build/signoff/full openroad -no_init -no_splash -exit flow/path_classes.tcl \
+	  > build/signoff/paths_fault.log 2>&1; status=$$?; grep '^FAIL' build/signoff/paths_fault.log; \
+	if [ $$status = 1 ] && grep -q '^FAIL' build/signoff/paths_fault.log; then \
+	  echo "fault base_at_grade_period: rejected"; \
+	else \
+	  echo "fault base_at_grade_period: not rejected (exit $$status)"; exit 1; \
+	fi
