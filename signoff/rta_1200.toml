@@ -73,3 +73,18 @@ plusargs = [
 [[goal]]
 figure = "bench_reserve_cycles_per_flit"
 max    = 8.54
+
+# ------------------------------------------------------------------------------
+# Recovery of release 1.3 (Plan, Section 18.4)
+# ------------------------------------------------------------------------------
+
+# Release 1.2 had 7,138.8 um2 and 38.65 mW of standard cells; release 1.3
+# reached 6,603.8 um2, and these bounds keep it there.
+[[goal]]
+figure = "cell_area_um2"
+max    = 6670.0
+
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 38.6

@@ -45,3 +45,18 @@ max    = 0
 [[goal]]
 figure = "bench_reserve_cycles_per_flit"
 max    = 8.54
+
+# ------------------------------------------------------------------------------
+# Recovery of release 1.3 (Plan, Section 18.4)
+# ------------------------------------------------------------------------------
+
+# The base's bounds, since the ECO adds no cell: release 1.2 had 6,722.1 um2
+# and 32.99 mW of standard cells, release 1.3's base 6,291.1 um2 and 31.74 mW.
+[[goal]]
+figure = "cell_area_um2"
+max    = 6350.0
+
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 32.1
