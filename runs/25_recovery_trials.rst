@@ -99,8 +99,8 @@ fell from 701 to 194 and the worst setup at the clock tree stage rose from
 Trial C's SLVT share rose to 14.6% after global route, where setup repair
 resized 6,019 cells, 3,701 of them to another threshold, to mend six ends
 that were short of its 5 ps margin by 13.4 ps in all. Trial D had no end
-short of the margin and its repair resized 12,675 cells, most of them down,
-and ended at 8.6%.
+short of the margin, and its repair still resized 12,675 cells, 8,518 of
+them to another threshold, and ended at 8.6%.
 
 A power recovery pass at a 60 ps margin (trial E, on C) changed nothing,
 because 47 ends had less slack than the margin. At 30 ps on D (trial F) it
