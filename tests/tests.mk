@@ -76,7 +76,7 @@ $(foreach fault,$(LAYOUT_FAULTS),$(eval $(call layout_fault,$(fault))))
 # release build; a result that is missing, or not in the list, fails.
 # Earlier releases rebuild from their own commits, which hold their own
 # digests. make release-digests writes the list from a build of the release.
-RELEASE         := 1.2
+RELEASE         := 1.3
 RELEASE_DIGESTS := tests/cases/release_$(RELEASE).sha256
 RELEASE_RESULTS := build/flow/1_synth.v build/flow/7_place.def build/flow/11_finish.def build/flow/11_finish.v \
                    build/eco/1_synth.v build/eco/rtl_synth/1_synth.v build/eco/flow/eco.def \
