@@ -40,6 +40,7 @@ signoff: finish gds eco grade
 	$(MAKE) grade-checks grade-equiv
 	$(MAKE) view-corners view-corners-fault
 	$(MAKE) bench-sb-limit bench-sb-limit-fault
+	$(MAKE) census grade-census
 	@mkdir -p build/signoff
 	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/full \
 	  > build/signoff/full.log 2>&1 & base=$$!; \
@@ -50,6 +51,7 @@ signoff: finish gds eco grade
 	status=0; wait $$base || status=1; wait $$eco || status=1; wait $$grade || status=1; \
 	grep -E '^(PASS|FAIL|N/A|OPEN)|^figures:|^SIGNOFF' build/signoff/full.log build/signoff/eco.log \
 	  build/signoff/grade.log; \
+	$(MAKE) path-classes path-classes-fault || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
