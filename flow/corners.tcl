@@ -69,11 +69,37 @@ proc quiet_scan_enable_arcs {} {
 
 # The kit's delay cells give two to three times a buffer's delay for their
 # area, but the dont-use list bars them with the other xp cells, so they are
-# freed for hold repair alone.
+# freed for hold repair alone. The repair may also size a logic or repair
+# cell down to a delay cell, which then drives the cell's whole net: one such
+# buffer drove 60 um from a scan input with a 288 ps slew and cost the grade
+# 15 ps of setup at sign-off (run 26). Such a cell gets its own cell back,
+# and a second repair that sizes nothing down mends the hold that it leaves.
+# Hold buffers may change to delay cells.
 proc repair_hold {margin} {
   global hold_cells
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+  }
+
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $margin
+
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} continue
+    set master [$inst getMaster]
+    set before [dict get $masters $name]
+    if {[$master getName] in $hold_cells && [$before getName] ni $hold_cells && ![string match hold* $name]} {
+      $inst swapMaster $before
+      incr restored
+    }
+  }
+  puts "cells sized down to delay cells and restored: $restored"
+  if {$restored} {
+    repair_timing -hold -hold_margin $margin -skip_size_down
+  }
   set_dont_use $hold_cells
 }
 
