@@ -73,7 +73,7 @@ proc quiet_scan_enable_arcs {} {
 # cell down to a delay cell, which then drives the cell's whole net: one such
 # buffer drove 60 um from a scan input with a 288 ps slew and cost the grade
 # 15 ps of setup at sign-off (run 26). Such a cell gets its own cell back,
-# and a second repair that sizes nothing down mends the hold that it leaves.
+# and a second repair, which may not touch it, mends the hold that it leaves.
 # Hold buffers may change to delay cells.
 proc repair_hold {margin} {
   global hold_cells
@@ -85,7 +85,7 @@ proc repair_hold {margin} {
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $margin
 
-  set restored 0
+  set restored {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name]} continue
@@ -93,12 +93,14 @@ proc repair_hold {margin} {
     set before [dict get $masters $name]
     if {[$master getName] in $hold_cells && [$before getName] ni $hold_cells && ![string match hold* $name]} {
       $inst swapMaster $before
-      incr restored
+      lappend restored $name
     }
   }
-  puts "cells sized down to delay cells and restored: $restored"
-  if {$restored} {
-    repair_timing -hold -hold_margin $margin -skip_size_down
+  puts "cells sized down to delay cells and restored: [llength $restored]"
+  if {[llength $restored]} {
+    set_dont_touch $restored
+    repair_timing -hold -hold_margin $margin
+    unset_dont_touch $restored
   }
   set_dont_use $hold_cells
 }
