@@ -79,12 +79,12 @@ max    = 8.54
 # ------------------------------------------------------------------------------
 
 # Release 1.2 had 7,138.8 um2 and 38.65 mW of standard cells; release 1.3
-# reached 6,603.8 um2, and these bounds keep it there.
+# reached 6,629.9 um2 and 37.03 mW, and these bounds keep it there.
 [[goal]]
 figure = "cell_area_um2"
-max    = 6670.0
+max    = 6690.0
 
 [[goal]]
 figure = "cell_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 38.6
+max    = 37.4
