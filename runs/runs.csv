@@ -72,3 +72,21 @@ drc_whole_die_interconnect_eco_metal_only,DRC (whole die M1 up),,,,,3936,,,23_re
 drc_whole_die_interconnect_base_spares,DRC (whole die M1 up),,,,,3936,,,24_checks_and_second_change.rst
 drc_whole_die_interconnect_grade_spares,DRC (whole die M1 up),,,,,3960,,,24_checks_and_second_change.rst
 second_change_trial_host_reserve,metal-only trial on the ECO (flow's timer),39.4,0.0,17.6,,0,6722.1,42716,24_checks_and_second_change.rst
+release_1.2_rebuilt_base,detailed route,39.7,0.0,17.6,0,0,6722.1,42716,25_recovery_trials.rst
+recovery_trial_a_scan_by_leaf,global route,19.9,0.0,20.0,0,,6389.2,38376,25_recovery_trials.rst
+recovery_trial_b_delay_cells,global route,30.4,0.0,20.0,0,,6317.6,38150,25_recovery_trials.rst
+recovery_trial_c_margins,global route,26.7,0.0,5.6,0,,6326.6,37823,25_recovery_trials.rst
+recovery_trial_c_margins_route,detailed route,44.6,0.0,8.2,0,0,6336.7,37997,25_recovery_trials.rst
+recovery_trial_d_macro_lead,global route,20.9,0.0,7.2,0,,6277.5,37567,25_recovery_trials.rst
+recovery_trial_d_macro_lead_route,detailed route,34.4,0.0,9.2,0,0,6287.1,37731,25_recovery_trials.rst
+recovery_trial_f_power_recovery,global route,26.8,0.0,7.2,0,,6281.7,37621,25_recovery_trials.rst
+recovery_trial_f_power_recovery_route,detailed route,42.5,0.0,9.2,0,0,6291.1,37781,25_recovery_trials.rst
+recovery_trial_g_grade,detailed route,21.8,0.0,8.7,0,0,6601.3,41553,25_recovery_trials.rst
+recovery_route_base,detailed route,42.5,0.0,9.2,0,0,6291.1,37781,26_recovery_signoff.rst
+recovery_eco_metal_only,ECO route (metal only),42.6,0.0,9.2,,0,6291.1,37781,26_recovery_signoff.rst
+recovery_route_grade_first,detailed route,23.9,0.0,8.7,0,0,6603.8,41596,26_recovery_signoff.rst
+recovery_route_grade,detailed route,32.3,0.0,8.8,0,0,6629.9,42043,26_recovery_signoff.rst
+signoff_recovery_base,sign-off,54.6,0.0,8.8,0,0,6291.1,37781,26_recovery_signoff.rst
+signoff_recovery_eco,sign-off,54.8,0.0,8.8,0,0,6291.1,37781,26_recovery_signoff.rst
+signoff_recovery_grade_first,sign-off,15.2,0.0,8.2,0,0,6603.8,41596,26_recovery_signoff.rst
+second_change_trial_host_reserve_1.3,metal-only trial on the ECO (flow's timer),42.6,0.0,9.2,,0,6291.1,37781,26_recovery_signoff.rst
