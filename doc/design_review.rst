@@ -703,7 +703,94 @@ for one INVx1 that ``regs`` no longer had, ``coord``. The host loop met by
 about +80 ps. No change was made at a general cluster, which the layout
 target check's mapping alone still covers (S1).
 
-7. Checked without a fault
+7. Review of the area and power recovery
+========================================
+
+The recovery of release 1.3 (Plan, Section 18) was reviewed against the
+requirements and the plan, apart from its design. The cases were the
+recovery's goals in every level, hold at SS, TT and FF with the lower repair
+margins and the macros clocked early, the scan reorder against the chains'
+rules and the spare flip-flops, the power recovery pass against the margins
+kept for later changes, and the metal-only ECO made again on the recovered
+base. The review found two serious cases and four minor ones, listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+     - Status
+   * - P1
+     - The power recovery pass after global route may give the cells of a
+       credit loop a higher threshold until the loop has 30 ps left in the
+       flow. The grade's optical loop, +104.8 ps in release 1.2, would then
+       sign off at about +35 to +49 ps, under the 50 ps kept for later
+       changes, and the base's loops under the 60 ps of the plan's
+       Section 12.
+     - serious
+     - ``make path-classes`` now fails on any level whose credit loops sign
+       off under 60 ps, reserve compare under 50 ps or worst ``clk_core``
+       path under 20 ps, and it rejects the base's layout read at the
+       grade's period. In the grade the pass changed nothing, since its
+       worst path was under the pass's margin.
+     - ``make path-classes`` on run 26: credit loops +124.3 and +135.4 ps in the base, +87.3 and +135.4 ps in the ECO, +131.7, +121.7 ps in the grade
+     - fixed
+   * - P2
+     - The pass runs on the base, which holds none of the ECO's gates, and
+       may slow the window and ``spent_next`` logic that the ECO's reserve
+       compare later runs through. With one more spare stage of about
+       32 ps the compare could end under 20 ps.
+     - serious
+     - The ECO was made again on the recovered base before its sign-off,
+       and the reserve compare is one of the classes that
+       ``make path-classes`` holds.
+     - the ECO's sign-off and ``make path-classes`` on run 26: reserve compare +87.3 ps in the ECO and +195.5 ps in the grade, at sign-off
+     - fixed
+   * - P3
+     - The last hold repair keeps 5 ps, set from one path that sign-off read
+       3.7 ps worse than the flow. A path whose offset is 5 ps or more signs
+       off at 0 or below, and release 1.2's 14 to 16 ps of hold hid the
+       spread of these offsets.
+     - minor
+     - None before sign-off. Sign-off reads hold at SS, TT and FF on every
+       level, and a miss would raise the margin.
+     - sign-off hold on run 26: hold +8.8 ps at FF, +25.0 at SS and +15.8 ps at TT in the base and the ECO, +8.2 at FF in the grade
+     - specified
+   * - P4
+     - From trial C to trial D the macro input buffers fell by 507 but all
+       hold buffers by 256 only, so the early macro clock moved other leaves
+       (link input buffers rose from 681 to 826). The port registers'
+       offset from the mean arrival was not measured on the trials.
+     - minor
+     - The plan gives the classes of trial D. The port register window is
+       read by sign-off's clock check and by the flow's port report.
+     - sign-off clock check on run 26: port registers 15.8 ps from the mean in the base (12.0 ps in release 1.2) and 16.0 ps in the grade (15.5 ps)
+     - specified
+   * - P5
+     - Leakage at SS and the SLVT share have no bound. Trial D raised the
+       base's leakage at SS by 10%, and the TT power bound cannot see it.
+     - minor
+     - The census gives leakage at SS for every level, and the plan and
+       README list it beside release 1.2's. No bound was added, because the
+       grade's layout exceeds its release 1.2 figure (469.0 uW against 458.6 uW at SS).
+     - ``layout_census.py`` on run 26
+     - open
+   * - P6
+     - Once release 1.3 lands, main no longer rebuilds release 1.2's base,
+       so an ECO of release 1.2 cannot be drawn from main on a base at the
+       fab.
+     - minor
+     - Release 1.3 is a new base for every layer, as the plan's Section 18
+       states. Releases 1.0 to 1.2 build from their own commits (README),
+       and ``make release-check`` holds main to release 1.3's digests.
+     - ``make release-check`` on a rebuild of release 1.3
+     - specified
+
+8. Checked without a fault
 ==========================
 
 The link, AXI4-Lite and sideband port budgets, the one-cycle credit loop (about
@@ -722,3 +809,10 @@ flits, limits and all 16 credits; buffer occupancy within the outstanding
 credits across a retrain freeze; the ``CTRL`` fields and the reserve's
 limits and rate; the 32-cycle request hold against the 22.8 ns round trip;
 and the rejection of stale ``LINK_INIT_DONE`` answers after a core reset.
+
+The review of the recovery checked and found consistent: the cell and hold
+buffer tables of the plan's Sections 17 and 18, which add up to the routed
+counts; the scan reorder, which keeps each chain's flip-flops, head and tail,
+so that the chain lengths, the scan ports, the synchronizer rule, the spare
+flip-flops and the RESERVE spare's leaf and chain stay as stitched; and the
+static drop, which falls with the lower power.

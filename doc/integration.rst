@@ -228,9 +228,9 @@ Item                            Value
 Nets                            ``VDD``, ``VSS``
 Bump grid                       50 um per net, ``VSS`` offset 25 um from ``VDD``
 Landing                         M9 straps (north-south) under each 16 um pad
-Power on the workload, TT       122.5 mW in run 22, about 89 mW of it in the macros
-Current                         about 175 mA per net at 0.70 V
-Static drop in the block        2.03% on ``VDD``, 1.88% on ``VSS`` (run 22)
+Power on the workload, TT       121.2 mW in run 26, about 89 mW of it in the macros
+Current                         about 173 mA per net at 0.70 V
+Static drop in the block        2.02% on ``VDD``, 1.99% on ``VSS`` (run 26)
 Block's static drop budget      3% of the supply per net, 21 mV at 0.70 V
 ==============================  ==============================================
 
@@ -529,15 +529,15 @@ listed below.
      - 105.4 ns
      - 93.3 ns
    * - power on the workload, TT (estimate)
-     - 122.5 mW (run 22)
-     - 139.5 mW (run 22)
+     - 121.2 mW (run 26)
+     - 137.8 mW (run 26)
    * - static drop in the block, ``VDD`` and ``VSS`` (estimate)
-     - 2.03% and 1.88% (run 22)
-     - 2.30% and 2.15% (run 22)
+     - 2.02% and 1.99% (run 26)
+     - 2.30% and 2.14% (run 26)
    * - mean clock arrival at the port registers, SS, TT and FF
      - as in the revisions' Liberty views
-     - ``clk_core`` 287, 215 and 175 ps, ``clk_cfg`` 307, 226 and 178 ps
-       (sign-off's clocks check, run 22)
+     - ``clk_core`` 298, 223 and 181 ps, ``clk_cfg`` 307, 226 and 178 ps
+       (sign-off's clocks check, run 26)
 
 The sideband outputs' latency in ``clk_sb`` edges, and every latency and rate
 in ``clk_core`` cycles, are the same in both grades. The sideband and link

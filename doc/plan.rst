@@ -554,7 +554,9 @@ middle row, which halves three times down to eight taps about 40 um apart.
 The trees below the taps are built from the clock root with a skew limit of
 30 ps. The regfiles' clock pins and the replay macros' clock gates are taken
 off the clock before the tree and hung on the register tree after it, each
-behind a BUFx12f, because a macro clock pin loads 25 fF. A few BUFx4 cells at
+behind a BUFx12f, because a macro clock pin loads 25 fF. From release 1.3
+each macro is hung one tree level higher than the registers around it, so
+that it is clocked about one buffer's delay early (Section 18.3). A few BUFx4 cells at
 the root of ``clk_cfg`` bring its mean arrival to that of ``clk_core``, since
 the tree builder did not balance the two reliably. Run 04 gives the figures
 (port registers 12.6 ps from the mean, skew 23.7 ps).
@@ -569,7 +571,9 @@ Scan is full scan with SDFH flip-flops, which have only a QN output. The
 chains therefore invert. ``scan_en``, ``scan_in[11:0]`` and
 ``scan_out[11:0]`` are declared in the RTL, and the chains are stitched by
 location after a first global placement. Chains follow clock domains and are balanced within each. No
-chain ends on a synchronizer's first stage. The chains are listed below.
+chain ends on a synchronizer's first stage. From release 1.3 the clock tree
+stage reorders each chain's inner flip-flops leaf by leaf once the tree is
+built, keeping its members, head and tail (Section 18.3). The chains are listed below.
 
 ==========  ==============  ===================  ========================
 Chains      Clock           Flip-flops           Length per chain
@@ -1426,33 +1430,36 @@ the side, the bit and the start layout as settings. Bit 9's read term
 ahead of the read data register could not be told apart, as two terms there
 reach the read address, so the bit was merged at the register's D pin,
 gated by the read's load condition. That takes three cells more than the
-reserve's read merge. The results are listed below, with the ECO before the
-trial beside it. Its timing is the flow's own timer after extraction, not
-the sign-off command's, which read the ECO's optical loop 18.6 ps better
-than the flow's timer does (+96.1 against +77.5 ps).
+reserve's read merge. The results are listed below, from the trial made
+again on release 1.3's ECO in run 26, with the ECO before the trial beside
+it. Its timing is the flow's own timer after extraction, not the sign-off
+command's, which read release 1.3's ECO optical loop 19.8 ps better than
+the flow's timer does (+87.3 against +67.5 ps).
 
 ========================================  ========================  ==========================
-Figure                                    ECO (run 22 layout)       Trial on the ECO
+Figure                                    ECO (run 26 layout)       Trial on the ECO
 ========================================  ========================  ==========================
 Spares used, by cluster                   41: 25 ``arb_opt``,       43: 24 ``arb_host``,
                                           16 ``regs``               18 ``regs``, 1 ``coord``
 Cells added, moved; routing violations    0, 0; 0                   0, 0; 0
-Nets routed again, neighbours moved       109, 1                    111, 0
+Nets routed again, neighbours moved       120, 12                   111, 4
 Clock wires or special nets changed       0                         0
-Credit loop, host side, SS                +129.2 ps                 +111.4 ps
-Reserve compare to the grant, host        (no reserve)              +133.0 ps
-Credit loop, optical side, SS             +77.5 ps                  +77.4 ps
-Worst setup, SS; worst hold, FF           +39.4 ps; +17.6 ps        +39.4 ps; +17.6 ps
-Hold through the change's nets, FF        +58.2 ps                  +61.8 ps
+Credit loop, host side, SS                +122.4 ps                 +83.6 ps
+Reserve compare to the grant, host        (no reserve)              +118.2 ps
+Credit loop, optical side, SS             +67.5 ps                  +67.4 ps
+Worst setup, SS; worst hold, FF           +42.6 ps; +9.2 ps         +42.6 ps; +9.2 ps
+Hold through the change's nets, FF        +59.3 ps                  +64.4 ps
 ========================================  ========================  ==========================
 
 The routed trial netlist was proved equal to its patched RTL by the
 equivalence checker, and its twelve scan chains shift whole, with the new
 register on the spare flip-flop ``spare_regs_01_SDFHx1`` in the ``clk_cfg``
 chain. The farthest cells stood as in the reserve: the window gate 51.9 um
-from its ideal place and the window inverter 39.2 um. The register cluster's
+from its ideal place and the window inverter 39.2 um, in release 1.2 and
+in release 1.3. The register cluster's
 ten INVx1 spares were spent by the two changes with one more wanted, so one
-INVx1 came from the ``coord`` cluster, 16.2 um away; a third change of the
+INVx1 came from the ``coord`` cluster, 16.2 um away (15.7 um in release
+1.3); a third change of the
 register share would draw its inverters from ``coord``. The trial ran no
 testbench, no sign-off command, and no DRC beyond the router's own.
 
@@ -1464,7 +1471,10 @@ stages spent without need. The RTL, the synthesized netlists, the outline,
 the constraints and the locked limits stay as in release 1.2, so each
 level's synthesized netlist is release 1.2's byte for byte. The recovery is
 made in the clock tree, scan and repair stages, and the ECO is made again in
-metal only on the recovered base.
+metal only on the recovered base. Release 1.3 is therefore a new base for
+every layer, with its ECO drawn on it. Releases 1.0 to 1.2 build from their
+own commits, and ``make release-check`` holds main to release 1.3's
+digests.
 
 18.1 Where the cells and power go
 ---------------------------------
@@ -1632,6 +1642,11 @@ D: C and macros clocked one level earlier   37,567     1,892      120.1     +20.
    standard cell power on the workload from 31.79 to 31.74 mW (trial F).
    The margin stays well below the credit loops' slack, which ended at
    +109 and +122 ps in the flow's timer.
+6. No logic or repair cell is sized down to a delay cell. Hold repair may
+   slow a path by giving its driver a delay cell, which then drives the
+   driver's whole net. ``repair_hold`` gives such a cell its own cell back
+   and repairs again with it held, so that the hold is mended by delay
+   cells on their own short nets. This was added in run 26 (Section 18.5).
 
 Two other changes were examined and left out. A delay cell in place of the
 port buffer of each link input was put back to a buffer by the repairs that
@@ -1680,3 +1695,65 @@ sign-off configuration, as bounds a little above the figure that release
 1.3 reaches, so that a later rebuild cannot lose them. The hold buffers are
 held by ``make census``, which fails where a level has more than half of
 release 1.2's.
+
+18.5 Results
+------------
+
+The three levels were built again with the changes of Section 18.3 and
+signed off in whole runs of the sign-off command in run 26, and under the
+release bars in run 27. The figures of the recovery are listed below against
+release 1.2's (run 25), from run 26's sign-off runs, ``make census`` and
+``make path-classes``. Cells count spares and ties. The ECO revision adds
+no cell to the base.
+
+=====================================  =====================  =====================  =====================
+Figure, release 1.2 and 1.3            ``rta``                ``rta_eco``            ``rta_1200``
+=====================================  =====================  =====================  =====================
+Cells added by the layout stages       12,178 and 7,243       12,178 and 7,243       16,517 and 11,150
+Hold buffers                           7,251 and 2,106        7,251 and 2,106        8,409 and 3,032
+Setup, slew and fanout repair cells    3,943 and 4,084        3,943 and 4,084        6,807 and 6,813
+Standard cell area                     6,722.1 and 6,291.1    6,722.1 and 6,291.1    7,138.8 and 6,629.9
+                                       um2                    um2                    um2
+Standard cell power, TT                32.99 and 31.74 mW     32.99 and 31.74 mW     38.65 and 37.03 mW
+Leakage at SS, standard cells          234.6 and 229.6 uW     234.6 and 229.6 uW     458.6 and 469.0 uW
+SLVT share                             6.4% and 7.6%          6.4% and 7.6%          14.6% and 17.0%
+Worst functional setup, SS             +47.6 and +54.6 ps     +47.5 and +54.8 ps     +34.8 and +42.9 ps
+Worst hold, FF                         +14.2 and +8.8 ps      +14.8 and +8.8 ps      +16.2 and +8.2 ps
+Worst hold, SS and TT (1.3)            +25.0 and +15.8 ps     +25.0 and +15.8 ps     +24.7 and +14.5 ps
+Credit loops, optical and host         +96.2, +140.8 and      +96.1, +140.8 and      +104.8, +93.6 and
+                                       +124.3, +135.4 ps      +87.3, +135.4 ps       +131.7, +121.7 ps
+Reserve compare to the grant                                  +133.8 and +87.3 ps    +150.4 and +195.5 ps
+Port registers from the mean, SS       12.0 and 15.8 ps       12.0 and 15.7 ps       15.5 and 16.0
+Static drop, VDD and VSS               2.03%, 1.88% and       2.03%, 1.88% and       2.30%, 2.15% and
+                                       2.02%, 1.99%           2.02%, 1.99%           2.30%, 2.14%
+Power on the workload, TT              122.47 and 121.19 mW   122.48 and 121.20 mW   139.45 and 137.84 mW
+=====================================  =====================  =====================  =====================
+
+Every goal of Section 18.4 is met in every level. The hold buffers fell to
+29% of release 1.2's in the base, and the standard cell power by 3.8%,
+within 0.1 mW of the prediction. Most of the saving is the hold buffers'
+own power. The registers' clock pins, the clock tree and the logic that
+synthesis made are unchanged, and the macros hold three quarters of the
+power, so the total fell by 1.0%.
+
+The worst hold moved toward the 5 ps margin of the last repair, as planned:
+sign-off read +8.8 ps at FF in the base, 3.8 ps more than the margin, on a
+scan hop between two synchronizers of the sideband FIFOs. The port
+registers moved 3.8 ps further from the mean arrival with the macros hung
+higher, and stay inside the 47 ps window with 31 ps to spare.
+
+The grade first came out at +15.2 ps of functional setup at sign-off, under
+the goal of +20 ps. Its worst path ran from ``scan_in[6]`` to its chain's
+first flip-flop through a repair buffer that hold repair had sized down to
+HB1xp67, which then drove 12.5 fF of wire with a 288 ps slew. ``repair_hold``
+now gives such a cell its own cell back and mends its hold with buffers
+(Section 18.3). The base had no such cell, and its layout stayed the same
+byte for byte.
+
+The ECO was made again on the recovered base with 41 spares, adding,
+moving and resizing no cell. The router reshaped the M5 patches of one
+regfile clock net beside the change's wires. The ECO script now gives every
+such clock net its base wires back and stops if the rules then find a
+marker, and it found none. 120 nets were routed again: the 108 of the change
+and 12 neighbours. The second change of Section 17.7 was made again on the
+new ECO as a trial (run 26).

@@ -2,10 +2,115 @@
 Epidote-RTA adapter: release notes
 ===================================
 
-1. Release 1.2
+1. Release 1.3
 ==============
 
 1.1 Contents
+------------
+
+Release 1.3 takes the cells and power that the layout stages spent without
+need out of every level (Plan, Section 18). The RTL, the synthesized
+netlists, the outline, the constraints, the spares and the locked limits are
+release 1.2's, and each level's synthesized netlist is release 1.2's byte
+for byte. The layouts are new in every layer, so release 1.3 is a new base,
+and ``rta_eco`` is made again in metal only on it by the same scripts, with
+the same ``[frozen]`` table and goals. The contents are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Contents
+   * - recovered layouts of ``rta`` and ``rta_1200``
+     - scan chains reordered by clock leaf, the kit's delay cells for hold,
+       hold margins of 3, 5 and 5 ps, macros clocked one tree level early,
+       and power recovery after global route
+   * - ``rta_eco`` in metal only on the recovered base
+     - ``flow/eco_reserve.tcl``, which now gives a clock net that the
+       router reshaped its base wires back and checks the rules after it
+   * - cell and power counts
+     - ``make census`` and ``make grade-census``: cells by stage and kind,
+       hold buffers by class, with a goal of half of release 1.2's hold
+       buffers
+   * - margins for later changes
+     - ``make path-classes`` holds the credit loops to 60 ps, the reserve
+       compare to 50 ps and the worst ``clk_core`` path to 20 ps on each
+       level's sign-off run
+   * - goals
+     - each level's sign-off configuration bounds its standard cell area and
+       power at the recovered figures
+   * - release digests
+     - ``make release-check`` holds the three levels' rebuilt netlists and
+       layouts to ``tests/cases/release_1.3.sha256``
+   * - documents
+     - the plan's Section 18, the design review's Section 7, and runs 25
+       to 27
+
+Releases 1.0, 1.1 and 1.2 are built from their own commits (README).
+
+1.2 Changes
+-----------
+
+The changes of this release are listed below, each with the figure it moved
+in the trials of run 25 at global route on the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Change
+     - Effect
+     - Reason
+   * - scan chains reordered by clock leaf after the tree
+     - leaf changes along the chains from 5,377 to 507, scan shift hold
+       buffers from 4,722 to 481
+     - Plan, Section 18.2
+   * - the kit's delay cells for hold repair
+     - hold buffer area a quarter lower at the same count
+     - Plan, Section 18.2
+   * - hold margins of 3, 5 and 5 ps in place of 10, 20 and 8 ps
+     - 424 fewer hold buffers at global route
+     - Plan, Section 18.2
+   * - macros clocked one tree level early
+     - macro input hold buffers from 701 to 194
+     - Plan, Section 18.2
+   * - power recovery after global route, at a 30 ps margin
+     - SLVT share from 8.6% to 7.6%, leakage at SS back under release 1.2's
+       in the base
+     - run 25
+   * - the ECO's clock wires restored where the router reshaped them
+     - no clock wire of the ECO differs from the base's
+     - run 26
+
+1.3 Known limitations
+---------------------
+
+The limitations of releases 1.0 to 1.2 (Sections 2.3, 3.3 and 4.3) stand.
+This release adds those below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Limitation
+     - Reason
+   * - hold ends a few ps above the last repair's 5 ps margin, +8.8 ps at
+       FF in the base, where release 1.2 kept 14 to 16 ps
+     - the margin is the recovery's; it rests on a 3.7 ps difference between
+       sign-off and the flow's timer (Design review, P3)
+   * - the grade's leakage at SS is above release 1.2's, and leakage has no
+       bound of its own
+     - the power recovery changed nothing in the grade, whose worst path lay
+       under its margin (Design review, P5)
+   * - the ECO routes 12 signal neighbours again, against one in release 1.2
+     - the router makes room beside the change's nets on M1 to M7, which
+       the method allows; clock wires are given back their base wires
+
+2. Release 1.2
+==============
+
+2.1 Contents
 ------------
 
 Release 1.2 adds spare cells to every level and makes the ECO revision a
@@ -46,7 +151,7 @@ are listed below.
 Releases 1.0 and 1.1 are built from their own commits (README). Software
 tells the levels apart as before.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes of this release are listed below.
@@ -79,10 +184,10 @@ The changes of this release are listed below.
      - the trace follows a chain through a repair inverter of that kind
      - run 22
 
-1.3 Known limitations
+2.3 Known limitations
 ---------------------
 
-The limitations of releases 1.0 and 1.1 (Sections 2.3 and 3.3) stand. This
+The limitations of releases 1.0 and 1.1 (Sections 3.3 and 4.3) stand. This
 release adds those below.
 
 .. list-table::
@@ -103,10 +208,10 @@ release adds those below.
      - the sign-off power figure holds them with the rest of the cells
 
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 1.1 adds the 1.2 GHz speed grade ``rta_1200`` to the two revisions
@@ -141,7 +246,7 @@ below.
 Software tells the grade from the ECO revision only by the clock it is
 given. Both read back a 1 written to ``CTRL.RESERVE``.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The changes of this release are listed below.
@@ -171,10 +276,10 @@ The changes of this release are listed below.
      - none at 200 MHz
      - Design review, G2
 
-2.3 Known limitations
+3.3 Known limitations
 ---------------------
 
-The limitations of release 1.0 (Section 3.3) stand for every level, with the
+The limitations of release 1.0 (Section 4.3) stand for every level, with the
 ``clk_sb`` limit now 6.1 ns, and 5.4 ns in the grade. The grade adds those
 below.
 
@@ -196,10 +301,10 @@ below.
    * - three mutants survive in the grade, as in each revision
      - the same three, argued unable to reach a port (Plan, Section 15.3)
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 1.0 delivers the adapter block ``rta`` in two revisions, both signed
@@ -232,7 +337,7 @@ are listed below.
 Software tells the revisions apart by writing 1 to ``CTRL.RESERVE`` and
 reading it back: the base revision reads 0.
 
-3.2 Changes since the first signed-off layout
+4.2 Changes since the first signed-off layout
 ---------------------------------------------
 
 The first layout to give SIGNOFF PASS was run 07. The changes since then are
@@ -282,7 +387,7 @@ listed below, each with the review case or run that led to it.
      - none; hold met at sign-off
      - run 08
 
-3.3 Known limitations
+4.3 Known limitations
 ---------------------
 
 The limitations below stand in this release. Each is listed with its reason.
