@@ -1723,18 +1723,34 @@ Worst hold, SS and TT (1.3)            +25.0 and +15.8 ps     +25.0 and +15.8 ps
 Credit loops, optical and host         +96.2, +140.8 and      +96.1, +140.8 and      +104.8, +93.6 and
                                        +124.3, +135.4 ps      +87.3, +135.4 ps       +131.7, +121.7 ps
 Reserve compare to the grant                                  +133.8 and +87.3 ps    +150.4 and +195.5 ps
-Port registers from the mean, SS       12.0 and 15.8 ps       12.0 and 15.7 ps       15.5 and 16.0
+Port registers from the mean, SS       12.0 and 15.8 ps       12.0 and 15.7 ps       15.5 and 16.0 ps
 Static drop, VDD and VSS               2.03%, 1.88% and       2.03%, 1.88% and       2.30%, 2.15% and
                                        2.02%, 1.99%           2.02%, 1.99%           2.30%, 2.14%
 Power on the workload, TT              122.47 and 121.19 mW   122.48 and 121.20 mW   139.45 and 137.84 mW
 =====================================  =====================  =====================  =====================
 
+The standard cell power of release 1.3 splits as listed below, with release
+1.2's figure before each, from the instance tables of run 26's power checks.
+
+=====================================  ======================  ======================  ======================
+Group, TT, mW                          ``rta``                 ``rta_eco``             ``rta_1200``
+=====================================  ======================  ======================  ======================
+Clock tree and clock gates             4.25 and 4.24           4.25 and 4.24           5.04 and 4.98
+Registers                              12.49 and 12.64         12.49 and 12.64         14.33 and 14.41
+Combinational logic and buffers        16.25 and 14.86         16.26 and 14.86         19.28 and 17.64
+=====================================  ======================  ======================  ======================
+
 Every goal of Section 18.4 is met in every level. The hold buffers fell to
 29% of release 1.2's in the base, and the standard cell power by 3.8%,
 within 0.1 mW of the prediction. Most of the saving is the hold buffers'
-own power. The registers' clock pins, the clock tree and the logic that
-synthesis made are unchanged, and the macros hold three quarters of the
-power, so the total fell by 1.0%.
+own power. The registers, the clock tree and the logic that synthesis made
+draw about what they drew before, and the macros hold three quarters of the
+power, so the total fell by 1.0%. The grade kept 3,032 hold buffers, about
+500 more than predicted, after the change to ``repair_hold`` below. Its
+leakage at SS rose by 2.3%, with its SLVT share from 14.6% to 17.0%,
+because the power recovery pass changed nothing in the grade, whose worst
+path at global route lay under the pass's margin. Leakage has no goal of
+its own (Design review, P5).
 
 The worst hold moved toward the 5 ps margin of the last repair, as planned:
 sign-off read +8.8 ps at FF in the base, 3.8 ps more than the margin, on a
