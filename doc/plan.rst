@@ -1510,17 +1510,18 @@ the pins it delays and back to the cell or port that drives its chain, and
 was put in the first class of the list below that fits. The counts are
 listed by class and by the stage that added the buffer.
 
-=====================================  ========  ========  ========  =====  ==========
-Class (``rta``)                        8_cts     9_global  10_detail Total  ``rta_1200``
-                                       (10 ps)   (20 ps)   (8 ps)
-=====================================  ========  ========  ========  =====  ==========
-Macro inputs (50 ps hold)              484       584       30        1,098  1,268
-Link input ports                       478       301       140       919    1,093
-Other ports                            23        33        1         57     73
-Scan shift (Q to SI)                   2,251     2,228     243       4,722  5,230
-Functional, register to register       97        317       41        455    745
-All                                    3,333     3,463     455       7,251  8,409
-=====================================  ========  ========  ========  =====  ==========
+=====================================  =========  =========  =========  =====  ============
+Class (``rta``)                        Tree       Global     Detailed   Total  ``rta_1200``
+                                       (10 ps)    route      route             total
+                                                  (20 ps)    (8 ps)
+=====================================  =========  =========  =========  =====  ============
+Macro inputs (50 ps hold)              484        584        30         1,098  1,268
+Link input ports                       478        301        140        919    1,093
+Other ports                            23         33         1          57     73
+Scan shift (Q to SI)                   2,251      2,228      243        4,722  5,230
+Functional, register to register       97         317        41         455    745
+All                                    3,333      3,463      455        7,251  8,409
+=====================================  =========  =========  =========  =====  ============
 
 The power on the sign-off workload at TT was split by group from the
 sign-off power check's instance table (run 25). Clock gates are counted

@@ -1,6 +1,6 @@
-==========================================================
+=============================================================
 Run 26: release 1.3's layouts and their sign-off with record
-==========================================================
+=============================================================
 
 The changes of run 25's trial F went into the flow (commit 34a2224), and
 every level was built again from synthesis and signed off in a whole run
