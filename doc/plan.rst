@@ -1501,7 +1501,12 @@ Setup, slew and fanout repair   3,943 (259 um2)     6,807 (450 um2)
 Tie cells of repair             511                 511
 Synthesized cells removed       -1,023              -884
 Routed cells                    42,716              47,410
+Resizes by repair, all stages   16,773              22,391
 ==============================  ==================  ==================
+
+The layout stages add no clock gate: the 20 clock gates come from
+synthesis. A resize is counted once in each stage that changes a cell's
+master, the scan swap's flip-flops apart.
 
 Hold repair runs in three stages, each with a margin on top of the
 constraints' 8 ps hold uncertainty: 10 ps after the clock tree, 20 ps after
