@@ -90,3 +90,8 @@ signoff_recovery_base,sign-off,54.6,0.0,8.8,0,0,6291.1,37781,26_recovery_signoff
 signoff_recovery_eco,sign-off,54.8,0.0,8.8,0,0,6291.1,37781,26_recovery_signoff.rst
 signoff_recovery_grade_first,sign-off,15.2,0.0,8.2,0,0,6603.8,41596,26_recovery_signoff.rst
 second_change_trial_host_reserve_1.3,metal-only trial on the ECO (flow's timer),42.6,0.0,9.2,,0,6291.1,37781,26_recovery_signoff.rst
+signoff_recovery_grade,sign-off,42.9,0.0,8.2,0,0,6629.9,42043,26_recovery_signoff.rst
+release_bars_recovery_base,sign-off (release bars),54.6,0.0,8.8,0,0,6291.1,37781,27_release_bars.rst
+release_bars_recovery_eco,sign-off (release bars),54.8,0.0,8.8,0,0,6291.1,37781,27_release_bars.rst
+release_bars_recovery_grade,sign-off (release bars),42.9,0.0,8.2,0,0,6629.9,42043,27_release_bars.rst
+drc_whole_die_interconnect_eco_recovery,DRC (whole die M1 up),,,,,3936,,,27_release_bars.rst

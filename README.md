@@ -13,11 +13,13 @@ and the ECO revision `rta_eco`, which adds the replay credit reserve
 (`CTRL.RESERVE`) to the routed base in metal only, from spare cells that the
 base holds. A third level, `rta_1200`, is the 1.2 GHz speed grade: the ECO
 revision's function synthesized and laid out for a 1.2 GHz `clk_core` in the
-same outline, pins and power grid, with the same spares.
+same outline, pins and power grid, with the same spares. Release 1.3 takes
+out of every level the hold buffers, area and power that the layout stages
+spent without need, with the RTL and synthesized netlists unchanged.
 
-![Units, macros and spare cells of the base layout, run 22](runs/rta_units.png)
+![Units, macros and spare cells of the base layout, run 26](runs/rta_units.png)
 
-The picture shows the base layout of run 22 with each unit's standard cells
+The picture shows the base layout of run 26 with each unit's standard cells
 in its own colour and the spare cells in cyan; the routed view with every
 layer is `runs/rta_routed.png`, `runs/eco_cells.png` shows the spares that
 the ECO used, and `runs/rta_1200_units.png` shows the 1.2 GHz grade.
@@ -30,7 +32,7 @@ protocol model checks (`doc/protocol_models.rst`) and the release notes
 (`doc/release_notes.rst`). The ECO's RTL and testbench changes are patches in
 `eco/`. The grade is planned in the plan's Section 16 and built by
 `flow/grade.mk`; the spares and the metal-only ECO are planned in its
-Section 17.
+Section 17, and the recovery of release 1.3 in its Section 18.
 
 ## Releases
 
@@ -39,29 +41,30 @@ Section 17.
 | 1.0 | 5761434 | base and ECO revision, the ECO as a placement change (runs 12 to 14) |
 | 1.1 | bce9d33 | adds the 1.2 GHz grade `rta_1200` (runs 15 to 18) |
 | 1.2 | 61386aa | spare cells in every level, the ECO in metal only (runs 21 to 23) |
+| 1.3 | this commit | hold buffers, area and power recovered in every level, the ECO made again in metal only (runs 25 to 27) |
 
 Each release is built from its own commit: a clone checked out at that
 commit runs `make` and `make signoff` as its README says. Main builds
-release 1.2, and `make release-check` holds its rebuilt netlists and layouts
-to release 1.2's digests (`tests/cases/release_1.2.sha256`). The commits
-after 61386aa add checks, a trial and records; the ECO scripts that they
-generalized rebuilt the ECO byte for byte (run 24). The base's and
-the ECO's synthesized netlists are release 1.0's, and the grade's is
-release 1.1's, byte for byte (run 21).
+release 1.3, and `make release-check` holds its rebuilt netlists and layouts
+to release 1.3's digests (`tests/cases/release_1.3.sha256`). Every level's
+synthesized netlist and placement are release 1.2's byte for byte, so the
+base's and the ECO's netlists are still release 1.0's and the grade's
+release 1.1's (run 26). The routed layouts are new in every layer, so
+release 1.3 is a new base, with its ECO drawn on it.
 
-Release 1.2 is signed off. Each level gave SIGNOFF PASS in a whole run of
-the sign-off command with `--record` (run 22), and all three gave SIGNOFF
+Release 1.3 is signed off. Each level gave SIGNOFF PASS in a whole run of
+the sign-off command with `--record` (run 26), and all three gave SIGNOFF
 PASS again under the release bars with `make signoff
-SIGNOFF_FLAGS=--release` (run 23), after which `make handoff` built the
-three packages. CI (`.ci/run`) passed from a fresh clone of commit e603017
-in 1,250 s (run 23), and from a fresh clone of commit 18f9c27, with a bare
-environment, in 1,431 s, while the whole-die DRC of run 24 shared the
-machine for its first 15 minutes (run 24).
+SIGNOFF_FLAGS=--release` (run 27), after which `make handoff` built the
+three packages. CI (`.ci/run`) passed twice from a fresh clone of commit
+c7b02f4 with a bare environment, in 1,502 s and 1,531 s, each while
+sign-off runs shared the machine (run 27); its time on an idle machine was
+not measured in this release (1,250 s at e603017).
 
 ## Targets and results
 
-Every figure below comes from the sign-off runs of run 22
-(`runs/22_spares_signoff.rst`), recorded in `runs/signoff.csv`, unless the
+Every figure below comes from the sign-off runs of run 26
+(`runs/26_recovery_signoff.rst`), recorded in `runs/signoff.csv`, unless the
 row names another run. The grade's limits are those of the revisions, with
 `clk_core` at 833.33 ps and the port register window at 41 ps. Figures on
 paths through the SRAMs, and power and drop, rest on the macros'
@@ -69,32 +72,68 @@ typical-only views and are estimates.
 
 | Target | Limit | Base | ECO (metal only) | 1.2 GHz grade |
 |---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, with uncertainty | >= 0 ps | +47.6 ps (func, replay macro read), +255.3 ps (shift) | +47.5 ps (func), +255.1 ps (shift) | +34.8 ps (func, replay macro read), +161.2 ps (shift) |
-| Hold at SS, TT and FF | >= 0 ps | +14.2 ps worst (FF) | +14.8 ps worst (FF) | +16.2 ps worst (FF) |
-| Port registers from the mean clock arrival | <= 47 ps (grade: 41 ps) | 12.0 ps (clk_core) | 12.0 ps (clk_core) | 15.5 ps (clk_core) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, with uncertainty | >= 0 ps | +54.6 ps (func, replay macro read), +241.3 ps (shift) | +54.8 ps (func), +241.3 ps (shift) | +42.9 ps (func, replay macro read), +178.1 ps (shift) |
+| Hold at SS, TT and FF | >= 0 ps | +8.8 ps worst (FF) | +8.8 ps worst (FF) | +8.2 ps worst (FF) |
+| Port registers from the mean clock arrival | <= 47 ps (grade: 41 ps) | 15.8 ps (clk_core) | 15.7 ps (clk_core) | 16.0 ps (clk_core) |
 | Throughput, two-way sustained, eight phases | <= 8.0 cycles per flit | 8.0 | 8.0 with `RESERVE` clear | 8.0 with `RESERVE` clear |
 | Optical-side rate with `RESERVE` set | 128/15 = 8.53 cycles per flit | | 8.533 | 8.533 |
 | Credit return, idle transmitter, to the first beat that holds the credit | <= 6 cycles | 6 | 6 | 6 |
-| Transmit credit loop | 1 cycle | 1 cycle, +96.2 ps | 1 cycle, +96.1 ps; reserve compare to the grant +133.8 ps through SLVT spares | 1 cycle, +104.8 ps (reserve compare +150.4 ps) |
+| Transmit credit loop | 1 cycle | 1 cycle, +124.3 ps | 1 cycle, +87.3 ps, also the reserve compare to the grant through SLVT spares | 1 cycle, +131.7 ps (reserve compare +195.5 ps ps) |
 | Nak after a failed flit that follows a failed credit-only flit or duplicate | one round trip | 13 cycles, recovery in 118 | 13 cycles, recovery in 118 | 13 cycles, recovery in 118 |
-| SLVT share | <= 25% of cells | 6.4% of 42,716 routed cells, taps and fillers out (flow's finish check) | 6.4% | 14.6% of 47,410 |
-| Static IR drop, VDD and VSS | <= 3% | 2.03% and 1.88% | 2.03% and 1.88% | 2.30% and 2.15% |
+| SLVT share | <= 25% of cells | 7.6% of 37,781 routed cells, taps and fillers out (flow's finish check) | 7.6% | 17.0% of 42,043 |
+| Static IR drop, VDD and VSS | <= 3% | 2.02% and 1.99% | 2.02% and 1.99% | 2.30%, 2.14% |
 | Signal layers | M1 to M7 | M2 to M7, M8 and M9 power only | same | same |
 | DRC and LVS (ASAP7: no error beyond a stock block's) | 0 | 0 and pass | 0 and pass | 0 and pass |
 | Die area, fixed at RTL freeze | 31,180 to 31,181 um2 | 353.160 x 88.290 um, 47.29% over the core at floorplan (layout target check) | unchanged (frozen) | release outline, 47.48% at floorplan |
-| Placed cells, spares apart | about 42,000 planned at six staging entries (requirements: about 50,000) | 42,095 (30,538 synthesized) | 42,095 | 46,789 (30,893 synthesized) |
-| Spare cells, apart from the placed cells | to the plan (Plan, Section 17) | 543 spares (47 flip-flops) and 78 tie cells, 79.0 um2, 0.29% of the core (run 21) | the same, 41 in use | the same |
+| Placed cells, spares apart | about 42,000 planned at six staging entries (requirements: about 50,000) | 37,160 (30,538 synthesized) | 37,160 | 41,422 (30,893 synthesized) |
+| Spare cells, apart from the placed cells | to the plan (Plan, Section 17) | 543 spares (47 flip-flops) and 78 tie cells, 79.0 um2, 0.29% of the core | the same, 41 in use | the same |
 | ECO: cells added and moved | <= 80 and <= 300; goals 0 and 0 | | 0 and 0, none resized | |
-| ECO: spares used, layers redrawn, nets routed again | metal only | | 41 spares; M1 to M7 and V1 to V6 redrawn, with V7, M8, V8 and M9 unchanged (frozen check); 109 nets: the 108 of the change and one neighbour, with no clock wire or special net changed (`tests/eco_wires.py`, run 24) | |
+| ECO: spares used, layers redrawn, nets routed again | metal only | | 41 spares; M1 to M7 and V1 to V6 redrawn, with V7, M8, V8 and M9 unchanged (frozen check); 120 nets: the 108 of the change and 12 signal neighbours, with no clock wire or special net changed (`tests/eco_wires.py`) | |
 | ECO: base layers, clock tree, macros, pins, outline | frozen | | 0 changes in each | |
 | ECO or grade: equivalence to its RTL | proved | | proved (equivalence checker and sign-off) | proved (equivalence checker and sign-off) |
 | Line and branch coverage | >= 90% | 100% and 100% | not run on the ECO's configuration | 100% and 100% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | not run on the ECO's configuration | 29 of 30, 18 of 20 (17 of 20 by the locked testbench alone, run 23) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | not run on the ECO's configuration | 29 of 30, 18 of 20 |
+
+The recovery of release 1.3 (Plan, Section 18) is listed below against
+release 1.2's figures of run 25. Its goals are project goals, not the
+specification's limits: the area and power bounds stand in each level's
+sign-off configuration, the hold buffer bound in `make census`, and the
+margins in `make path-classes`.
+
+| Recovery figure | Goal | Base, 1.2 and 1.3 | ECO, 1.2 and 1.3 | Grade, 1.2 and 1.3 |
+|---|---|---|---|---|
+| Cells added by the layout stages | | 12,178 and 7,243 | the base's | 16,517 and 11,150 |
+| of them hold buffers | half of 1.2's or fewer | 7,251 and 2,106 | the base's | 8,409 and 3,032 |
+| of them setup, slew and fanout repair | | 3,943 and 4,084 | the base's | 6,807 and 6,813 |
+| of them clock tree, port buffers, scan, repair ties | | 383, 345, 147, 511 and 383, 345, 171, 511 | the base's | 478, 391, 184, 511 and 478, 391, 133, 511 |
+| of them spares and ties | to the plan | 621 and 621 | the base's | 621 and 621 |
+| Standard cell area | below 1.2's; 1.3 bound 6,350 um2 (grade 6,690) | 6,722.1 and 6,291.1 um2 | 6,722.1 and 6,291.1 um2 | 7,138.8 and 6,629.9 um2 |
+| Standard cell power on the workload, TT | below 1.2's; 1.3 bound 32.1 mW (grade 37.4 mW) | 32.99 and 31.74 mW | 32.99 and 31.74 mW | 38.65 and 37.03 mW |
+| Leakage at SS, standard cells (Liberty estimate) | | 234.6 and 229.6 uW | 234.6 and 229.6 uW | 458.6 and 469.0 uW |
+| Worst functional setup at SS | >= +20 ps | +47.6 and +54.6 ps | +47.5 and +54.8 ps | +34.8 and +42.9 ps |
+| Credit loops and reserve compare at SS | >= +50 ps (base loops 60 ps) | +96.2, +140.8 and +124.3, +135.4 ps | +96.1, +140.8, +133.8 and +87.3, +135.4, +87.3 ps | +104.8, +93.6, +150.4 and +131.7                +121.7             +195.5           +42.9 ps |
+| Hold at SS, TT and FF | >= 0 ps | +14.2 (FF) and +8.8 ps (FF) | +14.8 (FF) and +8.8 ps (FF) | +16.2 (FF) and +8.2 ps (FF) |
+| Static drop, VDD and VSS | <= 3% | 2.03%, 1.88% and 2.02%, 1.99% | the same | 2.30%, 2.15% and 2.30%, 2.14% |
 
 ## Status
 
-Closed (release 1.2):
+Closed (release 1.3):
 
+- The recovery of hold buffers, area and power in every level, at its
+  causes (Plan, Section 18; runs 25 and 26): scan chains reordered by clock
+  leaf after the tree, the kit's delay cells for hold, hold margins of 3, 5
+  and 5 ps, macros clocked one tree level early, and power recovery after
+  global route. The hold buffers fell to 2,106 in the base (7,251 in
+  release 1.2) and 3,032 in the grade (8,409), the standard cell area and
+  power below release 1.2's in every level, with every margin kept for
+  later changes met (`make census`, `make path-classes`, and goals in each
+  level's sign-off configuration).
+- The ECO revision made again in metal only on the recovered base by the
+  scripts in `eco/`, which now give a clock net that the router reshaped its
+  base wires back (run 26), and the second change trial made again on it.
+- A review of the recovery apart from its design (Design review, Section
+  7): two serious cases, both covered by `make path-classes` and the ECO's
+  sign-off, and four minor ones, specified or listed below.
 - The RTL at full size, one module per file, with six staging entries. The
   planned size is about 42,000 placed cells at that setting, beside the
   requirements' estimate of 50,000 (Plan, Section 2; runs 01 and 08); no
@@ -127,32 +166,34 @@ Closed (release 1.2):
 - The ECO revision in metal only: the reserve's 41 cells on spares, no cell
   added, moved or resized, the base layers, clock tree, pins and supply
   layers frozen, proved equal to the patched RTL by the equivalence checker
-  and the sign-off command, and signed off (run 22). Its review found one
-  serious case, a second change away from the arbiters, now covered
-  (Design review, S1).
+  and the sign-off command, and signed off (runs 22 and 26). Its review
+  found one serious case, a second change away from the arbiters, now
+  covered (Design review, S1).
 - The 1.2 GHz grade `rta_1200` to GDS with its hand-off package, signed off
   in the release outline with the release pin order, macros, grid and
   limits, its loop still one cycle and no stage added (Plan, Section 16).
   The review of its plan found seven minor cases and no serious one (Design
   review, Section 5), and each is specified.
 - The three levels build byte for byte as released, which `make
-  release-check` holds against release 1.2's digests; releases 1.0 and 1.1
-  build from their own commits.
+  release-check` holds against release 1.3's digests; releases 1.0, 1.1 and
+  1.2 build from their own commits.
 - The flow's DRC deck ran over each level's whole die on M1 and every layer
   above it (`make drc-full`): on release 1.1's layouts (run 20), on the
-  metal-only ECO (run 23) and on the base and the grade with their spares
-  (run 24); its one finding is listed below.
+  metal-only ECO (run 23), on the base and the grade with their spares
+  (run 24) and on release 1.3's ECO (run 27); its one finding is listed
+  below.
 - The ECO's wires are compared with the routed base's net by net
   (`tests/eco_wires.py`, in `make eco-checks`), since the sign-off
-  command's frozen check holds no signal or clock wire: 108 nets of the
-  change and one neighbour with a short detour on M4, no clock wire or
-  special net changed; a clock wire moved one track is rejected (run 24).
+  command's frozen check holds no signal or clock wire: in release 1.3, 108
+  nets of the change and 12 signal neighbours, no clock wire or special net
+  changed; a clock wire moved one track is rejected (runs 24 and 26).
 - A second change of the reserve's size, the same reserve on the host side
   on `CTRL` bit 9, was made on the routed ECO from the remaining spares as a
-  trial (`make second-change`, run 24): 43 spares, nothing added or moved,
-  111 nets routed with no neighbour or clock wire moved, proved equal to its
-  RTL, scan chains whole, and the host loop met by +111.4 ps in the flow's
-  timer (Plan, Section 17.7). It is not a level and was not signed off.
+  trial (`make second-change`, runs 24 and 26): on release 1.3's ECO, 43
+  spares, nothing added or moved, 111 nets routed with 4 signal neighbours
+  and no clock wire moved, proved equal to its RTL, scan chains whole, and
+  the host loop met by +83.6 ps in the flow's timer (Plan, Section 17.7).
+  It is not a level and was not signed off.
 - Each level's three timing views grow from the fast to the slow corner in
   every clock-to-output and clock tree path table and minimum period, which
   `make view-corners` checks and `make handoff` requires; a fast view written
@@ -193,7 +234,8 @@ Open, each with its reason:
   layouts of release 1.1 (3,960 markers on the base and the ECO revision,
   3,936 on the grade), run 23 on the metal-only ECO of release 1.2
   (3,936), where the change added no rule, and run 24 on the base and the
-  grade with spares (3,936 and 3,960), where the spares added no rule. The
+  grade with spares (3,936 and 3,960), where the spares added no rule, and
+  run 27 on release 1.3's ECO (3,936 markers). The
   plates are 96 nm tall, four times the minimum width, as every M4 supply
   pin of the kit's regfile abstract is, so the pins would carry the same
   markers; the plates were not changed.
@@ -202,10 +244,27 @@ Open, each with its reason:
   `spent_next` operands cross the block in 44 to 49 um of wire (Design
   review, S2). A second change was made from the spares only as a trial,
   the host-side reserve at the host's loop cluster and the register
-  cluster (run 24); at the general clusters the layout target check only
-  maps one. That trial spent the register cluster's last INVx1 spares and
-  took one more from the `coord` cluster, 16.2 um away, so a third register
-  change would draw its inverters from there.
+  cluster (runs 24 and 26); at the general clusters the layout target check
+  only maps one. That trial spent the register cluster's last INVx1 spares
+  and took one more from the `coord` cluster, 15.7 um away in release 1.3,
+  so a third register change would draw its inverters from there.
+- Leakage at SS and the SLVT share have no bound of their own (Design
+  review, P5). The power recovery took the base's leakage at SS below
+  release 1.2's, but it changed nothing in the grade, whose worst path lay
+  under its margin, and the grade's leakage at SS is 469.0 uW against
+  458.6 uW in release 1.2, with 17.0% SLVT against 14.6%.
+- The hold of release 1.3 ends a few ps above the last repair's 5 ps
+  margin (+8.8 ps at FF in the base), where release 1.2 kept 14 to 16 ps.
+  The margin rests on the largest difference seen between sign-off and the
+  flow's timer, 3.7 ps in run 22; a later change that moves hold paths must
+  be signed off again at FF (Design review, P3).
+- CI passed in 1,502 s and 1,531 s, each run while sign-off runs shared
+  the machine, over the 20 minutes that CI aims at; its time on an idle
+  machine was not measured in this release (1,250 s at e603017, with the
+  same steps).
+- The metal-only ECO now routes 12 signal neighbours again, against one in
+  release 1.2, all on M1 to M7; the method allows it, and no clock wire
+  changed after the restore of run 26.
 - Not analysed (Integration notes, Section 9): signal integrity on the
   parallel 256-bit buses, electromigration (the kit has no current limits),
   dynamic drop, antenna rules (the kit has none), and the front-end layers
@@ -234,13 +293,16 @@ The block is flat, so no timing across a hierarchy is needed.
     make grade          # the 1.2 GHz grade alone, from synthesis
     make grade-checks   # the grade's scan shift, four-state run and layout target check
     make grade-equiv    # equivalence of the grade's routed netlist with its RTL
-    make release-check  # the three levels' rebuilt netlists and layouts against release 1.2's digests
+    make release-check  # the three levels' rebuilt netlists and layouts against release 1.3's digests
     make release-digests # writes those digests from a build of a clean commit
     make view-corners   # corner order of every level's timing views
+    make census         # cells by stage and kind, hold buffers by class (CENSUS_POWER=build/signoff/full adds power)
+    make grade-census   # the same for the grade
+    make path-classes   # loop, reserve and worst clk_core slack of each level's sign-off run, against their margins
     make bench-sb-limit # reset and sideband tests of every level at the slowest clk_sb allowed
     make bench-sb-sweep # the base's reset and sideband tests from clk_sb 5.0 to 8.0 ns, tabled
     make drc-full       # the flow's DRC deck, M1 and up, over each level's whole die (about 31 minutes a level)
-    make signoff        # the project's own checks, then the three levels' sign-off side by side
+    make signoff        # the project's own checks, then the three levels' sign-off side by side and their path classes
     make handoff        # one package per level in build/handoff, after make signoff
     make ci             # what CI runs (see below)
 
@@ -251,7 +313,7 @@ command's lock, design, bench, coverage and mutant checks on the base, its
 lock, design and bench checks on the ECO revision and its lock and design
 checks on the grade, the flow through placement with the layout target check
 and its planted faults, the base's synthesized netlist and placement
-against release 1.2's digests, the equivalence proof of the placed netlist against
+against release 1.3's digests, the equivalence proof of the placed netlist against
 the RTL, and the early sign-off check of the placed design. CI leaves to
 `make signoff` the grade's testbench runs, synthesis and layout, its own
 checks and equivalence proof, and every whole sign-off run.
