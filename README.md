@@ -41,7 +41,7 @@ Section 17, and the recovery of release 1.3 in its Section 18.
 | 1.0 | 5761434 | base and ECO revision, the ECO as a placement change (runs 12 to 14) |
 | 1.1 | bce9d33 | adds the 1.2 GHz grade `rta_1200` (runs 15 to 18) |
 | 1.2 | 61386aa | spare cells in every level, the ECO in metal only (runs 21 to 23) |
-| 1.3 | this commit | hold buffers, area and power recovered in every level, the ECO made again in metal only (runs 25 to 27) |
+| 1.3 | 7136b7c | hold buffers, area and power recovered in every level, the ECO made again in metal only (runs 25 to 27) |
 
 Each release is built from its own commit: a clone checked out at that
 commit runs `make` and `make signoff` as its README says. Main builds
