@@ -78,7 +78,7 @@ typical-only views and are estimates.
 | Throughput, two-way sustained, eight phases | <= 8.0 cycles per flit | 8.0 | 8.0 with `RESERVE` clear | 8.0 with `RESERVE` clear |
 | Optical-side rate with `RESERVE` set | 128/15 = 8.53 cycles per flit | | 8.533 | 8.533 |
 | Credit return, idle transmitter, to the first beat that holds the credit | <= 6 cycles | 6 | 6 | 6 |
-| Transmit credit loop | 1 cycle | 1 cycle, +124.3 ps | 1 cycle, +87.3 ps, also the reserve compare to the grant through SLVT spares | 1 cycle, +131.7 ps (reserve compare +195.5 ps ps) |
+| Transmit credit loop | 1 cycle | 1 cycle, +124.3 ps | 1 cycle, +87.3 ps, also the reserve compare to the grant through SLVT spares | 1 cycle, +131.7 ps (reserve compare +195.5 ps) |
 | Nak after a failed flit that follows a failed credit-only flit or duplicate | one round trip | 13 cycles, recovery in 118 | 13 cycles, recovery in 118 | 13 cycles, recovery in 118 |
 | SLVT share | <= 25% of cells | 7.6% of 37,781 routed cells, taps and fillers out (flow's finish check) | 7.6% | 17.0% of 42,043 |
 | Static IR drop, VDD and VSS | <= 3% | 2.02% and 1.99% | 2.02% and 1.99% | 2.30%, 2.14% |
@@ -111,7 +111,7 @@ margins in `make path-classes`.
 | Standard cell power on the workload, TT | below 1.2's; 1.3 bound 32.1 mW (grade 37.4 mW) | 32.99 and 31.74 mW | 32.99 and 31.74 mW | 38.65 and 37.03 mW |
 | Leakage at SS, standard cells (Liberty estimate) | | 234.6 and 229.6 uW | 234.6 and 229.6 uW | 458.6 and 469.0 uW |
 | Worst functional setup at SS | >= +20 ps | +47.6 and +54.6 ps | +47.5 and +54.8 ps | +34.8 and +42.9 ps |
-| Credit loops and reserve compare at SS | >= +50 ps (base loops 60 ps) | +96.2, +140.8 and +124.3, +135.4 ps | +96.1, +140.8, +133.8 and +87.3, +135.4, +87.3 ps | +104.8, +93.6, +150.4 and +131.7                +121.7             +195.5           +42.9 ps |
+| Credit loops and reserve compare at SS | >= +50 ps (base loops 60 ps) | +96.2, +140.8 and +124.3, +135.4 ps | +96.1, +140.8, +133.8 and +87.3, +135.4, +87.3 ps | +104.8, +93.6, +150.4 and +131.7, +121.7, +195.5 ps |
 | Hold at SS, TT and FF | >= 0 ps | +14.2 (FF) and +8.8 ps (FF) | +14.8 (FF) and +8.8 ps (FF) | +16.2 (FF) and +8.2 ps (FF) |
 | Static drop, VDD and VSS | <= 3% | 2.03%, 1.88% and 2.02%, 1.99% | the same | 2.30%, 2.15% and 2.30%, 2.14% |
 
