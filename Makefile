@@ -21,7 +21,7 @@ ECO_SIGNOFF_CONFIG   := signoff/rta_eco.toml
 GRADE_SIGNOFF_CONFIG := signoff/rta_1200.toml
 SIGNOFF_CORES        := 5
 
-.PHONY: all ci signoff signoff-quick signoff-quick-eco signoff-quick-grade signoff-early release-check-placed
+.PHONY: all ci ci-bench ci-layout signoff signoff-quick signoff-quick-eco signoff-quick-grade signoff-early release-check-placed
 
 # ------------------------------------------------------------------------------
 # Everything from the committed files: layout to GDS, then the sign-off run
@@ -81,5 +81,14 @@ signoff-early: place
 release-check-placed: place
 	$(MAKE) release-check release-check-fault RELEASE_FILES="build/flow/1_synth.v build/flow/7_place.def"
 
-ci: signoff-quick signoff-quick-eco signoff-quick-grade place check-layout check-layout-fault \
+# CI runs the base's testbench, coverage and mutant checks (4 threads) beside
+# the rest, which runs in order (at most 8 threads), so that 12 of the
+# machine's 15 cores are busy. Each step's output is printed when it ends.
+ci:
+	$(MAKE) -j2 --output-sync=target ci-bench ci-layout
+
+ci-bench: signoff-quick
+
+.NOTPARALLEL: ci-layout
+ci-layout: signoff-quick-eco signoff-quick-grade place check-layout check-layout-fault \
     release-check-placed equiv signoff-early
