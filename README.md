@@ -58,8 +58,11 @@ PASS again under the release bars with `make signoff
 SIGNOFF_FLAGS=--release` (run 27), after which `make handoff` built the
 three packages. CI (`.ci/run`) passed twice from a fresh clone of commit
 c7b02f4 with a bare environment, in 1,502 s and 1,531 s, each while
-sign-off runs shared the machine (run 27); its time on an idle machine was
-not measured in this release (1,250 s at e603017).
+sign-off runs shared the machine (run 27), and in 1,325 s from a clone of
+3da61df on an idle machine (run 28). Since commit d68456e, `make ci` runs
+the base's testbench, coverage and mutant checks beside the rest, with the
+same steps and verdicts, and passed in 733 s from a fresh clone of that
+commit on an idle machine (run 28).
 
 ## Targets and results
 
@@ -177,6 +180,10 @@ Closed (release 1.3):
 - The three levels build byte for byte as released, which `make
   release-check` holds against release 1.3's digests; releases 1.0, 1.1 and
   1.2 build from their own commits.
+- CI within 20 minutes on an idle machine: 733 s from a fresh clone of
+  d68456e, with the base's testbench, coverage and mutant checks beside the
+  rest; 1,325 s with every step in order, as at release 1.3's commit
+  (run 28).
 - The flow's DRC deck ran over each level's whole die on M1 and every layer
   above it (`make drc-full`): on release 1.1's layouts (run 20), on the
   metal-only ECO (run 23), on the base and the grade with their spares
@@ -258,10 +265,6 @@ Open, each with its reason:
   The margin rests on the largest difference seen between sign-off and the
   flow's timer, 3.7 ps in run 22; a later change that moves hold paths must
   be signed off again at FF (Design review, P3).
-- CI passed in 1,502 s and 1,531 s, each run while sign-off runs shared
-  the machine, over the 20 minutes that CI aims at; its time on an idle
-  machine was not measured in this release (1,250 s at e603017, with the
-  same steps).
 - The metal-only ECO now routes 12 signal neighbours again, against one in
   release 1.2, all on M1 to M7; the method allows it, and no clock wire
   changed after the restore of run 26.
@@ -314,7 +317,9 @@ lock, design and bench checks on the ECO revision and its lock and design
 checks on the grade, the flow through placement with the layout target check
 and its planted faults, the base's synthesized netlist and placement
 against release 1.3's digests, the equivalence proof of the placed netlist against
-the RTL, and the early sign-off check of the placed design. CI leaves to
+the RTL, and the early sign-off check of the placed design. The base's testbench,
+coverage and mutant checks run beside the rest, which runs in order; each
+step's output is printed when the step ends. CI leaves to
 `make signoff` the grade's testbench runs, synthesis and layout, its own
 checks and equivalence proof, and every whole sign-off run.
 
