@@ -777,7 +777,9 @@ base. The review found two serious cases and four minor ones, listed below.
      - The census gives leakage at SS for every level, and the plan and
        README list it beside release 1.2's. No bound was added, because the
        grade's layout exceeds its release 1.2 figure (469.0 uW against 458.6 uW at SS).
-     - ``layout_census.py`` on run 26
+       The cause in the grade, scan enable paths that only the flow times,
+       and trials on it are in the plan's Section 18.6 (run 29).
+     - ``layout_census.py`` on runs 26 and 29
      - open
    * - P6
      - Once release 1.3 lands, main no longer rebuilds release 1.2's base,

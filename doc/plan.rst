@@ -1754,9 +1754,10 @@ draw about what they drew before, and the macros hold three quarters of the
 power, so the total fell by 1.0%. The grade kept 3,032 hold buffers, about
 500 more than predicted, after the change to ``repair_hold`` below. Its
 leakage at SS rose by 2.3%, with its SLVT share from 14.6% to 17.0%,
-because the power recovery pass changed nothing in the grade, whose worst
-path at global route lay under the pass's margin. Leakage has no goal of
-its own (Design review, P5).
+because the power recovery pass changed nothing in the grade: 21 of the
+22 ends under its margin at global route were scan enable pins fed from
+``scan_en``, which no sign-off mode times (Section 18.6, run 29). Leakage
+has no goal of its own (Design review, P5).
 
 The worst hold moved toward the 5 ps margin of the last repair, as planned:
 sign-off read +8.8 ps at FF in the base, 3.8 ps more than the margin, on a
@@ -1779,3 +1780,40 @@ such clock net its base wires back and stops if the rules then find a
 marker, and it found none. 120 nets were routed again: the 108 of the change
 and 12 neighbours. The second change of Section 17.7 was made again on the
 new ECO as a trial (run 26).
+
+18.6 The scan enable paths in the flow
+--------------------------------------
+
+This was found after release 1.3 was signed off, and none of it is in
+release 1.3's layouts (run 29). The flow leaves ``scan_en`` free (Section
+10), so its paths to the scan enable pins of the clock gates and
+flip-flops are timed at the functional period from half a period of
+input delay, while both sign-off modes hold ``scan_en`` by case analysis
+and time none of them. At the grade's period these paths were the 21
+scan enable pins among the 22 ends under the power recovery pass's
+margin, and the pass changed no cell.
+
+Trials on a copy of the project gave the scan ports' setup paths a
+flow-only bound of 5.0 ns, half the 100 MHz shift period. Bounding the
+``clk_core`` chains' scan inputs too (trial 2) is not sound, because the
+sign-off command's functional mode times them at the functional period.
+With ``scan_en`` alone bounded (trial 4), setup repair at placement
+resized 17,686 cells and the flow stopped on its SLVT bound at 30.6%; that
+repair sizes every cell together before detailed routing. With that
+repair held to the cells of failing paths as well (trial 5), the grade
+came out with 7,180 cells added by the layout stages against 11,150,
+2,044 hold buffers against 3,032, 6,341.4 um2 of standard cells against
+6,629.9, 35.93 mW of standard cell power against 37.03, and 200.8 uW of
+leakage at SS against 469.0, with 5.7% SLVT. The sign-off command's
+timing check, run alone, passed at +39.0 ps of setup and +8.7 ps of hold,
+and the credit loops kept +119.3 and +103.9 ps. The base, built the same
+way (trial 6), moved less: 1,468 hold buffers against 2,106, 31.52 mW of
+standard cell power against 31.74 and 173.7 uW of leakage at SS against
+229.6, with the timing check at +48.9 ps of setup and +8.2 ps of hold.
+
+A later release that takes this up needs the clock rate at which
+``scan_en`` may change in the Integration notes, the multicycle paths
+inside ``clk_core`` covered by a proof or a testbench assertion, the
+placement repair's option given through the layout tool's hooks, the
+spare plan's spread checked again (trials 2, 5 and 6 placed 26 spread
+points, where release 1.3 has 27), and every level signed off whole.

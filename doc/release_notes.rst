@@ -101,8 +101,10 @@ This release adds those below.
        sign-off and the flow's timer (Design review, P3)
    * - the grade's leakage at SS is above release 1.2's, and leakage has no
        bound of its own
-     - the power recovery changed nothing in the grade, whose worst path lay
-       under its margin (Design review, P5)
+     - the power recovery changed nothing in the grade, where scan enable
+       pins fed from ``scan_en``, which the flow times at the functional
+       period and no sign-off mode times, lay under its margin (Plan,
+       Section 18.6; Design review, P5)
    * - the ECO routes 12 signal neighbours again, against one in release 1.2
      - the router makes room beside the change's nets on M1 to M7, which
        the method allows; clock wires are given back their base wires

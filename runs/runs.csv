@@ -95,3 +95,15 @@ release_bars_recovery_base,sign-off (release bars),54.6,0.0,8.8,0,0,6291.1,37781
 release_bars_recovery_eco,sign-off (release bars),54.8,0.0,8.8,0,0,6291.1,37781,27_release_bars.rst
 release_bars_recovery_grade,sign-off (release bars),42.9,0.0,8.2,0,0,6629.9,42043,27_release_bars.rst
 drc_whole_die_interconnect_eco_recovery,DRC (whole die M1 up),,,,,3936,,,27_release_bars.rst
+rebuild_release_bars_base,sign-off (release bars),54.6,0.0,8.8,0,0,6291.1,37781,29_rebuild_and_grade_power.rst
+rebuild_release_bars_eco,sign-off (release bars),54.8,0.0,8.8,0,0,6291.1,37781,29_rebuild_and_grade_power.rst
+rebuild_release_bars_grade,sign-off (release bars),42.9,0.0,8.2,0,0,6629.9,42043,29_rebuild_and_grade_power.rst
+grade_scan_trial_1_pass_blind_to_scan_ports,detailed route (flow's timer),-374.0,-1900210.1,8.1,,,6573.0,41825,29_rebuild_and_grade_power.rst
+grade_scan_trial_2_flow_bound_scan_ports,detailed route (flow's timer),32.5,0.0,7.4,,0,6366.2,38423,29_rebuild_and_grade_power.rst
+base_scan_trial_3_flow_bound_scan_ports,detailed route (flow's timer),40.2,0.0,8.6,,0,6198.3,37103,29_rebuild_and_grade_power.rst
+grade_scan_trial_4_flow_bound_scan_en,placement (stopped on SLVT 30.6%),41.5,0.0,6.5,,,6207.2,35962,29_rebuild_and_grade_power.rst
+drc_whole_die_interconnect_base_recovery,DRC (whole die M1 up),,,,,3936,,,29_rebuild_and_grade_power.rst
+drc_whole_die_interconnect_eco_recovery_rebuilt,DRC (whole die M1 up),,,,,3936,,,29_rebuild_and_grade_power.rst
+drc_whole_die_interconnect_grade_recovery,DRC (whole die M1 up),,,,,3960,,,29_rebuild_and_grade_power.rst
+grade_scan_trial_5_scan_en_bound_repair_failing_paths,detailed route (flow's timer),32.3,0.0,8.8,,0,6341.4,38073,29_rebuild_and_grade_power.rst
+base_scan_trial_6_scan_en_bound_repair_failing_paths,detailed route (flow's timer),40.3,0.0,9.3,,0,6195.3,36959,29_rebuild_and_grade_power.rst

@@ -62,7 +62,9 @@ sign-off runs shared the machine (run 27), and in 1,325 s from a clone of
 3da61df on an idle machine (run 28). Since commit d68456e, `make ci` runs
 the base's testbench, coverage and mutant checks beside the rest, with the
 same steps and verdicts, and passed in 733 s from a fresh clone of that
-commit on an idle machine (run 28).
+commit on an idle machine (run 28). Commit a0ce11d, built again in an
+empty build folder, gave all eleven results as released and all three
+levels SIGNOFF PASS under the release bars with run 26's figures (run 29).
 
 ## Targets and results
 
@@ -187,8 +189,8 @@ Closed (release 1.3):
 - The flow's DRC deck ran over each level's whole die on M1 and every layer
   above it (`make drc-full`): on release 1.1's layouts (run 20), on the
   metal-only ECO (run 23), on the base and the grade with their spares
-  (run 24) and on release 1.3's ECO (run 27); its one finding is listed
-  below.
+  (run 24), on release 1.3's ECO (run 27) and on release 1.3's three
+  levels (run 29); its one finding is listed below.
 - The ECO's wires are compared with the routed base's net by net
   (`tests/eco_wires.py`, in `make eco-checks`), since the sign-off
   command's frozen check holds no signal or clock wire: in release 1.3, 108
@@ -241,8 +243,9 @@ Open, each with its reason:
   layouts of release 1.1 (3,960 markers on the base and the ECO revision,
   3,936 on the grade), run 23 on the metal-only ECO of release 1.2
   (3,936), where the change added no rule, and run 24 on the base and the
-  grade with spares (3,936 and 3,960), where the spares added no rule, and
-  run 27 on release 1.3's ECO (3,936 markers). The
+  grade with spares (3,936 and 3,960), where the spares added no rule, run
+  27 on release 1.3's ECO (3,936 markers) and run 29 on release 1.3's
+  base, ECO and grade (3,936, 3,936 and 3,960). The
   plates are 96 nm tall, four times the minimum width, as every M4 supply
   pin of the kit's regfile abstract is, so the pins would carry the same
   markers; the plates were not changed.
@@ -257,9 +260,16 @@ Open, each with its reason:
   so a third register change would draw its inverters from there.
 - Leakage at SS and the SLVT share have no bound of their own (Design
   review, P5). The power recovery took the base's leakage at SS below
-  release 1.2's, but it changed nothing in the grade, whose worst path lay
-  under its margin, and the grade's leakage at SS is 469.0 uW against
-  458.6 uW in release 1.2, with 17.0% SLVT against 14.6%.
+  release 1.2's, but it changed nothing in the grade, and the grade's
+  leakage at SS is 469.0 uW against 458.6 uW in release 1.2, with 17.0%
+  SLVT against 14.6%. Run 29 found the cause: 21 of the 22 ends under the
+  pass's margin were scan enable pins fed from `scan_en`, which the flow
+  times at the functional period and no sign-off mode times. A trial with
+  `scan_en` bounded in the flow by the shift rate and the placement
+  repair held to failing paths took the grade to 200.8 uW at SS, 35.93 mW
+  of standard cell power and 7,180 added cells, with the sign-off
+  command's timing check passing at +39.0 ps; it was not signed off whole,
+  and release 1.3's layouts do not have it (Plan, Section 18.6).
 - The hold of release 1.3 ends a few ps above the last repair's 5 ps
   margin (+8.8 ps at FF in the base), where release 1.2 kept 14 to 16 ps.
   The margin rests on the largest difference seen between sign-off and the
