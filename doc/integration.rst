@@ -105,6 +105,10 @@ the 1.2 GHz grade (Interface specification, Section 6.2). A slower or stopped ``
 core reset, but a sideband message could then be taken after the core
 domain's reset has begun.
 
+At power-on the link transmit ports and the AXI4-Lite ready outputs are
+undefined until the core domain first enters reset, 32 ``clk_core`` edges
+after ``rst_core_n`` is sampled low.
+
 A reset of ``rst_core_n`` alone loses the flits held in the adapter. On leaving
 it, the adapter requests a link initialization on both sides, and both hops
 stay down until their link managers answer (Section 5). ``CTRL`` keeps its
@@ -166,19 +170,21 @@ it. Both orders are correct, and the link manager need not order them.
 The sideband outputs ``sb_*_out_valid`` and ``sb_*_out_data`` are driven from
 registers on ``clk_sb``, so no path from ``clk_core`` reaches a port and the
 chiplet needs no exception for them. The latencies are listed below, in
-rising edges of ``clk_sb`` (Interface specification, Section 4.7). The later
-figure applies when a synchronizer's first stage resolves a cycle late.
+rising edges of the clock that each row names (Interface specification,
+Section 4.7). The later figure applies when a synchronizer's first stage
+resolves a cycle late.
 
-=============================================  ====================================
+=============================================  ==========================================
 Path                                           Latency
-=============================================  ====================================
+=============================================  ==========================================
 outbound message written on ``clk_core`` to    from the 3rd or 4th ``clk_sb`` edge
 ``sb_*_out_valid``                             after the write
-retrain report taken on one side to            3 or 4 edges, one more than before
-``PEER_STATE`` on the other side's port        the outputs were registered
-inbound message taken to its effect            read in the ``clk_core`` cycle after
-                                               the 2nd or 3rd ``clk_sb`` edge
-=============================================  ====================================
+retrain report taken on one side to            3 or 4 ``clk_sb`` edges
+``PEER_STATE`` on the other side's port
+inbound message taken to its effect            read in the ``clk_core`` cycle after the
+                                               2nd or 3rd ``clk_core`` edge that follows
+                                               the transfer
+=============================================  ==========================================
 
 Up to five outbound messages wait on each side, four in the FIFO and one in
 the output register.

@@ -163,9 +163,9 @@ reset) and advertises ``limit = 16 + freed`` in the header and the trailer of
 every flit it sends. Both copies come from the status, whose limit is frozen
 during the other hop's retrain (Section 4.6). The trailer's copy is filled
 seven beats later, so it is never older than the header's, and a receiver
-applies the trailer's copy. A
-sender keeps a cumulative spent count and may start a sequenced transmission
-while ``limit - spent`` (modulo 256) is at least one. Every sequenced
+applies the trailer's copy. A sender keeps a cumulative spent count and may
+start a sequenced transmission while ``limit - spent`` (modulo 256) is at
+least one. A sender counts the far limit as 16 after reset. Every sequenced
 transmission spends one credit, new or replayed. Credit-only flits spend
 nothing and are never buffered.
 
@@ -344,7 +344,8 @@ Each hop has one of three states in the coordinator: init, up and retrain.
 After ``rst_core_n`` both hops are in init. The adapter sends ``LINK_INIT_REQ``
 on each side's sideband output. The link manager on that side resets both ends
 of the hop, drains the channel, and answers ``LINK_INIT_DONE`` with the number
-that the request carried, after which the hop is up. While a hop is in init its
+that the request carried, after which the hop is up. No ``PEER_STATE`` is sent
+when a hop leaves init. While a hop is in init its
 receiver drops every beat and its transmitter is held. An answer that does not
 carry the number of the latest request is discarded (Section 4.7), so an answer
 to a request from before a reset never brings the hop up.
@@ -568,6 +569,9 @@ c7          immediate frees seen by the transmitter that carries this
             buffer's limit
 =========== =============================================================
 
+A cut flit is judged with ``c0`` the cycle in which the beat that cuts it is at
+the port.
+
 Beat k of any flit is written to the buffer at the end of the cycle four after
 it was at the port.
 
@@ -631,8 +635,8 @@ received, retrain end, idle)       from the next cycle
 idle refresh                       raised in the 256th consecutive cycle in
                                    which the hop is up and no grant holds
 replay timer                       expires in the cycle in which it holds
-                                   ``(TIMEOUT + 1) x 16`` or more; it neither
-                                   counts nor restarts while the hop is held
+                                   ``(TIMEOUT + 1) x 16`` or more; it does
+                                   not count while the hop is held
 nak naming an ack out of range     replay from the oldest unacknowledged
                                    flit
 coordinator reads a sideband       new hop state at the end of cycle m, so
@@ -861,7 +865,8 @@ edges after it. A read or write touches the core domain only at the two
 clear is applied and the read value is taken, so every accepted access is
 performed while the core domain runs. The configuration side looks ahead in
 the core reset pipeline for this, which it can because ``clk_cfg`` is derived
-from ``clk_core``.
+from ``clk_core``. The configuration domain counts as in reset for a
+``clk_cfg`` cycle if it is in reset at the edge that ends the cycle.
 
 With ``rst_core_n`` sampled low at edge e0, the core domain is in reset from
 e32 and the port accepts no transfer from e30 until the reset ends. The last
@@ -885,7 +890,7 @@ Address    Name             Access Reset        Description
 ``0x000``  ``ID``           RO     0x52544131   block identifier
 ``0x004``  ``CTRL``         RW     0x0000001F   control
 ``0x008``  ``STATUS``       RO     see below    hop states and occupancy
-``0x00C``  ``COUNT_CLEAR``  WO     0            clears counters
+``0x00C``  ``COUNT_CLEAR``  WO     0            clears counters; reads 0
 ``0x040``  ``COUNTER0``     RO     0            event counters, 16 words
 to 0x07C   to 15
 ========== ================ ====== ============ ===========================
@@ -924,6 +929,11 @@ Bits    Field          Description
 31:26   reserved
 ======= ============== ======================================================
 
+A flit counts in ``H2O_FLITS`` or ``O2H_FLITS`` from cycle ``c5`` of its
+verdict (Section 5.1) through the cycle in which the read of its beat 7 is
+issued (``r``, Section 5.5), and in ``HOST_UNACKED`` or ``OPT_UNACKED`` from
+the cycle in which its grant holds (``g``, Section 5.2).
+
 Writing a one to bit i of ``COUNT_CLEAR`` clears ``COUNTER<i>``. The counters
 are 32 bits and wrap. Counters 0 to 7 belong to the host side and 8 to 15 to
 the optical side, in this order within each side:
@@ -954,6 +964,8 @@ at the same edge                 write
 counter event and clear          the clear holds the counter at zero for
                                  both ``clk_core`` cycles of the clearing
                                  ``clk_cfg`` cycle; events in them are lost
+counter read and its clear       the read returns 0
+accepted at the same edge
 write address and data in        accepted together; the write is
 the same cycle                   performed one cycle later
 nak and ack in one trailer       the ack is applied first, then the
