@@ -107,3 +107,6 @@ drc_whole_die_interconnect_eco_recovery_rebuilt,DRC (whole die M1 up),,,,,3936,,
 drc_whole_die_interconnect_grade_recovery,DRC (whole die M1 up),,,,,3960,,,29_rebuild_and_grade_power.rst
 grade_scan_trial_5_scan_en_bound_repair_failing_paths,detailed route (flow's timer),32.3,0.0,8.8,,0,6341.4,38073,29_rebuild_and_grade_power.rst
 base_scan_trial_6_scan_en_bound_repair_failing_paths,detailed route (flow's timer),40.3,0.0,9.3,,0,6195.3,36959,29_rebuild_and_grade_power.rst
+four_state_one_cycle_reset_base,sign-off,54.6,0.0,8.8,0,0,6291.1,37781,30_four_state_minimum_reset.rst
+four_state_one_cycle_reset_eco,sign-off,54.8,0.0,8.8,0,0,6291.1,37781,30_four_state_minimum_reset.rst
+four_state_one_cycle_reset_grade,sign-off,42.9,0.0,8.2,0,0,6629.9,42043,30_four_state_minimum_reset.rst

@@ -1,6 +1,12 @@
 // ============================================================================
 // four_state_tb.sv : no unknown output after the minimum resets
 // ============================================================================
+//
+// Each reset pin is held low for one cycle of its own clock, the minimum of
+// the Interface specification, Section 6.1, and is then released for good.
+// Every output is checked at each falling edge of clk_core from the first
+// clk_core edge at which the core domain is in reset, the 32nd after
+// rst_core_n is sampled low, to the end of the run.
 
 `timescale 1ns/1ps
 
@@ -9,8 +15,7 @@ module four_state_tb;
   localparam realtime CORE_HALF    = 0.4706;
   localparam realtime SB_HALF      = 2.5;
   localparam realtime SB_OFFSET    = 1.3;
-  localparam int      CORE_RESET   = 22;
-  localparam int      SETTLE       = 4;
+  localparam int      CORE_ENTRY   = 32;
   localparam int      IDLE_CYCLES  = 500;
   localparam int      LINK_CYCLES  = 1500;
 
@@ -205,10 +210,10 @@ module four_state_tb;
   // Stimulus
   // ==========================================================================
 
-  // Each reset is held low for its minimum width, counted in rising edges of
-  // its own clock: four clk_sb periods for rst_core_n, one cycle for the others.
+  // Each reset pin is low from time zero, is sampled low at the first rising
+  // edge of its own clock, and rises at the falling edge that follows.
   initial begin
-    repeat (CORE_RESET) @(posedge clk_core);
+    @(posedge clk_core);
     @(negedge clk_core);
     rst_core_n = 1'b1;
   end
@@ -269,13 +274,20 @@ module four_state_tb;
     end
   endtask
 
-  // Checking starts a few cycles of the slowest clock after the last reset
-  // pin rises. Idle cycles come first. Then a few register reads and a write,
-  // and each link manager reports its hop up and initialized, after which
-  // the transmitters send flits, so that data paths carry values as well.
+  // Checking starts at the first clk_core edge at which the core domain is in
+  // reset: rst_core_n is sampled low at the first rising edge, e0, and the
+  // core domain is in reset at e32. Until then the outputs that the core
+  // domain drives are unknown. The other two reset pins have risen before e32.
+  // Idle cycles come first. Then a few register reads and a write, and each
+  // link manager reports its hop up and initialized, after which the
+  // transmitters send flits, so that data paths carry values as well.
   initial begin
-    wait (rst_core_n && rst_cfg_n && rst_sb_n);
-    repeat (SETTLE) @(posedge clk_sb);
+    @(posedge clk_core);
+    repeat (CORE_ENTRY) @(posedge clk_core);
+    if (!(rst_core_n && rst_cfg_n && rst_sb_n)) begin
+      $error("four_state: FAIL (a reset pin is still low at the first checked edge)");
+      $finish;
+    end
     checking = 1'b1;
 
     repeat (IDLE_CYCLES) @(posedge clk_core);

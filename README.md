@@ -65,6 +65,10 @@ same steps and verdicts, and passed in 733 s from a fresh clone of that
 commit on an idle machine (run 28). Commit a0ce11d, built again in an
 empty build folder, gave all eleven results as released and all three
 levels SIGNOFF PASS under the release bars with run 26's figures (run 29).
+Since then main has changed the interface specification, the integration
+notes and the four-state run's resets, and no file that a level is built
+from; with that run, `make signoff` gave all eleven results as released and
+the three levels SIGNOFF PASS with run 26's figures (run 30).
 
 ## Targets and results
 
@@ -207,6 +211,13 @@ Closed (release 1.3):
   every clock-to-output and clock tree path table and minimum period, which
   `make view-corners` checks and `make handoff` requires; a fast view written
   with both corners loaded is rejected (run 19).
+- No output is unknown after the minimum resets: the four-state run
+  (`make four-state`, and in `make eco-checks` and `make grade-checks`)
+  holds each reset pin low for one cycle of its own clock and checks every
+  output of the RTL and of each level's routed netlist from the first
+  `clk_core` edge at which the core domain is in reset, the 32nd after
+  `rst_core_n` is sampled low; a removed reset of `axil_bvalid` is
+  rejected (run 30).
 
 Open, each with its reason:
 
