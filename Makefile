@@ -29,12 +29,16 @@ SIGNOFF_CORES        := 5
 
 all: finish gds views eco grade
 
-# The project's own checks run first, so that a failing sign-off run still
-# leaves their results. The three levels' runs go side by side, each on five
-# cores, and each writes its own log. SIGNOFF_FLAGS can add --release.
+# Everything that make builds comes first, the timing views included, so
+# that a clean checkout runs make signoff alone. The project's own checks run
+# next, so that a failing sign-off run still leaves their results; a line
+# that begins with 'fault NAME:' is a planted fault's, and its FAIL is the
+# check rejecting the faulty copy, as it must. The three levels' runs go
+# side by side, each on five cores, and each writes its own log.
+# SIGNOFF_FLAGS can add --release.
 SIGNOFF_FLAGS ?=
 
-signoff: finish gds eco grade
+signoff: all
 	$(MAKE) scan-shift scan-shift-fault four-state four-state-fault check-layout release-check
 	$(MAKE) eco-checks eco-equiv
 	$(MAKE) grade-checks grade-equiv

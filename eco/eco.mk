@@ -181,9 +181,11 @@ eco-wires: $(ECO_FLOW)/eco.def $(FLOW_DIR)/11_finish.def
 
 eco-wires-fault: $(ECO_FLOW)/eco.def $(FLOW_DIR)/11_finish.def
 	@mkdir -p $(dir $(ECO_WIRES_FAULT))
-	@python3 tests/faults/plant_wire_fault.py $(ECO_FLOW)/eco.def $(ECO_WIRES_FAULT)
+	@python3 tests/faults/plant_wire_fault.py $(ECO_FLOW)/eco.def $(ECO_WIRES_FAULT) > $(ECO_WIRES_FAULT:.def=.plant.log) 2>&1 \
+	  || { cat $(ECO_WIRES_FAULT:.def=.plant.log); exit 1; }
+	@$(call fault_planted,eco_clock_wire,$(ECO_WIRES_FAULT:.def=.plant.log))
 	@python3 tests/eco_wires.py $(FLOW_DIR)/11_finish.def $(ECO_WIRES_FAULT) > $(ECO_WIRES_FAULT:.def=.log); \
-	  status=$$?; grep '^FAIL' $(ECO_WIRES_FAULT:.def=.log); \
+	  status=$$?; grep '^FAIL' $(ECO_WIRES_FAULT:.def=.log) | $(call fault_seen,eco_clock_wire); \
 	  if [ $$status = 1 ] && grep -q '^FAIL clock net .* has other wires than in the base' $(ECO_WIRES_FAULT:.def=.log); then \
 	    echo "fault eco_clock_wire: rejected"; rm -f $(ECO_WIRES_FAULT); \
 	  else \

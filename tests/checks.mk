@@ -82,11 +82,14 @@ define scan_fault
 scan-shift-fault: scan-shift-fault.$(1)
 scan-shift-fault.$(1):
 	@mkdir -p $(SCAN_DIR)/faults/$(1)
-	@tclsh tests/faults/plant_netlist_fault.tcl $(1) $(FINAL_NETLIST) $(SCAN_DIR)/faults/$(1)/netlist.v
+	@tclsh tests/faults/plant_netlist_fault.tcl $(1) $(FINAL_NETLIST) $(SCAN_DIR)/faults/$(1)/netlist.v \
+	  > $(SCAN_DIR)/faults/$(1)/plant.log 2>&1 || { cat $(SCAN_DIR)/faults/$(1)/plant.log; exit 1; }
+	@$$(call fault_planted,$(1),$(SCAN_DIR)/faults/$(1)/plant.log)
 	@{ $$(call scan_shift_check,$(SCAN_DIR)/faults/$(1)/netlist.v,$(SCAN_DIR)/faults/$(1)); } \
 	  > $(SCAN_DIR)/faults/$(1)/check.log 2>&1; \
 	  if [ $$$$status != 0 ] && { $$(call scan_fault_caught.$(1),$(SCAN_DIR)/faults/$(1)); }; then \
-	    grep -h "FAIL chain $$$$chain " $(SCAN_DIR)/faults/$(1)/trace.log $(SCAN_DIR)/faults/$(1)/sim.log; \
+	    grep -h "FAIL chain $$$$chain " $(SCAN_DIR)/faults/$(1)/trace.log $(SCAN_DIR)/faults/$(1)/sim.log \
+	      | $$(call fault_seen,$(1)); \
 	    echo "fault $(1): rejected on chain $$$$chain"; \
 	  else \
 	    grep -E '^FAIL|FAIL chain' $(SCAN_DIR)/faults/$(1)/check.log | head -n 8; \
@@ -136,9 +139,13 @@ four-state-fault:
 	@mkdir -p $(FOUR_STATE_DIR)/faults
 	@printf '%s\n' $(CHECK_RTL) tests/four_state/four_state_tb.sv > $(FOUR_STATE_DIR)/faults/rtl.f
 	@tclsh tests/faults/plant_rtl_fault.tcl $(RESET_FAULT) $(FOUR_STATE_DIR)/faults/rtl.f \
-	  $(FOUR_STATE_DIR)/faults/$(RESET_FAULT)
+	  $(FOUR_STATE_DIR)/faults/$(RESET_FAULT) > $(FOUR_STATE_DIR)/faults/plant.log 2>&1 \
+	  || { cat $(FOUR_STATE_DIR)/faults/plant.log; exit 1; }
+	@$(call fault_planted,$(RESET_FAULT),$(FOUR_STATE_DIR)/faults/plant.log)
 	@status=0; \
-	$(call four_state_run,$(FOUR_STATE_DIR)/faults/$(RESET_FAULT)/sources.f,$(FOUR_STATE_DIR)/faults/$(RESET_FAULT).log,simulate_check_rtl); \
+	{ $(call four_state_run,$(FOUR_STATE_DIR)/faults/$(RESET_FAULT)/sources.f,$(FOUR_STATE_DIR)/faults/$(RESET_FAULT).log,simulate_check_rtl); } \
+	  > $(FOUR_STATE_DIR)/faults/check.log 2>&1; \
+	$(call fault_seen,$(RESET_FAULT)) < $(FOUR_STATE_DIR)/faults/check.log; \
 	if [ $$status != 0 ] && grep -q '^FAIL axil_bvalid is known' $(FOUR_STATE_DIR)/faults/$(RESET_FAULT).log; then \
 	  echo "fault $(RESET_FAULT): rejected"; \
 	else \
@@ -174,20 +181,21 @@ view-corners-fault:
 	@mkdir -p $(VIEW_CHECK_DIR)/both_corners_loaded
 	@VIEW_DB=$(FLOW_DIR)/11_finish.odb VIEW_DIR=$(VIEWS_DIR) FAULT_DIR=$(VIEW_CHECK_DIR)/both_corners_loaded \
 	  $(call run_layout,tests/faults/plant_view_fault.tcl,$(VIEW_CHECK_DIR)/both_corners_loaded/plant.log,4)
-	@grep '^planted: ' $(VIEW_CHECK_DIR)/both_corners_loaded/plant.log
+	@$(call fault_planted,both_corners_loaded,$(VIEW_CHECK_DIR)/both_corners_loaded/plant.log)
 	@python3 tests/view_corners.py $(VIEWS_DIR)/rta_SS.lib $(VIEWS_DIR)/rta_TT.lib \
 	  $(VIEW_CHECK_DIR)/both_corners_loaded/rta_FF.lib > $(VIEW_CHECK_DIR)/both_corners_loaded.log; \
 	  status=$$?; \
-	  grep -m 3 '^FAIL' $(VIEW_CHECK_DIR)/both_corners_loaded.log; \
+	  grep -m 3 '^FAIL' $(VIEW_CHECK_DIR)/both_corners_loaded.log | $(call fault_seen,both_corners_loaded); \
 	  if [ $$status = 1 ] && grep -q "^FAIL ('clk_core', 'minimum_period'" $(VIEW_CHECK_DIR)/both_corners_loaded.log; then \
 	    echo "fault both_corners_loaded: rejected"; \
 	  else \
 	    echo "fault both_corners_loaded: not rejected on the clk_core minimum period (exit $$status)"; exit 1; \
 	  fi
+	@echo "fault fast_copied_from_slow: planted: the base's slow view read as its fast view"
 	@python3 tests/view_corners.py $(VIEWS_DIR)/rta_SS.lib $(VIEWS_DIR)/rta_TT.lib $(VIEWS_DIR)/rta_SS.lib \
 	  > $(VIEW_CHECK_DIR)/fast_copied_from_slow.log; \
 	  status=$$?; \
-	  grep -m 1 '^FAIL' $(VIEW_CHECK_DIR)/fast_copied_from_slow.log; \
+	  grep -m 1 '^FAIL' $(VIEW_CHECK_DIR)/fast_copied_from_slow.log | $(call fault_seen,fast_copied_from_slow); \
 	  if [ $$status = 1 ] && grep -q "^FAIL ('[^']*', 'rising_edge'" $(VIEW_CHECK_DIR)/fast_copied_from_slow.log; then \
 	    echo "fault fast_copied_from_slow: rejected"; \
 	  else \
@@ -218,8 +226,10 @@ path-classes:
 
 # The base's layout read at the grade's period must miss a margin.
 path-classes-fault:
+	@echo "fault base_at_grade_period: planted: the base's sign-off run read at the grade's period"
 	@SPEED_GRADE=1200 PATH_RUN=build/signoff/full openroad -no_init -no_splash -exit flow/path_classes.tcl \
-	  > build/signoff/paths_fault.log 2>&1; status=$$?; grep '^FAIL' build/signoff/paths_fault.log; \
+	  > build/signoff/paths_fault.log 2>&1; status=$$?; \
+	grep '^FAIL' build/signoff/paths_fault.log | $(call fault_seen,base_at_grade_period); \
 	if [ $$status = 1 ] && grep -q '^FAIL' build/signoff/paths_fault.log; then \
 	  echo "fault base_at_grade_period: rejected"; \
 	else \

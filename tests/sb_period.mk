@@ -108,7 +108,9 @@ bench-sb-limit-fault: tests/faults/$(SB_LIMIT_FAULT).patch $(SB_PERIOD_SOURCES)
 	patch -d $$dir -p1 --no-backup-if-mismatch --quiet < $< || exit 1; \
 	$(call SYNC_FAULT_BUILD,late,rtl/rta_sync.sv,$(LATE_SYNC)); \
 	$(call SYNC_FAULT_BUILD,plain,,); \
-	$(call sb_period_runs,rta,$(sb_limit_ns.rta),$$dir/limit,$$dir); \
+	echo "fault $(SB_LIMIT_FAULT): planted: $< on a copy of the RTL"; \
+	{ $(call sb_period_runs,rta,$(sb_limit_ns.rta),$$dir/limit,$$dir); } > $$dir/limit.log 2>&1; \
+	$(call fault_seen,$(SB_LIMIT_FAULT)) < $$dir/limit.log; \
 	missed=""; \
 	for seed in $(SB_PERIOD_SEEDS); do \
 	  case " $$failed_seeds " in *" $$seed "*) ;; *) missed="$$missed $$seed";; esac; \

@@ -9,6 +9,14 @@ CHECK_THREADS := 4
 
 run_openroad = openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit $(1)
 
+# Every line that a planted-fault check prints begins with 'fault NAME:', so
+# that a FAIL which a check reports on the faulty copy, as it must, is never
+# read as a failure of the design. fault_planted prints the planted lines of
+# the log $(2) and fails when there is none; fault_seen labels what the check
+# reported on the faulty copy, read from its input.
+fault_planted = awk '/^planted: / { print "fault $(1): " $$0; n++ } END { exit n == 0 }' $(2)
+fault_seen    = sed -E -e '/^fault /b' -e 's/^ */fault $(1): on the faulty copy: /'
+
 .PHONY: check-layout check-layout-fault
 
 # ------------------------------------------------------------------------------
@@ -52,11 +60,11 @@ check-layout-fault.$(1):
 	@FAULT=$(1) FAULT_SOURCE=$(LAYOUT_DEF) FAULT_DEF=$(CHECK_DIR)/faults/$(1).def \
 	  $(call run_openroad,tests/faults/plant_fault.tcl) > $(CHECK_DIR)/faults/$(1).plant.log 2>&1 \
 	  || { tail -n 20 $(CHECK_DIR)/faults/$(1).plant.log; exit 1; }
-	@grep '^planted: ' $(CHECK_DIR)/faults/$(1).plant.log
+	@$$(call fault_planted,$(1),$(CHECK_DIR)/faults/$(1).plant.log)
 	@LAYOUT_DEF=$(CHECK_DIR)/faults/$(1).def SYNTH_NETLIST=$(SYNTH_NETLIST) \
 	  $(call run_openroad,tests/check_layout.tcl) > $(CHECK_DIR)/faults/$(1).log 2>&1; \
 	  status=$$$$?; \
-	  grep '^FAIL' $(CHECK_DIR)/faults/$(1).log; \
+	  grep '^FAIL' $(CHECK_DIR)/faults/$(1).log | $$(call fault_seen,$(1)); \
 	  if [ $$$$status -eq 1 ] && grep -q '^FAIL  $(fault_target.$(1)) ' $(CHECK_DIR)/faults/$(1).log; then \
 	    echo "fault $(1): rejected"; \
 	  else \
@@ -120,8 +128,11 @@ release-check:
 release-check-fault:
 	@mkdir -p $(CHECK_DIR)/faults
 	@sed '0,/^  wire /s//  wire planted_fault;\n  wire /' build/flow/1_synth.v > $(CHECK_DIR)/faults/1_synth.v
+	@echo "fault changed_netlist: planted: a wire added to a copy of build/flow/1_synth.v"
 	@status=0; \
-	$(call release_digest_check,build/flow/1_synth.v,$(CHECK_DIR)/faults/1_synth.v); \
+	{ $(call release_digest_check,build/flow/1_synth.v,$(CHECK_DIR)/faults/1_synth.v); } \
+	  > $(CHECK_DIR)/faults/release_check.log; \
+	$(call fault_seen,changed_netlist) < $(CHECK_DIR)/faults/release_check.log; \
 	if [ $$status = 1 ]; then echo "fault changed_netlist: rejected"; \
 	else echo "fault changed_netlist: not rejected"; exit 1; fi
 
@@ -225,11 +236,11 @@ drc-full-fault: $(DRC_FULL_DIR)/stock.lyrdb
 	@klayout -b -r tests/faults/plant_drc_fault.py -rd source=$(abspath $(DRC_STOCK_GDS)) \
 	  -rd target=$(abspath $(DRC_FULL_DIR))/fault/stock_m3.gds > $(DRC_FULL_DIR)/fault/plant.log 2>&1 \
 	  || { cat $(DRC_FULL_DIR)/fault/plant.log; exit 1; }
-	@grep '^planted: ' $(DRC_FULL_DIR)/fault/plant.log
+	@$(call fault_planted,m3_narrow,$(DRC_FULL_DIR)/fault/plant.log)
 	@$(call run_drc_deck,$(DRC_FULL_DIR)/fault/stock_m3.gds,$(DRC_FULL_DIR)/fault/stock_m3.lyrdb)
 	@python3 tests/drc_full.py $(DRC_FULL_DIR)/fault/stock_m3.lyrdb --stock $(DRC_FULL_DIR)/stock.lyrdb \
 	  --windows $(drc_windows.rta) --level stock_m3 > $(DRC_FULL_DIR)/fault/summary.log; \
-	  status=$$?; grep '^FAIL' $(DRC_FULL_DIR)/fault/summary.log; \
+	  status=$$?; grep '^FAIL' $(DRC_FULL_DIR)/fault/summary.log | $(call fault_seen,m3_narrow); \
 	  if [ $$status = 1 ] && grep -q '^FAIL M3.W.1: ' $(DRC_FULL_DIR)/fault/summary.log; then \
 	    echo "fault m3_narrow: rejected"; \
 	  else \
