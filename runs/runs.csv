@@ -110,3 +110,6 @@ base_scan_trial_6_scan_en_bound_repair_failing_paths,detailed route (flow's time
 four_state_one_cycle_reset_base,sign-off,54.6,0.0,8.8,0,0,6291.1,37781,30_four_state_minimum_reset.rst
 four_state_one_cycle_reset_eco,sign-off,54.8,0.0,8.8,0,0,6291.1,37781,30_four_state_minimum_reset.rst
 four_state_one_cycle_reset_grade,sign-off,42.9,0.0,8.2,0,0,6629.9,42043,30_four_state_minimum_reset.rst
+clean_checkout_signoff_base,sign-off,54.6,0.0,8.8,0,0,6291.1,37781,31_clean_checkout_signoff.rst
+clean_checkout_signoff_eco,sign-off,54.8,0.0,8.8,0,0,6291.1,37781,31_clean_checkout_signoff.rst
+clean_checkout_signoff_grade,sign-off,42.9,0.0,8.2,0,0,6629.9,42043,31_clean_checkout_signoff.rst

@@ -68,7 +68,10 @@ levels SIGNOFF PASS under the release bars with run 26's figures (run 29).
 Since then main has changed the interface specification, the integration
 notes and the four-state run's resets, and no file that a level is built
 from; with that run, `make signoff` gave all eleven results as released and
-the three levels SIGNOFF PASS with run 26's figures (run 30).
+the three levels SIGNOFF PASS with run 26's figures (run 30). In a fresh
+clone of commit a40a647 with an empty build folder, `make signoff` alone
+built every level and gave all eleven results as released and the three
+levels SIGNOFF PASS with run 26's figures, in 2,929 s (run 31).
 
 ## Targets and results
 
@@ -166,6 +169,9 @@ Closed (release 1.3):
 - Every level to GDS with hand-off views and a hand-off package, which now
   holds the level's spare list (`make handoff`), reproducible with `make`
   from a fresh clone.
+- `make signoff` runs alone from a clean checkout: it builds all that
+  `make` builds, timing views included, and each line that its planted
+  faults print begins with the fault's name (run 31).
 - Spare cells in every level: 543 spares (47 flip-flops on clock leaves and
   in the scan chains) and 78 tie cells in eight clusters and 27 spread
   points, fixed and tied, held to the plan by the layout target check,
@@ -326,11 +332,20 @@ The block is flat, so no timing across a hierarchy is needed.
     make bench-sb-limit # reset and sideband tests of every level at the slowest clk_sb allowed
     make bench-sb-sweep # the base's reset and sideband tests from clk_sb 5.0 to 8.0 ns, tabled
     make drc-full       # the flow's DRC deck, M1 and up, over each level's whole die (about 31 minutes a level)
-    make signoff        # the project's own checks, then the three levels' sign-off side by side and their path classes
+    make signoff        # all that make builds, then the project's own checks, the three levels' sign-off side by side and their path classes
     make handoff        # one package per level in build/handoff, after make signoff
     make ci             # what CI runs (see below)
 
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars.
+
+`make signoff` first builds everything that `make` builds, timing views
+included, so a clean checkout runs it alone. Every line that a planted-fault
+check of `make signoff` or `make ci` prints begins with `fault NAME:`: the
+planted change, what the check reported on the faulty copy, where a FAIL is
+the check rejecting it as it must, and the verdict, `rejected` or `caught`.
+A planted fault that is not rejected stops `make`. The locked testbench's
+planted faults (`make bench-sync-late-fault`, `make bench-reset-fault`)
+print their runs as its make file writes them.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks on the base, its
