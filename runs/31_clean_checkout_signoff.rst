@@ -58,3 +58,12 @@ planted lines fails when the log has none; it exited 1 on an empty log.
 The locked testbench's planted faults (``make bench-sync-late-fault``,
 ``make bench-reset-fault``) print their runs as its make file writes them
 and were not run here.
+
+3. CI
+=====
+
+``.ci/run`` passed in a fresh clone of commit d196691, which holds this
+record, with a bare environment, in 457 s with nothing else running. Each
+of its nine planted faults printed its lines with the label and was
+rejected, no other line of its output holds FAIL, and the mutant check
+gave 29 of 30 and 18 of 20 in control, as in run 30.
