@@ -53,7 +53,7 @@ The layout target check's eight planted faults and the release check's
 one, which ``make ci`` runs and ``make signoff`` does not, were run once
 before the run of Section 1, on a build of commit a0d94ef with the make
 files of commit a40a647 in the work tree; each printed its lines with the
-label and was rejected. The helper that prints a plant log's
+label and was rejected. The make function that prints a plant log's
 planted lines fails when the log has none; it exited 1 on an empty log.
 The locked testbench's planted faults (``make bench-sync-late-fault``,
 ``make bench-reset-fault``) print their runs as its make file writes them
